@@ -1,0 +1,198 @@
+.. ============================================================================
+.. design_review.rst  Design review findings and their fixes
+.. ============================================================================
+
+#############################
+td_rake Design Review
+#############################
+
+==============
+1. Findings
+==============
+
+The plan of td_rake was reviewed against the requirements before any design work, by
+working concrete cases through it. Findings R1 to R12 came from that review. C1 to C5
+came from working the same kind of cases through the fixed plan while the detailed
+design was written. Every finding below has a fix in the td_rake Rake Demodulator
+Specification and the td_rake Interface Specification, except where the table gives
+the reason for none.
+
+A finding is serious when the case gives wrong output, a hang, lost data or a missed
+target, and moderate when it corrects a budget without a functional effect. The
+findings are listed below with the run that covers each.
+
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| ID  | Failing case                           | Severity | Fix, or reason for none                | Covered by    |
++=====+========================================+==========+========================================+===============+
+| R1  | At offset 7 the current sample1 was    | serious  | Odd offsets take the previous sample1  | otd_lengths   |
+|     | taken as on-time, so the late sample   |          | as on-time, with code delay (o+1)>>1.  |               |
+|     | would have been the sample0 of the     |          | Offsets run from 0 to 510, and a write |               |
+|     | next chip, 114 cycles later. Half of   |          | of 511 is ignored.                     |               |
+|     | all offsets gave wrong late sums, and  |          |                                        |               |
+|     | offset 511 needed a 257th chip of      |          |                                        |               |
+|     | history.                               |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R2  | A finger dumping its pilot and four    | serious  | The data jobs of a strobe come before  | workload,     |
+|     | pairs on one strobe weighted channel 0 |          | its pilot job and read the estimates   | otd_lengths   |
+|     | with the old estimates and channel 3   |          | at their slot start, so every pair     |               |
+|     | with the new, so turning channel 1 off |          | uses the estimates in force before the |               |
+|     | changed the output of channel 2.       |          | update of its strobe.                  |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R3  | With the latest finger dumping four    | serious  | The close starts at the latest dump    | latency       |
+|     | channels on one strobe and the other   |          | and reads the stored pairs while the   |               |
+|     | pairs read after its write, the fourth |          | latest pair is in the combiner, and    |               |
+|     | channel took 12 + 22 = 34 cycles       |          | that pair is added without a write.    |               |
+|     | against 28.                            |          | The fourth channel takes 25 cycles.    |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R4  | A finger assigned at a later offset    | serious  | Every pair carries its symbol start,   | reassign      |
+|     | wrote its first pair into a slot       |          | and the close pointer follows the      |               |
+|     | already summed, which was then added   |          | positions of the running fingers.      |               |
+|     | 32 symbols late. A finger assigned at  |          | Pairs for a symbol already summed are  |               |
+|     | an earlier offset left slots waiting   |          | dropped and counted. Offset changes    |               |
+|     | for pairs it never dumped, and the     |          | wait for the end of the pilot period.  |               |
+|     | channel stopped.                       |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R5  | With sym_ready low for 200 chips,      | serious  | A slot closes once every running       | backpressure  |
+|     | completed slots stayed unread, a later |          | finger has passed it and is summed     |               |
+|     | pair was dropped by the overwrite      |          | from what was written, so a dropped    |               |
+|     | rule, and its slot then waited for it  |          | pair never holds it open. Closed slots |               |
+|     | forever.                               |          | wait in the SRAM for room at the       |               |
+|     |                                        |          | output (C5).                           |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R6  | scan_en was held at 0 in func and at 1 | serious  | Shift holds only test_mode at 1.       | sign-off      |
+|     | in shift, so the scan_en tree to about |          | scan_en is free, with its 5 ns budget  | timing        |
+|     | 9,000 scan selects and every clock     |          | and its own buffer tree, and capture   |               |
+|     | gate was never timed, and the          |          | runs at the shift clock.               |               |
+|     | constrained-input check of sign-off    |          |                                        |               |
+|     | fails.                                 |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R7  | With a toggle handshake, a core reset  | serious  | A four-phase level handshake replaces  | resets, axi   |
+|     | alone after three writes cleared the   |          | the toggles. The core reset clears the |               |
+|     | core toggle, and the third write was   |          | readies asynchronously, and the reset  |               |
+|     | applied again. An AXI reset alone let  |          | of each side is handled as in C3 and   |               |
+|     | the core run a request from reset      |          | C4.                                    |               |
+|     | values. A registered ready accepted a  |          |                                        |               |
+|     | write on the edge at which the core    |          |                                        |               |
+|     | reset arrived.                         |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R8  | 7,000 scan flops at 63.5 um2 already   | serious  | The outline is computed from the cell  | synthesis     |
+|     | take 444,500 um2, which left 4.4 um2   |          | areas of the first synthesis at 54%.   | report,       |
+|     | for each other cell, so the planned    |          | The estimate is derived again for each | placement     |
+|     | core would have started near 63%       |          | finger count.                          |               |
+|     | utilization.                           |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R9  | Eight fingers hold about 5,100         | moderate | The estimate is 8,500 to 9,500 flops   | synthesis     |
+|     | accumulator and holding bits, and the  |          | at eight fingers, with chains of about | report        |
+|     | code unit, estimate store and MRC      |          | 1,100 flops.                           |               |
+|     | registers another 2,100, before        |          |                                        |               |
+|     | control and AXI. The flop estimate was |          |                                        |               |
+|     | below this.                            |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R10 | Samples come with rx_valid and no      | serious  | rx_valid enables the gate of the       | every bench   |
+|     | warning, so no enable for the sample   |          | sample register directly, the one      | run, idle,    |
+|     | register can be registered a cycle     |          | unregistered enable, with about 3.7 ns | placement     |
+|     | ahead. Ungated, its 51 flops broke the |          | of budget.                             |               |
+|     | budget of 40 and clocked more in idle  |          |                                        |               |
+|     | than all accumulators at full load.    |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R11 | By the unit estimates (11,200 cells    | serious  | None to the rule, which the            | synthesis     |
+|     | outside the fingers and 2,600 per      |          | requirements set. Every budget that    | report        |
+|     | finger) the 30,000-cell rule picks six |          | depends on the finger count is written |               |
+|     | fingers once hold cells and placement  |          | as a function of FINGERS and derived   |               |
+|     | growth are added, while every budget   |          | again for the value chosen.            |               |
+|     | assumed eight.                         |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| R12 | The slow-corner Liberty gives 0.85 ns  | moderate | About 500 delay cells are budgeted on  | sign-off      |
+|     | of hold on A_ADDR and 1.08 ns on       |          | the SRAM inputs, and the bit-mask pins | timing        |
+|     | A_DIN, against about 0.3 ns            |          | are tied.                              |               |
+|     | clock-to-output from a register beside |          |                                        |               |
+|     | the pins.                              |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| C1  | A one-step offset change that moves    | serious  | When the code delay changes, every set | reassign      |
+|     | the code delay by one chip, applied at |          | of the finger restarts at its next     |               |
+|     | the end of the pilot period, made the  |          | period start, and only complete        |               |
+|     | finger process one chip twice or skip  |          | periods are dumped.                    |               |
+|     | one, so every sum running across the   |          |                                        |               |
+|     | change was wrong.                      |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| C2  | The close of a symbol could read the   | serious  | Fingers raise a pending flag with each | collide       |
+|     | SRAM and finish while pairs of other   |          | dump and the combiner reports pairs in |               |
+|     | fingers for the same symbol were still |          | flight. A close waits until none is    |               |
+|     | on their way through the combiner.     |          | pending, and pairs for its symbol that |               |
+|     |                                        |          | leave the combiner meanwhile are added |               |
+|     |                                        |          | directly.                              |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| C3  | A core reset alone lost an AXI         | serious  | The outstanding flags and response     | resets        |
+|     | transfer that was already accepted, so |          | registers on the AXI side are reset    |               |
+|     | its response never came and the        |          | only by axi_rst_n, and a transfer      |               |
+|     | interconnect hung.                     |          | interrupted by the core reset ends in  |               |
+|     |                                        |          | SLVERR.                                |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| C4  | An asynchronous assertion of axi_rst_n | serious  | The AXI-side handshake flops are       | resets,       |
+|     | in mid-access could deliver a partial  |          | cleared from a fully synchronized copy | sign-off      |
+|     | or phantom write to a register of the  |          | of axi_rst_n. The core side stops      | timing        |
+|     | running core.                          |          | taking requests first, through its own |               |
+|     |                                        |          | synchronizer, and clears its           |               |
+|     |                                        |          | acknowledge synchronously. Zero-delay  |               |
+|     |                                        |          | simulation cannot show the metastable  |               |
+|     |                                        |          | part, which the crossing check of      |               |
+|     |                                        |          | sign-off holds structurally.           |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| C5  | Removing the latest finger released    | serious  | A closed slot waits in the SRAM until  | reassign,     |
+|     | many waiting slots at once, and the    |          | its FIFO has room, so no symbol is     | backpressure  |
+|     | output queue overflowed and dropped    |          | dropped at the output. Zero-filled     |               |
+|     | symbols even with sym_ready high.      |          | replacement symbols for long           |               |
+|     |                                        |          | back-pressure were not adopted. Under  |               |
+|     |                                        |          | long back-pressure the loss shows      |               |
+|     |                                        |          | instead as dropped pairs, counted in   |               |
+|     |                                        |          | PAIR_DROP.                             |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+
+========
+2. Runs
+========
+
+The runs named in the table are the testbench runs and flow runs listed below.
+
++-------------------+------------------------------------------------------------------------------+
+| Run               | Content                                                                      |
++===================+==============================================================================+
+| workload          | Every finger at distinct offsets, four channels at L = 8, STS, sym_ready     |
+|                   | high. Prints FIGURE pair_cycles and gives the full-load activity.            |
++-------------------+------------------------------------------------------------------------------+
+| latency           | Four channels at L = 8 with the latest finger dumping alone. Prints FIGURE   |
+|                   | latency_cycles.                                                              |
++-------------------+------------------------------------------------------------------------------+
+| partial           | Two fingers, channel 0 at L = 8. Gives the partial-load activity.            |
++-------------------+------------------------------------------------------------------------------+
+| idle              | No finger enabled, strobes running. Expects no output and gives the idle     |
+|                   | activity.                                                                    |
++-------------------+------------------------------------------------------------------------------+
+| otd_lengths       | OTD at L = 8, 32, 128 and 256, offsets 0, 1, 7, 509 and 510, a write of 511, |
+|                   | status reads.                                                                |
++-------------------+------------------------------------------------------------------------------+
+| reassign          | Fingers added, removed and moved mid-traffic, one-step offset changes,       |
+|                   | removal of the latest finger with symbols waiting.                           |
++-------------------+------------------------------------------------------------------------------+
+| backpressure      | sym_ready low for 300 chips, then an offset spread beyond the deskew window, |
+|                   | with PAIR_DROP read back.                                                    |
++-------------------+------------------------------------------------------------------------------+
+| saturation        | Extreme samples that saturate every narrowing, in OTD and STS.               |
++-------------------+------------------------------------------------------------------------------+
+| collide           | Fingers at offsets 3 and 4, and four fingers at one offset, so that many     |
+|                   | jobs meet on one strobe.                                                     |
++-------------------+------------------------------------------------------------------------------+
+| resets            | Each reset alone in mid-traffic, accesses in the first cycle after each      |
+|                   | release, SLVERR on interrupted transfers.                                    |
++-------------------+------------------------------------------------------------------------------+
+| axi               | Reads and writes offered together, same-address order, unmapped addresses,   |
+|                   | partial WSTRB, register reset values.                                        |
++-------------------+------------------------------------------------------------------------------+
+| synthesis report  | Cell, flop and area counts per unit from the first synthesis.                |
++-------------------+------------------------------------------------------------------------------+
+| placement         | The placed design and the floorplan check of utilization, pins, macros and   |
+|                   | chains.                                                                      |
++-------------------+------------------------------------------------------------------------------+
+| sign-off timing   | Setup and hold in func and shift at the slow and fast corners, and the       |
+|                   | crossing check.                                                              |
++-------------------+------------------------------------------------------------------------------+

@@ -1,0 +1,398 @@
+.. ============================================================================
+.. interface.rst  Ports, registers and behavior seen at them
+.. ============================================================================
+
+#####################################
+td_rake Interface Specification
+#####################################
+
+=============
+1. Design
+=============
+
+td_rake takes one chip strobe with two half-chip complex samples from the RX front end
+every 113 or 114 cycles, and returns soft-symbol pairs to the deinterleaver through a
+valid/ready port. It is configured and observed through an AXI4-Lite slave. The sample
+and symbol ports run on core_clk (140 MHz) and the AXI4-Lite port on axi_clk (70 MHz),
+which is core_clk divided by two with coincident rising edges.
+
+This document specifies what is seen at the ports and registers. The arithmetic that
+gives the soft-symbol values is specified in the td_rake Rake Demodulator
+Specification, sections 4 to 9, and is bit-exact.
+
+============
+2. Ports
+============
+
+The ports are listed below in the order of the top module. Budgets are those of the
+func mode and are taken from the clock edge at the block boundary. Inputs are
+assumed to be driven by sg13g2_buf_4, and outputs to carry 10 fF, or 20 fF on the AXI
+outputs. The minimum input and output delay is 0 ns on all ports.
+
+================  ====  =====  ========  ==================================================
+Name              Dir   Width  Clock     Timing budget
+================  ====  =====  ========  ==================================================
+core_clk          in    1                140 MHz, 7.142 ns
+axi_clk           in    1                70 MHz, core_clk divided by two, rising edges
+                                         coincident with every other core_clk edge
+core_rst_n        in    1                active low, asynchronous assertion
+axi_rst_n         in    1                active low, asynchronous assertion
+rx_valid          in    1      core_clk  input delay 3.2 ns
+rx_chip_phase     in    3      core_clk  input delay 3.2 ns
+rx_sample0_i      in    8      core_clk  input delay 3.2 ns
+rx_sample0_q      in    8      core_clk  input delay 3.2 ns
+rx_sample1_i      in    8      core_clk  input delay 3.2 ns
+rx_sample1_q      in    8      core_clk  input delay 3.2 ns
+sym_valid         out   1      core_clk  output delay 2.9 ns
+sym_ready         in    1      core_clk  input delay 2.9 ns
+sym_channel       out   2      core_clk  output delay 2.9 ns
+sym_data          out   16     core_clk  output delay 2.9 ns
+s_axi_awaddr      in    12     axi_clk   input delay 7.1 ns
+s_axi_awprot      in    3      axi_clk   input delay 7.1 ns, not used
+s_axi_awvalid     in    1      axi_clk   input delay 7.1 ns
+s_axi_awready     out   1      axi_clk   output delay 7.1 ns
+s_axi_wdata       in    32     axi_clk   input delay 7.1 ns
+s_axi_wstrb       in    4      axi_clk   input delay 7.1 ns
+s_axi_wvalid      in    1      axi_clk   input delay 7.1 ns
+s_axi_wready      out   1      axi_clk   output delay 7.1 ns
+s_axi_bresp       out   2      axi_clk   output delay 7.1 ns
+s_axi_bvalid      out   1      axi_clk   output delay 7.1 ns
+s_axi_bready      in    1      axi_clk   input delay 7.1 ns
+s_axi_araddr      in    12     axi_clk   input delay 7.1 ns
+s_axi_arprot      in    3      axi_clk   input delay 7.1 ns, not used
+s_axi_arvalid     in    1      axi_clk   input delay 7.1 ns
+s_axi_arready     out   1      axi_clk   output delay 7.1 ns
+s_axi_rdata       out   32     axi_clk   output delay 7.1 ns
+s_axi_rresp       out   2      axi_clk   output delay 7.1 ns
+s_axi_rvalid      out   1      axi_clk   output delay 7.1 ns
+s_axi_rready      in    1      axi_clk   input delay 7.1 ns
+test_mode         in    1                held at 0 in func and at 1 in shift
+scan_en           in    1      shift     held at 0 in func, input delay 5.0 ns in shift
+scan_in           in    8      shift     input delay 5.0 ns in shift
+scan_out          out   8      shift     output delay 5.0 ns in shift
+================  ====  =====  ========  ==================================================
+
+In shift mode both clock ports carry the 50 MHz test clock. scan_out is tied to 0 in
+the RTL and carries the chain outputs in the scan-inserted netlist.
+
+===============================
+3. Neighbor port lists
+===============================
+
+The RX front end and the deinterleaver both abut the south edge, and their ports meet
+the block in one stretch. The pins are placed west to east in the order below, with
+bit 0 of each bus westmost.
+
+=========  ================  =====  ======================  ===========================
+Pins       Port              Width  Neighbor                Direction at the neighbor
+=========  ================  =====  ======================  ===========================
+1          rx_valid          1      RX front end            out
+2 to 4     rx_chip_phase     3      RX front end            out
+5 to 12    rx_sample0_i      8      RX front end            out
+13 to 20   rx_sample0_q      8      RX front end            out
+21 to 28   rx_sample1_i      8      RX front end            out
+29 to 36   rx_sample1_q      8      RX front end            out
+37         sym_valid         1      deinterleaver           in
+38         sym_ready         1      deinterleaver           out
+39 to 40   sym_channel       2      deinterleaver           in
+41 to 56   sym_data          16     deinterleaver           in
+=========  ================  =====  ======================  ===========================
+
+=================
+4. Sample input
+=================
+
+A chip strobe is one core_clk cycle with rx_valid = 1. Strobes must be at least 64
+cycles apart, and are nominally 113 or 114 cycles apart. The samples and
+rx_chip_phase are taken only in the strobe cycle, and the front end may change them
+in the next cycle. Each sample is a signed 8-bit complex value. rx_sample0 is the
+sample at the start of the chip and rx_sample1 the one half a chip later.
+
+The k-th strobe after the core reset is released carries chip number k, counted modulo
+32768 from 0. At each strobe rx_chip_phase is compared with k mod 8, and a mismatch
+increments PHASE_ERR. rx_valid is ignored while the core is in reset (section 9).
+
+=======================
+5. Soft-symbol output
+=======================
+
+A transfer takes place in a cycle with sym_valid = 1 and sym_ready = 1. Once sym_valid
+is high it stays high, with sym_channel and sym_data stable, until the transfer. All
+three outputs come from registers. The fields of a transfer are listed below.
+
+===============  ==========================================================================
+Field            Meaning
+===============  ==========================================================================
+sym_channel      data channel, 0 to 3
+sym_data[7:0]    I, the real part of the soft symbol, signed 8 bits
+sym_data[15:8]   Q, the imaginary part of the soft symbol, signed 8 bits
+===============  ==========================================================================
+
+Each summed symbol slot gives two transfers on its channel, first the soft symbol u and
+then v, the first and second symbol of the transmit-diversity pair. Within one channel
+the transfers leave in the order in which the symbols were closed, which follows the
+close pointer (section 9.3 of the td_rake Rake Demodulator Specification). The order
+between channels is free, and the two transfers of
+one slot need not be adjacent at the port. A channel that has nothing written for a
+symbol produces no transfer for it.
+
+sym_ready may stay low for any time. No soft symbol is ever dropped at the output,
+because a closed slot waits in the SRAM until its channel has room. Long back-pressure
+therefore shows as dropped pairs (section 11). sym_valid is 0 while the core is in
+reset.
+
+======================
+6. Register access
+======================
+
+The AXI4-Lite slave serves one transaction at a time, with 12-bit byte addresses and
+32-bit data. Address bits [1:0] and AxPROT are not used. The slave behaves as follows.
+
+* In idle, s_axi_awready and s_axi_wready rise together, and only when s_axi_awvalid and
+  s_axi_wvalid are both high. s_axi_arready rises when s_axi_arvalid is high.
+* BVALID and RVALID are held, with their response, until BREADY or RREADY. The next
+  transaction is accepted after the response has been taken.
+* BRESP and RRESP are OKAY (2'b00) or SLVERR (2'b10).
+* A write with WSTRB other than 4'hF is ignored and answered with SLVERR.
+* An unmapped read returns 0 with OKAY. An unmapped write is ignored with OKAY. A write
+  to a read-only register is ignored with OKAY, except for the counters that a write
+  clears.
+* The registers of a finger index at or above FINGERS are unmapped.
+
+A write has reached its register before BVALID rises. When it takes effect in the
+demodulator is given in section 8. A read returns the register as written, even
+before the write has taken effect.
+
+===================
+7. Register map
+===================
+
+Registers are 32 bits wide, and bits that are not listed read 0. The access codes
+are RW (read and write), RO (read only, writes ignored) and RC (read only, any write
+clears the register). The registers are listed below, one row per field, with c the
+channel (0 to 3) and f the finger (0 to FINGERS - 1).
+
+===========  =============  =======  =========  ======  =======  ======================================
+Address      Register       Bits     Field      Access  Reset    Description
+===========  =============  =======  =========  ======  =======  ======================================
+0x000        ID             [31:16]             RO      0x7D4A   constant 0x7D4A
+0x000        ID             [15:8]              RO      0x01     constant 0x01
+0x000        ID             [7:0]    FINGERS    RO      FINGERS  number of fingers
+0x004        CTRL           [0]      TD_MODE    RW      0        0 OTD, 1 STS
+0x008        FILTER_ALPHA   [7:0]    ALPHA      RW      0x40     filter gain alpha/256, unsigned
+0x00C        LC_MASK_LO     [31:0]   MASK       RW      0        long-code mask bits 31 to 0
+0x010        LC_MASK_HI     [9:0]    MASK       RW      0        long-code mask bits 41 to 32
+0x014        CHIP_COUNT     [14:0]   CHIP       RO      0        chip number of the last strobe, 0
+                                                                 before the first
+0x018        PHASE_ERR      [15:0]   COUNT      RC      0        chip-phase mismatches, saturating
+0x020 + 4c   CH_CFG[c]      [0]      ENABLE     RW      0        channel enabled
+0x020 + 4c   CH_CFG[c]      [3:1]    LENGTH     RW      0        m - 3, so L = 8 << LENGTH, and 6 or 7
+                                                                 read back as written and act as 5
+0x020 + 4c   CH_CFG[c]      [10:4]   INDEX      RW      0        Walsh index i, taken modulo L/2
+0x020 + 4c   CH_CFG[c]      [14:12]  SHIFT      RW      0        soft-symbol shift sh
+0x040 + 4c   MRC_STATUS[c]  [15:0]   PAIR_DROP  RC      0        dropped pairs, saturating
+0x100 + 32f  F_ENABLE[f]    [0]      ENABLE     RW      0        finger enabled
+0x104 + 32f  F_OFFSET[f]    [8:0]    OFFSET     RW      0        last accepted offset, half chips
+0x108 + 32f  F_STATUS[f]    [8:0]    IN_USE     RO      0        offset in use
+0x108 + 32f  F_STATUS[f]    [16]     PILOT_RUN  RO      0        pilot set running
+0x108 + 32f  F_STATUS[f]    [17]     PENDING    RO      0        offset change pending
+0x10C + 32f  F_EARLY[f]     [15:0]   RE         RO      0        early pilot, real part
+0x10C + 32f  F_EARLY[f]     [31:16]  IM         RO      0        early pilot, imaginary part
+0x110 + 32f  F_LATE[f]      [15:0]   RE         RO      0        late pilot, real part
+0x110 + 32f  F_LATE[f]      [31:16]  IM         RO      0        late pilot, imaginary part
+0x600 + 8f   EST0[f]        [15:0]   RE         RO      0        estimate h1 of antenna 0, real part
+0x600 + 8f   EST0[f]        [31:16]  IM         RO      0        estimate h1, imaginary part
+0x604 + 8f   EST1[f]        [15:0]   RE         RO      0        estimate h2 of antenna 1, real part
+0x604 + 8f   EST1[f]        [31:16]  IM         RO      0        estimate h2, imaginary part
+===========  =============  =======  =========  ======  =======  ======================================
+
+The ID register reads 0x7D4A0108 at eight fingers. F_EARLY, F_LATE, EST0 and EST1 hold
+12-bit values, each sign-extended to 16 bits. F_EARLY and F_LATE change at each pilot
+dump of the finger, and EST0 and EST1 at each of its pilot jobs and clears.
+
+=====================================
+8. When register writes take effect
+=====================================
+
+8.1 Strobe rule
+---------------
+
+The writes that change demodulation take effect at a strobe. A write is applied at a
+strobe if it has reached its register by the end of the rx_valid cycle of that strobe,
+and otherwise at the next one. BVALID follows that point, so a write answered before
+the rx_valid cycle is applied at that strobe. The table lists the effect of each
+register.
+
+=============  ========================================================================
+Register       Effect
+=============  ========================================================================
+CTRL           TD_MODE applies to all jobs that the combiner starts from that strobe
+               on, including jobs still queued from an earlier strobe.
+FILTER_ALPHA   ALPHA applies to all pilot jobs started from that strobe on.
+LC_MASK_*      The new mask gives the lc bit of the chip of that strobe.
+CH_CFG[c]      A write with ENABLE = 1 restarts the channel, and one with ENABLE = 0
+               stops it (section 8.3).
+F_ENABLE[f]    Section 8.2.
+F_OFFSET[f]    Section 8.2.
+Counters       A write to PHASE_ERR or MRC_STATUS[c] clears the counter at once,
+               without waiting for a strobe.
+=============  ========================================================================
+
+8.2 Finger enable and offset
+----------------------------
+
+A write of F_ENABLE from 1 to 0 stops the finger at that strobe. All run flags of the
+finger are cleared, the chip of that strobe is not accumulated, and nothing more is
+dumped. Partial sums are discarded without a count.
+
+A write of F_ENABLE from 0 to 1 clears both estimates of the finger at that strobe,
+before any job of the strobe. Each accumulator set of the finger then starts at its
+next period start, counting that strobe if its period starts there. A write that
+leaves F_ENABLE unchanged has no effect.
+
+F_OFFSET accepts 0 to 510. A write of 511 is ignored, with OKAY, and the register keeps
+its value. An accepted write is put in use as follows.
+
+* While the finger is disabled, the new offset is in use from the next strobe.
+* While the finger is enabled, the change is pending (F_STATUS.PENDING = 1). It is put
+  in use at the strobe after the one at which the finger processed a chip with
+  n mod 128 = 127, the end of its pilot period under the old offset.
+* If the new offset changes the code delay (section 6.1 of the td_rake Rake Demodulator
+  Specification), all run flags of the finger are cleared at that point, and each set
+  restarts at its next period start under the new offset. If the code delay is
+  unchanged, all sets keep running.
+* A newer write replaces a pending one.
+* If the finger is disabled while a change is pending, the pending offset is put in
+  use at the first strobe at which the finger is disabled.
+
+8.3 Channel configuration
+-------------------------
+
+A CH_CFG[c] write with ENABLE = 1 restarts channel c at the next strobe, whether or
+not the channel was running. All fingers clear their run flag of the channel, and each
+finger starts the channel at its next period start with the new length and index. The
+MRC of the channel clears all written bits and sets its close pointer to
+floor_L((k - 255) mod 32768), with k the chip of that strobe. Pairs that were stored
+and not yet summed are thus discarded without a count. A pair that leaves the combiner
+after the restart is handled by the usual rules under the new close pointer.
+
+A CH_CFG[c] write with ENABLE = 0 stops the channel. All fingers clear their run flag
+of the channel, and the MRC goes on closing the symbols already stored.
+
+============
+9. Resets
+============
+
+core_rst_n and axi_rst_n assert asynchronously and are released through two-flop
+synchronizers. Either can be asserted alone. The outcomes are listed below.
+
++--------------------------+------------------------------------------------------------------+
+| Event                    | Outcome                                                          |
++==========================+==================================================================+
+| core_rst_n asserted      | Every core register, counter, generator, accumulator, estimate,  |
+|                          | MRC state and FIFO returns to reset. sym_valid is 0 and rx_valid |
+|                          | is ignored. s_axi_awready, s_axi_wready and s_axi_arready are    |
+|                          | cleared asynchronously, so no transfer is accepted on the edge   |
+|                          | at which the reset arrives.                                      |
++--------------------------+------------------------------------------------------------------+
+| Transfer accepted when   | It completes with SLVERR (RDATA 0 for a read) once the AXI side  |
+| core_rst_n arrives       | sees the core in reset. Its register effect, if any, is lost     |
+|                          | with the core reset. The AXI-side outstanding flags and response |
+|                          | registers are reset only by axi_rst_n.                           |
++--------------------------+------------------------------------------------------------------+
+| core_rst_n released      | The readies stay 0 until the AXI side has seen the release       |
+|                          | through its own two-flop synchronizer on axi_clk. They return    |
+|                          | within 4 axi_clk cycles, and a waiting transfer is then served   |
+|                          | normally.                                                        |
++--------------------------+------------------------------------------------------------------+
+| First strobe after       | A strobe sampled at the third rising edge of core_clk after      |
+| core_rst_n is released   | core_rst_n rises, or later, is accepted and carries chip 0. An   |
+|                          | earlier strobe is ignored.                                       |
++--------------------------+------------------------------------------------------------------+
+| axi_rst_n asserted       | The core keeps demodulating with its current registers. The AXI  |
+|                          | valid and ready outputs are 0 while it is asserted. The core     |
+|                          | stops accepting requests two core_clk cycles after axi_rst_n     |
+|                          | falls. A write whose request reached the core before that is     |
+|                          | applied, and its response is lost. No partial or phantom write   |
+|                          | reaches a register.                                              |
++--------------------------+------------------------------------------------------------------+
+| axi_rst_n released       | A transfer offered in the first axi_clk cycle after axi_rst_n    |
+|                          | rises is accepted once its synchronizer has released, at most 3  |
+|                          | axi_clk cycles later. The master waits on ready.                 |
++--------------------------+------------------------------------------------------------------+
+
+test_mode = 1 bypasses both synchronizers and is not a functional setting.
+
+=========================
+10. Requests that meet
+=========================
+
+The outcome wherever two requests meet on one address or resource is listed below.
+Writes that meet a running finger or channel are covered in section 8.
+
++------------------------------------+--------------------------------------------------------+
+| Case                               | Outcome                                                |
++====================================+========================================================+
+| Write (AW and W) and read offered  | The write is taken first, and the read after its       |
+| in the same axi_clk cycle          | response.                                              |
++------------------------------------+--------------------------------------------------------+
+| Read offered while only one of AW  | The read is taken, because no write is offered until   |
+| and W is valid                     | both are valid.                                        |
++------------------------------------+--------------------------------------------------------+
+| Write and read of the same address | The one taken first completes first. A write followed  |
+|                                    | by a read returns the new value.                       |
++------------------------------------+--------------------------------------------------------+
+| Counter write and hardware         | The write wins, and the counter becomes 0.             |
+| increment in the same cycle        |                                                        |
++------------------------------------+--------------------------------------------------------+
+| Two writes to CTRL, FILTER_ALPHA,  | The last value is applied at the strobe. CH_CFG[c] and |
+| LC_MASK_* or F_OFFSET between      | F_ENABLE[f] must be written at most once between two   |
+| strobes                            | strobes.                                               |
++------------------------------------+--------------------------------------------------------+
+| Several fingers dump on one strobe | Jobs are served by finger index, channels 0 to 3 and   |
+|                                    | then the pilot. The values do not depend on the order. |
++------------------------------------+--------------------------------------------------------+
+| Dumps of several strobes queue in  | Jobs are served oldest strobe first. Each pair uses    |
+| the combiner                       | the estimates in force before the update of its own    |
+|                                    | strobe.                                                |
++------------------------------------+--------------------------------------------------------+
+| Several channels hold transfers    | The output serves them round robin, starting after the |
+|                                    | channel served last. Between channels the order is     |
+|                                    | free.                                                  |
++------------------------------------+--------------------------------------------------------+
+
+===========================
+11. Drops and counters
+===========================
+
+A pair is dropped by the MRC of its channel, and counted in PAIR_DROP of that channel,
+in two cases. The close pointer P and the distance dist are defined in the td_rake Rake
+Demodulator Specification, section 9.1.
+
+* The symbol of the pair is before P and is therefore already summed. This happens
+  when a finger joins with a larger code delay than the fingers that closed the symbol.
+* dist(S, P) >= SLOTS * L, and the pair would overwrite a slot that is not yet read.
+  This happens under long back-pressure, which holds P, and when the code delays of
+  the running fingers spread beyond the deskew window.
+
+PAIR_DROP and PHASE_ERR are 16-bit counters that saturate at 0xFFFF. Any write clears
+them. Nothing else is counted. A finger that is stopped or restarted discards its
+partial sums, a restart discards the stored pairs of its channel, and neither is
+counted. No soft symbol is dropped at the output.
+
+=================================
+12. Latency and throughput
+=================================
+
+The latency of a symbol is counted from the dump cycle of the strobe that carries the
+last chip of its latest participating finger. The dump cycle is the rx_valid cycle of
+that strobe plus 4. The latency is the cycle in which sym_valid is first high for the
+first transfer of the symbol minus the dump cycle. It is at most 28 cycles on each
+channel when no other finger dumps on the same strobe and sym_ready is high. The
+latency run of the testbench prints the largest value as FIGURE latency_cycles.
+
+The combiner takes one finger symbol pair every 4 cycles. The workload run measures
+this at the ports as FIGURE pair_cycles, at most 4.0. A burst is the set of transfers
+that follow one strobe. Within each burst of at least four symbols, the mean spacing
+in cycles between the first transfers of successive symbols of any channel is taken,
+and the figure is the largest of these means, to one decimal.

@@ -1,0 +1,832 @@
+.. ============================================================================
+.. plan.rst  Rake demodulator specification and physical plan
+.. ============================================================================
+
+#######################################
+td_rake Rake Demodulator Specification
+#######################################
+
+==========
+1. Design
+==========
+
+td_rake is the cdma2000 1x rake demodulator of the handset modem, with transmit
+diversity in both forms, OTD and STS. It is one flat block on IHP SG13G2 that runs
+at 140 MHz and holds about 30,000 placed standard cells and four
+RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs. The modem contains one instance.
+
+Chips arrive at 1.2288 Mcps, which gives one chip strobe every 113 or 114 cycles of
+core_clk. The block is specified for any strobe spacing of 64 cycles or more. At each
+strobe the code unit advances the short PN and long-code generators and pushes the
+three code bits of the chip into a 256-chip history. Each enabled finger then takes
+one chip. It picks its on-time, early and late samples from the half-chip sample
+window, descrambles them and accumulates the pilots and up to four data channels.
+
+A finger dumps its pilot sums every 128 chips to the pilot filter, which keeps one
+channel estimate per transmit antenna for each finger. Data sums are dumped at the
+end of each extended Walsh period as a pair of complex values. The combiner weights
+the pair with the two estimates of its finger, which undoes OTD or STS, and hands
+the weighted pair to the deskew and MRC unit of its channel. There the pair waits in
+the SRAM, addressed by symbol slot and finger, until every finger that runs the
+channel has passed the symbol. The pairs of the symbol are then summed across
+fingers and rounded to two complex 8-bit soft symbols, which leave through the output
+queue to the deinterleaver. An AXI4-Lite slave gives access to the registers.
+
+The ports, the register map and every behavior seen at them are specified in the
+td_rake Interface Specification. This document gives the function, the
+micro-architecture, the floorplan and the clocking.
+
+1.1 Finger count
+----------------
+
+The number of fingers is the parameter FINGERS. Two widths follow from it, as the
+table below gives.
+
+=========  ================================  =========================================
+Name       Value                             Use
+=========  ================================  =========================================
+FINGERS    6 to 10, default 8                number of fingers
+FW         3 for FINGERS <= 8, else 4        finger index width (SRAM address, sums)
+SLOTS      256 >> FW, so 32 or 16            symbol slots in each SRAM
+=========  ================================  =========================================
+
+Section 18 gives the rule by which FINGERS is chosen. Every budget in this document
+that depends on it is written as a function of FINGERS.
+
+1.2 Chip numbering
+------------------
+
+The k-th strobe after the core reset is released carries chip number k, counted
+modulo 32768 from 0. A finger at code delay d works on transmit chip
+n = (k - d) mod 32768 at strobe k. All period positions below (pilot period, Walsh
+period, symbol start) are taken from n.
+
+=================================
+2. Clocks, resets and modes
+=================================
+
+Both clocks come from one source. The crossing between them is therefore synchronous
+and is timed by static timing analysis, with no synchronizer. The clocks and resets
+are listed below.
+
+==========  =========  ===========  =====================================================
+Port        Frequency  Period       Use
+==========  =========  ===========  =====================================================
+core_clk    140 MHz    7.142 ns     all units except the AXI port and its handshake
+axi_clk     70 MHz     14.284 ns    AXI4-Lite port registers and handshake flops
+core_rst_n                          core_clk domain, asynchronous assertion
+axi_rst_n                           axi_clk domain, asynchronous assertion
+==========  =========  ===========  =====================================================
+
+axi_clk is core_clk divided by two, and its rising edges coincide with every other
+rising edge of core_clk. A path between the two domains therefore gets one core_clk
+period in either direction. The AXI side raises a level request with the address,
+write data and write flag held stable. The core side (rake_regs) performs one
+register bus access and answers with an acknowledge level and the read data, in a
+four-phase handshake.
+
+Each reset is released through its own rake_reset_sync, a two-flop synchronizer with
+asynchronous assertion that test_mode bypasses. A reset of one domain alone leaves
+the other running. Its outcome at the ports is specified in the td_rake Interface
+Specification, section 9.
+
+The timing modes are func and shift, as the next table shows.
+
+=====  =====================  ================  =================================================
+Mode   Held by case analysis  Clock periods     Notes
+=====  =====================  ================  =================================================
+func   test_mode = 0,         7.142 ns and      functional operation
+       scan_en = 0            14.284 ns
+shift  test_mode = 1          20 ns on both     scan_en is free, with its 5 ns budget and buffer
+                              clock ports       tree, so shift, capture and the tree are timed
+=====  =====================  ================  =================================================
+
+Shift timing also covers capture, which runs at the shift clock. No input is held at one
+value in both modes. Setup is signed off at the slow corner (1.08 V, 125 C) with 5%
+OCV and 0.2 ns setup uncertainty. Hold is signed off at the slow and the fast corner
+with 50 ps hold uncertainty.
+
+=========================
+3. Units and pipeline
+=========================
+
+3.1 Units
+---------
+
+Each unit is one module in one file. The table below lists the units with the cell
+counts estimated for eight fingers. These counts are estimates until the first
+synthesis replaces them.
+
+================  ==============  ===================================================  ======
+Module            Instance        Function                                             Cells
+================  ==============  ===================================================  ======
+rake_code         u_code          sample input register, PN and long-code generators,  3,500
+                                  256-chip history in 768 flops, one registered
+                                  3-bit read port per finger, chip counter, strobe
+                                  pipeline, CHIP_COUNT and PHASE_ERR
+rake_finger       u_finger_0 ..   sample selection, descrambling, despreading, pilot   3,200
+                  u_finger_{F-1}  and data accumulators, shared rounding unit,         each
+                                  holding registers, per-finger registers
+rake_filter       u_filter        one time-shared real multiplier, store of            1,200
+                                  2 x FINGERS complex 12-bit estimates
+rake_combiner     u_combiner      job order, one complex 12 x 12 multiplier, OTD and   2,500
+                                  STS decoding, rounding
+rake_mrc          u_mrc_0 ..      SRAM wrapper, written bits, close pointer, summer,   600
+                  u_mrc_3         soft-symbol rounding, PAIR_DROP                      each
+rake_outq         u_outq          four output FIFOs and the valid/ready port           400
+rake_axi          u_axi           AXI4-Lite port registers on axi_clk, handshake       400
+rake_regs         u_regs          core side of the handshake, register bus master,     800
+                                  global registers
+================  ==============  ===================================================  ======
+
+The total is about 37,000 cells and 8,500 to 9,500 flops at eight fingers. Each
+finger holds about 650 flops (400 accumulator bits, 240 holding bits and its
+registers). The finger is therefore the unit to keep lean. The estimate includes the delay
+cells on the SRAM inputs (section 12). A generate loop may name the fingers
+u_finger[i] and the MRCs u_mrc[c].
+
+The SRAM, the clock gate and the reset synchronizer sit behind wrappers. The wrappers
+and their fixed settings are listed below.
+
+================  ================================  ==========================================
+Wrapper           Wraps                             Fixed settings
+================  ================================  ==========================================
+rake_deskew_ram   RM_IHPSG13_1P_256x48_c2_bm_bist   instance u_ram in each MRC, macro instance
+                                                    u_macro, A_BM all ones, A_DLY = 1, BIST
+                                                    inputs inactive
+rake_clock_gate   sg13g2_slgcp_1                    ports clk, enable, test_enable (scan_en),
+                                                    gated_clk
+rake_reset_sync   two flops                         asynchronous assertion, test_mode bypass
+================  ================================  ==========================================
+
+3.2 Register bus
+----------------
+
+Configuration is distributed. u_regs drives one register bus to banks inside the
+units. The per-finger registers thus stay in the fingers and are not routed from the
+west edge. All bus signals are registered in u_regs. An access takes the cycles
+below.
+
+=========  ==================================================================================
+Cycle      Action
+=========  ==================================================================================
+A          rb_addr[11:2] and rb_wdata valid, rb_write_pre or rb_read_pre asserted. A bank
+           registers its address hit at the end of the cycle as its gate enable.
+A+1        rb_addr and rb_wdata held, rb_write or rb_read asserted. A written bank captures
+           rb_wdata at the end of the cycle.
+A+2        the read bank drives its registered rb_rdata, all other banks drive 0, and u_regs
+           captures the OR of all banks.
+=========  ==================================================================================
+
+Each unit with a bank has its own rb_rdata[31:0] output, and u_regs decodes no address
+of another unit. A counter that hardware also updates is cleared by a write in cycle
+A+1, and the write wins over an increment in the same cycle.
+
+3.3 Strobe pipeline
+-------------------
+
+The per-strobe pipeline is short, because strobes are at least 64 cycles apart. The
+cycles are named after t0, the cycle in which rx_valid = 1 is at the port. The table
+gives the work of each cycle.
+
+=====  =====================================================================================
+Cycle  Action
+=====  =====================================================================================
+t0     The sample register loads through its gate, which rx_valid enables directly.
+t1     chip_strobe_early (registered rx_valid) is high. Register values written before
+       the strobe become active at the end of t1.
+t2     chip_strobe, chip_number, chip_window and chip_code (the code of each finger at its
+       delay) are valid from registers in u_code. ch_restart is high for a restarted
+       channel.
+t3     Each finger has registered the strobe, window and code at the end of t2, and
+       computes the new accumulator values.
+t4     Accumulators, run flags, pos and pending hold their new values. This is the dump
+       cycle of any period that ended on the strobe.
+=====  =====================================================================================
+
+Each long bus from the south port stretch has a register at its source and one at
+its destination. The code unit keeps the 256-chip history and the per-finger read
+ports, and only three code bits per finger leave it. No path in the core_clk domain is
+a multicycle path.
+
+3.4 Unit interfaces
+-------------------
+
+The main signals between units are listed below. A complex 12-bit value is packed
+with the real part in [11:0] and the imaginary part in [23:12]. A 48-bit pair holds
+its first value in [23:0] and its second in [47:24].
+
+======================================  ========================  ======================================
+Signal                                  From, to                  Meaning
+======================================  ========================  ======================================
+chip_strobe_early                       u_code, u_regs            t1 of each strobe
+chip_strobe, chip_number                u_code, fingers, MRCs     t2 of each strobe, chip k (15 bits)
+chip_window[63:0]                       u_code, fingers           {prev1_q, prev1_i, prev0_q, prev0_i,
+                                                                  cur1_q, cur1_i, cur0_q, cur0_i}
+chip_code[3F-1:0]                       u_code, fingers           {lc, pnq, pni} of finger f at [3f+2:3f]
+delay[7:0]                              each finger, u_code       code delay in use, stable in t1
+run, pos, pending                       each finger, MRCs         per channel, section 6.5
+job_ready, job_pair, job_symbol         each finger, u_combiner   rounded pairs in the holding registers
+                                                                  (bit 4 of job_ready is the pilot pair)
+job_ack[4:0]                            u_combiner, each finger   one-cycle acknowledge of a job
+pilot_valid, pilot_finger, pilot_pair   u_combiner, u_filter      pilot job in its slot
+estimate_finger, estimate_pair          u_combiner, u_filter      {h2, h1}, registered, one cycle later
+estimate_clear                          each finger, u_filter     clears both estimates before any job
+                                                                  of the strobe
+pair_valid and pair_*                   u_combiner, all MRCs      weighted pair with its channel, finger
+                                                                  and symbol, at most one per cycle
+inflight[3:0]                           u_combiner, all MRCs      a pair of channel c is inside
+push, push_word[15:0]                   each MRC, u_outq          one soft-symbol transfer
+fifo_free[2:0]                          u_outq, each MRC          free FIFO entries, 0 to 4
+ctrl_td_mode, filter_alpha              u_regs, units             active values, updated at the end of
+                                                                  t1 of the next strobe
+lc_mask[41:0], ch_cfg                   u_regs, units             as ctrl_td_mode
+ch_restart[3:0]                         u_regs, fingers, MRCs     high in t2 of the strobe that applies
+                                                                  a CH_CFG write with enable = 1
+======================================  ========================  ======================================
+
+=====================
+4. Number formats
+=====================
+
+The word lengths follow the fixed-point study in "Reducing dynamic power consumption
+in next generation DS-CDMA mobile communication receivers" (Chandrasekhar,
+Livingston and Cavallaro, section 4.2). Each narrowing rounds half up and then
+saturates, and the model is bit-exact with the RTL. The two operators are defined as
+follows::
+
+    rnd_s(x) = floor((x + 2^(s-1)) / 2^s)    for s > 0,   rnd_0(x) = x
+    sat_N(x) = x clamped to [-2^(N-1), 2^(N-1) - 1]
+
+A narrowing to N bits with shift s is sat_N(rnd_s(x)), in that order. The formats of
+the data path are listed below.
+
+==================================  ============  ===========================================
+Signal                              Bits          Origin
+==================================  ============  ===========================================
+Input samples                       8             two's complement, from the front end
+Descrambled chip                    9             sat_9 of the sum of two products
+Pilot accumulators P, D, E, T       16 complex    128 terms, cannot overflow
+Data accumulators A, B              17 complex    up to 256 terms, cannot overflow
+Dumped pilot, early, late values    12            sat_12(rnd_4(x))
+Dumped data values                  12            sat_12(rnd_s(x)), s = m - 3
+Channel estimates                   12            filter update, section 7
+Weighted pair                       4 x 12        sat_12(rnd_11(x)) of full-precision sums
+Finger sum                          12 + FW       exact, no saturation needed
+Soft symbols                        8             sat_8(rnd_sh(x)), sh from CH_CFG
+Chip number                         15            modulo 32768
+Finger offset                       9             half chips, 0 to 510
+==================================  ============  ===========================================
+
+=====================
+5. Code generators
+=====================
+
+The code of chip k is three bits {lc, pnq, pni}. The generators follow the
+polynomials of the Physical Layer Standard for cdma2000 Spread Spectrum Systems, and
+they advance once per strobe. The state bit [0] is the newest. The table gives the
+three generators.
+
+===========  ===========  ===========  ==============================================
+Generator    State        Reset        Output and update at strobe k
+===========  ===========  ===========  ==============================================
+Short PN I   SI, 15 bits  15'h4000     pni = SI[1]^SI[5]^SI[6]^SI[7]^SI[9]^SI[14],
+                                       then SI <= {SI[13:0], pni}
+Short PN Q   SQ, 15 bits  15'h4000     pnq = SQ[2]^SQ[3]^SQ[4]^SQ[8]^SQ[9]^SQ[10]^
+                                       SQ[11]^SQ[14], then SQ <= {SQ[13:0], pnq}
+Long code    LS, 42 bits  42'h1        lc = parity(LS & MASK), then
+                                       LS <= {LS[40:0], fb}
+===========  ===========  ===========  ==============================================
+
+At chip 32767 both short generators give 0 and hold their state. This is the extra
+zero of the standard, which makes the period 32768 chips with 16384 ones. Chip 0 gives
+pni = pnq = 1, chip 32752 gives 1 on both, and chips 32753 to 32767 are the 15-zero
+run. The long-code feedback fb is the XOR of the LS bits 6, 8, 10, 14, 15, 16, 19, 20,
+22, 23, 24, 25, 31, 34, 35, 36, 38, 39, 40 and 41. MASK is {LC_MASK_HI[9:0],
+LC_MASK_LO[31:0]} as in force at the strobe.
+
+The history holds hist[j] = code(k - j) for j = 0 to 255 once strobe k is processed.
+It is all zero after reset, which gives a chip before chip 0 the code {0, 0, 0}. A finger at
+code delay d reads hist[d] at strobe k. The read for strobe k happens in t1 while
+chip k is pushed. A delay of 0 therefore takes the new code, and a larger d takes the
+old hist[d - 1].
+
+=============
+6. Finger
+=============
+
+6.1 Samples and descrambling
+----------------------------
+
+The sample window at strobe k holds cur0 and cur1 (sample0 and sample1 of this strobe)
+and prev0 and prev1 (those of the previous strobe, 0 after reset). The 9-bit offset o
+of a finger (0 to 510 half chips) selects its code delay and its three samples, as the
+table shows.
+
+========  =================  ========  ========  ========
+Offset o  Code delay d       On-time   Early     Late
+========  =================  ========  ========  ========
+even      o >> 1             cur0      prev1     cur1
+odd       (o + 1) >> 1       prev1     prev0     cur0
+========  =================  ========  ========  ========
+
+Both forms reach at most 255 chips back, the depth of the history, and 511 is not a
+valid offset. With ci = 1 - 2*pni and cq = 1 - 2*pnq of code(n), each complex sample
+x = (xi, xq) is descrambled to::
+
+    yi = sat_9(xi*ci + xq*cq)
+    yq = sat_9(xq*ci - xi*cq)
+
+This gives y_on, y_e and y_l from the on-time, early and late samples.
+
+6.2 Despreading and accumulation
+--------------------------------
+
+The Walsh chip of row r at position j is w(r, j) = 1 - 2*parity(r & j). The pilot set
+has a period of 128 chips with j = n mod 128, and accumulates::
+
+    P += y_on          common pilot
+    D += w(16, j)*y_on diversity pilot
+    E += y_e           early
+    T += y_l           late
+
+Data channel c (0 to 3) uses L = 2^m chips with m = 3 to 8, an index i < L/2 and
+j = n mod L. Its codes are rows i and i + L/2 of the Hadamard matrix of size L::
+
+    A_c += w(i, j)*y_on
+    B_c += w(i + L/2, j)*y_on
+
+The accumulators are complex, 16 bits for the pilot set and 17 bits for data.
+
+6.3 Run rules
+-------------
+
+The pilot set and each data channel have one run flag each. The flags follow the rules
+below.
+
+* At a strobe with j = 0 for the set, the set starts if the finger is enabled (and,
+  for a data channel, the channel is enabled). The accumulator is loaded with the term
+  of this chip, run is set, and a data channel captures its symbol start S = n and
+  lcs, the lc bit of code(n). Otherwise run is cleared.
+* At other strobes a running set accumulates.
+* At a strobe with j = period - 1 and run = 1, the set has run the whole period. It
+  dumps (section 6.4) and stays running, because the next chip starts the next period.
+* run is cleared, and the partial sums are discarded, when the finger is disabled,
+  when the offset in use changes its code delay, and, for a data channel, when the
+  channel is restarted. These events are applied at strobes as the td_rake Interface
+  Specification, section 8, states.
+
+6.4 Dumps
+---------
+
+A pilot dump at j = 127 gives p0 from P and p1 from D, each component as
+sat_12(rnd_4(x)). E and T are narrowed the same way into the F_EARLY and F_LATE status
+registers. A data dump of channel c at j = L - 1 uses the shift s = m - 3 and gives::
+
+    a = sat_12(rnd_s(A)),  b = sat_12(rnd_s(B))        per component
+    a = sat_12(-a),        b = sat_12(-b)              only if lcs = 1
+
+The pair (a, b) and its symbol start S go to the combiner as one job. A finger can dump
+its pilot set and all four channels on one strobe. One rounding unit per finger serves
+all of its dumps, which have until the next strobe. Channel 0 must be rounded first,
+then 1, 2 and 3, then the pilot set, so that the combiner is not delayed.
+
+6.5 State seen by the MRCs
+--------------------------
+
+For each data channel the finger exports run_c and pos_c. pos_c is the start chip of
+the earliest symbol that the finger has not dumped yet. It equals S while the channel
+accumulates and becomes S + L (mod 32768) with the dump on chip S + L - 1. Both change
+only at strobes and are stable between them.
+
+pending_c is set in t4 of a dump, in the same cycle in which pos_c moves past S, and is
+cleared when the combiner acknowledges the job. An MRC must never see pos_c advanced
+without the pending flag, or it could close a sum without that pair.
+
+===================
+7. Pilot filter
+===================
+
+The filter keeps two complex 12-bit estimates per finger, h1 = est[f][0] for antenna 0
+(updated from p0) and h2 = est[f][1] for antenna 1 (updated from p1). A pilot job updates both with
+alpha = FILTER_ALPHA[7:0], an unsigned fraction alpha/256. Per component::
+
+    dlt = p_t - h                       13 bits
+    h  <= sat_12(h + rnd_8(alpha*dlt))
+
+One real multiplier serves the four components within the 4-cycle slot of the job.
+The estimates are 0 after core reset. Both estimates of finger f are cleared when
+F_ENABLE of that finger is written from 0 to 1, at the next strobe and before any job
+of that strobe.
+
+================
+8. Combiner
+================
+
+Each finger dump strobe produces, per finger, its data jobs in channel order 0 to 3
+and then its pilot job. Jobs are served oldest strobe first, and by finger index within
+one strobe. A job starts at most every 4 cycles (one slot), for data and pilot jobs
+alike. A data job reads h1 and h2 of its finger at the start of its slot. The pilot
+job of the finger follows its data jobs of the same strobe. A pair is therefore
+weighted with the estimates in force before the update of its dump strobe. The result
+therefore does not depend on how jobs of different fingers interleave.
+
+CTRL.TD_MODE selects OTD (0) or STS (1). With a = (ar, ai), b = (br, bi) and
+h = (hr, hi), the two products and the outputs are::
+
+    conj(h)*z = (hr*zr + hi*zi,  hr*zi - hi*zr)
+    h*conj(z) = (hr*zr + hi*zi,  hi*zr - hr*zi)
+
+    OTD   u = conj(h1)*a                 v = conj(h2)*b
+    STS   u = conj(h1)*a + h2*conj(b)    v = conj(h2)*a - h1*conj(b)
+
+Each of u.re, u.im, v.re and v.im is taken as sat_12(rnd_11(x)) of the full-precision
+sum. The weighted pair word holds u.re in [11:0], u.im in [23:12], v.re in [35:24] and
+v.im in [47:36]. One complex multiplier serves both modes in the 4-cycle slot, because
+OTD takes two complex products per pair and STS four. The multiplier operand registers
+load only in cycles with a job, and its inputs hold still otherwise.
+
+========================
+9. Deskew and MRC
+========================
+
+9.1 Storage
+-----------
+
+Each data channel has one rake_mrc and one SRAM of 256 words of 48 bits. A pair of
+finger f with symbol start S is stored at address {(S / L) mod SLOTS, f}, with f in FW
+bits. The MRC keeps written[SLOTS][FINGERS] flops, a close pointer P (the start chip of
+the next symbol to sum, 15 bits, a multiple of L), the summer and the PAIR_DROP
+counter. After core reset P = 0 and no bit is written.
+
+Chip distances are taken modulo the chip count, dist(a, b) = (a - b) mod 32768. A
+symbol start x is before P if dist(P, x) lies in [1, 16384), and at or after P
+otherwise.
+
+9.2 Pairs leaving the combiner
+------------------------------
+
+A pair (f, S) that leaves the combiner is handled by the first rule below that
+applies.
+
+#. If the summer is summing P and S = P, the pair is added directly to the running sum
+   and not written.
+#. If S is before P, the pair is dropped and counted, because its symbol is already
+   summed.
+#. If dist(S, P) >= SLOTS * L, the pair is dropped and counted, because it would
+   overwrite a slot that is not yet read.
+#. Otherwise the pair is written at its address and written[slot][f] is set.
+
+9.3 Closing a symbol
+--------------------
+
+The close pointer moves with M, the limit set by the fingers that run the channel. M is
+the pos_c of the running finger that is earliest relative to P, that is, the smallest
+dist(pos_c, P) among fingers at or after P. A running finger whose pos_c is before P
+gives M = P, which blocks. When no finger runs the channel,
+M = floor_L((k - 255) mod 32768), where k is the current chip number and floor_L rounds
+down to a multiple of L.
+
+The summer may start closing P when dist(M, P) lies in [L, 16384) and the FIFO of the
+channel has room for two more transfers, counting those of a sum in progress. Closing P
+takes these steps:
+
+#. Read every finger with written[slot(P)][f] = 1 and add its pair.
+#. Wait until no pair of the channel is pending, that is, until pending_c of every
+   finger and inflight[c] of the combiner are clear. A pending pair with S = P is added
+   directly as it leaves the combiner.
+#. If at least one pair was added, push two transfers to the channel FIFO, first u
+   and then v. A close with nothing added pushes nothing.
+#. Clear written[slot(P)][*] and advance P by L.
+
+At most one close is in progress per channel. The finger sums are 12 + FW bits wide and
+exact. Each component of a soft symbol is sat_8(rnd_sh(sum)) with sh =
+CH_CFG[c].shift. A restart of the channel clears all written bits and sets
+P = floor_L((k - 255) mod 32768).
+
+A closed slot never drops at the output. It waits in the SRAM until its FIFO has room,
+so long back-pressure shows as pairs dropped by rule 3, never as half a soft-symbol
+pair.
+
+9.4 Deskew window
+-----------------
+
+A pair is stored only while its symbol lies less than SLOTS * L chips after P. The
+code delays of the fingers that run a channel must therefore spread by less than
+(SLOTS - 1) * L chips, with one symbol kept for the close in progress. The table gives
+this limit against the full code-delay range of 255 chips.
+
+==============  ==========  =========================  ============================
+FINGERS         SLOTS       Spread limit at L = 8      Full 255-chip range held for
+==============  ==========  =========================  ============================
+6 to 8          32          248 chips                  L >= 16
+9 and 10        16          120 chips                  L >= 32
+==============  ==========  =========================  ============================
+
+The SRAM read data comes 5.26 ns after the clock at the slow corner. It goes straight
+into a capture register and is added in the next cycle. A write from the
+combiner has priority over a summer read, and the summer then waits one cycle.
+
+======================
+10. Output queue
+======================
+
+rake_outq holds one FIFO of four 16-bit transfers per channel. It serves the channels
+that hold data round robin, starting after the channel served last, and drives
+sym_valid, sym_channel and sym_data from registers. The two transfers of one symbol
+pair need not be adjacent at the port.
+
+======================
+11. Latency budget
+======================
+
+The latency is counted from the dump cycle t4 of the latest participating finger to the
+first cycle in which sym_valid is high for the first transfer of the symbol. The limit
+is 28 cycles without contention from other fingers. The worst case is the latest
+finger dumping all four channels on one strobe, because its fourth pair then waits
+three slots for the combiner. The stages of channel c are given below.
+
+==========================================================  =======  ================
+Stage                                                       Cycles   Ends in cycle
+==========================================================  =======  ================
+Rounding into the holding register, job order               2        t4 + 1
+Wait for the earlier channels of the same finger            4c       t4 + 1 + 4c
+Estimate fetch, multiply over the slot, rounding            7        t4 + 8 + 4c
+Direct add of the latest pair, rounding, saturation         2        t4 + 10 + 4c
+Output FIFO and port register                               2        t4 + 12 + 4c
+sym_valid high                                                       t4 + 13 + 4c
+==========================================================  =======  ================
+
+The latency of channel c is thus 13 + 4c cycles. Channel 3 takes 25 cycles, which
+leaves a margin of 3 cycles against the limit of 28.
+
+The stored pairs of the other fingers are read while the latest pair is in the
+combiner. The close starts in t4 + 1, when the MRC has seen pos_c advance, and reads
+up to FINGERS - 1 words, one per cycle. Each word is captured one cycle after its read
+and added in the next, so the last stored pair is added in cycle t4 + FINGERS + 1. For
+channel 0 this meets the latest pair in t4 + 9 at FINGERS = 8, and ends up to two
+cycles later at FINGERS = 10. Channel 0 then takes about 15 cycles, which is still
+below channel 3. The latency run of the testbench measures the largest value over
+all channels.
+
+The combiner takes one finger pair every 4 cycles, and this interval is the
+throughput goal (FIGURE pair_cycles at most 4).
+
+=========================================
+12. Timing budgets and binding paths
+=========================================
+
+Placed timing is taken at the slow corner with scan flops, clock gates, 5% OCV and
+0.2 ns setup uncertainty. Logic between registers should stay near 5.5 ns, because a
+scan flop adds about 0.18 ns to each path. The budgets of the paths expected to bind
+are derived below.
+
+======================================  ==========================================  =========
+Path                                    Derivation                                  Budget
+======================================  ==========================================  =========
+SRAM read to its capture register       7.142 - 0.2 - 5.26 * 1.05                   1.42 ns
+rx_valid to the sample gate enable      7.142 - 3.2 - 0.2                           3.74 ns
+Port registers to the sym_* outputs     7.142 - 2.9 - 0.2                           4.04 ns
+sym_ready to FIFO and port registers    7.142 - 2.9 - 0.2                           4.04 ns
+AXI pins to and from port registers     14.284 - 7.1 - 0.2                          6.98 ns
+Crossing between axi_clk and core_clk   7.142 - 0.2                                 6.94 ns
+Scan ports in shift                     20 - 5.0 - 0.2                              14.8 ns
+======================================  ==========================================  =========
+
+The capture registers are placed beside the SRAM pins, because the SRAM budget must
+cover the wire to them and their setup. The sample register and its gate sit in u_code
+just north of the port stretch, because the budget of the gate enable must also cover
+the wire from the south pins and the setup of the gate.
+
+The other binding paths are internal. The combiner multiply and add does not fit one
+cycle at the slow corner, so the 12 x 12 products are split by a register stage inside
+the 7-cycle combiner budget. The strobe and the clock-gate enables fan out to gates in
+all fingers, and each enable has a full cycle from its register to the gate. The
+sample, window and code buses cross the die from the south edge to the fingers, over
+up to about 1.8 mm of Manhattan distance (section 14), and each gets a register at its
+source and one at its destination.
+
+The SRAM inputs need delay cells for hold. The slow-corner Liberty gives 0.85 ns of
+hold on A_ADDR and 1.08 ns on A_DIN, against about 0.3 ns clock-to-output from a
+register beside the pins. About 500 delay cells are budgeted on the SRAM inputs, and
+the bit-mask pins are tied.
+
+=============================
+13. Clock gating and power
+=============================
+
+13.1 Gating structure
+---------------------
+
+The clock is gated at two levels. A unit gate near the clock root serves each finger,
+the combiner, the filter, each MRC, the output queue and the register banks. Its
+enable is computed one cycle early and registered beside the gate, and it may also be
+held open while the unit has work. Bank gates inside each unit then select the banks
+that load. An unassigned finger keeps its unit gate closed, except for register writes
+to it.
+
+The sample input register is the one exception to the registered enable. Samples come
+with no warning, so rx_valid enables its gate directly. rx_valid itself is registered
+without a gate. The combiner and filter multiplier operands load only with a job, so
+their inputs hold still otherwise. All gates pass the clock while scan_en is high.
+
+13.2 Power targets and loads
+----------------------------
+
+The power targets and the flop budgets are listed below. Power is standard-cell power,
+taken on the final netlist with extracted parasitics and the activity of the bench run
+named for each load.
+
+==================================================  ===================================
+Target                                              Limit
+==================================================  ===================================
+Flops behind clock gates                            at least 85%
+Ungated flops                                       at most 40 (core_clk), 12 (axi_clk)
+Idle power                                          at most 15% of full load
+Partial-load power                                  at most 40% of full load
+==================================================  ===================================
+
+The loads are defined in the next table.
+
+=========  =================================================================  =========
+Load       Definition                                                         Bench run
+=========  =================================================================  =========
+Full       every finger enabled at distinct offsets, all four channels at     workload
+           L = 8, STS, sym_ready always high
+Partial    two fingers, channel 0 alone at L = 8                              partial
+Idle       no finger enabled, strobes and both clocks running                 idle
+=========  =================================================================  =========
+
+A finger works about once in 114 cycles, so full load is itself light and idle power
+must be close to nothing. An ungated flop is clocked about 114 times as often as an
+accumulator bit, which loads once per strobe. The ungated count and the root-level
+gates are therefore measured from the first placement on.
+
+==================
+14. Floorplan
+==================
+
+14.1 Outline
+------------
+
+The outline is a 2:1 rectangle with its long edge south. Utilization is counted as
+standard-cell plus SRAM area over core area on the synthesized netlist, and starts at
+54%. The outline is computed from the library cell areas of the first synthesis at the
+chosen FINGERS and is frozen at RTL freeze. Until then it rests on the estimate
+below, and all figures in this section are estimates.
+
+The estimate takes the unit counts of section 3.1 (11,200 cells outside the fingers
+and 3,200 per finger), with 3,800 flops outside the fingers and 650 per finger. Each
+flop is counted as a scan flop of 63.5 um2 (sg13g2_sdfrbpq_1) and each other cell at
+about 10 um2. The four SRAMs take 4 x 596.48 x 118.78 = 283,400 um2. The derivation is
+given below for three finger counts.
+
+=========================================  ===========  ===========  ===========
+Quantity                                   FINGERS = 6  FINGERS = 7  FINGERS = 8
+=========================================  ===========  ===========  ===========
+Cells                                      30,400       33,600       36,800
+Flops                                      7,700        8,350        9,000
+Flop area at 63.5 um2 (um2)                488,950      530,225      571,500
+Other cell area at 10 um2 (um2)            227,000      252,500      278,000
+Standard-cell area (um2)                   715,950      782,725      849,500
+Standard-cell and SRAM area (um2)          999,350      1,066,125    1,132,900
+Core area at 54% (mm2)                     1.851        1.974        2.098
+Core width (um)                            1924         1987         2048
+Core height (um)                           962          994          1024
+=========================================  ===========  ===========  ===========
+
+The width is sqrt(2 * area) and the height half of it. The floorplan script snaps the
+outline to the row and site grid. The SRAMs take about 15% of the core at six fingers
+and 13.5% at eight.
+
+14.2 Placement
+--------------
+
+The four SRAMs (596.48 x 118.78 um, pins on one long edge) sit in the four corners,
+flush with the core edges, with their pins facing the core. Channels 0 and 1 are in the
+south-west and south-east corners with their pins north, and channels 2 and 3 in the
+north-west and north-east corners with their pins south. Each rake_mrc sits beside the
+pins of its SRAM.
+
+The port stretch is centered on the south edge between the two lower SRAMs, with the
+rx pins to the west and the sym pins to the east. The code unit and the output queue
+sit just north of it. The combiner and the pilot filter are in the die center. The
+fingers fill the band between, half to the west and half to the east, each as a compact
+region found by query. The AXI slave and u_regs sit at the middle of the west edge,
+beside their pins.
+
+The sizes that follow from this placement are listed below, from the outline estimate
+at six and at eight fingers.
+
+=============================================  ===========  ===========
+Quantity                                       FINGERS = 6  FINGERS = 8
+=============================================  ===========  ===========
+South edge between the lower SRAMs (um)        731          855
+West edge between the west SRAMs (um)          724          787
+Mean pitch of the 134 west-edge pins (um)      5.4          5.9
+Farthest finger from the port stretch (mm)     1.8          1.9
+=============================================  ===========  ===========
+
+The free edge lengths are W - 2 * 596.48 and H - 2 * 118.78. The farthest finger
+sits at a west or east corner of the finger band, W/2 + H - 118.78 away in Manhattan
+distance. The 56 pins of the south stretch need far less than its length. The pin
+order is given in the td_rake Integration Notes, section 3.
+
+14.3 Routing layers
+-------------------
+
+Signals route on Metal1 to Metal5. The power grid uses Metal1, Metal5 and TopMetal1,
+and TopMetal2 belongs to the modem.
+
+===================
+15. Power grid
+===================
+
+The grid has Metal1 rails along the rows, horizontal Metal5 straps and vertical
+TopMetal1 straps. The Metal5 straps also cross the Metal4 supply pins of the SRAMs
+(VDD!, VDDARRAY! and VSS!) and connect them. The TopMetal1 straps are the supply pins
+of the block. The block draws nothing on TopMetal2.
+
+Static IR drop must be at most 3% per rail at full-load activity. The drop is computed
+with the supply fed at the crossings of the TopMetal1 straps with the horizontal
+TopMetal2 straps of the modem, whose pitch the td_rake Integration Notes give in
+section 4.
+
+==============
+16. Test
+==============
+
+The design has eight scan chains of equal length within one flop, stitched by location
+after global placement. At the estimates of section 14, a chain holds about 960 flops
+at six fingers and about 1,125 at eight. Chain i runs from scan_in[i] to scan_out[i].
+The scan rules are listed below.
+
+* test_mode = 1 bypasses the reset synchronizers, and the reset inputs then reach the
+  flops directly. The synchronizer flops are not scanned, and no chain ends on the
+  first stage of a synchronizer.
+* scan_en opens all clock gates through the SCE pin of sg13g2_slgcp_1, and has its
+  own buffer tree.
+* A chain that passes between axi_clk and core_clk flops does so through a lockup
+  latch.
+* The SRAMs are not scanned. Their BIST inputs are tied inactive, A_DLY is tied to 1
+  and A_BM to all ones.
+
+At 50 MHz one chain load takes about 22.5 us at eight fingers.
+
+==================
+17. Sign-off
+==================
+
+Sign-off runs at the one level td_rake, with the configuration signoff/td_rake.toml,
+which includes the locked limits signoff/td_rake.limits.toml. The block has no
+partition, no hierarchical timing and no split of the IR-drop budget inside it. The
+limits hold the items below.
+
+====================================  ================================================
+Item                                  Value
+====================================  ================================================
+Modes                                 func and shift, each clock and port budget with
+                                      its mode
+Cell count setting                    60,000
+Static IR drop                        3% per rail
+Top signal layer                      Metal5
+Top supply layer                      TopMetal1
+bench_pair_cycles                     at most 4.0, from FIGURE pair_cycles of the
+                                      workload run
+bench_latency_cycles                  at most 28, from FIGURE latency_cycles of the
+                                      latency run
+====================================  ================================================
+
+The definitions of both figures are given in the td_rake Interface Specification,
+section 12. The targets that the sign-off command does not measure are covered by
+project scripts, listed below.
+
+====================================  ==================================================
+Target                                Check
+====================================  ==================================================
+Floorplan and scan targets            floorplan check on the placed design (utilization,
+                                      keep-outs, pin sides, macro orientation, routing
+                                      layers, chains)
+Clock-gating share, ungated flops     clock-gating report on the netlist
+Idle and partial power ratios         power of the three bench runs (section 13)
+Clock skew and insertion delay        report after the clock tree
+Scan chains shift end to end          scan shift simulation through all chains
+No control output unknown             short four-state simulation after reset
+====================================  ==================================================
+
+Until sign-off passes, each miss stands in signoff/pending with its figure.
+
+======================
+18. Finger count
+======================
+
+FINGERS is set once, after the first synthesis, to the value from 6 to 10 whose
+estimated placed cell count comes nearest 30,000. The count includes synthesis, scan
+insertion, hold cells and placement growth. By the estimate of section 3.1 this is six
+fingers (30,400 cells before growth), but the first synthesis decides. No unit is
+reduced for a trial.
+
+The finger count sets FW and SLOTS (section 1.1), the finger-sum width, the deskew
+window (section 9.4), the read time of the stored pairs (section 11), the outline
+(section 14), the chain length (section 16) and the ID register. Each is derived again
+for the value chosen, and the choice is recorded with its figures in runs/.
