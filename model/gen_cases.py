@@ -1,0 +1,632 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py  Testbench stimulus and expected output from the model
+# ============================================================================
+import argparse
+import itertools
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rake_model import OTD, STS, RakeModel, code_sequence  # noqa: E402
+from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
+
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_CHIP = 0x03
+OP_READY = 0x04
+OP_IDLE = 0x05
+
+# Estimate of one AXI access in core cycles, used for the cycle count only
+AXI_CYCLES = 20
+END_IDLE = 2000
+
+# Registers that hold the last write, so a read of them needs no wait
+CONFIG_ADDRESSES = {0x000, 0x004, 0x008, 0x00C, 0x010, 0x020, 0x024, 0x028, 0x02C}
+
+CTRL = 0x004
+ALPHA = 0x008
+MASK_LOW = 0x00C
+MASK_HIGH = 0x010
+CHIP_COUNT = 0x014
+PHASE_ERR = 0x018
+
+
+def ch_cfg(channel):
+    return 0x020 + 4 * channel
+
+
+def mrc_status(channel):
+    return 0x040 + 4 * channel
+
+
+def f_enable(finger):
+    return 0x100 + 0x20 * finger
+
+
+def f_offset(finger):
+    return 0x104 + 0x20 * finger
+
+
+def f_status(finger):
+    return 0x108 + 0x20 * finger
+
+
+def f_early(finger):
+    return 0x10C + 0x20 * finger
+
+
+def f_late(finger):
+    return 0x110 + 0x20 * finger
+
+
+def est(finger, antenna):
+    return 0x600 + 8 * finger + 4 * antenna
+
+
+def config_word(length, index, shift, enable=1):
+    return enable | ((length.bit_length() - 4) << 1) | (index << 4) | (shift << 12)
+
+
+def nominal_gaps():
+    return itertools.cycle((114, 114, 113))
+
+
+# ============================================================================
+# Stimulus builder
+# ============================================================================
+
+class Builder:
+    """Drives the model and records the same commands for the testbench."""
+
+    def __init__(self, fingers, samples):
+        self.model = RakeModel(fingers)
+        self.samples = samples
+        self.words = []
+        self.ordinal = 0
+        self.gap = None
+        self.since = 0
+        self.axi = 0
+        self.cycles = 0
+        self.phase_slip = set()
+
+    def _axi_guard(self, settle):
+        # Accesses start after the strobe's own updates, status reads after its jobs
+        if self.gap is None:
+            return
+        needed = 16
+        if settle:
+            needed = max(needed, self.model.settle_cycles() + 16)
+        if self.since < needed:
+            self.idle(needed - self.since)
+
+    def write(self, address, data):
+        settle = address == PHASE_ERR or 0x040 <= address <= 0x04C
+        self._axi_guard(settle)
+        response = self.model.write(address, data)
+        self.words.append((OP_WRITE << 56) | (response << 48) | (address << 32) | data)
+        self.axi += AXI_CYCLES
+
+    def read(self, address):
+        self._axi_guard(address not in CONFIG_ADDRESSES)
+        value = self.model.read(address)
+        self.words.append((OP_READ << 56) | (address << 32) | value)
+        self.axi += AXI_CYCLES
+        return value
+
+    def idle(self, cycles):
+        self.model.idle(cycles)
+        self.words.append((OP_IDLE << 56) | cycles)
+        self.since += cycles
+
+    def ready(self, level):
+        if not self.words or self.words[-1] >> 56 != OP_CHIP:
+            raise ValueError("READY must follow a CHIP")
+        self.model.set_ready(level)
+        self.words.append((OP_READY << 56) | level)
+
+    def chip(self, gap=64):
+        if self.gap is None:
+            elapsed = None
+            self.cycles += self.since + self.axi
+        else:
+            elapsed = max(self.gap, self.since)
+            self.cycles += max(self.gap, self.since + self.axi)
+        sample = self.samples[self.ordinal]
+        phase = self.ordinal % 8
+        if self.ordinal in self.phase_slip:
+            phase = (phase + 3) % 8
+        self.model.strobe(sample, phase, elapsed)
+        word = (OP_CHIP << 56) | (gap << 40) | (phase << 32)
+        for position, value in enumerate(sample):
+            word |= (value & 0xFF) << (8 * position)
+        self.words.append(word)
+        self.ordinal += 1
+        self.gap = gap
+        self.since = 0
+        self.axi = 0
+
+    def chips(self, count, gaps=None):
+        gaps = gaps or itertools.repeat(64)
+        for _ in range(count):
+            self.chip(next(gaps))
+
+    def finish(self):
+        self.model.settle_cycles()
+        self.words.append(OP_END << 56)
+        self.cycles += max(self.gap or 0, self.since + self.axi) + END_IDLE
+
+
+def program(builder, mask, alpha, mode, configs, offsets):
+    builder.write(MASK_LOW, mask & 0xFFFFFFFF)
+    builder.write(MASK_HIGH, mask >> 32)
+    builder.write(ALPHA, alpha)
+    builder.write(CTRL, mode)
+    for channel, config in enumerate(configs):
+        builder.write(ch_cfg(channel), config)
+    for finger, offset in enumerate(offsets):
+        builder.write(f_offset(finger), offset)
+
+
+def enable(builder, fingers, value=1):
+    for finger in fingers:
+        builder.write(f_enable(finger), value)
+
+
+def enable_latest_first(builder, offsets, gaps=None, period=8):
+    """Enable the finger with the largest code delay one period before the rest.
+
+    Fingers enabled together start their symbols within one period, and the
+    close pointer follows the first one that runs, so the later fingers'
+    first symbols would be dropped as already summed.
+    """
+    delays = [(offset + 1) >> 1 for offset in offsets]
+    latest = delays.index(max(delays))
+    enable(builder, [latest])
+    builder.chips(period, gaps)
+    enable(builder, [finger for finger in range(len(offsets)) if finger != latest])
+
+
+def warm_up(builder, offsets):
+    """Strobes with every finger off until the history covers the largest delay."""
+    largest = max((offset + 1) >> 1 for offset in offsets)
+    builder.chips((largest + 32 + 7) // 8 * 8)
+
+
+def random_paths(offsets, seed, magnitude=40):
+    rng = random.Random(seed)
+    paths = []
+    for offset in offsets:
+        gains = [(rng.randint(-magnitude, magnitude), rng.randint(-magnitude, magnitude))
+                 for _ in range(2)]
+        paths.append(Path(offset, gains[0], gains[1]))
+    return paths
+
+
+def link_samples(count, mask_at, channels, mode_at, paths, seed, pilot=30, noise=1.5):
+    codes = code_sequence(count, mask_at)
+    link = ForwardLink(codes, channels, pilot=pilot, mode_at=mode_at, seed=seed)
+    return link.receive(paths, count, noise=noise, seed=seed + 1)
+
+
+FOUR_CHANNELS = [DataChannel(8, 1, 12), DataChannel(8, 2, 12), DataChannel(8, 3, 12),
+                 DataChannel(8, 0, 12)]
+
+
+def four_configs(shift):
+    return [config_word(channel.length, channel.index, shift) for channel in FOUR_CHANNELS]
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def run_workload(fingers):
+    # Full load from the first strobe, for the power activity. Every code delay
+    # is below 128 chips, so each pilot period starts at transmit chip 0 on a
+    # clean history. Data symbols begun on the cleared history are weighted
+    # with zero estimates. Channel 3 takes Walsh index 0, the pilot's code.
+    offsets = [23, 24, 61, 98, 137, 170, 206, 249, 120, 81][:fingers]
+    mask = 0x2C3A5F0E1D7
+    samples = link_samples(700, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
+                           random_paths(offsets[1:], 11), seed=12)
+    builder = Builder(fingers, samples)
+    program(builder, mask, 0xC0, STS, four_configs(1), offsets)
+    gaps = nominal_gaps()
+    enable_latest_first(builder, offsets, gaps)
+    builder.chips(492, gaps)
+    return builder, None
+
+
+def run_latency(fingers):
+    delays = [5, 13, 20, 30, 37, 44, 52, 59, 66][:fingers - 1] + [87]
+    offsets = [2 * delay - (index % 2) for index, delay in enumerate(delays)]
+    latest = fingers - 1
+    mask = 0x1F0C3A96E55
+    samples = link_samples(600, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
+                           random_paths(offsets, 21), seed=22)
+    builder = Builder(fingers, samples)
+    program(builder, mask, 0xC0, STS, four_configs(0), offsets)
+    warm_up(builder, offsets)
+    enable_latest_first(builder, offsets)
+    first_marked = builder.ordinal + 3 * 8 + max(delays)
+    builder.chips(300, itertools.repeat(80))
+
+    def marked(transfer):
+        if not (transfer.first and transfer.direct and transfer.latest_finger == latest
+                and transfer.dump_strobe >= first_marked):
+            return False
+        dumping, contended = builder.model.dump_log[transfer.dump_strobe]
+        if dumping != [latest] or contended:
+            raise AssertionError(f"latency dump at {transfer.dump_strobe} is contended")
+        return True
+    return builder, marked
+
+
+def run_partial(fingers):
+    # Started from the first strobe like the full load
+    offsets = [40, 91]
+    mask = 0x0A5C3E1F246
+    channels = [FOUR_CHANNELS[0], None, None, None]
+    samples = link_samples(700, lambda chip: mask, channels, lambda chip: STS,
+                           random_paths(offsets, 31, 80), seed=32)
+    builder = Builder(fingers, samples)
+    configs = [config_word(8, 1, 0), 0, 0, 0]
+    program(builder, mask, 0xC0, STS, configs, offsets)
+    gaps = nominal_gaps()
+    enable_latest_first(builder, offsets, gaps)
+    builder.chips(492, gaps)
+    return builder, None
+
+
+def run_idle(fingers):
+    # All four channels are enabled, as a modem leaves them between calls
+    mask = 0x3B1E2D4C596
+    samples = link_samples(320, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
+                           random_paths([30, 75], 41, 80), seed=42)
+    builder = Builder(fingers, samples)
+
+    # Reset values and the register map
+    for address in (0x000, CTRL, ALPHA, MASK_LOW, MASK_HIGH, CHIP_COUNT, PHASE_ERR, 0x01C):
+        builder.read(address)
+    for channel in range(4):
+        builder.read(ch_cfg(channel))
+        builder.read(mrc_status(channel))
+    for finger in range(fingers):
+        for address in (f_enable(finger), f_offset(finger), f_status(finger),
+                        f_early(finger), f_late(finger), est(finger, 0), est(finger, 1)):
+            builder.read(address)
+    builder.read(f_enable(fingers))
+    builder.read(0x7FC)
+    builder.read(0xFFC)
+
+    builder.write(0x000, 0xFFFFFFFF)
+    builder.write(CHIP_COUNT, 0xFFFFFFFF)
+    builder.write(0x01C, 0xFFFFFFFF)
+    builder.write(MASK_HIGH, 0xFFFFFFFF)
+    builder.write(ch_cfg(3), 0xFFFFFFFF)
+    builder.write(f_offset(0), 0xFFFFFFFF)
+    builder.write(f_offset(1), 0xFFFFFE00 | 300)
+    for address in (0x000, CHIP_COUNT, MASK_HIGH, ch_cfg(3), f_offset(0), f_offset(1)):
+        builder.read(address)
+
+    program(builder, mask, 0x40, STS, four_configs(0), [0] * fingers)
+    builder.chips(300, nominal_gaps())
+    for address in (CHIP_COUNT, PHASE_ERR, f_status(0), f_status(1)):
+        builder.read(address)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    return builder, None
+
+
+def run_otd_lengths(fingers):
+    # Fingers run from chip 0: the finger at code delay 255 starts its 256-chip
+    # symbols exactly at transmit chip 0, and the shorter symbols that it starts
+    # on the cleared history are dropped and counted, which MRC_STATUS shows.
+    offsets = [0, 1, 7, 509, 510]
+    mask = 0x15A3C7E9B24
+    channels = [DataChannel(8, 1, 5), DataChannel(32, 3, 5), DataChannel(128, 6, 5),
+                DataChannel(256, 7, 5)]
+    paths = [Path(0, (70, -20), (30, 40)), Path(7, (-40, 50), (55, 10)),
+             Path(509, (30, 60), (-50, -35))]
+    samples = link_samples(800, lambda chip: mask, channels, lambda chip: OTD, paths,
+                           seed=52)
+    builder = Builder(fingers, samples)
+    builder.phase_slip = {100, 101, 102, 103, 104}
+    configs = [config_word(8, 1, 0), config_word(32, 3, 1), config_word(128, 6, 2),
+               config_word(256, 7, 3)]
+    program(builder, mask, 0xE0, OTD, configs, offsets)
+    enable(builder, range(len(offsets)))
+    builder.chips(110)
+
+    builder.read(CHIP_COUNT)
+    builder.read(PHASE_ERR)
+    builder.write(PHASE_ERR, 0)
+    builder.read(PHASE_ERR)
+    builder.chips(190)
+
+    # Offset 511 is refused, and an enabled finger's change waits for its period end
+    builder.write(f_offset(0), 511)
+    builder.read(f_offset(0))
+    builder.read(f_status(0))
+    builder.write(f_offset(2), 8)
+    builder.read(f_offset(2))
+    builder.read(f_status(2))
+    builder.chips(100)
+
+    for finger in range(len(offsets)):
+        for address in (f_status(finger), f_early(finger), f_late(finger),
+                        est(finger, 0), est(finger, 1)):
+            builder.read(address)
+    builder.chips(120)
+
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    builder.chips(270)
+    for finger in (2, 3, 4):
+        for address in (f_status(finger), f_early(finger), f_late(finger)):
+            builder.read(address)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    return builder, None
+
+
+def run_reassign(fingers):
+    window = (256 >> (3 if fingers <= 8 else 4)) * 8
+    spread = 194 if window == 256 else 100
+    latest_delay = 51 + spread
+    latest_offset = 2 * latest_delay
+    late_move = 180
+    offsets = [20, 41, 60, 101, 31, latest_offset]
+    mask = 0x2E47B1C3D09
+    path_offsets = [20, 41, 60, 101, 31, latest_offset, 70, 10, late_move]
+    samples = link_samples(900, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
+                           random_paths(path_offsets, 61), seed=62)
+    builder = Builder(fingers, samples)
+    program(builder, mask, 0xC0, STS, four_configs(0), offsets)
+    warm_up(builder, offsets)
+    enable_latest_first(builder, offsets[:4])
+    builder.chips(64)
+
+    # Earlier than the latest, then later than the latest
+    enable(builder, [4])
+    builder.chips(36)
+    enable(builder, [5])
+    builder.chips(40)
+    enable(builder, [1], 0)
+    builder.chips(10)
+
+    # One half-chip steps, with and without a change of code delay
+    builder.write(f_offset(2), 61)
+    builder.write(f_offset(3), 102)
+    builder.write(f_offset(0), 19)
+    builder.write(f_offset(4), 30)
+    builder.read(f_status(2))
+    builder.chips(140)
+    for finger in (0, 2, 3, 4):
+        builder.read(f_status(finger))
+    builder.chips(40)
+
+    # Remove the latest finger while its symbols wait in the deskew memory
+    enable(builder, [5], 0)
+    builder.chips(1)
+    builder.idle(1200)
+    builder.chips(10)
+    builder.write(f_offset(1), 70)
+    enable(builder, [1])
+    builder.chips(10)
+
+    # Move the latest finger earlier and an early one later than the latest
+    builder.write(f_offset(3), 10)
+    builder.write(f_offset(0), late_move)
+    builder.chips(170)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    for finger in range(6):
+        builder.read(f_status(finger))
+    for finger in (1, 2):
+        builder.read(est(finger, 0))
+        builder.read(est(finger, 1))
+    return builder, None
+
+
+def run_backpressure(fingers):
+    offsets = [14, 57, 100, 171]
+    mask = 0x33C5A1E7F08
+    samples = link_samples(820, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
+                           random_paths(offsets + [0, 510], 71), seed=72)
+    builder = Builder(fingers, samples)
+    program(builder, mask, 0xC0, STS, four_configs(0), offsets)
+    warm_up(builder, offsets)
+    enable_latest_first(builder, offsets)
+    builder.chips(40)
+
+    builder.chip()
+    builder.ready(0)
+    builder.chips(299)
+    builder.chip()
+    builder.ready(1)
+    builder.idle(3000)
+    builder.chips(40)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+        builder.write(mrc_status(channel), 0)
+        builder.read(mrc_status(channel))
+
+    # Widest spread of code delays, reached by moving the latest finger later
+    builder.write(f_offset(0), 0)
+    builder.write(f_offset(3), 510)
+    builder.chips(300)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    for finger in (0, 3):
+        builder.read(f_status(finger))
+    return builder, None
+
+
+def run_saturation(fingers):
+    # The finger at code delay 150 integrates 128 chips of -128 samples on the
+    # cleared history, so its first pilot dump is -2048 exactly.
+    offsets = [300, 4, 9]
+    mask = 0x3FFFFFFFFFF
+    # Walsh index 0 on channel 0 shares the pilot's code and gives the largest
+    # combiner products. These stay below the clamp, because an estimate and a
+    # dumped value each reach at most 2048 in magnitude, so here the descrambler
+    # and the soft symbols saturate.
+    channels = [DataChannel(8, 0, 40), DataChannel(16, 3, 40), DataChannel(8, 2, 40),
+                DataChannel(32, 5, 40)]
+    paths = [Path(4, (127, 0), (0, 127)), Path(9, (90, 90), (-90, 90)),
+             Path(21, (-100, 60), (60, 100))]
+    switch = 350
+
+    def mode_at(chip):
+        return OTD if chip < switch - 10 else STS
+    samples = link_samples(620, lambda chip: mask, channels, mode_at, paths, seed=82,
+                           pilot=100, noise=0.0)
+    samples[:150] = [(-128, -128, -128, -128)] * 150
+    samples[150:160] = [(127, -128, -128, 127), (-128, 127, 127, -128)] * 5
+    builder = Builder(fingers, samples)
+    configs = [config_word(8, 0, 0), config_word(16, 3, 0), config_word(8, 2, 0),
+               config_word(32, 5, 0)]
+    program(builder, mask, 0xFF, OTD, configs, offsets)
+    enable(builder, range(3))
+    builder.chips(152)
+
+    for address in (f_early(0), f_late(0), est(0, 0), est(0, 1), f_status(0)):
+        builder.read(address)
+    enable(builder, [0], 0)
+    builder.chip()
+    builder.idle(600)
+    builder.write(f_offset(0), 21)
+    enable(builder, [0])
+    builder.chips(switch - 153)
+
+    builder.write(CTRL, STS)
+    builder.chips(270)
+    for finger in range(3):
+        for address in (f_early(finger), f_late(finger), est(finger, 0), est(finger, 1)):
+            builder.read(address)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    return builder, None
+
+
+def run_collide(fingers):
+    extra = [77, 130, 200, 251][:fingers - 6]
+    offsets = [3, 4, 40, 40, 40, 40] + extra
+    first_mask = 0x1D2C3B4A596
+    second_mask = 0x2A1B3C4D5E6
+    switch = 330
+
+    def mask_at(chip):
+        return first_mask if chip < switch else second_mask
+    samples = link_samples(600, mask_at, FOUR_CHANNELS, lambda chip: STS,
+                           random_paths([4, 40] + extra, 91), seed=92)
+    builder = Builder(fingers, samples)
+    program(builder, first_mask, 0xA0, STS, four_configs(0), offsets)
+    warm_up(builder, offsets)
+    enable_latest_first(builder, offsets)
+    builder.chips(switch - builder.ordinal - 1)
+
+    # Both mask words apply together at the next strobe
+    builder.chip()
+    builder.write(MASK_LOW, second_mask & 0xFFFFFFFF)
+    builder.write(MASK_HIGH, second_mask >> 32)
+    builder.chips(140)
+    for finger in range(6):
+        for address in (est(finger, 0), est(finger, 1), f_early(finger), f_late(finger)):
+            builder.read(address)
+    builder.chips(130)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    for finger in (2, 5):
+        builder.read(est(finger, 0))
+        builder.read(est(finger, 1))
+    return builder, None
+
+
+RUNS = {
+    "partial": run_partial,
+    "latency": run_latency,
+    "workload": run_workload,
+    "idle": run_idle,
+    "otd_lengths": run_otd_lengths,
+    "reassign": run_reassign,
+    "backpressure": run_backpressure,
+    "saturation": run_saturation,
+    "collide": run_collide,
+}
+
+
+# ============================================================================
+# Output files
+# ============================================================================
+
+def expect_words(builder, marked):
+    words = []
+    for transfer in builder.model.transfers:
+        word = transfer.data | (transfer.channel << 16) | (int(transfer.first) << 20)
+        if marked and marked(transfer):
+            word |= 1 << 21
+        word |= transfer.dump_strobe << 32
+        words.append(word)
+    return words
+
+
+def write_hex(path, title, words):
+    with open(path, "w") as handle:
+        handle.write(f"// {title}\n")
+        for word in words:
+            handle.write(f"{word:016x}\n")
+
+
+def generate(name, fingers, directory):
+    builder, marked = RUNS[name](fingers)
+    builder.finish()
+    expected = expect_words(builder, marked)
+    folder = os.path.join(directory, name)
+    os.makedirs(folder, exist_ok=True)
+    origin = f"generated by model/gen_cases.py, run {name}, FINGERS {fingers}"
+    write_hex(os.path.join(folder, "stim.hex"), f"stim.hex {origin}", builder.words)
+    write_hex(os.path.join(folder, "expect.hex"), f"expect.hex {origin}", expected)
+    latency_marks = sum(1 for word in expected if word >> 21 & 1)
+    soft = [abs(((word >> shift) & 0xFF) - (((word >> shift) & 0x80) << 1))
+            for word in expected for shift in (0, 8)]
+    return {
+        "run": name,
+        "chips": builder.ordinal,
+        "commands": len(builder.words),
+        "transfers": len(expected),
+        "latency_marks": latency_marks,
+        "cycles": builder.cycles,
+        "drops": [combiner.drops for combiner in builder.model.combiners],
+        "rewrites": builder.model.rewrites,
+        "saturations": dict(builder.model.saturations),
+        "soft_mean": sum(soft) / len(soft) if soft else 0.0,
+    }
+
+
+def main():
+    here = os.path.dirname(os.path.abspath(__file__))
+    parser = argparse.ArgumentParser(description="Write tests/cases from the model")
+    parser.add_argument("--fingers", type=int, default=8)
+    parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
+    parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+
+    for name in arguments.runs:
+        summary = generate(name, arguments.fingers, arguments.out)
+        if not arguments.quiet:
+            print(f"{summary['run']:13s} chips {summary['chips']:4d}  commands "
+                  f"{summary['commands']:4d}  transfers {summary['transfers']:4d}  "
+                  f"marks {summary['latency_marks']:3d}  cycles {summary['cycles']:6d}  "
+                  f"drops {summary['drops']}  rewrites {summary['rewrites']}  "
+                  f"soft {summary['soft_mean']:5.1f}  saturations {summary['saturations']}")
+
+
+if __name__ == "__main__":
+    main()

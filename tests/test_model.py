@@ -1,0 +1,239 @@
+# ============================================================================
+# test_model.py  Checks of the reference model against known facts
+# ============================================================================
+import filecmp
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from rake_model import (OTD, STS, CodeGenerator, LONG_TAPS, RakeModel,  # noqa: E402
+                        code_sequence, narrow, rnd, sat, walsh)
+from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
+
+# Generator polynomials of the cdma2000 physical layer, as exponents
+SHORT_I_POLYNOMIAL = (15, 13, 9, 8, 7, 5, 0)
+SHORT_Q_POLYNOMIAL = (15, 12, 11, 10, 6, 5, 4, 3, 0)
+LONG_POLYNOMIAL = (42, 35, 33, 31, 27, 26, 25, 22, 21, 19, 18, 17, 16, 10, 7, 6, 5,
+                   3, 2, 1, 0)
+LONG_PERIOD_FACTORS = (3, 3, 7, 7, 43, 127, 337, 5419)
+
+
+# ============================================================================
+# Short PN sequences
+# ============================================================================
+
+@pytest.fixture(scope="module")
+def two_periods():
+    return code_sequence(2 * 32768)
+
+
+@pytest.mark.parametrize("bit", [0, 1])
+def test_short_pn_period_and_balance(two_periods, bit):
+    sequence = [(code >> bit) & 1 for code in two_periods]
+    assert sequence[:32768] == sequence[32768:]
+    assert sum(sequence[:32768]) == 16384
+    assert sequence[0] == 1
+    assert sequence[32752] == 1
+    assert sequence[32753:32768] == [0] * 15
+
+
+@pytest.mark.parametrize("bit, polynomial", [(0, SHORT_I_POLYNOMIAL), (1, SHORT_Q_POLYNOMIAL)])
+def test_short_pn_recurrence(two_periods, bit, polynomial):
+    sequence = [(code >> bit) & 1 for code in two_periods]
+    lags = [15 - exponent for exponent in polynomial[1:]]
+    for chip in range(15, 32767):
+        expected = 0
+        for lag in lags:
+            expected ^= sequence[chip - lag]
+        assert sequence[chip] == expected, chip
+
+
+# ============================================================================
+# Long code
+# ============================================================================
+
+def polynomial_mulmod(a, b, modulus, degree):
+    result = 0
+    while b:
+        if b & 1:
+            result ^= a
+        b >>= 1
+        a <<= 1
+        if a >> degree & 1:
+            a ^= modulus
+    return result
+
+
+def polynomial_power(exponent, modulus, degree):
+    result = 1
+    base = 2
+    while exponent:
+        if exponent & 1:
+            result = polynomial_mulmod(result, base, modulus, degree)
+        base = polynomial_mulmod(base, base, modulus, degree)
+        exponent >>= 1
+    return result
+
+
+def test_long_code_taps_match_polynomial():
+    lags = sorted(42 - exponent for exponent in LONG_POLYNOMIAL[1:])
+    assert lags == sorted(tap + 1 for tap in LONG_TAPS)
+
+
+def test_long_code_polynomial_is_primitive():
+    modulus = sum(1 << exponent for exponent in LONG_POLYNOMIAL)
+    period = (1 << 42) - 1
+    product = 1
+    for factor in LONG_PERIOD_FACTORS:
+        product *= factor
+    assert product == period
+    assert polynomial_power(period, modulus, 42) == 1
+    for factor in set(LONG_PERIOD_FACTORS):
+        assert polynomial_power(period // factor, modulus, 42) != 1
+
+
+def test_long_code_sequence_follows_recurrence():
+    generator = CodeGenerator()
+    bits = [generator.step(1 << 41) >> 2 for _ in range(4000)]
+    lags = [42 - exponent for exponent in LONG_POLYNOMIAL[1:]]
+    assert bits[:41] == [0] * 41 and bits[41] == 1
+    for chip in range(42, len(bits)):
+        expected = 0
+        for lag in lags:
+            expected ^= bits[chip - lag]
+        assert bits[chip] == expected
+
+
+def test_long_code_does_not_repeat_early():
+    generator = CodeGenerator()
+    start = generator.long_state
+    for _ in range(100000):
+        generator.step(0)
+        assert generator.long_state not in (start, 0)
+
+
+# ============================================================================
+# Rounding and saturation
+# ============================================================================
+
+@pytest.mark.parametrize("value, shift, expected", [
+    (5, 1, 3), (-5, 1, -2), (7, 2, 2), (-6, 2, -1), (-7, 2, -2), (6, 2, 2),
+    (1023, 11, 0), (1024, 11, 1), (-1024, 11, 0), (-1025, 11, -1), (-9, 0, -9),
+])
+def test_round_half_up(value, shift, expected):
+    assert rnd(value, shift) == expected
+
+
+@pytest.mark.parametrize("value, bits, expected", [
+    (256, 9, 255), (-256, 9, -256), (-257, 9, -256), (2048, 12, 2047), (-128, 8, -128),
+    (128, 8, 127), (0, 8, 0),
+])
+def test_saturate(value, bits, expected):
+    assert sat(value, bits) == expected
+
+
+@pytest.mark.parametrize("value, shift, bits, expected", [
+    (32760, 4, 12, 2047), (-32768, 4, 12, -2048), (-32760, 4, 12, -2047),
+    (4194304, 11, 12, 2047), (-4194304, 11, 12, -2048), (300, 1, 8, 127), (-257, 1, 8, -128),
+])
+def test_narrow_rounds_then_saturates(value, shift, bits, expected):
+    assert narrow(value, shift, bits) == expected
+
+
+def test_walsh_rows_orthogonal():
+    for length in (8, 32, 128):
+        for first in range(length):
+            for second in range(length):
+                total = sum(walsh(first, j) * walsh(second, j) for j in range(length))
+                assert total == (length if first == second else 0)
+
+
+# ============================================================================
+# Noiseless single path
+# ============================================================================
+
+def signed8(value):
+    return value - 256 if value & 0x80 else value
+
+
+@pytest.mark.parametrize("mode", [OTD, STS])
+@pytest.mark.parametrize("offset", [14, 27])
+def test_single_path_recovers_symbol_signs(mode, offset):
+    mask = 0x2A55A5A5A5A
+    chips = 900
+    channels = [DataChannel(8, 1, 20), DataChannel(32, 3, 20), None, None]
+    codes = code_sequence(chips, lambda chip: mask)
+    link = ForwardLink(codes, channels, pilot=40, mode_at=lambda chip: mode, seed=5)
+    samples = link.receive([Path(offset, (100, 30), (-40, 90))], chips)
+
+    model = RakeModel(8)
+    model.write(0x00C, mask & 0xFFFFFFFF)
+    model.write(0x010, mask >> 32)
+    model.write(0x008, 0xC0)
+    model.write(0x004, mode)
+    model.write(0x020, 0x0011)
+    model.write(0x024, 0x0035)
+    model.write(0x104, offset)
+    model.write(0x100, 1)
+    for chip, sample in enumerate(samples):
+        model.strobe(sample, chip % 8)
+    model.idle(0)
+
+    checked = 0
+    for transfer in model.transfers:
+        if transfer.dump_strobe < 400:
+            continue
+        length = channels[transfer.channel].length
+        first, second = link.symbols[transfer.channel][transfer.symbol // length]
+        symbol = first if transfer.first else second
+        soft = (signed8(transfer.data & 0xFF), signed8(transfer.data >> 8))
+        for part in range(2):
+            assert soft[part] != 0
+            assert (soft[part] > 0) == (symbol[part] > 0)
+        checked += 1
+    assert checked > 80
+
+
+# ============================================================================
+# Generated vectors
+# ============================================================================
+
+def test_cases_up_to_date(tmp_path):
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--quiet",
+                    "--out", str(tmp_path)], check=True)
+    committed = os.path.join(ROOT, "tests", "cases")
+    runs = sorted(os.listdir(tmp_path))
+    assert runs == sorted(os.listdir(committed))
+    for run in runs:
+        for name in ("stim.hex", "expect.hex"):
+            fresh = os.path.join(tmp_path, run, name)
+            stored = os.path.join(committed, run, name)
+            assert filecmp.cmp(fresh, stored, shallow=False), f"{run}/{name} is stale"
+
+
+def read_words(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if not line.startswith("//")]
+
+
+@pytest.mark.parametrize("run", sorted(os.listdir(os.path.join(ROOT, "tests", "cases"))))
+def test_expected_pairs_alternate(run):
+    words = read_words(os.path.join(ROOT, "tests", "cases", run, "expect.hex"))
+    for channel in range(4):
+        firsts = [word >> 20 & 1 for word in words if word >> 16 & 3 == channel]
+        assert firsts == [1, 0] * (len(firsts) // 2)
+
+
+def test_latency_marks_every_channel():
+    words = read_words(os.path.join(ROOT, "tests", "cases", "latency", "expect.hex"))
+    marked = [word for word in words if word >> 21 & 1]
+    assert {word >> 16 & 3 for word in marked} == {0, 1, 2, 3}
+    assert all(word >> 20 & 1 for word in marked)
+    for run in ("workload", "partial", "idle"):
+        other = read_words(os.path.join(ROOT, "tests", "cases", run, "expect.hex"))
+        assert not any(word >> 21 & 1 for word in other)
