@@ -147,6 +147,7 @@ class ChannelSet:
         self.start = 0
         self.long_sign = 0
         self.pos = 0
+        self.guard = False
 
 
 class Finger:
@@ -446,6 +447,7 @@ class RakeModel:
             self.ch_active[channel] = self.ch_cfg[channel]
             for finger in self.fingers:
                 finger.channels[channel].run = False
+                finger.channels[channel].guard = False
             if self.ch_restart[channel]:
                 length = channel_shape(self.ch_active[channel])[0]
                 combiner = self.combiners[channel]
@@ -461,6 +463,9 @@ class RakeModel:
                 finger.pending = False
             was_enabled = finger.enabled
             finger.enabled = self.enable[index]
+            if finger.enabled and not was_enabled:
+                for state in finger.channels:
+                    state.guard = False
             if was_enabled and not finger.enabled:
                 finger.clear_runs()
                 # A change still pending when the finger stops is put in use now
@@ -541,8 +546,13 @@ class RakeModel:
             position = chip % length
             sign_a = walsh(walsh_index, position)
             sign_b = walsh(walsh_index + length // 2, position)
-            if position == 0:
+            # After a code-delay change a set restarts only at a symbol it has
+            # not dumped yet, so a finger moved later never dumps a symbol twice.
+            if position == 0 and state.guard and dist(chip, state.pos) >= HALF_RANGE:
+                state.run = False
+            elif position == 0:
                 state.run = True
+                state.guard = False
                 state.a = [sign_a * y_on[0], sign_a * y_on[1]]
                 state.b = [sign_b * y_on[0], sign_b * y_on[1]]
                 state.start = chip
@@ -569,6 +579,8 @@ class RakeModel:
         if finger.pending and chip % PILOT_PERIOD == PILOT_PERIOD - 1:
             if code_delay(self.offset[index]) != delay:
                 finger.clear_runs()
+                for state in finger.channels:
+                    state.guard = True
             finger.offset = self.offset[index]
             finger.pending = False
         return jobs
