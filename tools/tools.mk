@@ -1,0 +1,15 @@
+# ============================================================================
+# tools.mk  Commands of the synthesis, layout, simulation and proof tools
+# ============================================================================
+
+# Synthesis: tools/synth.tcl DESIGN_JSON FINGERS SDC OUT_DIR
+SYNTHESIZE  = gatesyn tools/synth.tcl
+
+# Floorplan, placement and the later layout stages: one Tcl script a stage
+ROUTER      = laypnr -exit
+
+# Simulation: -f FILE_LIST [model.c] --top TOP --seed N
+SIMULATE    = poppy sim
+
+# Equivalence: a job file, run from the folder above its inputs
+EQUIVALENCE = eqcheck --config
