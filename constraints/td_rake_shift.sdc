@@ -1,0 +1,82 @@
+# ============================================================================
+# td_rake_shift.sdc  Scan shift mode constraints
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Both clock ports carry the same 50 MHz test clock in shift and capture.
+create_clock -name core_clk -period 20.0 -waveform {0.0 10.0} [get_ports core_clk]
+create_clock -name axi_clk -period 20.0 -waveform {0.0 10.0} [get_ports axi_clk]
+
+set_clock_uncertainty -setup 0.20 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# The reset synchronizers are bypassed under test, so the reset inputs reach every flop directly.
+# scan_en stays free, which times shift, capture and its own buffer tree in one mode.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+
+set_load 0.010 [get_ports -filter "direction == output" sym_*]
+set_load 0.020 [get_ports -filter "direction == output" s_axi_*]
+set_load 0.010 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set axi_reference  [at_mean_arrival axi_clk]
+
+# ----------------------------------------------------------------------------
+# core_clk: scan chains and scan enable
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_reference -max 5.0 [get_ports {scan_in* scan_en}]
+set_input_delay  {*}$core_reference -min 0.0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core_reference -max 5.0 [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0.0 [get_ports scan_out*]
+
+# ----------------------------------------------------------------------------
+# core_clk: samples and soft symbols
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core_reference -max 5.0 [get_ports {rx_* sym_ready}]
+set_input_delay  {*}$core_reference -min 0.0 [get_ports {rx_* sym_ready}]
+set_output_delay {*}$core_reference -max 5.0 [get_ports -filter "direction == output" sym_*]
+set_output_delay {*}$core_reference -min 0.0 [get_ports -filter "direction == output" sym_*]
+
+# ----------------------------------------------------------------------------
+# axi_clk: AXI4-Lite slave
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$axi_reference -max 5.0 [get_ports -filter "direction == input" s_axi_*]
+set_input_delay  {*}$axi_reference -min 0.0 [get_ports -filter "direction == input" s_axi_*]
+set_output_delay {*}$axi_reference -max 5.0 [get_ports -filter "direction == output" s_axi_*]
+set_output_delay {*}$axi_reference -min 0.0 [get_ports -filter "direction == output" s_axi_*]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# The tester drives the resets with no clock relation, and through the bypass they reach the reset
+# pin of every flop. Half a shift period leaves room for the reset buffer tree.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
+# Removal at the flops is the tester's concern, since the resets only change between shift bursts.
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

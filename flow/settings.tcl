@@ -1,0 +1,90 @@
+# ============================================================================
+# settings.tcl  Flow settings for td_rake, by stage
+# ============================================================================
+
+set design   td_rake
+set build    [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
+set threads  4
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+set kit        $::env(PDK_ROOT)/ihp-sg13g2
+set tech_lef   $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef   $kit/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram       RM_IHPSG13_1P_256x48_c2_bm_bist
+set sram_lef   $kit/libs.ref/sg13g2_sram/lef/$sram.lef
+set slow_libs  [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $kit/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+set rc_rules   $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set site       CoreSite
+
+set func_sdc   constraints/td_rake_func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization     0.54
+set aspect          2.0
+set core_margin_x   10.08
+set core_margin_y   11.34
+
+# Routing pitches that match the cell grid, on Metal1 to Metal5
+set track_x_pitch   0.48
+set track_y_pitch   0.42
+
+set signal_layers   Metal2-Metal5
+set clock_layers    Metal3-Metal5
+
+# ----------------------------------------------------------------------------
+# Macros and pins
+# ----------------------------------------------------------------------------
+
+# Keep-outs beside each SRAM, deeper along the edge where its 266 signal pins fan out
+set macro_keepout_pins   15.12
+set macro_keepout_side   10.08
+
+set pin_layer_south   Metal2
+set pin_layer_west    Metal3
+set pin_pitch_south   3.84
+set pin_pitch_west    2.52
+set pin_group_gap     10.08
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width       0.44
+set metal5_width     2.2
+set metal5_pitch     45.36
+set top1_width       5.0
+set top1_pitch       60.48
+
+# Horizontal TopMetal2 straps of the modem, whose crossings feed the block
+set top2_pitch       100.0
+set top2_offset      50.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_chains   8
+set scan_twins    {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_cell   sg13g2_dllrq_1
+set tie_high      {sg13g2_tiehi L_HI}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density   0.62
+set timing_driven   1
+set dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
+                     sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}

@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py  Placed design against floorplan and scan targets
+# ============================================================================
+"""Exit 1 when the placed DEF or the flow settings miss a floorplan or scan target."""
+
+import argparse
+import os
+import re
+import sys
+
+SOUTH_PORTS = ["rx_valid", "rx_chip_phase", "rx_sample0_i", "rx_sample0_q", "rx_sample1_i",
+               "rx_sample1_q", "sym_valid", "sym_ready", "sym_channel", "sym_data"]
+WEST_GROUPS = [
+    ["test_mode", "scan_en", "scan_in", "scan_out"],
+    ["s_axi_awaddr", "s_axi_awprot", "s_axi_awvalid", "s_axi_awready", "s_axi_wdata", "s_axi_wstrb",
+     "s_axi_wvalid", "s_axi_wready", "s_axi_bresp", "s_axi_bvalid", "s_axi_bready"],
+    ["core_clk", "axi_clk", "core_rst_n", "axi_rst_n"],
+    ["s_axi_araddr", "s_axi_arprot", "s_axi_arvalid", "s_axi_arready", "s_axi_rdata", "s_axi_rresp",
+     "s_axi_rvalid", "s_axi_rready"],
+]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+UTILIZATION_TOLERANCE = 0.01
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        print(("PASS  " if condition else "FAIL  ") + message)
+        if not condition:
+            self.failures.append(message)
+        return condition
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_report(path):
+    values = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 2:
+            values[fields[0]] = float(fields[1])
+    return values
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def bus_order(ports, names):
+    """Port bits in the order of the names, each bus from bit 0."""
+    order = []
+    for name in names:
+        bits = []
+        for port in ports:
+            match = re.fullmatch(re.escape(name) + r"(?:\[(\d+)\])?", port)
+            if match:
+                bits.append((int(match.group(1) or 0), port))
+        order += [port for _, port in sorted(bits)]
+    return order
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"dbu": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))}
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    design["die"] = die
+
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in match.groups())
+        rows.append((x, y, x + count * step))
+    design["rows"] = rows
+
+    components = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section(text, "COMPONENTS"), re.S | re.M):
+        placed = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        components[unescape(match.group(1))] = (match.group(2), placed.groups() if placed else None)
+    design["components"] = components
+
+    pins = {}
+    for match in re.finditer(r"^\s*- (\S+) \+ NET(.*?);", section(text, "PINS"), re.S | re.M):
+        body = match.group(2)
+        if "USE POWER" in body or "USE GROUND" in body:
+            continue
+        layer = re.search(r"LAYER (\S+)", body)
+        placed = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+        pins[unescape(match.group(1))] = (layer.group(1) if layer else None,
+                                          tuple(int(value) for value in placed.groups()) if placed else None)
+    design["pins"] = pins
+
+    design["blockages"] = [tuple(int(value) for value in match.groups()) for match in re.finditer(
+        r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"))]
+
+    nets = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section(text, "NETS"), re.S | re.M):
+        nets[unescape(match.group(1))] = [(unescape(inst), pin) for inst, pin in
+                                          re.findall(r"\( (\S+) (\S+) \)", match.group(2))]
+    design["nets"] = nets
+    return design
+
+
+def macro_size(settings):
+    path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef",
+                        settings["sram"] + ".lef")
+    width, height = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", open(path).read()).groups()
+    return float(width), float(height)
+
+
+def check_outline(check, design, report, settings):
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    check.expect(abs(width / height - float(settings["aspect"])) < 0.01,
+                 "die %.2f x %.2f um is %.3f:1 with the long edge south" % (width, height, width / height))
+    check.expect(abs(width - report["die_width_um"]) < 0.01 and abs(height - report["die_height_um"]) < 0.01,
+                 "die matches the floorplan report")
+    target = float(settings["utilization"])
+    check.expect(abs(report["utilization"] - target) <= UTILIZATION_TOLERANCE,
+                 "floorplan utilization %.4f within %.2f of %.2f" % (report["utilization"], UTILIZATION_TOLERANCE, target))
+
+
+def check_macros(check, design, settings):
+    dbu = design["dbu"]
+    rows = design["rows"]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows) + round(3.78 * dbu))
+    width, height = (round(value * dbu) for value in macro_size(settings))
+    corners = {0: ("west", "south"), 1: ("east", "south"), 2: ("west", "north"), 3: ("east", "north")}
+    found = 0
+    for name, (master, placed) in design["components"].items():
+        if master != settings["sram"]:
+            continue
+        found += 1
+        match = re.search(r"u_mrc(?:\[|_)(\d+)", name)
+        channel = int(match.group(1)) if match else -1
+        if not check.expect(channel in corners and placed is not None, "%s has a channel and a place" % name):
+            continue
+        side, edge = corners[channel]
+        x, y, orient = int(placed[0]), int(placed[1]), placed[2]
+        flush_x = x == core[0] if side == "west" else x + width == core[2]
+        flush_y = y == core[1] if edge == "south" else y + height == core[3]
+        check.expect(flush_x and flush_y, "%s flush in the %s-%s corner of the core" % (name, edge, side))
+        facing = orient in ("FS", "S") if edge == "south" else orient in ("N", "FN")
+        check.expect(facing, "%s orientation %s puts its pins toward the core" % (name, orient))
+
+        pin_edge = y + height if edge == "south" else y
+        inner_x = x + width if side == "west" else x
+        along = any(box[0] <= x and box[2] >= x + width and (box[1] == pin_edge or box[3] == pin_edge)
+                    for box in design["blockages"])
+        flank = any(box[1] <= y and box[3] >= y + height and (box[0] == inner_x or box[2] == inner_x)
+                    for box in design["blockages"])
+        check.expect(along and flank, "%s has keep-outs along its pin edge and its inner side" % name)
+    check.expect(found == 4, "four %s instances" % settings["sram"])
+
+
+def check_pins(check, design):
+    pins = design["pins"]
+    x0, y0, x1, y1 = design["die"]
+    south = bus_order(pins, SOUTH_PORTS)
+    west = [bus_order(pins, group) for group in WEST_GROUPS]
+    placed = set(south) | {pin for group in west for pin in group}
+    check.expect(placed == set(pins), "every signal port belongs to the pin plan (%d ports)" % len(pins))
+
+    south_places = [pins[pin][1] for pin in south]
+    check.expect(all(place and place[1] <= y0 + 1000 for place in south_places), "sample and symbol ports on the south edge")
+    check.expect(all(a[0] < b[0] for a, b in zip(south_places, south_places[1:])), "south ports west to east in port order")
+    middle = (south_places[0][0] + south_places[-1][0]) / 2
+    check.expect(abs(middle - (x0 + x1) / 2) <= 1000, "south port stretch centred on the die")
+
+    ordered = [pins[pin][1] for group in west for pin in group]
+    check.expect(all(place and place[0] <= x0 + 1000 for place in ordered), "AXI, clock, reset and test ports on the west edge")
+    check.expect(all(a[1] < b[1] for a, b in zip(ordered, ordered[1:])),
+                 "west ports south to north: test, AXI write, clocks and resets, AXI read")
+    clocks = [pins[pin][1][1] for pin in west[2]]
+    check.expect(abs((clocks[0] + clocks[-1]) / 2 - (y0 + y1) / 2) <= 5000, "clocks and resets at mid-height of the west edge")
+    check.expect(all(pins[pin][0] in SIGNAL_LAYERS for pin in pins), "signal ports on Metal1 to Metal5")
+
+
+def check_layers(check, settings):
+    for key in ("signal_layers", "clock_layers"):
+        low, high = settings[key].split("-")
+        check.expect(low in SIGNAL_LAYERS and high == "Metal5", "%s %s lie within Metal1 to Metal5, up to Metal5" % (key, settings[key]))
+
+
+def is_flop(design, inst):
+    return re.match(r"sg13g2_s?df", design["components"].get(inst, ("",))[0]) is not None
+
+
+def check_scan_flops(check, design):
+    """Every flop is a scan flop but the stages of reset synchronizers."""
+    drivers, inputs = {}, {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            if pin in ("Q", "L_HI", "L_LO", "X", "Y"):
+                drivers[net] = inst
+            inputs[(inst, pin)] = net
+    plain = [name for name, (master, _) in design["components"].items() if re.match(r"sg13g2_df", master)]
+    for name in plain:
+        source, inverted = drivers.get(inputs.get((name, "D")), ""), False
+        while re.match(r"sg13g2_(buf|inv)_", design["components"].get(source, ("",))[0]):
+            inverted ^= design["components"][source][0].startswith("sg13g2_inv")
+            source = drivers.get(inputs.get((source, "A")), "")
+        master = design["components"].get(source, ("",))[0]
+        high = master == ("sg13g2_tielo" if inverted else "sg13g2_tiehi")
+        check.expect(high or re.match(r"sg13g2_df", master) is not None,
+                     "plain flop %s is a reset synchronizer stage" % name)
+    check.expect(True, "%d plain flops, all others scan flops" % len(plain))
+
+
+def chain_successors(design, settings, net):
+    """Scan inputs, lockup latches and scan ports that a net reaches, through buffers."""
+    found, queue, seen = [], [net], set()
+    while queue:
+        net = queue.pop()
+        if net in seen or net not in design["nets"]:
+            continue
+        seen.add(net)
+        for inst, pin in design["nets"][net]:
+            master = design["components"].get(inst, ("",))[0]
+            if (inst == "PIN" and pin.startswith("scan_out")) or pin == "SCD" \
+                    or (pin == "D" and master == settings["lockup_cell"]):
+                found.append((inst, pin))
+            elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+                queue.append(design["driven"].get((inst, "X")))
+    return found
+
+
+def check_chains(check, design, settings):
+    design["driven"] = {}
+    for net, pins in design["nets"].items():
+        for inst, pin in pins:
+            design["driven"].setdefault((inst, pin), net)
+    chains = int(settings["scan_chains"])
+    lengths = []
+    for chain in range(chains):
+        net = "scan_in[%d]" % chain
+        flops, ended = 0, False
+        for _ in range(100000):
+            successors = chain_successors(design, settings, net)
+            if ("PIN", "scan_out[%d]" % chain) in successors and flops:
+                ended = len(successors) == 1
+                break
+            if len(successors) != 1 or successors[0][0] == "PIN":
+                break
+            inst, pin = successors[0]
+            flops += pin == "SCD"
+            net = design["driven"].get((inst, "Q"))
+        check.expect(ended, "chain %d runs from scan_in[%d] to scan_out[%d] through %d flops" % (chain, chain, chain, flops))
+        lengths.append(flops)
+        if ended:
+            loads = [(inst, pin) for inst, pin in design["nets"][net] if inst != "PIN" and pin != "Q"]
+            lone = len(loads) == 1 and loads[0][1] == "D" and is_flop(design, loads[0][0])
+            check.expect(not lone, "chain %d does not end on a flop that feeds one D pin alone" % chain)
+    check.expect(bool(lengths) and max(lengths) - min(lengths) <= 1, "chain lengths %s equal within one flop" % lengths)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--report", required=True, help="floorplan report of the flow")
+    parser.add_argument("--settings", required=True, help="flow settings")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    design = read_def(arguments.def_file)
+    check = Check()
+    check_outline(check, design, read_report(arguments.report), settings)
+    check_macros(check, design, settings)
+    check_pins(check, design)
+    check_layers(check, settings)
+    check_chains(check, design, settings)
+    check_scan_flops(check, design)
+    print("%d failed" % len(check.failures) if check.failures else "floorplan and scan targets met")
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
