@@ -1,0 +1,199 @@
+// ============================================================================
+// rake_axi.sv  AXI4-Lite slave and request side of the crossing
+// ============================================================================
+
+module rake_axi (
+  input  logic        axi_clk,
+  input  logic        axi_rst_n,
+  input  logic        axi_reset_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+
+  input  logic [11:2] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+  input  logic [11:2] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  output logic        request,
+  output logic        request_write,
+  output logic [11:2] request_address,
+  output logic [31:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] acknowledge_rdata
+);
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic core_alive;
+  logic axi_clear_n;
+  logic ready_reset_n;
+
+  // Core reset as seen on axi_clk, asserted at once
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b1)
+  ) u_core_reset_sync (
+    .clk       (axi_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_alive)
+  );
+
+  // The request level crosses to core_clk, so it is cleared only on an axi_clk edge.
+  rake_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_axi_reset_full (
+    .clk       (axi_clk),
+    .rst_n_in  (axi_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (axi_clear_n)
+  );
+
+  assign ready_reset_n = axi_reset_n & core_alive;
+
+  // ==========================================================================
+  // Transaction control
+  // ==========================================================================
+
+  logic write_ready;
+  logic read_ready;
+  logic busy;
+  logic bvalid;
+  logic rvalid;
+  logic write_offer;
+  logic idle;
+  logic write_taken;
+  logic read_taken;
+  logic strobe_full;
+  logic request_start;
+  logic response_due;
+
+  assign write_offer   = s_axi_awvalid & s_axi_wvalid;
+  assign idle          = ~busy & ~request & ~acknowledge & ~bvalid & ~rvalid & ~write_ready & ~read_ready;
+  assign write_taken   = write_ready & write_offer;
+  assign read_taken    = read_ready & s_axi_arvalid;
+  assign strobe_full   = &s_axi_wstrb;
+  assign request_start = (write_taken & strobe_full) | read_taken;
+  assign response_due  = busy & ~request;
+
+  // Readies, one cycle each, write first
+  always_ff @(posedge axi_clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+    end else begin
+      write_ready <= idle & write_offer;
+      read_ready  <= idle & ~write_offer & s_axi_arvalid;
+    end
+  end
+
+  // Outstanding flag and responses
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      busy   <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
+    end else begin
+      busy   <= (busy & request) | request_start;
+      bvalid <= (bvalid & ~s_axi_bready) | (write_taken & ~strobe_full) | (response_due & request_write);
+      rvalid <= (rvalid & ~s_axi_rready) | (response_due & ~request_write);
+    end
+  end
+
+  // Request level. It drops on the acknowledge, or without one when the core
+  // is seen in reset, and the response follows from busy in the next cycle.
+  always_ff @(posedge axi_clk) begin
+    request <= axi_clear_n & core_alive & (request_start | (request & ~acknowledge));
+  end
+
+  // ==========================================================================
+  // Request payload
+  // ==========================================================================
+
+  logic payload_enable;
+  logic payload_clk;
+
+  assign payload_enable = write_ready | read_ready;
+
+  rake_clock_gate u_gate_payload (
+    .clk         (axi_clk),
+    .enable      (payload_enable),
+    .test_enable (scan_en),
+    .gated_clk   (payload_clk)
+  );
+
+  // No reset here: an AXI reset must not move the payload while the core may
+  // still be capturing it.
+  always_ff @(posedge payload_clk) begin
+    if (write_ready) begin
+      request_write   <= 1'b1;
+      request_address <= s_axi_awaddr;
+      request_wdata   <= s_axi_wdata;
+    end else begin
+      request_write   <= 1'b0;
+      request_address <= s_axi_araddr;
+    end
+  end
+
+  // ==========================================================================
+  // Response data
+  // ==========================================================================
+
+  logic response_enable;
+  logic response_clk;
+  logic error;
+  logic [31:0] rdata;
+
+  assign response_enable = write_ready | request;
+
+  rake_clock_gate u_gate_response (
+    .clk         (axi_clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  // Loaded in every cycle of the request, so the last load is the one on
+  // which the request drops: the acknowledged data, or SLVERR with zero data.
+  always_ff @(posedge response_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
+      error <= 1'b0;
+      rdata <= '0;
+    end else if (write_ready) begin
+      error <= ~strobe_full;
+      rdata <= '0;
+    end else begin
+      error <= ~acknowledge;
+      rdata <= acknowledge ? acknowledge_rdata : 32'd0;
+    end
+  end
+
+  // ==========================================================================
+  // Port outputs
+  // ==========================================================================
+
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready  = write_ready;
+  assign s_axi_arready = read_ready;
+  assign s_axi_bvalid  = bvalid;
+  assign s_axi_bresp   = {error, 1'b0};
+  assign s_axi_rvalid  = rvalid;
+  assign s_axi_rresp   = {error, 1'b0};
+  assign s_axi_rdata   = rdata;
+
+endmodule
