@@ -134,8 +134,7 @@ module rake_combiner #(
 
   assign grant = (slot_count == 2'd0) & (|waiting);
 
-  // A finger still waiting at a strobe belongs to an older strobe than any
-  // dump of this one. The unit clock runs while any finger waits.
+  // A finger still waiting at a strobe holds an older dump than any of it
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int f = 0; f < FINGERS; f++) begin
@@ -202,8 +201,7 @@ module rake_combiner #(
   // Datapath bank
   // ==========================================================================
 
-  // Operands, products and results load only from the grant to the result
-  // register, so their bank is closed in the strobe windows and between jobs.
+  // Open from the grant to the result register
   logic [5:0] phase;
   logic       datapath_enable;
   logic       datapath_clk;
@@ -227,22 +225,22 @@ module rake_combiner #(
   // Operands and pilot hand-off
   // ==========================================================================
 
-  logic [47:0] fetch_pair;
-  logic [14:0] fetch_symbol;
-  logic [47:0] fetch_pilot;
-  logic [23:0] operand_a;
-  logic [23:0] operand_b;
-  logic        operand_sts;
-  logic        operand_valid;
-  logic [1:0]  operand_channel;
+  logic [47:0]   fetch_pair;
+  logic [14:0]   fetch_symbol;
+  logic [47:0]   fetch_pilot;
+  logic [23:0]   operand_a;
+  logic [23:0]   operand_b;
+  logic          operand_sts;
+  logic          operand_valid;
+  logic [1:0]    operand_channel;
   logic [FW-1:0] operand_finger;
-  logic [14:0] operand_symbol;
+  logic [14:0]   operand_symbol;
 
   assign fetch_pair   = job_pair[192*start_finger + 48*start_channel +: 48];
   assign fetch_symbol = job_symbol[60*start_finger + 15*start_channel +: 15];
   assign fetch_pilot  = job_pilot[48*start_finger +: 48];
 
-  // Operand registers load only with a job, so the multiplier inputs hold
+  // Loaded only with a job
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a       <= '0;
@@ -314,11 +312,9 @@ module rake_combiner #(
   // Multiplier operands
   // ==========================================================================
 
-  // Every product is conj(x) * y: conj(h1) a, conj(b) h2 (= h2 conj(b)),
-  // conj(h2) a, and conj(b) (-h1) for the subtracted STS term. OTD uses
-  // conj(h1) a and conj(h2) b in phases 0 and 2. The first product takes its
-  // factors straight from the operand and estimate registers; the factor
-  // registers are loaded a cycle ahead for the other three.
+  // Every product is conj(x) y, so h2 conj(b) is taken as conj(b) h2 and the
+  // subtracted STS term as conj(b) (-h1). The first product reads the operand
+  // and estimate registers; the others use factors loaded a cycle ahead.
   logic [11:0] estimate_1_re;
   logic [11:0] estimate_1_im;
   logic [23:0] factor_x;
@@ -419,8 +415,7 @@ module rake_combiner #(
   // Complex multiplier, stage 2 and accumulator
   // ==========================================================================
 
-  // re = xr*yr + xi*yi and im = xr*yi - xi*yr from the halves (0, 1: xr*yr;
-  // 2, 3: xi*yi; 4, 5: xr*yi; 6, 7: xi*yr), each sum one carry-save tree.
+  // Halves 0, 1: xr yr; 2, 3: xi yi; 4, 5: xr yi; 6, 7: xi yr
   logic [25:0] term [8];
   logic [25:0] accumulator_re;
   logic [25:0] accumulator_im;

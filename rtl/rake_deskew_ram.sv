@@ -11,8 +11,6 @@ module rake_deskew_ram (
   output logic [47:0] read_data
 );
 
-  // Read data appears after the edge that takes the read and holds until the
-  // next read, so it is registered straight from the pins.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),

@@ -85,7 +85,14 @@ module rake_filter #(
       end else if (clear_now[f]) begin
         entry <= '0;
       end else if (write_valid && write_finger == FW'(f)) begin
-        entry[12*write_part +: 12] <= write_value;
+        // Fixed slices, because one synthesis front end lost all but the
+        // first component of a variable part-select on this flop.
+        case (write_part)
+          2'd0:    entry[11:0]  <= write_value;
+          2'd1:    entry[23:12] <= write_value;
+          2'd2:    entry[35:24] <= write_value;
+          default: entry[47:36] <= write_value;
+        endcase
       end
     end
 
@@ -96,7 +103,7 @@ module rake_filter #(
   // Estimate read port
   // ==========================================================================
 
-  // Loads only for a data job, so the combiner's multiplier input holds
+  // Loaded only for a data job
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_pair <= '0;
@@ -109,9 +116,8 @@ module rake_filter #(
   // Update pipeline
   // ==========================================================================
 
-  // One component per cycle: difference, product, then the store write.
-  // Components 0 to 3 are p0.re, p0.im, p1.re, p1.im, the same packing as the
-  // store, and the combiner holds pilot_pair for the four difference cycles.
+  // One component per cycle, in store order (p0.re, p0.im, p1.re, p1.im). The
+  // combiner holds pilot_pair through the four difference cycles.
   logic [2:0]         step;
   logic [3:0]         issue;
   logic [1:0]         issue_part;
@@ -132,10 +138,9 @@ module rake_filter #(
   logic [11:0]        product_estimate;
   logic signed [20:0] product;
 
-  // The estimate read for the difference travels with it to the write
   assign issue          = {step, pilot_valid};
   assign issue_estimate = store[pilot_finger][12*issue_part +: 12];
-  assign issue_clear = estimate_clear[pilot_finger] | (job_cancel & ~pilot_valid);
+  assign issue_clear    = estimate_clear[pilot_finger] | (job_cancel & ~pilot_valid);
 
   always_comb begin
     issue_part = 2'd0;
@@ -165,8 +170,8 @@ module rake_filter #(
   // A finger cleared while its update is in flight drops the rest of it
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      difference_valid  <= 1'b0;
-      difference_finger <= '0;
+      difference_valid    <= 1'b0;
+      difference_finger   <= '0;
       difference_part     <= '0;
       difference_estimate <= '0;
       difference          <= '0;
@@ -183,15 +188,15 @@ module rake_filter #(
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid  <= 1'b0;
-      product_finger <= '0;
+      product_valid    <= 1'b0;
+      product_finger   <= '0;
       product_part     <= '0;
       product_estimate <= '0;
       product          <= '0;
     end else begin
       product_valid <= difference_valid & ~estimate_clear[difference_finger];
       if (difference_valid) begin
-        product_finger <= difference_finger;
+        product_finger   <= difference_finger;
         product_part     <= difference_part;
         product_estimate <= difference_estimate;
         product          <= signed'({1'b0, alpha}) * difference;
@@ -223,8 +228,8 @@ module rake_filter #(
   // Bank enables and clears
   // ==========================================================================
 
-  // The clear pulse comes in t4; the strobe window opens the unit at the ends
-  // of t2, t3 and t4
+  // The fingers pulse estimate_clear in t4, so each strobe opens the unit at
+  // the ends of t2, t3 and t4 without any other warning.
   logic [1:0] strobe_count;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -254,13 +259,12 @@ module rake_filter #(
   logic          address_hit;
   logic [FW-1:0] read_finger;
   logic [23:0]   read_estimate;
+  logic [23:0]   register_read;
 
   assign word_offset   = rb_addr - EST_BASE;
   assign address_hit   = (rb_addr >= EST_BASE) && (word_offset < 10'(2 * FINGERS));
   assign read_finger   = FW'(word_offset[9:1]);
   assign read_estimate = store[read_finger][24*word_offset[0] +: 24];
-
-  logic [23:0] register_read;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin

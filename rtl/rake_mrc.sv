@@ -44,14 +44,14 @@ module rake_mrc #(
   output logic [31:0]            rb_rdata
 );
 
-  localparam int          SLOTS      = 256 >> FW;
-  localparam int          SLOT_WIDTH = 8 - FW;
-  localparam int          SUM_WIDTH  = 12 + FW;
-  localparam int          BANK_SLOTS = 4;
-  localparam int          BANKS      = SLOTS / BANK_SLOTS;
-  localparam logic [11:2] STATUS     = 10'(10'h010 + CHANNEL);
-  localparam logic [14:0] HALF_RANGE = 15'h4000;
+  localparam int          SLOTS       = 256 >> FW;
+  localparam int          SLOT_WIDTH  = 8 - FW;
+  localparam int          SUM_WIDTH   = 12 + FW;
   localparam int          SHIFT_INDEX = $clog2(SUM_WIDTH + 1);
+  localparam int          BANK_SLOTS  = 4;
+  localparam int          BANKS       = SLOTS / BANK_SLOTS;
+  localparam logic [11:2] STATUS      = 10'(10'h010 + CHANNEL);
+  localparam logic [14:0] HALF_RANGE  = 15'h4000;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -64,8 +64,7 @@ module rake_mrc #(
   // Helpers
   // ==========================================================================
 
-  // sat_8(rnd_shift(value)): the shifted value plus the last bit shifted out,
-  // with the range checked on the shifted value beside the 8-bit increment
+  // sat_8(rnd_shift(value)), range checked beside the increment
   function automatic logic [7:0] soft_symbol(input logic [SUM_WIDTH-1:0] value, input logic [2:0] shift);
     logic [SUM_WIDTH-1:0] shifted;
     logic [SUM_WIDTH:0]   extended;
@@ -176,16 +175,16 @@ module rake_mrc #(
   // Pair arrival
   // ==========================================================================
 
-  state_t        state;
-  logic          arrive;
-  logic [14:0]   symbol_distance;
-  logic          summing;
-  logic          direct;
-  logic          late;
-  logic          beyond;
-  logic          store_pair;
-  logic          drop;
-  logic          start;
+  state_t                state;
+  logic                  arrive;
+  logic [14:0]           symbol_distance;
+  logic                  summing;
+  logic                  direct;
+  logic                  late;
+  logic                  beyond;
+  logic                  store_pair;
+  logic                  drop;
+  logic                  start;
   logic [SLOT_WIDTH-1:0] symbol_slot;
   logic [SLOT_WIDTH-1:0] pointer_slot;
 
@@ -248,6 +247,7 @@ module rake_mrc #(
   // The pair whose write is still in the command register counts as written
   logic [FINGERS-1:0] pointer_row;
   logic [FINGERS-1:0] pending_write;
+  logic [FINGERS-1:0] arriving_write;
 
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
@@ -257,8 +257,6 @@ module rake_mrc #(
   end
 
   // So does a pair of symbol P arriving as the close starts
-  logic [FINGERS-1:0] arriving_write;
-
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
       arriving_write[f] = store_pair & (symbol_slot == pointer_slot) & (pair_finger == FW'(f));
@@ -474,8 +472,7 @@ module rake_mrc #(
     end
   end
 
-  // The sum is cleared as its close ends, so it is zero at every start and
-  // its bank opens only while summing and for that clear.
+  // Cleared as each close ends, so the bank opens only while summing
   logic sum_enable;
   logic sum_clk;
 
@@ -517,8 +514,8 @@ module rake_mrc #(
   // Output pushes
   // ==========================================================================
 
-  // The shift is taken at the close start, so rounding starts from registers
-  logic [2:0] soft_shift;
+  // Shift taken at the close start
+  logic [2:0]           soft_shift;
   logic [SUM_WIDTH-1:0] push_re;
   logic [SUM_WIDTH-1:0] push_im;
 
