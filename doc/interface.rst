@@ -261,6 +261,12 @@ its value. An accepted write is put in use as follows.
   Specification), all run flags of the finger are cleared at that point, and each set
   restarts at its next period start under the new offset. If the code delay is
   unchanged, all sets keep running.
+* When the code delay changes, each data-channel set of the finger is also guarded.
+  A guarded set starts at a period start only if that chip is at or after the start
+  of the first symbol that the set has not yet dumped. A finger moved to a larger
+  code delay therefore never dumps a symbol twice, and it rejoins each channel at the
+  first symbol that it has not delivered. F_ENABLE from 0 to 1 and any CH_CFG write
+  clear the guards. The pilot set is not guarded.
 * A newer write replaces a pending one.
 * If the finger is disabled while a change is pending, the pending offset is put in
   use at the first strobe at which the finger is disabled.
@@ -371,6 +377,11 @@ Demodulator Specification, section 9.1.
 
 * The symbol of the pair is before P and is therefore already summed. This happens
   when a finger joins with a larger code delay than the fingers that closed the symbol.
+  It also happens when several fingers are enabled at the same strobe: P follows the
+  fingers that run, so the fingers with larger code delays, whose first period starts
+  later, lose the symbols that the earlier fingers have already closed. Software that
+  wants every symbol from the start enables the finger with the largest code delay
+  one period before the others.
 * dist(S, P) >= SLOTS * L, and the pair would overwrite a slot that is not yet read.
   This happens under long back-pressure, which holds P, and when the code delays of
   the running fingers spread beyond the deskew window.
