@@ -6,7 +6,7 @@
 Run 02: mutation check reference failure
 ##########################################
 
-The first mutation run (sign-off check mutants, on commit 6ef67f7's RTL before the fix)
+The first mutation run (sign-off check mutants, on the RTL of commit 27c4cb1)
 stopped before drawing any mutant, because the unmutated design, as the synthesis front
 end reads it, failed the workload run:
 
