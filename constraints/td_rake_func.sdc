@@ -80,15 +80,12 @@ set_max_delay 3.5 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
 # ----------------------------------------------------------------------------
-# Scan chain ends
+# Scan inputs
 # ----------------------------------------------------------------------------
 
-# The scan ports carry no data in functional operation and have no budget there, so they
-# are only bounded like the resets. The shift mode times them against the test clock.
+# The scan inputs carry no data in functional operation and have no budget there, so they
+# are only bounded like the resets. The shift mode times them against the test clock. The
+# scan outputs need nothing here, because test_mode = 0 holds them at 0.
 set_max_delay 5.0 -ignore_clock_latency -from [get_ports scan_in*]
-# As for the scan inputs, the bound on the scan outputs needs no clock relation.
-set_max_delay 5.0 -ignore_clock_latency -to [get_ports scan_out*]
 # No hold relation exists at the scan ports in functional operation.
 set_false_path -hold -from [get_ports scan_in*]
-# Nor at the scan outputs.
-set_false_path -hold -to [get_ports scan_out*]

@@ -219,11 +219,22 @@ proc scan_stitch_chains {} {
             set previous $flop
         }
 
-        # The last Q drives scan_out in place of the RTL's constant
+        # The last Q drives scan_out in place of the RTL's constant, through an AND with
+        # test_mode. The gate holds scan_out low in functional mode as the RTL does, because the
+        # last flop may be unknown after reset (an SRAM capture register, for one).
+        set x [lindex $ordered end 1]
+        set y [lindex $ordered end 2]
+        set gate  [odb::dbInst_create $block [$db findMaster $::scan_out_gate] "scan_out_gate_$chain"]
+        set gated [odb::dbNet_create $block "scan_out_gate_${chain}_x"]
+        [$gate findITerm A] connect $signal
+        [$gate findITerm B] connect [scan_port_net $block test_mode]
+        [$gate findITerm X] connect $gated
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
         set port [$block findBTerm "scan_out\[$chain\]"]
         set old [$port getNet]
         $port disconnect
-        $port connect $signal
+        $port connect $gated
         if {$old ne "NULL"} { scan_remove_dead $block $old }
 
         puts $report [format "%-6d %8d %8d  %-40s %s" $chain [llength $ordered] $lockups \

@@ -78,6 +78,7 @@ set scan_twins    {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set lockup_cell   sg13g2_dllrq_1
+set scan_out_gate sg13g2_and2_1
 set tie_high      {sg13g2_tiehi L_HI}
 
 # ----------------------------------------------------------------------------

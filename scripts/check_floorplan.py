@@ -235,7 +235,8 @@ def chain_successors(design, settings, net):
             if (inst == "PIN" and pin.startswith("scan_out")) or pin == "SCD" \
                     or (pin == "D" and master == settings["lockup_cell"]):
                 found.append((inst, pin))
-            elif re.match(r"sg13g2_(buf|dlygate)", master) and pin == "A":
+            elif (re.match(r"sg13g2_(buf|dlygate)", master) or master == settings.get("scan_out_gate")) \
+                    and pin == "A":
                 queue.append(design["driven"].get((inst, "X")))
     return found
 
