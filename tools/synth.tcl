@@ -62,7 +62,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # Synthesize and write
 # ----------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence proof and leave the netlist as it is.
+synthesize -stages $out_dir/synth_stages
 
 file mkdir $out_dir
 write_netlist $out_dir/synth.v

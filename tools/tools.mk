@@ -13,3 +13,7 @@ SIMULATE    = poppy sim
 
 # Equivalence: a job file, run from the folder above its inputs
 EQUIVALENCE = eqcheck --config
+
+# Netlist simulation and equivalence, with their own command lines
+include tools/netlist_sim.mk
+include tools/equivalence.mk
