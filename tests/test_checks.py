@@ -1,0 +1,173 @@
+# ============================================================================
+# test_checks.py  Checks of the netlist and layout check scripts
+# ============================================================================
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPTS = os.path.join(ROOT, "scripts")
+sys.path.insert(0, SCRIPTS)
+
+import remove_ports  # noqa: E402
+
+
+def run(script, *arguments):
+    return subprocess.run([sys.executable, os.path.join(SCRIPTS, script)] + list(arguments),
+                          capture_output=True, text=True)
+
+
+# ============================================================================
+# Port removal
+# ============================================================================
+
+NETLIST = """module top (clock,
+    data,
+    scan_out);
+ input clock;
+ input [1:0] data;
+ output [1:0] scan_out;
+
+ cell_a u0 (.A(data[0]), .X(scan_out[0]));
+ cell_a u1 (.A(data[1]), .X(scan_out[1]));
+endmodule
+"""
+
+
+def test_remove_ports_keeps_the_nets():
+    text = remove_ports.remove(NETLIST, "top", ["scan_out"])
+    header = text[:text.index(";")]
+    assert "scan_out" not in header
+    assert header.rstrip().endswith("data)")
+    assert " wire [1:0] scan_out;" in text
+    assert ".X(scan_out[0])" in text
+
+
+def test_remove_ports_refuses_an_unknown_port():
+    try:
+        remove_ports.remove(NETLIST, "top", ["scan_in"])
+    except ValueError as error:
+        assert "scan_in" in str(error)
+    else:
+        raise AssertionError("an unknown port was accepted")
+
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+
+REPORT = """chain     flops  lockups  first   last
+0          5        0  a  b
+1          5        1  c  d
+2          5        0  e  f
+3          5        0  e  f
+4          5        0  e  f
+5          5        0  e  f
+6          5        0  e  f
+7          4        0  g  h
+"""
+
+
+def test_scan_shift_harness_has_every_chain(tmp_path):
+    report = tmp_path / "scan_chains.rpt"
+    report.write_text(REPORT)
+    harness = tmp_path / "tb_scan_shift.sv"
+    result = run("scan_shift.py", "harness", "--report", str(report), "--output", str(harness))
+    assert result.returncode == 0, result.stdout
+    assert "'{5, 5, 5, 5, 5, 5, 5, 4}" in harness.read_text()
+
+
+def test_scan_shift_check_needs_every_chain(tmp_path):
+    report = tmp_path / "scan_chains.rpt"
+    report.write_text(REPORT)
+    lines = ["chain %d passed: %d flops, 10 bits compared" % (chain, 4 if chain == 7 else 5) for chain in range(8)]
+    log = tmp_path / "shift.log"
+    log.write_text("\n".join(lines + ["SCAN PASS"]) + "\n")
+    assert run("scan_shift.py", "check", "--report", str(report), "--log", str(log)).returncode == 0
+    log.write_text("\n".join(lines[:7] + ["chain 7 failed: 4 flops, 3 of 10 bits wrong", "SCAN FAIL"]) + "\n")
+    assert run("scan_shift.py", "check", "--report", str(report), "--log", str(log)).returncode == 1
+
+
+# ============================================================================
+# Placed-database checks
+# ============================================================================
+
+FUNC_LOG = """=== read_sdc func
+read constraints/td_rake_func.sdc
+=== check_setup func
+Warning: There are 1 unconstrained endpoints.
+  u_sync.stages[0]/D
+=== endpoints func
+bounded by a path delay: u_sync.stages[0]/D slack 3.1
+endpoints listed 1
+=== check_placement
+placement legal
+=== macros
+macro legal: u_ram at 10.0 11.0 MX
+macros 1
+=== supply pins
+unconnected supply pins 0
+=== check_power_grid VDD
+power grid connected: VDD
+=== check_power_grid VSS
+power grid connected: VSS
+=== end
+"""
+
+
+def test_place_checks_pass_on_a_clean_log(tmp_path):
+    log = tmp_path / "func.log"
+    log.write_text(FUNC_LOG)
+    result = run("check_place_log.py", "--log", "func=%s" % log)
+    assert result.returncode == 0, result.stdout
+
+
+def test_place_checks_fail_on_each_fault(tmp_path):
+    faults = [
+        FUNC_LOG.replace("=== check_power_grid VSS\npower grid connected: VSS\n", ""),
+        FUNC_LOG.replace("bounded by a path delay: u_sync.stages[0]/D slack 3.1", "unconstrained: u_sync.stages[0]/D"),
+        FUNC_LOG.replace("read constraints/td_rake_func.sdc", "[WARNING STA-0366] port 'x' not found."),
+        FUNC_LOG.replace("macro legal: u_ram", "illegal macro: u_ram"),
+        FUNC_LOG.replace("unconnected supply pins 0", "unconnected supply pins 2"),
+        FUNC_LOG.replace("placement legal", "placement failed: overlap"),
+    ]
+    for index, text in enumerate(faults):
+        log = tmp_path / ("func%d.log" % index)
+        log.write_text(text)
+        assert run("check_place_log.py", "--log", "func=%s" % log).returncode == 1, text
+
+
+# ============================================================================
+# Power ratios
+# ============================================================================
+
+POWER = """load {load}
+annotated       1000
+unannotated     0
+Group                    Internal    Switching      Leakage        Total
+                            Power        Power        Power        Power (Watts)
+------------------------------------------------------------------------
+Sequential           1.0e-04 1.0e-05 1.0e-06 {cells:e}  50.0%
+Macro                0.0 0.0 0.0 1.000000e-03  50.0%
+Total                1.0e-04 1.0e-05 1.0e-06 {total:e} 100.0%
+"""
+
+
+def power_files(tmp_path, idle, partial, full):
+    paths = []
+    for load, cells in (("idle", idle), ("partial", partial), ("full", full)):
+        path = tmp_path / ("%s.rpt" % load)
+        path.write_text(POWER.format(load=load, cells=cells, total=cells + 1e-3))
+        paths += ["--%s" % load, str(path)]
+    return paths
+
+
+def test_power_ratios_exclude_the_macros(tmp_path):
+    result = run("power_report.py", *power_files(tmp_path, 1.4e-4, 3.9e-4, 1.0e-3))
+    assert result.returncode == 0, result.stdout
+    assert "FIGURE idle_share_pct 14.00" in result.stdout
+
+
+def test_power_ratios_fail_over_the_targets(tmp_path):
+    assert run("power_report.py", *power_files(tmp_path, 1.6e-4, 3.0e-4, 1.0e-3)).returncode == 1
+    assert run("power_report.py", *power_files(tmp_path, 1.0e-4, 4.1e-4, 1.0e-3)).returncode == 1
