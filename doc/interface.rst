@@ -129,12 +129,17 @@ sym_data[15:8]   Q, the imaginary part of the soft symbol, signed 8 bits
 ===============  ==========================================================================
 
 Each summed symbol slot gives two transfers on its channel, first the soft symbol u and
-then v, the first and second symbol of the transmit-diversity pair. Within one channel
-the transfers leave in the order in which the symbols were closed, which follows the
-close pointer (section 9.3 of the td_rake Rake Demodulator Specification). The order
-between channels is free, and the two transfers of
-one slot need not be adjacent at the port. A channel that has nothing written for a
-symbol produces no transfer for it.
+then v, the first and second symbol of the transmit-diversity pair. Both are queued
+when the slot is closed, v in the cycle after u. Within one channel the transfers
+leave in the order in which the symbols were closed, which follows the close pointer
+(section 9.3 of the td_rake Rake Demodulator Specification). A channel that has
+nothing written for a symbol produces no transfer for it.
+
+The channels are served round robin. Whenever the output register is free, it takes
+the next transfer of the first channel that has one waiting, searching from the
+channel after the one served last. The two transfers of one slot therefore need not
+be adjacent at the port. Because v is already waiting when u leaves, each other
+channel is served at most once between them, in the order of that search.
 
 sym_ready may stay low for any time. No soft symbol is ever dropped at the output,
 because a closed slot waits in the SRAM until its channel has room. Long back-pressure

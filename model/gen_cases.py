@@ -10,7 +10,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rake_model import OTD, STS, RakeModel, code_sequence  # noqa: E402
+from rake_model import OTD, STS, RakeModel, code_delay, code_sequence  # noqa: E402
 from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
 
 OP_END = 0x00
@@ -190,6 +190,36 @@ def enable_latest_first(builder, offsets, gaps=None, period=8):
     enable(builder, [finger for finger in range(len(offsets)) if finger != latest])
 
 
+def watched_chips(builder, count, fingers, gaps=None):
+    """Strobes with F_STATUS read on either side of each offset change."""
+    gaps = gaps or itertools.repeat(64)
+    model = builder.model
+    for _ in range(count):
+        was_pending = [model.fingers[finger].pending for finger in fingers]
+        builder.chip(next(gaps))
+        for finger, pending in zip(fingers, was_pending):
+            state = model.fingers[finger]
+            position = (model.strobes - code_delay(state.offset)) % 128
+            if pending and not state.pending:
+                builder.read(f_status(finger))
+            elif state.pending and position == 127:
+                builder.read(f_status(finger))
+
+
+def read_register_map(builder, fingers):
+    """Every mapped word and a few unmapped ones, while every unit holds values."""
+    addresses = [0x000, CTRL, ALPHA, MASK_LOW, MASK_HIGH, CHIP_COUNT, PHASE_ERR]
+    addresses += [ch_cfg(channel) for channel in range(4)]
+    addresses += [mrc_status(channel) for channel in range(4)]
+    for finger in range(fingers):
+        addresses += [f_enable(finger), f_offset(finger), f_status(finger), f_early(finger),
+                      f_late(finger), est(finger, 0), est(finger, 1)]
+    addresses += [0x01C, 0x030, 0x050, 0x0FC, f_enable(0) + 0x14, f_enable(fingers - 1) + 0x1C,
+                  f_enable(fingers), est(fingers, 0), 0x7FC, 0xFFC]
+    for address in addresses:
+        builder.read(address)
+
+
 def warm_up(builder, offsets):
     """Strobes with every finger off until the history covers the largest delay."""
     largest = max((offset + 1) >> 1 for offset in offsets)
@@ -355,7 +385,7 @@ def run_otd_lengths(fingers):
     builder.write(f_offset(2), 8)
     builder.read(f_offset(2))
     builder.read(f_status(2))
-    builder.chips(100)
+    watched_chips(builder, 100, [2])
 
     for finger in range(len(offsets)):
         for address in (f_status(finger), f_early(finger), f_late(finger),
@@ -404,8 +434,9 @@ def run_reassign(fingers):
     builder.write(f_offset(3), 102)
     builder.write(f_offset(0), 19)
     builder.write(f_offset(4), 30)
-    builder.read(f_status(2))
-    builder.chips(140)
+    for finger in (0, 2, 3, 4):
+        builder.read(f_status(finger))
+    watched_chips(builder, 140, [0, 2, 3, 4])
     for finger in (0, 2, 3, 4):
         builder.read(f_status(finger))
     builder.chips(40)
@@ -422,7 +453,9 @@ def run_reassign(fingers):
     # Move the latest finger earlier and an early one later than the latest
     builder.write(f_offset(3), 10)
     builder.write(f_offset(0), late_move)
-    builder.chips(170)
+    for finger in (0, 3):
+        builder.read(f_status(finger))
+    watched_chips(builder, 170, [0, 3])
     for channel in range(4):
         builder.read(mrc_status(channel))
     for finger in range(6):
@@ -459,7 +492,9 @@ def run_backpressure(fingers):
     # Widest spread of code delays, reached by moving the latest finger later
     builder.write(f_offset(0), 0)
     builder.write(f_offset(3), 510)
-    builder.chips(300)
+    for finger in (0, 3):
+        builder.read(f_status(finger))
+    watched_chips(builder, 300, [0, 3])
     for channel in range(4):
         builder.read(mrc_status(channel))
     for finger in (0, 3):
@@ -545,6 +580,7 @@ def run_collide(fingers):
     for finger in (2, 5):
         builder.read(est(finger, 0))
         builder.read(est(finger, 1))
+    read_register_map(builder, fingers)
     return builder, None
 
 
