@@ -368,8 +368,8 @@ Writes that meet a running finger or channel are covered in section 8.
 |                                    | strobe.                                                |
 +------------------------------------+--------------------------------------------------------+
 | Several channels hold transfers    | The output serves them round robin, starting after the |
-|                                    | channel served last. Between channels the order is     |
-|                                    | free.                                                  |
+|                                    | channel served last (section 5).                       |
+|                                    |                                                        |
 +------------------------------------+--------------------------------------------------------+
 
 ===========================
