@@ -95,21 +95,16 @@ module rake_code #(
   // Chip number and short codes, loaded at the end of t1
   // ==========================================================================
 
-  logic                 strobe_clk;
-  logic                 started;
-  logic [14:0]          next_chip;
-  logic                 last_chip;
-  logic [14:0]          short_i;
-  logic [14:0]          short_q;
-  logic                 pn_i;
-  logic                 pn_q;
-  logic [2*DEPTH-1:0]   pn_history;
-  logic [2*DEPTH+1:0]   pn_taps;
-  logic [DEPTH-1:0]     lc_history;
-  logic [DEPTH:0]       lc_taps;
-  logic [2*FINGERS-1:0] pn_read;
-  logic [FINGERS-1:0]   lc_read;
-  logic [FINGERS-1:0]   zero_delay;
+  logic        strobe_clk;
+  logic        started;
+  logic [14:0] next_chip;
+  logic        last_chip;
+  logic [14:0] short_i;
+  logic [14:0] short_q;
+  logic [1:0]  pn_now;
+  logic [14:0] short_i_next;
+  logic [14:0] short_q_next;
+  logic [1:0]  pn_ahead;
 
   rake_clock_gate u_strobe_gate (
     .clk         (clk),
@@ -119,58 +114,44 @@ module rake_code #(
   );
 
   assign next_chip = started ? chip_number + 15'd1 : 15'd0;
-  assign last_chip = next_chip == 15'h7FFF;
+  assign last_chip = started & (chip_number == 15'h7FFE);
 
-  // Extra zero after the 14-zero run
-  assign pn_i = ~last_chip & ^(short_i & SHORT_TAPS_I);
-  assign pn_q = ~last_chip & ^(short_q & SHORT_TAPS_Q);
+  assign short_i_next = last_chip ? short_i : {short_i[13:0], pn_ahead[0]};
+  assign short_q_next = last_chip ? short_q : {short_q[13:0], pn_ahead[1]};
 
-  assign pn_taps = {pn_history, pn_q, pn_i};
-  assign lc_taps = {lc_history, 1'b0};
-
+  // The short codes are worked out one chip ahead, for the generators and
+  // for the read port between strobes. The reset value is that of chip 0,
+  // and the extra zero after the 14-zero run is the one of chip 32767.
   always_ff @(posedge strobe_clk or negedge rst_n) begin
     if (!rst_n) begin
       started     <= 1'b0;
       chip_number <= '0;
       short_i     <= SHORT_SEED;
       short_q     <= SHORT_SEED;
-      pn_history  <= '0;
+      pn_now      <= '0;
+      pn_ahead    <= 2'b11;
     end else begin
       started     <= 1'b1;
       chip_number <= next_chip;
-      if (!last_chip) begin
-        short_i <= {short_i[13:0], pn_i};
-        short_q <= {short_q[13:0], pn_q};
-      end
-      pn_history <= {pn_history[2*DEPTH-3:0], pn_q, pn_i};
-    end
-  end
-
-  // Read ports at each finger's delay
-  always_ff @(posedge strobe_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pn_read    <= '0;
-      lc_read    <= '0;
-      zero_delay <= '0;
-    end else begin
-      for (int f = 0; f < FINGERS; f++) begin
-        pn_read[2*f +: 2] <= pn_taps[2*delay[8*f +: 8] +: 2];
-        lc_read[f]        <= lc_taps[delay[8*f +: 8]];
-        zero_delay[f]     <= delay[8*f +: 8] == 8'd0;
-      end
+      short_i     <= short_i_next;
+      short_q     <= short_q_next;
+      pn_now      <= pn_ahead;
+      pn_ahead    <= {2{~started | (chip_number != 15'h7FFD)}} & {^(short_q_next & SHORT_TAPS_Q), ^(short_i_next & SHORT_TAPS_I)};
     end
   end
 
   // ==========================================================================
-  // Long code, loaded at the end of t2
+  // Long code and history, loaded at the end of t2
   // ==========================================================================
 
-  logic        long_clk;
-  logic [41:0] long_state;
-  logic        lc_now;
+  logic                 long_clk;
+  logic [41:0]          long_state;
+  logic                 lc_now;
+  logic [2*DEPTH-1:0]   pn_history;
+  logic [DEPTH-1:0]     lc_history;
 
   // The mask registers switch at the end of t1, so the long code bit is taken
-  // in t2 and passed straight through to fingers at delay 0.
+  // in t2. Both histories shift together at the end of t2.
   rake_clock_gate u_long_gate (
     .clk         (clk),
     .enable      (chip_strobe),
@@ -184,15 +165,126 @@ module rake_code #(
     if (!rst_n) begin
       long_state <= 42'd1;
       lc_history <= '0;
+      pn_history <= '0;
     end else begin
       long_state <= {long_state[40:0], ^(long_state & LONG_TAPS)};
       lc_history <= {lc_history[DEPTH-2:0], lc_now};
+      pn_history <= {pn_history[2*DEPTH-3:0], pn_now};
+    end
+  end
+
+  // ==========================================================================
+  // Read port
+  // ==========================================================================
+
+  // One port serves every finger between strobes. A finger uses its code in
+  // t3 to t14, so after the histories shift at the end of t2 each finger is
+  // read once more from t15 on for its next strobe, and again after each
+  // F_OFFSET write to it. Entry 0 of the taps is the chip of the next strobe,
+  // not yet in the history. Its long code bit is only known in t2 and stays
+  // in lc_history[0] after it, so a finger at delay 0 takes it there.
+  localparam logic [3:0] QUIET = 4'd12;
+
+  logic                 port_open;
+  logic                 port_clk;
+  logic [3:0]           quiet;
+  logic [FINGERS-1:0]   offset_hit;
+  logic [FINGERS-1:0]   waiting;
+  logic [FINGERS-1:0]   pick;
+  logic [FINGERS-1:0]   reading;
+  logic [3*DEPTH+2:0]   taps;
+  logic [7:0]           address;
+  logic [2:0]           word;
+  logic [3*FINGERS-1:0] code_read;
+  logic [FINGERS-1:0]   zero_delay;
+
+  // F_OFFSET of finger f is word 1 of bank 8 + f
+  for (genvar f = 0; f < FINGERS; f++) begin : g_offset_hit
+    assign offset_hit[f] = rb_addr == {7'(8 + f), 3'd1};
+  end
+
+  // Ungated, as it opens the port again after a strobe or a write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_open <= 1'b1;
+    end else begin
+      port_open <= chip_strobe_early | (quiet != 4'd0) | (|waiting) | (|reading) | (rb_write_pre & (|offset_hit));
+    end
+  end
+
+  rake_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_open),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  assign pick = (chip_strobe | (quiet != 4'd0)) ? '0 : waiting & (~waiting + FINGERS'(1));
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet   <= '0;
+      waiting <= '1;
+      reading <= '0;
+    end else begin
+      if (chip_strobe) begin
+        quiet   <= QUIET;
+        waiting <= '1;
+      end else begin
+        if (quiet != 4'd0) begin
+          quiet <= quiet - 4'd1;
+        end
+        waiting <= (waiting & ~pick) | ({FINGERS{rb_write}} & offset_hit);
+      end
+      reading <= pick;
     end
   end
 
   always_comb begin
+    taps[2:0] = {1'b0, chip_strobe ? pn_now : pn_ahead};
+    for (int d = 1; d <= DEPTH; d++) begin
+      taps[3*d +: 3] = {lc_history[d-1], pn_history[2*(d-1) +: 2]};
+    end
+  end
+
+  always_comb begin
+    address = '0;
     for (int f = 0; f < FINGERS; f++) begin
-      chip_code[3*f +: 3] = {zero_delay[f] ? lc_now : lc_read[f], pn_read[2*f +: 2]};
+      address = address | ({8{reading[f]}} & delay[8*f +: 8]);
+    end
+  end
+
+  assign word = taps[3*address +: 3];
+
+  for (genvar f = 0; f < FINGERS; f++) begin : g_code
+    logic       code_clk;
+    logic [2:0] value;
+    logic       zero;
+
+    rake_clock_gate u_code_gate (
+      .clk         (port_clk),
+      .enable      (reading[f]),
+      .test_enable (scan_en),
+      .gated_clk   (code_clk)
+    );
+
+    always_ff @(posedge code_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+        zero  <= 1'b0;
+      end else begin
+        value <= word;
+        zero  <= address == 8'd0;
+      end
+    end
+
+    assign code_read[3*f +: 3] = value;
+    assign zero_delay[f]       = zero;
+  end
+
+  always_comb begin
+    for (int f = 0; f < FINGERS; f++) begin
+      chip_code[3*f +: 3] = {zero_delay[f] ? lc_history[0] : code_read[3*f + 2], code_read[3*f +: 2]};
     end
   end
 

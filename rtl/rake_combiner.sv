@@ -10,15 +10,19 @@ module rake_combiner #(
   input  logic                    rst_n,
   input  logic                    scan_en,
 
-  input  logic                    chip_strobe_early,
   input  logic                    chip_strobe,
   input  logic                    ctrl_td_mode,
 
-  input  logic [5*FINGERS-1:0]    job_ready,
-  input  logic [192*FINGERS-1:0]  job_pair,
-  input  logic [60*FINGERS-1:0]   job_symbol,
-  input  logic [48*FINGERS-1:0]   job_pilot,
-  output logic [5*FINGERS-1:0]    job_ack,
+  input  logic [FINGERS-1:0]      job_wake,
+  input  logic [FINGERS-1:0]      job_valid,
+  input  logic [FINGERS-1:0]      job_pilot,
+  input  logic [2*FINGERS-1:0]    job_channel,
+  input  logic [48*FINGERS-1:0]   job_word,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Symbol starts are multiples of 8 chips
+  input  logic [15*FINGERS-1:0]   job_symbol,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [FINGERS-1:0]      job_ack,
 
   output logic                    filter_wake,
   output logic                    estimate_read,
@@ -80,36 +84,30 @@ module rake_combiner #(
   // Job order
   // ==========================================================================
 
-  logic [FINGERS-1:0] waiting;
+  // Each finger offers the head of its own queue, in which its data jobs of
+  // a strobe come before its pilot job.
   logic [1:0]         age [FINGERS];
   logic [FINGERS-1:0] older [FINGERS];
   logic [FINGERS-1:0] eligible;
   logic [FINGERS-1:0] chosen;
-  logic [4:0]         first_job [FINGERS];
-  logic [4:0]         grant_jobs;
   logic               grant;
   logic [FW-1:0]      grant_finger;
-  logic [2:0]         grant_job;
+  logic               grant_pilot;
+  logic [1:0]         grant_channel;
   logic [1:0]         slot_count;
-  logic [1:0]         strobe_count;
 
-  // Kept flat (one-hot terms, ages compared ahead) so that the finger's
-  // ready flags reach the acknowledge registers through few gates.
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      waiting[f]   = |job_ready[5*f +: 5];
-      first_job[f] = job_ready[5*f +: 5] & (~job_ready[5*f +: 5] + 5'd1);
       for (int g = 0; g < FINGERS; g++) begin
         older[f][g] = age[g] > age[f];
       end
     end
   end
 
-  // Oldest dump strobe first, then lowest finger index; channels 0 to 3 of a
-  // finger go before its pilot job.
+  // Oldest dump strobe first, then lowest finger index
   always_comb begin
     for (int f = 0; f < FINGERS; f++) begin
-      eligible[f] = waiting[f] & ~|(waiting & older[f]);
+      eligible[f] = job_valid[f] & ~|(job_valid & older[f]);
     end
     for (int f = 0; f < FINGERS; f++) begin
       chosen[f] = eligible[f];
@@ -120,19 +118,19 @@ module rake_combiner #(
   end
 
   always_comb begin
-    grant_finger = '0;
-    grant_jobs   = '0;
+    grant_finger  = '0;
+    grant_pilot   = 1'b0;
+    grant_channel = '0;
     for (int f = 0; f < FINGERS; f++) begin
-      grant_finger = grant_finger | (chosen[f] ? FW'(f) : FW'(0));
-      grant_jobs   = grant_jobs | (chosen[f] ? first_job[f] : 5'd0);
-    end
-    grant_job = 3'd0;
-    for (int j = 0; j < 5; j++) begin
-      grant_job = grant_job | (grant_jobs[j] ? 3'(j) : 3'd0);
+      if (chosen[f]) begin
+        grant_finger  = grant_finger | FW'(f);
+        grant_pilot   = grant_pilot | job_pilot[f];
+        grant_channel = grant_channel | job_channel[2*f +: 2];
+      end
     end
   end
 
-  assign grant = (slot_count == 2'd0) & (|waiting);
+  assign grant = (slot_count == 2'd0) & (|job_valid);
 
   // A finger still waiting at a strobe holds an older dump than any of it
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -142,7 +140,7 @@ module rake_combiner #(
       end
     end else begin
       for (int f = 0; f < FINGERS; f++) begin
-        if (!waiting[f]) begin
+        if (!job_valid[f]) begin
           age[f] <= 2'd0;
         end else if (chip_strobe && age[f] != 2'd3) begin
           age[f] <= age[f] + 2'd1;
@@ -155,40 +153,37 @@ module rake_combiner #(
   // Slot start
   // ==========================================================================
 
-  logic          start;
-  logic          start_data;
-  logic [FW-1:0] start_finger;
-  logic [1:0]    start_channel;
+  // A slot starts in the cycle after its grant, in which the acknowledged
+  // head is read, with data_start for a data job or pilot_start for a pilot
+  // job. Each also opens the bank that takes the job.
+  logic               start;
+  logic               data_start;
+  logic               pilot_start;
+  logic [FW-1:0]      start_finger;
+  logic [1:0]         start_channel;
+
+  assign start = data_start | pilot_start;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_count      <= '0;
-      strobe_count    <= '0;
       job_ack         <= '0;
-      start           <= 1'b0;
-      start_data      <= 1'b0;
+      data_start      <= 1'b0;
+      pilot_start     <= 1'b0;
       start_finger    <= '0;
       start_channel   <= '0;
       estimate_read   <= 1'b0;
       estimate_finger <= '0;
     end else begin
-      if (chip_strobe) begin
-        strobe_count <= 2'd2;
-      end else if (strobe_count != 2'd0) begin
-        strobe_count <= strobe_count - 2'd1;
-      end
-
-      start         <= grant;
-      estimate_read <= grant & ~grant_jobs[4];
-      for (int f = 0; f < FINGERS; f++) begin
-        job_ack[5*f +: 5] <= (grant & chosen[f]) ? first_job[f] : 5'd0;
-      end
+      data_start    <= grant & ~grant_pilot;
+      pilot_start   <= grant & grant_pilot;
+      estimate_read <= grant & ~grant_pilot;
+      job_ack       <= {FINGERS{grant}} & chosen;
       if (grant) begin
         slot_count    <= 2'd3;
-        start_data    <= ~grant_jobs[4];
         start_finger  <= grant_finger;
-        start_channel <= grant_job[1:0];
-        if (!grant_jobs[4]) begin
+        start_channel <= grant_channel;
+        if (!grant_pilot) begin
           estimate_finger <= grant_finger;
         end
       end else if (slot_count != 2'd0) begin
@@ -225,9 +220,8 @@ module rake_combiner #(
   // Operands and pilot hand-off
   // ==========================================================================
 
-  logic [47:0]   fetch_pair;
+  logic [47:0]   fetch_word;
   logic [14:0]   fetch_symbol;
-  logic [47:0]   fetch_pilot;
   logic [23:0]   operand_a;
   logic [23:0]   operand_b;
   logic          operand_sts;
@@ -236,12 +230,37 @@ module rake_combiner #(
   logic [FW-1:0] operand_finger;
   logic [14:0]   operand_symbol;
 
-  assign fetch_pair   = job_pair[192*start_finger + 48*start_channel +: 48];
-  assign fetch_symbol = job_symbol[60*start_finger + 15*start_channel +: 15];
-  assign fetch_pilot  = job_pilot[48*start_finger +: 48];
+  // The acknowledged head stays in place until the end of the start cycle
+  always_comb begin
+    fetch_word   = '0;
+    fetch_symbol = '0;
+    for (int f = 0; f < FINGERS; f++) begin
+      if (job_ack[f]) begin
+        fetch_word          = fetch_word | job_word[48*f +: 48];
+        fetch_symbol[14:3]  = fetch_symbol[14:3] | job_symbol[15*f + 3 +: 12];
+      end
+    end
+  end
 
   // Loaded only with a job
-  always_ff @(posedge datapath_clk or negedge rst_n) begin
+  logic operand_clk;
+  logic pilot_clk;
+
+  rake_clock_gate u_operand_gate (
+    .clk         (unit_clk),
+    .enable      (data_start),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  rake_clock_gate u_pilot_gate (
+    .clk         (unit_clk),
+    .enable      (pilot_start),
+    .test_enable (scan_en),
+    .gated_clk   (pilot_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_a       <= '0;
       operand_b       <= '0;
@@ -249,20 +268,23 @@ module rake_combiner #(
       operand_channel <= '0;
       operand_finger  <= '0;
       operand_symbol  <= '0;
-      pilot_pair      <= '0;
-      pilot_finger    <= '0;
-    end else if (start) begin
-      if (start_data) begin
-        operand_a       <= fetch_pair[23:0];
-        operand_b       <= fetch_pair[47:24];
-        operand_sts     <= ctrl_td_mode;
-        operand_channel <= start_channel;
-        operand_finger  <= start_finger;
-        operand_symbol  <= fetch_symbol;
-      end else begin
-        pilot_pair   <= fetch_pilot;
-        pilot_finger <= start_finger;
-      end
+    end else begin
+      operand_a       <= fetch_word[23:0];
+      operand_b       <= fetch_word[47:24];
+      operand_sts     <= ctrl_td_mode;
+      operand_channel <= start_channel;
+      operand_finger  <= start_finger;
+      operand_symbol  <= fetch_symbol;
+    end
+  end
+
+  always_ff @(posedge pilot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_pair   <= '0;
+      pilot_finger <= '0;
+    end else begin
+      pilot_pair   <= fetch_word;
+      pilot_finger <= start_finger;
     end
   end
 
@@ -288,10 +310,10 @@ module rake_combiner #(
       middle_finger  <= '0;
       middle_symbol  <= '0;
     end else begin
-      phase       <= {phase[4:0], start & start_data};
-      pilot_valid <= start & ~start_data;
+      phase       <= {phase[4:0], data_start};
+      pilot_valid <= pilot_start;
 
-      if (start & start_data) begin
+      if (data_start) begin
         operand_valid <= 1'b1;
       end else if (phase[1]) begin
         operand_valid <= 1'b0;
@@ -481,7 +503,7 @@ module rake_combiner #(
   // A pair counts as in flight from its acknowledge until it is presented
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      inflight[c] = (start & start_data & (start_channel == 2'(c)))
+      inflight[c] = (data_start & (start_channel == 2'(c)))
                   | (operand_valid & (operand_channel == 2'(c)))
                   | (middle_valid & (middle_channel == 2'(c)));
     end
@@ -501,13 +523,12 @@ module rake_combiner #(
               | pilot_valid
               | pair_valid;
 
-  assign filter_wake = (|waiting) | busy;
+  assign filter_wake = (|job_valid) | busy;
 
-  // Opened around each strobe for the age update and the first grant
-  assign unit_wake = chip_strobe_early
-                   | chip_strobe
-                   | (strobe_count != 2'd0)
-                   | (|waiting)
+  // A finger warns one cycle before it offers a job, so the first grant
+  // after idle is not delayed. Ages only change while fingers wait.
+  assign unit_wake = (|job_wake)
+                   | (|job_valid)
                    | busy;
 
 endmodule

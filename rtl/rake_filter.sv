@@ -23,7 +23,10 @@ module rake_filter #(
   input  logic [47:0]        pilot_pair,
   input  logic [FINGERS-1:0] estimate_clear,
 
+  input  logic               register_request,
   input  logic [11:2]        rb_addr,
+  input  logic               rb_write_pre,
+  input  logic               rb_write,
   input  logic               rb_read_pre,
   input  logic               rb_read,
   output logic [31:0]        rb_rdata
@@ -55,60 +58,30 @@ module rake_filter #(
   );
 
   // ==========================================================================
-  // Estimate store
+  // Read port
   // ==========================================================================
 
-  // Each finger's pair {h2, h1} sits behind its own bank gate
-  logic [47:0]        store [FINGERS];
-  logic [FINGERS-1:0] bank_enable;
-  logic [FINGERS-1:0] bank_clk;
-  logic [FINGERS-1:0] clear_now;
-  logic               write_valid;
-  logic [FW-1:0]      write_finger;
-  logic [1:0]         write_part;
-  logic [11:0]        write_value;
+  // One FINGERS-to-1 port serves the combiner's data jobs, the first cycle
+  // of a pilot update and the EST registers, in that order. Jobs are four
+  // cycles apart, so the first two never meet and an EST read finds the
+  // port free in one of its two cycles. The unit is kept open while a
+  // register request is raised, so it runs in the first of them.
+  logic [47:0]   store [FINGERS];
+  logic [FW-1:0] register_finger;
+  logic [FW-1:0] port_finger;
+  logic [47:0]   port_data;
+  logic          port_free;
 
-  for (genvar f = 0; f < FINGERS; f++) begin : g_bank
-    rake_clock_gate u_bank_gate (
-      .clk         (unit_clk),
-      .enable      (bank_enable[f]),
-      .test_enable (scan_en),
-      .gated_clk   (bank_clk[f])
-    );
-
-    logic [47:0] entry;
-
-    // A clear wins over an update in the same cycle
-    always_ff @(posedge bank_clk[f] or negedge rst_n) begin
-      if (!rst_n) begin
-        entry <= '0;
-      end else if (clear_now[f]) begin
-        entry <= '0;
-      end else if (write_valid && write_finger == FW'(f)) begin
-        // Fixed slices, because one synthesis front end lost all but the
-        // first component of a variable part-select on this flop.
-        case (write_part)
-          2'd0:    entry[11:0]  <= write_value;
-          2'd1:    entry[23:12] <= write_value;
-          2'd2:    entry[35:24] <= write_value;
-          default: entry[47:36] <= write_value;
-        endcase
-      end
-    end
-
-    assign store[f] = entry;
-  end
-
-  // ==========================================================================
-  // Estimate read port
-  // ==========================================================================
+  assign port_free   = ~estimate_read & ~pilot_valid;
+  assign port_finger = estimate_read ? estimate_finger : (pilot_valid ? pilot_finger : register_finger);
+  assign port_data   = store[port_finger];
 
   // Loaded only for a data job
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_pair <= '0;
     end else if (estimate_read) begin
-      estimate_pair <= store[estimate_finger];
+      estimate_pair <= port_data;
     end
   end
 
@@ -116,103 +89,112 @@ module rake_filter #(
   // Update pipeline
   // ==========================================================================
 
-  // One component per cycle, in store order (p0.re, p0.im, p1.re, p1.im). The
-  // combiner holds pilot_pair through the four difference cycles.
-  logic [2:0]         step;
-  logic [3:0]         issue;
+  // One component per cycle in store order (p0.re, p0.im, p1.re, p1.im). The
+  // combiner holds pilot_pair through the four issue cycles. The first
+  // component comes from the port, the other three from a copy taken with it.
+  logic [1:0]         step;
+  logic               issue;
   logic [1:0]         issue_part;
+  logic [FW-1:0]      issue_finger;
+  logic [11:0]        issue_estimate;
+  logic [11:0]        issue_pilot;
+  logic               issue_cancel;
   logic               job_cancel;
-  logic               issue_clear;
+  logic [35:0]        later_parts;
   logic [7:0]         alpha;
 
-  logic               difference_valid;
-  logic [FW-1:0]      difference_finger;
-  logic [1:0]         difference_part;
-  logic [11:0]        difference_estimate;
+  logic               update_valid;
+  logic [FW-1:0]      update_finger;
+  logic [1:0]         update_part;
+  logic [11:0]        update_estimate;
   logic signed [12:0] difference;
-  logic [11:0]        issue_estimate;
 
-  logic               product_valid;
-  logic [FW-1:0]      product_finger;
-  logic [1:0]         product_part;
+  assign issue        = pilot_valid | (step != 2'd0);
+  assign issue_part   = pilot_valid ? 2'd0 : step;
+  assign issue_finger = pilot_valid ? pilot_finger : update_finger;
+  assign issue_pilot  = pilot_pair[12*issue_part +: 12];
+  assign issue_cancel = estimate_clear[issue_finger] | (job_cancel & ~pilot_valid);
+
+  always_comb begin
+    case (step)
+      2'd1:    issue_estimate = later_parts[11:0];
+      2'd2:    issue_estimate = later_parts[23:12];
+      2'd3:    issue_estimate = later_parts[35:24];
+      default: issue_estimate = port_data[11:0];
+    endcase
+  end
+
+  // A finger cleared while its update is in flight drops the rest of it.
+  // Only the difference feeds the multiplier, so only it holds between jobs.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step            <= '0;
+      job_cancel      <= 1'b0;
+      update_valid    <= 1'b0;
+      update_finger   <= '0;
+      update_part     <= '0;
+      update_estimate <= '0;
+      difference      <= '0;
+    end else begin
+      step            <= issue ? issue_part + 2'd1 : 2'd0;
+      job_cancel      <= issue_cancel;
+      update_valid    <= issue & ~issue_cancel;
+      update_finger   <= issue_finger;
+      update_part     <= issue_part;
+      update_estimate <= issue_estimate;
+      if (issue) begin
+        difference <= 13'(signed'(issue_pilot)) - 13'(signed'(issue_estimate));
+      end
+    end
+  end
+
+  // The copy of the later components holds through issue steps 1 and 2
+  logic copy_enable;
+  logic copy_clk;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_enable <= 1'b0;
+    end else begin
+      copy_enable <= ~(issue & ~issue_part[1]);
+    end
+  end
+
+  rake_clock_gate u_copy_gate (
+    .clk         (unit_clk),
+    .enable      (copy_enable),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      later_parts <= '0;
+    end else begin
+      later_parts <= port_data[47:12];
+    end
+  end
+
+  // Product stage
   logic [11:0]        product_estimate;
   logic signed [20:0] product;
 
-  assign issue          = {step, pilot_valid};
-  assign issue_estimate = store[pilot_finger][12*issue_part +: 12];
-  assign issue_clear    = estimate_clear[pilot_finger] | (job_cancel & ~pilot_valid);
-
-  always_comb begin
-    issue_part = 2'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (issue[i]) begin
-        issue_part = 2'(i);
-      end
-    end
-  end
-
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step       <= '0;
-      job_cancel <= 1'b0;
-      alpha      <= '0;
-    end else begin
-      step <= issue[2:0];
-      if (pilot_valid) begin
-        alpha <= filter_alpha;
-      end
-      if (|issue) begin
-        job_cancel <= issue_clear;
-      end
-    end
-  end
-
-  // A finger cleared while its update is in flight drops the rest of it
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      difference_valid    <= 1'b0;
-      difference_finger   <= '0;
-      difference_part     <= '0;
-      difference_estimate <= '0;
-      difference          <= '0;
-    end else begin
-      difference_valid <= (|issue) & ~issue_clear;
-      if (|issue) begin
-        difference_finger   <= pilot_finger;
-        difference_part     <= issue_part;
-        difference_estimate <= issue_estimate;
-        difference          <= 13'(signed'(pilot_pair[12*issue_part +: 12])) - 13'(signed'(issue_estimate));
-      end
-    end
-  end
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid    <= 1'b0;
-      product_finger   <= '0;
-      product_part     <= '0;
       product_estimate <= '0;
       product          <= '0;
     end else begin
-      product_valid <= difference_valid & ~estimate_clear[difference_finger];
-      if (difference_valid) begin
-        product_finger   <= difference_finger;
-        product_part     <= difference_part;
-        product_estimate <= difference_estimate;
-        product          <= signed'({1'b0, alpha}) * difference;
-      end
+      product_estimate <= update_estimate;
+      product          <= signed'({1'b0, alpha}) * difference + 21'sd128;
     end
   end
 
-  // h <= sat_12(h + rnd_8(alpha * (p - h)))
-  logic signed [12:0] step_size;
+  // h <= sat_12(h + rnd_8(alpha * (p - h))), the rounding half added with the
+  // product
   logic signed [13:0] updated;
+  logic [11:0]        write_value;
 
-  assign step_size    = 13'((product + 21'sd128) >>> 8);
-  assign updated      = 14'(signed'(product_estimate)) + 14'(step_size);
-  assign write_valid  = product_valid;
-  assign write_finger = product_finger;
-  assign write_part   = product_part;
+  assign updated = 14'(signed'(product_estimate)) + 14'(product >>> 8);
 
   always_comb begin
     if (updated > 14'sd2047) begin
@@ -225,78 +207,177 @@ module rake_filter #(
   end
 
   // ==========================================================================
-  // Bank enables and clears
+  // Estimate store
   // ==========================================================================
 
-  // The fingers pulse estimate_clear in t4, so each strobe opens the unit at
-  // the ends of t2, t3 and t4 without any other warning.
-  logic [1:0] strobe_count;
+  // Every component has its own gate, so a write needs no load enable. A
+  // clear takes the next cycle after the fingers' pulse in t4.
+  logic [FINGERS-1:0]   clear_now;
+  logic [4*FINGERS-1:0] slice_enable;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe_count <= '0;
       clear_now    <= '0;
-      bank_enable  <= '0;
+      slice_enable <= '0;
     end else begin
-      if (chip_strobe) begin
-        strobe_count <= 2'd1;
-      end else if (strobe_count != 2'd0) begin
-        strobe_count <= strobe_count - 2'd1;
-      end
       clear_now <= estimate_clear;
       for (int f = 0; f < FINGERS; f++) begin
-        bank_enable[f] <= estimate_clear[f]
-                        | (difference_valid & (difference_finger == FW'(f)));
+        for (int p = 0; p < 4; p++) begin
+          slice_enable[4*f + p] <= estimate_clear[f]
+                                 | (update_valid & ~estimate_clear[f] & (update_finger == FW'(f))
+                                    & (update_part == 2'(p)));
+        end
       end
     end
+  end
+
+  for (genvar f = 0; f < FINGERS; f++) begin : g_finger
+    logic [11:0] value;
+    logic [47:0] entry;
+
+    assign value = write_value & {12{~clear_now[f]}};
+
+    for (genvar p = 0; p < 4; p++) begin : g_part
+      logic        slice_clk;
+      logic [11:0] component;
+
+      rake_clock_gate u_slice_gate (
+        .clk         (unit_clk),
+        .enable      (slice_enable[4*f + p]),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          component <= '0;
+        end else begin
+          component <= value;
+        end
+      end
+
+      assign entry[12*p +: 12] = component;
+    end
+
+    assign store[f] = entry;
   end
 
   // ==========================================================================
   // Register bank
   // ==========================================================================
 
-  logic [9:0]    word_offset;
-  logic          address_hit;
-  logic [FW-1:0] read_finger;
-  logic [23:0]   read_estimate;
-  logic [23:0]   register_read;
+  // The value is taken in the first cycle of the read, or in the second when
+  // a job held the port in the first, behind a gate that is also open while
+  // the request for any register is raised.
+  logic [9:0]  word_offset;
+  logic        address_hit;
+  logic        register_out;
+  logic        value_enable;
+  logic        value_clk;
+  logic [23:0] register_value;
 
-  assign word_offset   = rb_addr - EST_BASE;
-  assign address_hit   = (rb_addr >= EST_BASE) && (word_offset < 10'(2 * FINGERS));
-  assign read_finger   = FW'(word_offset[9:1]);
-  assign read_estimate = store[read_finger][24*word_offset[0] +: 24];
+  assign word_offset     = rb_addr - EST_BASE;
+  assign address_hit     = (rb_addr >= EST_BASE) && (word_offset < 10'(2 * FINGERS));
+  assign register_finger = FW'(word_offset[9:1]);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      register_read <= '0;
+      register_out <= 1'b0;
+      value_enable <= 1'b0;
     end else begin
-      register_read <= (rb_read & address_hit) ? read_estimate : 24'd0;
+      register_out <= rb_read & address_hit;
+      value_enable <= (register_request & ~rb_read_pre & ~rb_read) | (rb_read_pre & ~port_free);
     end
   end
 
-  assign rb_rdata = {{4{register_read[23]}}, register_read[23:12],
-                     {4{register_read[11]}}, register_read[11:0]};
+  rake_clock_gate u_value_gate (
+    .clk         (unit_clk),
+    .enable      (value_enable),
+    .test_enable (scan_en),
+    .gated_clk   (value_clk)
+  );
+
+  always_ff @(posedge value_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      register_value <= '0;
+    end else begin
+      register_value <= word_offset[0] ? port_data[47:24] : port_data[23:0];
+    end
+  end
+
+  assign rb_rdata = {32{register_out}} & {{4{register_value[23]}}, register_value[23:12],
+                                          {4{register_value[11]}}, register_value[11:0]};
 
   // ==========================================================================
   // Unit gate enable
   // ==========================================================================
 
+  // The fingers pulse estimate_clear in t4, and FILTER_ALPHA changes at a
+  // strobe, only after a register write, so the unit opens at a strobe only
+  // when one was seen since the last. A write in t1 or t2 counts for the
+  // next strobe as well. The flag is set at reset so that the first strobe
+  // takes the reset value of alpha.
+  logic       write_seen;
+  logic       write_last;
+  logic [1:0] window;
+  logic       alpha_enable;
+  logic       alpha_clk;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_seen   <= 1'b1;
+      write_last   <= 1'b0;
+      window       <= '0;
+      alpha_enable <= 1'b0;
+    end else begin
+      write_last   <= rb_write;
+      alpha_enable <= chip_strobe & (write_seen | rb_write);
+      if (chip_strobe) begin
+        write_seen <= rb_write | write_last;
+        window     <= (write_seen | rb_write) ? 2'd2 : 2'd0;
+      end else begin
+        write_seen <= write_seen | rb_write;
+        if (window != 2'd0) begin
+          window <= window - 2'd1;
+        end
+      end
+    end
+  end
+
+  rake_clock_gate u_alpha_gate (
+    .clk         (unit_clk),
+    .enable      (alpha_enable),
+    .test_enable (scan_en),
+    .gated_clk   (alpha_clk)
+  );
+
+  always_ff @(posedge alpha_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha <= '0;
+    end else begin
+      alpha <= filter_alpha;
+    end
+  end
+
   logic busy;
 
   assign busy = pilot_valid
+              | estimate_read
               | (|estimate_clear)
-              | (|step)
-              | difference_valid
-              | product_valid
+              | (step != 2'd0)
+              | update_valid
               | (|clear_now)
-              | (|bank_enable)
-              | (|register_read);
+              | (|slice_enable)
+              | register_out;
 
   assign unit_wake = filter_wake
-                   | chip_strobe_early
-                   | chip_strobe
-                   | (strobe_count != 2'd0)
                    | busy
+                   | (chip_strobe_early & (write_seen | rb_write))
+                   | (chip_strobe & (write_seen | rb_write))
+                   | (window == 2'd2)
+                   | register_request
+                   | rb_write_pre
+                   | rb_write
                    | ((rb_read_pre | rb_read) & address_hit);
 
 endmodule

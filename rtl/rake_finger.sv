@@ -25,11 +25,14 @@ module rake_finger #(
   output logic [3:0]    run,
   output logic [59:0]   pos,
   output logic [3:0]    pending,
-  output logic [4:0]    job_ready,
-  output logic [191:0]  job_pair,
-  output logic [59:0]   job_symbol,
-  output logic [47:0]   pilot_pair,
-  input  logic [4:0]    job_ack,
+
+  output logic          job_wake,
+  output logic          job_valid,
+  output logic          job_pilot,
+  output logic [1:0]    job_channel,
+  output logic [47:0]   job_word,
+  output logic [14:0]   job_symbol,
+  input  logic          job_ack,
   output logic          estimate_clear,
 
   input  logic [11:2]   rb_addr,
@@ -48,67 +51,61 @@ module rake_finger #(
   // Helpers
   // ==========================================================================
 
-  function automatic logic [8:0] saturate_9(input logic signed [9:0] value);
-    if (value > 10'sd255) begin
-      return 9'h0FF;
-    end
-    if (value < -10'sd256) begin
-      return 9'h100;
-    end
-    return value[8:0];
+  // One part of a descrambled chip, +-v with v the sum or the difference of
+  // the sample parts, kept as v ^ negate and the carry negate. sat_9 only
+  // changes -(-256), which becomes 255, so that v is taken as -255.
+  function automatic logic [10:0] chip_part(input logic [9:0] value, input logic negate);
+    logic [9:0] limited;
+    limited = {value[9:1], value[0] | (negate & (value == 10'h300))};
+    return {negate, limited ^ {10{negate}}};
   endfunction
 
-  // Descrambled chip: sat_9 of the QPSK product
-  function automatic logic [17:0] descramble(input logic [15:0] sample, input logic pn_i, input logic pn_q);
-    logic signed [9:0] in_i;
-    logic signed [9:0] in_q;
-    logic signed [9:0] sum_i;
-    logic signed [9:0] sum_q;
-    in_i  = 10'(signed'(sample[7:0]));
-    in_q  = 10'(signed'(sample[15:8]));
-    sum_i = (pn_i ? -in_i : in_i) + (pn_q ? -in_q : in_q);
-    sum_q = (pn_i ? -in_q : in_q) - (pn_q ? -in_i : in_i);
-    return {saturate_9(sum_q), saturate_9(sum_i)};
+  // Sum in the accumulator plus the term, or the rounding bias plus the term
+  // at a period start. The term is part ^ negate with the carry part[10].
+  // Carries are selected, not rippled: bits [9:5] are added for both carries
+  // from bits [4:0], and the upper bits only move by one.
+  function automatic logic [17:0] accumulate(input logic [17:0] base, input logic [10:0] part, input logic negate);
+    logic [9:0] addend;
+    logic [5:0] low;
+    logic [5:0] middle_0;
+    logic [5:0] middle_1;
+    logic [5:0] middle;
+    logic [7:0] upper;
+    addend   = part[9:0] ^ {10{negate}};
+    low      = {1'b0, base[4:0]} + {1'b0, addend[4:0]} + 6'(part[10] ^ negate);
+    middle_0 = {1'b0, base[9:5]} + {1'b0, addend[9:5]};
+    middle_1 = {1'b0, base[9:5]} + {1'b0, addend[9:5]} + 6'd1;
+    middle   = low[5] ? middle_1 : middle_0;
+    upper    = base[17:10];
+    if (addend[9] & ~middle[5]) begin
+      upper = base[17:10] - 8'd1;
+    end else if (~addend[9] & middle[5]) begin
+      upper = base[17:10] + 8'd1;
+    end
+    return {upper, middle[4:0], low[4:0]};
   endfunction
 
-  // sat_12(rnd_s(value)), then negated and saturated again when asked
-  function automatic logic [11:0] round_lane(input logic [16:0] value, input logic [2:0] amount, input logic negate);
-    logic signed [17:0] shifted;
-    logic        [7:0]  below;
-    logic signed [17:0] rounded;
-    shifted = 18'(signed'(value)) >>> amount;
-    below   = {value[6:0], 1'b0};
-    // below[amount] is the half bit, 0 when nothing is shifted out.
-    // -(x + h) = ~x + (1 - h), so the negation shares the rounding adder.
-    rounded = (negate ? ~shifted : shifted) + 18'(below[amount] ^ negate);
-    // Saturating before the negation makes -2047 the negated floor
-    if (rounded > 18'sd2047) begin
-      return 12'h7FF;
+  // The rounding bias is already in the sum, so narrowing is a shift and a
+  // clamp. A negated set clamps at -2047, the negation of -2048 saturated.
+  function automatic logic [11:0] narrow(input logic [17:0] value, input logic [5:0] shift, input logic negated);
+    logic [11:0] window;
+    logic [17:11] same;
+    logic         fits;
+    // same[j]: bits j to 17 all equal the sign
+    same[17] = 1'b1;
+    for (int j = 16; j >= 11; j--) begin
+      same[j] = same[j+1] & (value[j] == value[17]);
     end
-    if (negate && rounded < -18'sd2047) begin
-      return 12'h801;
+    window = '0;
+    fits   = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      window = window | ({12{shift[k]}} & value[k +: 12]);
+      fits   = fits | (shift[k] & same[11 + k]);
     end
-    if (rounded < -18'sd2048) begin
-      return 12'h800;
+    if (!fits) begin
+      return value[17] ? {11'h400, negated} : 12'h7FF;
     end
-    return rounded[11:0];
-  endfunction
-
-  // Accumulate, or load at a period start
-  function automatic logic [15:0] pilot_sum(input logic [15:0] total, input logic [8:0] term, input logic negate, input logic start);
-    logic [15:0] base;
-    logic [15:0] addend;
-    base   = start ? 16'd0 : total;
-    addend = 16'(signed'(term)) ^ {16{negate}};
-    return base + addend + 16'(negate);
-  endfunction
-
-  function automatic logic [16:0] data_sum(input logic [16:0] total, input logic [8:0] term, input logic negate, input logic start);
-    logic [16:0] base;
-    logic [16:0] addend;
-    base   = start ? 17'd0 : total;
-    addend = 17'(signed'(term)) ^ {17{negate}};
-    return base + addend + 17'(negate);
+    return {window[11:1], window[0] | (negated & (window == 12'h800))};
   endfunction
 
   // ==========================================================================
@@ -159,67 +156,138 @@ module rake_finger #(
   assign write_delay   = 8'((10'(rb_wdata[8:0]) + 10'd1) >> 1);
 
   // ==========================================================================
-  // Input stage, loaded at every unit clock edge
+  // Step sequence
   // ==========================================================================
 
-  // These registers follow the code unit buses and ch_cfg on every unit edge.
-  // Only the copy taken at the end of t2 is used in t3, and the buses hold
-  // until the next strobe. Descrambling sits before the register to keep the
-  // accumulate path of t3 short.
+  // The control of a strobe is updated at the end of t3. token[s] is high
+  // in cycle t4 + s: steps 0 to 7 accumulate A and B of channels 0 to 3,
+  // steps 8 to 11 the pilot, diversity, early and late sums. The sum of step
+  // s is narrowed in the next cycle.
   logic        stage_3;
-  logic [17:0] chip_on;
-  logic [17:0] chip_early;
-  logic [17:0] chip_late;
-  logic        long_code;
-  logic [14:0] chip;
-  logic [3:0]  restart;
-  logic        sample_odd;
-  logic [2:0]  shift [4];
-  logic [6:0]  walsh_row [4];
-  logic [15:0] on_sample;
-  logic [15:0] early_sample;
-  logic [15:0] late_sample;
-
-  assign on_sample    = sample_odd ? chip_window[63:48] : chip_window[15:0];
-  assign early_sample = sample_odd ? chip_window[47:32] : chip_window[63:48];
-  assign late_sample  = sample_odd ? chip_window[15:0]  : chip_window[31:16];
+  logic [12:0] token;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_3    <= 1'b0;
-      chip_on    <= '0;
-      chip_early <= '0;
-      chip_late  <= '0;
-      long_code  <= 1'b0;
-      chip       <= '0;
-      restart    <= '0;
+      stage_3 <= 1'b0;
+      token   <= '0;
     end else begin
-      stage_3    <= chip_strobe;
-      chip_on    <= descramble(on_sample, chip_code[0], chip_code[1]);
-      chip_early <= descramble(early_sample, chip_code[0], chip_code[1]);
-      chip_late  <= descramble(late_sample, chip_code[0], chip_code[1]);
-      long_code  <= chip_code[2];
-      chip       <= chip_number - 15'(delay);
-      restart    <= ch_restart;
+      stage_3 <= chip_strobe;
+      token   <= {token[11:0], stage_3};
     end
   end
 
-  // Walsh length and row of each channel; lengths coded 6 and 7 act as 256
-  for (genvar c = 0; c < 4; c++) begin : g_config
-    logic [2:0] length_code;
-    logic [6:0] half_mask;
+  // ==========================================================================
+  // Input bank, loaded at the end of t2
+  // ==========================================================================
 
-    assign length_code = (ch_cfg[15*c+3 -: 3] > 3'd5) ? 3'd5 : ch_cfg[15*c+3 -: 3];
-    assign half_mask   = 7'((16'd4 << length_code) - 16'd1);
+  // The bank gate is left open while the unit is idle, so the first unit
+  // edge of a strobe (the end of t2) loads it. It closes at that edge and
+  // opens again in t1 of a strobe that finds the unit awake.
+  logic        input_open;
+  logic        input_clk;
+  logic [14:0] chip;
+  logic [4:0]  set_enable;
+  logic [3:0]  restart;
+  logic        window_odd;
+  logic        sample_odd;
 
-    always_ff @(posedge unit_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        shift[c]     <= '0;
-        walsh_row[c] <= '0;
-      end else begin
-        shift[c]     <= length_code;
-        walsh_row[c] <= ch_cfg[15*c+10 -: 7] & half_mask;
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_open <= 1'b1;
+    end else begin
+      input_open <= chip_strobe_early | ~unit_wake;
+    end
+  end
+
+  rake_clock_gate u_input_gate (
+    .clk         (unit_clk),
+    .enable      (input_open),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  logic enable;
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip       <= '0;
+      set_enable <= '0;
+      restart    <= '0;
+      window_odd <= 1'b0;
+    end else begin
+      chip       <= chip_number - 15'(delay);
+      set_enable <= {enable, {4{enable}} & {ch_cfg[45], ch_cfg[30], ch_cfg[15], ch_cfg[0]}};
+      restart    <= ch_restart;
+      window_odd <= sample_odd;
+    end
+  end
+
+  // ==========================================================================
+  // Term register
+  // ==========================================================================
+
+  // Holds the descrambled on-time chip from the end of t3, the early one
+  // from the end of t13 and the late one from the end of t14, as the code of
+  // the strobe is only certain from t3. Each part is +-(i + q) or +-(i - q).
+  logic        term_open;
+  logic        term_clk;
+  logic [15:0] sample;
+  logic [9:0]  sample_sum;
+  logic [9:0]  sample_difference;
+  logic        code_odd;
+  logic [21:0] term;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_open <= 1'b0;
+    end else begin
+      term_open <= chip_strobe | token[8] | token[9];
+    end
+  end
+
+  rake_clock_gate u_term_gate (
+    .clk         (unit_clk),
+    .enable      (term_open),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  // The sample taken from the window, one-hot over current sample 0 and 1
+  // and previous sample 0 and 1, registered with the gate enable
+  logic [3:0] sample_pick;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_pick <= '0;
+    end else begin
+      sample_pick <= '0;
+      if (chip_strobe) begin
+        sample_pick <= sample_odd ? 4'b1000 : 4'b0001;
+      end else if (token[8]) begin
+        sample_pick <= window_odd ? 4'b0100 : 4'b1000;
+      end else if (token[9]) begin
+        sample_pick <= window_odd ? 4'b0001 : 4'b0010;
       end
+    end
+  end
+
+  always_comb begin
+    sample = '0;
+    for (int w = 0; w < 4; w++) begin
+      sample = sample | ({16{sample_pick[w]}} & chip_window[16*w +: 16]);
+    end
+  end
+
+  assign sample_sum        = 10'(signed'(sample[7:0])) + 10'(signed'(sample[15:8]));
+  assign sample_difference = 10'(signed'(sample[7:0])) - 10'(signed'(sample[15:8]));
+  assign code_odd          = chip_code[0] ^ chip_code[1];
+
+  always_ff @(posedge term_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term <= '0;
+    end else begin
+      term[10:0]  <= chip_part(code_odd ? sample_difference : sample_sum, chip_code[0]);
+      term[21:11] <= chip_part(code_odd ? sample_sum : sample_difference, ~chip_code[1]);
     end
   end
 
@@ -227,7 +295,6 @@ module rake_finger #(
   // Configuration and offset in use
   // ==========================================================================
 
-  logic       enable;
   logic       enable_active;
   logic       clear_request;
   logic [7:0] offset_delay;
@@ -235,18 +302,28 @@ module rake_finger #(
   logic [7:0] active_delay;
   logic       active_odd;
   logic       offset_pending;
-  logic [3:0] bank_enable;
   logic       pilot_enable;
   logic       pilot_last;
   logic       apply_offset;
   logic       delay_change;
 
-  // A disabled finger uses the written offset from its next strobe on, so its
-  // code read in t1 already follows the register.
-  assign delay      = enable_active ? active_delay : offset_delay;
-  assign sample_odd = enable_active ? active_odd : offset_odd;
+  // A disabled finger uses the written offset from its next strobe on, so the
+  // delay in use follows the register at once. It is kept in a register of
+  // its own, loaded with the next values of the three it is chosen from.
+  logic       enable_active_next;
+  logic [7:0] offset_delay_next;
+  logic       offset_odd_next;
+  logic [7:0] active_delay_next;
+  logic       active_odd_next;
+
+  assign enable_active_next = stage_3 ? pilot_enable : enable_active;
+  assign offset_delay_next  = offset_write ? write_delay : offset_delay;
+  assign offset_odd_next    = offset_write ? rb_wdata[0] : offset_odd;
+  assign active_delay_next  = apply_offset ? offset_delay : active_delay;
+  assign active_odd_next    = apply_offset ? offset_odd : active_odd;
 
   // An enabled finger waits for the end of its pilot period
+  assign pilot_enable = set_enable[4];
   assign pilot_last   = chip[6:0] == 7'h7F;
   assign apply_offset = stage_3 & (~enable_active | ~pilot_enable | (offset_pending & pilot_last));
   assign delay_change = stage_3 & enable_active & pilot_enable & offset_pending & pilot_last
@@ -256,6 +333,8 @@ module rake_finger #(
     if (!rst_n) begin
       enable         <= 1'b0;
       enable_active  <= 1'b0;
+      delay          <= '0;
+      sample_odd     <= 1'b0;
       clear_request  <= 1'b0;
       offset_delay   <= '0;
       offset_odd     <= 1'b0;
@@ -266,9 +345,9 @@ module rake_finger #(
       if (enable_write) begin
         enable <= rb_wdata[0];
       end
-      if (stage_3) begin
-        enable_active <= pilot_enable;
-      end
+      enable_active <= enable_active_next;
+      delay         <= enable_active_next ? active_delay_next : offset_delay_next;
+      sample_odd    <= enable_active_next ? active_odd_next : offset_odd_next;
 
       // Estimates clear at the next strobe after F_ENABLE is written 1 from 0
       if (enable_write & rb_wdata[0] & ~enable) begin
@@ -277,14 +356,10 @@ module rake_finger #(
         clear_request <= 1'b0;
       end
 
-      if (offset_write) begin
-        offset_delay <= write_delay;
-        offset_odd   <= rb_wdata[0];
-      end
-      if (apply_offset) begin
-        active_delay <= offset_delay;
-        active_odd   <= offset_odd;
-      end
+      offset_delay <= offset_delay_next;
+      offset_odd   <= offset_odd_next;
+      active_delay <= active_delay_next;
+      active_odd   <= active_odd_next;
 
       if (offset_write) begin
         offset_pending <= 1'b1;
@@ -295,158 +370,53 @@ module rake_finger #(
   end
 
   // ==========================================================================
-  // Accumulator bank enables
+  // Period positions
   // ==========================================================================
 
-  // Registered at the end of t2, so each is also "this set is enabled" in t3
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_enable <= 1'b0;
-      bank_enable  <= '0;
-    end else begin
-      pilot_enable <= chip_strobe & enable;
-      for (int c = 0; c < 4; c++) begin
-        bank_enable[c] <= chip_strobe & enable & ch_cfg[15*c];
-      end
-    end
+  logic [2:0] length_code [4];
+  logic [7:0] period_mask [4];
+  logic       pilot_run;
+  logic       pilot_start;
+  logic       pilot_dump;
+  logic [3:0] period_start;
+  logic [3:0] period_end;
+  logic [3:0] data_dump;
+
+  // Lengths coded 6 and 7 act as 256
+  for (genvar c = 0; c < 4; c++) begin : g_period
+    assign length_code[c]  = (ch_cfg[15*c+3 -: 3] > 3'd5) ? 3'd5 : ch_cfg[15*c+3 -: 3];
+    assign period_mask[c]  = 8'((16'd8 << length_code[c]) - 16'd1);
+    assign period_start[c] = set_enable[c] & ((chip[7:0] & period_mask[c]) == 8'd0);
+    assign period_end[c]   = (chip[7:0] & period_mask[c]) == period_mask[c];
+    assign data_dump[c]    = stage_3 & set_enable[c] & run[c] & ~restart[c] & period_end[c];
   end
-
-  // ==========================================================================
-  // Pilot set
-  // ==========================================================================
-
-  logic        pilot_clk;
-  logic        pilot_run;
-  logic        pilot_start;
-  logic        pilot_dump;
-  logic [15:0] pilot_re;
-  logic [15:0] pilot_im;
-  logic [15:0] diversity_re;
-  logic [15:0] diversity_im;
-  logic [15:0] early_re;
-  logic [15:0] early_im;
-  logic [15:0] late_re;
-  logic [15:0] late_im;
 
   assign pilot_start = pilot_enable & (chip[6:0] == 7'd0);
-  assign pilot_dump  = pilot_enable & pilot_run & pilot_last;
-
-  rake_clock_gate u_pilot_gate (
-    .clk         (unit_clk),
-    .enable      (pilot_enable),
-    .test_enable (scan_en),
-    .gated_clk   (pilot_clk)
-  );
-
-  always_ff @(posedge pilot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pilot_re     <= '0;
-      pilot_im     <= '0;
-      diversity_re <= '0;
-      diversity_im <= '0;
-      early_re     <= '0;
-      early_im     <= '0;
-      late_re      <= '0;
-      late_im      <= '0;
-    end else begin
-      pilot_re     <= pilot_sum(pilot_re, chip_on[8:0], 1'b0, pilot_start);
-      pilot_im     <= pilot_sum(pilot_im, chip_on[17:9], 1'b0, pilot_start);
-      diversity_re <= pilot_sum(diversity_re, chip_on[8:0], chip[4], pilot_start);
-      diversity_im <= pilot_sum(diversity_im, chip_on[17:9], chip[4], pilot_start);
-      early_re     <= pilot_sum(early_re, chip_early[8:0], 1'b0, pilot_start);
-      early_im     <= pilot_sum(early_im, chip_early[17:9], 1'b0, pilot_start);
-      late_re      <= pilot_sum(late_re, chip_late[8:0], 1'b0, pilot_start);
-      late_im      <= pilot_sum(late_im, chip_late[17:9], 1'b0, pilot_start);
-    end
-  end
+  assign pilot_dump  = stage_3 & pilot_enable & pilot_run & pilot_last;
 
   // ==========================================================================
-  // Data channels
+  // Run flags, guards and pending pairs
   // ==========================================================================
 
-  logic [3:0]  channel_clk;
-  logic [7:0]  period_mask [4];
+  logic        enable_rising;
   logic [3:0]  guard;
   logic [3:0]  guard_active;
-  logic        enable_rising;
-  logic [3:0]  period_start;
+  logic [3:0]  behind;
   logic [3:0]  data_start;
-  logic [3:0]  data_dump;
-  logic [3:0]  sign_a;
-  logic [3:0]  sign_b;
-  logic [67:0] channel_sums [4];
-  logic [11:0] channel_position [4];
+  logic [11:0] position [4];
   logic [3:0]  long_sign;
+  logic [4:0]  dump_plan;
+  logic [4:0]  job_ready;
+  logic [4:0]  job_head;
 
   assign enable_rising = pilot_enable & ~enable_active;
 
-  for (genvar c = 0; c < 4; c++) begin : g_channel
-    logic [7:0]  phase;
-    logic        behind;
-    logic [16:0] a_re;
-    logic [16:0] a_im;
-    logic [16:0] b_re;
-    logic [16:0] b_im;
-    logic [11:0] position;
-    logic        sign;
-
-    assign period_mask[c]  = 8'((16'd8 << shift[c]) - 16'd1);
-    assign phase           = chip[7:0] & period_mask[c];
-    // The row is below L/2, so it needs no masking by the period
-    assign sign_a[c]       = ^(walsh_row[c] & chip[6:0]);
-    assign sign_b[c]       = sign_a[c] ^ (|(phase & ~{1'b0, period_mask[c][7:1]}));
-    assign period_start[c] = bank_enable[c] & (phase == 8'd0);
-    assign data_dump[c]    = bank_enable[c] & run[c] & ~restart[c] & (phase == period_mask[c]);
-
-    // After a delay change a set restarts only at a symbol it has not dumped
+  // After a delay change a set restarts only at a symbol it has not dumped
+  for (genvar c = 0; c < 4; c++) begin : g_start
     assign guard_active[c] = guard[c] & ~restart[c] & ~enable_rising;
-    assign behind          = 12'(chip[14:3] - position) >= 12'd2048;
-    assign data_start[c]   = period_start[c] & ~(guard_active[c] & behind);
-
-    rake_clock_gate u_channel_gate (
-      .clk         (unit_clk),
-      .enable      (bank_enable[c]),
-      .test_enable (scan_en),
-      .gated_clk   (channel_clk[c])
-    );
-
-    always_ff @(posedge channel_clk[c] or negedge rst_n) begin
-      if (!rst_n) begin
-        a_re     <= '0;
-        a_im     <= '0;
-        b_re     <= '0;
-        b_im     <= '0;
-        position <= '0;
-        sign     <= 1'b0;
-      end else begin
-        // A set held back by its guard loads too; its run flag stays 0
-        a_re <= data_sum(a_re, chip_on[8:0], sign_a[c], period_start[c]);
-        a_im <= data_sum(a_im, chip_on[17:9], sign_a[c], period_start[c]);
-        b_re <= data_sum(b_re, chip_on[8:0], sign_b[c], period_start[c]);
-        b_im <= data_sum(b_im, chip_on[17:9], sign_b[c], period_start[c]);
-        // Symbol starts are multiples of 8 chips, so only bits [14:3] are kept
-        if (data_start[c]) begin
-          position <= chip[14:3];
-          sign     <= long_code;
-        end else if (data_dump[c]) begin
-          position <= chip[14:3] + 12'd1;
-        end
-      end
-    end
-
-    assign channel_sums[c]     = {b_im, b_re, a_im, a_re};
-    assign channel_position[c] = position;
-    assign long_sign[c]        = sign;
-    assign pos[15*c +: 15]     = {position, 3'b000};
+    assign behind[c]       = 12'(chip[14:3] - position[c]) >= 12'd2048;
+    assign data_start[c]   = period_start[c] & ~(guard_active[c] & behind[c]);
   end
-
-  // ==========================================================================
-  // Run flags and pending pairs
-  // ==========================================================================
-
-  logic pilot_run_next;
-
-  assign pilot_run_next = pilot_enable & (pilot_run | pilot_start);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -454,163 +424,411 @@ module rake_finger #(
       run       <= '0;
       guard     <= '0;
       pending   <= '0;
+      dump_plan <= '0;
     end else begin
       if (stage_3) begin
-        pilot_run <= pilot_run_next & ~delay_change;
+        pilot_run <= pilot_enable & (pilot_run | pilot_start) & ~delay_change;
         for (int c = 0; c < 4; c++) begin
-          run[c]   <= bank_enable[c] & ((run[c] & ~restart[c]) | data_start[c]) & ~delay_change;
+          run[c]   <= set_enable[c] & ((run[c] & ~restart[c]) | data_start[c]) & ~delay_change;
           guard[c] <= (guard_active[c] & ~data_start[c]) | delay_change;
         end
+        dump_plan <= {pilot_dump, data_dump};
       end
-      pending <= (pending & ~job_ack[3:0]) | (stage_3 ? data_dump : 4'd0);
+      pending <= (pending & ~({4{job_ack}} & job_head[3:0])) | data_dump;
     end
   end
 
-  // ==========================================================================
-  // Dump rounding
-  // ==========================================================================
+  // Positions load at the end of t3 in a bank opened for enabled channels.
+  // Symbol starts are multiples of 8 chips, so only bits [14:3] are kept.
+  logic [3:0]  position_open;
+  logic [11:0] chip_after;
 
-  // One rounding unit serves the dumps in turn: channels 0 to 3, then the
-  // pilot pair, then early and late. round_select doubles as the gate enable
-  // of the holding bank loaded in that cycle.
-  logic [5:0]  dump_queue;
-  logic [5:0]  round_select;
-  logic [2:0]  round_shift;
-  logic        round_negate;
-  logic [2:0]  next_shift;
-  logic        next_negate;
-  logic [5:0]  queue_next;
-  logic [5:0]  queue_first;
-  logic [16:0] lane [4];
-  logic [11:0] symbol_start;
-  logic [47:0] rounded;
+  assign chip_after = chip[14:3] + 12'd1;
 
-  assign queue_next  = stage_3 ? {pilot_dump, pilot_dump, data_dump} : dump_queue;
-  assign queue_first = queue_next & (~queue_next + 6'd1);
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position_open <= '0;
+    end else begin
+      position_open <= {4{chip_strobe & enable}} & {ch_cfg[45], ch_cfg[30], ch_cfg[15], ch_cfg[0]};
+    end
+  end
 
-  // Shift and sign of the next dump, registered beside round_select
-  always_comb begin
-    next_shift  = (|queue_first[5:4]) ? 3'd4 : 3'd0;
-    next_negate = 1'b0;
-    for (int c = 0; c < 4; c++) begin
-      if (queue_first[c]) begin
-        next_shift  = next_shift | shift[c];
-        next_negate = next_negate | long_sign[c];
+  for (genvar c = 0; c < 4; c++) begin : g_position
+    logic        position_clk;
+    logic [11:0] start_chip;
+    logic        sign;
+
+    rake_clock_gate u_position_gate (
+      .clk         (unit_clk),
+      .enable      (position_open[c]),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start_chip <= '0;
+        sign       <= 1'b0;
+      end else begin
+        if (data_start[c]) begin
+          start_chip <= chip[14:3];
+          sign       <= chip_code[2];
+        end else if (data_dump[c]) begin
+          start_chip <= chip_after;
+        end
       end
+    end
+
+    assign position[c]     = start_chip;
+    assign long_sign[c]    = sign;
+    assign pos[15*c +: 15] = {start_chip, 3'b000};
+  end
+
+  // ==========================================================================
+  // Step controls
+  // ==========================================================================
+
+  // The controls of step s + 1 are registered in step s, those of step 0 in
+  // t3: whether the set loads, the sign of the term and the bias. A negated
+  // set accumulates -x + h - 1, whose shift is -rnd(x) exactly, and any other
+  // x + h, with h half the last step of the shift.
+  logic [3:0] next_channel;
+  logic       next_b;
+  logic       next_pilot;
+  logic       next_start;
+  logic [2:0] next_length;
+  logic [6:0] next_row;
+  logic       next_stored;
+  logic       next_negated;
+  logic       next_walsh;
+  logic [4:0] next_bias;
+  logic       step_start;
+  logic       step_sign;
+  logic [4:0] step_bias;
+
+  assign next_channel = {token[5] | token[6], token[3] | token[4], token[1] | token[2], stage_3 | token[0]};
+  assign next_b       = token[0] | token[2] | token[4] | token[6];
+  assign next_pilot   = |token[10:7];
+
+  always_comb begin
+    next_length = '0;
+    next_row    = '0;
+    next_stored = 1'b0;
+    next_start  = pilot_start & next_pilot;
+    for (int c = 0; c < 4; c++) begin
+      if (next_channel[c]) begin
+        next_length = next_length | length_code[c];
+        next_row    = next_row | ch_cfg[15*c+4 +: 7];
+        next_stored = next_stored | long_sign[c];
+        next_start  = next_start | period_start[c];
+      end
+    end
+  end
+
+  // A data set that starts takes the long code of its start chip
+  assign next_negated = ~next_pilot & (next_start ? chip_code[2] : next_stored);
+
+  // The row is taken modulo L/2, and the half bit of j splits A from B
+  always_comb begin
+    logic [6:0] row_mask;
+    row_mask   = 7'((16'd4 << next_length) - 16'd1);
+    next_walsh = ^(next_row & row_mask & chip[6:0]) ^ (next_b & chip[4'd2 + 4'(next_length)]);
+    if (next_pilot) begin
+      next_walsh = token[8] & chip[4];
+    end
+  end
+
+  always_comb begin
+    next_bias = '0;
+    if (next_pilot) begin
+      next_bias = 5'd8;
+    end else if (next_length != 3'd0) begin
+      next_bias = 5'((6'd1 << (next_length - 3'd1)) - 6'(next_negated));
     end
   end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      dump_queue   <= '0;
-      round_select <= '0;
-      round_shift  <= '0;
-      round_negate <= 1'b0;
+      step_start <= 1'b0;
+      step_sign  <= 1'b0;
+      step_bias  <= '0;
     end else begin
-      dump_queue   <= queue_next & ~queue_first;
-      round_select <= queue_first;
-      round_shift  <= next_shift;
-      round_negate <= next_negate;
+      step_start <= next_start;
+      step_sign  <= next_walsh ^ next_negated;
+      step_bias  <= next_bias;
+    end
+  end
+
+  // ==========================================================================
+  // Accumulator file and shared adder
+  // ==========================================================================
+
+  // Twelve entries, each with its own bank gate so that it is clocked once
+  // per chip. Data entries are 18 bits a part and pilot entries 17, so the
+  // bias and a full-scale negated sum both fit. Step s adds in cycle t4 + s
+  // into the sum register, which writes entry s in the next cycle and is
+  // narrowed there, so the adder drives one register.
+  logic [11:0] entry_open;
+  logic [11:0] entry_clk;
+  logic [35:0] entry [12];
+  logic [35:0] entry_read;
+  logic [35:0] base;
+  logic [35:0] sum;
+  logic        total_open;
+  logic        total_clk;
+  logic [35:0] total;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_open <= '0;
+      total_open <= 1'b0;
+    end else begin
+      for (int s = 0; s < 12; s++) begin
+        entry_open[s] <= token[s] & set_enable[(s < 8) ? s / 2 : 4];
+      end
+      total_open <= stage_3 | (|token[10:0]);
+    end
+  end
+
+  for (genvar s = 0; s < 12; s++) begin : g_entry
+    localparam int WIDTH = (s < 8) ? 18 : 17;
+
+    logic [WIDTH-1:0] entry_re;
+    logic [WIDTH-1:0] entry_im;
+
+    rake_clock_gate u_entry_gate (
+      .clk         (unit_clk),
+      .enable      (entry_open[s]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[s])
+    );
+
+    always_ff @(posedge entry_clk[s] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_re <= '0;
+        entry_im <= '0;
+      end else begin
+        entry_re <= total[WIDTH-1:0];
+        entry_im <= total[18 +: WIDTH];
+      end
+    end
+
+    assign entry[s] = {18'(signed'(entry_im)), 18'(signed'(entry_re))};
+  end
+
+  // A set that loads reads no entry, only its bias. The read select is a
+  // copy of the token without the loading steps.
+  logic [11:0] read_token;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_token <= '0;
+    end else begin
+      read_token <= {token[10:0], stage_3} & {12{~next_start}};
     end
   end
 
   always_comb begin
-    lane[0]      = '0;
-    lane[1]      = '0;
-    lane[2]      = '0;
-    lane[3]      = '0;
-    symbol_start = '0;
-    for (int c = 0; c < 4; c++) begin
-      if (round_select[c]) begin
-        lane[0]      = lane[0] | channel_sums[c][16:0];
-        lane[1]      = lane[1] | channel_sums[c][33:17];
-        lane[2]      = lane[2] | channel_sums[c][50:34];
-        lane[3]      = lane[3] | channel_sums[c][67:51];
-        symbol_start = symbol_start | (channel_position[c] - (12'd1 << shift[c]));
-      end
-    end
-    if (round_select[4]) begin
-      lane[0]    = lane[0] | 17'(signed'(pilot_re));
-      lane[1]    = lane[1] | 17'(signed'(pilot_im));
-      lane[2]    = lane[2] | 17'(signed'(diversity_re));
-      lane[3]    = lane[3] | 17'(signed'(diversity_im));
-    end
-    if (round_select[5]) begin
-      lane[0]    = lane[0] | 17'(signed'(early_re));
-      lane[1]    = lane[1] | 17'(signed'(early_im));
-      lane[2]    = lane[2] | 17'(signed'(late_re));
-      lane[3]    = lane[3] | 17'(signed'(late_im));
+    entry_read = '0;
+    for (int s = 0; s < 12; s++) begin
+      entry_read = entry_read | ({36{read_token[s]}} & entry[s]);
     end
   end
 
-  assign rounded = {round_lane(lane[3], round_shift, round_negate),
-                    round_lane(lane[2], round_shift, round_negate),
-                    round_lane(lane[1], round_shift, round_negate),
-                    round_lane(lane[0], round_shift, round_negate)};
+  assign base = entry_read | {13'd0, step_start ? step_bias : 5'd0, 13'd0, step_start ? step_bias : 5'd0};
+
+  assign sum[17:0]  = accumulate(base[17:0], term[10:0], step_sign);
+  assign sum[35:18] = accumulate(base[35:18], term[21:11], step_sign);
+
+  rake_clock_gate u_total_gate (
+    .clk         (unit_clk),
+    .enable      (total_open),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= '0;
+    end else begin
+      total <= sum;
+    end
+  end
 
   // ==========================================================================
-  // Holding registers
+  // Narrowing
   // ==========================================================================
 
-  logic [5:0]  hold_clk;
+  logic [2:0]  round_length;
+  logic        round_negated;
+  logic [23:0] rounded;
+
+  // Length and sign of the set of each step, registered for its narrowing
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_length  <= '0;
+      round_negated <= 1'b0;
+    end else begin
+      round_length  <= (|token[11:8]) ? 3'd4 : 3'd0;
+      round_negated <= 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (token[2*c] | token[2*c+1]) begin
+          round_length  <= length_code[c];
+          round_negated <= long_sign[c];
+        end
+      end
+    end
+  end
+
+  assign rounded = {narrow(total[35:18], 6'(6'd1 << round_length), round_negated),
+                    narrow(total[17:0], 6'(6'd1 << round_length), round_negated)};
+
+  // ==========================================================================
+  // Job slots and early and late status
+  // ==========================================================================
+
+  // Half h of the slots takes the narrowed sum of step h. Slots 0 to 3 hold
+  // the pairs of channels 0 to 3 with their symbol start, slot 4 the pilot
+  // pair, and the status the early and late values.
+  logic [11:0] half_open;
+  logic [11:0] half_clk;
+  logic [47:0] slot [5];
+  logic [2:0]  slot_length [4];
   logic [47:0] early_late;
 
-  for (genvar h = 0; h < 6; h++) begin : g_hold_gate
-    rake_clock_gate u_hold_gate (
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_open <= '0;
+    end else begin
+      for (int h = 0; h < 12; h++) begin
+        half_open[h] <= token[h] & dump_plan[(h < 8) ? h / 2 : 4];
+      end
+    end
+  end
+
+  for (genvar h = 0; h < 12; h++) begin : g_half
+    rake_clock_gate u_half_gate (
       .clk         (unit_clk),
-      .enable      (round_select[h]),
+      .enable      (half_open[h]),
       .test_enable (scan_en),
-      .gated_clk   (hold_clk[h])
+      .gated_clk   (half_clk[h])
     );
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_hold
-    logic [47:0] pair;
-    logic [11:0] symbol;
+  for (genvar h = 0; h < 10; h++) begin : g_slot_half
+    logic [23:0] value;
 
-    always_ff @(posedge hold_clk[c] or negedge rst_n) begin
+    always_ff @(posedge half_clk[h] or negedge rst_n) begin
       if (!rst_n) begin
-        pair   <= '0;
-        symbol <= '0;
+        value <= '0;
       end else begin
-        pair   <= rounded;
-        symbol <= symbol_start;
+        value <= rounded;
       end
     end
 
-    assign job_pair[48*c +: 48]   = pair;
-    assign job_symbol[15*c +: 15] = {symbol, 3'b000};
+    assign slot[h / 2][24*(h % 2) +: 24] = value;
   end
 
-  always_ff @(posedge hold_clk[4] or negedge rst_n) begin
+  // The data jobs of a burst share their dump chip n, and the symbol start
+  // of each is n with the low m bits cleared, so a slot keeps only m - 3.
+  logic        dump_open;
+  logic        dump_clk;
+  logic [11:0] dump_chip;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pilot_pair <= '0;
+      dump_open <= 1'b0;
     end else begin
-      pilot_pair <= rounded;
+      dump_open <= |data_dump;
     end
   end
 
-  always_ff @(posedge hold_clk[5] or negedge rst_n) begin
+  rake_clock_gate u_dump_gate (
+    .clk         (unit_clk),
+    .enable      (dump_open),
+    .test_enable (scan_en),
+    .gated_clk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
     if (!rst_n) begin
-      early_late <= '0;
+      dump_chip <= '0;
     end else begin
-      early_late <= rounded;
+      dump_chip <= chip[14:3];
     end
   end
 
+  for (genvar c = 0; c < 4; c++) begin : g_slot_length
+    logic [2:0] value;
+
+    always_ff @(posedge half_clk[2*c+1] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= length_code[c];
+      end
+    end
+
+    assign slot_length[c] = value;
+  end
+
+  for (genvar h = 10; h < 12; h++) begin : g_status
+    logic [23:0] value;
+
+    always_ff @(posedge half_clk[h] or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= rounded;
+      end
+    end
+
+    assign early_late[24*(h-10) +: 24] = value;
+  end
+
   // ==========================================================================
-  // Job handshake and estimate clear
+  // Job queue head
   // ==========================================================================
+
+  // Slots fill in job order, so the head is the lowest ready slot. A finger
+  // dumps at most once in 8 strobes, and all fingers together give the
+  // combiner at most 5 x FINGERS jobs in that time, so the queue is empty
+  // before it dumps again. A slot is offered while its second half is
+  // written, as the combiner reads the word only in the cycle of its
+  // acknowledge. job_wake warns the combiner one cycle ahead.
+  logic [4:0] half_first;
+  logic [2:0] head_length;
+
+  assign half_first = {half_open[8], half_open[6], half_open[4], half_open[2], half_open[0]};
+  assign job_wake   = |half_first;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_ready      <= '0;
       estimate_clear <= 1'b0;
     end else begin
-      job_ready      <= (job_ready & ~job_ack) | round_select[4:0];
+      job_ready      <= (job_ready & ~({5{job_ack}} & job_head)) | half_first;
       estimate_clear <= stage_3 & clear_request;
     end
   end
+
+  assign job_head    = job_ready & (~job_ready + 5'd1);
+  assign job_valid   = |job_ready;
+  assign job_pilot   = job_head[4];
+  assign job_channel = {job_head[2] | job_head[3], job_head[1] | job_head[3]};
+
+  always_comb begin
+    job_word    = '0;
+    head_length = '0;
+    for (int i = 0; i < 5; i++) begin
+      job_word = job_word | ({48{job_head[i]}} & slot[i]);
+    end
+    for (int c = 0; c < 4; c++) begin
+      head_length = head_length | ({3{job_head[c]}} & slot_length[c]);
+    end
+  end
+
+  assign job_symbol = {dump_chip & ~12'((13'd1 << head_length) - 13'd1), 3'b000};
 
   // ==========================================================================
   // Register read
@@ -619,10 +837,10 @@ module rake_finger #(
   logic [4:0]  read_select;
   logic [8:0]  offset_written;
   logic [8:0]  offset_in_use;
-  logic [11:0] early_re_out;
-  logic [11:0] early_im_out;
-  logic [11:0] late_re_out;
-  logic [11:0] late_im_out;
+  logic [11:0] early_re;
+  logic [11:0] early_im;
+  logic [11:0] late_re;
+  logic [11:0] late_im;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -634,16 +852,16 @@ module rake_finger #(
 
   assign offset_written = {offset_delay, 1'b0} - 9'(offset_odd);
   assign offset_in_use  = {active_delay, 1'b0} - 9'(active_odd);
-  assign early_re_out   = early_late[11:0];
-  assign early_im_out   = early_late[23:12];
-  assign late_re_out    = early_late[35:24];
-  assign late_im_out    = early_late[47:36];
+  assign early_re       = early_late[11:0];
+  assign early_im       = early_late[23:12];
+  assign late_re        = early_late[35:24];
+  assign late_im        = early_late[47:36];
 
   assign rb_rdata = ({32{read_select[0]}} & {31'd0, enable})
                   | ({32{read_select[1]}} & {23'd0, offset_written})
                   | ({32{read_select[2]}} & {14'd0, offset_pending & enable_active, pilot_run, 7'd0, offset_in_use})
-                  | ({32{read_select[3]}} & {{4{early_im_out[11]}}, early_im_out, {4{early_re_out[11]}}, early_re_out})
-                  | ({32{read_select[4]}} & {{4{late_im_out[11]}}, late_im_out, {4{late_re_out[11]}}, late_re_out});
+                  | ({32{read_select[3]}} & {{4{early_im[11]}}, early_im, {4{early_re[11]}}, early_re})
+                  | ({32{read_select[4]}} & {{4{late_im[11]}}, late_im, {4{late_re[11]}}, late_re});
 
   // ==========================================================================
   // Unit gate enable
@@ -656,8 +874,7 @@ module rake_finger #(
   assign unit_wake = (chip_strobe_early & takes_part)
                    | (chip_strobe & unit_enable)
                    | stage_3
-                   | (|dump_queue)
-                   | (|round_select)
+                   | (|token[11:0])
                    | (|job_ready)
                    | write_hit_pre
                    | read_hit_pre

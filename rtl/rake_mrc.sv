@@ -21,13 +21,18 @@ module rake_mrc #(
   input  logic                   ch_restart,
 
   input  logic [FINGERS-1:0]     run,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Symbol starts are multiples of 8 chips
   input  logic [15*FINGERS-1:0]  pos,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [FINGERS-1:0]     pending,
 
   input  logic                   pair_valid,
   input  logic [1:0]             pair_channel,
   input  logic [FW-1:0]          pair_finger,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [14:0]            pair_symbol,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [47:0]            pair_word,
   input  logic                   inflight,
 
@@ -44,14 +49,15 @@ module rake_mrc #(
   output logic [31:0]            rb_rdata
 );
 
+  // Chip positions are kept in units of 8 chips, the shortest symbol
   localparam int          SLOTS       = 256 >> FW;
   localparam int          SLOT_WIDTH  = 8 - FW;
   localparam int          SUM_WIDTH   = 12 + FW;
   localparam int          SHIFT_INDEX = $clog2(SUM_WIDTH + 1);
-  localparam int          BANK_SLOTS  = 4;
-  localparam int          BANKS       = SLOTS / BANK_SLOTS;
+  localparam int          BANK_ROWS   = 4;
+  localparam int          BANKS       = SLOTS / BANK_ROWS;
+  localparam int          BANK_WIDTH  = SLOT_WIDTH - 2;
   localparam logic [11:2] STATUS      = 10'(10'h010 + CHANNEL);
-  localparam logic [14:0] HALF_RANGE  = 15'h4000;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -64,7 +70,7 @@ module rake_mrc #(
   // Helpers
   // ==========================================================================
 
-  // sat_8(rnd_shift(value)), range checked beside the increment
+  // sat_8(rnd_shift(value))
   function automatic logic [7:0] soft_symbol(input logic [SUM_WIDTH-1:0] value, input logic [2:0] shift);
     logic [SUM_WIDTH-1:0] shifted;
     logic [SUM_WIDTH:0]   extended;
@@ -81,23 +87,24 @@ module rake_mrc #(
     return shifted[7:0] + 8'(round_up);
   endfunction
 
-  function automatic logic [SUM_WIDTH-1:0] widen(input logic [11:0] value);
-    return SUM_WIDTH'(signed'(value));
-  endfunction
-
   // ==========================================================================
   // Unit clock gate
   // ==========================================================================
 
+  // warm is high when the unit clock ticked at the end of the last cycle,
+  // so that the registered copy of inflight is current.
   logic unit_enable;
   logic unit_wake;
   logic unit_clk;
+  logic warm;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unit_enable <= 1'b0;
+      warm        <= 1'b0;
     end else begin
       unit_enable <= unit_wake;
+      warm        <= unit_enable;
     end
   end
 
@@ -112,158 +119,289 @@ module rake_mrc #(
   // Channel configuration
   // ==========================================================================
 
-  logic [2:0]  length_code;
-  logic [2:0]  length_written;
-  logic [3:0]  length_log;
-  logic [14:0] length;
-  logic [14:0] length_mask;
-  logic [2:0]  free_entries;
+  // ch_cfg changes only at a strobe. Lengths coded 6 and 7 act as 256.
+  logic [2:0]  length_log;
+  logic [11:0] length;
+  logic [11:0] length_mask;
+  logic [2:0]  soft_shift;
 
-  // Lengths coded 6 and 7 act as 256. The length is copied at each strobe,
-  // when a new CH_CFG value can take effect.
-  assign length_written = (ch_cfg[3:1] > 3'd5) ? 3'd5 : ch_cfg[3:1];
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      length_code <= '0;
-    end else if (chip_strobe) begin
-      length_code <= length_written;
-    end
-  end
-
-  assign length_log   = 4'(length_code) + 4'd3;
-  assign length       = 15'd8 << length_code;
-  assign length_mask  = length - 15'd1;
-  assign free_entries = fifo_free;
+  assign length_log  = (ch_cfg[3:1] > 3'd5) ? 3'd5 : ch_cfg[3:1];
+  assign length      = 12'd1 << length_log;
+  assign length_mask = length - 12'd1;
+  assign soft_shift  = ch_cfg[14:12];
 
   // ==========================================================================
-  // Close pointer and close condition
-  // ==========================================================================
-
-  logic [14:0]        pointer;
-  logic [FINGERS-1:0] running;
-  logic [FINGERS-1:0] blocking;
-  logic [FINGERS-1:0] near;
-  logic [14:0]        idle_limit;
-  logic [14:0]        idle_distance;
-  logic               close_wanted;
-
-  // A running finger blocks when its earliest open symbol is before P or less
-  // than one symbol after it; otherwise the nearest one bounds the close.
-  always_comb begin
-    for (int f = 0; f < FINGERS; f++) begin
-      logic [14:0] distance;
-      distance    = pos[15*f +: 15] - pointer;
-      running[f]  = run[f];
-      blocking[f] = (distance[14] & (|distance[13:0])) | ((distance & ~length_mask) == 15'd0);
-      near[f]     = ~distance[14];
-    end
-  end
-
-  assign idle_limit    = (chip_number - 15'd255) & ~length_mask;
-  assign idle_distance = idle_limit - pointer;
-
-  always_comb begin
-    if (|running) begin
-      close_wanted = ~|(running & blocking) & (|(running & near));
-    end else begin
-      close_wanted = (idle_distance >= length) & (idle_distance < HALF_RANGE);
-    end
-  end
-
-  // ==========================================================================
-  // Pair arrival
+  // Close state
   // ==========================================================================
 
   state_t                state;
-  logic                  arrive;
-  logic [14:0]           symbol_distance;
+  logic [11:0]           pointer;
   logic                  summing;
-  logic                  direct;
+  logic                  pushing;
+  logic [SLOT_WIDTH-1:0] pointer_slot;
+  logic                  finish;
+  logic                  added;
+  logic                  sum_taken;
+  logic                  pointer_step;
+  logic                  restart_apply;
+  logic                  clear_all;
+  logic                  read_valid;
+
+  assign summing      = state == SUMMING;
+  assign pushing      = (state == PUSH_FIRST) | (state == PUSH_SECOND);
+  assign pointer_slot = SLOT_WIDTH'(pointer >> length_log);
+
+  // ==========================================================================
+  // Pair input register
+  // ==========================================================================
+
+  // The bus from the combiner is registered here before any decision. A
+  // channel pair is always in flight in the cycle before it is presented, so
+  // the bank opens from inflight and needs no load enable.
+  logic          arrive;
+  logic          inflight_seen;
+  logic          pair_bank_enable;
+  logic          pair_clk;
+  logic [11:0]   arrive_symbol;
+  logic [FW-1:0] arrive_finger;
+  logic [47:0]   arrive_word;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive           <= 1'b0;
+      inflight_seen    <= 1'b0;
+      pair_bank_enable <= 1'b0;
+    end else begin
+      arrive           <= pair_valid & (pair_channel == 2'(CHANNEL));
+      inflight_seen    <= inflight;
+      pair_bank_enable <= inflight;
+    end
+  end
+
+  rake_clock_gate u_pair_gate (
+    .clk         (unit_clk),
+    .enable      (pair_bank_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_symbol <= '0;
+      arrive_finger <= '0;
+      arrive_word   <= '0;
+    end else begin
+      arrive_symbol <= pair_symbol[14:3];
+      arrive_finger <= pair_finger;
+      arrive_word   <= pair_word;
+    end
+  end
+
+  // ==========================================================================
+  // Pair decision
+  // ==========================================================================
+
+  // A pair of symbol P that meets a read at the adder is stored and read back
+  logic [11:0]           symbol_distance;
+  logic                  at_pointer;
   logic                  late;
   logic                  beyond;
-  logic                  store_pair;
+  logic                  direct;
+  logic                  keep;
   logic                  drop;
-  logic                  start;
+  logic                  reread;
   logic [SLOT_WIDTH-1:0] symbol_slot;
-  logic [SLOT_WIDTH-1:0] pointer_slot;
 
-  assign arrive          = pair_valid & (pair_channel == 2'(CHANNEL));
-  assign symbol_distance = pair_symbol - pointer;
-  assign summing         = state == SUMMING;
-  assign direct          = arrive & summing & (pair_symbol == pointer);
-  assign late            = symbol_distance > HALF_RANGE;
-  assign beyond          = (symbol_distance >> (length_log + 4'(SLOT_WIDTH))) != 15'd0;
-  assign store_pair      = arrive & ~direct & ~late & ~beyond;
-  assign drop            = arrive & ~direct & (late | beyond);
-  assign symbol_slot     = SLOT_WIDTH'(pair_symbol >> length_log);
-  assign pointer_slot    = SLOT_WIDTH'(pointer >> length_log);
+  assign symbol_distance = arrive_symbol - pointer;
+  assign at_pointer      = arrive_symbol == pointer;
+  assign late            = symbol_distance[11] & (|symbol_distance[10:0]);
+  assign beyond          = (symbol_distance >> (4'(length_log) + 4'(SLOT_WIDTH))) != 12'd0;
+  assign direct          = arrive & summing & at_pointer & ~read_valid;
+  assign keep            = arrive & ~direct & ~late & ~beyond;
+  assign drop            = arrive & (late | beyond);
+  assign reread          = keep & summing & at_pointer;
+  assign symbol_slot     = SLOT_WIDTH'(arrive_symbol >> length_log);
 
   // ==========================================================================
   // Written flags
   // ==========================================================================
 
-  logic [SLOTS*FINGERS-1:0] written;
+  // The flags sit in banks of four slots behind their own gates, opened
+  // only to set or clear a flag there, so every flag takes the same few
+  // set and keep signals. A flag is set in the cycle after its SRAM write.
+  // The row of P is cleared in the first push cycle without a set, which
+  // pairs four cycles apart cannot both have.
+  logic                     flag_set;
+  logic [1:0]               flag_row;
+  logic [FW-1:0]            flag_finger;
+  logic                     pointer_clear;
+  logic                     pointer_clear_next;
+  logic [BANK_ROWS-1:0]     row_keep;
+  logic [FINGERS-1:0]       row_set [BANK_ROWS];
   logic [BANKS-1:0]         bank_enable;
-  logic [BANKS-1:0]         bank_clk;
-  logic                     clear_all;
-  logic                     command_valid;
-  logic                     command_write;
-  logic [7:0]               command_address;
+  logic [SLOTS*FINGERS-1:0] written;
+  logic [FINGERS-1:0]       pointer_row;
+
+  assign pointer_clear_next = (finish & sum_taken & ~keep) | ((state == PUSH_FIRST) & ~pointer_clear);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flag_set      <= 1'b0;
+      flag_row      <= '0;
+      flag_finger   <= '0;
+      pointer_clear <= 1'b0;
+      bank_enable   <= '0;
+    end else begin
+      flag_set      <= keep;
+      pointer_clear <= pointer_clear_next;
+      if (keep) begin
+        flag_row    <= symbol_slot[1:0];
+        flag_finger <= arrive_finger;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        bank_enable[b] <= restart_apply
+                        | (keep & (symbol_slot[SLOT_WIDTH-1:2] == BANK_WIDTH'(b)))
+                        | (pointer_clear_next & (pointer_slot[SLOT_WIDTH-1:2] == BANK_WIDTH'(b)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < BANK_ROWS; r++) begin
+      row_keep[r] = ~clear_all & ~(pointer_clear & (pointer_slot[1:0] == 2'(r)));
+      for (int f = 0; f < FINGERS; f++) begin
+        row_set[r][f] = flag_set & ~clear_all & (flag_row == 2'(r)) & (flag_finger == FW'(f));
+      end
+    end
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_written
-    logic [BANK_SLOTS*FINGERS-1:0] flags;
+    logic bank_clk;
 
     rake_clock_gate u_bank_gate (
       .clk         (unit_clk),
       .enable      (bank_enable[b]),
       .test_enable (scan_en),
-      .gated_clk   (bank_clk[b])
+      .gated_clk   (bank_clk)
     );
 
-    // A row is set by the SRAM write and cleared when its symbol closes
-    always_ff @(posedge bank_clk[b] or negedge rst_n) begin
-      if (!rst_n) begin
-        flags <= '0;
-      end else begin
-        for (int s = 0; s < BANK_SLOTS; s++) begin
-          for (int f = 0; f < FINGERS; f++) begin
-            if (clear_all) begin
-              flags[s*FINGERS + f] <= 1'b0;
-            end else if (state == PUSH_SECOND && pointer_slot == SLOT_WIDTH'(b*BANK_SLOTS + s)) begin
-              flags[s*FINGERS + f] <= 1'b0;
-            end else if (command_valid && command_write
-                         && command_address == {SLOT_WIDTH'(b*BANK_SLOTS + s), FW'(f)}) begin
-              flags[s*FINGERS + f] <= 1'b1;
-            end
-          end
+    for (genvar r = 0; r < BANK_ROWS; r++) begin : g_row
+      logic [FINGERS-1:0] flags;
+
+      always_ff @(posedge bank_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          flags <= '0;
+        end else begin
+          flags <= (flags & {FINGERS{row_keep[r]}}) | row_set[r];
         end
       end
-    end
 
-    assign written[b*BANK_SLOTS*FINGERS +: BANK_SLOTS*FINGERS] = flags;
+      assign written[(b*BANK_ROWS + r)*FINGERS +: FINGERS] = flags;
+    end
   end
 
-  // The pair whose write is still in the command register counts as written
-  logic [FINGERS-1:0] pointer_row;
-  logic [FINGERS-1:0] pending_write;
-  logic [FINGERS-1:0] arriving_write;
+  assign pointer_row = written[FINGERS*pointer_slot +: FINGERS];
+
+  // ==========================================================================
+  // Close limit
+  // ==========================================================================
+
+  // The limit M is found by a scan over the running fingers, one a cycle,
+  // from t4 of each strobe and again whenever P moves under it. Closes only
+  // walk P up to M, so M stays right until the positions change. A running
+  // finger before P blocks every close until the next strobe. With no
+  // finger running the idle rule is applied as it stands.
+  logic [1:0]         strobe_count;
+  logic               scan_start;
+  logic [FINGERS-1:0] scan_left;
+  logic [FINGERS-1:0] scan_finger;
+  logic [11:0]        scan_position;
+  logic [11:0]        scan_distance;
+  logic               scan_before;
+  logic               scan_better;
+  logic               scan_take;
+  logic               limit_valid;
+  logic               limit_blocked;
+  logic               limit_found;
+  logic               limit_enable;
+  logic               limit_clk;
+  logic [11:0]        limit;
+  logic [11:0]        idle_limit;
+  logic [11:0]        close_limit;
+  logic [11:0]        close_distance;
+  logic               close_wanted;
 
   always_comb begin
+    scan_position = '0;
     for (int f = 0; f < FINGERS; f++) begin
-      pending_write[f] = command_valid & command_write
-                       & (command_address == {pointer_slot, FW'(f)});
+      scan_position = scan_position | (pos[15*f + 3 +: 12] & {12{scan_finger[f]}});
     end
   end
 
-  // So does a pair of symbol P arriving as the close starts
-  always_comb begin
-    for (int f = 0; f < FINGERS; f++) begin
-      arriving_write[f] = store_pair & (symbol_slot == pointer_slot) & (pair_finger == FW'(f));
+  assign scan_start     = (strobe_count == 2'd1) | clear_all | ((|scan_left) & pointer_step);
+  assign scan_finger    = scan_left & (~scan_left + FINGERS'(1));
+  assign scan_distance  = scan_position - pointer;
+  assign scan_before    = scan_distance[11] & (|scan_distance[10:0]);
+  assign scan_better    = ~limit_found | (scan_distance < close_distance);
+  assign scan_take      = (|scan_left) & ~scan_before & scan_better;
+  assign close_limit    = (|run) ? limit : idle_limit;
+  assign close_distance = close_limit - pointer;
+  assign close_wanted   = ((|run) ? (limit_valid & ~limit_blocked & ~scan_start) : 1'b1)
+                        & ~close_distance[11] & ((close_distance & ~length_mask) != 12'd0);
+
+  // The chip number crosses the die from the code unit, so the idle limit is
+  // registered here in t2; it is first used in t3.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_limit <= '0;
+    end else if (chip_strobe) begin
+      idle_limit <= 12'((chip_number - 15'd255) >> 3) & ~length_mask;
     end
   end
 
-  assign pointer_row = written[FINGERS*pointer_slot +: FINGERS] | pending_write | arriving_write;
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_left     <= '0;
+      limit_valid   <= 1'b0;
+      limit_blocked <= 1'b0;
+      limit_found   <= 1'b0;
+      limit_enable  <= 1'b0;
+    end else begin
+      limit_enable <= (scan_start & (|run)) | ((scan_left & ~scan_finger) != '0);
+      if (scan_start) begin
+        scan_left     <= run;
+        limit_valid   <= 1'b0;
+        limit_blocked <= 1'b0;
+        limit_found   <= 1'b0;
+      end else if (chip_strobe) begin
+        scan_left   <= '0;
+        limit_valid <= 1'b0;
+      end else if (|scan_left) begin
+        if (scan_before) begin
+          limit_blocked <= 1'b1;
+        end else if (scan_better) begin
+          limit_found <= 1'b1;
+        end
+        scan_left   <= scan_left & ~scan_finger;
+        limit_valid <= (scan_left & ~scan_finger) == '0;
+      end
+    end
+  end
+
+  rake_clock_gate u_limit_gate (
+    .clk         (unit_clk),
+    .enable      (limit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit <= '0;
+    end else if (scan_take) begin
+      limit <= scan_position;
+    end
+  end
 
   // ==========================================================================
   // Close sequence
@@ -272,45 +410,44 @@ module rake_mrc #(
   logic               waiting;
   logic               close_allowed;
   logic               fresh;
-  logic [1:0]         strobe_count;
-  logic               restart_seen;
-  logic               restart_now;
-  logic               restart_pending;
-  logic [14:0]        restart_pointer;
-  logic [14:0]        restart_target;
-  logic               restart_apply;
-  logic               close_ready;
-  logic               empty_close;
+  logic               restart_waiting;
+  logic               room;
+  logic               start;
   logic [FINGERS-1:0] to_read;
   logic [FINGERS-1:0] remaining;
   logic [FINGERS-1:0] next_read;
+  logic [FINGERS-1:0] reread_row;
   logic [FW-1:0]      read_finger;
+  logic               command_valid;
+  logic [7:0]         command_address;
+  logic               command_free;
   logic               read_issue;
   logic               read_stage;
-  logic               read_valid;
+  logic               reads_idle;
   logic               reads_done;
-  logic               finish;
-  logic               added;
-  logic               sum_taken;
-  logic               pointer_step;
 
-  // A pair is pending from its dump until the combiner presents it
-  assign waiting = (|pending) | inflight;
+  // A pair is pending from its dump until it has left the input register
+  assign waiting = (|pending) | inflight_seen | (arrive & ~direct);
 
-  // New closes wait from t2 to t4, until the fingers' new positions are in
-  // the registered condition; a restart waits for a close in progress.
-  assign restart_now    = restart_seen;
-  assign restart_target = restart_now ? idle_limit : restart_pointer;
-  assign restart_apply  = (restart_now | restart_pending) & (state == IDLE);
-  assign close_ready    = close_allowed & fresh & (free_entries >= 3'd2)
-                        & ~chip_strobe & (strobe_count == 2'd0);
-  assign start          = (state == IDLE) & close_ready & ~restart_now & ~restart_pending;
-  assign empty_close    = start & (pointer_row == '0) & ~waiting;
+  // The sum of P is begun as soon as P is the pointer, so the stored pairs
+  // are read long before the close is allowed and only the latest pairs are
+  // left to add. A restart drops a sum in progress once its reads are in.
+  assign room          = fifo_free >= 3'd2;
+  assign reads_idle    = ~command_valid & ~read_stage & ~read_valid;
+  assign restart_apply = restart_waiting & ((state == IDLE) | (summing & reads_idle));
+  assign start         = (state == IDLE) & ~restart_waiting & ~clear_all & ~arrive & ~flag_set;
 
-  // Reads of the stored pairs, lowest finger first; a write takes the port
-  assign remaining  = start ? pointer_row : to_read;
-  assign next_read  = remaining & (~remaining + FINGERS'(1));
-  assign read_issue = ((start & ~empty_close) | (state == SUMMING)) & (|remaining) & ~store_pair;
+  // Reads of the stored pairs, lowest finger first. A pair write takes the
+  // port, and the read command then waits in its register.
+  assign remaining    = start ? pointer_row : to_read;
+  assign next_read    = remaining & (~remaining + FINGERS'(1));
+  assign command_free = ~command_valid | ~keep;
+  assign read_issue   = (start | summing) & (|remaining) & command_free;
+  assign reads_done   = (to_read == '0) & ~command_valid & ~read_stage;
+  assign finish       = summing & warm & close_allowed & fresh & room & reads_done & ~waiting
+                      & ~restart_waiting;
+  assign sum_taken    = added | read_valid | direct;
+  assign pointer_step = (finish & ~sum_taken) | (state == PUSH_SECOND);
 
   always_comb begin
     read_finger = '0;
@@ -319,26 +456,21 @@ module rake_mrc #(
         read_finger = FW'(f);
       end
     end
+    for (int f = 0; f < FINGERS; f++) begin
+      reread_row[f] = reread & (arrive_finger == FW'(f));
+    end
   end
-
-  assign reads_done   = (to_read == '0) & ~(command_valid & ~command_write) & ~read_stage;
-  assign finish       = (state == SUMMING) & reads_done & ~waiting;
-  assign sum_taken    = added | read_valid | direct;
-  assign pointer_step = empty_close | (finish & ~sum_taken) | (state == PUSH_SECOND);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_allowed   <= 1'b0;
       fresh           <= 1'b0;
-      restart_seen    <= 1'b0;
       strobe_count    <= '0;
-      restart_pending <= 1'b0;
-      restart_pointer <= '0;
+      restart_waiting <= 1'b0;
       clear_all       <= 1'b0;
     end else begin
       close_allowed <= close_wanted;
       fresh         <= ~pointer_step & ~restart_apply;
-      restart_seen  <= ch_restart;
       clear_all     <= restart_apply;
 
       if (chip_strobe) begin
@@ -347,11 +479,10 @@ module rake_mrc #(
         strobe_count <= strobe_count - 2'd1;
       end
 
-      if (restart_apply) begin
-        restart_pending <= 1'b0;
-      end else if (restart_now) begin
-        restart_pending <= 1'b1;
-        restart_pointer <= idle_limit;
+      if (ch_restart) begin
+        restart_waiting <= 1'b1;
+      end else if (restart_apply) begin
+        restart_waiting <= 1'b0;
       end
     end
   end
@@ -361,16 +492,16 @@ module rake_mrc #(
       state   <= IDLE;
       pointer <= '0;
       to_read <= '0;
+    end else if (restart_apply) begin
+      state   <= IDLE;
+      pointer <= idle_limit;
+      to_read <= '0;
     end else begin
-      to_read <= remaining & ~(read_issue ? next_read : '0);
+      to_read <= (remaining & ~(read_issue ? next_read : '0)) | reread_row;
 
       case (state)
         IDLE: begin
-          if (restart_apply) begin
-            pointer <= restart_target;
-          end else if (empty_close) begin
-            pointer <= pointer + length;
-          end else if (start) begin
+          if (start) begin
             state <= SUMMING;
           end
         end
@@ -397,48 +528,42 @@ module rake_mrc #(
   // SRAM port
   // ==========================================================================
 
+  logic        ram_enable;
+  logic [7:0]  ram_address;
   logic [47:0] ram_read_data;
   logic [47:0] read_capture;
+  logic        capture_clk;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       command_valid   <= 1'b0;
-      command_write   <= 1'b0;
       command_address <= '0;
+      read_stage      <= 1'b0;
+      read_valid      <= 1'b0;
     end else begin
-      command_valid <= store_pair | read_issue;
-      if (store_pair) begin
-        command_write   <= 1'b1;
-        command_address <= {symbol_slot, pair_finger};
-      end else if (read_issue) begin
-        command_write   <= 1'b0;
+      if (command_free) begin
+        command_valid <= read_issue;
+      end
+      if (read_issue) begin
         command_address <= {pointer_slot, read_finger};
       end
-    end
-  end
-
-  // The combiner holds pair_word for at least four cycles, so the write
-  // data is taken from it directly in the cycle after the pair arrives.
-  rake_deskew_ram u_ram (
-    .clk        (unit_clk),
-    .enable     (command_valid),
-    .write      (command_write),
-    .address    (command_address),
-    .write_data (pair_word),
-    .read_data  (ram_read_data)
-  );
-
-  logic capture_clk;
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_stage <= 1'b0;
-      read_valid <= 1'b0;
-    end else begin
-      read_stage <= command_valid & ~command_write & (state == SUMMING);
+      read_stage <= command_valid & ~keep;
       read_valid <= read_stage;
     end
   end
+
+  // A pair is written from the input register in the cycle it is judged
+  assign ram_enable  = keep | command_valid;
+  assign ram_address = keep ? {symbol_slot, arrive_finger} : command_address;
+
+  rake_deskew_ram u_ram (
+    .clk        (unit_clk),
+    .enable     (ram_enable),
+    .write      (keep),
+    .address    (ram_address),
+    .write_data (arrive_word),
+    .read_data  (ram_read_data)
+  );
 
   // Read data arrives late in the cycle after the read edge, so it is taken
   // with no logic in front of the register, on a clock that runs only then.
@@ -461,26 +586,26 @@ module rake_mrc #(
   // Summer
   // ==========================================================================
 
+  // The bank opens for read data and for pairs that may arrive. The first
+  // pair of a close replaces the previous sum.
   logic [SUM_WIDTH-1:0] sum [4];
-  logic [SUM_WIDTH-1:0] stored [4];
-  logic [SUM_WIDTH-1:0] incoming [4];
+  logic [47:0]          addend;
+  logic                 sum_enable;
+  logic                 sum_clk;
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      stored[i]   = read_valid ? widen(read_capture[12*i +: 12]) : '0;
-      incoming[i] = direct ? widen(pair_word[12*i +: 12]) : '0;
-    end
-  end
-
-  // Cleared as each close ends, so the bank opens only while summing
-  logic sum_enable;
-  logic sum_clk;
+  assign addend = read_valid ? read_capture : (direct ? arrive_word : 48'd0);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_enable <= 1'b0;
+      added      <= 1'b0;
     end else begin
-      sum_enable <= (start & ~empty_close) | (summing & ~finish) | (state == PUSH_FIRST);
+      sum_enable <= read_stage | inflight_seen;
+      if ((state == PUSH_SECOND) | restart_apply) begin
+        added <= 1'b0;
+      end else if (summing) begin
+        added <= sum_taken;
+      end
     end
   end
 
@@ -496,17 +621,10 @@ module rake_mrc #(
       for (int i = 0; i < 4; i++) begin
         sum[i] <= '0;
       end
-      added <= 1'b0;
-    end else if (state == PUSH_SECOND) begin
+    end else begin
       for (int i = 0; i < 4; i++) begin
-        sum[i] <= '0;
+        sum[i] <= (added ? sum[i] : SUM_WIDTH'(0)) + SUM_WIDTH'(signed'(addend[12*i +: 12]));
       end
-      added <= 1'b0;
-    end else if (summing) begin
-      for (int i = 0; i < 4; i++) begin
-        sum[i] <= sum[i] + stored[i] + incoming[i];
-      end
-      added <= added | read_valid | direct;
     end
   end
 
@@ -514,45 +632,39 @@ module rake_mrc #(
   // Output pushes
   // ==========================================================================
 
-  // Shift taken at the close start
-  logic [2:0]           soft_shift;
+  // push_next warns the queue a cycle ahead of any push, and also while a
+  // finish can come, so that its entry gates are set in time.
   logic [SUM_WIDTH-1:0] push_re;
   logic [SUM_WIDTH-1:0] push_im;
+  logic                 word_enable;
+  logic                 word_clk;
 
-  assign push_re = (state == PUSH_FIRST) ? sum[0] : sum[2];
-  assign push_im = (state == PUSH_FIRST) ? sum[1] : sum[3];
+  assign push_next = pushing | (summing & close_allowed & room & ~(|pending) & ~inflight_seen);
+  assign push_re   = (state == PUSH_FIRST) ? sum[0] : sum[2];
+  assign push_im   = (state == PUSH_FIRST) ? sum[1] : sum[3];
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      soft_shift <= '0;
-      push       <= 1'b0;
-      push_word  <= '0;
+      push        <= 1'b0;
+      word_enable <= 1'b0;
     end else begin
-      if (start) begin
-        soft_shift <= ch_cfg[14:12];
-      end
-      push <= (state == PUSH_FIRST) | (state == PUSH_SECOND);
-      if (push_next) begin
-        push_word <= {soft_symbol(push_im, soft_shift), soft_symbol(push_re, soft_shift)};
-      end
+      push        <= pushing;
+      word_enable <= (finish & sum_taken) | (state == PUSH_FIRST);
     end
   end
 
-  assign push_next = (state == PUSH_FIRST) | (state == PUSH_SECOND);
+  rake_clock_gate u_word_gate (
+    .clk         (unit_clk),
+    .enable      (word_enable),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
 
-  // ==========================================================================
-  // Written-flag bank enables
-  // ==========================================================================
-
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_enable <= '0;
+      push_word <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        bank_enable[b] <= restart_apply
-                        | (store_pair & (symbol_slot[SLOT_WIDTH-1:2] == (SLOT_WIDTH-2)'(b)))
-                        | ((state == PUSH_FIRST) & (pointer_slot[SLOT_WIDTH-1:2] == (SLOT_WIDTH-2)'(b)));
-      end
+      push_word <= {soft_symbol(push_im, soft_shift), soft_symbol(push_re, soft_shift)};
     end
   end
 
@@ -560,28 +672,50 @@ module rake_mrc #(
   // Register bank
   // ==========================================================================
 
+  // Drops and the clearing write are applied a cycle late, behind their own
+  // gate. The write wins over a drop in the same cycle.
   logic        status_hit;
+  logic        drop_seen;
+  logic        status_clear;
+  logic        status_read;
+  logic        drop_enable;
+  logic        drop_clk;
   logic [15:0] pair_drops;
-  logic [15:0] status_read;
 
   assign status_hit = rb_addr == STATUS;
 
-  // A clearing write wins over a drop in the same cycle
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_drops  <= '0;
-      status_read <= '0;
+      drop_seen    <= 1'b0;
+      status_clear <= 1'b0;
+      drop_enable  <= 1'b0;
+      status_read  <= 1'b0;
     end else begin
-      if (rb_write & status_hit) begin
-        pair_drops <= '0;
-      end else if (drop & ~&pair_drops) begin
-        pair_drops <= pair_drops + 16'd1;
-      end
-      status_read <= (rb_read & status_hit) ? pair_drops : 16'd0;
+      drop_seen    <= drop;
+      status_clear <= rb_write & status_hit;
+      drop_enable  <= drop | (rb_write & status_hit);
+      status_read  <= rb_read & status_hit;
     end
   end
 
-  assign rb_rdata = {16'd0, status_read};
+  rake_clock_gate u_drop_gate (
+    .clk         (unit_clk),
+    .enable      (drop_enable),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_drops <= '0;
+    end else if (status_clear) begin
+      pair_drops <= '0;
+    end else if (drop_seen & ~&pair_drops) begin
+      pair_drops <= pair_drops + 16'd1;
+    end
+  end
+
+  assign rb_rdata = {16'd0, pair_drops & {16{status_read}}};
 
   // ==========================================================================
   // Unit gate enable
@@ -589,26 +723,35 @@ module rake_mrc #(
 
   logic busy;
 
-  assign busy = (state != IDLE)
+  assign busy = (state != SUMMING)
+              | (|scan_left)
+              | (|to_read)
+              | arrive
+              | flag_set
               | command_valid
               | read_stage
               | read_valid
               | push
-              | restart_pending
+              | word_enable
+              | restart_waiting
               | clear_all
               | (|bank_enable)
-              | ~fresh
-              | (|status_read);
+              | pointer_clear
+              | drop_enable
+              | status_read
+              | ~fresh;
 
-  // Opened at each strobe for a restart and the new positions, and kept
-  // open while a close can start.
+  // Opened from t2 to t4 of each strobe for a restart and the new
+  // positions, and kept open while a pair is on its way or a close can
+  // finish.
   assign unit_wake = chip_strobe_early
                    | chip_strobe
-                   | (strobe_count != 2'd0)
+                   | (strobe_count == 2'd2)
+                   | (scan_start & (|run))
                    | inflight
-                   | arrive
+                   | inflight_seen
                    | busy
-                   | (close_allowed & (free_entries >= 3'd2))
-                   | ((rb_write_pre | rb_read_pre | rb_read) & status_hit);
+                   | (summing & (close_wanted | close_allowed) & room)
+                   | ((rb_write_pre | rb_write | rb_read_pre | rb_read) & status_hit);
 
 endmodule

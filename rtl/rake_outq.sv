@@ -48,7 +48,7 @@ module rake_outq (
   // ==========================================================================
 
   // A push into an empty queue may go straight to the port register
-  logic [2:0]  count [4];
+  logic [2:0]  used [4];
   logic [15:0] head [4];
   logic [3:0]  has_data;
   logic [15:0] offer [4];
@@ -60,8 +60,8 @@ module rake_outq (
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
-      has_data[c] = (count[c] != 3'd0) | push[c];
-      offer[c]    = (count[c] != 3'd0) ? head[c] : push_word[16*c +: 16];
+      has_data[c] = (used[c] != 3'd0) | push[c];
+      offer[c]    = (used[c] != 3'd0) ? head[c] : push_word[16*c +: 16];
     end
   end
 
@@ -88,42 +88,66 @@ module rake_outq (
   // Queues
   // ==========================================================================
 
+  // Each entry has its own gate, opened from push_next in the cycle before
+  // the push, so the entries take the push word with no load enable. A push
+  // that goes straight to the port still writes its entry, which stays free.
   for (genvar c = 0; c < 4; c++) begin : g_queue
-    logic [15:0] entry [DEPTH];
-    logic [1:0]  read_pointer;
-    logic [1:0]  write_pointer;
-    logic [2:0]  used;
-    logic        bypass;
-    logic        write;
-    logic        read;
+    logic [1:0]       read_pointer;
+    logic [1:0]       write_pointer;
+    logic [2:0]       count;
+    logic [1:0]       write_slot;
+    logic             bypass;
+    logic             write;
+    logic             read;
+    logic [DEPTH-1:0] entry_enable;
+    logic [15:0]      entry [DEPTH];
 
-    assign bypass = taken[c] & (used == 3'd0);
-    assign write  = push[c] & ~bypass;
-    assign read   = taken[c] & ~bypass;
+    assign bypass     = taken[c] & (count == 3'd0);
+    assign write      = push[c] & ~bypass;
+    assign read       = taken[c] & ~bypass;
+    assign write_slot = write_pointer + 2'(write);
 
     always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
-        for (int i = 0; i < DEPTH; i++) begin
-          entry[i] <= '0;
-        end
         read_pointer  <= '0;
         write_pointer <= '0;
-        used          <= '0;
+        count         <= '0;
+        entry_enable  <= '0;
       end else begin
-        if (write) begin
-          entry[write_pointer] <= push_word[16*c +: 16];
-          write_pointer        <= write_pointer + 2'd1;
+        write_pointer <= write_slot;
+        read_pointer  <= read_pointer + 2'(read);
+        count         <= count + 3'(write) - 3'(read);
+        for (int e = 0; e < DEPTH; e++) begin
+          entry_enable[e] <= push_next[c] & (write_slot == 2'(e));
         end
-        if (read) begin
-          read_pointer <= read_pointer + 2'd1;
-        end
-        used <= used + 3'(write) - 3'(read);
       end
     end
 
-    assign count[c]            = used;
+    for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [15:0] value;
+
+      rake_clock_gate u_entry_gate (
+        .clk         (unit_clk),
+        .enable      (entry_enable[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= push_word[16*c +: 16];
+        end
+      end
+
+      assign entry[e] = value;
+    end
+
+    assign used[c]             = count;
     assign head[c]             = entry[read_pointer];
-    assign fifo_free[3*c +: 3] = 3'(DEPTH) - used;
+    assign fifo_free[3*c +: 3] = 3'(DEPTH) - count;
   end
 
   // ==========================================================================
@@ -155,7 +179,7 @@ module rake_outq (
   always_comb begin
     queued = 1'b0;
     for (int c = 0; c < 4; c++) begin
-      queued = queued | (count[c] != 3'd0);
+      queued = queued | (used[c] != 3'd0);
     end
   end
 

@@ -222,11 +222,13 @@ module td_rake #(
   logic [4*FINGERS-1:0]   finger_run;
   logic [60*FINGERS-1:0]  finger_pos;
   logic [4*FINGERS-1:0]   finger_pending;
-  logic [5*FINGERS-1:0]   job_ready;
-  logic [192*FINGERS-1:0] job_pair;
-  logic [60*FINGERS-1:0]  job_symbol;
-  logic [48*FINGERS-1:0]  job_pilot;
-  logic [5*FINGERS-1:0]   job_ack;
+  logic [FINGERS-1:0]     job_wake;
+  logic [FINGERS-1:0]     job_valid;
+  logic [FINGERS-1:0]     job_pilot;
+  logic [2*FINGERS-1:0]   job_channel;
+  logic [48*FINGERS-1:0]  job_word;
+  logic [15*FINGERS-1:0]  job_symbol;
+  logic [FINGERS-1:0]     job_ack;
   logic [FINGERS-1:0]     estimate_clear;
 
   for (genvar f = 0; f < FINGERS; f++) begin : u_finger
@@ -247,11 +249,13 @@ module td_rake #(
       .run               (finger_run[4*f +: 4]),
       .pos               (finger_pos[60*f +: 60]),
       .pending           (finger_pending[4*f +: 4]),
-      .job_ready         (job_ready[5*f +: 5]),
-      .job_pair          (job_pair[192*f +: 192]),
-      .job_symbol        (job_symbol[60*f +: 60]),
-      .pilot_pair        (job_pilot[48*f +: 48]),
-      .job_ack           (job_ack[5*f +: 5]),
+      .job_wake          (job_wake[f]),
+      .job_valid         (job_valid[f]),
+      .job_pilot         (job_pilot[f]),
+      .job_channel       (job_channel[2*f +: 2]),
+      .job_word          (job_word[48*f +: 48]),
+      .job_symbol        (job_symbol[15*f +: 15]),
+      .job_ack           (job_ack[f]),
       .estimate_clear    (estimate_clear[f]),
       .rb_addr           (rb_addr),
       .rb_wdata          (rb_wdata),
@@ -287,13 +291,14 @@ module td_rake #(
     .clk               (core_clk),
     .rst_n             (core_reset_n),
     .scan_en           (scan_en),
-    .chip_strobe_early (chip_strobe_early),
     .chip_strobe       (chip_strobe),
     .ctrl_td_mode      (ctrl_td_mode),
-    .job_ready         (job_ready),
-    .job_pair          (job_pair),
-    .job_symbol        (job_symbol),
+    .job_wake          (job_wake),
+    .job_valid         (job_valid),
     .job_pilot         (job_pilot),
+    .job_channel       (job_channel),
+    .job_word          (job_word),
+    .job_symbol        (job_symbol),
     .job_ack           (job_ack),
     .filter_wake       (filter_wake),
     .estimate_read     (estimate_read),
@@ -327,7 +332,10 @@ module td_rake #(
     .pilot_finger      (pilot_finger),
     .pilot_pair        (pilot_pair),
     .estimate_clear    (estimate_clear),
+    .register_request  (request),
     .rb_addr           (rb_addr),
+    .rb_write_pre      (rb_write_pre),
+    .rb_write          (rb_write),
     .rb_read_pre       (rb_read_pre),
     .rb_read           (rb_read),
     .rb_rdata          (bank_rdata[32*(1+FINGERS) +: 32])
