@@ -3,7 +3,7 @@
 # ============================================================================
 
 DESIGN         := td_rake
-FINGERS        ?= 8
+FINGERS        ?= 6
 DESIGN_JSON    ?= design.json
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 BUILD          ?= build/$(DESIGN)
@@ -19,12 +19,21 @@ SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := flow/settings.tcl flow/place.tcl flow/scan.tcl
+CTS_SCRIPTS       := flow/settings.tcl flow/cts.tcl flow/shift.tcl scripts/clock_report.tcl
+ROUTE_SCRIPTS     := flow/settings.tcl flow/route.tcl scripts/clock_report.tcl
+SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
+VIEWS             := $(BUILD)/views
+VIEW_FILES        := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: synth floorplan place early check-floorplan FORCE
+.PHONY: synth floorplan place cts route final views early check-floorplan check-power-sources power-sources FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place:     $(BUILD)/placed.def
+cts:       $(BUILD)/cts.odb
+route:     $(BUILD)/final.def
+final:     $(BUILD)/final.gds
+views:     $(VIEW_FILES)
 
 FORCE:
 
@@ -49,6 +58,18 @@ $(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
 $(BUILD)/place.hash: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$< $(PLACE_SCRIPTS) $(FUNC_SDC))
 
+$(BUILD)/cts.hash: $(BUILD)/placed.def FORCE
+	$(call stamp,$< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+
+$(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(FUNC_SDC))
+
+$(BUILD)/finish.hash: $(BUILD)/final.def FORCE
+	$(call stamp,$< flow/finish.py $(DESIGN_JSON))
+
+$(BUILD)/views.hash: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -65,6 +86,71 @@ $(BUILD)/placed.def: $(BUILD)/place.hash
 	$(ROUTER) flow/place.tcl > $(BUILD)/place.log 2>&1 || { tail -20 $(BUILD)/place.log; exit 1; }
 	@cat $(BUILD)/scan_chains.rpt
 
+# Insertion delay and skew, one corner a session
+define clock_report
+	for corner in slow fast; do \
+	    CORNER=$$corner STAGE=$(1) $(ROUTER) scripts/clock_report.tcl > $(BUILD)/clock_$(1)_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/clock_$(1)_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/clock_$(1)_slow.rpt $(BUILD)/clock_$(1)_fast.rpt
+endef
+
+$(BUILD)/cts.odb: $(BUILD)/cts.hash
+	$(ROUTER) flow/cts.tcl > $(BUILD)/cts.log 2>&1 || { tail -20 $(BUILD)/cts.log; exit 1; }
+	$(ROUTER) flow/shift.tcl > $(BUILD)/cts_shift.log 2>&1 || { tail -20 $(BUILD)/cts_shift.log; exit 1; }
+	@cat $(BUILD)/cts.rpt $(BUILD)/cts_shift.rpt
+	$(call clock_report,cts)
+
+$(BUILD)/final.def: $(BUILD)/route.hash
+	$(ROUTER) flow/route.tcl > $(BUILD)/route.log 2>&1 || { tail -20 $(BUILD)/route.log; exit 1; }
+	@cat $(BUILD)/route.rpt
+	$(call clock_report,route)
+
+$(BUILD)/final.gds: $(BUILD)/finish.hash
+	python3 flow/finish.py --design $(DESIGN_JSON) --def $(BUILD)/final.def --gds $@ --png $(BUILD)/layout.png \
+	    > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
+	@tail -2 $(BUILD)/finish.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# The timing models come from constraints without the input drivers, because the model
+# writer would count the driving cell into every arc.
+$(VIEWS)/model.sdc: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/model.sdc
+	VIEW=lib CORNER=$* SDC=$< $(ROUTER) flow/views.tcl > $(VIEWS)/$(DESIGN)_$*_lib.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$(DESIGN)_$*_lib.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_func.sdc: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	VIEW=sdc MODE=func SDC=$(FUNC_SDC) $(ROUTER) flow/views.tcl > $(VIEWS)/$(DESIGN)_func_sdc.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$(DESIGN)_func_sdc.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	VIEW=sdc MODE=shift SDC=$(SHIFT_SDC) $(ROUTER) flow/views.tcl > $(VIEWS)/$(DESIGN)_shift_sdc.log 2>&1 \
+	    || { tail -20 $(VIEWS)/$(DESIGN)_shift_sdc.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	VIEW=lef $(ROUTER) flow/views.tcl > $(VIEWS)/$(DESIGN)_lef.log 2>&1 || { tail -20 $(VIEWS)/$(DESIGN)_lef.log; exit 1; }
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.gds $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/views.hash
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.spef $@
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -74,3 +160,118 @@ early: $(BUILD)/placed.def
 
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $< --report $(BUILD)/floorplan.rpt --settings flow/settings.tcl
+
+# The grid step writes the feed points of the outline, and the sign-off configuration must
+# hold the same list. power-sources copies the new list in after a change of the outline.
+check-power-sources: $(BUILD)/floorplan.odb
+	python3 scripts/power_sources.py --generated $(BUILD)/power_sources.toml --config $(SIGNOFF_CONFIG)
+
+power-sources: $(BUILD)/floorplan.odb
+	python3 scripts/power_sources.py --generated $(BUILD)/power_sources.toml --config $(SIGNOFF_CONFIG) --update
+
+# ----------------------------------------------------------------------------
+# Netlist checks
+# ----------------------------------------------------------------------------
+
+.PHONY: check-place equiv scan-shift four-state power gating ci ci-signoff ci-tests
+
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM        := RM_IHPSG13_1P_256x48_c2_bm_bist
+CELL_LIB    := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB    := $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
+BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
+CASES       := $(BUILD)/cases
+
+$(BUILD)/placed.v: $(BUILD)/placed.def
+	$(ROUTER) flow/netlist.tcl > $(BUILD)/netlist.log 2>&1 || { tail -20 $(BUILD)/netlist.log; exit 1; }
+
+# Test vectors at the built finger count, written afresh for each run
+$(CASES)/%/stim.hex: FORCE
+	python3 model/gen_cases.py --fingers $(FINGERS) --out $(CASES) --quiet $*
+
+# Constraints in both modes, placement, macros and supplies of the placed database
+check-place: $(BUILD)/placed.def
+	for mode in func shift; do \
+	    MODE=$$mode REPORT=$(BUILD)/check_setup_$$mode.rpt $(ROUTER) scripts/place_checks.tcl \
+	        > $(BUILD)/place_checks_$$mode.log 2>&1 || { tail -20 $(BUILD)/place_checks_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/check_place_log.py --log func=$(BUILD)/place_checks_func.log --log shift=$(BUILD)/place_checks_shift.log
+
+# The placed, scan-inserted netlist against the RTL, with scan_en held at 0. The
+# scan outputs are taken off both sides, because the RTL ties them to 0. The proof
+# runs in the real folder, with its inputs one folder below.
+EQUIV        := $(BUILD)/equiv
+EQUIV_BUDGET ?= 900
+
+equiv: $(BUILD)/placed.v
+	rm -rf $(EQUIV)
+	mkdir -p $(EQUIV)/in
+	python3 scripts/remove_ports.py $< $(EQUIV)/in/netlist.v --port scan_out
+	$(call EQUIV_REFERENCE,$(EQUIV)/in/reference.v,FINGERS=$(FINGERS),$(CELL_LIB) $(SRAM_LIB),scan_out,$(SOURCES)) \
+	    > $(EQUIV)/reference.log 2>&1 || { tail -20 $(EQUIV)/reference.log; exit 1; }
+	cp -r $(BUILD)/synth_stages $(EQUIV)/in/stages
+	$(call EQUIV_JOB,$(EQUIV)/job.yaml,$(CELL_LIB),$(SRAM_LIB),$(EQUIV_BUDGET))
+	cd "$$(realpath $(EQUIV))" && { $(call EQUIV_PROVE,job.yaml) > proof.log 2>&1; status=$$?; \
+	    tail -1 proof.log; echo "equivalence exit $$status"; exit $$status; }
+
+# Shift through every chain with test_mode and scan_en at 1
+scan-shift: $(BUILD)/placed.v
+	mkdir -p $(BUILD)/scan_shift
+	python3 scripts/scan_shift.py harness --report $(BUILD)/scan_chains.rpt --output $(BUILD)/scan_shift/tb_scan_shift.sv
+	printf '%s\n' $(CELL_MODELS) $(abspath $< $(BUILD)/scan_shift/tb_scan_shift.sv) > $(BUILD)/scan_shift/files.f
+	$(call NETLIST_SIMULATE,tb_scan_shift,$(BUILD)/scan_shift/files.f) > $(BUILD)/scan_shift/shift.log 2>&1 \
+	    || { tail -20 $(BUILD)/scan_shift/shift.log; exit 1; }
+	python3 scripts/scan_shift.py check --report $(BUILD)/scan_chains.rpt --log $(BUILD)/scan_shift/shift.log
+
+# The idle run of the testbench on the placed netlist from X. The bench fails on an
+# unknown value at any output from the end of reset on.
+four-state: $(BUILD)/placed.v $(CASES)/idle/stim.hex
+	mkdir -p $(BUILD)/four_state
+	printf '%s\n' $(CELL_MODELS) $(abspath $<) $(BENCH_FILES) > $(BUILD)/four_state/files.f
+	$(call NETLIST_SIMULATE,tb_td_rake,$(BUILD)/four_state/files.f,+test=idle +cases=$(CASES)) \
+	    > $(BUILD)/four_state/idle.log 2>&1; status=$$?; tail -3 $(BUILD)/four_state/idle.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(BUILD)/four_state/idle.log)" = "BENCH PASS" ]
+
+# Standard-cell power of the three loads, from their bench runs on the placed netlist.
+# Activity is taken from 60 us on, after the registers are written. Each dump takes
+# some hundred megabytes and is removed once it is read.
+POWER         := $(BUILD)/power
+POWER_LOADS   := idle partial workload
+POWER_FROM_PS := 60000000
+
+power: $(BUILD)/placed.v $(foreach load,$(POWER_LOADS),$(CASES)/$(load)/stim.hex)
+	mkdir -p $(POWER)
+	printf '%s\n' $(CELL_MODELS) $(abspath $<) $(BENCH_FILES) > $(POWER)/files.f
+	for load in $(POWER_LOADS); do \
+	    $(call NETLIST_DUMP,tb_td_rake,$(POWER)/files.f,+test=$$load +cases=$(CASES),$(POWER)/$$load.vcd) \
+	        > $(POWER)/$$load.log 2>&1 || { tail -5 $(POWER)/$$load.log; exit 1; }; \
+	    LOAD=$$load ACTIVITY=$(POWER)/$$load.vcd FROM_PS=$(POWER_FROM_PS) REPORT=$(POWER)/$$load.rpt \
+	        $(ROUTER) scripts/power.tcl > $(POWER)/$${load}_report.log 2>&1 || { tail -20 $(POWER)/$${load}_report.log; exit 1; }; \
+	    rm -f $(POWER)/$$load.vcd; \
+	done
+	python3 scripts/power_report.py --idle $(POWER)/idle.rpt --partial $(POWER)/partial.rpt --full $(POWER)/workload.rpt \
+	    > $(POWER)/power.rpt; status=$$?; cat $(POWER)/power.rpt; exit $$status
+
+# Share of flops behind clock gates, and the ungated flops of each clock
+gating: $(BUILD)/placed.v
+	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Every step runs, even after one has failed, and make then fails
+CI_STEPS := ci-signoff ci-tests check-place equiv early check-floorplan gating scan-shift four-state
+
+ci:
+	$(MAKE) -k $(CI_STEPS)
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
+
+ci-tests:
+	python3 -m pytest -q tests

@@ -648,7 +648,7 @@ def generate(name, fingers, directory):
 def main():
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="Write tests/cases from the model")
-    parser.add_argument("--fingers", type=int, default=8)
+    parser.add_argument("--fingers", type=int, default=6)
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
     parser.add_argument("--quiet", action="store_true")
     parser.add_argument("runs", nargs="*", default=list(RUNS))

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module td_rake #(
-  parameter int FINGERS = 8
+  parameter int FINGERS = 6
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
