@@ -13,9 +13,9 @@ td_rake Design Review
 The plan of td_rake was reviewed against the requirements before any design work, by
 working concrete cases through it. Findings R1 to R12 came from that review. C1 to C5
 came from working the same kind of cases through the fixed plan while the detailed
-design was written. Every finding below has a fix in the td_rake Rake Demodulator
-Specification and the td_rake Interface Specification, except where the table gives
-the reason for none.
+design was written, and I1 and I2 from the implementation. Every finding below has a
+fix in the td_rake Rake Demodulator Specification and the td_rake Interface
+Specification, except where the table gives the reason for none.
 
 A finding is serious when the case gives wrong output, a hang, lost data or a missed
 target, and moderate when it corrects a budget without a functional effect. The
@@ -38,11 +38,12 @@ findings are listed below with the run that covers each.
 |     | with the new, so turning channel 1 off |          | uses the estimates in force before the |               |
 |     | changed the output of channel 2.       |          | update of its strobe.                  |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
-| R3  | With the latest finger dumping four    | serious  | The close starts at the latest dump    | latency       |
-|     | channels on one strobe and the other   |          | and reads the stored pairs while the   |               |
-|     | pairs read after its write, the fourth |          | latest pair is in the combiner, and    |               |
-|     | channel took 12 + 22 = 34 cycles       |          | that pair is added without a write.    |               |
-|     | against 28.                            |          | The fourth channel takes 25 cycles.    |               |
+| R3  | With the latest finger dumping four    | serious  | The sum of a symbol starts when it     | latency (26   |
+|     | channels on one strobe and the other   |          | becomes the pointer, so the stored     | cycles)       |
+|     | pairs read after its write, the fourth |          | pairs are read before the latest dump, |               |
+|     | channel took 12 + 22 = 34 cycles       |          | and the latest pair is added without a |               |
+|     | against 28.                            |          | write. The fourth channel takes 26     |               |
+|     |                                        |          | cycles.                                |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
 | R4  | A finger assigned at a later offset    | serious  | Every pair carries its symbol start,   | reassign      |
 |     | wrote its first pair into a slot       |          | and the close pointer follows the      |               |
@@ -75,15 +76,15 @@ findings are listed below with the run that covers each.
 |     | write on the edge at which the core    |          |                                        |               |
 |     | reset arrived.                         |          |                                        |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
-| R8  | 7,000 scan flops at 63.5 um2 already   | serious  | The outline is computed from the cell  | synthesis     |
-|     | take 444,500 um2, which left 4.4 um2   |          | areas of the first synthesis at 54%.   | report,       |
-|     | for each other cell, so the planned    |          | The estimate is derived again for each | placement     |
-|     | core would have started near 63%       |          | finger count.                          |               |
+| R8  | 7,000 scan flops at 63.5 um2 already   | serious  | The outline is computed from the cell  | run 04,       |
+|     | take 444,500 um2, which left 4.4 um2   |          | areas of the synthesized netlist at    | placement     |
+|     | for each other cell, so the planned    |          | 54%, a core of 2.051 mm2 at six        |               |
+|     | core would have started near 63%       |          | fingers.                               |               |
 |     | utilization.                           |          |                                        |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
-| R9  | Eight fingers hold about 5,100         | moderate | The estimate is 8,500 to 9,500 flops   | synthesis     |
-|     | accumulator and holding bits, and the  |          | at eight fingers, with chains of about | report        |
-|     | code unit, estimate store and MRC      |          | 1,100 flops.                           |               |
+| R9  | Eight fingers hold about 5,100         | moderate | The RTL holds 10,768 flops at six      | run 01, run   |
+|     | accumulator and holding bits, and the  |          | fingers, about 1,000 in each finger,   | 03, synthesis |
+|     | code unit, estimate store and MRC      |          | with chains of about 1,345 flops.      | report        |
 |     | registers another 2,100, before        |          |                                        |               |
 |     | control and AXI. The flop estimate was |          |                                        |               |
 |     | below this.                            |          |                                        |               |
@@ -95,12 +96,14 @@ findings are listed below with the run that covers each.
 |     | budget of 40 and clocked more in idle  |          |                                        |               |
 |     | than all accumulators at full load.    |          |                                        |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
-| R11 | By the unit estimates (11,200 cells    | serious  | None to the rule, which the            | synthesis     |
-|     | outside the fingers and 2,600 per      |          | requirements set. Every budget that    | report        |
-|     | finger) the 30,000-cell rule picks six |          | depends on the finger count is written |               |
-|     | fingers once hold cells and placement  |          | as a function of FINGERS and derived   |               |
-|     | growth are added, while every budget   |          | again for the value chosen.            |               |
-|     | assumed eight.                         |          |                                        |               |
+| R11 | By the unit estimates (11,200 cells    | serious  | None to the rule, which the            | run 04        |
+|     | outside the fingers and 2,600 per      |          | requirements set. Every budget that    |               |
+|     | finger) the 30,000-cell rule picks six |          | depends on the finger count is derived |               |
+|     | fingers once hold cells and placement  |          | again for the value chosen. Synthesis  |               |
+|     | growth are added, while every budget   |          | chose six fingers, which still give    |               |
+|     | assumed eight.                         |          | about 46,000 placed cells, a known     |               |
+|     |                                        |          | deviation (td_rake Rake Demodulator    |               |
+|     |                                        |          | Specification, section 18).            |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
 | R12 | The slow-corner Liberty gives 0.85 ns  | moderate | About 500 delay cells are budgeted on  | sign-off      |
 |     | of hold on A_ADDR and 1.08 ns on       |          | the SRAM inputs, and the bit-mask pins | timing        |
@@ -147,6 +150,22 @@ findings are listed below with the run that covers each.
 |     |                                        |          | instead as dropped pairs, counted in   |               |
 |     |                                        |          | PAIR_DROP.                             |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
+| I1  | The finger rewrite adds the long-code  | moderate | Data accumulators take 18 bits and     | saturation    |
+|     | sign and the rounding bias into its    |          | pilot accumulators 17, which hold the  | (pilot sums   |
+|     | sums. Walsh row 0 at L = 256 with lcs  |          | bounds of a full period with its bias. | at full       |
+|     | = 1 and every on-time chip at -256     |          | The case needs pni = pnq = 0 on all    | scale)        |
+|     | then sums to +65,536 plus a bias of    |          | 256 chips of the period, which the     |               |
+|     | 15, beyond the 17-bit data accumulator |          | short PN codes never give, so no run   |               |
+|     | of the plan.                           |          | reaches the data bound.                |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
+| I2  | Synthesis read the estimate write of   | serious  | The write selects one of four fixed    | run 02,       |
+|     | the filter, a variable part-select on  |          | slices, and each component has its own | workload and  |
+|     | the left of a flop assignment, as a    |          | gated register. No flop of the RTL is  | partial on    |
+|     | write of its first 12-bit slice only.  |          | written through a part-select with a   | the front-end |
+|     | The netlist would have lost three of   |          | run-time index.                        | reading       |
+|     | the four estimate components, and the  |          |                                        |               |
+|     | workload run failed on that reading.   |          |                                        |               |
++-----+----------------------------------------+----------+----------------------------------------+---------------+
 
 ========
 2. Runs
@@ -157,7 +176,7 @@ The runs named in the table are the testbench runs and flow runs listed below.
 +-------------------+------------------------------------------------------------------------------+
 | Run               | Content                                                                      |
 +===================+==============================================================================+
-| workload          | Every finger at distinct offsets, four channels at L = 8, STS, sym_ready     |
+| workload          | All six fingers at distinct offsets, four channels at L = 8, STS, sym_ready  |
 |                   | high. Prints FIGURE pair_cycles and gives the full-load activity.            |
 +-------------------+------------------------------------------------------------------------------+
 | latency           | Four channels at L = 8 with the latest finger dumping alone. Prints FIGURE   |
@@ -183,16 +202,27 @@ The runs named in the table are the testbench runs and flow runs listed below.
 |                   | jobs meet on one strobe.                                                     |
 +-------------------+------------------------------------------------------------------------------+
 | resets            | Each reset alone in mid-traffic, accesses in the first cycle after each      |
-|                   | release, SLVERR on interrupted transfers.                                    |
+|                   | release, SLVERR on interrupted transfers, and the same resets in test mode.  |
 +-------------------+------------------------------------------------------------------------------+
 | axi               | Reads and writes offered together, same-address order, unmapped addresses,   |
 |                   | partial WSTRB, register reset values.                                        |
 +-------------------+------------------------------------------------------------------------------+
-| synthesis report  | Cell, flop and area counts per unit from the first synthesis.                |
+| synthesis report  | Cell, flop and area counts per unit from synthesis.                          |
 +-------------------+------------------------------------------------------------------------------+
 | placement         | The placed design and the floorplan check of utilization, pins, macros and   |
 |                   | chains.                                                                      |
 +-------------------+------------------------------------------------------------------------------+
 | sign-off timing   | Setup and hold in func and shift at the slow and fast corners, and the       |
 |                   | crossing check.                                                              |
++-------------------+------------------------------------------------------------------------------+
+| run 01            | First synthesis and placement of the whole RTL at eight fingers, which led   |
+|                   | to the lean units.                                                           |
++-------------------+------------------------------------------------------------------------------+
+| run 02            | Reference simulation of the RTL as the synthesis front end reads it, unit by |
+|                   | unit, which found the filter estimate write.                                 |
++-------------------+------------------------------------------------------------------------------+
+| run 03            | Synthesis of each unit before and after the lean restructuring, at eight     |
+|                   | fingers.                                                                     |
++-------------------+------------------------------------------------------------------------------+
+| run 04            | Synthesis at six, seven and eight fingers, which chose FINGERS = 6.          |
 +-------------------+------------------------------------------------------------------------------+

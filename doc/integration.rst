@@ -14,8 +14,10 @@ td_rake is the cdma2000 1x transmit-diversity rake demodulator of the modem, and
 modem carries one instance. It is a flat hard block on IHP SG13G2 with four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, running at 140 MHz on core_clk with an AXI4-Lite
 port on axi_clk at 70 MHz. The outline is a 2:1 rectangle with its long edge south,
-where the RX front end and the deinterleaver abut. Its size and the other physical
-figures of the current layout are given in the README's results table.
+where the RX front end and the deinterleaver abut. The block has six fingers and about
+46,000 placed cells, more than the specification's about 30,000, for the reason given
+in the td_rake Rake Demodulator Specification, section 18. Its size and the other
+physical figures of the current layout are given in the README's results table.
 
 The ports, their budgets and the behavior at them are specified in the td_rake
 Interface Specification. These notes cover what the modem team needs to place, supply,
@@ -118,9 +120,9 @@ scan_out    chain outputs, 5 ns budget in shift
 
 Both clock pins carry the test clock, and lockup latches join the chains where they
 pass between the two clock trees. Capture also runs at the shift clock. The SRAMs are
-not scanned, and their BIST inputs are tied inactive inside the block. In functional
-use scan_out follows the last flop of each chain and carries no meaning. The chain
-lengths are given in the README's results table.
+not scanned, and their BIST inputs are tied inactive inside the block. The last flop
+of each chain reaches scan_out through an AND with test_mode, so scan_out is 0 in
+functional use. The chain lengths are given in the README's results table.
 
 =================
 8. Power figures

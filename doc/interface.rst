@@ -72,8 +72,9 @@ scan_in           in    8      shift     input delay 5.0 ns in shift
 scan_out          out   8      shift     output delay 5.0 ns in shift
 ================  ====  =====  ========  ==================================================
 
-In shift mode both clock ports carry the 50 MHz test clock. scan_out is tied to 0 in
-the RTL and carries the chain outputs in the scan-inserted netlist.
+In shift mode both clock ports carry the 50 MHz test clock. In the RTL scan_out is 0.
+In the scan-inserted netlist each scan_out is the last flop of its chain ANDed with
+test_mode, so it reads 0 in functional mode as well.
 
 ===============================
 3. Neighbor port lists
@@ -211,9 +212,12 @@ Address      Register       Bits     Field      Access  Reset    Description
 0x604 + 8f   EST1[f]        [31:16]  IM         RO      0        estimate h2, imaginary part
 ===========  =============  =======  =========  ======  =======  ======================================
 
-The ID register reads 0x7D4A0108 at eight fingers. F_EARLY, F_LATE, EST0 and EST1 hold
-12-bit values, each sign-extended to 16 bits. F_EARLY and F_LATE change at each pilot
-dump of the finger, and EST0 and EST1 at each of its pilot jobs and clears.
+The block has six fingers, so the ID register reads 0x7D4A0106. F_EARLY, F_LATE,
+EST0 and EST1 hold 12-bit values, each sign-extended to 16 bits. F_EARLY and F_LATE
+take the values of each pilot dump of the finger, F_EARLY from the 16th core_clk cycle
+after the rx_valid cycle of the dump strobe and F_LATE from the 17th. EST0 and EST1
+change at each pilot job of the finger, which follows its data jobs of the same
+strobe, and at each clear.
 
 =====================================
 8. When register writes take effect
@@ -224,9 +228,10 @@ dump of the finger, and EST0 and EST1 at each of its pilot jobs and clears.
 
 The writes that change demodulation take effect at a strobe. A write is applied at a
 strobe if it has reached its register by the end of the rx_valid cycle of that strobe,
-and otherwise at the next one. BVALID follows that point, so a write answered before
-the rx_valid cycle is applied at that strobe. The table lists the effect of each
-register.
+and at the next strobe if it reaches its register three or more cycles after the
+rx_valid cycle. The strobe at which a write that arrives in between applies is not
+specified. BVALID follows the write into its register, so a write answered before the
+rx_valid cycle is applied at that strobe. The table lists the effect of each register.
 
 =============  ========================================================================
 Register       Effect
@@ -312,9 +317,10 @@ synchronizers. Either can be asserted alone. The outcomes are listed below.
 |                          | registers are reset only by axi_rst_n.                           |
 +--------------------------+------------------------------------------------------------------+
 | core_rst_n released      | The readies stay 0 until the AXI side has seen the release       |
-|                          | through its own two-flop synchronizer on axi_clk. They return    |
-|                          | within 4 axi_clk cycles, and a waiting transfer is then served   |
-|                          | normally.                                                        |
+|                          | through its own two-flop synchronizer on axi_clk. A transfer     |
+|                          | offered during the reset, or in the first axi_clk cycle after    |
+|                          | the release, is accepted at the fourth rising edge of axi_clk    |
+|                          | after the release at the latest, and is then served normally.    |
 +--------------------------+------------------------------------------------------------------+
 | First strobe after       | A strobe sampled at the third rising edge of core_clk after      |
 | core_rst_n is released   | core_rst_n rises, or later, is accepted and carries chip 0. An   |
@@ -328,11 +334,30 @@ synchronizers. Either can be asserted alone. The outcomes are listed below.
 |                          | reaches a register.                                              |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n released       | A transfer offered in the first axi_clk cycle after axi_rst_n    |
-|                          | rises is accepted once its synchronizer has released, at most 3  |
-|                          | axi_clk cycles later. The master waits on ready.                 |
+|                          | rises is accepted at the fourth rising edge of axi_clk after the |
+|                          | release at the latest. The master waits on ready.                |
 +--------------------------+------------------------------------------------------------------+
 
-test_mode = 1 bypasses both synchronizers and is not a functional setting.
+test_mode = 1 bypasses both synchronizers, so each reset input acts on its flops at
+once, on assertion and on release. It is a test setting and not a functional one.
+The outcomes that differ from those above are listed below.
+
++--------------------------+------------------------------------------------------------------+
+| Event in test mode       | Outcome                                                          |
++==========================+==================================================================+
+| core_rst_n released      | A transfer offered during the reset is accepted at the second    |
+|                          | rising edge of axi_clk after the release at the latest.          |
++--------------------------+------------------------------------------------------------------+
+| First strobe after       | A strobe sampled at the first rising edge of core_clk after      |
+| core_rst_n is released   | core_rst_n rises is accepted and carries chip 0.                 |
++--------------------------+------------------------------------------------------------------+
+| axi_rst_n asserted       | The core stops accepting requests at once. A write that was      |
+|                          | answered before the reset stays applied, and a write that the    |
+|                          | reset cuts after its acceptance is applied whole or not at all.  |
++--------------------------+------------------------------------------------------------------+
+| axi_rst_n released       | A transfer offered from the first rising edge of axi_clk after   |
+|                          | the release is accepted at the third edge at the latest.         |
++--------------------------+------------------------------------------------------------------+
 
 =========================
 10. Requests that meet

@@ -12,8 +12,10 @@ td_rake Rake Demodulator Specification
 
 td_rake is the cdma2000 1x rake demodulator of the handset modem, with transmit
 diversity in both forms, OTD and STS. It is one flat block on IHP SG13G2 that runs
-at 140 MHz and holds about 30,000 placed standard cells and four
-RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs. The modem contains one instance.
+at 140 MHz. It has six fingers, about 46,000 placed standard cells and four
+RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, and the modem contains one instance. The
+cell count is above the specification's about 30,000 cells, a known deviation whose
+cause section 18 gives.
 
 Chips arrive at 1.2288 Mcps, which gives one chip strobe every 113 or 114 cycles of
 core_clk. The block is specified for any strobe spacing of 64 cycles or more. At each
@@ -39,19 +41,19 @@ micro-architecture, the floorplan and the clocking.
 1.1 Finger count
 ----------------
 
-The number of fingers is the parameter FINGERS. Two widths follow from it, as the
-table below gives.
+The number of fingers is the parameter FINGERS of the RTL. The block is built with
+six, and two widths follow from that, as the table below gives.
 
-=========  ================================  =========================================
-Name       Value                             Use
-=========  ================================  =========================================
-FINGERS    6 to 10, default 8                number of fingers
-FW         3 for FINGERS <= 8, else 4        finger index width (SRAM address, sums)
-SLOTS      256 >> FW, so 32 or 16            symbol slots in each SRAM
-=========  ================================  =========================================
+=========  ==================================  =========================================
+Name       Value                               Use
+=========  ==================================  =========================================
+FINGERS    6, chosen from 6 to 10              number of fingers
+FW         3 (it would be 4 above 8 fingers)   finger index width (SRAM address, sums)
+SLOTS      256 >> FW = 32                      symbol slots in each SRAM
+=========  ==================================  =========================================
 
-Section 18 gives the rule by which FINGERS is chosen. Every budget in this document
-that depends on it is written as a function of FINGERS.
+Section 18 gives the rule that chose six. Every figure in this document that depends
+on the finger count is given for six fingers.
 
 1.2 Chip numbering
 ------------------
@@ -86,8 +88,10 @@ register bus access and answers with an acknowledge level and the read data, in 
 four-phase handshake.
 
 Each reset is released through its own rake_reset_sync, a two-flop synchronizer with
-asynchronous assertion that test_mode bypasses. A reset of one domain alone leaves
-the other running. Its outcome at the ports is specified in the td_rake Interface
+asynchronous assertion that test_mode bypasses. The handshake flops of the crossing
+see the AXI reset through synchronizers that also assert on a clock edge, so that
+no level request changes between edges. A reset of one domain alone leaves the other
+running. Its outcome at the ports is specified in the td_rake Interface
 Specification, section 9.
 
 The timing modes are func and shift, as the next table shows.
@@ -113,37 +117,39 @@ with 50 ps hold uncertainty.
 3.1 Units
 ---------
 
-Each unit is one module in one file. The table below lists the units with the cell
-counts estimated for eight fingers. These counts are estimates until the first
-synthesis replaces them.
+Each unit is one module in one file. The table below lists the units with their flop
+counts in the RTL at six fingers.
 
-================  ==============  ===================================================  ======
-Module            Instance        Function                                             Cells
-================  ==============  ===================================================  ======
-rake_code         u_code          sample input register, PN and long-code generators,  3,500
-                                  256-chip history in 768 flops, one registered
-                                  3-bit read port per finger, chip counter, strobe
-                                  pipeline, CHIP_COUNT and PHASE_ERR
-rake_finger       u_finger_0 ..   sample selection, descrambling, despreading, pilot   3,200
-                  u_finger_{F-1}  and data accumulators, shared rounding unit,         each
-                                  holding registers, per-finger registers
-rake_filter       u_filter        one time-shared real multiplier, store of            1,200
-                                  2 x FINGERS complex 12-bit estimates
-rake_combiner     u_combiner      job order, one complex 12 x 12 multiplier, OTD and   2,500
-                                  STS decoding, rounding
-rake_mrc          u_mrc_0 ..      SRAM wrapper, written bits, close pointer, summer,   600
-                  u_mrc_3         soft-symbol rounding, PAIR_DROP                      each
-rake_outq         u_outq          four output FIFOs and the valid/ready port           400
-rake_axi          u_axi           AXI4-Lite port registers on axi_clk, handshake       400
-rake_regs         u_regs          core side of the handshake, register bus master,     800
-                                  global registers
-================  ==============  ===================================================  ======
+================  ===============  ==================================================  =======
+Module            Instance         Function                                            Flops
+================  ===============  ==================================================  =======
+rake_code         u_code           sample input register, PN and long-code             986
+                                   generators, 255-entry code history in 765 flops,
+                                   one read port shared by all fingers with a code
+                                   register per finger, chip counter, strobe
+                                   pipeline, CHIP_COUNT and PHASE_ERR
+rake_finger       u_finger[0] to   sample selection, descrambling, one shared          1,005
+                  u_finger[5]      complex adder, register file of twelve              each
+                                   accumulators, narrowing, job queue of five slots,
+                                   per-finger registers
+rake_filter       u_filter         one 8 x 13 multiplier, one estimate read port,      510
+                                   store of 2 x FINGERS complex 12-bit estimates
+rake_combiner     u_combiner       choice among one head job per finger, one complex   531
+                                   multiplier in two stages, OTD and STS decoding,
+                                   rounding
+rake_mrc          u_mrc[0] to      input register, SRAM wrapper, written flags,        494
+                  u_mrc[3]         close-limit scan, summer, soft-symbol rounding,     each
+                                   PAIR_DROP
+rake_outq         u_outq           four output FIFOs and the valid/ready port          322
+rake_axi          u_axi            AXI4-Lite port registers on axi_clk, handshake      86
+rake_regs         u_regs           core side of the handshake, register bus master,    323
+                                   global registers
+================  ===============  ==================================================  =======
 
-The total is about 37,000 cells and 8,500 to 9,500 flops at eight fingers. Each
-finger holds about 650 flops (400 accumulator bits, 240 holding bits and its
-registers). The finger is therefore the unit to keep lean. The estimate includes the delay
-cells on the SRAM inputs (section 12). A generate loop may name the fingers
-u_finger[i] and the MRCs u_mrc[c].
+With the four flops of the two reset synchronizers at the top level, the RTL holds
+10,768 flops, and section 18 gives the cell counts of synthesis. A finger holds 424
+accumulator bits, 288 bits of job slots and early and late status, and its control
+and registers. The generate loops name the fingers u_finger[i] and the MRCs u_mrc[c].
 
 The SRAM, the clock gate and the reset synchronizer sit behind wrappers. The wrappers
 and their fixed settings are listed below.
@@ -156,7 +162,9 @@ rake_deskew_ram   RM_IHPSG13_1P_256x48_c2_bm_bist   instance u_ram in each MRC, 
                                                     inputs inactive
 rake_clock_gate   sg13g2_slgcp_1                    ports clk, enable, test_enable (scan_en),
                                                     gated_clk
-rake_reset_sync   two flops                         asynchronous assertion, test_mode bypass
+rake_reset_sync   two flops                         asynchronous assertion, or assertion on
+                                                    the clock for the crossing handshake,
+                                                    test_mode bypass
 ================  ================================  ==========================================
 
 3.2 Register bus
@@ -189,25 +197,34 @@ The per-strobe pipeline is short, because strobes are at least 64 cycles apart. 
 cycles are named after t0, the cycle in which rx_valid = 1 is at the port. The table
 gives the work of each cycle.
 
-=====  =====================================================================================
-Cycle  Action
-=====  =====================================================================================
-t0     The sample register loads through its gate, which rx_valid enables directly.
-t1     chip_strobe_early (registered rx_valid) is high. Register values written before
-       the strobe become active at the end of t1.
-t2     chip_strobe, chip_number, chip_window and chip_code (the code of each finger at its
-       delay) are valid from registers in u_code. ch_restart is high for a restarted
-       channel.
-t3     Each finger has registered the strobe, window and code at the end of t2, and
-       computes the new accumulator values.
-t4     Accumulators, run flags, pos and pending hold their new values. This is the dump
-       cycle of any period that ended on the strobe.
-=====  =====================================================================================
+=========  ================================================================================
+Cycle      Action
+=========  ================================================================================
+t0         The sample register loads through its gate, which rx_valid enables directly.
+           chip_window holds the new samples from t1 on.
+t1         chip_strobe_early (registered rx_valid) is high. Register values written before
+           the strobe become active at the end of t1, and the chip number and short codes
+           advance.
+t2         chip_strobe and chip_number are valid, and ch_restart is high for a restarted
+           channel. The long-code bit is taken with the mask now in force, and the history
+           shifts at the end of t2. Each finger registers its chip n, its set enables and
+           the restart flags. Its code is already in its code register.
+t3         Each finger works out its run, dump and offset controls and descrambles the
+           on-time chip into its term register.
+t4         Run flags, pos and pending hold their new values. This is the dump cycle of any
+           period that ended on the strobe. The shared adder of each finger takes step 0.
+t4 to t15  The twelve accumulation steps of each finger (section 6.6). A set that dumps is
+           narrowed into its job slot in the cycle after its step.
+t15        The code unit starts to read the code of every finger for the next strobe.
+=========  ================================================================================
 
 Each long bus from the south port stretch has a register at its source and one at
-its destination. The code unit keeps the 256-chip history and the per-finger read
-ports, and only three code bits per finger leave it. No path in the core_clk domain is
-a multicycle path.
+its destination. The window, chip number and code registers sit in u_code, and each
+finger ends them in its input bank and term register. The code unit keeps the history
+and its one read port, so only the three code bits of each finger leave it. The pair
+bus from the combiner ends in an input register of each MRC, and the chip number ends
+in the idle-limit register of each MRC. No path in the core_clk domain is a
+multicycle path.
 
 3.4 Unit interfaces
 -------------------
@@ -219,24 +236,28 @@ its first value in [23:0] and its second in [47:24].
 ======================================  ========================  ======================================
 Signal                                  From, to                  Meaning
 ======================================  ========================  ======================================
-chip_strobe_early                       u_code, u_regs            t1 of each strobe
-chip_strobe, chip_number                u_code, fingers, MRCs     t2 of each strobe, chip k (15 bits)
+chip_strobe_early                       u_code, units             t1 of each strobe
+chip_strobe, chip_number                u_code, units             t2 of each strobe, chip k (15 bits)
 chip_window[63:0]                       u_code, fingers           {prev1_q, prev1_i, prev0_q, prev0_i,
                                                                   cur1_q, cur1_i, cur0_q, cur0_i}
 chip_code[3F-1:0]                       u_code, fingers           {lc, pnq, pni} of finger f at [3f+2:3f]
-delay[7:0]                              each finger, u_code       code delay in use, stable in t1
+delay[7:0]                              each finger, u_code       code delay in use, read by the code
+                                                                  port between strobes
 run, pos, pending                       each finger, MRCs         per channel, section 6.5
-job_ready, job_pair, job_symbol         each finger, u_combiner   rounded pairs in the holding registers
-                                                                  (bit 4 of job_ready is the pilot pair)
-job_ack[4:0]                            u_combiner, each finger   one-cycle acknowledge of a job
+job_wake                                each finger, u_combiner   a job is offered in the next cycle
+job_valid, job_pilot, job_channel,      each finger, u_combiner   head job of the finger's queue
+job_word, job_symbol                                              (section 6.7)
+job_ack                                 u_combiner, each finger   one-cycle acknowledge of the head job
+estimate_read, estimate_finger          u_combiner, u_filter      estimate fetch of a data job
+estimate_pair                           u_filter, u_combiner      {h2, h1}, registered, one cycle later
 pilot_valid, pilot_finger, pilot_pair   u_combiner, u_filter      pilot job in its slot
-estimate_finger, estimate_pair          u_combiner, u_filter      {h2, h1}, registered, one cycle later
 estimate_clear                          each finger, u_filter     clears both estimates before any job
                                                                   of the strobe
 pair_valid and pair_*                   u_combiner, all MRCs      weighted pair with its channel, finger
                                                                   and symbol, at most one per cycle
 inflight[3:0]                           u_combiner, all MRCs      a pair of channel c is inside
 push, push_word[15:0]                   each MRC, u_outq          one soft-symbol transfer
+push_next                               each MRC, u_outq          a push may come in the next cycle
 fifo_free[2:0]                          u_outq, each MRC          free FIFO entries, 0 to 4
 ctrl_td_mode, filter_alpha              u_regs, units             active values, updated at the end of
                                                                   t1 of the next strobe
@@ -266,17 +287,24 @@ Signal                              Bits          Origin
 ==================================  ============  ===========================================
 Input samples                       8             two's complement, from the front end
 Descrambled chip                    9             sat_9 of the sum of two products
-Pilot accumulators P, D, E, T       16 complex    128 terms, cannot overflow
-Data accumulators A, B              17 complex    up to 256 terms, cannot overflow
+Pilot accumulators P, D, E, T       17 complex    128 terms and the rounding bias
+Data accumulators A, B              18 complex    up to 256 signed terms and the bias
 Dumped pilot, early, late values    12            sat_12(rnd_4(x))
 Dumped data values                  12            sat_12(rnd_s(x)), s = m - 3
 Channel estimates                   12            filter update, section 7
 Weighted pair                       4 x 12        sat_12(rnd_11(x)) of full-precision sums
-Finger sum                          12 + FW       exact, no saturation needed
+Finger sum                          12 + FW = 15  exact, no saturation needed
 Soft symbols                        8             sat_8(rnd_sh(x)), sh from CH_CFG
 Chip number                         15            modulo 32768
 Finger offset                       9             half chips, 0 to 510
 ==================================  ============  ===========================================
+
+A finger adds the long-code sign and the rounding bias into its sums as it
+accumulates (section 6.6). A data sum is thus bounded by 256 x 256 + 16 = 65,552 in
+magnitude. Walsh row 0 with lcs = 1 and every on-time chip of a 256-chip period at
+-256 would give +65,536 before the bias, which 17 bits cannot hold, so the data
+accumulators take 18 bits. The pilot sums carry no long-code sign and are bounded by
+128 x 256 + 8 = 32,776, which takes 17 bits.
 
 =====================
 5. Code generators
@@ -306,10 +334,18 @@ run. The long-code feedback fb is the XOR of the LS bits 6, 8, 10, 14, 15, 16, 1
 LC_MASK_LO[31:0]} as in force at the strobe.
 
 The history holds hist[j] = code(k - j) for j = 0 to 255 once strobe k is processed.
-It is all zero after reset, which gives a chip before chip 0 the code {0, 0, 0}. A finger at
-code delay d reads hist[d] at strobe k. The read for strobe k happens in t1 while
-chip k is pushed. A delay of 0 therefore takes the new code, and a larger d takes the
-old hist[d - 1].
+It is all zero after reset, which gives a chip before chip 0 the code {0, 0, 0}. A
+finger at code delay d uses hist[d] at strobe k.
+
+The code unit stores the codes of the last 255 chips in 765 flops and works out the
+short-code bits of the coming chip one chip ahead. One read port serves every finger. From t15
+of each strobe it reads the code of each finger for the next strobe, one finger per
+cycle in finger order, into a 3-bit code register of that finger. A finger at delay
+d > 0 thus reads the entry that becomes hist[d] when the next chip is pushed. A
+finger at delay 0 reads the short-code bits of the coming chip, and takes its lc bit
+from the newest history entry once the history shifts at the end of t2. An F_OFFSET
+write to a finger makes the port read that finger again. The port starts no read
+from t2 to t14, while the fingers use their codes.
 
 =============
 6. Finger
@@ -356,7 +392,8 @@ j = n mod L. Its codes are rows i and i + L/2 of the Hadamard matrix of size L::
     A_c += w(i, j)*y_on
     B_c += w(i + L/2, j)*y_on
 
-The accumulators are complex, 16 bits for the pilot set and 17 bits for data.
+The accumulators are complex, 17 bits for the pilot set and 18 bits for data
+(section 4).
 
 6.3 Run rules
 -------------
@@ -387,9 +424,9 @@ registers. A data dump of channel c at j = L - 1 uses the shift s = m - 3 and gi
     a = sat_12(-a),        b = sat_12(-b)              only if lcs = 1
 
 The pair (a, b) and its symbol start S go to the combiner as one job. A finger can dump
-its pilot set and all four channels on one strobe. One rounding unit per finger serves
-all of its dumps, which have until the next strobe. Channel 0 must be rounded first,
-then 1, 2 and 3, then the pilot set, so that the combiner is not delayed.
+its pilot set and all four channels on one strobe. Its sets are narrowed in the order
+of the steps of section 6.6, channel 0 first, then 1, 2 and 3, then the pilot set, so
+that the combiner is not delayed.
 
 6.5 State seen by the MRCs
 --------------------------
@@ -403,31 +440,81 @@ pending_c is set in t4 of a dump, in the same cycle in which pos_c moves past S,
 cleared when the combiner acknowledges the job. An MRC must never see pos_c advanced
 without the pending flag, or it could close a sum without that pair.
 
+6.6 Shared adder and accumulator file
+-------------------------------------
+
+A finger adds the terms of a chip on one complex adder in twelve steps, one per cycle
+from t4 to t15. Steps 0 to 7 take A and B of channels 0 to 3 in turn, and steps 8 to
+11 take P, D, E and T. A term register feeds the adder. It takes the on-time chip at
+the end of t3, the early chip at the end of t13 and the late chip at the end of t14,
+each descrambled with the code of the strobe. Each step reads its accumulator entry,
+adds the term with its Walsh and long-code sign, and writes the entry in the next
+cycle. The twelve entries form a register file in which every entry has its own bank
+gate, so an entry is clocked once per chip and only while its set is enabled.
+
+Rounding is folded into the sums. At a period start a set loads its first term plus a
+bias instead of its old sum. The bias is 8 for the pilot set and h = 2^(s-1) for a
+data set with s > 0, and 0 for s = 0. A data set with lcs = 1 adds negated terms, and
+for s > 0 its bias is h - 1, because floor((h - 1 - x) / 2^s) = -rnd_s(x). The
+narrowing at a dump is then a shift and a clamp, to [-2048, 2047], or to
+[-2047, 2047] for a negated set, which gives sat_12(-sat_12(rnd_s(x))) exactly. Each
+set is narrowed in the cycle after its step. E and T reach the F_EARLY and F_LATE
+registers at the end of t15 and t16.
+
+6.7 Job queue
+-------------
+
+Each finger has five job slots, one for the pair of each data channel and one for the
+pilot pair, which fill in job order. The head of the queue is the lowest slot that is
+ready, and the finger offers it to the combiner with its channel, pair and symbol
+start. A slot is offered from the cycle in which its second half is written, because
+the combiner reads the pair only in the cycle of its acknowledge. job_wake warns the
+combiner one cycle ahead. The pair of channel 0 of a dump is offered from t6.
+
+A finger dumps at most once in eight strobes. In that time all six fingers give the
+combiner at most 30 jobs, which take 120 cycles, so the queue of a finger is empty
+before it dumps again.
+
 ===================
 7. Pilot filter
 ===================
 
 The filter keeps two complex 12-bit estimates per finger, h1 = est[f][0] for antenna 0
-(updated from p0) and h2 = est[f][1] for antenna 1 (updated from p1). A pilot job updates both with
-alpha = FILTER_ALPHA[7:0], an unsigned fraction alpha/256. Per component::
+(updated from p0) and h2 = est[f][1] for antenna 1 (updated from p1). A pilot job
+updates both with alpha = FILTER_ALPHA[7:0], an unsigned fraction alpha/256. Per
+component::
 
     dlt = p_t - h                       13 bits
     h  <= sat_12(h + rnd_8(alpha*dlt))
 
-One real multiplier serves the four components within the 4-cycle slot of the job.
+A pilot job updates the four components in store order (p0.re, p0.im, p1.re, p1.im),
+one per cycle, through one 8 x 13 multiplier. The first stage forms dlt, the second
+the product alpha*dlt with the rounding half of 128 added, and the third adds the
+shifted product to the estimate, saturates and writes the component. Every 12-bit
+component of the store has its own gated register.
+
+One FINGERS-to-1 read port serves the estimate fetch of a data job, the first
+component of a pilot update and the EST register reads, in that order of priority.
+The other three components of an update come from a copy taken with the first. Jobs
+start at least four cycles apart, so a fetch and an update never meet, and an EST
+read finds the port free in one of its two cycles.
+
 The estimates are 0 after core reset. Both estimates of finger f are cleared when
 F_ENABLE of that finger is written from 0 to 1, at the next strobe and before any job
-of that strobe.
+of that strobe. The finger pulses estimate_clear in t4, the store is cleared at the
+end of t5, and an update of that finger still in progress is dropped.
 
 ================
 8. Combiner
 ================
 
-Each finger dump strobe produces, per finger, its data jobs in channel order 0 to 3
-and then its pilot job. Jobs are served oldest strobe first, and by finger index within
-one strobe. A job starts at most every 4 cycles (one slot), for data and pilot jobs
-alike. A data job reads h1 and h2 of its finger at the start of its slot. The pilot
-job of the finger follows its data jobs of the same strobe. A pair is therefore
+Each dump strobe gives, per finger, its data jobs in channel order 0 to 3 and then its
+pilot job, queued in the finger (section 6.7). The combiner sees the head job of each
+finger and picks among the heads, oldest dump strobe first and by finger index within
+one strobe. The age of a head is a 2-bit count, saturating at 3, of the strobes that
+its finger has waited. A job starts at most every 4 cycles (one slot), for data and
+pilot jobs alike. A data job reads h1 and h2 of its finger at the start of its slot.
+The pilot job of the finger follows its data jobs of the same strobe, so a pair is
 weighted with the estimates in force before the update of its dump strobe. The result
 therefore does not depend on how jobs of different fingers interleave.
 
@@ -442,9 +529,18 @@ h = (hr, hi), the two products and the outputs are::
 
 Each of u.re, u.im, v.re and v.im is taken as sat_12(rnd_11(x)) of the full-precision
 sum. The weighted pair word holds u.re in [11:0], u.im in [23:12], v.re in [35:24] and
-v.im in [47:36]. One complex multiplier serves both modes in the 4-cycle slot, because
-OTD takes two complex products per pair and STS four. The multiplier operand registers
-load only in cycles with a job, and its inputs hold still otherwise.
+v.im in [47:36].
+
+One complex multiplier serves both modes. A slot starts in the cycle after its grant,
+in which the head job is acknowledged, its pair loads into the operand registers and
+the filter reads the estimates of the finger. Products issue in the next four cycles,
+two in OTD and four in STS. Each is conj(x)*y, with h2*conj(b) taken as conj(b)*h2 and
+the subtracted STS term as conj(b)*(-h1), so y is widened to 13 bits. A product is
+formed in two stages, with 12 x 7 partial products of the two halves of y in the first
+and their sum with the running total in the second. u is rounded four cycles after the
+slot start and v six cycles after it, and the weighted pair is on the pair bus eight
+cycles after the grant. The multiplier registers load only in cycles with a product,
+so its inputs hold still otherwise.
 
 ========================
 9. Deskew and MRC
@@ -454,10 +550,12 @@ load only in cycles with a job, and its inputs hold still otherwise.
 -----------
 
 Each data channel has one rake_mrc and one SRAM of 256 words of 48 bits. A pair of
-finger f with symbol start S is stored at address {(S / L) mod SLOTS, f}, with f in FW
-bits. The MRC keeps written[SLOTS][FINGERS] flops, a close pointer P (the start chip of
-the next symbol to sum, 15 bits, a multiple of L), the summer and the PAIR_DROP
-counter. After core reset P = 0 and no bit is written.
+finger f with symbol start S is stored at address {(S / L) mod SLOTS, f}, with f in
+FW = 3 bits. Each SRAM thus holds 32 slots of eight finger entries, of which entries
+6 and 7 are never used. The MRC keeps the 192 flags written[SLOTS][FINGERS] in banks
+of four slots, each bank behind its own gate. It also keeps a close pointer P (the start
+chip of the next symbol to sum, 15 bits, a multiple of L), the summer and the
+PAIR_DROP counter. After core reset P = 0 and no flag is set.
 
 Chip distances are taken modulo the chip count, dist(a, b) = (a - b) mod 32768. A
 symbol start x is before P if dist(P, x) lies in [1, 16384), and at or after P
@@ -466,11 +564,13 @@ otherwise.
 9.2 Pairs leaving the combiner
 ------------------------------
 
-A pair (f, S) that leaves the combiner is handled by the first rule below that
-applies.
+The pair bus from the combiner is registered at the input of every MRC before any
+rule is applied. A pair (f, S) of the channel is then handled by the first rule below
+that applies.
 
 #. If the summer is summing P and S = P, the pair is added directly to the running sum
-   and not written.
+   and not written. If read data of a stored pair meets it at the adder in that cycle,
+   it is written instead and read back within the same close.
 #. If S is before P, the pair is dropped and counted, because its symbol is already
    summed.
 #. If dist(S, P) >= SLOTS * L, the pair is dropped and counted, because it would
@@ -487,22 +587,30 @@ gives M = P, which blocks. When no finger runs the channel,
 M = floor_L((k - 255) mod 32768), where k is the current chip number and floor_L rounds
 down to a multiple of L.
 
-The summer may start closing P when dist(M, P) lies in [L, 16384) and the FIFO of the
-channel has room for two more transfers, counting those of a sum in progress. Closing P
-takes these steps:
+The MRC finds M by a scan over the running fingers, one finger per cycle, from t4 of
+each strobe and again whenever P moves during a scan. Closes move P only up to M, so M
+stays valid until the positions change at the next strobe. The idle limit is
+registered from the chip number in t2 and used from t3, because the chip number
+crosses the die from the code unit.
 
-#. Read every finger with written[slot(P)][f] = 1 and add its pair.
-#. Wait until no pair of the channel is pending, that is, until pending_c of every
-   finger and inflight[c] of the combiner are clear. A pending pair with S = P is added
-   directly as it leaves the combiner.
+The summer begins the sum of P as soon as P becomes the pointer, so the stored pairs
+are normally read long before the close is allowed. Closing P takes these steps:
+
+#. Read every finger with written[slot(P)][f] = 1, lowest finger first, and add its
+   pair. Pairs of P that arrive meanwhile are handled by rule 1 of section 9.2.
+#. Wait until the close is allowed. It is allowed when dist(M, P) lies in
+   [L, 16384), the FIFO of the channel has at least two free entries and no pair of
+   the channel is pending. A pair is pending while pending_c of its finger or
+   inflight[c] of the combiner is set, and while it is in the input register.
 #. If at least one pair was added, push two transfers to the channel FIFO, first u
    and then v. A close with nothing added pushes nothing.
 #. Clear written[slot(P)][*] and advance P by L.
 
-At most one close is in progress per channel. The finger sums are 12 + FW bits wide and
-exact. Each component of a soft symbol is sat_8(rnd_sh(sum)) with sh =
-CH_CFG[c].shift. A restart of the channel clears all written bits and sets
-P = floor_L((k - 255) mod 32768).
+At most one close is in progress per channel. The finger sums are 12 + FW = 15 bits
+wide and exact. Each component of a soft symbol is sat_8(rnd_sh(sum)) with
+sh = CH_CFG[c].shift. A restart of the channel clears all written bits and sets
+P = floor_L((k - 255) mod 32768), and a sum in progress is dropped once its reads are
+in.
 
 A closed slot never drops at the output. It waits in the SRAM until its FIFO has room,
 so long back-pressure shows as pairs dropped by rule 3, never as half a soft-symbol
@@ -513,27 +621,24 @@ pair.
 
 A pair is stored only while its symbol lies less than SLOTS * L chips after P. The
 code delays of the fingers that run a channel must therefore spread by less than
-(SLOTS - 1) * L chips, with one symbol kept for the close in progress. The table gives
-this limit against the full code-delay range of 255 chips.
-
-==============  ==========  =========================  ============================
-FINGERS         SLOTS       Spread limit at L = 8      Full 255-chip range held for
-==============  ==========  =========================  ============================
-6 to 8          32          248 chips                  L >= 16
-9 and 10        16          120 chips                  L >= 32
-==============  ==========  =========================  ============================
+(SLOTS - 1) * L chips, with one symbol kept for the close in progress. With 32 slots
+the limit is 248 chips at L = 8, and the full code-delay range of 255 chips is held
+from L = 16 on.
 
 The SRAM read data comes 5.26 ns after the clock at the slow corner. It goes straight
-into a capture register and is added in the next cycle. A write from the
-combiner has priority over a summer read, and the summer then waits one cycle.
+into a capture register, whose gate opens only in the cycle after a read, and is
+added in the next cycle. A pair write from the combiner has priority over a summer
+read, and the read then waits one cycle.
 
 ======================
 10. Output queue
 ======================
 
-rake_outq holds one FIFO of four 16-bit transfers per channel. It serves the channels
+rake_outq holds one FIFO of four 16-bit transfers per channel. Each entry has its own
+gate, which push_next opens a cycle ahead of the push. The queue serves the channels
 that hold data round robin, starting after the channel served last, and drives
-sym_valid, sym_channel and sym_data from registers. The two transfers of one symbol
+sym_valid, sym_channel and sym_data from registers. A push into an empty FIFO goes
+straight to the port register when that is free. The two transfers of one symbol
 pair need not be adjacent at the port.
 
 ======================
@@ -543,34 +648,35 @@ pair need not be adjacent at the port.
 The latency is counted from the dump cycle t4 of the latest participating finger to the
 first cycle in which sym_valid is high for the first transfer of the symbol. The limit
 is 28 cycles without contention from other fingers. The worst case is the latest
-finger dumping all four channels on one strobe, because its fourth pair then waits
-three slots for the combiner. The stages of channel c are given below.
+finger dumping all four channels on one strobe, because its pair of channel c then
+waits c slots for the combiner. The stages of channel c are given below.
 
 ==========================================================  =======  ================
 Stage                                                       Cycles   Ends in cycle
 ==========================================================  =======  ================
-Rounding into the holding register, job order               2        t4 + 1
-Wait for the earlier channels of the same finger            4c       t4 + 1 + 4c
-Estimate fetch, multiply over the slot, rounding            7        t4 + 8 + 4c
-Direct add of the latest pair, rounding, saturation         2        t4 + 10 + 4c
-Output FIFO and port register                               2        t4 + 12 + 4c
-sym_valid high                                                       t4 + 13 + 4c
+Last chip added to A and B of channel 0, narrowing          2        t4 + 1
+Slots of the earlier channels of the same finger            4c       t4 + 1 + 4c
+Grant, then acknowledge with operand and estimate fetch     2        t4 + 3 + 4c
+Products, accumulation, rounding of u and v                 6        t4 + 9 + 4c
+Pair bus into the MRC input register                        1        t4 + 10 + 4c
+Direct add of the latest pair, end of the close             1        t4 + 11 + 4c
+Soft-symbol rounding and saturation                         1        t4 + 12 + 4c
+Push through the empty FIFO into the port register          1        t4 + 13 + 4c
+sym_valid high                                                       t4 + 14 + 4c
 ==========================================================  =======  ================
 
-The latency of channel c is thus 13 + 4c cycles. Channel 3 takes 25 cycles, which
-leaves a margin of 3 cycles against the limit of 28.
+The latency of channel c is thus 14 + 4c cycles. The latency run of the testbench
+measures 14, 18, 22 and 26 cycles on channels 0 to 3 and gives FIGURE latency_cycles
+26, which leaves a margin of 2 cycles against the limit of 28.
 
-The stored pairs of the other fingers are read while the latest pair is in the
-combiner. The close starts in t4 + 1, when the MRC has seen pos_c advance, and reads
-up to FINGERS - 1 words, one per cycle. Each word is captured one cycle after its read
-and added in the next, so the last stored pair is added in cycle t4 + FINGERS + 1. For
-channel 0 this meets the latest pair in t4 + 9 at FINGERS = 8, and ends up to two
-cycles later at FINGERS = 10. Channel 0 then takes about 15 cycles, which is still
-below channel 3. The latency run of the testbench measures the largest value over
-all channels.
+The stored pairs of the other fingers are not on this path. They are read when P
+becomes the pointer, after the close of the symbol before, and only the latest pair is
+left to add. The limit scan over six running fingers gives M from t4 + 7, before the
+latest pair reaches the MRC in t4 + 11.
 
 The combiner takes one finger pair every 4 cycles, and this interval is the
-throughput goal (FIGURE pair_cycles at most 4).
+throughput goal. The workload run gives FIGURE pair_cycles 4.0 against the limit of
+4.
 
 =========================================
 12. Timing budgets and binding paths
@@ -598,13 +704,15 @@ cover the wire to them and their setup. The sample register and its gate sit in 
 just north of the port stretch, because the budget of the gate enable must also cover
 the wire from the south pins and the setup of the gate.
 
-The other binding paths are internal. The combiner multiply and add does not fit one
-cycle at the slow corner, so the 12 x 12 products are split by a register stage inside
-the 7-cycle combiner budget. The strobe and the clock-gate enables fan out to gates in
-all fingers, and each enable has a full cycle from its register to the gate. The
-sample, window and code buses cross the die from the south edge to the fingers, over
-up to about 1.8 mm of Manhattan distance (section 14), and each gets a register at its
-source and one at its destination.
+The other binding paths are internal. A complex product of the combiner does not fit
+one cycle at the slow corner, so its partial products are registered and summed in
+the next cycle (section 8). The shared adder of a finger reads its entry through a
+twelve-way select and selects the carry into its middle bits instead of rippling it,
+so that the read, the add and the sign fit one cycle. The strobe and the clock-gate
+enables fan out to gates in all fingers, and each enable has a full cycle from its
+register to the gate. The sample, window and code buses cross the die from the south
+edge to the fingers, over up to about 1.9 mm of Manhattan distance (section 14), and
+each gets a register at its source and one at its destination.
 
 The SRAM inputs need delay cells for hold. The slow-corner Liberty gives 0.85 ns of
 hold on A_ADDR and 1.08 ns on A_DIN, against about 0.3 ns clock-to-output from a
@@ -622,8 +730,10 @@ The clock is gated at two levels. A unit gate near the clock root serves each fi
 the combiner, the filter, each MRC, the output queue and the register banks. Its
 enable is computed one cycle early and registered beside the gate, and it may also be
 held open while the unit has work. Bank gates inside each unit then select the banks
-that load. An unassigned finger keeps its unit gate closed, except for register writes
-to it.
+that load, down to single registers. Each accumulator entry and job-slot half of a
+finger, each estimate component and each output FIFO entry has its own gate, so it
+needs no load enable. An unassigned finger keeps its unit gate closed, except for
+register writes to it.
 
 The sample input register is the one exception to the registered enable. Samples come
 with no warning, so rx_valid enables its gate directly. rx_valid itself is registered
@@ -651,7 +761,7 @@ The loads are defined in the next table.
 =========  =================================================================  =========
 Load       Definition                                                         Bench run
 =========  =================================================================  =========
-Full       every finger enabled at distinct offsets, all four channels at     workload
+Full       all six fingers enabled at distinct offsets, four channels at      workload
            L = 8, STS, sym_ready always high
 Partial    two fingers, channel 0 alone at L = 8                              partial
 Idle       no finger enabled, strobes and both clocks running                 idle
@@ -671,33 +781,26 @@ gates are therefore measured from the first placement on.
 
 The outline is a 2:1 rectangle with its long edge south. Utilization is counted as
 standard-cell plus SRAM area over core area on the synthesized netlist, and starts at
-54%. The outline is computed from the library cell areas of the first synthesis at the
-chosen FINGERS and is frozen at RTL freeze. Until then it rests on the estimate
-below, and all figures in this section are estimates.
+54%. The floorplan script computes the outline from the cell areas of the synthesized
+netlist. The die is the 2:1 rectangle, and the core keeps margins of 10.08 um east and
+west and 11.34 um north and south inside it. The core height is snapped to the
+3.78 um rows and the die width to the 0.48 um sites. The outline is frozen at RTL
+freeze.
 
-The estimate takes the unit counts of section 3.1 (11,200 cells outside the fingers
-and 3,200 per finger), with 3,800 flops outside the fingers and 650 per finger. Each
-flop is counted as a scan flop of 63.5 um2 (sg13g2_sdfrbpq_1) and each other cell at
-about 10 um2. The four SRAMs take 4 x 596.48 x 118.78 = 283,400 um2. The derivation is
-given below for three finger counts.
+At six fingers synthesis at the slow corner gives 824,128 um2 of standard cells. The
+four SRAMs take 4 x 596.48 x 118.78 = 283,400 um2, so the netlist holds 1,107,528 um2,
+and at 54% the core takes 2.051 mm2. The rule then gives the outline below. Scan
+flops, hold cells and repair added after synthesis raise the utilization of the
+placed design above the start value.
 
-=========================================  ===========  ===========  ===========
-Quantity                                   FINGERS = 6  FINGERS = 7  FINGERS = 8
-=========================================  ===========  ===========  ===========
-Cells                                      30,400       33,600       36,800
-Flops                                      7,700        8,350        9,000
-Flop area at 63.5 um2 (um2)                488,950      530,225      571,500
-Other cell area at 10 um2 (um2)            227,000      252,500      278,000
-Standard-cell area (um2)                   715,950      782,725      849,500
-Standard-cell and SRAM area (um2)          999,350      1,066,125    1,132,900
-Core area at 54% (mm2)                     1.851        1.974        2.098
-Core width (um)                            1924         1987         2048
-Core height (um)                           962          994          1024
-=========================================  ===========  ===========  ===========
-
-The width is sqrt(2 * area) and the height half of it. The floorplan script snaps the
-outline to the row and site grid. The SRAMs take about 15% of the core at six fingers
-and 13.5% at eight.
+=====================================  =====================
+Quantity                               FINGERS = 6
+=====================================  =====================
+Die (um)                               2056.32 x 1028.16
+Core (um)                              2036.16 x 1005.48
+Utilization of the synthesized area    54.1%
+SRAM share of the core                 13.8%
+=====================================  =====================
 
 14.2 Placement
 --------------
@@ -715,22 +818,22 @@ fingers fill the band between, half to the west and half to the east, each as a 
 region found by query. The AXI slave and u_regs sit at the middle of the west edge,
 beside their pins.
 
-The sizes that follow from this placement are listed below, from the outline estimate
-at six and at eight fingers.
+The sizes that follow from this placement at six fingers are listed below.
 
-=============================================  ===========  ===========
-Quantity                                       FINGERS = 6  FINGERS = 8
-=============================================  ===========  ===========
-South edge between the lower SRAMs (um)        731          855
-West edge between the west SRAMs (um)          724          787
-Mean pitch of the 134 west-edge pins (um)      5.4          5.9
-Farthest finger from the port stretch (mm)     1.8          1.9
-=============================================  ===========  ===========
+=============================================  ===========
+Quantity                                       FINGERS = 6
+=============================================  ===========
+South edge between the lower SRAMs (um)        843
+West edge between the west SRAMs (um)          768
+Mean pitch of the 134 west-edge pins (um)      5.7
+Farthest finger from the port stretch (mm)     1.9
+=============================================  ===========
 
-The free edge lengths are W - 2 * 596.48 and H - 2 * 118.78. The farthest finger
-sits at a west or east corner of the finger band, W/2 + H - 118.78 away in Manhattan
-distance. The 56 pins of the south stretch need far less than its length. The pin
-order is given in the td_rake Integration Notes, section 3.
+The free edge lengths are W - 2 * 596.48 and H - 2 * 118.78, with W and H the core
+width and height. The farthest finger sits at a west or east corner of the finger
+band, W/2 + H - 118.78 away in Manhattan distance. The 56 pins of the south stretch
+need far less than its length. The pin order is given in the td_rake Integration
+Notes, section 3.
 
 14.3 Routing layers
 -------------------
@@ -757,21 +860,24 @@ section 4.
 ==============
 
 The design has eight scan chains of equal length within one flop, stitched by location
-after global placement. At the estimates of section 14, a chain holds about 960 flops
-at six fingers and about 1,125 at eight. Chain i runs from scan_in[i] to scan_out[i].
-The scan rules are listed below.
+after global placement. At six fingers the RTL holds 10,768 flops. Six of them belong
+to the reset synchronizers with asynchronous assertion and are not scanned, so a chain
+holds about 1,345 flops. Chain i runs from scan_in[i] to scan_out[i]. The scan rules
+are listed below.
 
 * test_mode = 1 bypasses the reset synchronizers, and the reset inputs then reach the
-  flops directly. The synchronizer flops are not scanned, and no chain ends on the
-  first stage of a synchronizer.
+  flops directly. No chain ends on the first stage of a synchronizer.
 * scan_en opens all clock gates through the SCE pin of sg13g2_slgcp_1, and has its
   own buffer tree.
 * A chain that passes between axi_clk and core_clk flops does so through a lockup
   latch.
+* The last flop of each chain drives scan_out through an AND with test_mode, so
+  scan_out reads 0 in functional mode as in the RTL. The last flop may be unknown
+  after reset, for one an SRAM capture register.
 * The SRAMs are not scanned. Their BIST inputs are tied inactive, A_DLY is tied to 1
   and A_BM to all ones.
 
-At 50 MHz one chain load takes about 22.5 us at eight fingers.
+At 50 MHz one chain load takes about 27 us.
 
 ==================
 17. Sign-off
@@ -820,13 +926,31 @@ Until sign-off passes, each miss stands in signoff/pending with its figure.
 18. Finger count
 ======================
 
-FINGERS is set once, after the first synthesis, to the value from 6 to 10 whose
-estimated placed cell count comes nearest 30,000. The count includes synthesis, scan
-insertion, hold cells and placement growth. By the estimate of section 3.1 this is six
-fingers (30,400 cells before growth), but the first synthesis decides. No unit is
-reduced for a trial.
+FINGERS is set once, to the value from 6 to 10 whose estimated placed cell count comes
+nearest 30,000. The count includes synthesis, scan insertion, hold cells and placement
+growth. No unit is reduced for a trial.
+
+Synthesis of the RTL at the slow corner gives the counts below, and the placed counts
+are estimated from them with scan, hold cells and repair growth.
+
+=======================================  ===========  ===========  ===========
+Quantity                                 FINGERS = 6  FINGERS = 7  FINGERS = 8
+=======================================  ===========  ===========  ===========
+Cells after synthesis                    41,252       45,182       49,283
+Standard-cell and SRAM area (um2)        1,107,528    1,193,064    1,280,970
+Placed cells, estimate                   46,000       51,000       55,000
+=======================================  ===========  ===========  ===========
+
+Six fingers come nearest 30,000, so FINGERS = 6. The block is still larger than the
+specification's about 30,000 cells, which is a known deviation. Its cause is mostly
+the storage that the units must hold. Each finger holds about 1,000 flops
+(section 3.1), the MRCs hold 32 written flags per finger and channel, and the code
+history and estimate store take another 1,050. The 10,768 flops of the RTL are a
+quarter of the cells and, at about 49 um2 each, about two thirds of the standard-cell
+area. Each finger adds about 4,000 cells, and at six fingers, the smallest count
+allowed, the estimate is still about 16,000 cells above the target.
 
 The finger count sets FW and SLOTS (section 1.1), the finger-sum width, the deskew
-window (section 9.4), the read time of the stored pairs (section 11), the outline
-(section 14), the chain length (section 16) and the ID register. Each is derived again
-for the value chosen, and the choice is recorded with its figures in runs/.
+window (section 9.4), the limit scan (section 9.3), the outline (section 14), the chain
+length (section 16) and the ID register. Each of these is given for six fingers in
+this document.
