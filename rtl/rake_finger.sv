@@ -208,17 +208,30 @@ module rake_finger #(
 
   logic enable;
 
+  // The channel lengths and Walsh rows come from the register block at the west edge,
+  // so they are registered here with the strobe rather than decoded across the die.
+  logic [2:0] config_length [4];
+  logic [6:0] config_row [4];
+
   always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       chip       <= '0;
       set_enable <= '0;
       restart    <= '0;
       window_odd <= 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        config_length[c] <= '0;
+        config_row[c]    <= '0;
+      end
     end else begin
       chip       <= chip_number - 15'(delay);
       set_enable <= {enable, {4{enable}} & {ch_cfg[45], ch_cfg[30], ch_cfg[15], ch_cfg[0]}};
       restart    <= ch_restart;
       window_odd <= sample_odd;
+      for (int c = 0; c < 4; c++) begin
+        config_length[c] <= ch_cfg[15*c+3 -: 3];
+        config_row[c]    <= ch_cfg[15*c+4 +: 7];
+      end
     end
   end
 
@@ -384,7 +397,7 @@ module rake_finger #(
 
   // Lengths coded 6 and 7 act as 256
   for (genvar c = 0; c < 4; c++) begin : g_period
-    assign length_code[c]  = (ch_cfg[15*c+3 -: 3] > 3'd5) ? 3'd5 : ch_cfg[15*c+3 -: 3];
+    assign length_code[c]  = (config_length[c] > 3'd5) ? 3'd5 : config_length[c];
     assign period_mask[c]  = 8'((16'd8 << length_code[c]) - 16'd1);
     assign period_start[c] = set_enable[c] & ((chip[7:0] & period_mask[c]) == 8'd0);
     assign period_end[c]   = (chip[7:0] & period_mask[c]) == period_mask[c];
@@ -518,7 +531,7 @@ module rake_finger #(
     for (int c = 0; c < 4; c++) begin
       if (next_channel[c]) begin
         next_length = next_length | length_code[c];
-        next_row    = next_row | ch_cfg[15*c+4 +: 7];
+        next_row    = next_row | config_row[c];
         next_stored = next_stored | long_sign[c];
         next_start  = next_start | period_start[c];
       end
