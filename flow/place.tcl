@@ -182,6 +182,64 @@ foreach {side list left right} [list west [lrange $fingers 0 [expr {$west_count 
     }
 }
 
+# ----------------------------------------------------------------------------
+# Root clock gates
+# ----------------------------------------------------------------------------
+
+# The unit clock gates and the flops that register their enables sit together at the
+# core centre, next to the root of the tree. Only the short stretch of tree up to them
+# runs ungated; the long branches to the units lie behind the gates. Left in their
+# units, the gates spread the ungated tree over the whole die, and in idle it drew
+# two thirds of the block's power.
+set root_cells {}
+foreach clock {core_clk axi_clk} {
+    set root_net [[$block findBTerm $clock] getNet]
+    foreach iterm [$root_net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+        lappend root_cells $inst
+        set enable [scan_driver [[$inst findITerm GATE] getNet]]
+        if {$enable ne "" && [[[$enable getInst] getMaster] isSequential]} {
+            lappend root_cells [$enable getInst]
+        }
+    }
+}
+
+# The logic that computes each enable is left out of the unit regions, so the placer can
+# put it between its sources in the unit and its flop at the centre.
+set free_names [dict create]
+foreach inst $root_cells { dict set free_names [$inst getName] 1 }
+set front [lmap inst $root_cells { if {[[$inst getMaster] isSequential]} { set inst } else continue }]
+while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+            if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+            set driver [scan_driver $net]
+            if {$driver eq ""} continue
+            set source [$driver getInst]
+            if {[dict exists $free_names [$source getName]] || [[$source getMaster] isSequential] \
+                    || [[$source getMaster] isBlock]} continue
+            dict set free_names [$source getName] 1
+            lappend next $source
+        }
+    }
+    set front $next
+}
+dict for {unit insts} $members {
+    dict set members $unit [lmap inst $insts { if {[dict exists $free_names [$inst getName]]} continue; set inst }]
+}
+dict set members clock_root $root_cells
+dict set areas clock_root [tcl::mathop::+ 0.0 {*}[lmap inst $root_cells {
+    expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}
+}]]
+set root_height [expr {max(sqrt([unit_area {clock_root}] / 0.4 / 2.5), 20.0)}]
+set root_bottom [expr {$centre_top + $region_gap}]
+lappend regions clock_root {clock_root} \
+    [list [expr {$middle_x - 1.25 * $root_height}] $root_bottom [expr {$middle_x + 1.25 * $root_height}] \
+          [expr {$root_bottom + $root_height}]]
+
 # Region boxes snap to sites and rows
 set row_base  [$core yMin]
 set report [open $build/place_regions.rpt w]
@@ -221,6 +279,8 @@ if {$timing_driven} {
     global_placement -density $place_density
 }
 
+puts "root clock gates and enable flops held at the centre: [llength $root_cells]"
+
 scan_stitch_chains
 global_connect
 
@@ -231,6 +291,11 @@ global_connect
 estimate_parasitics -placement
 # Repair also buffers scan_en, which case analysis holds at 0 in the functional mode
 repair_design -case_ports
+source flow/reset_trees.tcl
+
+# The long buses between the west registers, the south stretch, the fingers and the
+# SRAM corners are wire-dominated, so setup is repaired at placement already.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 
