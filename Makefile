@@ -173,7 +173,7 @@ power-sources: $(BUILD)/floorplan.odb
 # Netlist checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place equiv scan-shift four-state power gating ci ci-signoff ci-tests
+.PHONY: check-place equiv scan-shift four-state power power-final gating ci ci-signoff ci-tests
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM        := RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -257,6 +257,23 @@ power: $(BUILD)/placed.v $(foreach load,$(POWER_LOADS),$(CASES)/$(load)/stim.hex
 	    > $(POWER)/power.rpt; status=$$?; cat $(POWER)/power.rpt; exit $$status
 
 # Share of flops behind clock gates, and the ungated flops of each clock
+# The same on the routed netlist, with the parasitics that the router extracted
+POWER_FINAL := $(BUILD)/power_final
+
+power-final: $(BUILD)/final.v $(foreach load,$(POWER_LOADS),$(CASES)/$(load)/stim.hex)
+	mkdir -p $(POWER_FINAL)
+	printf '%s\n' $(CELL_MODELS) $(abspath $<) $(BENCH_FILES) > $(POWER_FINAL)/files.f
+	for load in $(POWER_LOADS); do \
+	    $(call NETLIST_DUMP,tb_td_rake,$(POWER_FINAL)/files.f,+test=$$load +cases=$(CASES),$(POWER_FINAL)/$$load.vcd) \
+	        > $(POWER_FINAL)/$$load.log 2>&1 || { tail -5 $(POWER_FINAL)/$$load.log; exit 1; }; \
+	    LOAD=$$load ACTIVITY=$(POWER_FINAL)/$$load.vcd FROM_PS=$(POWER_FROM_PS) REPORT=$(POWER_FINAL)/$$load.rpt \
+	        DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef \
+	        $(ROUTER) scripts/power.tcl > $(POWER_FINAL)/$${load}_report.log 2>&1 || { tail -20 $(POWER_FINAL)/$${load}_report.log; exit 1; }; \
+	    rm -f $(POWER_FINAL)/$$load.vcd; \
+	done
+	python3 scripts/power_report.py --idle $(POWER_FINAL)/idle.rpt --partial $(POWER_FINAL)/partial.rpt --full $(POWER_FINAL)/workload.rpt \
+	    > $(POWER_FINAL)/power.rpt; status=$$?; cat $(POWER_FINAL)/power.rpt; exit $$status
+
 gating: $(BUILD)/placed.v
 	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
 

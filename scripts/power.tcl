@@ -1,5 +1,5 @@
 # ============================================================================
-# power.tcl  Power of the placed block under one load
+# power.tcl  Power of the block under one load
 # ============================================================================
 
 source flow/settings.tcl
@@ -14,10 +14,16 @@ set report   $::env(REPORT)
 set typical_libs [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                        $kit/libs.ref/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib]
 foreach lib $typical_libs { read_liberty $lib }
-read_db $build/place.odb
+# The placed database with estimated wires, or the routed one with its extracted SPEF
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build/place.odb"}]
+read_db $database
 read_sdc $func_sdc
-set_extraction_rules_file $rc_rules
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+    read_spef $::env(SPEF)
+} else {
+    set_extraction_rules_file $rc_rules
+    estimate_parasitics -placement
+}
 
 # Activity of the netlist run from the given time on, with the testbench's instance of
 # the block as scope. A net's signal is given to every pin on it, because the dump holds
