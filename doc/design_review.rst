@@ -167,8 +167,92 @@ findings are listed below with the run that covers each.
 |     | workload run failed on that reading.   |          |                                        |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
 
+==========================================
+2. Review of the lean design
+==========================================
+
+The restructured design (run 03) and the choice of six fingers (run 04) were reviewed
+again by working concrete cases through the specification and the interface
+document alone. The findings are listed below with their state. Those still open are
+also listed as misses in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - V1
+     - Idle and partial power cannot meet 15% and 40% while the unit gates sit in their units: the ungated part of the clock tree then spans the die. Measured on the routed block (run 05): idle 26.3%, partial 43.9% of full load, with the ungated core_clk tree drawing 0.97 mW of the 1.45 mW idle power.
+     - serious
+     - Open. The root gates and their enable flops are being moved next to the tree root (run 06); a root gate over the whole tree and a circular history are the further steps.
+     - run 05, run 06
+   * - V2
+     - A one-step offset change of the latest finger that changes its code delay clears its run flags; while it waits under its guard the close pointer follows the other fingers, closes the symbols that finger has not delivered, and then every pair of that finger is dropped and the channel stalls for about 96 strobes.
+     - serious
+     - Open. The close limit must also count guarded sets at their first undelivered symbol.
+     - none yet
+   * - V3
+     - awready, wready and arready are cleared asynchronously by core_rst_n. A reset that falls shortly before an axi_clk edge can leave the master sampling ready high while the slave does not accept, so the write gets no response.
+     - serious
+     - Open. The readies should change only on axi_clk edges, with transfers taken before the AXI side sees the reset answered with SLVERR.
+     - none yet
+   * - V4
+     - Six fingers give about 46,000 placed cells, 53% over the requirement's 30,000, and eight would give 55,000.
+     - serious
+     - Open. Time-sharing one finger datapath across all fingers within a strobe interval is the next architecture step.
+     - run 04
+   * - V5
+     - Between t4 and the end of the limit scan the previous close limit is still used, so a close can run on a stale limit if FIFO room appears in those cycles while a newly enabled finger starts at P; the outcome then depends on the cycle.
+     - moderate
+     - Open. The limit should count as P from t2 until the scan ends.
+     - none yet
+   * - V6
+     - A pair of the old configuration that leaves the combiner after a CH_CFG restart can be stored and summed under the new one.
+     - moderate
+     - Open. A channel epoch bit on each job, or a flush of the channel's job slots at the restart.
+     - none yet
+   * - V7
+     - The code port reads with the delay in use, which changes only at t1 of the strobe after a pending offset change, so the first chip under the new delay can be descrambled with the old code.
+     - moderate
+     - Open. The port should read with the delay that will be in use at the next strobe.
+     - none yet
+   * - V8
+     - No skew budget is stated between core_clk and axi_clk, which are separate ports with separately built trees.
+     - moderate
+     - Open. The integration notes must state the allowed skew between the two clock pins.
+     - none yet
+   * - V9
+     - A very short axi_rst_n pulse can clear the asynchronously reset port flops while the fully synchronized handshake reset misses it.
+     - moderate
+     - Open. A minimum reset pulse width of two axi_clk cycles is to be stated.
+     - none yet
+   * - V10
+     - The latency table puts the direct add and the close in one cycle; the close waits for the input register, so channel 3 takes 26 to 27 cycles.
+     - minor
+     - The bench measures 26 on every channel 3 symbol of the latency run.
+     - latency
+   * - V11
+     - The reset-release bounds assume the synchronizer's first stage settles on the first edge.
+     - minor
+     - Open. One more edge of tolerance is to be stated.
+     - resets
+   * - V12
+     - Two CH_CFG or F_ENABLE writes between strobes have no stated outcome.
+     - minor
+     - Open.
+     - none yet
+   * - V13
+     - EST0 and EST1 reads can return a new real part with an old imaginary part, because the filter writes one component a cycle.
+     - minor
+     - Open. State when EST reads are stable, or write re and im together.
+     - none yet
+
 ========
-2. Runs
+3. Runs
 ========
 
 The runs named in the table are the testbench runs and flow runs listed below.
