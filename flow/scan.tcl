@@ -231,10 +231,18 @@ proc scan_stitch_chains {} {
         [$gate findITerm X] connect $gated
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
+        # A buffer drives the port, because the port buffering of the later stages skips
+        # an output that case analysis holds constant.
+        set buffer [odb::dbInst_create $block [$db findMaster $::scan_out_buffer] "scan_out_buffer_$chain"]
+        set driven [odb::dbNet_create $block "scan_out_buffer_${chain}_x"]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm X] connect $driven
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
         set port [$block findBTerm "scan_out\[$chain\]"]
         set old [$port getNet]
         $port disconnect
-        $port connect $gated
+        $port connect $driven
         if {$old ne "NULL"} { scan_remove_dead $block $old }
 
         puts $report [format "%-6d %8d %8d  %-40s %s" $chain [llength $ordered] $lockups \

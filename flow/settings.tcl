@@ -79,6 +79,7 @@ set scan_twins    {
 }
 set lockup_cell   sg13g2_dllrq_1
 set scan_out_gate sg13g2_and2_1
+set scan_out_buffer sg13g2_buf_2
 set tie_high      {sg13g2_tiehi L_HI}
 
 # ----------------------------------------------------------------------------
