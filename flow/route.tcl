@@ -1,0 +1,119 @@
+# ============================================================================
+# route.tcl  Global and detailed routing, antennas and fill
+# ============================================================================
+
+source flow/settings.tcl
+
+# Detailed routing is most of the run time, so it gets twice the threads of the other stages
+set route_threads 8
+set_thread_count $route_threads
+
+# ----------------------------------------------------------------------------
+# Design at both corners
+# ----------------------------------------------------------------------------
+
+set fast_libs [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $kit/libs.ref/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $build/cts.odb
+set_extraction_rules_file $rc_rules
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_dont_use $dont_use
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Capacity kept back per layer. Metal2 carries most pin access and Metal3 the rest, so
+# they keep more in reserve, and the detailed router then spends far less time in them.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+global_route -congestion_report_file $build/route_congestion.rpt
+
+# The constraints are read again on the routed estimates, so that the port budgets count
+# from the register that is now nearest the mean arrival.
+estimate_parasitics -global_routing
+read_sdc $func_sdc
+report_worst_slack -max -digits 3 >  $build/route_global.rpt
+report_tns -max -digits 3         >> $build/route_global.rpt
+report_worst_slack -min -digits 3 >> $build/route_global.rpt
+report_tns -min -digits 3         >> $build/route_global.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair on the global routes
+# ----------------------------------------------------------------------------
+
+# Hold on the extracted wires read up to 0.07 ns worse than on the global routes, on
+# ordinary register paths as well as at the SRAM inputs, so every path keeps 0.1 ns here.
+set hold_margin 0.1
+
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 >> $build/route_global.rpt
+report_tns -max -digits 3         >> $build/route_global.rpt
+report_worst_slack -min -digits 3 >> $build/route_global.rpt
+report_tns -min -digits 3         >> $build/route_global.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas and fill
+# ----------------------------------------------------------------------------
+
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_antennas -report_file $build/route_antenna_global.rpt
+
+# Plain fill only, because the decap cells break the kit's rule M1.b. Placed ahead of the
+# detailed route, the fill is routed around and stays clean.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $build/route_drc.rpt -verbose 1
+
+check_antennas -report_file $build/route_antenna.rpt
+global_connect
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written ahead of extraction, which drops the router's patches
+write_db  $build/route.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+read_sdc $func_sdc
+
+report_design_area                      >  $build/route.rpt
+report_worst_slack -max -digits 3       >> $build/route.rpt
+report_tns -max -digits 3               >> $build/route.rpt
+report_worst_slack -min -digits 3       >> $build/route.rpt
+report_tns -min -digits 3               >> $build/route.rpt
+report_checks -path_delay max -group_path_count 5 > $build/route_timing.rpt
+report_checks -path_delay min -group_path_count 5 >> $build/route_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route_electrical.rpt
