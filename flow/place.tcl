@@ -191,17 +191,22 @@ foreach {side list left right} [list west [lrange $fingers 0 [expr {$west_count 
 # runs ungated; the long branches to the units lie behind the gates. Left in their
 # units, the gates spread the ungated tree over the whole die, and in idle it drew
 # two thirds of the block's power.
+# The other flops on the root net go there too, so that no ungated branch has to reach
+# a corner. The axi_clk gates and flops stay beside the AXI slave at the west edge,
+# where that clock enters.
 set root_cells {}
-foreach clock {core_clk axi_clk} {
-    set root_net [[$block findBTerm $clock] getNet]
-    foreach iterm [$root_net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
-        lappend root_cells $inst
-        set enable [scan_driver [[$inst findITerm GATE] getNet]]
-        if {$enable ne "" && [[[$enable getInst] getMaster] isSequential]} {
-            lappend root_cells [$enable getInst]
-        }
+set root_net [[$block findBTerm core_clk] getNet]
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+        if {$inst ni $root_cells} { lappend root_cells $inst }
+        continue
+    }
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    lappend root_cells $inst
+    set enable [scan_driver [[$inst findITerm GATE] getNet]]
+    if {$enable ne "" && [[[$enable getInst] getMaster] isSequential] && [$enable getInst] ni $root_cells} {
+        lappend root_cells [$enable getInst]
     }
 }
 
