@@ -173,7 +173,7 @@ power-sources: $(BUILD)/floorplan.odb
 # Netlist checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place equiv scan-shift four-state power power-final gating ci ci-signoff ci-tests
+.PHONY: check-place equiv scan-shift four-state power power-final gating ci ci-signoff ci-tests signoff signoff-run
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM        := RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -286,6 +286,21 @@ CI_STEPS := ci-signoff ci-tests check-place equiv early check-floorplan gating s
 
 ci:
 	$(MAKE) -k $(CI_STEPS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole run on the final layout, then the project's own checks of what the command
+# does not measure
+SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final
+
+signoff:
+	$(MAKE) final views
+	$(MAKE) -k $(SIGNOFF_STEPS)
+
+signoff-run: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
