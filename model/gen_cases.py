@@ -412,8 +412,8 @@ def run_reassign(fingers):
     late_move = 180
     offsets = [20, 41, 60, 101, 31, latest_offset]
     mask = 0x2E47B1C3D09
-    path_offsets = [20, 41, 60, 101, 31, latest_offset, 70, 10, late_move]
-    samples = link_samples(900, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
+    path_offsets = [20, 41, 60, 101, 31, latest_offset, 70, 10, late_move, 240]
+    samples = link_samples(1500, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
                            random_paths(path_offsets, 61), seed=62)
     builder = Builder(fingers, samples)
     program(builder, mask, 0xC0, STS, four_configs(0), offsets)
@@ -456,6 +456,19 @@ def run_reassign(fingers):
     for finger in (0, 3):
         builder.read(f_status(finger))
     watched_chips(builder, 170, [0, 3])
+    for channel in range(4):
+        builder.read(mrc_status(channel))
+    for finger in range(6):
+        builder.read(f_status(finger))
+
+    # Every finger moves at least one symbol later, finger 4 past the latest
+    builder.write(f_offset(5), 100)
+    enable(builder, [5])
+    builder.chips(140)
+    later = {0: 200, 1: 90, 2: 81, 3: 40, 4: 240, 5: 130}
+    for finger, offset in later.items():
+        builder.write(f_offset(finger), offset)
+    watched_chips(builder, 400, list(later))
     for channel in range(4):
         builder.read(mrc_status(channel))
     for finger in range(6):
