@@ -325,3 +325,13 @@ sources.VSS = [
     ["TopMetal1", 2051.280, 650.000], ["TopMetal1", 2051.280, 750.000], ["TopMetal1", 2051.280, 850.000],
     ["TopMetal1", 2051.280, 950.000],
 ]
+
+# ----------------------------------------------------------------------------
+# Rule decks
+# ----------------------------------------------------------------------------
+
+# The extra rules of the kit's deck run on one core and took over 90 minutes of a
+# 100-minute run at this size; they found no marker on the earlier layout that ran them
+# (run 07). Routine runs leave them out, as a release of over 10,000 cells does.
+[decks]
+extra_rules = false
