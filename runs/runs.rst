@@ -11,11 +11,22 @@ every run with the stage it reached and its main figures. Slack is at the slow c
 (1.08 V, 125 C) with 5% derate and 0.2 ns setup uncertainty. Area is the standard-cell
 area of the netlist at that stage, without the four SRAMs (283,400 um2).
 
-=====  =======================  ========  ===========  ==========  =========  ========  =========  ==========  ===============
-Run    Commit (RTL)             FINGERS   Stage        WNS (ns)    TNS (ns)   Hold      Overflow   DRC         Cells / area
-=====  =======================  ========  ===========  ==========  =========  ========  =========  ==========  ===============
-01     27c4cb1                  8         placement    -2.583      -292.5     n/a       n/a        n/a         84,400 cells
-=====  =======================  ========  ===========  ==========  =========  ========  =========  ==========  ===============
+=====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
+Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      Overflow    DRC    Cells
+=====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
+01     27c4cb1     8         placement         -2.583      -292.5    n/a       n/a         n/a    84,400 synth
+02     27c4cb1     8         RTL mutants       n/a         n/a       n/a       n/a         n/a    n/a
+03     5871532     8         synthesis         n/a         n/a       n/a       n/a         n/a    49,283 synth
+04     bdb7b3d     6, 7, 8   synthesis         n/a         n/a       n/a       n/a         n/a    41,252 synth
+05     bdb7b3d     6         routing           +0.684      0         +0.062    0           0      53,000 routed
+06     73fa6c8     6         routing           +0.725      0         +0.078    0           0      53,276 routed
+07     9ca941b     6         whole sign-off    +0.334      0         +0.087    0           0      79,411 placed
+=====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
+
+Routing slack and hold are the router's own slow- and fast-corner figures after
+extraction, except for run 07, whose figures are the sign-off command's. Overflow is
+the global router's overflow left after its passes, and DRC the detailed router's
+violation count, which sign-off's own decks repeat only in run 07.
 
 Records:
 
@@ -23,3 +34,9 @@ Records:
   decision to slim the finger, code unit, combiner, filter and MRC.
 * 02_filter_front_end.rst: the mutation check's reference simulation failed, which
   exposed a front-end reading of the filter's estimate write.
+* 03_lean_units.rst: restructuring of the finger, code unit, combiner intake, filter,
+  MRC and output queue.
+* 04_finger_count.rst: synthesis at six, seven and eight fingers, and the choice of six.
+* 05_first_route.rst: the first routed lean block, its power, and the ungated clock tree.
+* 06_clock_root.rst: the root clock gates and flops held at the core centre.
+* 07_first_signoff.rst: two whole sign-off runs on the first layout, with their fixes.
