@@ -129,16 +129,18 @@ functional use. The chain lengths are given in the README's results table.
 =================
 
 Standard-cell power is taken on the final netlist with extracted parasitics and the
-activity of the testbench run of each load. The figures for the three loads are listed
-below. They are not yet measured.
+activity of the testbench run of each load, at the typical corner (1.20 V, 25 C). The
+figures for the three loads, from run 06 (``make power-final``), are listed below. The
+SRAMs add 0.03 mW at full load and are not included.
 
 =========  ==========================================================  =============  =============
 Load       Definition                                                  Power          Share of full
 =========  ==========================================================  =============  =============
-Full       every finger enabled at distinct offsets, four channels at   not measured   100%
+Full       every finger enabled at distinct offsets, four channels at   4.817 mW       100%
            8-chip codes, STS, sym_ready always high
-Partial    two fingers, fundamental channel alone at 8-chip codes       not measured   not measured
-Idle       no finger enabled, strobes and both clocks running           not measured   not measured
+Partial    two fingers, fundamental channel alone at 8-chip codes       1.718 mW       35.7%
+Idle       no finger enabled, strobes and both clocks running           0.791 mW       16.4%
 =========  ==========================================================  =============  =============
 
-The specification limits idle power to 15% of full load and partial load to 40%.
+The specification limits idle power to 15% of full load and partial load to 40%. Idle
+power misses its limit by 1.4 points.
