@@ -787,19 +787,23 @@ west and 11.34 um north and south inside it. The core height is snapped to the
 3.78 um rows and the die width to the 0.48 um sites. The outline is frozen at RTL
 freeze.
 
-At six fingers synthesis at the slow corner gives 824,128 um2 of standard cells. The
-four SRAMs take 4 x 596.48 x 118.78 = 283,400 um2, so the netlist holds 1,107,528 um2,
-and at 54% the core takes 2.051 mm2. The rule then gives the outline below. Scan
-flops, hold cells and repair added after synthesis raise the utilization of the
-placed design above the start value.
+The RTL was frozen at commit 9b75c23, and the outline with it. Synthesis of that RTL at
+the slow corner with six fingers gives 836,482 um2 of standard cells. The four SRAMs
+take 4 x 596.48 x 118.78 = 283,400 um2, so the netlist holds 1,119,882 um2, and at 54%
+the core takes 2.074 mm2. The rule then gives the outline below, which the flow now
+takes as fixed (frozen_die in the flow settings). Scan flops, hold cells and repair
+added after synthesis raise the utilization of the placed design above the start
+value. After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 =====================================  =====================
 Quantity                               FINGERS = 6
 =====================================  =====================
-Die (um)                               2056.32 x 1028.16
-Core (um)                              2036.16 x 1005.48
-Utilization of the synthesized area    54.1%
-SRAM share of the core                 13.8%
+Die (um)                               2071.68 x 1035.72
+Die area (um2)                         2,145,680
+Core (um)                              2051.52 x 1013.04
+Utilization of the synthesized area    53.9%
+SRAM share of the core                 13.6%
 =====================================  =====================
 
 14.2 Placement

@@ -54,6 +54,12 @@ set die_height  [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $consta
 set core_height [expr {round(($die_height - 2 * $core_margin_y) / $row_height) * $row_height}]
 set die_height  [expr {$core_height + 2 * $core_margin_y}]
 set die_width   [expr {round($aspect * $die_height / $site_width) * $site_width}]
+
+# From RTL freeze on the outline stays as frozen, whatever the netlist's area
+if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+    set core_height [expr {$die_height - 2 * $core_margin_y}]
+}
 set core_width  [expr {$die_width - 2 * $core_margin_x}]
 
 initialize_floorplan -site $site \

@@ -28,6 +28,9 @@ set func_sdc   constraints/td_rake_func.sdc
 
 set utilization     0.54
 set aspect          2.0
+
+# Outline frozen at RTL freeze (commit 9b75c23), from 54% of its synthesized area
+set frozen_die      {2071.68 1035.72}
 set core_margin_x   10.08
 set core_margin_y   11.34
 
