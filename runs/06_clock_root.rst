@@ -34,3 +34,8 @@ the last layout is negative again on one path, u_regs.ch_cfg into the soft-symbo
 rounding of u_mrc[1], which the MRC reads straight from the register block; setup
 repair after the clock tree closes it. The MRC should register the shift from the
 strobe, as the finger now does.
+
+A trial that registered only the soft shift in each MRC from the strobe moved the worst
+placed path to the length decode of the same bus (-1.835 ns, u_regs.ch_cfg[18] to
+u_mrc[1].command_address). The trial was not kept. Each MRC needs its whole channel
+configuration registered at the strobe, and its restart then applies a cycle later.
