@@ -223,21 +223,25 @@ def check_scan_flops(check, design):
 
 
 def chain_successors(design, settings, net):
-    """Scan inputs, lockup latches and scan ports that a net reaches, through buffers."""
-    found, queue, seen = [], [net], set()
+    """Scan inputs, lockup latches and scan ports that a net reaches, through buffers and
+    through inverter pairs, which timing repair puts on long scan connections."""
+    found, queue, seen = [], [(net, False)], set()
     while queue:
-        net = queue.pop()
-        if net in seen or net not in design["nets"]:
+        net, inverted = queue.pop()
+        if (net, inverted) in seen or net not in design["nets"]:
             continue
-        seen.add(net)
+        seen.add((net, inverted))
         for inst, pin in design["nets"][net]:
             master = design["components"].get(inst, ("",))[0]
             if (inst == "PIN" and pin.startswith("scan_out")) or pin == "SCD" \
                     or (pin == "D" and master == settings["lockup_cell"]):
-                found.append((inst, pin))
-            elif (re.match(r"sg13g2_(buf|dlygate)", master) or master == settings.get("scan_out_gate")) \
-                    and pin == "A":
-                queue.append(design["driven"].get((inst, "X")))
+                if not inverted:
+                    found.append((inst, pin))
+            elif (re.match(r"sg13g2_(buf|dlygate)", master) or master == settings.get("scan_out_gate")
+                  or master == settings.get("scan_out_buffer")) and pin == "A":
+                queue.append((design["driven"].get((inst, "X")), inverted))
+            elif re.match(r"sg13g2_inv_", master) and pin == "A":
+                queue.append((design["driven"].get((inst, "Y")), not inverted))
     return found
 
 
