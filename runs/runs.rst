@@ -21,10 +21,11 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 05     bdb7b3d     6         routing           +0.684      0         +0.062    0           0      53,000 routed
 06     73fa6c8     6         routing           +0.725      0         +0.078    0           0      53,276 routed
 07     9ca941b     6         whole sign-off    +0.334      0         +0.087    0           0      79,411 placed
+08     73fa6c8     6         whole sign-off    +0.849      0         +0.102    0           0      53,276 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for run 07, whose figures are the sign-off command's. Overflow is
+extraction, except for runs 07 and 08, whose figures are the sign-off command's. Overflow is
 the global router's overflow left after its passes, and DRC the detailed router's
 violation count, which sign-off's own decks repeat only in run 07.
 
@@ -40,3 +41,5 @@ Records:
 * 05_first_route.rst: the first routed lean block, its power, and the ungated clock tree.
 * 06_clock_root.rst: the root clock gates and flops held at the core centre.
 * 07_first_signoff.rst: two whole sign-off runs on the first layout, with their fixes.
+* 08_signoff.rst: the whole sign-off run on the lean layout (excerpt in
+  signoff_excerpt.rst; its figures in signoff.csv).
