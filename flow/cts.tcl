@@ -9,9 +9,6 @@ set_thread_count $threads
 # Design at both corners
 # ----------------------------------------------------------------------------
 
-set fast_libs [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                    $kit/libs.ref/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
-
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }

@@ -17,6 +17,8 @@ set sram       RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_lef   $kit/libs.ref/sg13g2_sram/lef/$sram.lef
 set slow_libs  [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                      $kit/libs.ref/sg13g2_sram/lib/${sram}_slow_1p08V_125C.lib]
+set fast_libs  [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $kit/libs.ref/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
 set rc_rules   $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set site       CoreSite
 

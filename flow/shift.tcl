@@ -9,8 +9,6 @@ set_thread_count $threads
 # Design in shift mode at both corners
 # ----------------------------------------------------------------------------
 
-set fast_libs [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                    $kit/libs.ref/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
 set shift_sdc constraints/td_rake_shift.sdc
 
 define_corners slow fast
