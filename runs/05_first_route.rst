@@ -7,7 +7,7 @@ Run 05: first routed block and its power
 #########################################
 
 The lean RTL at FINGERS = 6 (commit bdb7b3d, with the back-end scripts of commit
-e482bab) went from synthesis to GDS in six minutes at four threads. Routing left no
+e482bab) went from synthesis to GDS in six minutes (four threads, eight for routing). Routing left no
 violation, and the router's slow-corner estimate was +0.684 ns setup and +0.062 ns
 hold. The placed slack, before any repair at placement, was -0.947 ns. The worst paths
 ran from u_regs.ch_cfg at the west edge into the fingers' step logic, and from
@@ -28,7 +28,7 @@ Power per instance in the idle run showed the cause. The 30 buffers of the ungat
 core_clk tree drew 0.968 mW of the 1.453 mW. The unit clock gates had been placed in
 their units, so the ungated tree reached every corner of the die.
 
-The full sign-off run on this block was stopped after twenty minutes, once the next
+The full sign-off run on this block was stopped after about 25 minutes, once the next
 layout was ready. Up to then every check passed except two. electrical failed
 port_buffers, because the scan_out pins were driven by their test_mode gates with no
 buffer. clocks failed port_skew in the shift mode, with 20 registers 0.620 ns after the
