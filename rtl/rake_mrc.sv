@@ -16,7 +16,7 @@ module rake_mrc #(
   input  logic [14:0]            chip_number,
   /* verilator lint_off UNUSEDSIGNAL */
   // Enable and Walsh index belong to the fingers
-  input  logic [14:0]            ch_cfg,
+  input  logic [14:0]            ch_cfg_next,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   ch_restart,
 
@@ -119,16 +119,44 @@ module rake_mrc #(
   // Channel configuration
   // ==========================================================================
 
-  // ch_cfg changes only at a strobe. Lengths coded 6 and 7 act as 256.
+  // The register block loads its channel configuration at the end of t1.
+  // A decoded copy is loaded here from the same written value at the same
+  // edge, so that the wide bus from the register block ends in flops and
+  // not in the close and rounding logic. Lengths coded 6 and 7 act as 256.
+  logic        config_clk;
   logic [2:0]  length_log;
+  logic [5:0]  length_code;
+  logic [4:0]  mask_code;
   logic [11:0] length;
   logic [11:0] length_mask;
   logic [2:0]  soft_shift;
+  logic [2:0]  length_next;
 
-  assign length_log  = (ch_cfg[3:1] > 3'd5) ? 3'd5 : ch_cfg[3:1];
-  assign length      = 12'd1 << length_log;
-  assign length_mask = length - 12'd1;
-  assign soft_shift  = ch_cfg[14:12];
+  assign length_next = (ch_cfg_next[3:1] > 3'd5) ? 3'd5 : ch_cfg_next[3:1];
+
+  rake_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (chip_strobe_early),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_log  <= '0;
+      length_code <= 6'd1;
+      mask_code   <= '0;
+      soft_shift  <= '0;
+    end else begin
+      length_log  <= length_next;
+      length_code <= 6'd1 << length_next;
+      mask_code   <= 5'((6'd1 << length_next) - 6'd1);
+      soft_shift  <= ch_cfg_next[14:12];
+    end
+  end
+
+  assign length      = {6'd0, length_code};
+  assign length_mask = {7'd0, mask_code};
 
   // ==========================================================================
   // Close state
