@@ -16,7 +16,7 @@ module rake_mrc #(
   input  logic [14:0]            chip_number,
   /* verilator lint_off UNUSEDSIGNAL */
   // Enable and Walsh index belong to the fingers
-  input  logic [14:0]            ch_cfg_next,
+  input  logic [14:0]            ch_cfg,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   ch_restart,
 
@@ -119,39 +119,35 @@ module rake_mrc #(
   // Channel configuration
   // ==========================================================================
 
-  // The register block loads its channel configuration at the end of t1.
-  // A decoded copy is loaded here from the same written value at the same
-  // edge, so that the wide bus from the register block ends in flops and
-  // not in the close and rounding logic. Lengths coded 6 and 7 act as 256.
-  logic        config_clk;
+  // The register block loads the channel configuration at the end of t1, and a
+  // decoded copy is taken from it here at the end of t2, the first edge of the
+  // unit clock in a strobe. The wide bus from the register block then ends in
+  // flops and not in the close and rounding logic. In t2 the old length and
+  // shift still hold, and a restart is applied in t3 at the earliest. Lengths
+  // coded 6 and 7 act as 256.
+  logic [2:0]  length_next;
+  logic [4:0]  mask_next;
   logic [2:0]  length_log;
   logic [5:0]  length_code;
   logic [4:0]  mask_code;
   logic [11:0] length;
   logic [11:0] length_mask;
   logic [2:0]  soft_shift;
-  logic [2:0]  length_next;
 
-  assign length_next = (ch_cfg_next[3:1] > 3'd5) ? 3'd5 : ch_cfg_next[3:1];
+  assign length_next = (ch_cfg[3:1] > 3'd5) ? 3'd5 : ch_cfg[3:1];
+  assign mask_next   = 5'((6'd1 << length_next) - 6'd1);
 
-  rake_clock_gate u_config_gate (
-    .clk         (clk),
-    .enable      (chip_strobe_early),
-    .test_enable (scan_en),
-    .gated_clk   (config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       length_log  <= '0;
       length_code <= 6'd1;
       mask_code   <= '0;
       soft_shift  <= '0;
-    end else begin
+    end else if (chip_strobe) begin
       length_log  <= length_next;
       length_code <= 6'd1 << length_next;
-      mask_code   <= 5'((6'd1 << length_next) - 6'd1);
-      soft_shift  <= ch_cfg_next[14:12];
+      mask_code   <= mask_next;
+      soft_shift  <= ch_cfg[14:12];
     end
   end
 
@@ -378,12 +374,13 @@ module rake_mrc #(
                         & ~close_distance[11] & ((close_distance & ~length_mask) != 12'd0);
 
   // The chip number crosses the die from the code unit, so the idle limit is
-  // registered here in t2; it is first used in t3.
+  // registered here in t2; it is first used in t3. It takes the new length
+  // from the bus, since the copy above is loaded at the same edge.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_limit <= '0;
     end else if (chip_strobe) begin
-      idle_limit <= 12'((chip_number - 15'd255) >> 3) & ~length_mask;
+      idle_limit <= 12'((chip_number - 15'd255) >> 3) & ~{7'd0, mask_next};
     end
   end
 

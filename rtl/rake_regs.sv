@@ -34,7 +34,6 @@ module rake_regs #(
   output logic [7:0]          filter_alpha,
   output logic [41:0]         lc_mask,
   output logic [59:0]         ch_cfg,
-  output logic [59:0]         ch_cfg_next,
   output logic [3:0]          ch_restart
 );
 
@@ -242,7 +241,6 @@ module rake_regs #(
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_ch_cfg_rdata
     assign ch_cfg_rdata[channel] = {17'd0, ch_cfg_written[channel][13:11], 1'b0, ch_cfg_written[channel][10:0]};
-    assign ch_cfg_next[15*channel +: 15] = ch_cfg_rdata[channel][14:0];
   end
 
   // ==========================================================================

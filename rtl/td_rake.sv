@@ -110,7 +110,6 @@ module td_rake #(
   logic [7:0]          filter_alpha;
   logic [41:0]         lc_mask;
   logic [59:0]         ch_cfg;
-  logic [59:0]         ch_cfg_next;
   logic [3:0]          ch_restart;
 
   rake_axi u_axi (
@@ -176,7 +175,6 @@ module td_rake #(
     .filter_alpha      (filter_alpha),
     .lc_mask           (lc_mask),
     .ch_cfg            (ch_cfg),
-    .ch_cfg_next       (ch_cfg_next),
     .ch_restart        (ch_restart)
   );
 
@@ -373,7 +371,7 @@ module td_rake #(
       .chip_strobe_early (chip_strobe_early),
       .chip_strobe       (chip_strobe),
       .chip_number       (chip_number),
-      .ch_cfg_next       (ch_cfg_next[15*c +: 15]),
+      .ch_cfg            (ch_cfg[15*c +: 15]),
       .ch_restart        (ch_restart[c]),
       .run               (channel_run),
       .pos               (channel_pos),
