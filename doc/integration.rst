@@ -83,9 +83,27 @@ the budget of the top level.
 axi_clk is core_clk divided by two from the same source, and its rising edges coincide
 with every other rising edge of core_clk. The block crosses between the two clocks
 without a synchronizer, and times that crossing as synchronous with one core_clk period
-in each direction. The modem must therefore deliver both clocks to the block pins with
-balanced skew, as one skew group, so that the coincident edges stay coincident at the
-pins. The AXI4-Lite port is timed on axi_clk itself.
+in each direction. Only the resets are synchronized. The AXI4-Lite port is timed on
+axi_clk itself.
+
+The crossing is timed with the edges of both clocks at the same time at the block pins,
+so any skew between the pins is taken from the slack of the crossing paths. An axi_clk
+edge that arrives late takes its skew from the setup slack of the paths into core_clk
+and from the hold slack of the paths into axi_clk, and an early one the reverse. The
+worst slacks of the crossing paths on the current routed layout are listed below.
+
+=====================  ======  ======  ===========  ===================================
+Paths                  Check   Corner  Slack (ns)   Skew it allows
+=====================  ======  ======  ===========  ===================================
+axi_clk to core_clk    setup   slow    2.62         axi_clk up to 2.62 ns late
+axi_clk to core_clk    hold    fast    0.19         axi_clk up to 0.19 ns early
+core_clk to axi_clk    setup   slow    3.72         axi_clk up to 3.72 ns early
+core_clk to axi_clk    hold    fast    0.60         axi_clk up to 0.60 ns late
+=====================  ======  ======  ===========  ===================================
+
+The hold slacks bind, so axi_clk may reach its pin at most 0.19 ns before core_clk and
+at most 0.60 ns after it. The modem must deliver both clocks as one skew group, with
+the skew between the two pins within 0.15 ns either way.
 
 The port budgets count from the clock edge at the block pin. In shift mode both clock
 pins carry the same 50 MHz test clock.
@@ -96,9 +114,10 @@ pins carry the same 50 MHz test clock.
 
 core_rst_n and axi_rst_n are active low with asynchronous assertion, and each is
 released inside the block through a two-flop synchronizer. They may come from any reset
-source of the modem and need no timing relation to the clocks. Either can be asserted
-alone, and the outcome of each case is given in the td_rake Interface Specification,
-section 9. In functional use test_mode and scan_en must be held at 0.
+source of the modem and need no timing relation to the clocks, but each must stay low
+for the minimum pulse width given in the td_rake Interface Specification, section 9.
+Either can be asserted alone, and the outcome of each case is given in the same
+section. In functional use test_mode and scan_en must be held at 0.
 
 =============
 7. Scan

@@ -219,6 +219,14 @@ after the rx_valid cycle of the dump strobe and F_LATE from the 17th. EST0 and E
 change at each pilot job of the finger, which follows its data jobs of the same
 strobe, and at each clear.
 
+A clear writes all four parts of the two estimates in one cycle. A pilot job writes
+them in four consecutive core_clk cycles, in the order EST0 real, EST0 imaginary, EST1
+real and EST1 imaginary. A read that takes its value in the one cycle between the two
+writes of a register returns the new real part with the old imaginary part. Every
+other read returns both parts of one estimate, so reads are stable whenever no pilot
+job of the finger is in progress. Software that needs both parts of one update and
+cannot avoid the pilot jobs reads the register again until two reads agree.
+
 =====================================
 8. When register writes take effect
 =====================================
@@ -300,42 +308,65 @@ of the channel, and the MRC goes on closing the symbols already stored.
 ============
 
 core_rst_n and axi_rst_n assert asynchronously and are released through two-flop
-synchronizers. Either can be asserted alone. The outcomes are listed below.
+synchronizers. Either can be asserted alone. Each must be held low for at least two
+axi_clk periods (28.6 ns). The AXI side sees both resets only through synchronizers
+that sample them on rising edges of axi_clk, and a shorter pulse can fall between two
+edges. The core would then be reset, or lose its part of the handshake, while the AXI
+side carries on, and a request in flight would never be answered. A pulse of one
+period plus the setup and hold window of the first stage is always sampled, and the
+second period leaves one more edge for a first stage that does not settle.
+
+A synchronizer passes a change of its reset input at the second rising edge of its
+clock after the change, which is always the case in simulation, or at the third when
+the change comes so close to the first edge that the first stage settles only at the
+second. The releases of both resets, the assertion of core_rst_n on the AXI side and
+the assertion of axi_rst_n on the core side and at the AXI request pass such a
+synchronizer. The outcomes are listed below.
 
 +--------------------------+------------------------------------------------------------------+
 | Event                    | Outcome                                                          |
 +==========================+==================================================================+
 | core_rst_n asserted      | Every core register, counter, generator, accumulator, estimate,  |
 |                          | MRC state and FIFO returns to reset. sym_valid is 0 and rx_valid |
-|                          | is ignored. s_axi_awready, s_axi_wready and s_axi_arready are    |
-|                          | cleared asynchronously, so no transfer is accepted on the edge   |
-|                          | at which the reset arrives.                                      |
+|                          | is ignored. s_axi_awready, s_axi_wready and s_axi_arready change |
+|                          | only on rising edges of axi_clk, so a master never sees a ready  |
+|                          | fall between edges. A ready can still rise at the first two      |
+|                          | rising edges of axi_clk after core_rst_n falls, or the first     |
+|                          | three when the first synchronizer stage settles late, and at no  |
+|                          | later edge.                                                      |
 +--------------------------+------------------------------------------------------------------+
-| Transfer accepted when   | It completes with SLVERR (RDATA 0 for a read) once the AXI side  |
-| core_rst_n arrives       | sees the core in reset. Its register effect, if any, is lost     |
-|                          | with the core reset. The AXI-side outstanding flags and response |
-|                          | registers are reset only by axi_rst_n.                           |
+| Transfer accepted while  | A transfer accepted while core_rst_n is low, and one in flight   |
+| core_rst_n is low, or in | that the core has not completed when it falls, completes with    |
+| flight when it falls     | SLVERR (RDATA 0 for a read) once the AXI side sees the reset.    |
+|                          | Its register effect, if any, is lost with the core reset. The    |
+|                          | AXI-side outstanding flags and response registers are reset only |
+|                          | by axi_rst_n.                                                    |
 +--------------------------+------------------------------------------------------------------+
-| core_rst_n released      | The readies stay 0 until the AXI side has seen the release       |
-|                          | through its own two-flop synchronizer on axi_clk. A transfer     |
-|                          | offered during the reset, or in the first axi_clk cycle after    |
-|                          | the release, is accepted at the fourth rising edge of axi_clk    |
-|                          | after the release at the latest, and is then served normally.    |
+| core_rst_n released      | The readies stay 0 until the AXI side has seen the release. A    |
+|                          | transfer offered during the reset, or in the first axi_clk cycle |
+|                          | after the release, is accepted at the fourth rising edge of      |
+|                          | axi_clk after the release, or at the fifth when the first        |
+|                          | synchronizer stage settles late, and is then served normally.    |
 +--------------------------+------------------------------------------------------------------+
 | First strobe after       | A strobe sampled at the third rising edge of core_clk after      |
-| core_rst_n is released   | core_rst_n rises, or later, is accepted and carries chip 0. An   |
-|                          | earlier strobe is ignored.                                       |
+| core_rst_n is released   | core_rst_n rises is accepted and carries chip 0, unless the      |
+|                          | first synchronizer stage settles late, in which case the strobe  |
+|                          | is ignored and one at the fourth edge carries chip 0. A strobe   |
+|                          | at the fourth edge or later is always accepted, and one at the   |
+|                          | second edge or earlier is always ignored.                        |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n asserted       | The core keeps demodulating with its current registers. The AXI  |
 |                          | valid and ready outputs are 0 while it is asserted. The core     |
 |                          | stops accepting requests two core_clk cycles after axi_rst_n     |
-|                          | falls. A write whose request reached the core before that is     |
-|                          | applied, and its response is lost. No partial or phantom write   |
-|                          | reaches a register.                                              |
+|                          | falls, or three when the first synchronizer stage settles late.  |
+|                          | A write whose request reached the core before that is applied,   |
+|                          | and its response is lost. No partial or phantom write reaches a  |
+|                          | register.                                                        |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n released       | A transfer offered in the first axi_clk cycle after axi_rst_n    |
 |                          | rises is accepted at the fourth rising edge of axi_clk after the |
-|                          | release at the latest. The master waits on ready.                |
+|                          | release, or at the fifth when the first synchronizer stage       |
+|                          | settles late. The master waits on ready.                         |
 +--------------------------+------------------------------------------------------------------+
 
 test_mode = 1 bypasses both synchronizers, so each reset input acts on its flops at
@@ -381,9 +412,23 @@ Writes that meet a running finger or channel are covered in section 8.
 | Counter write and hardware         | The write wins, and the counter becomes 0.             |
 | increment in the same cycle        |                                                        |
 +------------------------------------+--------------------------------------------------------+
-| Two writes to CTRL, FILTER_ALPHA,  | The last value is applied at the strobe. CH_CFG[c] and |
-| LC_MASK_* or F_OFFSET between      | F_ENABLE[f] must be written at most once between two   |
-| strobes                            | strobes.                                               |
+| Two writes to CTRL, FILTER_ALPHA,  | The last value is applied at the strobe.               |
+| LC_MASK_* or F_OFFSET between      |                                                        |
+| strobes                            |                                                        |
++------------------------------------+--------------------------------------------------------+
+| Two writes to CH_CFG[c] between    | The last value is applied at the strobe. If any of the |
+| strobes                            | writes has ENABLE = 1, the channel is restarted once   |
+|                                    | at that strobe (section 8.3). When the last write has  |
+|                                    | ENABLE = 0, the restart still discards the stored      |
+|                                    | pairs and the channel then stays stopped. If no write  |
+|                                    | has ENABLE = 1, the channel is stopped.                |
++------------------------------------+--------------------------------------------------------+
+| Two writes to F_ENABLE[f] between  | The last value is applied at the strobe, and a value   |
+| strobes                            | in between has no effect on the run flags. A finger    |
+|                                    | that is enabled before and after keeps running. Both   |
+|                                    | estimates of the finger are cleared at the strobe if   |
+|                                    | any of the writes wrote 1 while F_ENABLE held 0, even  |
+|                                    | when the last write returns it to 0.                   |
 +------------------------------------+--------------------------------------------------------+
 | Several fingers dump on one strobe | Jobs are served by finger index, channels 0 to 3 and   |
 |                                    | then the pilot. The values do not depend on the order. |

@@ -89,10 +89,11 @@ four-phase handshake.
 
 Each reset is released through its own rake_reset_sync, a two-flop synchronizer with
 asynchronous assertion that test_mode bypasses. The handshake flops of the crossing
-see the AXI reset through synchronizers that also assert on a clock edge, so that
-no level request changes between edges. A reset of one domain alone leaves the other
-running. Its outcome at the ports is specified in the td_rake Interface
-Specification, section 9.
+see the AXI reset, and the AXI side sees the core reset, through synchronizers that
+also assert on a clock edge, so that no ready or level request changes between edges.
+A transfer accepted while the core is in reset is answered with SLVERR. A reset of
+one domain alone leaves the other running. Its outcome at the ports is specified in
+the td_rake Interface Specification, section 9.
 
 The timing modes are func and shift, as the next table shows.
 
@@ -864,9 +865,9 @@ section 4.
 ==============
 
 The design has eight scan chains of equal length within one flop, stitched by location
-after global placement. At six fingers the RTL holds 10,768 flops. Six of them belong
+after global placement. At six fingers the RTL holds 10,768 flops. Four of them belong
 to the reset synchronizers with asynchronous assertion and are not scanned, so a chain
-holds about 1,345 flops. Chain i runs from scan_in[i] to scan_out[i]. The scan rules
+holds about 1,346 flops. Chain i runs from scan_in[i] to scan_out[i]. The scan rules
 are listed below.
 
 * test_mode = 1 bypasses the reset synchronizers, and the reset inputs then reach the

@@ -42,11 +42,11 @@ module rake_axi (
 
   logic core_alive;
   logic axi_clear_n;
-  logic ready_reset_n;
 
-  // Core reset as seen on axi_clk, asserted at once
+  // Core reset as seen on axi_clk. Its assertion also passes both stages, so
+  // the readies never fall between edges while the master may be sampling them.
   rake_reset_sync #(
-    .ASYNC_ASSERT (1'b1)
+    .ASYNC_ASSERT (1'b0)
   ) u_core_reset_sync (
     .clk       (axi_clk),
     .rst_n_in  (core_rst_n),
@@ -63,8 +63,6 @@ module rake_axi (
     .test_mode (test_mode),
     .rst_n_out (axi_clear_n)
   );
-
-  assign ready_reset_n = axi_reset_n & core_alive;
 
   // ==========================================================================
   // Transaction control
@@ -92,13 +90,13 @@ module rake_axi (
   assign response_due  = busy & ~request;
 
   // Readies, one cycle each, write first
-  always_ff @(posedge axi_clk or negedge ready_reset_n) begin
-    if (!ready_reset_n) begin
+  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+    if (!axi_reset_n) begin
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
     end else begin
-      write_ready <= idle & write_offer;
-      read_ready  <= idle & ~write_offer & s_axi_arvalid;
+      write_ready <= core_alive & idle & write_offer;
+      read_ready  <= core_alive & idle & ~write_offer & s_axi_arvalid;
     end
   end
 
@@ -159,7 +157,7 @@ module rake_axi (
   logic error;
   logic [31:0] rdata;
 
-  assign response_enable = write_ready | request;
+  assign response_enable = write_ready | read_ready | request;
 
   rake_clock_gate u_gate_response (
     .clk         (axi_clk),
@@ -168,14 +166,16 @@ module rake_axi (
     .gated_clk   (response_clk)
   );
 
-  // Loaded in every cycle of the request, so the last load is the one on
-  // which the request drops: the acknowledged data, or SLVERR with zero data.
+  // Loaded at the accept and in every cycle of the request, so the last load
+  // is the one on which the request drops: the acknowledged data, or SLVERR
+  // with zero data. A transfer accepted on the edge at which the core reset is
+  // seen raises no request and keeps the SLVERR of its accept.
   always_ff @(posedge response_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       error <= 1'b0;
       rdata <= '0;
     end else if (write_ready) begin
-      error <= ~strobe_full;
+      error <= ~strobe_full | ~core_alive;
       rdata <= '0;
     end else begin
       error <= ~acknowledge;
