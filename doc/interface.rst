@@ -279,12 +279,15 @@ its value. An accepted write is put in use as follows.
   Specification), all run flags of the finger are cleared at that point, and each set
   restarts at its next period start under the new offset. If the code delay is
   unchanged, all sets keep running.
-* When the code delay changes, each data-channel set of the finger is also guarded.
-  A guarded set starts at a period start only if that chip is at or after the start
-  of the first symbol that the set has not yet dumped. A finger moved to a larger
-  code delay therefore never dumps a symbol twice, and it rejoins each channel at the
-  first symbol that it has not delivered. F_ENABLE from 0 to 1 and any CH_CFG write
-  clear the guards. The pilot set is not guarded.
+* When the code delay changes, each data-channel set of the finger that was running
+  is also guarded. A guarded set starts at a period start only if that chip is at or
+  after the start of the first symbol that the set has not yet dumped. A finger moved
+  to a larger code delay therefore never dumps a symbol twice, and it rejoins each
+  channel at the first symbol that it has not delivered. While it waits, the set
+  holds the close pointer of its channel at that symbol as a running set does, so
+  that symbol and the ones after it are summed with the pair of the finger and not
+  closed without it. F_ENABLE from 0 to 1 and any CH_CFG write clear the guards. The
+  pilot set is not guarded.
 * A newer write replaces a pending one.
 * If the finger is disabled while a change is pending, the pending offset is put in
   use at the first strobe at which the finger is disabled.

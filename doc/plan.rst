@@ -437,6 +437,13 @@ the earliest symbol that the finger has not dumped yet. It equals S while the ch
 accumulates and becomes S + L (mod 32768) with the dump on chip S + L - 1. Both change
 only at strobes and are stable between them.
 
+A set that waits under its guard after a change of code delay (td_rake Interface
+Specification, section 8.2) is exported with run_c = 1 while its channel and finger
+are enabled, and its pos_c stays at the first symbol that it has not dumped. The close
+pointer therefore waits for the finger there, as for a running set. Only a set that
+was running when the code delay changed is guarded, because the pos_c of any other set
+is left from before its last start.
+
 pending_c is set in t4 of a dump, in the same cycle in which pos_c moves past S, and is
 cleared when the combiner acknowledges the job. An MRC must never see pos_c advanced
 without the pending flag, or it could close a sum without that pair.
@@ -581,7 +588,8 @@ that applies.
 9.3 Closing a symbol
 --------------------
 
-The close pointer moves with M, the limit set by the fingers that run the channel. M is
+The close pointer moves with M, the limit set by the fingers that run the channel. A
+finger whose set waits under its guard counts as running (section 6.5). M is
 the pos_c of the running finger that is earliest relative to P, that is, the smallest
 dist(pos_c, P) among fingers at or after P. A running finger whose pos_c is before P
 gives M = P, which blocks. When no finger runs the channel,
@@ -593,6 +601,10 @@ each strobe and again whenever P moves during a scan. Closes move P only up to M
 stays valid until the positions change at the next strobe. The idle limit is
 registered from the chip number in t2 and used from t3, because the chip number
 crosses the die from the code unit.
+
+From t2 of each strobe until its scan has ended, M counts as P and no close finishes.
+A finger that starts at the strobe can lower M, and room in the FIFO can appear in
+those cycles, so a close there would otherwise depend on the cycle.
 
 The summer begins the sum of P as soon as P becomes the pointer, so the stored pairs
 are normally read long before the close is allowed. Closing P takes these steps:

@@ -387,6 +387,7 @@ class RakeModel:
         for index, finger in enumerate(self.fingers):
             if finger.enabled:
                 jobs.extend(self._finger_strobe(index, finger))
+        self._check_carried_closes()
 
         # Combiner and pilot filter, one job per 4-cycle slot in dump order
         weighted = [[] for _ in range(4)]
@@ -418,6 +419,9 @@ class RakeModel:
         for combiner in self.combiners:
             combiner.unsettled = combiner.done > elapsed
             combiner.carry = max(0, combiner.done - elapsed)
+            # Carried closes wait for the limit scan of the new strobe
+            if combiner.carry:
+                combiner.carry += self.finger_count + 2
             combiner.last_exit = 0
             if not combiner.unsettled:
                 combiner.traversed = []
@@ -575,12 +579,14 @@ class RakeModel:
         if pilot_job:
             jobs.append(pilot_job)
 
-        # Offset change at the end of the pilot period under the old offset
+        # Offset change at the end of the pilot period under the old offset.
+        # A set that was running keeps its place under a guard, and one that
+        # was already guarded stays so.
         if finger.pending and chip % PILOT_PERIOD == PILOT_PERIOD - 1:
             if code_delay(self.offset[index]) != delay:
-                finger.clear_runs()
                 for state in finger.channels:
-                    state.guard = True
+                    state.guard = state.guard or state.run
+                finger.clear_runs()
             finger.offset = self.offset[index]
             finger.pending = False
         return jobs
@@ -663,12 +669,22 @@ class RakeModel:
         else:
             combiner.drops = min(combiner.drops + 1, 0xFFFF)
 
-    def _close_limit(self, channel):
+    def _limit_positions(self, channel):
+        # A guarded set counts as running at its first undelivered symbol
+        enabled = self.ch_active[channel] & 1
+        positions = []
+        for finger in self.fingers:
+            state = finger.channels[channel]
+            if state.run or (state.guard and finger.enabled and enabled):
+                positions.append(state.pos)
+        return positions
+
+    def _close_limit(self, channel, pointer=None):
         combiner = self.combiners[channel]
         length = self._length(channel)
-        pointer = combiner.pointer
-        positions = [finger.channels[channel].pos for finger in self.fingers
-                     if finger.channels[channel].run]
+        if pointer is None:
+            pointer = combiner.pointer
+        positions = self._limit_positions(channel)
         if not positions:
             return (self.chip - 255) % CHIP_MODULO // length * length
         nearest = None
@@ -678,6 +694,18 @@ class RakeModel:
             if nearest is None or dist(position, pointer) < nearest:
                 nearest = dist(position, pointer)
         return (pointer + nearest) % CHIP_MODULO
+
+    def _check_carried_closes(self):
+        # A close still running at a strobe waits for the new limit, so
+        # every pointer it may be at must still be allowed under that limit
+        for channel, combiner in enumerate(self.combiners):
+            if not combiner.unsettled:
+                continue
+            length = self._length(channel)
+            for pointer in combiner.traversed:
+                limit = self._close_limit(channel, pointer)
+                if not length <= dist(limit, pointer) < HALF_RANGE:
+                    self._hazard(f"channel {channel} close of {pointer} depends on close timing")
 
     def _settle(self):
         # Every close that the pointer allows is taken before the next strobe,
@@ -706,7 +734,8 @@ class RakeModel:
                 break
             combiner.traversed.append(combiner.pointer)
             slot = combiner.slots.pop(combiner.pointer, {})
-            cycles += max(len(slot) + 6, 8)
+            # An empty slot is passed in about two cycles
+            cycles += max(len(slot) + 6, 8) if slot else 3
             if slot:
                 self._push(channel, combiner.pointer, slot, shift)
                 if not self.ready:

@@ -393,6 +393,7 @@ module rake_finger #(
   logic       pilot_dump;
   logic [3:0] period_start;
   logic [3:0] period_end;
+  logic [3:0] running;
   logic [3:0] data_dump;
 
   // Lengths coded 6 and 7 act as 256
@@ -401,7 +402,7 @@ module rake_finger #(
     assign period_mask[c]  = 8'((16'd8 << length_code[c]) - 16'd1);
     assign period_start[c] = set_enable[c] & ((chip[7:0] & period_mask[c]) == 8'd0);
     assign period_end[c]   = (chip[7:0] & period_mask[c]) == period_mask[c];
-    assign data_dump[c]    = stage_3 & set_enable[c] & run[c] & ~restart[c] & period_end[c];
+    assign data_dump[c]    = stage_3 & set_enable[c] & running[c] & ~restart[c] & period_end[c];
   end
 
   assign pilot_start = pilot_enable & (chip[6:0] == 7'd0);
@@ -414,6 +415,8 @@ module rake_finger #(
   logic        enable_rising;
   logic [3:0]  guard;
   logic [3:0]  guard_active;
+  logic [3:0]  guard_next;
+  logic [3:0]  keep_running;
   logic [3:0]  behind;
   logic [3:0]  data_start;
   logic [11:0] position [4];
@@ -424,12 +427,21 @@ module rake_finger #(
 
   assign enable_rising = pilot_enable & ~enable_active;
 
-  // After a delay change a set restarts only at a symbol it has not dumped
+  // After a delay change a set restarts only at a symbol it has not dumped.
+  // Only a set that was running is guarded, because the position of any
+  // other set is left from before its last start.
   for (genvar c = 0; c < 4; c++) begin : g_start
     assign guard_active[c] = guard[c] & ~restart[c] & ~enable_rising;
     assign behind[c]       = 12'(chip[14:3] - position[c]) >= 12'd2048;
     assign data_start[c]   = period_start[c] & ~(guard_active[c] & behind[c]);
+    assign keep_running[c] = set_enable[c] & ((running[c] & ~restart[c]) | data_start[c]);
+    assign guard_next[c]   = (guard_active[c] & ~data_start[c]) | (delay_change & keep_running[c]);
   end
+
+  // A guarded set of an enabled channel is shown to the MRC as running at its
+  // first undelivered symbol, so that the close pointer waits there for it.
+  // A guarded set never runs, so the set's own flag is run without guard.
+  assign running = run & ~guard;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,8 +454,8 @@ module rake_finger #(
       if (stage_3) begin
         pilot_run <= pilot_enable & (pilot_run | pilot_start) & ~delay_change;
         for (int c = 0; c < 4; c++) begin
-          run[c]   <= set_enable[c] & ((run[c] & ~restart[c]) | data_start[c]) & ~delay_change;
-          guard[c] <= (guard_active[c] & ~data_start[c]) | delay_change;
+          run[c]   <= (keep_running[c] & ~delay_change) | (set_enable[c] & guard_next[c]);
+          guard[c] <= guard_next[c];
         end
         dump_plan <= {pilot_dump, data_dump};
       end

@@ -335,6 +335,10 @@ module rake_mrc #(
   // walk P up to M, so M stays right until the positions change. A running
   // finger before P blocks every close until the next strobe. With no
   // finger running the idle rule is applied as it stands.
+  //
+  // From t2 of a strobe until its scan ends the limit is held at P, because
+  // a finger that starts at that strobe may lower it. The flag is also set
+  // at t2 for a unit that slept through t1, which cannot finish in t2.
   logic [1:0]         strobe_count;
   logic               scan_start;
   logic [FINGERS-1:0] scan_left;
@@ -354,6 +358,9 @@ module rake_mrc #(
   logic [11:0]        close_limit;
   logic [11:0]        close_distance;
   logic               close_wanted;
+  logic               scan_done;
+  logic               limit_stale;
+  logic               limit_stale_next;
 
   always_comb begin
     scan_position = '0;
@@ -371,7 +378,11 @@ module rake_mrc #(
   assign close_limit    = (|run) ? limit : idle_limit;
   assign close_distance = close_limit - pointer;
   assign close_wanted   = ((|run) ? (limit_valid & ~limit_blocked & ~scan_start) : 1'b1)
-                        & ~close_distance[11] & ((close_distance & ~length_mask) != 12'd0);
+                        & ~limit_stale & ~close_distance[11] & ((close_distance & ~length_mask) != 12'd0);
+
+  assign scan_done        = (strobe_count[1] == 1'b0) & ~chip_strobe
+                          & (scan_start ? ~(|run) : ((|scan_left) & ((scan_left & ~scan_finger) == '0)));
+  assign limit_stale_next = chip_strobe_early | chip_strobe | (limit_stale & ~scan_done);
 
   // The chip number crosses the die from the code unit, so the idle limit is
   // registered here in t2; it is first used in t3. It takes the new length
@@ -489,12 +500,14 @@ module rake_mrc #(
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       close_allowed   <= 1'b0;
+      limit_stale     <= 1'b0;
       fresh           <= 1'b0;
       strobe_count    <= '0;
       restart_waiting <= 1'b0;
       clear_all       <= 1'b0;
     end else begin
-      close_allowed <= close_wanted;
+      close_allowed <= close_wanted & ~limit_stale_next;
+      limit_stale   <= limit_stale_next;
       fresh         <= ~pointer_step & ~restart_apply;
       clear_all     <= restart_apply;
 

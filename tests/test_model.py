@@ -12,7 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from rake_model import (OTD, STS, CodeGenerator, LONG_TAPS, RakeModel,  # noqa: E402
-                        code_sequence, narrow, rnd, sat, walsh)
+                        TimingHazard, code_sequence, narrow, rnd, sat, walsh)
 from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
 
 # Generator polynomials of the cdma2000 physical layer, as exponents
@@ -197,6 +197,88 @@ def test_single_path_recovers_symbol_signs(mode, offset):
             assert (soft[part] > 0) == (symbol[part] > 0)
         checked += 1
     assert checked > 80
+
+
+# ============================================================================
+# Offset changes and the close limit
+# ============================================================================
+
+MOVE_MASK = 0x1C3A5E7F902
+MOVE_OFFSETS = (20, 80, 200)
+MOVE_STROBE = 300
+
+
+def moved_latest(new_offset, chips=700):
+    """Channel 0 at L = 8 on three fingers, the latest moved while it runs."""
+    codes = code_sequence(chips, lambda chip: MOVE_MASK)
+    channels = [DataChannel(8, 1, 20), None, None, None]
+    link = ForwardLink(codes, channels, pilot=40, mode_at=lambda chip: STS, seed=9)
+    paths = [Path(offset, (60, 20), (-30, 50)) for offset in MOVE_OFFSETS]
+    samples = link.receive(paths, chips, noise=1.0, seed=10)
+
+    model = RakeModel(6)
+    model.write(0x00C, MOVE_MASK & 0xFFFFFFFF)
+    model.write(0x010, MOVE_MASK >> 32)
+    model.write(0x008, 0xC0)
+    model.write(0x004, STS)
+    model.write(0x020, 0x0011)
+    for finger, offset in enumerate(MOVE_OFFSETS):
+        model.write(0x104 + 0x20 * finger, offset)
+    for chip, sample in enumerate(samples):
+        if chip == 256:
+            model.write(0x140, 1)
+        if chip == 264:
+            model.write(0x100, 1)
+            model.write(0x120, 1)
+        if chip == MOVE_STROBE:
+            model.write(0x144, new_offset)
+        model.strobe(sample, chip % 8)
+    model.idle(0)
+    return model
+
+
+# A move to an earlier code delay skips the chip of one period start
+@pytest.mark.parametrize("new_offset, skipped", [(202, 0), (198, 1), (400, 0)])
+def test_moved_latest_finger_keeps_the_close_pointer(new_offset, skipped):
+    model = moved_latest(new_offset)
+    assert model.combiners[0].drops == 0
+    after = [t for t in model.transfers if t.first and t.dump_strobe > 280]
+    symbols = [t.symbol for t in after]
+    assert symbols == list(range(symbols[0], symbols[-1] + 8, 8))
+    assert sum(1 for t in after if t.latest_finger != 2) == skipped
+
+
+def test_guard_only_on_a_running_set():
+    model = RakeModel(6)
+    model.write(0x020, 0x000B)
+    model.write(0x104, 20)
+    for chip in range(40):
+        model.strobe((0, 0, 0, 0), chip % 8)
+    model.write(0x100, 1)
+    for chip in range(40, 50):
+        model.strobe((0, 0, 0, 0), chip % 8)
+    model.write(0x104, 40)
+    assert model.fingers[0].pending
+    # The L = 256 set has not started when the offset change lands at chip 127
+    for chip in range(50, 140):
+        model.strobe((0, 0, 0, 0), chip % 8)
+    state = model.fingers[0].channels[0]
+    assert model.fingers[0].offset == 40
+    assert not state.run and not state.guard
+
+
+def test_close_carried_over_a_lower_limit_is_refused():
+    # The restart at chip 0 leaves 32 empty slots to close once finger 1 runs
+    # at chip 2. Finger 0 starts in the middle of them one strobe later.
+    model = RakeModel(6)
+    model.write(0x020, 0x0011)
+    model.write(0x104, 294)
+    model.write(0x124, 4)
+    model.write(0x100, 1)
+    model.write(0x120, 1)
+    with pytest.raises(TimingHazard):
+        for chip in range(8):
+            model.strobe((0, 0, 0, 0), chip % 8, 64)
 
 
 # ============================================================================
