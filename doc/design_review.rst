@@ -68,11 +68,11 @@ findings are listed below with the run that covers each.
 |     | fails.                                 |          |                                        |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
 | R7  | With a toggle handshake, a core reset  | serious  | A four-phase level handshake replaces  | resets, axi   |
-|     | alone after three writes cleared the   |          | the toggles. The core reset clears the |               |
-|     | core toggle, and the third write was   |          | readies asynchronously, and the reset  |               |
-|     | applied again. An AXI reset alone let  |          | of each side is handled as in C3 and   |               |
-|     | the core run a request from reset      |          | C4.                                    |               |
-|     | values. A registered ready accepted a  |          |                                        |               |
+|     | alone after three writes cleared the   |          | the toggles. A transfer accepted on or |               |
+|     | core toggle, and the third write was   |          | after the edge at which the AXI side   |               |
+|     | applied again. An AXI reset alone let  |          | sees the core reset is answered        |               |
+|     | the core run a request from reset      |          | SLVERR (see V3), and the reset of each |               |
+|     | values. A registered ready accepted a  |          | side is handled as in C3 and C4.       |               |
 |     | write on the edge at which the core    |          |                                        |               |
 |     | reset arrived.                         |          |                                        |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
@@ -193,13 +193,13 @@ also listed as misses in the README.
    * - V2
      - A one-step offset change of the latest finger that changes its code delay clears its run flags; while it waits under its guard the close pointer follows the other fingers, closes the symbols that finger has not delivered, and then every pair of that finger is dropped and the channel stalls for about 96 strobes.
      - serious
-     - Open. The close limit must also count guarded sets at their first undelivered symbol.
-     - none yet
+     - Fixed (commit 369470a). A guarded set of an enabled channel is shown to the MRC as running at its first undelivered symbol, so the close pointer waits for it, and only a set that was running is guarded. Five model tests fail on the old rule and pass on the new.
+     - reassign, backpressure, model tests
    * - V3
      - awready, wready and arready are cleared asynchronously by core_rst_n. A reset that falls shortly before an axi_clk edge can leave the master sampling ready high while the slave does not accept, so the write gets no response.
      - serious
-     - Open. The readies should change only on axi_clk edges, with transfers taken before the AXI side sees the reset answered with SLVERR.
-     - none yet
+     - Fixed (commit b21c884). The AXI side sees core_rst_n through a synchronizer that also asserts on axi_clk edges, the readies are cleared only by axi_rst_n and gated by the synchronized core reset, and a transfer accepted while the core is in reset is answered SLVERR. A sweep of the reset fall against the axi_clk edge in a separate simulation showed 18 unanswered transfers before the fix and none after; the testbench's resets run has no such sweep (listed in the README).
+     - resets
    * - V4
      - Six fingers give about 46,000 placed cells, 53% over the requirement's 30,000, and eight would give 55,000.
      - serious
@@ -208,8 +208,8 @@ also listed as misses in the README.
    * - V5
      - Between t4 and the end of the limit scan the previous close limit is still used, so a close can run on a stale limit if FIFO room appears in those cycles while a newly enabled finger starts at P; the outcome then depends on the cycle.
      - moderate
-     - Open. The limit should count as P from t2 until the scan ends.
-     - none yet
+     - Fixed (commit 369470a). From t2 of each strobe until its limit scan ends no close is allowed.
+     - model tests
    * - V6
      - A pair of the old configuration that leaves the combiner after a CH_CFG restart can be stored and summed under the new one.
      - moderate
@@ -223,13 +223,13 @@ also listed as misses in the README.
    * - V8
      - No skew budget is stated between core_clk and axi_clk, which are separate ports with separately built trees.
      - moderate
-     - Open. The integration notes must state the allowed skew between the two clock pins.
-     - none yet
+     - Fixed in the td_rake Integration Notes, section 5: the two clock pins must stay within 0.15 ns of each other, from the hold slack of the crossing paths.
+     - none
    * - V9
      - A very short axi_rst_n pulse can clear the asynchronously reset port flops while the fully synchronized handshake reset misses it.
      - moderate
-     - Open. A minimum reset pulse width of two axi_clk cycles is to be stated.
-     - none yet
+     - Fixed in the td_rake Interface Specification, section 9: each reset must stay low for at least two axi_clk periods.
+     - none
    * - V10
      - The latency table puts the direct add and the close in one cycle; the close waits for the input register, so channel 3 takes 26 to 27 cycles.
      - minor
@@ -238,18 +238,18 @@ also listed as misses in the README.
    * - V11
      - The reset-release bounds assume the synchronizer's first stage settles on the first edge.
      - minor
-     - Open. One more edge of tolerance is to be stated.
+     - Fixed in the td_rake Interface Specification, section 9: every release bound gives one more edge for a first stage that settles late.
      - resets
    * - V12
      - Two CH_CFG or F_ENABLE writes between strobes have no stated outcome.
      - minor
-     - Open.
-     - none yet
+     - Fixed in the td_rake Interface Specification, section 10: the last value written applies, with one restart if any CH_CFG write set ENABLE.
+     - none
    * - V13
      - EST0 and EST1 reads can return a new real part with an old imaginary part, because the filter writes one component a cycle.
      - minor
-     - Open. State when EST reads are stable, or write re and im together.
-     - none yet
+     - Stated in the td_rake Interface Specification, section 7: a read in the one cycle between the two writes of an estimate is torn, and software reads again until two reads agree. Writing both parts in one cycle (12 more flops) was not adopted.
+     - none
 
 ========
 3. Runs

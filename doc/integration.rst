@@ -90,20 +90,24 @@ The crossing is timed with the edges of both clocks at the same time at the bloc
 so any skew between the pins is taken from the slack of the crossing paths. An axi_clk
 edge that arrives late takes its skew from the setup slack of the paths into core_clk
 and from the hold slack of the paths into axi_clk, and an early one the reverse. The
-worst slacks of the crossing paths on the current routed layout are listed below.
+worst slacks of the crossing paths on the layout of run 09, with the router's own
+extraction, are listed below.
 
 =====================  ======  ======  ===========  ===================================
 Paths                  Check   Corner  Slack (ns)   Skew it allows
 =====================  ======  ======  ===========  ===================================
-axi_clk to core_clk    setup   slow    2.62         axi_clk up to 2.62 ns late
-axi_clk to core_clk    hold    fast    0.19         axi_clk up to 0.19 ns early
-core_clk to axi_clk    setup   slow    3.72         axi_clk up to 3.72 ns early
-core_clk to axi_clk    hold    fast    0.60         axi_clk up to 0.60 ns late
+axi_clk to core_clk    setup   slow    3.29         axi_clk up to 3.29 ns late
+axi_clk to core_clk    hold    fast    0.17         axi_clk up to 0.17 ns early
+core_clk to axi_clk    setup   slow    1.47         axi_clk up to 1.47 ns early
+core_clk to axi_clk    hold    fast    0.74         axi_clk up to 0.74 ns late
 =====================  ======  ======  ===========  ===================================
 
-The hold slacks bind, so axi_clk may reach its pin at most 0.19 ns before core_clk and
-at most 0.60 ns after it. The modem must deliver both clocks as one skew group, with
-the skew between the two pins within 0.15 ns either way.
+The hold slacks bind, so axi_clk may reach its pin at most 0.17 ns before core_clk and
+at most 0.74 ns after it. The core_clk to axi_clk setup figure is a scan data input of
+an AXI-side register, and the functional paths have 3.43 ns. The modem must deliver
+both clocks as one skew group, with the skew between the two pins within 0.15 ns either
+way. The figures belong to one layout, and the constraints do not reserve this margin,
+so each new layout must be checked against it.
 
 The port budgets count from the clock edge at the block pin. In shift mode both clock
 pins carry the same 50 MHz test clock.
