@@ -283,10 +283,13 @@ The runs named in the table are the testbench runs and flow runs listed below.
 | saturation        | Extreme samples that saturate every narrowing, in OTD and STS.               |
 +-------------------+------------------------------------------------------------------------------+
 | collide           | Fingers at offsets 3 and 4, and four fingers at one offset, so that many     |
-|                   | jobs meet on one strobe.                                                     |
+|                   | jobs meet on one strobe, then a restart of channel 0 from 8 to 32 chips      |
+|                   | with every finger running.                                                   |
 +-------------------+------------------------------------------------------------------------------+
 | resets            | Each reset alone in mid-traffic, accesses in the first cycle after each      |
-|                   | release, SLVERR on interrupted transfers, and the same resets in test mode.  |
+|                   | release, SLVERR on interrupted transfers, pilot sums of exactly -2048 after  |
+|                   | a core reset, a core reset while an MRC reads stored pairs followed by idle  |
+|                   | strobes that must give no transfer, and the same resets in test mode.        |
 +-------------------+------------------------------------------------------------------------------+
 | axi               | Reads and writes offered together, same-address order, unmapped addresses,   |
 |                   | partial WSTRB, register reset values.                                        |

@@ -594,7 +594,25 @@ def run_collide(fingers):
         builder.read(est(finger, 0))
         builder.read(est(finger, 1))
     read_register_map(builder, fingers)
+    lengthen_channel(builder, mask_at, random_paths([4, 40] + extra, 91))
     return builder, None
+
+
+def lengthen_channel(builder, mask_at, paths, chips=160):
+    """Restart channel 0 at 32 chips from 8 while every finger runs.
+
+    The restart strobe carries chip 600, for which the idle rule gives a close
+    pointer at chip 320 under the new length and at chip 344, where no 32-chip
+    symbol starts, under the old one. A restart that took the old length would
+    close every symbol one symbol late and leave the last one unread.
+    """
+    start = builder.ordinal
+    channels = [DataChannel(32, 1, 12)] + FOUR_CHANNELS[1:]
+    samples = link_samples(start + chips, mask_at, channels, lambda chip: STS, paths, seed=94)
+    builder.samples = builder.samples[:start] + samples[start:]
+    builder.write(ch_cfg(0), config_word(32, 1, 0))
+    builder.chips(chips)
+    builder.read(mrc_status(0))
 
 
 RUNS = {
