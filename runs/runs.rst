@@ -22,6 +22,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 06     73fa6c8     6         routing           +0.725      0         +0.078    0           0      53,276 routed
 07     9ca941b     6         whole sign-off    +0.334      0         +0.087    0           0      79,411 placed
 08     73fa6c8     6         whole sign-off    +0.849      0         +0.102    0           0      53,276 placed
+09     369470a     6         routing           +0.527      0         +0.077    0           0      42,355 synth
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -41,5 +42,6 @@ Records:
 * 05_first_route.rst: the first routed lean block, its power, and the ungated clock tree.
 * 06_clock_root.rst: the root clock gates and flops held at the core centre.
 * 07_first_signoff.rst: two whole sign-off runs on the first layout, with their fixes.
-* 08_signoff.rst: the whole sign-off run on the lean layout (excerpt in
-  signoff_excerpt.rst; its figures in signoff.csv).
+* 08_signoff.rst: the whole sign-off run on the lean layout.
+* 09_review_fixes.rst: the MRC's configuration copy that closes the placed slack, the
+  review fixes V2, V3 and V5, and the root of the clock tree in idle power.
