@@ -23,12 +23,13 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 07     9ca941b     6         whole sign-off    +0.334      0         +0.087    0           0      79,411 placed
 08     73fa6c8     6         whole sign-off    +0.849      0         +0.102    0           0      53,276 placed
 09     369470a     6         routing           +0.527      0         +0.077    0           0      42,355 synth
+10     369470a     6         whole sign-off    +0.761      0         +0.087    0           0      54,553 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for runs 07 and 08, whose figures are the sign-off command's. Overflow is
-the global router's overflow left after its passes, and DRC the detailed router's
-violation count, which sign-off's own decks repeat only in run 07.
+extraction, except for runs 07, 08 and 10, whose figures are the sign-off command's.
+Overflow is the global router's overflow left after its passes, and DRC the detailed
+router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
 
 Records:
 
@@ -45,3 +46,5 @@ Records:
 * 08_signoff.rst: the whole sign-off run on the lean layout.
 * 09_review_fixes.rst: the MRC's configuration copy that closes the placed slack, the
   review fixes V2, V3 and V5, and the root of the clock tree in idle power.
+* 10_signoff.rst: the whole sign-off run on the layout of run 09 (excerpt in
+  signoff_excerpt.rst; its figures in signoff.csv).
