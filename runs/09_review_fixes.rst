@@ -84,7 +84,7 @@ Register block and AXI slave                      0.037
 Clock gate cells, reset synchronizers, the rest   0.120
 ================================================  ==========
 
-Three trials on the layout of 5398cb3 and 369470a did not lower it.
+Four trials did not lower it.
 
 * Moving the 24 root flops that are not synchronizers to a short branch of their own
   freed only 3 buffers, since the chains also served the shallow gates, and idle power
@@ -94,10 +94,15 @@ Three trials on the layout of 5398cb3 and 369470a did not lower it.
   check refuses.
 * Delay cells in the tree's cell list gave 30 root buffers and 16.6%.
 
-Idle power stays 0.7 points over its target. A circular code history, written one
-entry per strobe behind bank gates, would save most of the 0.040 mW of history shifting,
-but would also lower full-load power by about as much, and the tree's variation between
-layouts is larger than that gain.
+* A circular code history, written one entry per strobe behind 32 bank gates in place
+  of the shifting one, lowered the code unit's idle power from 0.078 to 0.044 mW and
+  passed every bench run. Its layout (43,245 synthesized cells, +890 for the write
+  enables; placed +0.153 ns, routed +0.494 ns) had 25 root buffers, and idle power came
+  out at 0.826 mW, 16.8% of 4.904 mW. It was not kept.
+
+Idle power stays 0.7 points over its target. The tree's variation between layouts is
+larger than any of these gains; a root tree built by the flow itself, one delay line
+with taps for the root flops, would be the next step.
 
 3. Not run
 ==========
