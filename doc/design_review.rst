@@ -213,13 +213,13 @@ also listed as misses in the README.
    * - V6
      - A pair of the old configuration that leaves the combiner after a CH_CFG restart can be stored and summed under the new one.
      - moderate
-     - Open. A channel epoch bit on each job, or a flush of the channel's job slots at the restart.
-     - none yet
+     - Open. The case as stated needs a restart while a pair is still in the combiner, and the model refuses every such stimulus as timing-dependent; the collide run restarts a channel exactly at that boundary, and the pair is discarded as specified. One variant differs from the model: a restart that also changes the length, after a restart that left the pointer behind, judges a pair that arrives in t3 with the new length and the old pointer. The interface document and the contract disagree on how such a pair is counted, so the variant is not in the bench.
+     - collide (boundary only)
    * - V7
      - The code port reads with the delay in use, which changes only at t1 of the strobe after a pending offset change, so the first chip under the new delay can be descrambled with the old code.
      - moderate
-     - Open. The port should read with the delay that will be in use at the next strobe.
-     - none yet
+     - Not reproduced. The finger loads the delay it exports at the end of t3 of the strobe whose chip ends the pilot period, and the port reads from t15 on, so the read for the next strobe already uses the new delay. The saturation run moves two running fingers by whole periods so that the first chip under the new delay is accumulated; a copy of the model that uses the old delay's code there changes 9 transfers and 4 register reads, and the RTL matches the specification's model.
+     - saturation
    * - V8
      - No skew budget is stated between core_clk and axi_clk, which are separate ports with separately built trees.
      - moderate
@@ -249,6 +249,11 @@ also listed as misses in the README.
      - EST0 and EST1 reads can return a new real part with an old imaginary part, because the filter writes one component a cycle.
      - minor
      - Stated in the td_rake Interface Specification, section 7: a read in the one cycle between the two writes of an estimate is torn, and software reads again until two reads agree. Writing both parts in one cycle (12 more flops) was not adopted.
+     - none
+   * - V14
+     - A finger that has been written F_ENABLE = 1 but is not yet running takes an F_OFFSET write whose bus cycle lands in t0 to t2 of a strobe. In t0 and t1 the port's re-read ends after the strobe, so the strobe uses the new chip number with the old code; in t2 the new offset is put in use at the next strobe without waiting for the end of the pilot period. Found with a separate unit simulation of the code unit and two fingers (174 errors in 384,000 random strobes, 0 with the fix).
+     - moderate
+     - Open. The fix holds the finger's exported delay through t1 and t2 of a strobe in which it takes part, keeps the offset its strobe used, and opens the port gate in the write cycle itself. It was not taken into the layout of run 09, because the testbench's stimulus cannot place a write in a given cycle of a strobe and the fix would need a new layout and sign-off.
      - none
 
 ========
@@ -280,11 +285,13 @@ The runs named in the table are the testbench runs and flow runs listed below.
 | backpressure      | sym_ready low for 300 chips, then an offset spread beyond the deskew window, |
 |                   | with PAIR_DROP read back.                                                    |
 +-------------------+------------------------------------------------------------------------------+
-| saturation        | Extreme samples that saturate every narrowing, in OTD and STS.               |
+| saturation        | Extreme samples that saturate every narrowing, in OTD and STS, then two      |
+|                   | running fingers moved by whole periods of their sets.                        |
 +-------------------+------------------------------------------------------------------------------+
 | collide           | Fingers at offsets 3 and 4, and four fingers at one offset, so that many     |
 |                   | jobs meet on one strobe, then a restart of channel 0 from 8 to 32 chips      |
-|                   | with every finger running.                                                   |
+|                   | with every finger running, and a restart of channel 2 as its last pair       |
+|                   | leaves the combiner.                                                         |
 +-------------------+------------------------------------------------------------------------------+
 | resets            | Each reset alone in mid-traffic, accesses in the first cycle after each      |
 |                   | release, SLVERR on interrupted transfers, pilot sums of exactly -2048 after  |

@@ -10,7 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rake_model import OTD, STS, RakeModel, code_delay, code_sequence  # noqa: E402
+from rake_model import (OTD, PILOT_PERIOD, STS, RakeModel, code_delay,  # noqa: E402
+                        code_sequence)
 from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
 
 OP_END = 0x00
@@ -559,7 +560,34 @@ def run_saturation(fingers):
             builder.read(address)
     for channel in range(4):
         builder.read(mrc_status(channel))
+
+    def link(count):
+        return link_samples(count, lambda chip: mask, channels, mode_at, paths, seed=84,
+                            pilot=100, noise=0.0)
+    move_by_whole_periods(builder, link)
     return builder, None
+
+
+def move_by_whole_periods(builder, link):
+    """Move two running fingers by whole periods of their sets.
+
+    Finger 0 moves 8 chips earlier, so its 8-chip channels start again on the
+    first chip under the new code delay. Finger 1 moves 128 chips later, so
+    its pilot set starts on that chip, and its early and late sums and
+    estimates are read right after that pilot period. Both results change if
+    the chip is descrambled with the code of the old delay, which here
+    differs from the code of the new one.
+    """
+    start = builder.ordinal
+    builder.samples = builder.samples[:start] + link(start + 166)[start:]
+    builder.write(f_offset(0), 6)
+    builder.write(f_offset(1), 260)
+    watched_chips(builder, 150, [0, 1])
+    for address in (f_early(1), f_late(1), est(1, 0), est(1, 1)):
+        builder.read(address)
+
+    # Finger 1 is now the latest, so the first symbol of finger 0 waits for it
+    builder.chips(16)
 
 
 def run_collide(fingers):
@@ -594,7 +622,9 @@ def run_collide(fingers):
         builder.read(est(finger, 0))
         builder.read(est(finger, 1))
     read_register_map(builder, fingers)
-    lengthen_channel(builder, mask_at, random_paths([4, 40] + extra, 91))
+    paths = random_paths([4, 40] + extra, 91)
+    lengthen_channel(builder, mask_at, paths)
+    restart_behind_last_pair(builder, mask_at, paths)
     return builder, None
 
 
@@ -613,6 +643,36 @@ def lengthen_channel(builder, mask_at, paths, chips=160):
     builder.write(ch_cfg(0), config_word(32, 1, 0))
     builder.chips(chips)
     builder.read(mrc_status(0))
+
+
+def restart_behind_last_pair(builder, mask_at, paths):
+    """Restart channel 2 while a pair of its old configuration is in the combiner.
+
+    Fingers 2 to 5 share one code delay, so the strobe that ends their pilot
+    period and a 32-chip symbol of channel 0 gives them 20 jobs. The next
+    strobe follows 80 cycles later and restarts channel 2 while the pair of
+    finger 5 on that channel is still in the combiner. sym_ready is held low,
+    so no close follows the dump. The pair leaves the combiner as the restart
+    is put in force and is discarded, without a count, with the stored pairs
+    of the channel. A pair that left any later would make the outcome depend
+    on the cycle, and the model refuses such a stimulus.
+    """
+    model = builder.model
+    start = builder.ordinal
+    channels = [DataChannel(32, 1, 12)] + FOUR_CHANNELS[1:]
+    samples = link_samples(start + 40, mask_at, channels, lambda chip: STS, paths, seed=96)
+    builder.samples = builder.samples[:start] + samples[start:]
+    delay = code_delay(model.fingers[5].offset)
+    builder.chip()
+    builder.ready(0)
+    while (model.strobes - delay) % PILOT_PERIOD != PILOT_PERIOD - 1:
+        builder.chip()
+
+    builder.chip(80)
+    builder.write(ch_cfg(2), config_word(8, 3, 0))
+    builder.chip()
+    builder.ready(1)
+    builder.read(mrc_status(2))
 
 
 RUNS = {
