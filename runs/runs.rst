@@ -24,6 +24,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 08     73fa6c8     6         whole sign-off    +0.849      0         +0.102    0           0      53,276 placed
 09     369470a     6         routing           +0.527      0         +0.077    0           0      42,355 synth
 10     369470a     6         whole sign-off    +0.761      0         +0.087    0           0      54,553 placed
+11     c297b08     6         function checks   n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -48,3 +49,4 @@ Records:
   review fixes V2, V3 and V5, and the root of the clock tree in idle power.
 * 10_signoff.rst: the whole sign-off run on the layout of run 09 (excerpt in
   signoff_excerpt.rst; its figures in signoff.csv).
+* 11_function_checks.rst: the checks that run the testbench, on its final form.
