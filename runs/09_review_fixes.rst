@@ -84,7 +84,7 @@ Register block and AXI slave                      0.037
 Clock gate cells, reset synchronizers, the rest   0.120
 ================================================  ==========
 
-Four trials did not lower it.
+Five trials did not lower it.
 
 * Moving the 24 root flops that are not synchronizers to a short branch of their own
   freed only 3 buffers, since the chains also served the shallow gates, and idle power
@@ -100,9 +100,15 @@ Four trials did not lower it.
   enables; placed +0.153 ns, routed +0.494 ns) had 25 root buffers, and idle power came
   out at 0.826 mW, 16.8% of 4.904 mW. It was not kept.
 
+* A flow step that rebuilt the root below the trunk as one line of small buffers with
+  taps, each sink on the tap nearest the arrival that the builder had given it, was
+  tried on the placement of 369470a. It needed 9 line stages and 11 leaf buffers where
+  the builder had 15 buffers, and moved sink arrivals by up to 0.155 ns. It was not
+  routed, and not kept.
+
 Idle power stays 0.7 points over its target. The tree's variation between layouts is
-larger than any of these gains; a root tree built by the flow itself, one delay line
-with taps for the root flops, would be the next step.
+larger than any of these gains, and the layout of 369470a already has the leanest root
+seen.
 
 3. Not run
 ==========
