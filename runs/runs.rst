@@ -25,6 +25,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 09     369470a     6         routing           +0.527      0         +0.077    0           0      42,355 synth
 10     369470a     6         whole sign-off    +0.761      0         +0.087    0           0      54,553 placed
 11     c297b08     6         function checks   n/a         n/a       n/a       n/a         n/a    n/a
+12     369470a     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -50,3 +51,4 @@ Records:
 * 10_signoff.rst: the whole sign-off run on the layout of run 09 (excerpt in
   signoff_excerpt.rst; its figures in signoff.csv).
 * 11_function_checks.rst: the checks that run the testbench, on its final form.
+* 12_full_drc.rst: the drc check with the deck's extra rules on the run 09 layout.
