@@ -213,7 +213,7 @@ also listed as misses in the README.
    * - V6
      - A pair of the old configuration that leaves the combiner after a CH_CFG restart can be stored and summed under the new one.
      - moderate
-     - Open. The case as stated needs a restart while a pair is still in the combiner, and the model refuses every such stimulus as timing-dependent; the collide run restarts a channel exactly at that boundary, and the pair is discarded as specified. One variant differs from the model: a restart that also changes the length, after a restart that left the pointer behind, judges a pair that arrives in t3 with the new length and the old pointer. The interface document and the contract disagree on how such a pair is counted, so the variant is not in the bench.
+     - Open. The case as stated needs a restart while a pair is still in the combiner, and the model refuses every such stimulus as timing-dependent; the collide run restarts a channel exactly at that boundary, and the pair is discarded as specified. One variant differs from the model: a restart that also changes the length, after a restart that left the pointer behind, judges a pair that arrives in t3 with the new length and the old pointer. The interface document does not say whether such a pair counts as a drop, so the variant is not in the bench.
      - collide (boundary only)
    * - V7
      - The code port reads with the delay in use, which changes only at t1 of the strobe after a pending offset change, so the first chip under the new delay can be descrambled with the old code.
