@@ -188,7 +188,7 @@ also listed as misses in the README.
    * - V1
      - Idle and partial power cannot meet 15% and 40% while the unit gates sit in their units: the ungated part of the clock tree then spans the die. Measured on the routed block (run 05): idle 26.3%, partial 43.9% of full load, with the ungated core_clk tree drawing 0.97 mW of the 1.45 mW idle power.
      - serious
-     - Partly fixed. The root gates, their enable flops and the other root flops of core_clk are held next to the tree root (run 06): idle falls to 16.4% and partial to 35.7%, which meets its target. On the layout of run 09 idle is 15.7%; the ungated root of the tree still draws a third of it, since its flops must be balanced against the gated leaves, and the number of buffers there changed from 17 to 58 between layouts (runs/09_review_fixes.rst).
+     - Partly fixed. The root gates, their enable flops and the other root flops of core_clk are held next to the tree root (run 06): idle falls to 16.4% and partial to 35.7%, which meets its target. On the layout of run 09 idle is 15.7%; the ungated root of the tree still draws a third of it, since its flops must be balanced against the gated leaves, and the number of buffers there changed from 17 to 34 between layouts with the same root sinks (runs/09_review_fixes.rst).
      - run 05, run 06, run 09
    * - V2
      - A one-step offset change of the latest finger that changes its code delay clears its run flags; while it waits under its guard the close pointer follows the other fingers, closes the symbols that finger has not delivered, and then every pair of that finger is dropped and the channel stalls for about 96 strobes.

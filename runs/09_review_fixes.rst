@@ -67,9 +67,9 @@ The idle figure follows the ungated root of the core_clk tree. The 28 flops on t
 (unit gate enables, the strobe flops and the reset synchronizers) must reach the mean
 clock arrival of the leaves behind the unit gates, because in shift mode every scan
 flop is a port register and sign-off holds it within 0.6 ns of that mean. The tree
-builder builds that delay from buffers that toggle in every cycle, and how many it uses
-changed from 17 to 58 between layouts whose root sinks were the same. The idle power of
-369470a splits as below.
+builder builds that delay from buffers that toggle in every cycle. How many it used
+changed from 17 to 34 between layouts whose root sinks were the same, and was 58 with
+four more gates there. The idle power of 369470a splits as below.
 
 ================================================  ==========
 Part                                              Power (mW)
