@@ -2,9 +2,9 @@
 .. 10_signoff.rst  Whole sign-off run on the run 09 layout
 .. ============================================================================
 
-##########################################
+###########################################
 Run 10: whole sign-off on the run 09 layout
-##########################################
+###########################################
 
 The whole sign-off ran with --record on the routed layout of run 09 (commit 369470a,
 FINGERS = 6), at commit 9cae226, whose RTL and flow equal those of 369470a and whose
