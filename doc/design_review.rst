@@ -251,7 +251,7 @@ also listed as misses in the README.
      - Stated in the td_rake Interface Specification, section 7: a read in the one cycle between the two writes of an estimate is torn, and software reads again until two reads agree. Writing both parts in one cycle (12 more flops) was not adopted.
      - none
    * - V14
-     - A finger that has been written F_ENABLE = 1 but is not yet running takes an F_OFFSET write whose bus cycle lands in t0 to t2 of a strobe. In t0 and t1 the port's re-read ends after the strobe, so the strobe uses the new chip number with the old code; in t2 the new offset is put in use at the next strobe without waiting for the end of the pilot period. Found with a separate unit simulation of the code unit and two fingers (174 errors in 384,000 random strobes, 0 with the fix). A directed phase for the top-level testbench, which places the write from t-3 to t+3 of a strobe on a cleared history so that a mixed strobe reads a value that neither offset gives, failed at t0, t1 and t2 on this RTL and passed with the fix; it adds 917 strobes and is not in the bench, because the fix is not in the layout.
+     - A finger that has been written F_ENABLE = 1 but is not yet running takes an F_OFFSET write whose bus cycle lands in t0 to t2 of a strobe. In t0 and t1 the port's re-read ends after the strobe, so the strobe uses the new chip number with the old code; in t2 the new offset is put in use at the next strobe without waiting for the end of the pilot period. Found with a separate unit simulation of the code unit and two fingers (174 errors in 384,000 random strobes, 0 with the fix). A directed phase for the top-level testbench, which places the write from t-3 to t+3 of a strobe on a cleared history so that a mixed strobe reads a value that neither offset gives, failed at t0, t1 and t2 on this RTL and passed with the fix; it adds 917 strobes and is not in the bench, because it fails on the RTL as laid out, and a failing run would also stop the mutation check, which needs every run to pass without a mutant.
      - moderate
      - Open. The fix holds the finger's exported delay through t1 and t2 of a strobe in which it takes part, keeps the offset its strobe used, and opens the port gate in the write cycle itself. It was not taken into the layout of run 09, because the testbench's stimulus cannot place a write in a given cycle of a strobe, and its trial layout (run 13) placed at -1.035 ns on the configuration wire to the far MRC.
      - none
