@@ -161,6 +161,17 @@ def signed8(value):
     return value - 256 if value & 0x80 else value
 
 
+def programmed_model(fingers, mask, mode):
+    """A model with the long-code mask, alpha, mode and channel 0 at L = 8."""
+    model = RakeModel(fingers)
+    model.write(0x00C, mask & 0xFFFFFFFF)
+    model.write(0x010, mask >> 32)
+    model.write(0x008, 0xC0)
+    model.write(0x004, mode)
+    model.write(0x020, 0x0011)
+    return model
+
+
 @pytest.mark.parametrize("mode", [OTD, STS])
 @pytest.mark.parametrize("offset", [14, 27])
 def test_single_path_recovers_symbol_signs(mode, offset):
@@ -171,12 +182,7 @@ def test_single_path_recovers_symbol_signs(mode, offset):
     link = ForwardLink(codes, channels, pilot=40, mode_at=lambda chip: mode, seed=5)
     samples = link.receive([Path(offset, (100, 30), (-40, 90))], chips)
 
-    model = RakeModel(8)
-    model.write(0x00C, mask & 0xFFFFFFFF)
-    model.write(0x010, mask >> 32)
-    model.write(0x008, 0xC0)
-    model.write(0x004, mode)
-    model.write(0x020, 0x0011)
+    model = programmed_model(8, mask, mode)
     model.write(0x024, 0x0035)
     model.write(0x104, offset)
     model.write(0x100, 1)
@@ -216,12 +222,7 @@ def moved_latest(new_offset, chips=700):
     paths = [Path(offset, (60, 20), (-30, 50)) for offset in MOVE_OFFSETS]
     samples = link.receive(paths, chips, noise=1.0, seed=10)
 
-    model = RakeModel(6)
-    model.write(0x00C, MOVE_MASK & 0xFFFFFFFF)
-    model.write(0x010, MOVE_MASK >> 32)
-    model.write(0x008, 0xC0)
-    model.write(0x004, STS)
-    model.write(0x020, 0x0011)
+    model = programmed_model(6, MOVE_MASK, STS)
     for finger, offset in enumerate(MOVE_OFFSETS):
         model.write(0x104 + 0x20 * finger, offset)
     for chip, sample in enumerate(samples):
