@@ -278,6 +278,9 @@ close $report
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
 
+source flow/ties.tcl
+tie_share_sram_pins $block $sram_tie_fanout
+
 if {$timing_driven} {
     global_placement -timing_driven -density $place_density
 } else {

@@ -86,6 +86,10 @@ set lockup_cell   sg13g2_dllrq_1
 set scan_out_gate sg13g2_and2_1
 set scan_out_buffer sg13g2_buf_2
 set tie_high      {sg13g2_tiehi L_HI}
+set tie_low       {sg13g2_tielo L_LO}
+
+# Constant SRAM pins on one tie cell, up to the fanout limit
+set sram_tie_fanout 8
 
 # ----------------------------------------------------------------------------
 # Placement
