@@ -11,6 +11,10 @@ ROUTER      = laypnr -exit
 # Simulation: -f FILE_LIST [model.c] --top TOP --seed N
 SIMULATE    = poppy sim
 
+# RTL bench with the kit's cell models, whose timing is left out
+#   $(call RTL_SIMULATE,TOP,FILE_LIST)
+RTL_SIMULATE = $(SIMULATE) -nospecify --seed 1 --threads 4 -f $(2) --top $(1)
+
 # Equivalence: a job file, run from the folder above its inputs
 EQUIVALENCE = eqcheck --config
 
