@@ -12,6 +12,13 @@ create_clock -name axi_clk -period 14.284 -waveform {0.0 7.142} [get_ports axi_c
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# Crossing paths also carry the 0.15 ns allowed between the two clock pins (td_rake
+# Integration Notes, section 5).
+set_clock_uncertainty -setup 0.35 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.35 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  0.20 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold  0.20 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

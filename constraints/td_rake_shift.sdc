@@ -13,6 +13,13 @@ create_clock -name axi_clk -period 20.0 -waveform {0.0 10.0} [get_ports axi_clk]
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# The test clock reaches both pins with the same 0.15 ns allowed between them as in
+# functional mode, and hold on the crossing paths does not depend on the period.
+set_clock_uncertainty -setup 0.35 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -setup 0.35 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+set_clock_uncertainty -hold  0.20 -from [get_clocks core_clk] -to [get_clocks axi_clk]
+set_clock_uncertainty -hold  0.20 -from [get_clocks axi_clk]  -to [get_clocks core_clk]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

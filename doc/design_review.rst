@@ -223,8 +223,8 @@ also listed as misses in the README.
    * - V8
      - No skew budget is stated between core_clk and axi_clk, which are separate ports with separately built trees.
      - moderate
-     - Fixed in the td_rake Integration Notes, section 5: the two clock pins must stay within 0.15 ns of each other, from the hold slack of the crossing paths.
-     - none
+     - Fixed in the td_rake Integration Notes, section 5: the two clock pins must stay within 0.15 ns of each other, from the hold slack of the crossing paths. The constraints of both modes reserve the 0.15 ns as inter-clock uncertainty on the crossing paths, so sign-off timing holds every layout to it.
+     - sign-off timing
    * - V9
      - A very short axi_rst_n pulse can clear the asynchronously reset port flops while the fully synchronized handshake reset misses it.
      - moderate

@@ -106,11 +106,14 @@ The hold slacks bind, so axi_clk may reach its pin at most 0.17 ns before core_c
 at most 0.74 ns after it. The core_clk to axi_clk setup figure is a scan data input of
 an AXI-side register, and the functional paths have 3.43 ns. The modem must deliver
 both clocks as one skew group, with the skew between the two pins within 0.15 ns either
-way. The figures belong to one layout, and the constraints do not reserve this margin,
-so each new layout must be checked against it.
+way. The constraints of both modes reserve this margin on the crossing paths alone, as
+an inter-clock uncertainty of 0.35 ns for setup and 0.20 ns for hold, which is the
+uncertainty of each clock plus 0.15 ns. A layout that meets timing therefore also
+meets the allowed skew. The figures above come from a layout built before the
+reservation.
 
 The port budgets count from the clock edge at the block pin. In shift mode both clock
-pins carry the same 50 MHz test clock.
+pins carry the same 50 MHz test clock, within the same 0.15 ns.
 
 =============
 6. Resets
