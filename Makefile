@@ -278,11 +278,28 @@ gating: $(BUILD)/placed.v
 	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-sweep
+
+# The core reset fall swept across every axi_clk edge of a write and a read.
+# The bench fails on a transfer answered never or twice, and on a ready that
+# the master sees but the slave did not give.
+SWEEP := $(BUILD)/reset_sweep
+
+reset-sweep:
+	mkdir -p $(SWEEP)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_reset_sweep.sv) > $(SWEEP)/files.f
+	$(call RTL_SIMULATE,tb_reset_sweep,$(SWEEP)/files.f) > $(SWEEP)/sweep.log 2>&1; status=$$?; tail -4 $(SWEEP)/sweep.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(SWEEP)/sweep.log)" = "SWEEP PASS" ]
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests check-place equiv early check-floorplan gating scan-shift four-state
+CI_STEPS := ci-signoff ci-tests reset-sweep check-place equiv early check-floorplan gating scan-shift four-state
 
 ci:
 	$(MAKE) -k $(CI_STEPS)

@@ -198,8 +198,8 @@ also listed as misses in the README.
    * - V3
      - awready, wready and arready are cleared asynchronously by core_rst_n. A reset that falls shortly before an axi_clk edge can leave the master sampling ready high while the slave does not accept, so the write gets no response.
      - serious
-     - Fixed (commit b21c884). The AXI side sees core_rst_n through a synchronizer that also asserts on axi_clk edges, the readies are cleared only by axi_rst_n and gated by the synchronized core reset, and a transfer accepted while the core is in reset is answered SLVERR. A sweep of the reset fall against the axi_clk edge in a separate simulation showed 18 unanswered transfers before the fix and none after; the testbench's resets run has no such sweep (listed in the README).
-     - resets
+     - Fixed (commit b21c884). The AXI side sees core_rst_n through a synchronizer that also asserts on axi_clk edges, the readies are cleared only by axi_rst_n and gated by the synchronized core reset, and a transfer accepted while the core is in reset is answered SLVERR. The reset sweep moves the fall of core_rst_n in 0.1 ns steps over every axi_clk period of a write and a read, with the slave's outputs reaching the master 7.1 ns late. On the RTL before the fix 142 of its 2,145 points leave a transfer unanswered, 71 writes and 71 reads, each with the fall less than 7.1 ns before the accepting edge. None does after the fix.
+     - resets, reset sweep
    * - V4
      - Six fingers give about 46,000 placed cells, 53% over the requirement's 30,000, and eight would give 55,000.
      - serious
