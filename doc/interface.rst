@@ -300,8 +300,22 @@ not the channel was running. All fingers clear their run flag of the channel, an
 finger starts the channel at its next period start with the new length and index. The
 MRC of the channel clears all written bits and sets its close pointer to
 floor_L((k - 255) mod 32768), with k the chip of that strobe. Pairs that were stored
-and not yet summed are thus discarded without a count. A pair that leaves the combiner
-after the restart is handled by the usual rules under the new close pointer.
+and not yet summed are thus discarded without a count.
+
+A pair dumped before the restart strobe is never summed under the new configuration.
+The MRC judges a pair in the cycle after the pair enters the MRC input register. When
+the combiner is idle at the dump, the n-th job of a strobe, counted from 0 in the order
+of section 10, is judged 11 + 4n cycles after the dump cycle (section 12). Jobs of
+earlier strobes that still wait in the combiner make it later by their slots of 4
+cycles. A restart takes effect
+in the MRC in the third cycle after the rx_valid cycle of the restart strobe. A pair of
+the old configuration is handled as follows.
+
+* A pair judged before that cycle is handled with the old length and the old close
+  pointer. It is dropped and counted as in section 11, or it is stored and then
+  discarded with the other stored pairs.
+* A pair judged in that cycle or later is discarded without a count, whether or not
+  the restart changed the length, and whatever its symbol.
 
 A CH_CFG[c] write with ENABLE = 0 stops the channel. All fingers clear their run flag
 of the channel, and the MRC goes on closing the symbols already stored.
@@ -466,8 +480,9 @@ Demodulator Specification, section 9.1.
 
 PAIR_DROP and PHASE_ERR are 16-bit counters that saturate at 0xFFFF. Any write clears
 them. Nothing else is counted. A finger that is stopped or restarted discards its
-partial sums, a restart discards the stored pairs of its channel, and neither is
-counted. No soft symbol is dropped at the output.
+partial sums, a restart discards the stored pairs of its channel and those of the old
+configuration that are still on their way (section 8.3), and none of these is counted.
+No soft symbol is dropped at the output.
 
 =================================
 12. Latency and throughput
