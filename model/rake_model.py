@@ -190,9 +190,15 @@ class ChannelCombiner:
         self.drops = 0
         self.fifo = 0
 
+        # Pairs that may reach the MRC after the next strobe's restart point,
+        # as [exit, counted] with exit in cycles after the last dump cycle
+        self.flight = []
+
         # Timing estimate, only used to refuse stimuli that depend on it
         self.traversed = []
         self.last_exit = 0
+        self.close_end = 0
+        self.closing = False
         self.carry = 0
         self.done = 0
         self.unsettled = False
@@ -327,7 +333,7 @@ class RakeModel:
         if 0x020 <= address <= 0x02C:
             return self.ch_cfg[(address - 0x020) >> 2]
         if 0x040 <= address <= 0x04C:
-            return self.combiners[(address - 0x040) >> 2].drops
+            return min(self.combiners[(address - 0x040) >> 2].drops, 0xFFFF)
         if finger is not None:
             state = self.fingers[finger]
             if register == 0x00:
@@ -396,14 +402,16 @@ class RakeModel:
                 self._filter(job[1], job[2], job[3])
             else:
                 pair = job[1]
-                weighted[pair.channel].append(self._combine(pair))
-                self.combiners[pair.channel].last_exit = self.job_carry + 4 * slot + 12
+                exit_time = self.job_carry + 4 * slot + 12
+                weighted[pair.channel].append((exit_time, self._combine(pair)))
+                self.combiners[pair.channel].last_exit = exit_time
         self.job_end = self.job_carry + 4 * len(jobs)
 
         # Combiner exits, judged against the pointer before this interval's closes
         for channel in range(4):
-            for pair in weighted[channel]:
-                self._exit(channel, pair)
+            for exit_time, pair in weighted[channel]:
+                counted = self._exit(channel, pair)
+                self.combiners[channel].flight.append([exit_time, counted])
 
         dumping = sorted({job[1] if job[0] == "pilot" else job[1].finger
                           for job in jobs})
@@ -417,6 +425,11 @@ class RakeModel:
             elapsed = 1 << 30
         self.job_carry = max(0, self.job_end - elapsed)
         for combiner in self.combiners:
+            # A pair that leaves the combiner exactly elapsed cycles after the
+            # dump cycle reaches the MRC in t3 of the new strobe
+            combiner.flight = [[exit_time - elapsed, counted] for exit_time, counted in combiner.flight
+                               if exit_time >= elapsed]
+            combiner.closing = combiner.close_end > elapsed
             combiner.unsettled = combiner.done > elapsed
             combiner.carry = max(0, combiner.done - elapsed)
             # Carried closes wait for the limit scan of the new strobe
@@ -434,8 +447,14 @@ class RakeModel:
             if (self.ctrl != self.td_mode or self.alpha != self.alpha_active
                     or any(self.clear_estimate)):
                 self._hazard("mode, alpha or estimate change with jobs in the combiner")
+        # A restart discards the pairs still on their way, so only a close
+        # that may still run at the strobe makes its outcome depend on timing
         for channel in range(4):
-            busy = self.job_carry or self.combiners[channel].unsettled
+            combiner = self.combiners[channel]
+            if self.ch_restart[channel]:
+                busy = combiner.closing
+            else:
+                busy = self.job_carry or combiner.unsettled
             if self.ch_written[channel] and busy:
                 self._hazard(f"channel {channel} written with its pairs in flight")
 
@@ -457,6 +476,12 @@ class RakeModel:
                 combiner = self.combiners[channel]
                 combiner.slots = {}
                 combiner.pointer = ((self.chip - 255) % CHIP_MODULO) // length * length
+                # Pairs of the old configuration that reach the MRC from t3 on
+                # are discarded without a count
+                combiner.drops -= sum(counted for _, counted in combiner.flight)
+                combiner.flight = []
+                combiner.unsettled = False
+                combiner.traversed = []
             self.ch_written[channel] = False
             self.ch_restart[channel] = False
 
@@ -666,8 +691,10 @@ class RakeModel:
             if pair.finger in slot:
                 self.rewrites += 1
             slot[pair.finger] = pair
-        else:
-            combiner.drops = min(combiner.drops + 1, 0xFFFF)
+            return False
+        # Counted here and saturated when read, so that a discard can take it back
+        combiner.drops += 1
+        return True
 
     def _limit_positions(self, channel):
         # A guarded set counts as running at its first undelivered symbol
@@ -716,7 +743,9 @@ class RakeModel:
         for channel in range(4):
             combiner = self.combiners[channel]
             start = max(combiner.carry, combiner.last_exit)
-            combiner.done = start + self._close_channel(channel)
+            cycles = self._close_channel(channel)
+            combiner.done = start + cycles
+            combiner.close_end = combiner.done if cycles else combiner.carry
 
     def _close_channel(self, channel):
         combiner = self.combiners[channel]

@@ -283,6 +283,71 @@ def test_close_carried_over_a_lower_limit_is_refused():
 
 
 # ============================================================================
+# Channel restart
+# ============================================================================
+
+RESTART_DELAY = 20
+
+
+def restart_in_flight(length_field, arrival):
+    """Restart channel 2 as the pair of finger 5 reaches the MRC in t<arrival>.
+
+    Six fingers at one code delay give 24 jobs on every 8-chip symbol end, and
+    the channel 2 pair of finger 5 leaves the combiner last but one. sym_ready
+    is low, and an earlier restart has left the close pointer so far behind that
+    the channel drops every pair as an overwrite. Returns PAIR_DROP of channel 2,
+    the strobe of the second restart and the model.
+    """
+    model = RakeModel(6)
+    for channel in range(4):
+        model.write(0x020 + 4 * channel, 0x0001 | ((channel + 1) << 4))
+    for finger in range(6):
+        model.write(0x104 + 0x20 * finger, 2 * RESTART_DELAY)
+        model.write(0x100 + 0x20 * finger, 1)
+
+    def strobes(count, elapsed=114):
+        for _ in range(count):
+            model.strobe((0, 0, 0, 0), model.strobes % 8, elapsed)
+
+    strobes(40)
+    model.set_ready(0)
+    strobes(24)
+    model.write(0x028, 0x0031)
+    strobes(1)
+    while (model.strobes - RESTART_DELAY) % 8 != 7 or model.strobes < 100:
+        strobes(1)
+    strobes(1)
+
+    # A pair that leaves exactly at the next strobe reaches the MRC in t3
+    leave = model.combiners[2].last_exit
+    assert leave == 4 * 22 + 12
+    model.write(0x028, 0x0031 | (length_field << 1))
+    restart = model.strobes
+    strobes(1, leave + 3 - arrival)
+    return model.read(0x048), restart, model
+
+
+@pytest.mark.parametrize("length_field", [0, 2])
+def test_restart_discards_later_pairs_without_a_count(length_field):
+    counted, _, _ = restart_in_flight(length_field, -1)
+    assert counted > 0
+    assert restart_in_flight(length_field, 2)[0] == counted
+    assert restart_in_flight(length_field, 3)[0] == counted - 1
+    assert restart_in_flight(length_field, 15)[0] == counted - 1
+
+
+def test_pair_discarded_by_a_restart_is_never_summed():
+    _, restart, model = restart_in_flight(2, 15)
+    model.set_ready(1)
+    for _ in range(80):
+        model.strobe((0, 0, 0, 0), model.strobes % 8, 114)
+    model.idle(0)
+    later = [t for t in model.transfers if t.channel == 2 and t.close_strobe >= restart]
+    assert later
+    assert all(t.dump_strobe >= restart for t in later)
+
+
+# ============================================================================
 # Generated vectors
 # ============================================================================
 
