@@ -573,8 +573,9 @@ otherwise.
 ------------------------------
 
 The pair bus from the combiner is registered at the input of every MRC before any
-rule is applied. A pair (f, S) of the channel is then handled by the first rule below
-that applies.
+rule is applied. While the channel flushes the pairs of its old configuration after a
+restart (section 9.3), every pair is discarded without a count. Otherwise a pair (f, S)
+of the channel is handled by the first rule below that applies.
 
 #. If the summer is summing P and S = P, the pair is added directly to the running sum
    and not written. If read data of a stored pair meets it at the adder in that cycle,
@@ -624,6 +625,14 @@ wide and exact. Each component of a soft symbol is sat_8(rnd_sh(sum)) with
 sh = CH_CFG[c].shift. A restart of the channel clears all written bits and sets
 P = floor_L((k - 255) mod 32768), and a sum in progress is dropped once its reads are
 in.
+
+The MRC flushes from t3 of the restart strobe, when the new length is in force, until
+no pair of the channel is pending. Every pair that reaches the input register in that
+time was dumped under the old configuration, so it is discarded, and the outcome does
+not depend on whether the restart has yet been applied to P. The first pair under the
+new configuration is dumped at least seven strobes after the restart, and the jobs
+queued at the restart take at most 120 cycles of the combiner (section 6.7), so the
+flush never takes one of its pairs.
 
 A closed slot never drops at the output. It waits in the SRAM until its FIFO has room,
 so long back-pressure shows as pairs dropped by rule 3, never as half a soft-symbol

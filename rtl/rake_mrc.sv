@@ -230,19 +230,22 @@ module rake_mrc #(
   logic                  at_pointer;
   logic                  late;
   logic                  beyond;
+  logic                  judged;
   logic                  direct;
   logic                  keep;
   logic                  drop;
   logic                  reread;
   logic [SLOT_WIDTH-1:0] symbol_slot;
+  logic                  flushing;
 
   assign symbol_distance = arrive_symbol - pointer;
   assign at_pointer      = arrive_symbol == pointer;
   assign late            = symbol_distance[11] & (|symbol_distance[10:0]);
   assign beyond          = (symbol_distance >> (4'(length_log) + 4'(SLOT_WIDTH))) != 12'd0;
-  assign direct          = arrive & summing & at_pointer & ~read_valid;
-  assign keep            = arrive & ~direct & ~late & ~beyond;
-  assign drop            = arrive & (late | beyond);
+  assign judged          = arrive & ~flushing;
+  assign direct          = judged & summing & at_pointer & ~read_valid;
+  assign keep            = judged & ~direct & ~late & ~beyond;
+  assign drop            = judged & (late | beyond);
   assign reread          = keep & summing & at_pointer;
   assign symbol_slot     = SLOT_WIDTH'(arrive_symbol >> length_log);
 
@@ -464,6 +467,20 @@ module rake_mrc #(
 
   // A pair is pending from its dump until it has left the input register
   assign waiting = (|pending) | inflight_seen | (arrive & ~direct);
+
+  // Every pair judged from t3 of a restart strobe until none is pending was
+  // dumped under the old configuration, and is discarded without a count.
+  // The new configuration dumps its first pair at least seven strobes later,
+  // long after the combiner has drained.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushing <= 1'b0;
+    end else if (ch_restart) begin
+      flushing <= 1'b1;
+    end else if (warm & ~waiting) begin
+      flushing <= 1'b0;
+    end
+  end
 
   // The sum of P is begun as soon as P is the pointer, so the stored pairs
   // are read long before the close is allowed and only the latest pairs are
@@ -772,6 +789,7 @@ module rake_mrc #(
               | push
               | word_enable
               | restart_waiting
+              | flushing
               | clear_all
               | (|bank_enable)
               | pointer_clear
