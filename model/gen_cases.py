@@ -10,8 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rake_model import (OTD, PILOT_PERIOD, STS, RakeModel, code_delay,  # noqa: E402
-                        code_sequence)
+from rake_model import (FIFO_DEPTH, OTD, PILOT_PERIOD, STS, RakeModel,  # noqa: E402
+                        code_delay, code_sequence)
 from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
 
 OP_END = 0x00
@@ -625,6 +625,7 @@ def run_collide(fingers):
     paths = random_paths([4, 40] + extra, 91)
     lengthen_channel(builder, mask_at, paths)
     restart_behind_last_pair(builder, mask_at, paths)
+    restart_with_pairs_in_flight(builder, mask_at, paths)
     return builder, None
 
 
@@ -672,6 +673,62 @@ def restart_behind_last_pair(builder, mask_at, paths):
     builder.write(ch_cfg(2), config_word(8, 3, 0))
     builder.chip()
     builder.ready(1)
+    builder.read(mrc_status(2))
+
+
+def restart_with_pairs_in_flight(builder, mask_at, paths):
+    """Restart channel 2 as pairs of its old configuration reach the MRC.
+
+    sym_ready is held low, so the full FIFO holds the close pointer where each
+    restart puts it, 255 chips behind the chip number. After a first restart
+    the pairs of the channel move ahead of that pointer. On the strobe that
+    ends a 32-chip symbol of channel 0, fingers 2 to 5 give 16 jobs, and the
+    channel 2 pair of finger 5 leaves the combiner 68 cycles after the dump.
+    With the next strobe 68 cycles later that pair reaches the MRC in t3.
+
+    * From 8 to 32 chips, with the pair 256 chips or more ahead of the pointer.
+      Under the old length it is an overwrite, under the new one it fits.
+    * From 32 back to 8 chips, with the pair exactly 256 chips ahead. It fits
+      under the old length and is an overwrite under the new one.
+    * Once more at 8 chips, on the strobe after the end of the pilot period.
+      There are 20 jobs and the next strobe follows after 64 cycles, so the
+      pair reaches the MRC in t19, after the new pointer is in force. There it
+      would fit, and its symbol would be summed after sym_ready rises.
+
+    Each of these pairs is discarded without a count.
+    """
+    model = builder.model
+    start = builder.ordinal
+    channels = [DataChannel(32, 1, 12)] + FOUR_CHANNELS[1:]
+    samples = link_samples(start + 200, mask_at, channels, lambda chip: STS, paths, seed=98)
+    builder.samples = builder.samples[:start] + samples[start:]
+    delay = code_delay(model.fingers[5].offset)
+
+    builder.chip()
+    builder.ready(0)
+    builder.chips(24)
+    assert model.combiners[2].fifo == FIFO_DEPTH
+    builder.write(ch_cfg(2), config_word(8, 3, 0))
+    builder.chip()
+    first = model.strobes
+
+    for config in (config_word(32, 5, 0), config_word(8, 3, 0)):
+        while (model.strobes - delay) % 32 != 31 or model.strobes - first < 32:
+            builder.chip()
+        builder.chip(68)
+        assert model.combiners[2].last_exit == 68
+        builder.write(ch_cfg(2), config)
+        builder.chip()
+        builder.read(mrc_status(2))
+
+    while (model.strobes - delay) % PILOT_PERIOD != PILOT_PERIOD - 1:
+        builder.chip()
+    builder.chip(64)
+    assert model.combiners[2].last_exit == 80
+    builder.write(ch_cfg(2), config_word(8, 3, 0))
+    builder.chip()
+    builder.ready(1)
+    builder.chips(40)
     builder.read(mrc_status(2))
 
 
