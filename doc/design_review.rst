@@ -213,8 +213,8 @@ also listed as misses in the README.
    * - V6
      - A pair of the old configuration that leaves the combiner after a CH_CFG restart can be stored and summed under the new one.
      - moderate
-     - Open. The case as stated needs a restart while a pair is still in the combiner, and the model refuses every such stimulus as timing-dependent; the collide run restarts a channel exactly at that boundary, and the pair is discarded as specified. One variant differs from the model: a restart that also changes the length, after a restart that left the pointer behind, judges a pair that arrives in t3 with the new length and the old pointer. The interface document does not say whether such a pair counts as a drop, so the variant is not in the bench.
-     - collide (boundary only)
+     - Fixed (commit 25112bb). Every pair of the old configuration that the MRC judges from t3 of the restart strobe on is discarded without a count, whether or not the length changed, and one judged earlier is handled with the old length and pointer (td_rake Interface Specification, section 8.3). This matches the restart at an unchanged length, whose pair arriving in t3 was already discarded uncounted with the stored pairs, and the model now predicts such stimuli instead of refusing them. The collide run restarts channel 2 three times under back-pressure, with the pointer left behind by a first restart: from 8 to 32 chips and back as a pair arrives in t3, and at 8 chips as a pair arrives in t19. The previous MRC counted the second pair as an overwrite (PAIR_DROP 0x14 against 0x13) and summed the third as a symbol of its own. The previous model counted the first and refused the third. Two model tests fail on the previous model and pass on the new.
+     - collide, model tests
    * - V7
      - The code port reads with the delay in use, which changes only at t1 of the strobe after a pending offset change, so the first chip under the new delay can be descrambled with the old code.
      - moderate
@@ -290,8 +290,9 @@ The runs named in the table are the testbench runs and flow runs listed below.
 +-------------------+------------------------------------------------------------------------------+
 | collide           | Fingers at offsets 3 and 4, and four fingers at one offset, so that many     |
 |                   | jobs meet on one strobe, then a restart of channel 0 from 8 to 32 chips      |
-|                   | with every finger running, and a restart of channel 2 as its last pair       |
-|                   | leaves the combiner.                                                         |
+|                   | with every finger running, a restart of channel 2 as its last pair leaves    |
+|                   | the combiner, and three restarts of channel 2 under back-pressure as pairs   |
+|                   | of the old configuration reach the MRC, two of them changing the length.     |
 +-------------------+------------------------------------------------------------------------------+
 | resets            | Each reset alone in mid-traffic, accesses in the first cycle after each      |
 |                   | release, SLVERR on interrupted transfers, pilot sums of exactly -2048 after  |
