@@ -203,12 +203,18 @@ module rake_code #(
     assign offset_hit[f] = rb_addr == {7'(8 + f), 3'd1};
   end
 
-  // Ungated, as it opens the port again after a strobe or a write
+  // Ungated, as it opens the port again after a strobe or a write. The gate
+  // is also open in the cycle after an F_OFFSET write, so a write that lands
+  // in t0 is read again in t1 and t2, before the strobe takes the code.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_open <= 1'b1;
     end else begin
-      port_open <= chip_strobe_early | (quiet != 4'd0) | (|waiting) | (|reading) | (rb_write_pre & (|offset_hit));
+      port_open <= chip_strobe_early
+                 | (quiet != 4'd0)
+                 | (|waiting)
+                 | (|reading)
+                 | ((rb_write_pre | rb_write) & (|offset_hit));
     end
   end
 

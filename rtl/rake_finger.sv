@@ -319,6 +319,10 @@ module rake_finger #(
   logic       pilot_last;
   logic       apply_offset;
   logic       delay_change;
+  logic       starting;
+  logic       takes_part;
+  logic       delay_hold;
+  logic       offset_late;
 
   // A disabled finger uses the written offset from its next strobe on, so the
   // delay in use follows the register at once. It is kept in a register of
@@ -332,15 +336,22 @@ module rake_finger #(
   assign enable_active_next = stage_3 ? pilot_enable : enable_active;
   assign offset_delay_next  = offset_write ? write_delay : offset_delay;
   assign offset_odd_next    = offset_write ? rb_wdata[0] : offset_odd;
-  assign active_delay_next  = apply_offset ? offset_delay : active_delay;
-  assign active_odd_next    = apply_offset ? offset_odd : active_odd;
+  assign active_delay_next  = starting ? delay : (apply_offset ? offset_delay : active_delay);
+  assign active_odd_next    = starting ? sample_odd : (apply_offset ? offset_odd : active_odd);
 
   // An enabled finger waits for the end of its pilot period
   assign pilot_enable = set_enable[4];
   assign pilot_last   = chip[6:0] == 7'h7F;
+  assign starting     = stage_3 & pilot_enable & ~enable_active;
   assign apply_offset = stage_3 & (~enable_active | ~pilot_enable | (offset_pending & pilot_last));
   assign delay_change = stage_3 & enable_active & pilot_enable & offset_pending & pilot_last
                       & (offset_delay != active_delay);
+
+  // The strobe takes the chip number and the code with the delay of t1, so
+  // the delay is held through t1 and t2 of a strobe in which the finger takes
+  // part, and the unit clock then runs on to t3. An offset written in that
+  // time is left pending for a finger that starts at this strobe.
+  assign delay_hold = (chip_strobe_early & takes_part) | chip_strobe;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -352,6 +363,7 @@ module rake_finger #(
       offset_delay   <= '0;
       offset_odd     <= 1'b0;
       offset_pending <= 1'b0;
+      offset_late    <= 1'b0;
       active_delay   <= '0;
       active_odd     <= 1'b0;
     end else begin
@@ -359,8 +371,10 @@ module rake_finger #(
         enable <= rb_wdata[0];
       end
       enable_active <= enable_active_next;
-      delay         <= enable_active_next ? active_delay_next : offset_delay_next;
-      sample_odd    <= enable_active_next ? active_odd_next : offset_odd_next;
+      if (!delay_hold) begin
+        delay      <= enable_active_next ? active_delay_next : offset_delay_next;
+        sample_odd <= enable_active_next ? active_odd_next : offset_odd_next;
+      end
 
       // Estimates clear at the next strobe after F_ENABLE is written 1 from 0
       if (enable_write & rb_wdata[0] & ~enable) begin
@@ -376,8 +390,16 @@ module rake_finger #(
 
       if (offset_write) begin
         offset_pending <= 1'b1;
+      end else if (starting) begin
+        offset_pending <= offset_late;
       end else if (apply_offset) begin
         offset_pending <= 1'b0;
+      end
+
+      if (offset_write & delay_hold) begin
+        offset_late <= 1'b1;
+      end else if (stage_3) begin
+        offset_late <= 1'b0;
       end
     end
   end
@@ -891,8 +913,6 @@ module rake_finger #(
   // ==========================================================================
   // Unit gate enable
   // ==========================================================================
-
-  logic takes_part;
 
   assign takes_part = enable | enable_active | offset_pending | clear_request;
 
