@@ -44,6 +44,7 @@
       "+test=backpressure",
       "+test=saturation",
       "+test=collide",
+      "+test=offset_landing",
       "+test=resets",
       "+test=axi"
     ]

@@ -20,6 +20,7 @@ OP_READ = 0x02
 OP_CHIP = 0x03
 OP_READY = 0x04
 OP_IDLE = 0x05
+OP_PLACE = 0x06
 
 # Estimate of one AXI access in core cycles, used for the cycle count only
 AXI_CYCLES = 20
@@ -93,6 +94,7 @@ class Builder:
         self.axi = 0
         self.cycles = 0
         self.phase_slip = set()
+        self.placed = None
 
     def _axi_guard(self, settle):
         # Accesses start after the strobe's own updates, status reads after its jobs
@@ -118,6 +120,27 @@ class Builder:
         self.axi += AXI_CYCLES
         return value
 
+    def placed_write(self, address, data, landing):
+        """A write that reaches its register in cycle t<landing> of the next strobe.
+
+        Up to t0 it is applied at that strobe and from t1 on at the one after.
+        The rule is only specified for t1 and t2 where the interface document
+        says so, an F_OFFSET write to a finger that the strobe switches on.
+        """
+        if not -3 <= landing <= 3:
+            raise ValueError("a placed write lands in t-3 to t+3")
+        finger = (address - 0x100) >> 5
+        offset_write = 0x100 <= address < 0x100 + 0x20 * self.model.finger_count \
+            and address & 0x1F == 0x04
+        switching_on = offset_write and self.model.enable[finger] \
+            and not self.model.fingers[finger].enabled
+        if landing in (1, 2) and not switching_on:
+            raise ValueError("a write in t1 or t2 has no specified outcome here")
+        self._axi_guard(False)
+        self.placed = (address, data, landing)
+        self.words.append((OP_PLACE << 56) | ((landing & 0xFF) << 48) | (address << 32) | data)
+        self.axi += AXI_CYCLES
+
     def idle(self, cycles):
         self.model.idle(cycles)
         self.words.append((OP_IDLE << 56) | cycles)
@@ -140,7 +163,12 @@ class Builder:
         phase = self.ordinal % 8
         if self.ordinal in self.phase_slip:
             phase = (phase + 3) % 8
+        placed, self.placed = self.placed, None
+        if placed and placed[2] <= 0:
+            self.model.write(placed[0], placed[1])
         self.model.strobe(sample, phase, elapsed)
+        if placed and placed[2] > 0:
+            self.model.write(placed[0], placed[1])
         word = (OP_CHIP << 56) | (gap << 40) | (phase << 32)
         for position, value in enumerate(sample):
             word |= (value & 0xFF) << (8 * position)
@@ -675,6 +703,53 @@ def restart_behind_last_pair(builder, mask_at, paths):
     builder.read(mrc_status(2))
 
 
+def run_offset_landing(fingers):
+    """F_OFFSET writes that land around the strobe that switches a finger on.
+
+    Each finger is enabled for a strobe k at which its new offset gives a chip
+    n = 0 mod 128, and its old offset reaches past the chips sent into the
+    cleared history. The write lands in cycle t-3 to t+3 of strobe k. Up to t0
+    the finger starts its pilot period at k with the new offset. From t1 on
+    the change is pending, and the finger runs on the old offset until its
+    pilot period there ends: in the first round it integrates the cleared code
+    from chip -128 at strobe k, and in the second it passes chip -1 at k and
+    must still wait for the next period end. A strobe that took the chip of
+    one offset and the code of the other would start the pilot period on the
+    cleared code, a sum that neither offset gives. Odd fingers take odd new
+    offsets, so the on-time sample also changes with the offset.
+    """
+    mask = 0x1B7C2E5A3D9
+    rounds = [([-3, -2, -1, 0, 1, 2], PILOT_PERIOD), ([3, 0, 1], 1)]
+    paths = [Path(6, (50, -30), (20, 45)), Path(31, (-35, 40), (40, 15))]
+    samples = link_samples(320, lambda chip: mask, [None] * 4, lambda chip: STS, paths,
+                           seed=102, pilot=40, noise=3.0)
+    builder = Builder(fingers, samples)
+    program(builder, mask, 0x80, STS, [0] * 4, [0] * fingers)
+    builder.chips(4)
+
+    for landings, reach in rounds:
+        first = builder.ordinal + 1
+        for finger in range(len(landings)):
+            old_delay = first + finger + reach
+            builder.write(f_offset(finger), 2 * old_delay - (finger + 1) % 2)
+        builder.chip()
+
+        for finger, landing in enumerate(landings):
+            new_delay = builder.ordinal % PILOT_PERIOD
+            enable(builder, [finger])
+            builder.placed_write(f_offset(finger), 2 * new_delay - finger % 2, landing)
+            builder.chip()
+            builder.read(f_status(finger))
+        builder.chips(first + len(landings) + PILOT_PERIOD + 2 - builder.ordinal)
+        for finger in range(len(landings)):
+            for address in (f_status(finger), f_early(finger), f_late(finger),
+                            est(finger, 0), est(finger, 1)):
+                builder.read(address)
+        enable(builder, range(len(landings)), 0)
+        builder.chip()
+    return builder, None
+
+
 RUNS = {
     "partial": run_partial,
     "latency": run_latency,
@@ -685,6 +760,7 @@ RUNS = {
     "backpressure": run_backpressure,
     "saturation": run_saturation,
     "collide": run_collide,
+    "offset_landing": run_offset_landing,
 }
 
 
