@@ -251,10 +251,10 @@ also listed as misses in the README.
      - Stated in the td_rake Interface Specification, section 7: a read in the one cycle between the two writes of an estimate is torn, and software reads again until two reads agree. Writing both parts in one cycle (12 more flops) was not adopted.
      - none
    * - V14
-     - A finger that has been written F_ENABLE = 1 but is not yet running takes an F_OFFSET write whose bus cycle lands in t0 to t2 of a strobe. In t0 and t1 the port's re-read ends after the strobe, so the strobe uses the new chip number with the old code; in t2 the new offset is put in use at the next strobe without waiting for the end of the pilot period. Found with a separate unit simulation of the code unit and two fingers (174 errors in 384,000 random strobes, 0 with the fix). A directed phase for the top-level testbench, which places the write from t-3 to t+3 of a strobe on a cleared history so that a mixed strobe reads a value that neither offset gives, failed at t0, t1 and t2 on this RTL and passed with the fix; it adds 917 strobes and is not in the bench, because it fails on the RTL as laid out, and a failing run would also stop the mutation check, which needs every run to pass without a mutant.
+     - A finger that has been written F_ENABLE = 1 but is not yet running takes an F_OFFSET write whose bus cycle lands in t0 to t2 of a strobe. In t0 and t1 the port's re-read ends after the strobe, so the strobe uses the new chip number with the old code; in t2 the new offset is put in use at the next strobe without waiting for the end of the pilot period. Found with a separate unit simulation of the code unit and two fingers (174 errors in 384,000 random strobes, 0 with the fix).
      - moderate
-     - Open. The fix holds the finger's exported delay through t1 and t2 of a strobe in which it takes part, keeps the offset its strobe used, and opens the port gate in the write cycle itself. It was not taken into the layout of run 09, because the testbench's stimulus cannot place a write in a given cycle of a strobe, and its trial layout (run 13) placed at -1.035 ns on the configuration wire to the far MRC.
-     - none
+     - Fixed (commit 4c668d6). The finger holds the delay it exports through t1 and t2 of a strobe in which it takes part, a finger that starts keeps the offset its strobe used, and the code port's gate opens in the cycle after the write, so a write in t0 is read again in t1. A write up to t0 is in use at that strobe and a later one is pending (td_rake Interface Specification, section 8.2). The offset_landing run fails at t0, t1 and t2 without the fix (runs/14_offset_landing.rst).
+     - offset_landing
 
 ========
 3. Runs
@@ -292,6 +292,10 @@ The runs named in the table are the testbench runs and flow runs listed below.
 |                   | jobs meet on one strobe, then a restart of channel 0 from 8 to 32 chips      |
 |                   | with every finger running, and a restart of channel 2 as its last pair       |
 |                   | leaves the combiner.                                                         |
++-------------------+------------------------------------------------------------------------------+
+| offset_landing    | F_OFFSET writes that reach their register in each cycle from t-3 to t+3 of   |
+|                   | the strobe that switches a finger on, on a cleared history, with F_STATUS,   |
+|                   | F_EARLY, F_LATE and the estimates read back.                                 |
 +-------------------+------------------------------------------------------------------------------+
 | resets            | Each reset alone in mid-traffic, accesses in the first cycle after each      |
 |                   | release, SLVERR on interrupted transfers, pilot sums of exactly -2048 after  |

@@ -238,8 +238,10 @@ The writes that change demodulation take effect at a strobe. A write is applied 
 strobe if it has reached its register by the end of the rx_valid cycle of that strobe,
 and at the next strobe if it reaches its register three or more cycles after the
 rx_valid cycle. The strobe at which a write that arrives in between applies is not
-specified. BVALID follows the write into its register, so a write answered before the
-rx_valid cycle is applied at that strobe. The table lists the effect of each register.
+specified. A write reaches its register in the fourth core_clk cycle after the rising
+edge of axi_clk at which AWVALID, AWREADY, WVALID and WREADY are all high. BVALID follows
+the write into its register, so a write answered before the rx_valid cycle is applied
+at that strobe. The table lists the effect of each register.
 
 =============  ========================================================================
 Register       Effect
@@ -275,6 +277,11 @@ its value. An accepted write is put in use as follows.
 * While the finger is enabled, the change is pending (F_STATUS.PENDING = 1). It is put
   in use at the strobe after the one at which the finger processed a chip with
   n mod 128 = 127, the end of its pilot period under the old offset.
+* A finger that F_ENABLE switches on at a strobe counts as enabled from that strobe.
+  A write that reaches the register in the rx_valid cycle of that strobe or earlier is
+  in use at it. A write that reaches it in any later cycle, including the two cycles
+  that section 8.1 leaves open, is pending from that strobe on. The strobe processes
+  the chip and the code of one offset, never the chip of one with the code of the other.
 * If the new offset changes the code delay (section 6.1 of the td_rake Rake Demodulator
   Specification), all run flags of the finger are cleared at that point, and each set
   restarts at its next period start under the new offset. If the code delay is

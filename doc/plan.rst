@@ -345,8 +345,12 @@ cycle in finger order, into a 3-bit code register of that finger. A finger at de
 d > 0 thus reads the entry that becomes hist[d] when the next chip is pushed. A
 finger at delay 0 reads the short-code bits of the coming chip, and takes its lc bit
 from the newest history entry once the history shifts at the end of t2. An F_OFFSET
-write to a finger makes the port read that finger again. The port starts no read
-from t2 to t14, while the fingers use their codes.
+write to a finger makes the port read that finger again, from the cycle after the
+write. The port starts no read from t2 to t14, while the fingers use their codes, so a
+finger holds the delay that it exports through t1 and t2 of a strobe in which it takes
+part. A write that lands in t0 is then read again in t1, and one that lands in t1 or t2
+waits for the next strobe, so the chip and the code of a strobe always come from one
+offset.
 
 =============
 6. Finger
