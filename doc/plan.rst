@@ -224,8 +224,10 @@ its destination. The window, chip number and code registers sit in u_code, and e
 finger ends them in its input bank and term register. The code unit keeps the history
 and its one read port, so only the three code bits of each finger leave it. The pair
 bus from the combiner ends in an input register of each MRC, and the chip number ends
-in the idle-limit register of each MRC. No path in the core_clk domain is a
-multicycle path.
+in the idle-limit register of each MRC. The written length and shift of each channel
+cross the die from the register block into a copy in its MRC, loaded at the end of t1
+with the register block's own ch_cfg and on the same gated clock, because the MRC's
+unit clock first runs in t2. No path in the core_clk domain is a multicycle path.
 
 3.4 Unit interfaces
 -------------------
@@ -263,6 +265,8 @@ fifo_free[2:0]                          u_outq, each MRC          free FIFO entr
 ctrl_td_mode, filter_alpha              u_regs, units             active values, updated at the end of
                                                                   t1 of the next strobe
 lc_mask[41:0], ch_cfg                   u_regs, units             as ctrl_td_mode
+ch_cfg_next, strobe clock               u_regs, MRCs              written CH_CFG values and the clock
+                                                                  that loads ch_cfg, for the MRC copies
 ch_restart[3:0]                         u_regs, fingers, MRCs     high in t2 of the strobe that applies
                                                                   a CH_CFG write with enable = 1
 ======================================  ========================  ======================================

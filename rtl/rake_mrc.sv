@@ -14,9 +14,10 @@ module rake_mrc #(
   input  logic                   chip_strobe_early,
   input  logic                   chip_strobe,
   input  logic [14:0]            chip_number,
+  input  logic                   config_clk,
   /* verilator lint_off UNUSEDSIGNAL */
   // Enable and Walsh index belong to the fingers
-  input  logic [14:0]            ch_cfg,
+  input  logic [14:0]            ch_cfg_next,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   ch_restart,
 
@@ -119,12 +120,15 @@ module rake_mrc #(
   // Channel configuration
   // ==========================================================================
 
-  // The register block loads the channel configuration at the end of t1, and a
-  // decoded copy is taken from it here at the end of t2, the first edge of the
-  // unit clock in a strobe. The wide bus from the register block then ends in
-  // flops and not in the close and rounding logic. In t2 the old length and
-  // shift still hold, and a restart is applied in t3 at the earliest. Lengths
-  // coded 6 and 7 act as 256.
+  // Copy of the written length and shift, loaded at the end of t1 as the
+  // register block's ch_cfg is, so that the wire across the die ends in a flop.
+  // The unit clock is stopped in t1, so the copy takes the register block's
+  // strobe clock. The decoded copy loads from it at the end of t2, the first
+  // unit clock edge of a strobe, so the old length and shift hold through t2
+  // and a restart applies in t3 at the earliest. Lengths coded 6 and 7 act as
+  // 256.
+  logic [2:0]  config_length;
+  logic [2:0]  config_shift;
   logic [2:0]  length_next;
   logic [4:0]  mask_next;
   logic [2:0]  length_log;
@@ -134,7 +138,17 @@ module rake_mrc #(
   logic [11:0] length_mask;
   logic [2:0]  soft_shift;
 
-  assign length_next = (ch_cfg[3:1] > 3'd5) ? 3'd5 : ch_cfg[3:1];
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_length <= '0;
+      config_shift  <= '0;
+    end else if (chip_strobe_early) begin
+      config_length <= ch_cfg_next[3:1];
+      config_shift  <= ch_cfg_next[14:12];
+    end
+  end
+
+  assign length_next = (config_length > 3'd5) ? 3'd5 : config_length;
   assign mask_next   = 5'((6'd1 << length_next) - 6'd1);
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -147,7 +161,7 @@ module rake_mrc #(
       length_log  <= length_next;
       length_code <= 6'd1 << length_next;
       mask_code   <= mask_next;
-      soft_shift  <= ch_cfg[14:12];
+      soft_shift  <= config_shift;
     end
   end
 
@@ -386,7 +400,8 @@ module rake_mrc #(
 
   // The chip number crosses the die from the code unit, so the idle limit is
   // registered here in t2; it is first used in t3. It takes the new length
-  // from the bus, since the copy above is loaded at the same edge.
+  // from the configuration copy, since the decoded copy is loaded at the same
+  // edge.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       idle_limit <= '0;

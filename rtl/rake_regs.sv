@@ -34,7 +34,9 @@ module rake_regs #(
   output logic [7:0]          filter_alpha,
   output logic [41:0]         lc_mask,
   output logic [59:0]         ch_cfg,
-  output logic [3:0]          ch_restart
+  output logic [3:0]          ch_restart,
+  output logic [59:0]         ch_cfg_next,
+  output logic                strobe_clk
 );
 
   // ==========================================================================
@@ -240,7 +242,8 @@ module rake_regs #(
   logic [3:0][31:0] ch_cfg_rdata;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_ch_cfg_rdata
-    assign ch_cfg_rdata[channel] = {17'd0, ch_cfg_written[channel][13:11], 1'b0, ch_cfg_written[channel][10:0]};
+    assign ch_cfg_rdata[channel]         = {17'd0, ch_cfg_written[channel][13:11], 1'b0, ch_cfg_written[channel][10:0]};
+    assign ch_cfg_next[15*channel +: 15] = ch_cfg_rdata[channel][14:0];
   end
 
   // ==========================================================================
@@ -248,9 +251,9 @@ module rake_regs #(
   // ==========================================================================
 
   logic strobe_enable;
-  logic strobe_clk;
 
-  // Open in t1 to load the values in use and in t2 to end the restart pulse
+  // Open in t1 to load the values in use and in t2 to end the restart pulse.
+  // The configuration copies in the MRCs load on the same clock.
   assign strobe_enable = chip_strobe_early | chip_strobe;
 
   rake_clock_gate u_gate_strobe (

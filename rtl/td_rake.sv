@@ -111,6 +111,8 @@ module td_rake #(
   logic [41:0]         lc_mask;
   logic [59:0]         ch_cfg;
   logic [3:0]          ch_restart;
+  logic [59:0]         ch_cfg_next;
+  logic                config_clk;
 
   rake_axi u_axi (
     .axi_clk           (axi_clk),
@@ -175,7 +177,9 @@ module td_rake #(
     .filter_alpha      (filter_alpha),
     .lc_mask           (lc_mask),
     .ch_cfg            (ch_cfg),
-    .ch_restart        (ch_restart)
+    .ch_restart        (ch_restart),
+    .ch_cfg_next       (ch_cfg_next),
+    .strobe_clk        (config_clk)
   );
 
   // ==========================================================================
@@ -371,7 +375,8 @@ module td_rake #(
       .chip_strobe_early (chip_strobe_early),
       .chip_strobe       (chip_strobe),
       .chip_number       (chip_number),
-      .ch_cfg            (ch_cfg[15*c +: 15]),
+      .config_clk        (config_clk),
+      .ch_cfg_next       (ch_cfg_next[15*c +: 15]),
       .ch_restart        (ch_restart[c]),
       .run               (channel_run),
       .pos               (channel_pos),
