@@ -25,7 +25,7 @@ SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
 VIEWS             := $(BUILD)/views
 VIEW_FILES        := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: synth floorplan place cts route final views early check-floorplan check-power-sources power-sources FORCE
+.PHONY: synth floorplan place cts route final picture views early check-floorplan check-power-sources power-sources FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -33,6 +33,7 @@ place:     $(BUILD)/placed.def
 cts:       $(BUILD)/cts.odb
 route:     $(BUILD)/final.def
 final:     $(BUILD)/final.gds
+picture:   $(BUILD)/layout_units.png
 views:     $(VIEW_FILES)
 
 FORCE:
@@ -110,6 +111,10 @@ $(BUILD)/final.gds: $(BUILD)/finish.hash
 	python3 flow/finish.py --design $(DESIGN_JSON) --def $(BUILD)/final.def --gds $@ --png $(BUILD)/layout.png \
 	    > $(BUILD)/finish.log 2>&1 || { tail -20 $(BUILD)/finish.log; exit 1; }
 	@tail -2 $(BUILD)/finish.log
+
+# Placed cells coloured by unit, with the SRAMs and port pins, for the README
+$(BUILD)/layout_units.png: $(BUILD)/final.def scripts/unit_picture.py
+	python3 scripts/unit_picture.py --design $(DESIGN_JSON) --def $< --fingers $(FINGERS) --png $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views
