@@ -66,6 +66,22 @@ names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
 
 # ----------------------------------------------------------------------------
+# Gate bench
+# ----------------------------------------------------------------------------
+
+# The testbench again, with probes on the unit clock gates that hold them to the
+# closed cycles of the plan (section 13.1). The probes sit inside the design, so
+# this bench is kept out of the main one and serves the mutation and coverage
+# checks only.
+[[extra_bench]]
+top      = "tb_td_rake"
+files    = ["tb/tb_td_rake_pkg.sv", "tb/tb_symbol_scoreboard.sv", "tb/tb_port_checks.sv",
+            "tb/tb_gate_pkg.sv", "tb/tb_unit_gate_probe.sv", "tb/tb_gate_checks.sv",
+            "tb/tb_td_rake.sv"]
+defines  = ["UNIT_GATE_CHECKS"]
+plusargs = ["+test=idle", "+test=axi"]
+
+# ----------------------------------------------------------------------------
 # Reset crossings
 # ----------------------------------------------------------------------------
 
