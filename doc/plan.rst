@@ -746,7 +746,16 @@ held open while the unit has work. Bank gates inside each unit then select the b
 that load, down to single registers. Each accumulator entry and job-slot half of a
 finger, each estimate component and each output FIFO entry has its own gate, so it
 needs no load enable. An unassigned finger keeps its unit gate closed, except for
-register writes to it.
+register accesses to it.
+
+The unit gate enables reset to 0, so every unit gate is closed while core_rst_n is low.
+A finger that is disabled, and that has had no register write since the strobe before
+the last, has its unit gate closed outside its register accesses. When every finger is
+in that state and no register access or transfer at the output has taken place in the
+last 16 cycles, the combiner, the filter, the MRCs and the output queue have their unit
+gates closed from the 16th cycle after each strobe until the next strobe. The gate of
+the register banks opens only for register accesses. An access opens a gate for a few
+cycles inside its AXI transfer, and these rules allow 16 cycles after the transfer ends.
 
 The sample input register is the one exception to the registered enable. Samples come
 with no warning, so rx_valid enables its gate directly. rx_valid itself is registered
@@ -921,8 +930,11 @@ bench_latency_cycles                  at most 28, from FIGURE latency_cycles of 
 ====================================  ================================================
 
 The definitions of both figures are given in the td_rake Interface Specification,
-section 12. The targets that the sign-off command does not measure are covered by
-project scripts, listed below.
+section 12. A second testbench configuration, with probes on the unit clock gates,
+holds the gates to the closed cycles of section 13.1 in the idle and AXI runs. Its
+probes sit inside the design, so it serves the mutation and coverage checks only and
+does not count at a release. The targets that the sign-off command does not measure
+are covered by project scripts, listed below.
 
 ====================================  ==================================================
 Target                                Check
