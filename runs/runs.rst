@@ -27,6 +27,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 11     c297b08     6         function checks   n/a         n/a       n/a       n/a         n/a    n/a
 12     369470a     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 13     9895de6+    6         routing (trial)   +0.595      0         +0.059    0           0      n/a
+14     6d6471f     6         RTL mutants       n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -54,3 +55,5 @@ Records:
 * 11_function_checks.rst: the checks that run the testbench, on its final form.
 * 12_full_drc.rst: the drc check with the deck's extra rules on the run 09 layout.
 * 13_offset_write_trial.rst: a trial layout with the fix for V14, not kept.
+* 14_mutation_survivors.rst: tests for the survivors of the mutation check, and the
+  reasons why no port shows the rest.
