@@ -28,6 +28,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 12     369470a     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 13     9895de6+    6         routing (trial)   +0.595      0         +0.059    0           0      n/a
 14     a1ff5b4     6         RTL bench         n/a         n/a       n/a       n/a         n/a    n/a
+15     6d6471f     6         RTL mutants       n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -57,3 +58,5 @@ Records:
 * 13_offset_write_trial.rst: a trial layout with the fix for V14, not kept.
 * 14_offset_landing.rst: the bench run offset_landing, which fails at t0 to t2 before
   the fix for V14 and passes with it.
+* 15_mutation_survivors.rst: tests for the survivors of the mutation check, and the
+  reasons why no port shows the rest.
