@@ -18,8 +18,8 @@ export BUILD_DIR := $(BUILD)
 SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_SCRIPTS     := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/reset_trees.tcl
-CTS_SCRIPTS       := flow/settings.tcl flow/cts.tcl flow/shift.tcl flow/reset_trees.tcl scripts/clock_report.tcl
+PLACE_SCRIPTS     := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/signal_trees.tcl
+CTS_SCRIPTS       := flow/settings.tcl flow/cts.tcl flow/clock_root.tcl flow/shift.tcl flow/signal_trees.tcl scripts/clock_report.tcl
 ROUTE_SCRIPTS     := flow/settings.tcl flow/route.tcl scripts/clock_report.tcl
 SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
 VIEWS             := $(BUILD)/views

@@ -48,12 +48,14 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Reset trees
+# Reset and scan enable trees
 # ----------------------------------------------------------------------------
 
-# Placement repair can string the reset nets into chains again, so they are rebuilt
-# as trees before the clock tree
-source flow/reset_trees.tcl
+# Placement repair can string these nets into chains again, so they are built as trees
+# once more before the clock tree
+source flow/signal_trees.tcl
+tree_rebuild $block {RESET_B} reset_tree
+tree_rebuild $block {SCE} enable_tree
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -87,6 +89,18 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
     -sink_clustering_size $cluster_size -max_skew $max_skew
 report_cts -out_file $build/cts_tree.rpt
 
+# Delay cells by the delay still missing at least, slow corner; a buffer next to the loads
+set root_delay_cells {0.6 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd2_1 0.24 sg13g2_dlygate4sd1_1 0.1 sg13g2_buf_1}
+set root_pad_driver  sg13g2_buf_4
+set root_leaf_buffer sg13g2_buf_2
+# The rebuilt root drives gate and flop pins in the small root region, so small cells serve
+set root_buffer_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+source flow/clock_root.tcl
+foreach clock_port {core_clk axi_clk} {
+    root_rebuild $block $clock_port
+}
+detailed_placement
+
 # ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
@@ -112,7 +126,11 @@ read_sdc $func_sdc
 # Timing repair
 # ----------------------------------------------------------------------------
 
-repair_timing -setup
+# Sign-off extracts long nets at the slow corner's maximum RC, which read up to 0.5 ns
+# slower than the router's own estimate on the paths from far units into the root flops,
+# so setup is repaired with that much in hand.
+set setup_margin 0.5
+repair_timing -setup -setup_margin $setup_margin
 
 # The SRAM inputs need about 1 ns of hold at the slow corner, and extraction moves
 # their short paths more than others. A larger hold uncertainty at their clock pins

@@ -192,7 +192,8 @@ foreach {side list left right} [list west [lrange $fingers 0 [expr {$west_count 
 # units, the gates spread the ungated tree over the whole die, and in idle it drew
 # two thirds of the block's power.
 # The other flops on the root net go there too, so that no ungated branch has to reach
-# a corner. The axi_clk gates and flops stay beside the AXI slave at the west edge,
+# a corner. The gated branches differ in depth, and the clock tree step evens them out
+# below their gates, so that the stretch up to the gates carries no delay of its own. The axi_clk gates and flops stay beside the AXI slave at the west edge,
 # where that clock enters.
 set root_cells {}
 set root_net [[$block findBTerm core_clk] getNet]
@@ -299,7 +300,9 @@ global_connect
 estimate_parasitics -placement
 # Repair also buffers scan_en, which case analysis holds at 0 in the functional mode
 repair_design -case_ports
-source flow/reset_trees.tcl
+source flow/signal_trees.tcl
+tree_rebuild $block {RESET_B} reset_tree
+tree_rebuild $block {SCE} enable_tree
 
 # The long buses between the west registers, the south stretch, the fingers and the
 # SRAM corners are wire-dominated, so setup is repaired at placement already.

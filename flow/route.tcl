@@ -56,8 +56,12 @@ report_tns -min -digits 3         >> $build/route_global.rpt
 # ordinary register paths as well as at the SRAM inputs, so every path keeps 0.1 ns here.
 set hold_margin 0.1
 
+# Extraction reads some long nets up to a few percent above the global route's estimate,
+# which left one output at the capacitance limit, so the limits keep a margin here.
 global_route -start_incremental
-repair_timing -setup
+repair_design -cap_margin 10 -slew_margin 10
+# The same setup margin as after the clock tree, for the maximum RC of sign-off
+repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

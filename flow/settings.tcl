@@ -96,6 +96,11 @@ set sram_tie_fanout 8
 # ----------------------------------------------------------------------------
 
 set place_density   0.62
+
+# Reset and scan enable trees: pins per buffer, and the buffer of each level from the pins
+set tree_fanout     8
+set tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set tree_inverter   sg13g2_inv_2
 set timing_driven   1
 set dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
                      sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}

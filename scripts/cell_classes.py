@@ -89,7 +89,7 @@ def classify(name, master, masters, loads):
         return "clock_gate"
     if re.match(r"^sg13g2_(s?dfr|dll|dlh)", master):
         return "flop"
-    if name.startswith("scan_"):
+    if name.startswith(("scan_out", "scan_lockup")):
         return "scan_path"
     if name.startswith(("clkbuf", "clkload", "clk_")):
         return "clock_buffer"

@@ -1,0 +1,368 @@
+# ============================================================================
+# clock_root.tcl  Delay of the ungated clock root moved below the gates
+# ============================================================================
+
+# The tree builder balances the gated branches against the flops on the root by putting
+# delay ahead of the shallow branches' gates, on the ungated root, where those buffers
+# toggle in every cycle of an idle block. Their number varied from 17 to 34 between
+# layouts with the same root sinks. Here the root is built again without regard to the
+# delay behind the gates, each gated branch gets the delay it lacks right after its gate,
+# where it toggles only with its unit, and the root flops share one short line of delay
+# cells.
+
+# ----------------------------------------------------------------------------
+# Netlist walks
+# ----------------------------------------------------------------------------
+
+proc root_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc root_loads {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
+}
+
+proc root_is_buffer {inst} {
+    regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc root_is_gate {inst} {
+    regexp {gcp_} [[$inst getMaster] getName]
+}
+
+proc root_output {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
+# Buffers of the ungated tree, and the gates and other sinks that hang on it
+proc root_walk {net} {
+    set buffers {}
+    set gates   {}
+    set sinks   {}
+    set nets    [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[root_is_buffer $inst]} {
+                    lappend buffers $inst
+                    lappend next [root_output $inst]
+                } elseif {[root_is_gate $inst]} {
+                    lappend gates $inst
+                } else {
+                    lappend sinks $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    return [list $buffers $gates $sinks]
+}
+
+# Register clock pins behind a gate, through buffers and nested gates
+proc root_leaves {gate} {
+    set pins {}
+    set nets [list [root_output $gate]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[root_is_buffer $inst] || [root_is_gate $inst]} {
+                    lappend next [root_output $inst]
+                } else {
+                    lappend pins $iterm
+                }
+            }
+        }
+        set nets $next
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Arrivals at the slow corner
+# ----------------------------------------------------------------------------
+
+proc root_sta_pin {iterm} {
+    get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Midway between early and late arrival, so that the derates of both sides cancel
+proc root_arrival {iterm} {
+    set pin   [root_sta_pin $iterm]
+    set early [get_property $pin arrival_min_rise]
+    set late  [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} { return "" }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc root_mean_arrival {iterms} {
+    set total 0.0
+    set count 0
+    foreach iterm $iterms {
+        set arrival [root_arrival $iterm]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    return [expr {$count ? $total / $count : ""}]
+}
+
+proc root_update {} {
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# A buffer is taken out by moving its loads to its input net
+proc root_remove_buffer {block inst} {
+    set input  [[$inst getFirstInput] getNet]
+    set output [root_output $inst]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    foreach bterm [$output getBTerms] {
+        $bterm disconnect
+        $bterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# A new cell between a driver and the given loads, placed at the loads' centre
+proc root_insert {block master loads name} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net  [odb::dbNet_create $block "${name}_clk"]
+    $net setSigType CLOCK
+    set driver_net [[lindex $loads 0] getNet]
+    [$inst getFirstInput] connect $driver_net
+    [$inst findITerm X] connect $net
+    set x 0
+    set y 0
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Delay cells by the delay still missing, with a buffer last so that the edges at the
+# loads stay sharp
+proc root_delay_cell {missing first} {
+    if {$first} {
+        return [expr {$missing >= [lindex $::root_delay_cells end-1] ? $::root_pad_driver : ""}]
+    }
+    foreach {limit cell} $::root_delay_cells {
+        if {$missing >= $limit} { return $cell }
+    }
+    return ""
+}
+
+# Pads the loads until their mean arrival reaches the target, and returns the number of
+# cells added. Behind a gate the first cell is a buffer, so that the edges at the loads
+# stay sharp.
+proc root_pad {block loads target name {buffer_first 1}} {
+    set added 0
+    set current $loads
+    while 1 {
+        root_update
+        set missing [expr {$target - [root_mean_arrival [root_pad_sinks $loads]]}]
+        set cell [root_delay_cell $missing [expr {$buffer_first && $added == 0}]]
+        if {$cell eq ""} break
+        set inst [root_insert $block $cell $current "${name}_$added"]
+        set current [list [$inst getFirstInput]]
+        incr added
+    }
+    return $added
+}
+
+# Register pins that a padded load leads to
+proc root_pad_sinks {loads} {
+    set pins {}
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {[root_is_gate $inst]} {
+            lappend pins {*}[root_leaves $inst]
+        } elseif {[root_is_buffer $inst]} {
+            lappend pins {*}[root_leaves_of_net [root_output $inst]]
+        } else {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc root_leaves_of_net {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[root_is_buffer $inst] || [root_is_gate $inst]} {
+            lappend pins {*}[root_leaves_of_net [root_output $inst]]
+        } else {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Root flops
+# ----------------------------------------------------------------------------
+
+# A buffer left without loads is removed, and so is the one before it if it is left so
+proc root_prune {block inst} {
+    while {[root_is_buffer $inst]} {
+        set output [root_output $inst]
+        if {[llength [root_loads $output]]} return
+        set input [[$inst getFirstInput] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        set driver [root_driver $input]
+        if {$driver eq ""} return
+        set inst [$driver getInst]
+    }
+}
+
+# The root flops share one small tree and one line of delay cells, tapped from the root
+# net that fed most of them
+proc root_flop_tree {block sinks target name} {
+    set count [dict create]
+    foreach iterm $sinks { dict incr count [[$iterm getNet] getName] }
+    set tap [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]]
+
+    # The tree's first buffer takes the tap before the old leaves are pruned
+    set top [odb::dbInst_create $block [[ord::get_db] findMaster $::root_pad_driver] "${name}_top"]
+    set top_net [odb::dbNet_create $block "${name}_top_clk"]
+    $top_net setSigType CLOCK
+    [$top getFirstInput] connect $tap
+    [$top findITerm X] connect $top_net
+
+    set drivers {}
+    foreach iterm $sinks {
+        set driver [root_driver [$iterm getNet]]
+        $iterm disconnect
+        if {$driver ne ""} { lappend drivers [[$driver getInst] getName] }
+    }
+    foreach driver_name [lsort -unique $drivers] {
+        set inst [$block findInst $driver_name]
+        if {$inst ne "NULL"} { root_prune $block $inst }
+    }
+
+    # Leaf buffers in groups of the cluster size, by position
+    set placed {}
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups 0
+    for {set first 0} {$first < [llength $placed]} {incr first $::cluster_size} {
+        set group [lrange $placed $first [expr {$first + $::cluster_size - 1}]]
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::root_leaf_buffer] "${name}_leaf_$groups"]
+        set leaf_net [odb::dbNet_create $block "${name}_leaf_${groups}_clk"]
+        $leaf_net setSigType CLOCK
+        [$leaf getFirstInput] connect $top_net
+        [$leaf findITerm X] connect $leaf_net
+        set x 0
+        set y 0
+        foreach entry $group {
+            set iterm [lindex $entry 1]
+            $iterm connect $leaf_net
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        }
+        $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        incr groups
+    }
+    set box [[[lindex $placed 0 1] getInst] getBBox]
+    $top setLocation [$box xMin] [$box yMin]
+    $top setPlacementStatus PLACED
+
+    return [expr {$groups + 1 + [root_pad $block [list [$top getFirstInput]] $target $name 0]}]
+}
+
+# ----------------------------------------------------------------------------
+# Rebuild of one clock's root
+# ----------------------------------------------------------------------------
+
+proc root_rebuild {block port} {
+    set net [[$block findBTerm $port] getNet]
+    lassign [root_walk $net] buffers gates sinks
+    puts "$port root before: [llength $buffers] buffers, [llength $gates] gates, [llength $sinks] other sinks"
+
+    # Depth of each gated branch, from its gate to the mean of its registers
+    root_update
+    set depth [dict create]
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        dict set depth [$gate getName] [expr {[root_mean_arrival [root_leaves $gate]] - [root_arrival $clock_pin]}]
+    }
+
+    foreach inst $buffers { root_remove_buffer $block $inst }
+
+    # The root alone, balanced at the gates' clock pins and the root flops. The builder
+    # would otherwise build the gated trees anew as well, so they are held as they stand.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[root_is_buffer $inst] && [[root_output $inst] getSigType] eq "CLOCK"} {
+            lappend held $inst
+        }
+    }
+    foreach inst $held {
+        $inst setDoNotTouch 1
+        [root_output $inst] setDoNotTouch 1
+    }
+    clock_tree_synthesis -clk_nets [list [$net getName]] -no_insertion_delay \
+        -root_buf [lindex $::root_buffer_list end] -buf_list $::root_buffer_list \
+        -sink_clustering_size $::cluster_size
+    foreach inst $held {
+        $inst setDoNotTouch 0
+        [root_output $inst] setDoNotTouch 0
+    }
+    root_update
+
+    lassign [root_walk $net] buffers gates sinks
+    set target 0.0
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set target [expr {max($target, [root_arrival $clock_pin] + [dict get $depth [$gate getName]])}]
+    }
+    puts [format "%s root rebuilt: %d buffers, %d held tree buffers, target latency %.3f ns" \
+              $port [llength $buffers] [llength $held] $target]
+
+    # Each gated branch takes its missing delay behind its gate
+    set padded 0
+    foreach gate $gates {
+        set loads [root_loads [root_output $gate]]
+        incr padded [root_pad $block $loads $target "clk_pad_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"]
+    }
+
+    # The root flops on a line of their own
+    if {[llength $sinks]} {
+        incr padded [root_flop_tree $block $sinks $target "clk_pad_${port}_root"]
+    }
+    puts "$port: $padded delay cells and buffers below the gates and at the root flops"
+}
