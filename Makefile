@@ -67,8 +67,13 @@ $(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
 $(BUILD)/finish.hash: $(BUILD)/final.def FORCE
 	$(call stamp,$< flow/finish.py $(DESIGN_JSON))
 
-$(BUILD)/views.hash: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+# The views are written from the routed database as it stands, so that a copied or kept
+# database gives its views without a rebuild. make final brings the database up to date.
+ROUTED := $(addprefix $(BUILD)/,route.odb final.v final.spef final.gds)
+
+$(BUILD)/views.hash: FORCE
+	@for file in $(ROUTED); do [ -s $$file ] || { echo "views: $$file missing, run make final"; exit 1; }; done
+	$(call stamp,$(ROUTED) flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -313,7 +318,8 @@ ci:
 SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final
 
 signoff:
-	$(MAKE) final views
+	$(MAKE) final
+	$(MAKE) views
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
 signoff-run: $(BUILD)/final.gds
