@@ -99,3 +99,10 @@ set place_density   0.62
 set timing_driven   1
 set dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
                      sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Layers that the LEF abstract obstructs over the whole outline
+set obstruction_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

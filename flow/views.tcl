@@ -8,13 +8,9 @@ set_thread_count $threads
 set view  $::env(VIEW)
 set views $build/views
 
-set libraries(slow) $slow_libs
-set libraries(fast) [list $kit/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                          $kit/libs.ref/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib]
-
 # One corner a session. With several loaded, every model gets the slow clock-to-output.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-foreach lib $libraries($corner) { read_liberty $lib }
+foreach lib [set ${corner}_libs] { read_liberty $lib }
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
@@ -25,7 +21,30 @@ read_db $build/route.odb
 # ----------------------------------------------------------------------------
 
 if {$view eq "lef"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    set path $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $path
+
+    # The writer obstructs every layer in use, TopMetal1 too, where the obstruction would
+    # cover the supply straps that the modem joins from TopMetal2. Only the signal layers
+    # keep theirs.
+    set stream [open $path]
+    set lines [split [string trimright [read $stream] "\n"] "\n"]
+    close $stream
+    set kept {}
+    set inside 0
+    set dropped 0
+    foreach line $lines {
+        set words [regexp -inline -all {\S+} $line]
+        switch -- [lindex $words 0] {
+            OBS   { set inside 1 }
+            END   { set inside 0; set dropped 0 }
+            LAYER { if {$inside} { set dropped [expr {[lindex $words 1] ni $obstruction_layers}] } }
+        }
+        if {!$dropped} { lappend kept $line }
+    }
+    set stream [open $path w]
+    puts $stream [join $kept "\n"]
+    close $stream
     exit
 }
 
