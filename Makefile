@@ -25,7 +25,7 @@ SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
 VIEWS             := $(BUILD)/views
 VIEW_FILES        := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: synth floorplan place cts route final views early check-floorplan check-power-sources power-sources FORCE
+.PHONY: synth floorplan place cts route final views check-views early check-floorplan check-power-sources power-sources FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -155,6 +155,12 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/views.hash
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/views.hash
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.spef $@
+
+# Each view read back as the modem reads it, and the models against the flat block
+check-views: $(VIEW_FILES)
+	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --router "$(ROUTER)" \
+	    --sram-lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef > $(VIEWS)/check_views.rpt; \
+	    status=$$?; cat $(VIEWS)/check_views.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -315,7 +321,7 @@ ci:
 
 # The whole run on the final layout, then the project's own checks of what the command
 # does not measure
-SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final
+SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views
 
 signoff:
 	$(MAKE) final

@@ -9,6 +9,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPTS = os.path.join(ROOT, "scripts")
 sys.path.insert(0, SCRIPTS)
 
+import check_views  # noqa: E402
 import remove_ports  # noqa: E402
 
 
@@ -171,3 +172,68 @@ def test_power_ratios_exclude_the_macros(tmp_path):
 def test_power_ratios_fail_over_the_targets(tmp_path):
     assert run("power_report.py", *power_files(tmp_path, 1.6e-4, 3.0e-4, 1.0e-3)).returncode == 1
     assert run("power_report.py", *power_files(tmp_path, 1.0e-4, 4.1e-4, 1.0e-3)).returncode == 1
+
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+PORTS = {"clock": "input", "rx_data[0]": "input", "sym_valid": "output"}
+FLAT = [("rx_data[0]", "rise", "setup", "clock", "-1.0200"),
+        ("rx_data[0]", "rise", "hold", "clock", "1.4400"),
+        ("sym_valid", "rise", "late", "clock", "3.3500")]
+
+
+def test_view_models_within_the_tolerance_pass():
+    check = check_views.Check("views", "top", "true")
+    model = [record[:4] + ("%.4f" % (float(record[4]) + 0.015),) for record in FLAT]
+    assert abs(check.compare("slow", FLAT, model, PORTS) - 0.015) < 1e-9
+    assert check.faults == []
+
+
+def test_view_models_fail_on_a_changed_or_missing_arc():
+    check = check_views.Check("views", "top", "true")
+    model = [FLAT[0][:4] + ("-0.9200",), FLAT[1]]
+    check.compare("slow", FLAT, model, PORTS)
+    assert any("setup rise clock of rx_data[0]" in fault for fault in check.faults)
+    assert any("no late rise clock for sym_valid" in fault for fault in check.faults)
+
+
+def test_view_sessions_fail_on_unparsed_lines_and_warnings(tmp_path):
+    log = tmp_path / "session.log"
+    log.write_text("=== read model\n[WARNING X-1] pin sym_valid of top has no timing\n"
+                   "=== port timing\nview timing rx_data[0] rise setup clock -1.0200\nview timing broken\n")
+    check = check_views.Check(str(tmp_path), "top", "sh -c 'cat %s' session" % log)
+    check.folder = str(tmp_path)
+    records = check.session("model", ["read model", "port timing"])
+    assert records["timing"] == [FLAT[0]]
+    assert any("unparsed line: view timing broken" in fault for fault in check.faults)
+    assert any("section 'end' missing" in fault for fault in check.faults)
+
+    check.faults = []
+    check.messages("model", records, ["sym_valid"])
+    assert check.faults == [] and len(check.notes) == 1
+    check.messages("model", records, [])
+    assert len(check.faults) == 1
+
+
+def test_view_abstract_needs_pins_supplies_and_open_top_metal():
+    box = ("0", "0", "100", "50")
+    records = {
+        "macro": [("top", "BLOCK", "100", "50")],
+        "pin": [("clock", "SIGNAL", "INPUT"), ("rx_data[0]", "SIGNAL", "INPUT"), ("sym_valid", "SIGNAL", "OUTPUT"),
+                ("VDD", "POWER", "INOUT"), ("VSS", "GROUND", "INOUT")],
+        "shape": [("clock", "Metal3", "0", "10", "0.8", "10.2"), ("rx_data[0]", "Metal2", "10", "0", "10.2", "0.8"),
+                  ("sym_valid", "Metal2", "20", "0", "20.2", "0.8"),
+                  ("VDD", "TopMetal1", "10", "1", "15", "49"), ("VSS", "TopMetal1", "20", "1", "25", "49")],
+        "obstruction": [(layer,) + box for layer in ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")],
+    }
+    check = check_views.Check("views", "top", "true")
+    check.check_abstract(records, PORTS, None)
+    assert check.faults == []
+
+    check.check_abstract(dict(records, obstruction=records["obstruction"] + [("TopMetal1",) + box]), PORTS, None)
+    check.check_abstract(dict(records, pin=records["pin"][1:]), PORTS, None)
+    check.check_abstract(dict(records, shape=records["shape"][:3] + [("VDD", "Metal5", "10", "1", "15", "49")] +
+                              records["shape"][4:]), PORTS, None)
+    assert len(check.faults) == 3, check.faults
