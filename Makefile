@@ -25,7 +25,7 @@ SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
 VIEWS             := $(BUILD)/views
 VIEW_FILES        := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: synth floorplan place cts route final picture views early check-floorplan check-power-sources power-sources FORCE
+.PHONY: synth floorplan place cts route final picture views check-views early check-floorplan check-power-sources power-sources FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -68,8 +68,13 @@ $(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
 $(BUILD)/finish.hash: $(BUILD)/final.def FORCE
 	$(call stamp,$< flow/finish.py $(DESIGN_JSON))
 
-$(BUILD)/views.hash: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.def $(BUILD)/final.spef flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+# The views are written from the routed database as it stands, so that a copied or kept
+# database gives its views without a rebuild. make final brings the database up to date.
+ROUTED := $(addprefix $(BUILD)/,route.odb final.v final.spef final.gds)
+
+$(BUILD)/views.hash: FORCE
+	@for file in $(ROUTED); do [ -s $$file ] || { echo "views: $$file missing, run make final"; exit 1; }; done
+	$(call stamp,$(ROUTED) flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -155,6 +160,12 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/views.hash
 $(VIEWS)/$(DESIGN).spef: $(BUILD)/views.hash
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.spef $@
+
+# Each view read back as the modem reads it, and the models against the flat block
+check-views: $(VIEW_FILES)
+	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --router "$(ROUTER)" \
+	    --sram-lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef > $(VIEWS)/check_views.rpt; \
+	    status=$$?; cat $(VIEWS)/check_views.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -315,10 +326,11 @@ ci:
 
 # The whole run on the final layout, then the project's own checks of what the command
 # does not measure
-SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final
+SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views
 
 signoff:
-	$(MAKE) final views
+	$(MAKE) final
+	$(MAKE) views
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
 signoff-run: $(BUILD)/final.gds
