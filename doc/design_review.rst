@@ -280,7 +280,8 @@ The runs named in the table are the testbench runs and flow runs listed below.
 |                   | status reads.                                                                |
 +-------------------+------------------------------------------------------------------------------+
 | reassign          | Fingers added, removed and moved mid-traffic, one-step offset changes,       |
-|                   | removal of the latest finger with symbols waiting.                           |
+|                   | removal of the latest finger with symbols waiting, and a finger enabled      |
+|                   | again later than the latest, whose new pairs replace its waiting ones.       |
 +-------------------+------------------------------------------------------------------------------+
 | backpressure      | sym_ready low for 300 chips, then an offset spread beyond the deskew window, |
 |                   | with PAIR_DROP read back.                                                    |

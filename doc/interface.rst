@@ -299,6 +299,11 @@ its value. An accepted write is put in use as follows.
 * If the finger is disabled while a change is pending, the pending offset is put in
   use at the first strobe at which the finger is disabled.
 
+A finger that is disabled and enabled again at a larger code delay has no guard, so
+it can dump a symbol that it delivered before it was disabled. If that symbol is not
+yet summed, the new pair replaces the old one, and the soft symbol is formed with the
+new pair only. If it is already summed, the pair is dropped (section 11).
+
 8.3 Channel configuration
 -------------------------
 

@@ -585,14 +585,22 @@ rule is applied. While the channel flushes the pairs of its old configuration af
 restart (section 9.3), every pair is discarded without a count. Otherwise a pair (f, S)
 of the channel is handled by the first rule below that applies.
 
-#. If the summer is summing P and S = P, the pair is added directly to the running sum
-   and not written. If read data of a stored pair meets it at the adder in that cycle,
-   it is written instead and read back within the same close.
 #. If S is before P, the pair is dropped and counted, because its symbol is already
    summed.
 #. If dist(S, P) >= SLOTS * L, the pair is dropped and counted, because it would
    overwrite a slot that is not yet read.
-#. Otherwise the pair is written at its address and written[slot][f] is set.
+#. Otherwise the pair is written at its address and written[slot][f] is set. If the
+   summer is summing P and S = P, the pair is also added directly to the running sum.
+   If read data of a stored pair meets it at the adder in that cycle, it is read back
+   within the same close instead.
+
+A finger that is enabled again at a larger code delay has no guard and can deliver a
+symbol a second time, and its new pair must replace the old one. A write at the same
+address does this for a stored symbol. For P the sum may already hold the old pair, so
+a pair of P whose flag is already set makes the summer take the sum again. Once the
+reads in progress are in, the sum is cleared and every finger flagged for P is read
+again, the new pair included. Pairs of P that arrive until then are read back and not
+added directly, and the close waits for all of these reads.
 
 9.3 Closing a symbol
 --------------------
@@ -619,7 +627,7 @@ The summer begins the sum of P as soon as P becomes the pointer, so the stored p
 are normally read long before the close is allowed. Closing P takes these steps:
 
 #. Read every finger with written[slot(P)][f] = 1, lowest finger first, and add its
-   pair. Pairs of P that arrive meanwhile are handled by rule 1 of section 9.2.
+   pair. Pairs of P that arrive meanwhile are handled by rule 3 of section 9.2.
 #. Wait until the close is allowed. It is allowed when dist(M, P) lies in
    [L, 16384), the FIFO of the channel has at least two free entries and no pair of
    the channel is pending. A pair is pending while pending_c of its finger or
@@ -643,7 +651,7 @@ queued at the restart take at most 120 cycles of the combiner (section 6.7), so 
 flush never takes one of its pairs.
 
 A closed slot never drops at the output. It waits in the SRAM until its FIFO has room,
-so long back-pressure shows as pairs dropped by rule 3, never as half a soft-symbol
+so long back-pressure shows as pairs dropped by rule 2, never as half a soft-symbol
 pair.
 
 9.4 Deskew window

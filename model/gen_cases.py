@@ -505,6 +505,18 @@ def run_reassign(fingers):
     for finger in (1, 2):
         builder.read(est(finger, 0))
         builder.read(est(finger, 1))
+
+    # Finger 3 leaves and comes back later than the latest finger while its
+    # pairs of the next symbols still wait. It delivers those symbols again
+    # with cleared estimates, and each new pair replaces the old one, also
+    # when it meets the sum of P.
+    enable(builder, [3], 0)
+    builder.chip()
+    builder.write(f_offset(3), 260)
+    enable(builder, [3])
+    builder.chips(40)
+    for channel in range(4):
+        builder.read(mrc_status(channel))
     return builder, None
 
 

@@ -184,6 +184,8 @@ module rake_mrc #(
   logic                  restart_apply;
   logic                  clear_all;
   logic                  read_valid;
+  logic                  replace_waiting;
+  logic [FINGERS-1:0]    pointer_row;
 
   assign summing      = state == SUMMING;
   assign pushing      = (state == PUSH_FIRST) | (state == PUSH_SECOND);
@@ -239,7 +241,11 @@ module rake_mrc #(
   // Pair decision
   // ==========================================================================
 
-  // A pair of symbol P that meets a read at the adder is stored and read back
+  // Every pair that is not dropped is stored, also one added directly. A
+  // pair of symbol P that meets a read at the adder is read back. A finger
+  // enabled again at a larger code delay can deliver a symbol twice, and its
+  // second pair must replace the first. If that happens at P, whose sum may
+  // already hold the first pair, the sum is taken again from the SRAM.
   logic [11:0]           symbol_distance;
   logic                  at_pointer;
   logic                  late;
@@ -249,6 +255,7 @@ module rake_mrc #(
   logic                  keep;
   logic                  drop;
   logic                  reread;
+  logic                  replace;
   logic [SLOT_WIDTH-1:0] symbol_slot;
   logic                  flushing;
 
@@ -257,10 +264,11 @@ module rake_mrc #(
   assign late            = symbol_distance[11] & (|symbol_distance[10:0]);
   assign beyond          = (symbol_distance >> (4'(length_log) + 4'(SLOT_WIDTH))) != 12'd0;
   assign judged          = arrive & ~flushing;
-  assign direct          = judged & summing & at_pointer & ~read_valid;
-  assign keep            = judged & ~direct & ~late & ~beyond;
+  assign direct          = judged & summing & at_pointer & ~read_valid & ~replace_waiting;
+  assign keep            = judged & ~late & ~beyond;
   assign drop            = judged & (late | beyond);
-  assign reread          = keep & summing & at_pointer;
+  assign reread          = keep & ~direct & summing & at_pointer;
+  assign replace         = judged & summing & at_pointer & pointer_row[arrive_finger];
   assign symbol_slot     = SLOT_WIDTH'(arrive_symbol >> length_log);
 
   // ==========================================================================
@@ -281,7 +289,6 @@ module rake_mrc #(
   logic [FINGERS-1:0]       row_set [BANK_ROWS];
   logic [BANKS-1:0]         bank_enable;
   logic [SLOTS*FINGERS-1:0] written;
-  logic [FINGERS-1:0]       pointer_row;
 
   assign pointer_clear_next = (finish & sum_taken & ~keep) | ((state == PUSH_FIRST) & ~pointer_clear);
 
@@ -479,6 +486,7 @@ module rake_mrc #(
   logic               read_stage;
   logic               reads_idle;
   logic               reads_done;
+  logic               rebuild;
 
   // A pair is pending from its dump until it has left the input register
   assign waiting = (|pending) | inflight_seen | (arrive & ~direct);
@@ -506,14 +514,16 @@ module rake_mrc #(
   assign start         = (state == IDLE) & ~restart_waiting & ~clear_all & ~arrive & ~flag_set;
 
   // Reads of the stored pairs, lowest finger first. A pair write takes the
-  // port, and the read command then waits in its register.
-  assign remaining    = start ? pointer_row : to_read;
+  // port, and the read command then waits in its register. A sum taken
+  // again starts when every read and flag of the old one is in.
+  assign rebuild      = replace_waiting & reads_done & ~read_valid & ~flag_set;
+  assign remaining    = (start | rebuild) ? pointer_row : to_read;
   assign next_read    = remaining & (~remaining + FINGERS'(1));
   assign command_free = ~command_valid | ~keep;
   assign read_issue   = (start | summing) & (|remaining) & command_free;
   assign reads_done   = (to_read == '0) & ~command_valid & ~read_stage;
   assign finish       = summing & warm & close_allowed & fresh & room & reads_done & ~waiting
-                      & ~restart_waiting;
+                      & ~restart_waiting & ~replace_waiting & ~replace;
   assign sum_taken    = added | read_valid | direct;
   assign pointer_step = (finish & ~sum_taken) | (state == PUSH_SECOND);
 
@@ -537,6 +547,7 @@ module rake_mrc #(
       strobe_count    <= '0;
       restart_waiting <= 1'b0;
       clear_all       <= 1'b0;
+      replace_waiting <= 1'b0;
     end else begin
       close_allowed <= close_wanted & ~limit_stale_next;
       limit_stale   <= limit_stale_next;
@@ -553,6 +564,14 @@ module rake_mrc #(
         restart_waiting <= 1'b1;
       end else if (restart_apply) begin
         restart_waiting <= 1'b0;
+      end
+
+      if (restart_apply) begin
+        replace_waiting <= 1'b0;
+      end else if (replace) begin
+        replace_waiting <= 1'b1;
+      end else if (rebuild) begin
+        replace_waiting <= 1'b0;
       end
     end
   end
@@ -671,7 +690,7 @@ module rake_mrc #(
       added      <= 1'b0;
     end else begin
       sum_enable <= read_stage | inflight_seen;
-      if ((state == PUSH_SECOND) | restart_apply) begin
+      if ((state == PUSH_SECOND) | restart_apply | rebuild) begin
         added <= 1'b0;
       end else if (summing) begin
         added <= sum_taken;
@@ -805,6 +824,7 @@ module rake_mrc #(
               | word_enable
               | restart_waiting
               | flushing
+              | replace_waiting
               | clear_all
               | (|bank_enable)
               | pointer_clear
