@@ -297,7 +297,7 @@ gating: $(BUILD)/placed.v
 # RTL checks
 # ----------------------------------------------------------------------------
 
-.PHONY: reset-sweep
+.PHONY: reset-sweep mrc-unit
 
 # The core reset fall swept across every axi_clk edge of a write and a read.
 # The bench fails on a transfer answered never or twice, and on a ready that
@@ -309,6 +309,29 @@ reset-sweep:
 	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_reset_sweep.sv) > $(SWEEP)/files.f
 	$(call RTL_SIMULATE,tb_reset_sweep,$(SWEEP)/files.f) > $(SWEEP)/sweep.log 2>&1; status=$$?; tail -4 $(SWEEP)/sweep.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(SWEEP)/sweep.log)" = "SWEEP PASS" ]
+
+# The four MRCs and the output queue, driven at their ports from the model, on every
+# testbench run and on random finger moves. Not part of CI. A seed whose stimulus
+# the model refuses as timing-dependent (exit 3) is skipped.
+MRC_UNIT       := $(BUILD)/mrc_unit
+MRC_UNIT_SEEDS ?= 20
+MRC_UNIT_RUNS   = $(shell python3 -c 'import sys; sys.path.insert(0, "model"); import gen_cases; print(" ".join(gen_cases.RUNS))')
+MRC_UNIT_FILES := rtl/rake_clock_gate.sv rtl/rake_deskew_ram.sv rtl/rake_mrc.sv rtl/rake_outq.sv \
+                  tb/unit/tb_mrc_unit.sv
+
+mrc-unit:
+	mkdir -p $(MRC_UNIT)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(MRC_UNIT_FILES)) > $(MRC_UNIT)/files.f
+	failed=0; \
+	for case in $(addsuffix :1,$(MRC_UNIT_RUNS)) $$(seq -f 'moves:%g' $(MRC_UNIT_SEEDS)); do \
+	    folder=$(MRC_UNIT)/$$(echo $$case | tr : _); \
+	    python3 tb/unit/mrc_unit.py $${case%:*} --seed $${case#*:} --out $$folder; status=$$?; \
+	    [ $$status -eq 3 ] && continue; \
+	    [ $$status -eq 0 ] || { failed=1; continue; }; \
+	    $(call RTL_SIMULATE,tb_mrc_unit,$(MRC_UNIT)/files.f) +case=$$folder > $$folder.log 2>&1; \
+	    grep -q '^UNIT PASS' $$folder.log || { tail -5 $$folder.log; failed=1; }; \
+	done; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -259,6 +259,9 @@ class RakeModel:
         self.job_carry = 0
         self.job_end = 0
 
+        # What the MRCs see at each strobe, when set to a list
+        self.trace = None
+
     # ------------------------------------------------------------------------
     # Register bus
     # ------------------------------------------------------------------------
@@ -379,6 +382,7 @@ class RakeModel:
         if phase != self.chip % 8:
             self.phase_errors = min(self.phase_errors + 1, 0xFFFF)
 
+        restart = list(self.ch_restart)
         self._apply_registers()
 
         # Code history and sample window
@@ -406,6 +410,8 @@ class RakeModel:
                 weighted[pair.channel].append((exit_time, self._combine(pair)))
                 self.combiners[pair.channel].last_exit = exit_time
         self.job_end = self.job_carry + 4 * len(jobs)
+        if self.trace is not None:
+            self.trace.append(self._port_state(restart, jobs, weighted))
 
         # Combiner exits, judged against the pointer before this interval's closes
         for channel in range(4):
@@ -797,6 +803,19 @@ class RakeModel:
     # ------------------------------------------------------------------------
     # Inspection
     # ------------------------------------------------------------------------
+
+    def _port_state(self, restart, jobs, weighted):
+        # A guarded set counts as running, as in _limit_positions
+        sets = []
+        for finger in self.fingers:
+            row = []
+            for channel, state in enumerate(finger.channels):
+                enabled = self.ch_active[channel] & 1
+                running = state.run or (state.guard and finger.enabled and enabled)
+                row.append((bool(running), state.pos))
+            sets.append(row)
+        return {"chip": self.chip, "restart": restart, "config": list(self.ch_active),
+                "sets": sets, "jobs": jobs, "weighted": weighted}
 
     def settle_cycles(self):
         """Least number of cycles after the last strobe until its work is done."""
