@@ -102,31 +102,26 @@ proc tree_mark_buffers {iterms} {
     }
 }
 
-# Groups of the fanout limit, in strips across the loads' box and along each strip in
-# alternate directions, so that each group is a compact patch
-proc tree_groups {iterms fanout} {
-    set points [lmap iterm $iterms { concat [tree_centre $iterm] [list $iterm] }]
+# Groups of the fanout limit by recursive bisection: the points are split across the
+# longer side of their box, into two parts whose sizes are multiples of the fanout, until
+# a part fits one buffer. Each group is then a compact patch, however dense the flops.
+proc tree_split {points fanout} {
+    if {[llength $points] <= $fanout} {
+        return [list [lmap point $points { lindex $point 2 }]]
+    }
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
-    set width  [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set count  [expr {([llength $points] + $fanout - 1) / $fanout}]
-    set strips [expr {max(1, round(sqrt($count * double($height) / $width)))}]
-    set per_strip [expr {(([llength $points] + $strips - 1) / $strips + $fanout - 1) / $fanout * $fanout}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set groups [expr {([llength $points] + $fanout - 1) / $fanout}]
+    set first  [expr {($groups / 2) * $fanout}]
+    concat [tree_split [lrange $points 0 [expr {$first - 1}]] $fanout] \
+           [tree_split [lrange $points $first end] $fanout]
+}
 
-    set ordered {}
-    set points [lsort -integer -index 1 $points]
-    for {set strip 0} {$strip * $per_strip < [llength $points]} {incr strip} {
-        set band [lrange $points [expr {$strip * $per_strip}] [expr {($strip + 1) * $per_strip - 1}]]
-        set order [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
-        lappend ordered {*}[lsort -integer $order -index 0 $band]
-    }
-
-    set groups {}
-    for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
-        lappend groups [lmap point [lrange $ordered $first [expr {$first + $fanout - 1}]] { lindex $point 2 }]
-    }
-    return $groups
+proc tree_groups {iterms fanout} {
+    tree_split [lmap iterm $iterms { concat [tree_centre $iterm] [list $iterm] }] $fanout
 }
 
 # Builds the tree under the root net and returns the number of buffers
