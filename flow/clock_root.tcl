@@ -269,16 +269,9 @@ proc root_flop_tree {block sinks target name} {
         if {$inst ne "NULL"} { root_prune $block $inst }
     }
 
-    # Leaf buffers in groups of the cluster size, by position
-    set placed {}
-    foreach iterm $sinks {
-        set box [[$iterm getInst] getBBox]
-        lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $iterm]
-    }
-    set placed [lsort -integer -index 0 $placed]
+    # Leaf buffers in compact groups of the cluster size, as for the reset tree
     set groups 0
-    for {set first 0} {$first < [llength $placed]} {incr first $::cluster_size} {
-        set group [lrange $placed $first [expr {$first + $::cluster_size - 1}]]
+    foreach group [tree_groups $sinks $::cluster_size $::tree_leaf_span] {
         set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::root_leaf_buffer] "${name}_leaf_$groups"]
         set leaf_net [odb::dbNet_create $block "${name}_leaf_${groups}_clk"]
         $leaf_net setSigType CLOCK
@@ -286,8 +279,7 @@ proc root_flop_tree {block sinks target name} {
         [$leaf findITerm X] connect $leaf_net
         set x 0
         set y 0
-        foreach entry $group {
-            set iterm [lindex $entry 1]
+        foreach iterm $group {
             $iterm connect $leaf_net
             set box [[$iterm getInst] getBBox]
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
@@ -297,7 +289,7 @@ proc root_flop_tree {block sinks target name} {
         $leaf setPlacementStatus PLACED
         incr groups
     }
-    set box [[[lindex $placed 0 1] getInst] getBBox]
+    set box [[[lindex $sinks 0] getInst] getBBox]
     $top setLocation [$box xMin] [$box yMin]
     $top setPlacementStatus PLACED
 

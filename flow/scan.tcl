@@ -174,20 +174,23 @@ proc scan_stitch_chains {} {
         set path [concat [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]] \
                          [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
 
-        # One run per clock domain, so that a chain changes clock at most once
+        # One run per clock domain, so that a chain changes clock at most once. A run
+        # ends neither the chain nor at a lockup latch on a flop that may be a
+        # synchronizer stage, whose output must reach one flop alone.
         set domains {}
         foreach flop $path { if {[lindex $flop 3] ni $domains} { lappend domains [lindex $flop 3] } }
         set ordered {}
         foreach domain $domains {
-            foreach flop $path { if {[lindex $flop 3] eq $domain} { lappend ordered $flop } }
-        }
-
-        if {[lindex $ordered end 4]} {
-            for {set index [expr {[llength $ordered] - 2}]} {$index >= 0} {incr index -1} {
-                if {![lindex $ordered $index 4]} break
+            set run {}
+            foreach flop $path { if {[lindex $flop 3] eq $domain} { lappend run $flop } }
+            if {[lindex $run end 4]} {
+                for {set index [expr {[llength $run] - 2}]} {$index >= 0} {incr index -1} {
+                    if {![lindex $run $index 4]} break
+                }
+                if {$index < 0} { error "scan chain $chain has a clock run of synchronizer-like flops only" }
+                set run [concat [lreplace $run $index $index] [list [lindex $run $index]]]
             }
-            if {$index < 0} { error "scan chain $chain has only synchronizer-like flops" }
-            set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+            lappend ordered {*}$run
         }
 
         # Wire the chain, with a lockup latch where the clock changes

@@ -101,6 +101,8 @@ set place_density   0.62
 set tree_fanout     8
 set tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set tree_inverter   sg13g2_inv_2
+# Widest leaf group, here and for the root flops' clock tree, in microns
+set tree_leaf_span  120.0
 set timing_driven   1
 set dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_*
                      sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}

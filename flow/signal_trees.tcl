@@ -104,24 +104,39 @@ proc tree_mark_buffers {iterms} {
 
 # Groups of the fanout limit by recursive bisection: the points are split across the
 # longer side of their box, into two parts whose sizes are multiples of the fanout, until
-# a part fits one buffer. Each group is then a compact patch, however dense the flops.
-proc tree_split {points fanout} {
-    if {[llength $points] <= $fanout} {
-        return [list [lmap point $points { lindex $point 2 }]]
-    }
+# a part fits one buffer and, where a span is given, lies within it. Each group is then
+# a compact patch, however dense the flops.
+proc tree_split {points fanout span} {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] == 1 || ([llength $points] <= $fanout && max($width, $height) <= $span)} {
+        return [list [lmap point $points { lindex $point 2 }]]
+    }
     set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
     set groups [expr {([llength $points] + $fanout - 1) / $fanout}]
-    set first  [expr {($groups / 2) * $fanout}]
-    concat [tree_split [lrange $points 0 [expr {$first - 1}]] $fanout] \
-           [tree_split [lrange $points $first end] $fanout]
+    set first  [expr {$groups > 1 ? ($groups / 2) * $fanout : [llength $points] / 2}]
+    concat [tree_split [lrange $points 0 [expr {$first - 1}]] $fanout $span] \
+           [tree_split [lrange $points $first end] $fanout $span]
 }
 
-proc tree_groups {iterms fanout} {
-    tree_split [lmap iterm $iterms { concat [tree_centre $iterm] [list $iterm] }] $fanout
+# The span is in microns; without one, groups may be as wide as the points lie
+proc tree_groups {iterms fanout {span_um ""}} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {$span_um eq "" ? 1e12 : $span_um * $dbu}]
+    tree_split [lmap iterm $iterms { concat [tree_centre $iterm] [list $iterm] }] $fanout $span
+}
+
+# A tree built again keeps the cells of the last build that still drive other loads, so
+# a new cell takes the first name that is free
+proc tree_free_name {block name} {
+    set candidate $name
+    set suffix 0
+    while {[$block findInst $candidate] ne "NULL" || [$block findNet "${candidate}_net"] ne "NULL"} {
+        set candidate "${name}_[incr suffix]"
+    }
+    return $candidate
 }
 
 # Builds the tree under the root net and returns the number of buffers
@@ -134,9 +149,11 @@ proc tree_build {block root pins name} {
     while {[llength $loads] > $::tree_fanout} {
         set master [[ord::get_db] findMaster [lindex $::tree_cells [expr {min($level, [llength $::tree_cells] - 1)}]]]
         set inputs {}
-        foreach group [tree_groups $loads $::tree_fanout] {
-            set buffer [odb::dbInst_create $block $master "${name}_${level}_$added"]
-            set net    [odb::dbNet_create $block "${name}_${level}_${added}_net"]
+        set span [expr {$level == 0 ? $::tree_leaf_span : ""}]
+        foreach group [tree_groups $loads $::tree_fanout $span] {
+            set buffer_name [tree_free_name $block "${name}_${level}_$added"]
+            set buffer [odb::dbInst_create $block $master $buffer_name]
+            set net    [odb::dbNet_create $block "${buffer_name}_net"]
             [$buffer findITerm X] connect $net
             set x 0
             set y 0
@@ -198,8 +215,9 @@ proc tree_rebuild {block pins name} {
 
         # Pins that saw the root inverted get one inverter of their own
         if {[llength $inverted]} {
-            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_inverter] "${name}_${index}_invert"]
-            set net      [odb::dbNet_create $block "${name}_${index}_invert_net"]
+            set inverter_name [tree_free_name $block "${name}_${index}_invert"]
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_inverter] $inverter_name]
+            set net      [odb::dbNet_create $block "${inverter_name}_net"]
             [$inverter getFirstInput] connect $root
             [tree_output_pin $inverter] connect $net
             lassign [tree_centre [lindex $inverted 0]] x y
