@@ -47,6 +47,16 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added in the layout after synthesis"
 
+# The rtl check reads each unpacked array of packed vectors in the RTL as one flat
+# vector (age[0] to age[11]), while synthesis names its flops by element and bit
+# (age[5][1]), so these registers find no partner by name and all that they feed is
+# read as unmatched. Equivalence proves the netlist equal to the RTL with these
+# registers paired by function (make equiv).
+[[retimed]]
+registers = ["u_combiner.age*", "u_combiner.partial*", "u_finger*.u_finger.config_row*",
+             "u_finger*.u_finger.config_length*", "u_mrc*.u_mrc.sum*"]
+reason    = "unpacked arrays of packed vectors are named per element and bit by synthesis and as one flat vector by the rtl check's reader; make equiv proves these modules equal to the RTL"
+
 # A chain that passes between the axi_clk and core_clk flops does so through a lockup
 # latch, which the structure check otherwise refuses.
 [[allow]]
