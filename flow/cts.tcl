@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
 source flow/signal_trees.tcl
 tree_rebuild $block {RESET_B} reset_tree
 tree_rebuild $block {SCE} enable_tree
+global_connect
 
 # ----------------------------------------------------------------------------
 # Port buffers
@@ -99,6 +100,7 @@ source flow/clock_root.tcl
 foreach clock_port {core_clk axi_clk} {
     root_rebuild $block $clock_port
 }
+global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------

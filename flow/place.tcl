@@ -303,6 +303,7 @@ repair_design -case_ports
 source flow/signal_trees.tcl
 tree_rebuild $block {RESET_B} reset_tree
 tree_rebuild $block {SCE} enable_tree
+global_connect
 
 # The long buses between the west registers, the south stretch, the fingers and the
 # SRAM corners are wire-dominated, so setup is repaired at placement already.
