@@ -29,10 +29,14 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 13     9895de6+    6         routing (trial)   +0.595      0         +0.059    0           0      n/a
 14     a1ff5b4     6         RTL bench         n/a         n/a       n/a       n/a         n/a    n/a
 15     6d6471f     6         RTL mutants       n/a         n/a       n/a       n/a         n/a    n/a
+16     ffcb2b2     6         routing           +0.881      0         +0.075    0           0      55,153 placed
+17     ffcb2b2     6         whole sign-off    +0.870      0         +0.096    0           0      55,153 placed
+18     d9ebc88     6         routing           +0.494      0         +0.075    0           0      55,202 placed
+19     8c1d2d7     6         whole sign-off    +0.544      0         +0.079    0           0      55,202 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for runs 07, 08 and 10, whose figures are the sign-off command's.
+extraction, except for runs 07, 08, 10, 17 and 19, whose figures are the sign-off command's.
 Overflow is the global router's overflow left after its passes, and DRC the detailed
 router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
 
@@ -60,3 +64,9 @@ Records:
   the fix for V14 and passes with it.
 * 15_mutation_survivors.rst: tests for the survivors of the mutation check, and the
   reasons why no port shows the rest.
+* 16_closure_layout.rst: the closure layout on the final RTL, with the clock root rebuilt
+  after the tree, shared SRAM tie cells and the reset and scan_en trees.
+* 17_signoff.rst: the whole sign-off run on the run 16 layout, which failed rtl, crossings
+  and clocks, and the fixes that followed.
+* 18_final_layout.rst: the final layout, with those fixes.
+* 19_signoff.rst: the whole sign-off run on the final layout, SIGNOFF PASS.
