@@ -13,68 +13,122 @@ td_rake Integration Notes
 td_rake is the cdma2000 1x transmit-diversity rake demodulator of the modem, and the
 modem carries one instance. It is a flat hard block on IHP SG13G2 with four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, running at 140 MHz on core_clk with an AXI4-Lite
-port on axi_clk at 70 MHz. The outline is a 2:1 rectangle with its long edge south,
-where the RX front end and the deinterleaver abut. The block has six fingers and about
-46,000 placed cells, more than the specification's about 30,000, for the reason given
-in the td_rake Rake Demodulator Specification, section 18. Its size and the other
-physical figures of the current layout are given in the README's results table.
+port on axi_clk at 70 MHz. The outline is 2071.68 x 1035.72 um (2,145,680 um2), a 2:1
+rectangle with its long edge south, where the RX front end and the deinterleaver abut.
+The block has six fingers and 55,202 placed standard cells (run 18), the planned size
+derived in the td_rake Rake Demodulator Specification, section 18.1.
 
 The ports, their budgets and the behavior at them are specified in the td_rake
 Interface Specification. These notes cover what the modem team needs to place, supply,
-clock and test the block.
+clock and test the block. Every figure names the run that gave it. Run 18 is the final
+layout (commit d9ebc88) and run 19 its whole sign-off run, both described in ``runs/``.
 
 =================
 2. Hand-off views
 =================
 
-The Makefile builds all views from a clean checkout, and none of them is committed.
-The views handed to the modem team are listed below.
+``make views`` writes the views from the routed database alone (the router's database,
+its netlist, its extracted parasitics and the merged GDS), and ``make check-views``
+reads every view back as the modem team will read it and fails on any fault. None of
+the views is committed. The files are listed below.
 
-=======================  ==================================================================
-View                     Content
-=======================  ==================================================================
-GDS                      full layout with the SRAMs merged
-LEF abstract             outline, pins, supply straps and obstructions
-Liberty, slow            timing model at slow_1p08V_125C
-Liberty, fast            timing model at fast_1p32V_m40C
-Netlist                  scan-inserted Verilog netlist of the routed block
-SPEF                     parasitics extracted from the routed block
-SDC, func                functional constraints (core_clk, axi_clk, port budgets)
-SDC, shift               scan shift constraints (50 MHz test clock on both clock pins)
-=======================  ==================================================================
+=======================  =====================  ===============================================
+View                     File                   Use
+=======================  =====================  ===============================================
+GDS                      td_rake.gds            full layout, with the SRAM layouts merged
+LEF abstract             td_rake.lef            placement and routing of the top level
+Liberty, slow            td_rake_slow.lib       timing model at slow_1p08V_125C
+Liberty, fast            td_rake_fast.lib       timing model at fast_1p32V_m40C
+Netlist                  td_rake.v              scan-inserted netlist of the routed block
+SPEF                     td_rake.spef           parasitics of the routed block, for flat timing
+SDC, func                td_rake_func.sdc       functional constraints of the block
+SDC, shift               td_rake_shift.sdc      scan shift constraints of the block
+=======================  =====================  ===============================================
+
+2.1 Layout and abstract
+-----------------------
+
+The GDS holds the block as one top cell. The four SRAM instances carry the kit's full
+layout, which the check confirms by the size and shape count of the SRAM cell, and no
+cell of the block is empty. The abstract has the same outline, one pin for each of the
+190 signal ports on Metal2 (south edge) or Metal3 (west edge), and VDD and VSS as 34
+TopMetal1 straps each. Metal1 to Metal5 are obstructed over the whole outline, and
+TopMetal1 carries nothing but the supply straps, so the modem's TopMetal2 grid can drop
+vias onto them. The check reads the abstract on the kit's technology LEF and compares
+its pins with the ports of the netlist.
+
+2.2 Netlist and constraints
+---------------------------
+
+The netlist links on the kit's cell and SRAM views. The constraints of each mode are
+written out with every value resolved, so they source no other file. The port budgets
+count from the mean clock arrival at the block's registers, and the written files name
+the register clock pin that stands for it. Each file reads on the netlist without a
+warning.
+
+2.3 Timing models
+-----------------
+
+Each model is written in a session of its own corner, from the functional constraints
+without their driving cells. The setup and hold tables of a model contain the block's
+5% on-chip variation, because a reader does not derate timing checks. The
+clock-to-output tables hold delays without it, and the reader applies its own cell
+delay derate to them. The models therefore match the block when the top derates cell
+delays by 5%, as the block's own sign-off does. The outputs s_axi_bresp[0],
+s_axi_rresp[0] and scan_out are constant in functional mode and carry no timing.
+
+The check compares each model with the flat block at the same corner, the routed
+netlist with its SPEF under the same constraints, for the setup and hold time of every
+rx, s_axi and sym_ready input and the clock-to-output delay of every sym and s_axi
+output. A figure may differ by 20 ps at most, and on the views of run 18 the largest
+difference is 2.0 ps.
 
 =================
 3. Pin placement
 =================
 
-The sample and symbol pins share one stretch of the south edge, centered between the
-two lower SRAMs. They run west to east in the order of the neighbor port lists in the
-td_rake Interface Specification, section 3, with the rx pins to the west, the sym pins
-to the east and bit 0 of each bus westmost. The front end and the deinterleaver should
-place their ports in the same order, so that the buses need no crossing at the top.
+The sample and symbol pins share one stretch of the south edge, centered on the die.
+They run west to east in the order of the neighbor port lists in the td_rake Interface
+Specification, section 3, with bit 0 of each bus westmost. The front end and the
+deinterleaver should place their ports in the same order, so that the buses need no
+crossing at the top. All south pins are on Metal2 at a pitch of 3.84 um, and all west
+pins on Metal3 at 2.52 um, with 10.08 um between groups. The positions below are pin
+centres in um from the lower left corner of the die (run 18).
 
-The west edge holds the AXI4-Lite, clock, reset and test pins. The clocks and resets
-sit in the middle of the edge, the AXI pins lie around them in port order, and the
-test pins lie south of the AXI pins. The AXI slave of the block sits beside these pins.
-Pin layers and exact positions are those of the LEF abstract.
+=======  =====================================================  ======================
+Edge     Pins in order                                          Position
+=======  =====================================================  ======================
+South    rx_valid, rx_chip_phase[2:0], rx_sample0_i[7:0],       x = 930.24 to 1064.64
+         rx_sample0_q[7:0], rx_sample1_i[7:0], rx_sample1_q[7:0]
+South    sym_valid, sym_ready, sym_channel[1:0], sym_data[15:0]  x = 1068.48 to 1141.44
+West     test_mode, scan_en, scan_in[7:0], scan_out[7:0]         y = 299.88 to 342.72
+West     AXI write channel: awaddr, awprot, awvalid, awready,    y = 355.32 to 501.48
+         wdata, wstrb, wvalid, wready, bresp, bvalid, bready
+West     core_clk, axi_clk, core_rst_n, axi_rst_n                y = 514.08 to 521.64
+West     AXI read channel: araddr, arprot, arvalid, arready,     y = 534.24 to 665.28
+         rdata, rresp, rvalid, rready
+=======  =====================================================  ======================
+
+The exact pin shapes are those of the LEF abstract.
 
 ======================
 4. Supply and grid
 ======================
 
 The block has one supply net and one ground net, shared by the standard cells and the
-SRAMs. Inside the block the grid uses Metal1 rails, horizontal Metal5 straps and
-vertical TopMetal1 straps. The TopMetal1 straps are the supply pins of the block.
+SRAMs. Inside the block the grid uses Metal1 rails, horizontal Metal5 straps of 2.2 um
+at a pitch of 45.36 um and vertical TopMetal1 straps of 5.0 um at a pitch of 60.48 um.
+The TopMetal1 straps are the supply pins of the block, 34 for VDD and 34 for VSS.
 
-TopMetal2 belongs to the modem, and the block draws nothing on it. The modem runs
-horizontal TopMetal2 straps over the block at a pitch of 100 um and connects them to
-the TopMetal1 straps of the block at each crossing. The static IR-drop sign-off of
-the block feeds its grid at these crossings, so a coarser TopMetal2 pitch or a
-missing connection invalidates it.
+TopMetal2 belongs to the modem, and the block draws nothing on it. The block's
+sign-off assumes that the modem runs horizontal TopMetal2 straps over the block at a
+pitch of 100 um from y = 50 um, and connects them to the block's TopMetal1 straps at
+each crossing. The static IR-drop sign-off of the block feeds its grid at these
+crossings, so a coarser TopMetal2 pitch or a missing connection invalidates it.
 
 The limit of the block is 3% static drop per rail at full-load activity, counted from
-those crossings. The drop in the TopMetal2 grid of the modem adds to it and belongs to
-the budget of the top level.
+those crossings. The block drops 0.45% (5.43 mV) at its worst point (run 19). The drop in the
+modem's TopMetal2 grid adds to it and belongs to the budget of the top level.
 
 =============
 5. Clocks
@@ -82,38 +136,34 @@ the budget of the top level.
 
 axi_clk is core_clk divided by two from the same source, and its rising edges coincide
 with every other rising edge of core_clk. The block crosses between the two clocks
-without a synchronizer, and times that crossing as synchronous with one core_clk period
+without a synchronizer and times that crossing as synchronous, with one core_clk period
 in each direction. Only the resets are synchronized. The AXI4-Lite port is timed on
 axi_clk itself.
 
-The crossing is timed with the edges of both clocks at the same time at the block pins,
-so any skew between the pins is taken from the slack of the crossing paths. An axi_clk
-edge that arrives late takes its skew from the setup slack of the paths into core_clk
-and from the hold slack of the paths into axi_clk, and an early one the reverse. The
-worst slacks of the crossing paths on the layout of run 09, with the router's own
-extraction, are listed below.
+The modem must deliver both clocks as one skew group, with the skew between the two
+clock pins within 0.15 ns either way. The constraints of both modes reserve this on the
+crossing paths alone, as an inter-clock uncertainty of 0.35 ns for setup and 0.20 ns
+for hold (the uncertainty of each clock plus 0.15 ns), so a layout that passes sign-off
+also meets the allowed skew. Run 19 passed setup and hold with that reservation.
 
-=====================  ======  ======  ===========  ===================================
-Paths                  Check   Corner  Slack (ns)   Skew it allows
-=====================  ======  ======  ===========  ===================================
-axi_clk to core_clk    setup   slow    3.29         axi_clk up to 3.29 ns late
-axi_clk to core_clk    hold    fast    0.17         axi_clk up to 0.17 ns early
-core_clk to axi_clk    setup   slow    1.47         axi_clk up to 1.47 ns early
-core_clk to axi_clk    hold    fast    0.74         axi_clk up to 0.74 ns late
-=====================  ======  ======  ===========  ===================================
+Inside the block the core_clk tree reaches the registers 1.99 to 2.52 ns after the pin
+at the slow corner and the axi_clk tree 0.99 to 1.10 ns (run 18, router's extraction).
+The port budgets count from the mean arrival at the registers, so the modem's clock
+latency to the pins moves the budgets as it moves the neighbors' clocks. In shift mode
+both clock pins carry the same 50 MHz test clock, within the same 0.15 ns.
 
-The hold slacks bind, so axi_clk may reach its pin at most 0.17 ns before core_clk and
-at most 0.74 ns after it. The core_clk to axi_clk setup figure is a scan data input of
-an AXI-side register, and the functional paths have 3.43 ns. The modem must deliver
-both clocks as one skew group, with the skew between the two pins within 0.15 ns either
-way. The constraints of both modes reserve this margin on the crossing paths alone, as
-an inter-clock uncertainty of 0.35 ns for setup and 0.20 ns for hold, which is the
-uncertainty of each clock plus 0.15 ns. A layout that meets timing therefore also
-meets the allowed skew. The figures above come from a layout built before the
-reservation.
+The margins left at the ports, with the budgets of the Interface Specification
+applied as input and output delays, are listed below (run 18, router's extraction).
 
-The port budgets count from the clock edge at the block pin. In shift mode both clock
-pins carry the same 50 MHz test clock, within the same 0.15 ns.
+==================  ================  =================  =================
+Ports               Budget            Setup, slow (ns)   Hold, fast (ns)
+==================  ================  =================  =================
+rx inputs           3.2 ns in         0.890              0.142
+sym_ready           2.9 ns in         0.651              0.105
+sym outputs         2.9 ns out        2.433              0.230
+s_axi inputs        7.1 ns in         5.064              0.099
+s_axi outputs       7.1 ns out        4.241              0.123
+==================  ================  =================  =================
 
 =============
 6. Resets
@@ -122,51 +172,68 @@ pins carry the same 50 MHz test clock, within the same 0.15 ns.
 core_rst_n and axi_rst_n are active low with asynchronous assertion, and each is
 released inside the block through a two-flop synchronizer. They may come from any reset
 source of the modem and need no timing relation to the clocks, but each must stay low
-for the minimum pulse width given in the td_rake Interface Specification, section 9.
+for at least two axi_clk periods, 28.6 ns (td_rake Interface Specification, section 9).
 Either can be asserted alone, and the outcome of each case is given in the same
-section. In functional use test_mode and scan_en must be held at 0.
+section. A transfer that the AXI port accepts while the core is in reset is answered
+with SLVERR, and the readies change only on axi_clk edges. In functional use test_mode
+and scan_en must be held at 0.
 
 =============
 7. Scan
 =============
 
-The block has eight scan chains of equal length within one flop. Chain i runs from
-scan_in[i] to scan_out[i]. The test pins are used as listed below.
+The block has eight scan chains of 1,384 or 1,385 flops, 11,075 scan flops in all.
+Chain i runs from scan_in[i] to scan_out[i]. Chains 2 to 5 pass from the axi_clk flops
+to the core_clk flops through one lockup latch each. The four flops of the two core
+reset synchronizers are left out of the chains. The SRAMs are not scanned, and their
+BIST inputs are tied inactive inside the block. The last flop of each chain reaches
+scan_out through an AND with test_mode, so scan_out is 0 in functional use. The test
+pins are used as listed below.
 
 ==========  ===============================================================================
 Pin         Use
 ==========  ===============================================================================
-test_mode   1 during test. Bypasses the reset synchronizers, so the reset pins reach the
-            flops directly.
-scan_en     1 to shift. Opens all clock gates of the block. Timed with a 5 ns budget at
-            the 50 MHz shift clock.
+test_mode   1 for the whole test. Bypasses the reset synchronizers, so that core_rst_n
+            and axi_rst_n reach the flops directly, and opens scan_out.
+scan_en     1 to shift, 0 to capture. Opens every clock gate while high. Timed with a
+            5 ns budget at the 50 MHz shift clock.
 scan_in     chain inputs, 5 ns budget in shift
 scan_out    chain outputs, 5 ns budget in shift
 ==========  ===============================================================================
 
-Both clock pins carry the test clock, and lockup latches join the chains where they
-pass between the two clock trees. Capture also runs at the shift clock. The SRAMs are
-not scanned, and their BIST inputs are tied inactive inside the block. The last flop
-of each chain reaches scan_out through an AND with test_mode, so scan_out is 0 in
-functional use. The chain lengths are given in the README's results table.
+Both clock pins carry the same test clock, and capture runs at the shift clock. The
+resets must be held high during shift and capture, and change only between bursts,
+since the bypass takes them to every flop without a synchronizer. ``make scan-shift``
+shifts a pattern through every chain of the routed netlist.
 
 =================
 8. Power figures
 =================
 
-Standard-cell power is taken on the final netlist with extracted parasitics and the
-activity of the testbench run of each load, at the typical corner (1.20 V, 25 C). The
-figures for the three loads, from run 06 (``make power-final``), are listed below. The
-SRAMs add 0.03 mW at full load and are not included.
+Standard-cell power is taken on the routed netlist with extracted parasitics and the
+activity of the testbench run of each load, from 60 us on, at the typical corner
+(1.20 V, 25 C). The figures of run 18 (``make power-final``) are listed below. The SRAMs
+add 0.026 mW at full load and are not included.
 
 =========  ==========================================================  =============  =============
 Load       Definition                                                  Power          Share of full
 =========  ==========================================================  =============  =============
-Full       every finger enabled at distinct offsets, four channels at   4.817 mW       100%
-           8-chip codes, STS, sym_ready always high
-Partial    two fingers, fundamental channel alone at 8-chip codes       1.718 mW       35.7%
-Idle       no finger enabled, strobes and both clocks running           0.791 mW       16.4%
+Full       every finger enabled at distinct offsets, four channels at   4.789 mW       100%
+           8-chip codes, STS, sym_ready always high (workload run)
+Partial    two fingers, fundamental channel alone at 8-chip codes       1.698 mW       35.5%
+           (partial run)
+Idle       no finger enabled, all four channels enabled, strobes and    0.696 mW       14.5%
+           both clocks running (idle run)
 =========  ==========================================================  =============  =============
 
-The specification limits idle power to 15% of full load and partial load to 40%. Idle
-power misses its limit by 1.4 points.
+The specification limits idle power to 15% of full load and partial load to 40%.
+
+================================
+9. Work left to the chip level
+================================
+
+The block carries no metal or active fill, and its density rules were not checked.
+The chip's fill must cover the block, and the density and the DRC deck's extra rules
+must be run on the merged chip. Run 12 ran the extra rules on an earlier layout of the
+block alone and found no marker. The TopMetal2 straps and their vias onto the
+block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
