@@ -95,6 +95,8 @@ class Builder:
         self.cycles = 0
         self.phase_slip = set()
         self.placed = None
+        self.ready_low = set()
+        self.lengths = []
 
     def _axi_guard(self, settle):
         # Accesses start after the strobe's own updates, status reads after its jobs
@@ -151,6 +153,10 @@ class Builder:
             raise ValueError("READY must follow a CHIP")
         self.model.set_ready(level)
         self.words.append((OP_READY << 56) | level)
+        if level & 1:
+            self.ready_low.discard(self.ordinal - 1)
+        else:
+            self.ready_low.add(self.ordinal - 1)
 
     def chip(self, gap=64):
         if self.gap is None:
@@ -169,6 +175,9 @@ class Builder:
         self.model.strobe(sample, phase, elapsed)
         if placed and placed[2] > 0:
             self.model.write(placed[0], placed[1])
+        if not self.model.ready:
+            self.ready_low.add(self.ordinal)
+        self.lengths.append([self.model._length(channel) for channel in range(4)])
         word = (OP_CHIP << 56) | (gap << 40) | (phase << 32)
         for position, value in enumerate(sample):
             word |= (value & 0xFF) << (8 * position)
@@ -837,11 +846,43 @@ RUNS = {
 # Output files
 # ============================================================================
 
+def uncontended(builder, transfer, previous):
+    """Whether the latency limit applies to the first transfer of a symbol.
+
+    The symbol is closed in the interval of its latest pair's dump, that
+    finger dumps alone with no work carried over, and sym_ready is high in
+    that interval and the one before. The close before it on the channel
+    ended at an earlier strobe one symbol back, so no backlog of closes or
+    empty slots is passed first, and no pair of the symbol replaced an
+    earlier one, which takes the sum again.
+    """
+    if not (transfer.first and transfer.direct and previous):
+        return False
+    if previous.close_strobe >= transfer.close_strobe:
+        return False
+    length = builder.lengths[transfer.close_strobe][transfer.channel]
+    if (transfer.symbol - previous.symbol) % 32768 != length:
+        return False
+    if (transfer.channel, transfer.symbol) in builder.model.rewritten:
+        return False
+    dumping, contended = builder.model.dump_log[transfer.dump_strobe]
+    if dumping != [transfer.latest_finger] or contended:
+        return False
+    return not {transfer.dump_strobe - 1, transfer.dump_strobe} & builder.ready_low
+
+
 def expect_words(builder, marked):
     words = []
+    previous = [None] * 4
     for transfer in builder.model.transfers:
         word = transfer.data | (transfer.channel << 16) | (int(transfer.first) << 20)
-        if marked and marked(transfer):
+        if marked:
+            mark = marked(transfer)
+        else:
+            mark = uncontended(builder, transfer, previous[transfer.channel])
+        if transfer.first:
+            previous[transfer.channel] = transfer
+        if mark:
             word |= 1 << 21
         word |= transfer.dump_strobe << 32
         words.append(word)

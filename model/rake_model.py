@@ -252,6 +252,7 @@ class RakeModel:
         self.transfers = []
         self.dump_log = {}
         self.rewrites = 0
+        self.rewritten = set()
         self.saturations = {"descramble": 0, "dump": 0, "combiner": 0,
                             "filter": 0, "soft": 0}
 
@@ -696,6 +697,7 @@ class RakeModel:
             slot = combiner.slots.setdefault(pair.symbol, {})
             if pair.finger in slot:
                 self.rewrites += 1
+                self.rewritten.add((channel, pair.symbol))
             slot[pair.finger] = pair
             return False
         # Counted here and saturated when read, so that a discard can take it back

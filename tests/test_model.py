@@ -11,6 +11,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import gen_cases  # noqa: E402
 from rake_model import (OTD, STS, CodeGenerator, LONG_TAPS, RakeModel,  # noqa: E402
                         TimingHazard, code_sequence, narrow, rnd, sat, walsh)
 from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
@@ -381,7 +382,21 @@ def test_latency_marks_every_channel():
     words = read_words(os.path.join(ROOT, "tests", "cases", "latency", "expect.hex"))
     marked = [word for word in words if word >> 21 & 1]
     assert {word >> 16 & 3 for word in marked} == {0, 1, 2, 3}
-    assert all(word >> 20 & 1 for word in marked)
-    for run in ("workload", "partial", "idle"):
-        other = read_words(os.path.join(ROOT, "tests", "cases", run, "expect.hex"))
-        assert not any(word >> 21 & 1 for word in other)
+
+
+@pytest.mark.parametrize("run", sorted(os.listdir(os.path.join(ROOT, "tests", "cases"))))
+def test_latency_marks_first_transfers(run):
+    words = read_words(os.path.join(ROOT, "tests", "cases", run, "expect.hex"))
+    assert all(word >> 20 & 1 for word in words if word >> 21 & 1)
+
+
+def test_latency_marks_skip_replaced_pairs():
+    # The last phase of the reassign run takes sums again on every channel
+    builder, marked = gen_cases.run_reassign(6)
+    builder.finish()
+    model = builder.model
+    assert model.rewritten
+    words = gen_cases.expect_words(builder, marked)
+    for transfer, word in zip(model.transfers, words):
+        if (transfer.channel, transfer.symbol) in model.rewritten:
+            assert not word >> 21 & 1
