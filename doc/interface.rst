@@ -504,8 +504,14 @@ The latency of a symbol is counted from the dump cycle of the strobe that carrie
 last chip of its latest participating finger. The dump cycle is the rx_valid cycle of
 that strobe plus 4. The latency is the cycle in which sym_valid is first high for the
 first transfer of the symbol minus the dump cycle. It is at most 28 cycles on each
-channel when no other finger dumps on the same strobe and sym_ready is high. The
-latency run of the testbench prints the largest value as FIGURE latency_cycles.
+channel when no other finger dumps on the same strobe and sym_ready is high at that
+strobe and the one before. The limit applies to a symbol that is closed after that
+dump, before the next strobe, as the next close of its channel. It does not apply when
+earlier symbols of the channel are closed first, as after the latest finger is
+stopped, or when a pair of the symbol replaced an earlier pair of the same finger
+(section 8.2), because the sum is then taken again from the SRAM. The testbench checks
+the limit on every such symbol of every run, and the latency run prints the largest
+value as FIGURE latency_cycles.
 
 The combiner takes one finger symbol pair every 4 cycles. The workload run measures
 this at the ports as FIGURE pair_cycles, at most 4.0. A burst is the set of transfers

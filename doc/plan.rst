@@ -705,7 +705,11 @@ sym_valid high                                                       t4 + 14 + 4
 
 The latency of channel c is thus 14 + 4c cycles. The latency run of the testbench
 measures 14, 18, 22 and 26 cycles on channels 0 to 3 and gives FIGURE latency_cycles
-26, which leaves a margin of 2 cycles against the limit of 28.
+26, which leaves a margin of 2 cycles against the limit of 28. Every run of the
+testbench fails on a symbol above the limit among those to which the td_rake Interface
+Specification, section 12, applies it. A close that first takes the sum again after a
+replaced pair (section 9.2) is outside the limit, and took 36 cycles on channel 3 in the
+reassign run.
 
 The stored pairs of the other fingers are not on this path. They are read when P
 becomes the pointer, after the close of the symbol before, and only the latest pair is
