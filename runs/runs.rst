@@ -33,10 +33,13 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 17     ffcb2b2     6         whole sign-off    +0.870      0         +0.096    0           0      55,153 placed
 18     d9ebc88     6         routing           +0.494      0         +0.075    0           0      55,202 placed
 19     8c1d2d7     6         whole sign-off    +0.544      0         +0.079    0           0      55,202 placed
+20     7fdf4a3     6         release run       +0.569      0         +0.066    0           0      55,226 placed
+21     d069e81     6         function checks   n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for runs 07, 08, 10, 17 and 19, whose figures are the sign-off command's.
+extraction, except for runs 07, 08, 10, 17, 19 and 20, whose figures are the sign-off
+command's.
 Overflow is the global router's overflow left after its passes, and DRC the detailed
 router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
 
@@ -70,3 +73,5 @@ Records:
   and clocks, and the fixes that followed.
 * 18_final_layout.rst: the final layout, with those fixes.
 * 19_signoff.rst: the whole sign-off run on the final layout, SIGNOFF PASS.
+* 20_release.rst: the release run of release 1.0, make signoff from a clean checkout.
+* 21_latency_check.rst: the latency limit checked in every bench run, for survivor 92.
