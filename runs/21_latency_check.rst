@@ -21,7 +21,7 @@ backpressure and saturation runs failed, in both simulators.
 The checks that run the testbench were repeated at commit d069e81 (lock, design, bench,
 coverage and mutants, three threads): all passed, with 28 of 30 drawn and 17 of 20
 control mutants, coverage 99.7% / 98.2%, latency 26 and pair interval 4.0 as before, and
-24.8 s of bench simulation. Survivor 92
-was drawn on MRC 0, whose symbols in the bench runs did not reach the re-read with the
-limit in force, and it still survives. The model's tests (81) pass. No RTL, constraint
-or flow file changed, so the layout and sign-off of run 20 stand.
+24.8 s of bench simulation. Survivor 92 was drawn on MRC 0, whose symbols in the bench
+runs did not reach the re-read with the limit in force, and it still survives. The
+model's tests (81) pass. No RTL, constraint or flow file changed, so the layout and
+sign-off of run 20 stand.

@@ -35,6 +35,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 19     8c1d2d7     6         whole sign-off    +0.544      0         +0.079    0           0      55,202 placed
 20     7fdf4a3     6         release run       +0.569      0         +0.066    0           0      55,226 placed
 21     d069e81     6         function checks   n/a         n/a       n/a       n/a         n/a    n/a
+22     db64868     6         MRC unit bench    n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -75,3 +76,5 @@ Records:
 * 19_signoff.rst: the whole sign-off run on the final layout, SIGNOFF PASS.
 * 20_release.rst: the release run of release 1.0, make signoff from a clean checkout.
 * 21_latency_check.rst: the latency limit checked in every bench run, for survivor 92.
+* 22_mrc_unit_bench.rst: the MRC unit bench, 3,000 seeds of finger moves, and the pair
+  replacement fault that it found.
