@@ -16,9 +16,10 @@ checks. It took 43 minutes 15 seconds and ended with exit 0. The verdict line wa
 
    SIGNOFF PASS td_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The record check compared 17 figures with runs/signoff.csv from run 19 and passed, since
-the layout differs from run 18 only by the supply connections of commit 1c3e0c0 (55,226
-placed cells against 55,202). The project's own checks gave the results below.
+The record check compared 17 figures with runs/signoff.csv from run 19 and passed. The
+flow at 7fdf4a3 adds the supply connections of commit 1c3e0c0 to the flow of run 18, and
+its layout came out slightly different (55,226 placed cells against 55,202, placed slack
++0.286 ns as in run 18). The project's own checks gave the results below.
 
 ===================================  ==============================================
 Check                                Result
