@@ -18,9 +18,9 @@ export BUILD_DIR := $(BUILD)
 SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
-PLACE_SCRIPTS     := flow/settings.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/signal_trees.tcl
-CTS_SCRIPTS       := flow/settings.tcl flow/cts.tcl flow/clock_root.tcl flow/shift.tcl flow/signal_trees.tcl scripts/clock_report.tcl
-ROUTE_SCRIPTS     := flow/settings.tcl flow/route.tcl scripts/clock_report.tcl
+PLACE_SCRIPTS     := flow/settings.tcl flow/regions.tcl flow/spares.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/signal_trees.tcl
+CTS_SCRIPTS       := flow/settings.tcl flow/regions.tcl flow/cts.tcl flow/clock_root.tcl flow/shift.tcl flow/signal_trees.tcl scripts/clock_report.tcl
+ROUTE_SCRIPTS     := flow/settings.tcl flow/regions.tcl flow/route.tcl scripts/clock_report.tcl
 SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
 VIEWS             := $(BUILD)/views
 VIEW_FILES        := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
@@ -189,7 +189,7 @@ power-sources: $(BUILD)/floorplan.odb
 # Netlist checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place equiv scan-shift four-state power power-final gating ci ci-signoff ci-tests signoff signoff-run
+.PHONY: check-place equiv scan-shift four-state power power-final gating ci ci-signoff ci-tests signoff signoff-run drc-full
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM        := RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -356,8 +356,16 @@ signoff:
 	$(MAKE) views
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
+# The release bars by default: the gate bench does not count and no item may stand open.
+# SIGNOFF_BARS= runs the same checks at the working bars.
+SIGNOFF_BARS ?= --release
+
 signoff-run: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)
+
+# The kit deck's extra rules, which the whole run leaves out, on the routed GDS alone
+drc-full: $(BUILD)/final.gds
+	signoff run signoff/$(DESIGN)_full_drc.toml --only drc --out build/signoff/$(DESIGN)_full_drc -j $(SIGNOFF_CORES)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)

@@ -319,7 +319,9 @@ proc root_rebuild {block port} {
     # would otherwise build the gated trees anew as well, so they are held as they stand.
     set held {}
     foreach inst [$block getInsts] {
-        if {[root_is_buffer $inst] && [[root_output $inst] getSigType] eq "CLOCK"} {
+        if {![root_is_buffer $inst]} continue
+        set output [root_output $inst]
+        if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
             lappend held $inst
         }
     }

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/regions.tcl
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
@@ -68,6 +69,7 @@ buffer_ports -inputs -outputs
 set test_net [[$block findBTerm test_mode] getNet]
 insert_buffer -net [$test_net getName] -buffer_cell sg13g2_buf_2 \
     -buffer_name test_mode_buffer -net_name test_mode_buffered
+region_join $block
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -86,9 +88,13 @@ set max_skew      0.4
 # No buffer distance is given. At 160 um the trunk across the die took 23 to 31 levels and
 # 3.6 ns of insertion delay, against 9 to 12 levels and 2.0 to 2.8 ns without.
 estimate_parasitics -placement
+set lifted [region_lift $block]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
     -sink_clustering_size $cluster_size -max_skew $max_skew
 report_cts -out_file $build/cts_tree.rpt
+region_restore $block $lifted
+region_join $block
+detailed_placement
 
 # Delay cells by the delay still missing at least, slow corner; a buffer next to the loads
 set root_delay_cells {0.6 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd2_1 0.24 sg13g2_dlygate4sd1_1 0.1 sg13g2_buf_1}
@@ -101,6 +107,7 @@ foreach clock_port {core_clk axi_clk} {
     root_rebuild $block $clock_port
 }
 global_connect
+region_join $block
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -145,6 +152,7 @@ set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin - $hold_margin}] $sr
 repair_timing -hold -hold_margin $hold_margin
 unset_clock_uncertainty -hold $sram_clocks
 
+region_join $block
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/settings.tcl
+source flow/regions.tcl
 
 # Detailed routing is most of the run time, so it gets twice the threads of the other stages
 set route_threads 8
@@ -63,6 +64,7 @@ repair_design -cap_margin 10 -slew_margin 10
 # The same setup margin as after the clock tree, for the maximum RC of sign-off
 repair_timing -setup -setup_margin 0.5
 repair_timing -hold -hold_margin $hold_margin
+region_join [ord::get_db_block]
 detailed_placement
 global_route -end_incremental
 

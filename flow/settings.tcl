@@ -97,6 +97,32 @@ set sram_tie_fanout 8
 
 set place_density   0.62
 
+# Unit regions: share of each box that the unit's cells fill at global placement, the
+# highest share allowed, the channel between neighbouring regions, and the fill of the
+# region that holds the root clock gates
+set region_fill     0.70
+set region_limit    0.80
+set region_gap      10.0
+set root_fill       0.4
+
+# Spare cells: kinds and count in each cluster, one cluster for each this much region
+# area, and the regions that get none
+set spare_kinds {
+    sg13g2_inv_2      2
+    sg13g2_buf_2      1
+    sg13g2_nand2_1    2
+    sg13g2_nor2_1     2
+    sg13g2_and2_1     1
+    sg13g2_or2_1      1
+    sg13g2_xor2_1     1
+    sg13g2_mux2_1     1
+    sg13g2_a21oi_1    1
+    sg13g2_o21ai_1    1
+    sg13g2_sdfrbpq_1  1
+}
+set spare_region_area  60000.0
+set spare_skip_regions {clock_root}
+
 # Reset and scan enable trees: pins per buffer, and the buffer of each level from the pins
 set tree_fanout     8
 set tree_cells      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}

@@ -182,8 +182,9 @@ proc tree_rebuild {block pins name} {
     set iterms {}
     foreach inst [$block getInsts] {
         foreach pin $pins {
+            # Pins on dont_touch nets (the tied inputs of spare cells) stay as they are
             set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isDoNotTouch]} {
                 lappend iterms $iterm
             }
         }
