@@ -23,6 +23,7 @@ CLASSES = [
     ("port_buffer", "Port buffers"),
     ("tie", "Tie cells"),
     ("antenna", "Antenna diodes"),
+    ("spare", "Spare cells and their tie cells"),
     ("sram", "SRAM macros"),
 ]
 
@@ -81,6 +82,8 @@ def classify(name, master, masters, loads):
         return None
     if master.startswith("RM_"):
         return "sram"
+    if name.startswith("spare_"):
+        return "spare"
     if "antenna" in master:
         return "antenna"
     if master.startswith("sg13g2_tie"):

@@ -22,6 +22,22 @@ WEST_GROUPS = [
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_TOLERANCE = 0.01
 
+# Region of each unit, by the first level of a cell's name, and the largest share of a
+# unit's named cells that may stand outside it. The unit clock gates and their enable
+# flops belong to the clock root region and are not counted.
+UNIT_REGIONS = [
+    (r"u_finger(?:\[(\d+)\]|_(\d+))", "finger_{}"),
+    (r"u_mrc(?:\[(\d+)\]|_(\d+))", "mrc_{}"),
+    (r"u_code", "code"),
+    (r"u_combiner", "combiner"),
+    (r"u_filter", "filter"),
+    (r"u_outq", "outq"),
+    (r"u_regs", "regs"),
+    (r"u_axi", "axi"),
+]
+OUTSIDE_SHARE = 0.01
+ROOT_REGION = "clock_root"
+
 
 class Check:
     def __init__(self):
@@ -102,6 +118,16 @@ def read_def(path):
         pins[unescape(match.group(1))] = (layer.group(1) if layer else None,
                                           tuple(int(value) for value in placed.groups()) if placed else None)
     design["pins"] = pins
+
+    design["regions"] = {name: [tuple(int(value) for value in box) for box in
+                                re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)]
+                         for name, body in re.findall(r"^\s*- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)",
+                                                      section(text, "REGIONS"), re.M)}
+
+    design["groups"] = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?)\+ REGION (\S+) ;", section(text, "GROUPS"), re.S | re.M):
+        for inst in match.group(2).split():
+            design["groups"][unescape(inst)] = match.group(3)
 
     design["blockages"] = [tuple(int(value) for value in match.groups()) for match in re.finditer(
         r"- PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"))]
@@ -189,6 +215,50 @@ def check_pins(check, design):
     clocks = [pins[pin][1][1] for pin in west[2]]
     check.expect(abs((clocks[0] + clocks[-1]) / 2 - (y0 + y1) / 2) <= 5000, "clocks and resets at mid-height of the west edge")
     check.expect(all(pins[pin][0] in SIGNAL_LAYERS for pin in pins), "signal ports on Metal1 to Metal5")
+
+
+def cell_sizes():
+    path = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "lef",
+                        "sg13g2_stdcell.lef")
+    return {name: (float(width), float(height)) for name, width, height in
+            re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S | re.M)}
+
+
+def check_regions(check, design):
+    """Every unit holds a region of its own, and identical fingers get identical boxes."""
+    dbu = design["dbu"]
+    sizes = cell_sizes()
+    units = {}
+    for name, (master, placed) in design["components"].items():
+        if master not in sizes or placed is None or design["groups"].get(name) == ROOT_REGION:
+            continue
+        for pattern, region in UNIT_REGIONS:
+            match = re.match(pattern + r"[./]", name)
+            if match:
+                width, height = sizes[master]
+                centre = (int(placed[0]) + width * dbu / 2, int(placed[1]) + height * dbu / 2)
+                index = [group for group in match.groups() if group is not None]
+                units.setdefault(region.format(*index), []).append(centre)
+                break
+    check.expect(bool(units), "cells of %d units found by name" % len(units))
+    check.expect(ROOT_REGION in design["regions"], "region %s holds the unit clock gates" % ROOT_REGION)
+
+    for region in sorted(units):
+        boxes = design["regions"].get(region)
+        if not check.expect(bool(boxes), "region %s exists, so its unit is not left free" % region):
+            continue
+        outside = sum(1 for x, y in units[region]
+                      if not any(box[0] <= x <= box[2] and box[1] <= y <= box[3] for box in boxes))
+        share = outside / len(units[region])
+        check.expect(share <= OUTSIDE_SHARE, "region %s holds its unit: %d of %d named cells outside (%.2f%%, at most %.0f%%)"
+                     % (region, outside, len(units[region]), 100 * share, 100 * OUTSIDE_SHARE))
+
+    shapes = {(box[2] - box[0], box[3] - box[1]) for name, boxes in design["regions"].items()
+              if name.startswith("finger_") for box in boxes}
+    fingers = [name for name in design["regions"] if name.startswith("finger_")]
+    check.expect(len(shapes) == 1 and all(len(design["regions"][name]) == 1 for name in fingers),
+                 "finger regions are single boxes of one size: %s" %
+                 ", ".join("%.2f x %.2f um" % (width / dbu, height / dbu) for width, height in sorted(shapes)))
 
 
 def check_layers(check, settings):
@@ -287,6 +357,7 @@ def main():
     check_outline(check, design, read_report(arguments.report), settings)
     check_macros(check, design, settings)
     check_pins(check, design)
+    check_regions(check, design)
     check_layers(check, settings)
     check_chains(check, design, settings)
     check_scan_flops(check, design)

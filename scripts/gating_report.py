@@ -12,6 +12,7 @@ FLOP = re.compile(r"^sg13g2_s?df")
 GATE = re.compile(r"^sg13g2_s?lgcp_")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+SPARE_PREFIX = "spare_"
 
 # Targets from the specification
 GATED_SHARE_MIN = 85.0
@@ -57,8 +58,14 @@ def main():
         print("FAIL: netlist is hierarchical (%s); a flat netlist is needed" % inner[0])
         return 1
 
+    # Spare cells have tied inputs and open outputs, and take no part in the function
+    spares = [instance for instance in top.instances if instance.name.startswith(SPARE_PREFIX)]
+    instances = [instance for instance in top.instances if not instance.name.startswith(SPARE_PREFIX)]
+    print("spare cells left out: %d, of which flops: %d"
+          % (len(spares), sum(1 for instance in spares if FLOP.match(instance.cell))))
+
     drivers = {}
-    for instance in top.instances:
+    for instance in instances:
         if GATE.match(instance.cell):
             drivers[instance.pins["GCLK"][0]] = (instance, "gate")
         elif BUFFER.match(instance.cell):
@@ -72,7 +79,7 @@ def main():
     gated = {}
     ungated = {}
     failures = 0
-    for instance in top.instances:
+    for instance in instances:
         if not FLOP.match(instance.cell):
             continue
         root, gates = trace(instance.pins["CLK"][0], drivers, aliases, ports)

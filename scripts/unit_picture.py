@@ -127,7 +127,15 @@ def read_def(path):
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         if connections:
             nets.append((connections, "USE CLOCK" in rest.partition("ROUTED")[0]))
-    return design, units, die, components, pins, nets
+    regions = {}
+    for name, body in re.findall(r"^\s*- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)", section(text, "REGIONS"), re.M):
+        regions[name] = [db.Box(*[int(value) for value in box])
+                         for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)]
+    groups = {}
+    for body, region in re.findall(r"^\s*- \S+(.*?)\+ REGION (\S+) ;", section(text, "GROUPS"), re.S | re.M):
+        for instance in body.split():
+            groups[instance] = region
+    return design, units, die, components, pins, nets, regions, groups
 
 
 def cell_box(x, y, orient, size, units):
@@ -150,10 +158,21 @@ def unit_of(name):
     return (match.group(1), match.group(2) or match.group(3) or "")
 
 
-def label_cells(components, nets, macros):
-    """Named cells take the unit of their name. Logic with made-up names joins the nearest
-    unit whose cells it feeds, walking back from every named cell at once and stopping at
-    flops, macros and clock nets."""
+def region_unit(region):
+    """Unit of a placement region, by the region names of the flow"""
+    match = re.fullmatch(r"(finger|mrc)_(\d+)", region)
+    if match:
+        return ("u_" + match.group(1), match.group(2))
+    if region == "clock_root":
+        return None
+    return ("u_" + region, "")
+
+
+def label_cells(components, nets, macros, groups):
+    """Named cells take the unit of their name, and other cells the unit of the region
+    group that they belong to. Logic outside any unit region joins the nearest unit whose
+    cells it feeds, walking back from every labelled cell at once and stopping at flops,
+    macros and clock nets."""
     index = {component[0]: number for number, component in enumerate(components)}
 
     def stops(number):
@@ -184,6 +203,8 @@ def label_cells(components, nets, macros):
     label = {}
     for number, component in enumerate(components):
         unit = unit_of(component[0])
+        if unit is None and component[0] in groups:
+            unit = region_unit(groups[component[0]])
         if unit:
             label[number] = unit
 
@@ -224,7 +245,7 @@ def pin_group(name):
     return "west"
 
 
-def build(design, units, die, components, pins, macros, label, unit_table):
+def build(design, units, die, components, pins, macros, label, unit_table, regions):
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell(design)
@@ -245,6 +266,7 @@ def build(design, units, die, components, pins, macros, label, unit_table):
     for group, name, fill in PIN_GROUPS:
         add_layer(group, name, fill, fill, 0)
     add_layer("outline", "outline", None, "#000000", 1, 1)
+    add_layer("region", "region", None, "#000000", 1, 1)
     add_layer("text", "text", TEXT_COLOUR, TEXT_COLOUR, 0)
 
     # Cells
@@ -270,8 +292,11 @@ def build(design, units, die, components, pins, macros, label, unit_table):
             counts[unit] += 1
         top.shapes(layers[key]).insert(box)
 
-    # Die outline
+    # Die outline and the placement regions
     top.shapes(layers["outline"]).insert(db.Box(die))
+    for boxes in regions.values():
+        for box in boxes:
+            top.shapes(layers["region"]).insert(box)
 
     # SRAMs with their instance names inside
     for name, box in srams:
@@ -363,7 +388,7 @@ def main():
         lefs = [CELL_LEF] + [os.path.join(SRAM_LEF, f"{name}.lef") for name in sram_names]
     macros = read_lef(lefs)
 
-    design, units, die, components, pins, nets = read_def(args.def_path)
+    design, units, die, components, pins, nets, regions, groups = read_def(args.def_path)
     if not components:
         sys.exit(f"unit_picture: {args.def_path} has no placed components")
 
@@ -372,8 +397,8 @@ def main():
     unit_table = [(("u_finger", str(finger)), f"finger {finger}", FINGER_COLOURS[finger])
                   for finger in range(args.fingers)] + UNITS
 
-    label = label_cells(components, nets, macros)
-    layout, top, properties, counts = build(design, units, die, components, pins, macros, label, unit_table)
+    label = label_cells(components, nets, macros, groups)
+    layout, top, properties, counts = build(design, units, die, components, pins, macros, label, unit_table, regions)
     empty = [name for key, name, _ in unit_table if counts[key] == 0]
     if empty:
         sys.exit(f"unit_picture: no cells in {', '.join(empty)}")

@@ -237,3 +237,63 @@ def test_view_abstract_needs_pins_supplies_and_open_top_metal():
     check.check_abstract(dict(records, shape=records["shape"][:3] + [("VDD", "Metal5", "10", "1", "15", "49")] +
                               records["shape"][4:]), PORTS, None)
     assert len(check.faults) == 3, check.faults
+
+
+# ============================================================================
+# Unit regions of the floorplan check
+# ============================================================================
+
+import check_floorplan  # noqa: E402
+
+
+def region_design(places, regions, groups):
+    """A design as check_floorplan reads it, with inv_1 cells at the given places"""
+    return {
+        "dbu": 1000,
+        "components": {name: ("sg13g2_inv_1", (str(x), str(y), "N")) for name, (x, y) in places.items()},
+        "regions": regions,
+        "groups": groups,
+    }
+
+
+REGION_PLACES = {
+    "u_finger[0].u_finger.a": (1000, 1000),
+    "u_finger[0].u_finger.b": (2000, 1000),
+    "u_finger[1].u_finger.a": (21000, 1000),
+    "u_code.a": (41000, 1000),
+    "root_gate": (61000, 1000),
+}
+REGIONS = {
+    "finger_0": [(0, 0, 10000, 10000)],
+    "finger_1": [(20000, 0, 30000, 10000)],
+    "code": [(40000, 0, 50000, 10000)],
+    "clock_root": [(60000, 0, 62000, 2000)],
+}
+
+
+def region_failures(design):
+    check = check_floorplan.Check()
+    check_floorplan.check_regions(check, design)
+    return check.failures
+
+
+def test_regions_pass_when_every_unit_holds_its_region():
+    assert region_failures(region_design(REGION_PLACES, REGIONS, {})) == []
+
+
+def test_regions_fail_on_a_unit_left_free():
+    regions = {name: boxes for name, boxes in REGIONS.items() if name != "finger_1"}
+    failures = region_failures(region_design(REGION_PLACES, regions, {}))
+    assert any("finger_1 exists" in failure for failure in failures)
+
+
+def test_regions_fail_on_cells_outside_their_region():
+    places = dict(REGION_PLACES, **{"u_finger[0].u_finger.b": (15000, 1000)})
+    failures = region_failures(region_design(places, REGIONS, {}))
+    assert any("finger_0 holds its unit" in failure for failure in failures)
+
+
+def test_regions_fail_on_fingers_of_different_size():
+    regions = dict(REGIONS, finger_1=[(20000, 0, 31000, 10000)])
+    failures = region_failures(region_design(REGION_PLACES, regions, {}))
+    assert any("one size" in failure for failure in failures)
