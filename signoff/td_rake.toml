@@ -356,8 +356,6 @@ sources.VSS = [
 # Rule decks
 # ----------------------------------------------------------------------------
 
-# The extra rules of the kit's deck run on one core and took over 90 minutes of a
-# 100-minute run at this size; they found no marker on the earlier layout that ran them
-# (run 07). Routine runs leave them out, as a release of over 10,000 cells does.
-[decks]
-extra_rules = false
+# The extra rules of the kit's deck run on one core and take over an hour at this size.
+# This configuration leaves them out, as a release of over 10,000 cells does, and
+# signoff/td_rake_full_drc.toml adds them for a DRC run of its own (make drc-full).
