@@ -256,8 +256,72 @@ also listed as misses in the README.
      - Fixed (commit 4c668d6). The finger holds the delay it exports through t1 and t2 of a strobe in which it takes part, a finger that starts keeps the offset its strobe used, and the code port's gate opens in the cycle after the write, so a write in t0 is read again in t1. A write up to t0 is in use at that strobe and a later one is pending (td_rake Interface Specification, section 8.2). The offset_landing run fails at t0, t1 and t2 without the fix (runs/14_offset_landing.rst).
      - offset_landing
 
+=====================================
+3. Review of the unit regions
+=====================================
+
+The floorplan of release 1.1, in which every unit has a placement region of its own
+(td_rake Rake Demodulator Specification, sections 14.2 to 14.4), was reviewed before the
+layout work by working concrete cases through that section and the requirements
+alone: region areas against cell areas, wire lengths from the code unit to the fingers
+and from the fingers to the combiner, the clock root, the port stretch and the free
+space for repair and spares. The region boxes, their areas and fills, the identical
+finger boxes, the row width of the band, the pin count of the port stretch and the room
+left outside the regions were recomputed without a fault. The findings are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - F1
+     - The region table holds 1,009,808 um2 of cells, while the outline was computed from 836,482 um2. At 1,009,808 um2 the placed utilization is 62%, not the 54% of the outline, and the section did not say where the difference comes from.
+     - moderate
+     - Fixed in section 14.3: the region areas are those at global placement, of the scan-inserted netlist with shared tie cells and the buffers of timing-driven placement. The outline stays as frozen. The floorplan check holds the 54% on the synthesized netlist, as before.
+     - run 23
+   * - F2
+     - No budget is given for the clock insertion delay, and the root region lies 1.2 mm from the core_clk pin and 1.8 mm from the farthest flop. With the sample input delay of 3.2 ns as its own minimum, the input hold check would fail above about 3.1 ns of insertion.
+     - moderate
+     - No change to the floorplan. Port budgets count from the mean clock arrival at the registers, so the insertion delay cancels from them, and this is now stated in section 14.3. The insertion delay and skew of core_clk are measured against release 1.0 in the run record.
+     - run 23, sign-off timing
+   * - F3
+     - The section does not place the axi_clk tree. If axi_clk were buffered straight from its pin while core_clk passes the central root, the register paths between the two clocks would see about 1.8 ns of skew and fail hold.
+     - moderate
+     - No change. The axi_clk root stays beside the AXI slave (section 13.3), the tree builder balances both clocks, and the constraints reserve 0.15 ns between them on every crossing path. Section 14.3 now says so. Hold in sign-off timing covers the crossing paths.
+     - sign-off timing
+   * - F4
+     - The legalizer keeps ungrouped cells out of every region and pulls group members back into theirs. The port buffers at the south edge therefore cannot sit in free space, since the code unit and output queue regions reach the core edge, and a cell that repair moves out of its region does not leave its group by itself.
+     - moderate
+     - Fixed in the flow and in section 14.3. Ahead of each legalization the flow moves every unnamed cell into the group of the region that holds it and out of any other, so the port buffers join the code unit and the output queue and a moved cell stays where repair put it. A first layout without this step moved one cell 1.65 mm and lost 1.9 ns of setup at placement.
+     - run 23
+   * - F5
+     - The assignment of logic between two units reads as two rules with opposite outcomes, the narrower cut and "logic that feeds one unit belongs to it", and the section does not say which wins. For the code-history read the difference is 768 history bits to each finger against three code bits.
+     - moderate
+     - Fixed in section 14.3: three rules in a stated order, with the job-word multiplexer, the write-enable decode and the code-history read as examples. The history read mixes code and finger flops and feeds the code unit, so it stays there.
+     - run 23
+   * - F6
+     - The distance table gave the port stretch to the farthest finger as 1,280 um, measured from the symbol pins, and only nearest edges elsewhere. From the rx pins finger 5 is up to 1,860 um away, and longer paths were missing (MRC 2 to the output queue, 2,330 um, u_regs to finger 5, 2,470 um).
+     - moderate
+     - Fixed in section 14.3: the table gives nearest and farthest distances for each path. Every such path is register to register and takes at most about 1.3 ns at 0.5 ns per mm.
+     - sign-off timing
+   * - F7
+     - The free edge lengths were 843 and 768 um against their own formulas (858.56 and 775.48 um). Some neighbouring regions abut or stand 9.6 um apart against the 10 um channel rule, and snapping leaves finger fills at 0.701.
+     - minor
+     - Fixed in section 14.2 and 14.3: the lengths follow the formulas, and the text states the 9.6 to 10.1 um channels after snapping and the strips that two units share.
+     - none
+   * - F8
+     - The reason given for the spare flop being free of dont_touch did not apply, because its clock is tied and the tree builder never reaches it. Section 14.5 listed Metal1 among the grid layers.
+     - minor
+     - Fixed in sections 14.4 and 14.5.
+     - none
+
 ========
-3. Runs
+4. Runs
 ========
 
 The runs named in the table are the testbench runs and flow runs listed below.

@@ -213,7 +213,42 @@ since the bypass takes them to every flop without a synchronizer. ``make scan-sh
 shifts a pattern through every chain of the routed netlist.
 
 =================
-8. Power figures
+8. Spare cells
+=================
+
+The layout carries spare cells, so that a later logic fix can be made in the metal
+layers alone. They stand in 24 clusters of 18 cells, one cluster for each 60,000 um2 of
+unit region and at least one in every unit region (two in each finger and in the code
+unit and the combiner), spread along the region's long side. The clusters lie in the
+unit regions of the td_rake Rake Demodulator Specification, section 14.3, and each holds
+the cells below.
+
+=====================  =====  ==========================================================
+Cell                   Count  Note
+=====================  =====  ==========================================================
+sg13g2_inv_2           2
+sg13g2_buf_2           1
+sg13g2_nand2_1         2
+sg13g2_nor2_1          2
+sg13g2_and2_1          1
+sg13g2_or2_1           1
+sg13g2_xor2_1          1
+sg13g2_mux2_1          1
+sg13g2_a21oi_1         1
+sg13g2_o21ai_1         1
+sg13g2_sdfrbpq_1       1      clock, reset and all other inputs tied low, so held in reset
+sg13g2_tielo           4      the inputs of the cluster, at most eight pins each
+=====================  =====  ==========================================================
+
+Every input of a spare is tied low and every output is open. The cells are named
+spare_REGION_INDEX_KIND_COPY (spare_finger_3_1_nand2_1_0, for example), with tie cells
+spare_REGION_INDEX_tie_N. The 24 spare flops are not on a clock tree and not in a scan
+chain, and the clock-gating figures leave them out. A fix uses the spares of the
+region in which the changed logic lies: it disconnects the inputs that it needs from
+their tie net and routes the new connections on the existing layers.
+
+=================
+9. Power figures
 =================
 
 Standard-cell power is taken on the routed netlist with extracted parasitics and the
@@ -235,7 +270,7 @@ Idle       no finger enabled, all four channels enabled, strobes and    0.695 mW
 The specification limits idle power to 15% of full load and partial load to 40%.
 
 ================================
-9. Work left to the chip level
+10. Work left to the chip level
 ================================
 
 The block carries no metal or active fill, and its density rules were not checked.

@@ -828,8 +828,9 @@ gates are therefore measured from the first placement on.
 
 In idle only the ungated part of each clock tree toggles in every cycle, so that part is
 kept short. The unit gates, the flops that register their enables and the other flops
-on the root net sit together at the core centre, and the long branches to the units lie
-behind the gates. The gated branches differ in depth, by up to about 1 ns from the
+on the root net sit together in the root region, between the code unit and the finger
+band next to the combiner (section 14.3), and the long branches to the units lie behind
+the gates. The gated branches differ in depth, by up to about 1 ns from the
 strobe gates to a finger. The tree builder balances them by delaying the shallow ones
 ahead of their gates, on the ungated root, and the number of buffers it put there
 changed between layouts with the same root sinks, 17 in run 09 and 32 in the placement
@@ -886,38 +887,187 @@ SRAM share of the core                 13.6%
 The four SRAMs (596.48 x 118.78 um, pins on one long edge) sit in the four corners,
 flush with the core edges, with their pins facing the core. Channels 0 and 1 are in the
 south-west and south-east corners with their pins north, and channels 2 and 3 in the
-north-west and north-east corners with their pins south. Each rake_mrc sits beside the
-pins of its SRAM.
+north-west and north-east corners with their pins south. The port stretch is centred on
+the south edge between the two lower SRAMs, with the rx pins to the west and the sym
+pins to the east. The AXI, clock, reset and test pins are on the west edge, with the
+clocks and resets at mid-height.
 
-The port stretch is centered on the south edge between the two lower SRAMs, with the
-rx pins to the west and the sym pins to the east. The code unit and the output queue
-sit just north of it. The combiner and the pilot filter are in the die center. The
-fingers fill the band between, half to the west and half to the east, each as a compact
-region found by query. The AXI slave and u_regs sit at the middle of the west edge,
-beside their pins.
-
-The sizes that follow from this placement at six fingers are listed below.
+Every unit is placed in a region of its own, and the regions follow the data flow.
+Samples and code bits enter at the port stretch, the code unit just north of it fans
+them out to the fingers, the fingers hand their symbol pairs to the combiner, and the
+combiner writes each pair into the MRC of its channel. The code unit and the output
+queue take the strip between the lower SRAMs. The fingers stand side by side in the
+band between the two rows of channel regions, three west and three east of the
+combiner, which is a column from the code unit up to the top of the band. The pilot
+filter sits between the upper SRAMs, over the combiner. Each rake_mrc lies along the
+pin edge of its SRAM, and the AXI slave and u_regs lie against the west edge beside
+their pins. The free edge lengths and the pin pitch are listed below.
 
 =============================================  ===========
 Quantity                                       FINGERS = 6
 =============================================  ===========
-South edge between the lower SRAMs (um)        843
-West edge between the west SRAMs (um)          768
-Mean pitch of the 134 west-edge pins (um)      5.7
-Farthest finger from the port stretch (mm)     1.9
+South edge between the lower SRAMs (um)        858.56
+West edge between the west SRAMs (um)          775.48
+Mean pitch of the 134 west-edge pins (um)      5.8
 =============================================  ===========
 
-The free edge lengths are W - 2 * 596.48 and H - 2 * 118.78, with W and H the core
-width and height. The farthest finger sits at a west or east corner of the finger
-band, W/2 + H - 118.78 away in Manhattan distance. The 56 pins of the south stretch
-need far less than its length. The pin order is given in the td_rake Integration
-Notes, section 3.
+The free edge lengths are W - 2 x 596.48 and H - 2 x 118.78, with W and H the core
+width and height. The 56 pins of the south stretch take 211 um at a pitch of 3.84 um,
+the 36 rx pins the western 134 um of it. The pin order is given in the td_rake
+Integration Notes, section 3.
 
-14.3 Routing layers
+14.3 Unit regions
+-----------------
+
+A region is sized from the cell area of its unit at global placement, at a fill of
+70%, and the placement step derives every box from these areas and the outline. The
+cell area there is that of the scan-inserted netlist with the shared tie cells and the
+buffers kept by timing-driven placement, 1,009,808 um2 in the units against 847,795 um2
+for the whole synthesized netlist from which the outline was computed (section 14.1).
+Scan flops alone add about 15 um2 to each of the 10,768 flops.
+
+Flops and SRAMs carry their unit in their names, and every other cell takes a unit by
+three rules, in this order.
+
+* Logic that feeds the cells of one unit alone belongs to that unit.
+* Logic that feeds several units goes with the unit that drives it, if one unit does.
+  The 115 cells that lie between several units on both sides are placed freely.
+* Logic that one unit drives and another reads moves to the unit that drives it when
+  fewer nets leave it than enter it, counted over all such logic of the pair. A
+  finger's job-word multiplexer (240 slot bits in, 48 out) therefore lies in the finger,
+  while the decode of a finger's write enables, which widens a few register-bus nets
+  into many enables, stays in the finger that it feeds. The code-history read for each
+  finger mixes the code unit's history with the finger's delay and feeds the code
+  unit's own flops, so it stays in the code unit and only three code bits a finger
+  leave it.
+
+The unit clock gates and their enable flops form the root region (section 13.3).
+
+The boxes follow from four rules. Neighbouring regions keep channels of 10 um, 9.6 to
+10.1 um once the boxes are snapped to sites and rows, and two units that share a strip
+(the code unit and the output queue, the AXI slave and u_regs) abut.
+
+* An MRC region spans the width of its SRAM. Its depth is the largest MRC area over
+  0.70 x 596.48 um, 128.5 um.
+* The code unit and the output queue share the 838 um between the lower SRAMs' keep-outs
+  in proportion to their areas, 173.9 um deep.
+* The finger band runs between the channel regions, 468.7 um high. A finger region is
+  as high as the band and as wide as the largest finger's area needs, in whole sites,
+  so the six are identical. The combiner column reaches from the code unit to the top
+  of the band, 555.7 um high. The six fingers, their channels and the combiner need
+  6 x (267.84 + 10) + 213.6 = 1,880.6 um, which leaves 50.5 um of the 1,931.1 um east
+  of the register block, split evenly west and east.
+* The AXI slave and u_regs are as high as the band. The filter fills the height between
+  the upper SRAMs over the centre of the combiner. The root region fills the channel
+  between the code unit and the band, west of the combiner, at a fill of 40%.
+
+The placement step writes the table below for each build, here from the netlist of the
+release RTL. Snapping the boxes to rows raises some fills to 0.71.
+
+==========  ==================================  ===========  ==========  =====
+Region      Box, left bottom to right top (um)  Box (um2)    Cells (um2) Fill
+==========  ==================================  ===========  ==========  =====
+finger_0    155.52 283.50 to 423.36 752.22      125,542      87,960      0.70
+finger_1    433.44 283.50 to 701.28 752.22      125,542      87,933      0.70
+finger_2    711.36 283.50 to 979.20 752.22      125,542      87,792      0.70
+finger_3    1212.96 283.50 to 1480.80 752.22    125,542      87,888      0.70
+finger_4    1490.40 283.50 to 1758.24 752.22    125,542      87,973      0.70
+finger_5    1768.32 283.50 to 2036.16 752.22    125,542      87,877      0.70
+combiner    989.28 196.56 to 1202.88 752.22     118,689      83,070      0.70
+filter      972.96 763.56 to 1218.72 1024.38    64,099       45,017      0.70
+code        616.80 11.34 to 1240.32 185.22      108,418      76,669      0.71
+outq        1240.32 11.34 to 1454.88 185.22     37,308       26,409      0.71
+mrc_0       10.08 143.64 to 606.72 272.16       76,680       53,180      0.69
+mrc_1       1464.96 143.64 to 2061.60 272.16    76,680       52,915      0.69
+mrc_2       10.08 763.56 to 606.72 892.08       76,680       53,151      0.69
+mrc_3       1464.96 763.56 to 2061.60 892.08    76,680       53,334      0.70
+axi         10.08 283.50 to 31.20 752.22        9,899        7,024       0.71
+regs        31.20 283.50 to 120.00 752.22       41,622       29,250      0.70
+clock_root  901.44 196.56 to 979.20 272.16      5,879        2,366       0.40
+==========  ==================================  ===========  ==========  =====
+
+The regions take 1,445,886 um2, 82% of the 1,754,008 um2 of core outside the SRAMs and
+their keep-outs, and hold 1,009,808 um2 of cells. The 308,122 um2 outside them (the
+channels, the corners of the north strip beside the filter, the strip west of the root
+region and 25 um along the east edge) take the freely placed logic. Repair and the
+trees add about 12% to the cell area, so the regions end near 78% full.
+
+Legalization keeps every cell that belongs to no group out of all regions, and moves
+every member of a group back into its region. Ahead of each legalization the flow
+therefore updates the groups. A cell without a unit's name that stands inside a region,
+or in a channel within 10 um of one, joins that region's group, and one that repair has
+moved out of its region leaves it. A new buffer is then legalized next to the place
+that repair chose for it, and the port buffers of the south edge join the code unit and
+the output queue. Cells with a unit's name keep their group.
+
+The clock tree builder places its buffers outside every region, so the regions are
+lifted while it builds the tree, with every member locked in place, and set up again
+afterwards. The tree's buffers then join the regions that they stand in, next to the
+flops that they drive.
+
+The longest paths between regions are listed below as Manhattan distances, between
+the nearest edges and between the farthest corners. Every such path runs from a
+register to a register, and at about 0.5 ns per mm of buffered wire the longest takes
+1.3 ns of the 7.14 ns period. Port budgets count from the mean clock arrival at the
+registers (section 12), so the clock insertion delay does not enter them.
+
+=========================================  ============  ===============
+Path                                       Nearest (um)  Farthest (um)
+=========================================  ============  ===============
+rx pins to finger 5                        990           1,860
+Code unit to finger 5                      630           2,160
+Finger 0 or 5 to the combiner              570           1,600
+Combiner to MRC 0 or 2                     380           1,890
+MRC 2 to the output queue                  1,210         2,330
+u_regs to finger 5                         1,650         2,470
+core_clk pin to the root region            1,140         1,300
+Root region centre to the farthest flop                  1,780
+=========================================  ============  ===============
+
+The axi_clk root stays beside the AXI slave at the west edge (section 13.3), and the
+constraints reserve 0.15 ns between the two clocks on every path that crosses between
+them.
+
+The floorplan check fails when a unit has no region or when more than 1% of a unit's
+named cells lie outside its region, and it holds the finger regions to one size. The
+cells of the root region are not counted against their units.
+
+14.4 Spare cells
+----------------
+
+Spare cells allow a later fix in metal alone. They are added after global placement, in
+clusters of 18 cells, one cluster for each 60,000 um2 of region and at least one in
+every unit region but the root region, spread along the region's long side. The 24
+clusters hold 432 cells. A cluster holds the kinds below, with every input on one of its
+own four tie-low cells.
+
+=====================  =====  ========================================
+Cell                   Count  Use
+=====================  =====  ========================================
+sg13g2_inv_2           2      inversion, a weak buffer
+sg13g2_buf_2           1      buffering, delay
+sg13g2_nand2_1         2      any two-input function with inverters
+sg13g2_nor2_1          2      any two-input function with inverters
+sg13g2_and2_1          1      gating of an enable
+sg13g2_or2_1           1      merging of a condition
+sg13g2_xor2_1          1      parity, a comparison bit
+sg13g2_mux2_1          1      a selection, a hold loop
+sg13g2_a21oi_1         1      and-or of a next-state term
+sg13g2_o21ai_1         1      or-and of a next-state term
+sg13g2_sdfrbpq_1       1      one bit of state, with reset
+sg13g2_tielo           4      inputs of the cluster, eight pins each
+=====================  =====  ========================================
+
+The gates and the tie nets are dont_touch, so repair leaves them alone. The flop is not
+marked, because the clock tree builder stops on a dont_touch flop, but every pin of it
+is tied. Its clock and reset are tied low, so it stays off the tree, out of the scan
+chains and in reset.
+
+14.5 Routing layers
 -------------------
 
-Signals route on Metal1 to Metal5. The power grid uses Metal1, Metal5 and TopMetal1,
-and TopMetal2 belongs to the modem.
+Signals route on Metal1 to Metal5. The power grid uses the Metal1 rails of the rows and
+straps on Metal5 and TopMetal1, and TopMetal2 belongs to the modem.
 
 ===================
 15. Power grid
