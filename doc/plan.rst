@@ -12,7 +12,7 @@ td_rake Rake Demodulator Specification
 
 td_rake is the cdma2000 1x rake demodulator of the handset modem, with transmit
 diversity in both forms, OTD and STS. It is one flat block on IHP SG13G2 that runs
-at 140 MHz. It has six fingers, 55,202 placed standard cells and four
+at 140 MHz. It has six fingers, 53,543 placed standard cells and four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, and the modem contains one instance. The
 specification's about 30,000 cells was an estimate, and section 18.1 derives the
 planned size from the final layout.
@@ -843,9 +843,9 @@ after its gate, where it toggles only while its unit works. The 28 root flops sh
 one such line, because their clock arrival must stay near the mean of the leaves. In
 shift mode every scan flop is a port register, and sign-off holds port registers
 within 0.6 ns of the mean arrival. The registers behind each gate keep the mean
-arrival that the builder gave them. On the final layout the core_clk root holds 9
-buffers and the root flops' tree 9 cells, and idle power is 14.5% of full load
-(run 18).
+arrival that the builder gave them. On the release 1.1 layout the rebuilt core_clk root
+holds 9 buffers, the branches and the root flops take 38 delay cells and buffers, and
+idle power is 14.6% of full load (run 24).
 
 ==================
 14. Floorplan
@@ -1190,30 +1190,42 @@ this document.
 -----------------
 
 The 30,000 cells of the specification were an estimate made before the units were
-designed. The planned size is the measured one, 55,202 placed standard cells at
-FINGERS = 6, the lowest count that the architecture accepts. Synthesis gives 42,658
-cells, and the layout adds the clock, reset and scan_en trees, port buffers and timing
-repair. The placed cells of the
-final layout (run 18, fill cells left out) fall into the classes below.
+designed. The planned size is the measured one, 53,543 placed standard cells at
+FINGERS = 6, the lowest count that the architecture accepts, with the 432 spare cells
+of section 14.4 among them. Synthesis gives 42,658 cells, and the layout adds the
+clock, reset and scan_en trees, port buffers, timing repair and the spares. The placed
+cells of the release 1.1 layout (run 24, fill cells left out) fall into the classes
+below, with those of release 1.0 (run 20) beside them.
 
-====================================  ==========  ======  ==================================
-Class                                 Cells       Share   Source
-====================================  ==========  ======  ==================================
-Logic gates from synthesis            29,058      52.6%   function
-Flops, scan, and lockup latches       11,083      20.1%   function (10,768 in the RTL)
-Clock gates                           330         0.6%    function
-Clock-tree buffers and delay cells    2,432       4.4%    clock tree
-Reset-tree buffers                    2,797       5.1%    fanout limit of 8 on 11,083 pins
-scan_en tree buffers                  2,421       4.4%    fanout limit of 8 on 11,405 pins
-Timing repair buffers                 3,991       7.2%    placement and repair
-Slew, load and fanout buffers         1,328       2.4%    repair
-Hold buffers into the SRAMs           340         0.6%    SRAM hold time of 0.85 to 1.08 ns
-Hold buffers, other paths             1,135       2.1%    clock skew, scan paths
-Port buffers                          167         0.3%    a buffer at each switching port
-Tie cells                             88          0.2%    SRAM constant pins, lockups
-Antenna diodes and scan-out gates     32          0.1%    routing, scan
-Total                                 55,202      100%
-====================================  ==========  ======  ==================================
+====================================  ==========  ==========  ======  ==============================
+Class                                 Run 20      Run 24      Share   Source
+====================================  ==========  ==========  ======  ==============================
+Logic gates from synthesis            28,919      29,266      54.7%   function
+Flops, scan, and lockup latches       11,083      11,085      20.7%   function (10,768 in the RTL)
+Clock gates                           330         330         0.6%    function
+Clock-tree buffers and delay cells    2,432       2,578       4.8%    clock tree
+Reset-tree buffers                    2,814       2,010       3.8%    fanout limit of 8 on 11,083
+                                                                      pins
+scan_en tree buffers                  2,420       1,640       3.1%    fanout limit of 8 on 11,405
+                                                                      pins
+Timing repair buffers                 4,044       4,181       7.8%    placement and repair
+Slew, load and fanout buffers         1,324       820         1.5%    repair
+Hold buffers into the SRAMs           338         417         0.8%    SRAM hold time of 0.85 to
+                                                                      1.08 ns
+Hold buffers, other paths             1,239       505         0.9%    clock skew, scan paths
+Port buffers                          167         167         0.3%    a buffer at each switching port
+Tie cells                             88          92          0.2%    SRAM constant pins, lockups
+Antenna diodes and scan-out gates     28          20          0.0%    routing, scan
+Spare cells and their tie cells       0           432         0.8%    later fixes in metal
+Total                                 55,226      53,543      100%
+====================================  ==========  ==========  ======  ==============================
+
+The unit regions (section 14.3) took 2,115 cells out of the count before the spares
+were added. With each tree buffer and repair buffer kept inside the region where it was
+placed, the reset and scan_en trees need 1,584 fewer buffers, and the lower clock skew
+(0.31 ns against 0.50 ns) 734 fewer hold buffers on ordinary paths. The clock tree has
+146 more cells but 21% less wire. The logic class grew by 347 cells, which timing
+repair rebuilt or split.
 
 Three classes came from the flow rather than the function, and were taken back into
 the flow.
@@ -1223,8 +1235,9 @@ the flow.
   leaves alone, 84 in all.
 * The reset and scan_en nets were strung by repair into about 2,900 and 2,300 buffers.
   The flow now builds them as trees of eight-pin groups by position, about 1,600 buffers
-  each. Later repair adds about 2,000 to both together, on nets that it finds exposed to
-  switching neighbours.
+  each. Later repair added about 2,000 to both together in release 1.0, on nets that it
+  found exposed to switching neighbours, and adds about 440 in release 1.1, whose tree
+  buffers stay next to their pins inside the unit regions.
 * The tree builder delayed the shallow gated branches ahead of their gates. That delay
   now sits behind the gates (section 13), which changes power more than the count.
 

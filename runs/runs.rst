@@ -36,11 +36,13 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 20     7fdf4a3     6         release run       +0.569      0         +0.066    0           0      55,226 placed
 21     d069e81     6         function checks   n/a         n/a       n/a       n/a         n/a    n/a
 22     db64868     6         MRC unit bench    n/a         n/a       n/a       n/a         n/a    n/a
+23     1fdc2cf     6         routing (trials)  +1.063      0         +0.076    0           0      53,543 placed
+24     d802836     6         whole sign-off    +1.199      0         +0.077    0           0      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for runs 07, 08, 10, 17, 19 and 20, whose figures are the sign-off
-command's.
+extraction, except for runs 07, 08, 10, 17, 19, 20 and 24, whose figures are the
+sign-off command's.
 Overflow is the global router's overflow left after its passes, and DRC the detailed
 router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
 
@@ -78,3 +80,8 @@ Records:
 * 21_latency_check.rst: the latency limit checked in every bench run, for survivor 92.
 * 22_mrc_unit_bench.rst: the MRC unit bench, 3,000 seeds of finger moves, and the pair
   replacement fault that it found.
+* 23_unit_regions.rst: trial layouts toward a region for every unit, and the causes
+  found on the way (logic labelling, legalization of moved cells, clock buffers in the
+  channels).
+* 24_regions_signoff.rst: the whole sign-off of the unit-region layout at the release
+  bars, the renewed record, and the recovery against release 1.0.

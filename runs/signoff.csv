@@ -6,11 +6,11 @@ td_rake,core_area_um2,2.07827e+06
 td_rake,die_area_um2,2.14568e+06
 td_rake,excepted_endpoints,22118
 td_rake,exceptions,9
-td_rake,hold_slack_ns,0.0787
+td_rake,hold_slack_ns,0.076817
 td_rake,max_delays_ns,18.5
 td_rake,period_ns,7.142
-td_rake,power_mw,6.1469
-td_rake,setup_slack_ns,0.544313
+td_rake,power_mw,5.93808
+td_rake,setup_slack_ns,1.1992
 td_rake,synth_cells,42654
 td_rake,timed_endpoints,79034
-td_rake,wire_length_um,4.7233e+06
+td_rake,wire_length_um,4.31134e+06
