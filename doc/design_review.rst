@@ -203,8 +203,8 @@ also listed as misses in the README.
    * - V4
      - Six fingers give about 46,000 placed cells, 53% over the requirement's 30,000, and eight would give 55,000.
      - serious
-     - Corrected in the specification. The 30,000 cells were an estimate made before the units were designed, and the planned size is now the measured one, 55,202 placed cells at six fingers (run 18), derived by class in the td_rake Rake Demodulator Specification, section 18.1. The classes that came from the flow rather than the function were taken into the flow: tie cells on the SRAM constant pins (632 to 84), the reset and scan_en trees, and the clock-root delay. Time-sharing one finger datapath across all fingers within a strobe interval would be the architecture step below that size.
-     - run 04, run 18
+     - Corrected in the specification. The 30,000 cells were an estimate made before the units were designed, and the planned size is now the measured one, 55,202 placed cells at six fingers (run 18), derived by class in the td_rake Rake Demodulator Specification, section 18.1. The classes that came from the flow rather than the function were taken into the flow: tie cells on the SRAM constant pins (632 to 84), the reset and scan_en trees, and the clock-root delay. Time-sharing one finger datapath across all fingers within a strobe interval would be the architecture step below that size. With a region for every unit the layout of release 1.1 holds 53,543 placed cells, 432 spare cells among them (run 24).
+     - run 04, run 18, run 24
    * - V5
      - Between t4 and the end of the limit scan the previous close limit is still used, so a close can run on a stale limit if FIFO room appears in those cycles while a newly enabled finger starts at P; the outcome then depends on the cycle.
      - moderate

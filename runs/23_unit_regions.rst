@@ -41,8 +41,12 @@ Each trial changed one thing, from what the one before showed.
    3.63 m. Routed: router slack +0.740 ns and hold +0.077 ns, 4.65 m of signal wire,
    and sign-off timing +0.735 ns setup and +0.066 ns hold with all 39 slack items
    passed. Power at full load fell to 4.768 mW, but idle rose to 0.700 mW (14.68%).
-6. The clock wire explained the idle rise. It came to 557 mm routed against 454 mm in
-   release 1.0, with the single-load nets behind the finger bank gates at 17.8 mm
+6. A power report by instance on the idle run of trial 5 and of release 1.0 put the
+   rise in the buffers of the gated trees (106 uW against 95 uW) and in other logic.
+   The ungated core_clk root buffers drew 127 uW (134 uW) and the root flops' trees
+   and delay cells 74 uW in both. The clock wire explained the rise. It came to 557 mm
+   routed against 454 mm in release 1.0, with the single-load nets behind the finger
+   bank gates at 17.8 mm
    against 4.8 mm. The tree builder placed its buffers on legal sites outside every
    region, so the buffer below each bank gate stood in a channel at the edge of its
    finger, about 300 um from gate and flops. The regions are now lifted while the tree

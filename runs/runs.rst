@@ -38,10 +38,12 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 22     db64868     6         MRC unit bench    n/a         n/a       n/a       n/a         n/a    n/a
 23     1fdc2cf     6         routing (trials)  +1.063      0         +0.076    0           0      53,543 placed
 24     d802836     6         whole sign-off    +1.199      0         +0.077    0           0      53,543 placed
+25     d802836     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
+26     691a0fa     6         release run       +1.199      0         +0.077    0           0      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for runs 07, 08, 10, 17, 19, 20 and 24, whose figures are the
+extraction, except for runs 07, 08, 10, 17, 19, 20, 24 and 26, whose figures are the
 sign-off command's.
 Overflow is the global router's overflow left after its passes, and DRC the detailed
 router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
@@ -85,3 +87,6 @@ Records:
   channels).
 * 24_regions_signoff.rst: the whole sign-off of the unit-region layout at the release
   bars, the renewed record, and the recovery against release 1.0.
+* 25_full_drc.rst: the drc check with the deck's extra rules on the release 1.1 layout.
+* 26_release.rst: the release run of release 1.1, make signoff from a clean checkout at
+  the release bars.
