@@ -31,6 +31,8 @@ make gating                          PASS, 99.64% (28 ungated on core_clk, 12 on
                                      axi_clk, the 432 spare cells left out)
 make power-final                     PASS, idle 14.63%, partial 34.35% of 4.575 mW
 make check-views                     VIEWS PASS, worst difference 1.8 ps of 20 ps
+floorplan check (CI step, run on     PASS on the placed and the routed DEF, 17
+this build afterwards)               regions, 0 named cells outside their region
 ===================================  ==============================================
 
 The main sign-off figures against the release run of release 1.0 are listed below.
