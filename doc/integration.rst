@@ -100,21 +100,21 @@ Specification, section 3, with bit 0 of each bus westmost. The front end and the
 deinterleaver should place their ports in the same order, so that the buses need no
 crossing at the top. All south pins are on Metal2 at a pitch of 3.84 um, and all west
 pins on Metal3 at 2.52 um, with 10.08 um between groups. The positions below are pin
-centres in um from the lower left corner of the die (runs 18 and 20).
+centres in um from the lower left corner of the die (runs 18, 20 and 26).
 
-=======  =====================================================  ======================
-Edge     Pins in order                                          Position
-=======  =====================================================  ======================
-South    rx_valid, rx_chip_phase[2:0], rx_sample0_i[7:0],       x = 930.24 to 1064.64
+=======  ========================================================  ======================
+Edge     Pins in order                                             Position
+=======  ========================================================  ======================
+South    rx_valid, rx_chip_phase[2:0], rx_sample0_i[7:0],          x = 930.24 to 1064.64
          rx_sample0_q[7:0], rx_sample1_i[7:0], rx_sample1_q[7:0]
-South    sym_valid, sym_ready, sym_channel[1:0], sym_data[15:0]  x = 1068.48 to 1141.44
-West     test_mode, scan_en, scan_in[7:0], scan_out[7:0]         y = 299.88 to 342.72
-West     AXI write channel: awaddr, awprot, awvalid, awready,    y = 355.32 to 501.48
+South    sym_valid, sym_ready, sym_channel[1:0], sym_data[15:0]    x = 1068.48 to 1141.44
+West     test_mode, scan_en, scan_in[7:0], scan_out[7:0]           y = 299.88 to 342.72
+West     AXI write channel: awaddr, awprot, awvalid, awready,      y = 355.32 to 501.48
          wdata, wstrb, wvalid, wready, bresp, bvalid, bready
-West     core_clk, axi_clk, core_rst_n, axi_rst_n                y = 514.08 to 521.64
-West     AXI read channel: araddr, arprot, arvalid, arready,     y = 534.24 to 665.28
+West     core_clk, axi_clk, core_rst_n, axi_rst_n                  y = 514.08 to 521.64
+West     AXI read channel: araddr, arprot, arvalid, arready,       y = 534.24 to 665.28
          rdata, rresp, rvalid, rready
-=======  =====================================================  ======================
+=======  ========================================================  ======================
 
 The exact pin shapes are those of the LEF abstract.
 

@@ -964,27 +964,27 @@ The boxes follow from four rules. Neighbouring regions keep channels of 10 um, 9
 The placement step writes the table below for each build, here from the netlist of the
 release RTL. Snapping the boxes to rows raises some fills to 0.71.
 
-==========  ==================================  ===========  ==========  =====
-Region      Box, left bottom to right top (um)  Box (um2)    Cells (um2) Fill
-==========  ==================================  ===========  ==========  =====
-finger_0    155.52 283.50 to 423.36 752.22      125,542      87,960      0.70
-finger_1    433.44 283.50 to 701.28 752.22      125,542      87,933      0.70
-finger_2    711.36 283.50 to 979.20 752.22      125,542      87,792      0.70
-finger_3    1212.96 283.50 to 1480.80 752.22    125,542      87,888      0.70
-finger_4    1490.40 283.50 to 1758.24 752.22    125,542      87,973      0.70
-finger_5    1768.32 283.50 to 2036.16 752.22    125,542      87,877      0.70
-combiner    989.28 196.56 to 1202.88 752.22     118,689      83,070      0.70
-filter      972.96 763.56 to 1218.72 1024.38    64,099       45,017      0.70
-code        616.80 11.34 to 1240.32 185.22      108,418      76,669      0.71
-outq        1240.32 11.34 to 1454.88 185.22     37,308       26,409      0.71
-mrc_0       10.08 143.64 to 606.72 272.16       76,680       53,180      0.69
-mrc_1       1464.96 143.64 to 2061.60 272.16    76,680       52,915      0.69
-mrc_2       10.08 763.56 to 606.72 892.08       76,680       53,151      0.69
-mrc_3       1464.96 763.56 to 2061.60 892.08    76,680       53,334      0.70
-axi         10.08 283.50 to 31.20 752.22        9,899        7,024       0.71
-regs        31.20 283.50 to 120.00 752.22       41,622       29,250      0.70
-clock_root  901.44 196.56 to 979.20 272.16      5,879        2,366       0.40
-==========  ==================================  ===========  ==========  =====
+==========  ==================================  ===========  ===========  =====
+Region      Box, left bottom to right top (um)  Box (um2)    Cells (um2)  Fill
+==========  ==================================  ===========  ===========  =====
+finger_0    155.52 283.50 to 423.36 752.22      125,542      87,960       0.70
+finger_1    433.44 283.50 to 701.28 752.22      125,542      87,933       0.70
+finger_2    711.36 283.50 to 979.20 752.22      125,542      87,792       0.70
+finger_3    1212.96 283.50 to 1480.80 752.22    125,542      87,888       0.70
+finger_4    1490.40 283.50 to 1758.24 752.22    125,542      87,973       0.70
+finger_5    1768.32 283.50 to 2036.16 752.22    125,542      87,877       0.70
+combiner    989.28 196.56 to 1202.88 752.22     118,689      83,070       0.70
+filter      972.96 763.56 to 1218.72 1024.38    64,099       45,017       0.70
+code        616.80 11.34 to 1240.32 185.22      108,418      76,669       0.71
+outq        1240.32 11.34 to 1454.88 185.22     37,308       26,409       0.71
+mrc_0       10.08 143.64 to 606.72 272.16       76,680       53,180       0.69
+mrc_1       1464.96 143.64 to 2061.60 272.16    76,680       52,915       0.69
+mrc_2       10.08 763.56 to 606.72 892.08       76,680       53,151       0.69
+mrc_3       1464.96 763.56 to 2061.60 892.08    76,680       53,334       0.70
+axi         10.08 283.50 to 31.20 752.22        9,899        7,024        0.71
+regs        31.20 283.50 to 120.00 752.22       41,622       29,250       0.70
+clock_root  901.44 196.56 to 979.20 272.16      5,879        2,366        0.40
+==========  ==================================  ===========  ===========  =====
 
 The regions take 1,445,886 um2, 82% of the 1,754,008 um2 of core outside the SRAMs and
 their keep-outs, and hold 1,009,808 um2 of cells. The 308,122 um2 outside them (the
