@@ -936,10 +936,11 @@ three rules, in this order.
   fewer nets leave it than enter it, counted over all such logic of the pair. A
   finger's job-word multiplexer (240 slot bits in, 48 out) therefore lies in the finger,
   while the decode of a finger's write enables, which widens a few register-bus nets
-  into many enables, stays in the finger that it feeds. The code-history read for each
-  finger mixes the code unit's history with the finger's delay and feeds the code
-  unit's own flops, so it stays in the code unit and only three code bits a finger
-  leave it.
+  into many enables, stays in the finger that it feeds. The code-history read is one
+  port that the fingers take in turn. It mixes the history with the delay of the finger
+  being served and loads that finger's code register in the code unit, so it stays in
+  the code unit, eight delay bits a finger enter it and three code bits a finger leave
+  it.
 
 The unit clock gates and their enable flops form the root region (section 13.3).
 
@@ -955,7 +956,7 @@ The boxes follow from four rules. Neighbouring regions keep channels of 10 um, 9
   as high as the band and as wide as the largest finger's area needs, in whole sites,
   so the six are identical. The combiner column reaches from the code unit to the top
   of the band, 555.7 um high. The six fingers, their channels and the combiner need
-  6 x (267.84 + 10) + 213.6 = 1,880.6 um, which leaves 50.5 um of the 1,931.1 um east
+  6 x (267.84 + 10) + 213.6 = 1,880.6 um, which leaves about 51 um of the 1,931 um east
   of the register block, split evenly west and east.
 * The AXI slave and u_regs are as high as the band. The filter fills the height between
   the upper SRAMs over the centre of the combiner. The root region fills the channel
