@@ -40,11 +40,12 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 24     d802836     6         whole sign-off    +1.199      0         +0.077    0           0      53,543 placed
 25     d802836     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 26     691a0fa     6         release run       +1.199      0         +0.077    0           0      53,543 placed
+27     7fdf4a3     6         1.0 rebuilt       +0.569      0         +0.066    0           0      55,226 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for runs 07, 08, 10, 17, 19, 20, 24 and 26, whose figures are the
-sign-off command's.
+extraction, except for runs 07, 08, 10, 17, 19, 20, 24, 26 and 27, whose figures are
+the sign-off command's.
 Overflow is the global router's overflow left after its passes, and DRC the detailed
 router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
 
@@ -90,3 +91,5 @@ Records:
 * 25_full_drc.rst: the drc check with the deck's extra rules on the release 1.1 layout.
 * 26_release.rst: the release run of release 1.1, make signoff from a clean checkout at
   the release bars.
+* 27_release_10_rebuild.rst: release 1.0 rebuilt from its commit, the same layout, and
+  the lock check that today's testbench fails it on.
