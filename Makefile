@@ -357,7 +357,7 @@ signoff:
 	$(MAKE) -k $(SIGNOFF_STEPS)
 
 # The release bars by default: the gate bench does not count and no item may stand open.
-# SIGNOFF_BARS= runs the same checks at the working bars.
+# SIGNOFF_BARS= runs the checks at the working bars, with the DRC deck's extra rules.
 SIGNOFF_BARS ?= --release
 
 signoff-run: $(BUILD)/final.gds

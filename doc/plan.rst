@@ -991,7 +991,9 @@ The regions take 1,445,886 um2, 82% of the 1,754,008 um2 of core outside the SRA
 their keep-outs, and hold 1,009,808 um2 of cells. The 308,122 um2 outside them (the
 channels, the corners of the north strip beside the filter, the strip west of the root
 region and 25 um along the east edge) take the freely placed logic. Repair and the
-trees add about 12% to the cell area, so the regions end near 78% full.
+trees add about 12% to the cell area (1,129,317 um2 of cells in the routed layout of
+run 24), so the regions end near 78% full, an estimate that assumes the growth
+spreads evenly over them.
 
 Legalization keeps every cell that belongs to no group out of all regions, and moves
 every member of a group back into its region. Ahead of each legalization the flow

@@ -10,8 +10,9 @@ Release 1.0 left four of its six finger regions free, because their boxes were t
 small (fill 1.55 and 1.15 against a limit of 0.85), so fingers 0, 1, 3 and 4 lay in two
 or three patches each. Run 23 is the series of trial layouts that led to the floorplan
 of the td_rake Rake Demodulator Specification, sections 14.2 to 14.4, each built from
-the synthesized netlist of the release RTL, from placement to GDS at four threads (eight
-for detailed routing), about 6 minutes a layout. Every figure below is the placement
+the synthesized netlist of the release RTL at four threads (eight for detailed
+routing). Trials 1 to 4 are judged at placement, and trials 5 and 6 were routed to
+GDS, about 6 minutes a layout. Every figure below is the placement
 step's or the router's own, except where the sign-off command is named. Release 1.0
 (run 20) is the baseline.
 
@@ -76,8 +77,9 @@ Idle power (mW)                         0.695             0.669
 Idle / partial share of full load       14.49% / 35.43%   14.63% / 34.35%
 ======================================  ================  ================
 
-The floorplan check (make check-floorplan) passed on every trial from the third on. On
-the placement of release 1.0 it fails with five misses: no region for fingers 0, 1, 3
+The floorplan check (make check-floorplan) passed on the placement of trial 5 and, in CI
+at commit d802836, on that of trial 6. It was not run on trials 1 to 4. On the
+placement of release 1.0 it fails with five misses: no region for fingers 0, 1, 3
 and 4, and finger regions of two sizes (248.64 x 461.16 um and 332.16 x 461.16 um).
 
 Power is ``make power-final`` at the typical corner on the routed netlist with its

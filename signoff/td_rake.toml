@@ -357,5 +357,6 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 
 # The extra rules of the kit's deck run on one core and take over an hour at this size.
-# This configuration leaves them out, as a release of over 10,000 cells does, and
-# signoff/td_rake_full_drc.toml adds them for a DRC run of its own (make drc-full).
+# A release of over 10,000 cells leaves them out, as make signoff does with its release
+# bars, while a run at the working bars (SIGNOFF_BARS=) includes them. make drc-full runs
+# them alone with signoff/td_rake_full_drc.toml.
