@@ -159,11 +159,36 @@ The AXI4-Lite slave serves one transaction at a time, with 12-bit byte addresses
 * BVALID and RVALID are held, with their response, until BREADY or RREADY. The next
   transaction is accepted after the response has been taken.
 * BRESP and RRESP are OKAY (2'b00) or SLVERR (2'b10).
-* A write with WSTRB other than 4'hF is ignored and answered with SLVERR.
-* An unmapped read returns 0 with OKAY. An unmapped write is ignored with OKAY. A write
-  to a read-only register is ignored with OKAY, except for the counters that a write
-  clears.
+* A write with WSTRB other than 4'hF is ignored and answered with SLVERR, at a mapped
+  or an unmapped address.
+* An address is mapped when it holds a register of the map in section 7. A read of an
+  unmapped address returns 0 with SLVERR. A write to an unmapped address is ignored
+  and answered with SLVERR.
 * The registers of a finger index at or above FINGERS are unmapped.
+* A write to a read-only register is ignored with OKAY, except for the counters that a
+  write clears (access RC). A write of 511 to F_OFFSET is ignored with OKAY (section
+  8.2).
+
+An access to an unmapped address passes to the core and back like any other, so it
+takes as long as a mapped one. It reaches no register, and the registers around it in
+the map read as before.
+
+6.1 Revisions
+-------------
+
+The revision field of the ID register tells the two behaviors apart. The table below
+lists each revision with the releases of the block that carry it.
+
+==========  ========  ==========  ===========================================================
+Revision    ID        Releases    Access to an unmapped address
+==========  ========  ==========  ===========================================================
+1           0x7D4A01  1.0, 1.1    read returns 0 with OKAY, write ignored with OKAY
+2           0x7D4A02  1.2         read returns 0 with SLVERR, write ignored with SLVERR
+==========  ========  ==========  ===========================================================
+
+Every other behavior at the ports and registers is the same in both revisions. The
+SLVERR of revision 2 lets a software fault that addresses no register reach the master
+as an error response, where revision 1 gave a silent zero.
 
 A write has reached its register before BVALID rises. When it takes effect in the
 demodulator is given in section 8. A read returns the register as written, even
@@ -182,7 +207,7 @@ channel (0 to 3) and f the finger (0 to FINGERS - 1).
 Address      Register       Bits     Field      Access  Reset    Description
 ===========  =============  =======  =========  ======  =======  ======================================
 0x000        ID             [31:16]             RO      0x7D4A   constant 0x7D4A
-0x000        ID             [15:8]              RO      0x01     constant 0x01
+0x000        ID             [15:8]   REVISION   RO      0x02     revision 2 (section 6.1)
 0x000        ID             [7:0]    FINGERS    RO      FINGERS  number of fingers
 0x004        CTRL           [0]      TD_MODE    RW      0        0 OTD, 1 STS
 0x008        FILTER_ALPHA   [7:0]    ALPHA      RW      0x40     filter gain alpha/256, unsigned
@@ -212,7 +237,22 @@ Address      Register       Bits     Field      Access  Reset    Description
 0x604 + 8f   EST1[f]        [31:16]  IM         RO      0        estimate h2, imaginary part
 ===========  =============  =======  =========  ======  =======  ======================================
 
-The block has six fingers, so the ID register reads 0x7D4A0106. F_EARLY, F_LATE,
+Every word address not listed in the table is unmapped. With six fingers, 57 of the
+1,024 words are mapped. They are listed below as byte addresses.
+
+=====================  =====  =========================================================
+Byte addresses         Words  Registers
+=====================  =====  =========================================================
+0x000 to 0x018         7      ID, CTRL, FILTER_ALPHA, LC_MASK_LO, LC_MASK_HI,
+                              CHIP_COUNT, PHASE_ERR
+0x020 to 0x02C         4      CH_CFG[0] to CH_CFG[3]
+0x040 to 0x04C         4      MRC_STATUS[0] to MRC_STATUS[3]
+0x100 + 32f to + 0x10  30     F_ENABLE, F_OFFSET, F_STATUS, F_EARLY and F_LATE of
+                              fingers 0 to 5
+0x600 to 0x62C         12     EST0 and EST1 of fingers 0 to 5
+=====================  =====  =========================================================
+
+The block has six fingers, so the ID register reads 0x7D4A0206. F_EARLY, F_LATE,
 EST0 and EST1 hold 12-bit values, each sign-extended to 16 bits. F_EARLY and F_LATE
 take the values of each pilot dump of the finger, F_EARLY from the 16th core_clk cycle
 after the rx_valid cycle of the dump strobe and F_LATE from the 17th. EST0 and EST1
@@ -465,6 +505,10 @@ Writes that meet a running finger or channel are covered in section 8.
 | Dumps of several strobes queue in  | Jobs are served oldest strobe first. Each pair uses    |
 | the combiner                       | the estimates in force before the update of its own    |
 |                                    | strobe.                                                |
++------------------------------------+--------------------------------------------------------+
+| Unmapped access between mapped     | The unmapped access is answered with SLVERR and        |
+| ones                               | changes nothing. Each transfer before and after it is  |
+|                                    | answered as it would be alone, in the order taken.     |
 +------------------------------------+--------------------------------------------------------+
 | Several channels hold transfers    | The output serves them round robin, starting after the |
 |                                    | channel served last (section 5).                       |
