@@ -281,3 +281,50 @@ The chip level must fill the block's area on every layer and check the density r
 the merged chip, together with the DRC deck's extra rules. Run 25 ran the extra rules on
 the block's own GDS of release 1.1 and found no marker. The TopMetal2 straps and their vias onto the
 block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
+
+=====================
+11. Revision 2
+=====================
+
+Release 1.2 carries revision 2 of the block, made as an ECO in the metal layers on the
+layout of release 1.1 (td_rake Rake Demodulator Specification, section 19).
+
+11.1 What software sees
+-----------------------
+
+A read or write of an address that holds no register is answered with SLVERR. The read
+returns zero data, and the write changes nothing. The registers of finger indexes 6
+and 7 are unmapped. The ID register reads 0x7D4A0206. Every mapped register, and every
+answer to a mapped address, is that of revision 1. Software that probes the map by
+reading unmapped words must expect SLVERR there, and software that must run on both
+revisions can tell them apart by ID[15:8].
+
+11.2 What integration sees
+--------------------------
+
+Ports, pins, pin order, outline, supply pins, clock tree and every cell position are
+those of release 1.1, so the LEF of release 1.2 has the pins of release 1.1 and the
+floorplan of the modem does not change. The hand-off views are rebuilt from the ECO'd
+layout and read back as in section 2.3. Timing at the ports and power move only by the
+few wires that the ECO drew again. The run record of the ECO (run 28) lists the
+figures against release 1.1.
+
+11.3 Spares left
+----------------
+
+The ECO takes 21 spare gates, listed below by cluster, and leaves 411 of the 432 spare
+cells free, all 24 spare flops among them.
+
+=============  =========================================================
+Cluster        Spares taken
+=============  =========================================================
+axi_0          a21oi, and2, inv, mux2, nand2 (two), nor2 (two), o21ai
+regs_0         a21oi, and2, mux2, nand2 (two), nor2, o21ai, xor2
+finger_0_0     a21oi
+finger_0_1     a21oi, nor2, o21ai
+=============  =========================================================
+
+The AXI cluster keeps an inverter, a buffer, an or2 and an xor2, and the register
+cluster two inverters, a buffer, a nor2 and an or2, each with its flop. A further fix
+of the register port must take its and-or gates from the clusters of finger 0 and of
+MRCs 0 and 2.

@@ -1251,3 +1251,138 @@ but the tree builder then delayed every other branch and the ungated root grew f
 to 44 buffers, against the idle power target. The rest of the count follows from
 storage. Flops and the logic around them are three quarters of the cells, and each
 finger adds about 4,000.
+
+=========================
+19. ECO 1: revision 2
+=========================
+
+Revision 2 of the register port (td_rake Interface Specification, section 6.1) is made
+as an ECO on the routed layout of release 1.1, in the metal layers alone. The base
+layers of release 1.1 are taken as being in fabrication, so no cell is added, removed,
+moved or resized, and the ports, pins, outline and clock tree stay as they are.
+
+19.1 Change in the RTL
+----------------------
+
+The AXI slave decodes the held request address into a mapped flag, and the response
+flag takes SLVERR when the address is unmapped. The request address stays unchanged
+from the accept until the request drops, so the last load of the response flag, on
+the edge at which the request drops, sees the decode of the address of its own
+transfer. Read data of an unmapped address is zero already, because no register drives
+the register bus for it, and a write to it already reaches no register. The ID
+register's revision constant changes from 0x01 to 0x02 in the register block. Nothing
+else changes: no register, port or clock is added.
+
+The frozen RTL and scripts stay in the tree, so make rebuilds the release 1.1 layout.
+The RTL, model and testbench changes are patches in eco/, which make applies to a copy
+of the sources. The copy is synthesized with the script of the release.
+
+19.2 Method
+-----------
+
+The ECO stage compares the patched synthesis with the netlist of the release 1.1 layout
+at every register input, macro input and output port. Both are simulated on the same
+32,768 random patterns of register outputs and input ports, with scan_en and test_mode
+at 0. Some pattern segments are sparse or dense in ones, so that a decode of one
+address in a thousand is reached. The end points that differ form the change. Before
+that, the same comparison between the layout and the synthesis of the frozen RTL must
+find no difference.
+
+Each changed end point is fixed in one of two ways, tried in this order.
+
+* One net of its cone in the layout is replaced by an existing net, or by one gate of
+  the old net and an existing net (AND, OR or XOR, either polarity). The fix must give
+  the new value at the changed end point and the old value at every other end point
+  that the net reaches, on the patterns and on a second independent set.
+* The cone of the patched synthesis is traced back from the end point until each net
+  has an equal or complementary net in the layout. The logic in between is
+  synthesized into the functions of the spare kinds, with the logic of inputs that
+  the old cone did not read mapped on its own, so the late inputs of the old cone
+  pass few gates.
+
+Each gate goes to a free spare of a kind that can take it, in a region near its pins.
+Then gates move to other spares, or swap theirs, while the length of the patch's
+wires falls, with wires on the late inputs counted three times. A spare used in
+another form than its own keeps the unused input on its tie net (an and2 built from
+a mux2 with A0 tied low, for example). The patched layout netlist is then simulated on
+a third pattern set and must agree with the patched synthesis at every end point.
+
+The layout step connects the spares, takes the connected pins off their tie nets,
+rewires the changed end points, removes the wires of the touched nets and routes them
+again incrementally. Antennas are checked, and no diode may be added.
+
+19.3 Cones and spares
+---------------------
+
+Three end points change, listed below with their fixes (run 28).
+
+========================================  ================================================
+End point                                 Fix
+========================================  ================================================
+u_axi.error, D                            new cone on 14 existing nets: request address
+                                          bits 2 to 11, s_axi_wready, the core-alive
+                                          synchronizer, and two nets of the old cone
+u_regs.acknowledge_rdata[8], D            one net of the read-data cone replaced by its
+                                          XOR with the ID-select net (one gate)
+u_regs.acknowledge_rdata[9], D            one net of the read-data cone replaced by its
+                                          AND with an existing net (one gate)
+========================================  ================================================
+
+The spares in reach are the clusters of the AXI slave and the register block, at the
+west edge, and the four nearest clusters of the neighbouring regions, finger 0 and
+MRCs 0 and 2, up to about 450 um from the slave. The patch needs 21 gates, fewer than
+the AXI and register clusters hold in all, but more a21oi and o21ai than they have, so
+some come from finger 0. The table below gives the gates that the patch needs against
+the spares in reach.
+
+============  ======  ==============  ===============  ===============================
+Function      Gates   Own kind        Spares in reach  Taken from
+============  ======  ==============  ===============  ===============================
+NOT           1       inv_2           12               axi
+NAND          4       nand2_1         12               axi, regs
+NOR           4       nor2_1          12               axi, regs, finger 0
+AND           4       and2_1, mux2_1  6 and 6          axi, regs
+AOI3          4       a21oi_1         6                axi, regs, finger 0 (two)
+OAI3          3       o21ai_1         6                axi, regs, finger 0
+XOR           1       xor2_1          6                regs
+Total         21                      78
+============  ======  ==============  ===============  ===============================
+
+No spare flop is used. After the ECO, 411 of the 432 spares stay free.
+
+19.4 Timing of the changed paths
+--------------------------------
+
+The decode runs at axi_clk (14.28 ns) from the request address flops to the response
+flag, through up to six spare gates. Its inputs change only at an accept, but the path
+is timed as one cycle, with no exception. The response flag's other inputs, the
+acknowledge from the core_clk domain among them, pass one or two spare gates at the
+AXI cluster, so the crossing path keeps its margin. The two ID fixes add one gate each
+to the read-data path into acknowledge_rdata at core_clk (7.14 ns), whose slack was
+1.06 ns before. The figures at sign-off are in the run record of the ECO (run 28).
+
+19.5 Frozen items
+-----------------
+
+The ECO configuration, signoff/td_rake_eco1.toml, includes the locked limits unchanged
+and compares the ECO'd layout with the release 1.1 layout in a [frozen] table. The
+items below are kept, with the reason for each.
+
+=============  ==================================================================
+Item           Reason
+=============  ==================================================================
+ports          the modem's connection to the block is unchanged
+placement      no cell of release 1.1 is moved or removed
+base_layers    the same cells in the same places, fill included: the base masks
+               are in fabrication
+pins           the pin shapes of the LEF stay those of release 1.1
+pin_order      the edge and order of the pins stay those of release 1.1
+outline        die and core are those of release 1.1
+clock_tree     the tree's cells, places and sinks are unchanged, so insertion delay
+               and skew carry over
+=============  ==================================================================
+
+The netlist and logic items are not kept, because the patch connects spares into the
+logic. Goals hold cells added, removed, moved and resized at zero, and record the
+number of rerouted nets. The equivalence check proves the ECO'd netlist equal to the
+patched RTL's synthesis, and the rtl check compares it with the patched RTL.
