@@ -201,13 +201,17 @@ CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
 BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 CASES       := $(BUILD)/cases
+MODEL_DIR   ?= model
+
+# The netlist that scan-shift, four-state and gating read
+CHECK_NETLIST ?= $(BUILD)/placed.v
 
 $(BUILD)/placed.v: $(BUILD)/placed.def
 	$(ROUTER) flow/netlist.tcl > $(BUILD)/netlist.log 2>&1 || { tail -20 $(BUILD)/netlist.log; exit 1; }
 
 # Test vectors at the built finger count, written afresh for each run
 $(CASES)/%/stim.hex: FORCE
-	python3 model/gen_cases.py --fingers $(FINGERS) --out $(CASES) --quiet $*
+	python3 $(MODEL_DIR)/gen_cases.py --fingers $(FINGERS) --out $(CASES) --quiet $*
 
 # Constraints in both modes, placement, macros and supplies of the placed database
 check-place: $(BUILD)/placed.def
@@ -223,7 +227,9 @@ check-place: $(BUILD)/placed.def
 EQUIV        := $(BUILD)/equiv
 EQUIV_BUDGET ?= 900
 
-equiv: $(BUILD)/placed.v
+EQUIV_NETLIST ?= $(BUILD)/placed.v
+
+equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV)
 	mkdir -p $(EQUIV)/in
 	python3 scripts/remove_ports.py $< $(EQUIV)/in/netlist.v --port scan_out
@@ -235,7 +241,7 @@ equiv: $(BUILD)/placed.v
 	    tail -1 proof.log; echo "equivalence exit $$status"; exit $$status; }
 
 # Shift through every chain with test_mode and scan_en at 1
-scan-shift: $(BUILD)/placed.v
+scan-shift: $(CHECK_NETLIST)
 	mkdir -p $(BUILD)/scan_shift
 	python3 scripts/scan_shift.py harness --report $(BUILD)/scan_chains.rpt --output $(BUILD)/scan_shift/tb_scan_shift.sv
 	printf '%s\n' $(CELL_MODELS) $(abspath $< $(BUILD)/scan_shift/tb_scan_shift.sv) > $(BUILD)/scan_shift/files.f
@@ -245,7 +251,7 @@ scan-shift: $(BUILD)/placed.v
 
 # The idle run of the testbench on the placed netlist from X. The bench fails on an
 # unknown value at any output from the end of reset on.
-four-state: $(BUILD)/placed.v $(CASES)/idle/stim.hex
+four-state: $(CHECK_NETLIST) $(CASES)/idle/stim.hex
 	mkdir -p $(BUILD)/four_state
 	printf '%s\n' $(CELL_MODELS) $(abspath $<) $(BENCH_FILES) > $(BUILD)/four_state/files.f
 	$(call NETLIST_SIMULATE,tb_td_rake,$(BUILD)/four_state/files.f,+test=idle +cases=$(CASES)) \
@@ -290,7 +296,7 @@ power-final: $(BUILD)/final.v $(foreach load,$(POWER_LOADS),$(CASES)/$(load)/sti
 	python3 scripts/power_report.py --idle $(POWER_FINAL)/idle.rpt --partial $(POWER_FINAL)/partial.rpt --full $(POWER_FINAL)/workload.rpt \
 	    > $(POWER_FINAL)/power.rpt; status=$$?; cat $(POWER_FINAL)/power.rpt; exit $$status
 
-gating: $(BUILD)/placed.v
+gating: $(CHECK_NETLIST)
 	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
@@ -338,7 +344,7 @@ mrc-unit:
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests reset-sweep check-place equiv early check-floorplan gating scan-shift four-state
+CI_STEPS := ci-signoff ci-eco ci-tests reset-sweep check-place equiv early check-floorplan gating scan-shift four-state
 
 ci:
 	$(MAKE) -k $(CI_STEPS)
@@ -347,11 +353,11 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole run on the final layout, then the project's own checks of what the command
-# does not measure
+# Release 1.1 alone: the whole run on its layout, then the project's own checks of what
+# the command does not measure
 SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views
 
-signoff:
+signoff-base:
 	$(MAKE) final
 	$(MAKE) views
 	$(MAKE) -k $(SIGNOFF_STEPS)
@@ -372,3 +378,123 @@ ci-signoff:
 
 ci-tests:
 	python3 -m pytest -q tests
+
+# ----------------------------------------------------------------------------
+# ECO 1: revision 2 of the register port, in metal alone on the release 1.1 layout
+# ----------------------------------------------------------------------------
+
+# The frozen RTL and scripts rebuild the release 1.1 layout in $(BUILD). The patches in
+# eco/ make a revised copy of the sources, whose synthesis gives the logic that the ECO
+# stage builds from spare cells on that layout.
+ECO          := eco1
+ECO_BUILD    := build/$(DESIGN)_$(ECO)
+ECO_TREE     := $(ECO_BUILD)/tree
+ECO_CONFIG   := signoff/$(DESIGN)_$(ECO).toml
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_SOURCES  := design.json rtl tb tests model
+ECO_REGIONS  := axi,regs,finger_0,mrc_0,mrc_2
+ECO_LIBERTY  := $(CELL_LIB) $(SRAM_LIB)
+
+.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv signoff-base ci-eco
+
+eco-tree:  $(ECO_BUILD)/design.json
+eco-synth: $(ECO_BUILD)/synth.v
+eco-patch: $(ECO_BUILD)/patch.tsv
+eco:       $(ECO_BUILD)/final.def
+eco-final: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/tree.hash: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f | sort))
+
+# A patch that does not apply cleanly stops the build
+$(ECO_BUILD)/design.json: $(ECO_BUILD)/tree.hash scripts/eco_design.py
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cp -r $(ECO_SOURCES) $(ECO_TREE)
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -d $(ECO_TREE) --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --tree $(ECO_TREE) --output $@
+
+$(ECO_BUILD)/synth.hash: $(ECO_BUILD)/design.json FORCE
+	$(call stamp,$(ECO_BUILD)/tree.hash tools/synth.tcl $(FUNC_SDC),FINGERS=$(FINGERS))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
+	$(SYNTHESIZE) $(ECO_TREE)/design.json $(FINGERS) $(FUNC_SDC) $(ECO_BUILD) > $(ECO_BUILD)/synth.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
+	@grep -h "cells\|area\|slack" $(ECO_BUILD)/synth_results.rpt
+
+# The logic patch: changed cones, cut where the layout has the same logic, mapped onto
+# spares found by kind and distance
+$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(BUILD)/final.def FORCE
+	$(call stamp,$(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(BUILD)/final.def scripts/eco_patch.py,$(ECO_REGIONS))
+
+$(ECO_BUILD)/patch.tsv: $(ECO_BUILD)/patch.hash
+	python3 scripts/eco_patch.py --start $(BUILD)/final.v --start-def $(BUILD)/final.def \
+	    --old-synth $(BUILD)/synth.v --new-synth $(ECO_BUILD)/synth.v \
+	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --hold scan_en=0 --hold test_mode=0 \
+	    --inserted scan_out --regions $(ECO_REGIONS) --patch $@ --report $(ECO_BUILD)/patch.rpt \
+	    --work $(ECO_BUILD)/patch > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
+	@grep -h "changed end points\|patch logic\|spares used\|check on" $(ECO_BUILD)/patch.rpt
+
+$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/patch.tsv $(BUILD)/final.def FORCE
+	$(call stamp,$(ECO_BUILD)/patch.tsv $(BUILD)/route.odb flow/settings.tcl flow/eco.tcl $(FUNC_SDC))
+
+# The routed database of release 1.1 with the patch, wires drawn again on the touched nets
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.hash
+	BUILD_DIR=$(ECO_BUILD) START_DB=$(BUILD)/route.odb ECO_PATCH=$(ECO_BUILD)/patch.tsv \
+	    $(ROUTER) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
+	cp $(BUILD)/scan_chains.rpt $(ECO_BUILD)/scan_chains.rpt
+	@cat $(ECO_BUILD)/route.rpt
+	for corner in slow fast; do \
+	    BUILD_DIR=$(ECO_BUILD) CORNER=$$corner STAGE=route $(ROUTER) scripts/clock_report.tcl \
+	        > $(ECO_BUILD)/clock_route_$$corner.log 2>&1 || { tail -20 $(ECO_BUILD)/clock_route_$$corner.log; exit 1; }; \
+	done
+	@cat $(ECO_BUILD)/clock_route_slow.rpt $(ECO_BUILD)/clock_route_fast.rpt
+
+$(ECO_BUILD)/finish.hash: $(ECO_BUILD)/final.def FORCE
+	$(call stamp,$< flow/finish.py $(DESIGN_JSON))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/finish.hash
+	python3 flow/finish.py --design $(DESIGN_JSON) --def $(ECO_BUILD)/final.def --gds $@ --png $(ECO_BUILD)/layout.png \
+	    > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
+	@tail -2 $(ECO_BUILD)/finish.log
+
+# Hand-off views of the ECO'd layout, read back as for release 1.1
+eco-views: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) views
+
+eco-check-views: eco-views
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) check-views
+
+# ----------------------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------------------
+
+# The release 1.1 layout rebuilt from the frozen files, the ECO on it, the whole run of the
+# ECO configuration, and the project's own checks on the ECO'd layout with the revised
+# testbench and model
+ECO_CHECKS       := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json MODEL_DIR=$(ECO_TREE)/model \
+                    CHECK_NETLIST=$(ECO_BUILD)/final.v
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-check-views
+
+.PHONY: eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final
+
+signoff:
+	$(MAKE) eco-final
+	$(MAKE) eco-views
+	$(MAKE) -k $(ECO_SIGNOFF_STEPS)
+
+eco-signoff-run: $(ECO_BUILD)/final.gds
+	signoff run $(ECO_CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(DESIGN)_$(ECO) -j $(SIGNOFF_CORES)
+
+eco-scan-shift eco-four-state eco-gating eco-power-final: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory $(ECO_CHECKS) $(@:eco-%=%)
+
+# The ECO'd routed netlist against the patched RTL, with scan_en held at 0
+eco-equiv: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory $(ECO_CHECKS) EQUIV_NETLIST=$(ECO_BUILD)/final.v equiv
+
+# The lock, design and bench checks of the ECO configuration, on the patched copy
+ci-eco: $(ECO_BUILD)/design.json
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco -j $(SIGNOFF_CORES)
