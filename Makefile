@@ -432,7 +432,7 @@ $(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(BUILD)/final.def FORCE
 $(ECO_BUILD)/patch.tsv: $(ECO_BUILD)/patch.hash
 	python3 scripts/eco_patch.py --start $(BUILD)/final.v --start-def $(BUILD)/final.def \
 	    --old-synth $(BUILD)/synth.v --new-synth $(ECO_BUILD)/synth.v \
-	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --hold scan_en=0 --hold test_mode=0 \
+	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --hold scan_en=0 \
 	    --inserted scan_out --regions $(ECO_REGIONS) --patch $@ --report $(ECO_BUILD)/patch.rpt \
 	    --work $(ECO_BUILD)/patch > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	@grep -h "changed end points\|patch logic\|spares used\|check on" $(ECO_BUILD)/patch.rpt

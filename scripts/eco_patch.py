@@ -702,8 +702,8 @@ def main():
         write_report(arguments.report, report)
         raise SystemExit(f"eco_patch: {len(added)} end points of the patched synthesis are new; "
                          f"a new register needs a spare flop, which this script does not take")
-    changed = sorted((key for key, bit in new_points.items()
-                      if new_value.get(bit) != start_value.get(start_points[key])), key=str)
+    changed = sorted((key for key, bit in new_points.items() if not is_inserted(key)
+                      and new_value.get(bit) != start_value.get(start_points[key])), key=str)
     report.append(f"changed end points: {len(changed)}")
     for key in changed:
         report.append(f"  {describe(key)}")
@@ -1067,6 +1067,19 @@ def main():
     free_kinds = defaultdict(int)
     for spare in spares:
         free_kinds[spare["kind"]] += 1
+
+    # Clusters in reach, with their distance from the nearest changed end point
+    ends_placed = [locations[key[1]] for key in changed if key[0] == "cell" and key[1] in locations]
+    clusters = defaultdict(list)
+    for spare in spares:
+        clusters[spare["cluster"]].append(spare["place"])
+    report.append("clusters in reach (x, y of the cluster in um; Manhattan distance to the nearest "
+                  "changed end point):")
+    for cluster, places in sorted(clusters.items(), key=lambda item: min(
+            distance(item[1][0], end) for end in ends_placed) if ends_placed else 0):
+        centre = (sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places))
+        nearest = min((distance(centre, end) for end in ends_placed), default=0.0)
+        report.append(f"  {cluster:14s} {centre[0]:7.1f} {centre[1]:7.1f} {nearest:6.0f} um, {len(places)} free gates")
     report.append(f"free spares in reach: {len(spares)} in regions {', '.join(regions)}: " +
                   ", ".join(f"{kind} {number}" for kind, number in sorted(free_kinds.items())))
 

@@ -24,14 +24,18 @@ gds   = "build/td_rake_eco1/final.gds"
 # ----------------------------------------------------------------------------
 
 # The start is the routed layout of release 1.1, rebuilt by make from the frozen RTL and
-# scripts. Only wires and vias may differ: every cell, fill cell included, stays where it
-# was with its size, the ports, pins, their order and the outline are those of release
-# 1.1, and the clock tree keeps its cells, places and sinks. The netlist and the logic are
-# left out, because the patch connects spare cells into the logic.
+# scripts. Only wires and vias below TopMetal1 may differ: every cell, fill cell included,
+# stays where it was with its size, the ports, pins, their order and the outline are those
+# of release 1.1, and the clock tree keeps its cells, places and sinks. The top layers
+# hold the grid's straps and the supply pins, and TopMetal2 is the modem's, so they stay
+# as they were. The netlist and the logic are left out, because the patch connects spare
+# cells into the logic. The scan chains are held by the scan shift check, which shifts
+# the ECO'd netlist through the chain order of release 1.1.
 [frozen]
 start  = "build/td_rake/final.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "a change in the metal layers alone: the base layers are in fabrication, so no cell may be added, removed, moved or resized"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a change in the metal layers alone: the base layers are in fabrication, so no cell may be added, removed, moved or resized, and the supply straps and the modem's layer stay as they are"
 
 [[goal]]
 figure = "cells_added"
