@@ -320,8 +320,87 @@ below.
      - Fixed in sections 14.4 and 14.5.
      - none
 
+=====================================
+4. Review of ECO 1
+=====================================
+
+ECO 1, revision 2 of the register port made in metal on the release 1.1 layout, was
+reviewed before its tests and its sign-off by working concrete cases through the
+requirements and these sections alone: the td_rake Interface Specification, sections 6
+to 11, the td_rake Rake Demodulator Specification, sections 14.4 and 19, and the td_rake
+Integration Notes, sections 8 and 11. Every edge of the map (0x018 and 0x01C, 0x02C and
+0x030, 0x04C and 0x050, each finger's +0x10 and +0x14, fingers 5 to 7, 0x62C and 0x630),
+the count of 57 mapped words, a partial WSTRB to an unmapped address, an unmapped access
+between mapped ones and after each reset, and the spare counts by kind and by cluster
+were worked through without a fault. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - E1
+     - The write rules had no order. A write with WSTRB = 4'h1 to PHASE_ERR was both ignored with SLVERR and a write that clears the counter, and a WSTRB = 4'h3 write to ID was both read-only (OKAY) and partial (SLVERR). "Any write clears them" in section 11 could be read as a write to any address.
+     - moderate
+     - Fixed in the interface specification, sections 6 and 11: three rules in order (partial strobe, unmapped, then read-only, counter and F_OFFSET), and only an accepted write clears a counter or a guard or restarts a channel. The RTL already behaved so.
+     - bench, axi run
+   * - E2
+     - The revision table gave OKAY for a revision 1 write to an unmapped address, which contradicts the strobe rule for a partial WSTRB there.
+     - moderate
+     - Fixed in section 6.1: the table is for WSTRB = 4'hF, and a partial strobe answers SLVERR in both revisions. The ID column gives full words.
+     - bench, axi run
+   * - E3
+     - The [frozen] table held neither the supply straps and pins on TopMetal1, nor TopMetal2, which is the modem's, nor the scan chains that the hand-off netlist carries.
+     - moderate
+     - Fixed: the table keeps the wires and vias of TopVia1, TopMetal1, TopVia2 and TopMetal2 as well. The scan chains are held by the scan shift check on the ECO'd netlist, which shifts through the chain order of release 1.1. The reasons are in section 19.5.
+     - run 28, frozen and scan shift
+   * - E4
+     - With ARVALID high and core_rst_n falling 1 ns before an axi_clk edge, ARREADY can still rise at that edge or the next (section 9), so a transfer is accepted while the core is in reset, against the requirement that no port accepts a transfer while the logic behind it is in reset.
+     - moderate
+     - Open, outside ECO 1. The AXI side sees the core reset through a synchronizer so that its readies never fall between edges (V3); the transfer is answered with SLVERR and reaches no register. Section 9 states the window since release 1.0. A fix needs a new reset path in the slave, which is not a metal change of the register map.
+     - bench, resets run
+   * - E5
+     - The test-mode table had no row for the assertion of core_rst_n, so the functional row, which lets a ready rise up to three edges later, seemed to apply.
+     - minor
+     - Fixed in section 9: in test mode no ready rises at an edge at which core_rst_n is low. The release row keeps its bound, which the bench checks.
+     - bench, resets run
+   * - E6
+     - The ECO's patterns held test_mode at 0, so a cut could take the flop ahead of the synchronizer's bypass, and a test-mode access after a core reset would then be answered differently from the RTL.
+     - minor
+     - Fixed in the ECO stage: only scan_en is held, as in the equivalence check, so every pattern set has test_mode at random. The cut now takes the core-alive net after the bypass. A first patch made with test_mode held took the flop.
+     - run 28, equivalence
+   * - E7
+     - Section 19.4 gave no figures, called the crossing budget 14.28 ns where the acknowledge launched on core_clk has one core period, and said nothing of hold on the new decode path.
+     - minor
+     - Fixed: section 19.4 states the 7.14 ns of the crossing and tabulates setup and hold at both corners before and after.
+     - run 28
+   * - E8
+     - The spare table of section 19.3 summed to 72, not the 78 of its total, because buf_2 and or2_1 were left out.
+     - minor
+     - Fixed: the rows of both kinds are in the table.
+     - none
+   * - E9
+     - The reach of the spares could not be checked ("about 450 um", "the four nearest clusters"). The integration notes said a fix uses the spares of its own region, and that every unit region has a cluster, where section 14.4 leaves out the root region.
+     - minor
+     - Fixed: the ECO stage lists each cluster in reach with its position and its distance from the nearest changed end point, and section 19.3 gives that table. Integration notes section 8 now names the neighbouring regions and the root region.
+     - run 28
+   * - E10
+     - Integration notes section 11.3 pointed a later fix at a21oi spares of finger 0 that this ECO had taken.
+     - minor
+     - Fixed: section 11.3 lists the free spares of each cluster in reach as the ECO leaves them.
+     - none
+   * - E11
+     - ID values of 24 bits in the revision table, "every mapped register" unchanged where ID changes, and no mention in section 6 of SLVERR while the core is in reset.
+     - minor
+     - Fixed in sections 6, 6.1 and integration notes 11.1.
+     - none
+
 ========
-4. Runs
+5. Runs
 ========
 
 The runs named in the table are the testbench runs and flow runs listed below.

@@ -221,8 +221,9 @@ shifts a pattern through every chain of the routed netlist.
 
 The layout carries spare cells, so that a later logic fix can be made in the metal
 layers alone. They stand in 24 clusters of 18 cells, one cluster for each 60,000 um2 of
-unit region and at least one in every unit region (two in each finger and in the code
-unit and the combiner), spread along the region's long side. The clusters lie in the
+unit region and at least one in every unit region but the clock root region (two in
+each finger and in the code unit and the combiner), spread along the region's long
+side. The clusters lie in the
 unit regions of the td_rake Rake Demodulator Specification, section 14.3, and each holds
 the cells below.
 
@@ -247,8 +248,9 @@ Every input of a spare is tied low and every output is open. The cells are named
 spare_REGION_INDEX_KIND_COPY (spare_finger_3_1_nand2_1_0, for example), with tie cells
 spare_REGION_INDEX_tie_N. The 24 spare flops are not on a clock tree and not in a scan
 chain, and the clock-gating figures leave them out. A fix uses the spares of the
-region in which the changed logic lies: it disconnects the inputs that it needs from
-their tie net and routes the new connections on the existing layers.
+region in which the changed logic lies, and those of neighbouring regions where they do
+not suffice: it disconnects the inputs that it needs from their tie net and routes the
+new connections on the existing layers.
 
 =================
 9. Power figures
@@ -294,7 +296,7 @@ layout of release 1.1 (td_rake Rake Demodulator Specification, section 19).
 
 A read or write of an address that holds no register is answered with SLVERR. The read
 returns zero data, and the write changes nothing. The registers of finger indexes 6
-and 7 are unmapped. The ID register reads 0x7D4A0206. Every mapped register, and every
+and 7 are unmapped. The ID register reads 0x7D4A0206. Every other register, and every
 answer to a mapped address, is that of revision 1. Software that probes the map by
 reading unmapped words must expect SLVERR there, and software that must run on both
 revisions can tell them apart by ID[15:8].
@@ -318,13 +320,13 @@ cells free, all 24 spare flops among them.
 =============  =========================================================
 Cluster        Spares taken
 =============  =========================================================
-axi_0          a21oi, and2, inv, mux2, nand2 (two), nor2 (two), o21ai
-regs_0         a21oi, and2, mux2, nand2 (two), nor2, o21ai, xor2
-finger_0_0     a21oi
-finger_0_1     a21oi, nor2, o21ai
+axi_0          a21oi, inv, nand2 (two), nor2 (two), o21ai
+regs_0         a21oi, and2, nand2 (two), nor2 (two), o21ai, xor2
+finger_0_0     a21oi, mux2, nand2, nor2, o21ai
+mrc_0_0        a21oi
 =============  =========================================================
 
-The AXI cluster keeps an inverter, a buffer, an or2 and an xor2, and the register
-cluster two inverters, a buffer, a nor2 and an or2, each with its flop. A further fix
-of the register port must take its and-or gates from the clusters of finger 0 and of
-MRCs 0 and 2.
+The AXI cluster keeps an inverter, a buffer, an and2, an or2, an xor2 and a mux2, and
+the register cluster two inverters, a buffer, an or2 and a mux2, each with its flop. A
+further fix of the register port finds its a21oi in the clusters finger_0_1 and
+mrc_2_0, and its o21ai in finger_0_1, mrc_0_0 and mrc_2_0.

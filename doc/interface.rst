@@ -159,15 +159,23 @@ The AXI4-Lite slave serves one transaction at a time, with 12-bit byte addresses
 * BVALID and RVALID are held, with their response, until BREADY or RREADY. The next
   transaction is accepted after the response has been taken.
 * BRESP and RRESP are OKAY (2'b00) or SLVERR (2'b10).
-* A write with WSTRB other than 4'hF is ignored and answered with SLVERR, at a mapped
-  or an unmapped address.
-* An address is mapped when it holds a register of the map in section 7. A read of an
-  unmapped address returns 0 with SLVERR. A write to an unmapped address is ignored
-  and answered with SLVERR.
-* The registers of a finger index at or above FINGERS are unmapped.
-* A write to a read-only register is ignored with OKAY, except for the counters that a
-  write clears (access RC). A write of 511 to F_OFFSET is ignored with OKAY (section
-  8.2).
+* An address is mapped when it holds a register of the map in section 7. The registers
+  of a finger index at or above FINGERS are unmapped.
+
+A write is judged by the rules below, in this order, and the first that applies gives
+its outcome. Only a write that reaches the last rule is accepted, and only an accepted
+write clears a counter, clears a guard or restarts a channel (sections 8 and 11).
+
+1. A write with WSTRB other than 4'hF is ignored and answered with SLVERR, at a mapped
+   or an unmapped address.
+2. A write to an unmapped address is ignored and answered with SLVERR.
+3. A write to a read-only register (access RO) is ignored with OKAY. A write to a
+   counter (access RC) clears it, with OKAY. A write of 511 to F_OFFSET is ignored with
+   OKAY (section 8.2). Any other write is applied, with OKAY.
+
+A read of an unmapped address returns 0 with SLVERR, and a read of a mapped address
+returns the register with OKAY. A transfer accepted while the core is in reset, or in
+flight when core_rst_n falls, is answered with SLVERR whatever its address (section 9).
 
 An access to an unmapped address passes to the core and back like any other, so it
 takes as long as a mapped one. It reaches no register, and the registers around it in
@@ -179,14 +187,16 @@ the map read as before.
 The revision field of the ID register tells the two behaviors apart. The table below
 lists each revision with the releases of the block that carry it.
 
-==========  ========  ==========  ===========================================================
-Revision    ID        Releases    Access to an unmapped address
-==========  ========  ==========  ===========================================================
-1           0x7D4A01  1.0, 1.1    read returns 0 with OKAY, write ignored with OKAY
-2           0x7D4A02  1.2         read returns 0 with SLVERR, write ignored with SLVERR
-==========  ========  ==========  ===========================================================
+==========  ==========  ==========  ===========================================================
+Revision    ID          Releases    Access to an unmapped address, WSTRB = 4'hF
+==========  ==========  ==========  ===========================================================
+1           0x7D4A0106  1.0, 1.1    read returns 0 with OKAY, write ignored with OKAY
+2           0x7D4A0206  1.2         read returns 0 with SLVERR, write ignored with SLVERR
+==========  ==========  ==========  ===========================================================
 
-Every other behavior at the ports and registers is the same in both revisions. The
+The ID values are those of six fingers. A write with a partial WSTRB is answered with
+SLVERR in both revisions. Every other behavior at the ports and registers is the same
+in both revisions. The
 SLVERR of revision 2 lets a software fault that addresses no register reach the master
 as an error response, where revision 1 gave a silent zero.
 
@@ -445,6 +455,10 @@ The outcomes that differ from those above are listed below.
 +--------------------------+------------------------------------------------------------------+
 | Event in test mode       | Outcome                                                          |
 +==========================+==================================================================+
+| core_rst_n asserted      | No ready rises at a rising edge of axi_clk at which core_rst_n   |
+|                          | is low. A transfer whose ready rose at the edge before is taken  |
+|                          | and answered with SLVERR.                                        |
++--------------------------+------------------------------------------------------------------+
 | core_rst_n released      | A transfer offered during the reset is accepted at the second    |
 |                          | rising edge of axi_clk after the release at the latest.          |
 +--------------------------+------------------------------------------------------------------+
@@ -534,8 +548,8 @@ Demodulator Specification, section 9.1.
   This happens under long back-pressure, which holds P, and when the code delays of
   the running fingers spread beyond the deskew window.
 
-PAIR_DROP and PHASE_ERR are 16-bit counters that saturate at 0xFFFF. Any write clears
-them. Nothing else is counted. A finger that is stopped or restarted discards its
+PAIR_DROP and PHASE_ERR are 16-bit counters that saturate at 0xFFFF. An accepted write
+to the counter's own address clears it (section 6). Nothing else is counted. A finger that is stopped or restarted discards its
 partial sums, a restart discards the stored pairs of its channel and those of the old
 configuration that are still on their way (section 8.3), and none of these is counted.
 No soft symbol is dropped at the output.

@@ -1320,30 +1320,46 @@ Three end points change, listed below with their fixes (run 28).
 End point                                 Fix
 ========================================  ================================================
 u_axi.error, D                            new cone on 14 existing nets: request address
-                                          bits 2 to 11, s_axi_wready, the core-alive
-                                          synchronizer, and two nets of the old cone
+                                          bits 2 to 11, s_axi_wready, the inverted
+                                          core-alive net after the test-mode bypass, and
+                                          two nets of the old cone
 u_regs.acknowledge_rdata[8], D            one net of the read-data cone replaced by its
                                           XOR with the ID-select net (one gate)
 u_regs.acknowledge_rdata[9], D            one net of the read-data cone replaced by its
                                           AND with an existing net (one gate)
 ========================================  ================================================
 
-The spares in reach are the clusters of the AXI slave and the register block, at the
-west edge, and the four nearest clusters of the neighbouring regions, finger 0 and
-MRCs 0 and 2, up to about 450 um from the slave. The patch needs 21 gates, fewer than
-the AXI and register clusters hold in all, but more a21oi and o21ai than they have, so
-some come from finger 0. The table below gives the gates that the patch needs against
-the spares in reach.
+The spares in reach are those of the regions named to the ECO stage: the clusters of
+the AXI slave and the register block at the west edge, and those of the neighbouring
+regions, finger 0 and MRCs 0 and 2. The stage lists them with their distances from the
+nearest changed end point, given below (run 28).
+
+============  ==================  ========  ==========
+Cluster       Centre x, y (um)    Distance  Free gates
+============  ==================  ========  ==========
+axi_0         18.2, 517.6         26 um     13
+regs_0        78.7, 515.8         54 um     13
+finger_0_1    287.7, 635.3        274 um    13
+finger_0_0    288.6, 401.0        365 um    13
+mrc_2_0       308.6, 826.9        487 um    13
+mrc_0_0       308.3, 204.4        582 um    13
+============  ==================  ========  ==========
+
+The patch needs 21 gates, fewer than the AXI and register clusters hold in all, but
+more a21oi and o21ai than they have, so some come from finger 0 and MRC 0. The table below gives
+the gates that the patch needs against the spares in reach.
 
 ============  ======  ==============  ===============  ===============================
 Function      Gates   Own kind        Spares in reach  Taken from
 ============  ======  ==============  ===============  ===============================
 NOT           1       inv_2           12               axi
-NAND          4       nand2_1         12               axi, regs
-NOR           4       nor2_1          12               axi, regs, finger 0
-AND           4       and2_1, mux2_1  6 and 6          axi, regs
-AOI3          4       a21oi_1         6                axi, regs, finger 0 (two)
-OAI3          3       o21ai_1         6                axi, regs, finger 0
+BUF           0       buf_2           6
+NAND          5       nand2_1         12               axi (2), regs (2), finger_0_0
+NOR           5       nor2_1          12               axi (2), regs (2), finger_0_0
+AND           2       and2_1, mux2_1  6 and 6          regs (and2), finger_0_0 (mux2)
+OR            0       or2_1           6
+AOI3          4       a21oi_1         6                axi, regs, finger_0_0, mrc_0_0
+OAI3          3       o21ai_1         6                axi, regs, finger_0_0
 XOR           1       xor2_1          6                regs
 Total         21                      78
 ============  ======  ==============  ===============  ===============================
@@ -1355,11 +1371,33 @@ No spare flop is used. After the ECO, 411 of the 432 spares stay free.
 
 The decode runs at axi_clk (14.28 ns) from the request address flops to the response
 flag, through up to six spare gates. Its inputs change only at an accept, but the path
-is timed as one cycle, with no exception. The response flag's other inputs, the
-acknowledge from the core_clk domain among them, pass one or two spare gates at the
-AXI cluster, so the crossing path keeps its margin. The two ID fixes add one gate each
-to the read-data path into acknowledge_rdata at core_clk (7.14 ns), whose slack was
-1.06 ns before. The figures at sign-off are in the run record of the ECO (run 28).
+is timed as one cycle, with no exception. The acknowledge from the core reaches the
+response flag on a core_clk edge that can fall between two axi_clk edges, so that
+crossing has one core_clk period (7.14 ns) and passes two spare gates at the AXI
+cluster. The two ID fixes add one gate each to the read-data path into
+acknowledge_rdata at core_clk (7.14 ns).
+
+The table below gives the worst slack through each changed end point, and of the
+crossing, at both corners, with the parasitics that sign-off extracted and 5% on-chip
+variation (scripts/eco_paths.tcl). Release 1.1 is run 26 and the ECO is run 28.
+
+=========================  ======  =============  =============  =============  =============
+Path                       Corner  Setup 1.1 (ns) Setup ECO (ns) Hold 1.1 (ns)  Hold ECO (ns)
+=========================  ======  =============  =============  =============  =============
+Response flag (any start)  slow    3.776          3.392          0.373          0.593
+Response flag (any start)  fast    5.566          5.424          0.103          0.177
+Acknowledge to response    slow    3.776          3.392          2.080          2.289
+Acknowledge to response    fast    5.566          5.424          0.717          0.797
+acknowledge_rdata[8]       slow    1.347          0.482          0.835          0.835
+acknowledge_rdata[8]       fast    4.847          4.648          0.295          0.295
+acknowledge_rdata[9]       slow    2.540          2.068          0.688          0.688
+acknowledge_rdata[9]       fast    5.290          5.132          0.247          0.247
+=========================  ======  =============  =============  =============  =============
+
+The XOR on read-data bit 8 costs 0.87 ns at the slow corner, its own delay and the
+slower edge that its small output gives the gate after it, and that path now sets the
+block's worst setup slack. No hold buffer is needed, since every changed path keeps
+its hold slack or gains.
 
 19.5 Frozen items
 -----------------
