@@ -395,7 +395,7 @@ ECO_SOURCES  := design.json rtl tb tests model
 ECO_REGIONS  := axi,regs,finger_0,mrc_0,mrc_2
 ECO_LIBERTY  := $(CELL_LIB) $(SRAM_LIB)
 
-.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv signoff-base ci-eco
+.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths signoff-base ci-eco
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -416,8 +416,11 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/tree.hash scripts/eco_design.py
 	done
 	python3 scripts/eco_design.py --tree $(ECO_TREE) --output $@
 
+# Synthesis reads the copy's RTL alone, so a change of its tests does not rerun it
+ECO_RTL = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json)
+
 $(ECO_BUILD)/synth.hash: $(ECO_BUILD)/design.json FORCE
-	$(call stamp,$(ECO_BUILD)/tree.hash tools/synth.tcl $(FUNC_SDC),FINGERS=$(FINGERS))
+	$(call stamp,$(ECO_RTL) tools/synth.tcl $(FUNC_SDC),FINGERS=$(FINGERS))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
 	$(SYNTHESIZE) $(ECO_TREE)/design.json $(FINGERS) $(FUNC_SDC) $(ECO_BUILD) > $(ECO_BUILD)/synth.log 2>&1 \
@@ -460,6 +463,24 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/finish.hash
 	    > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
 	@tail -2 $(ECO_BUILD)/finish.log
 
+# The spares that the ECO took and the wires that it drew, for the README
+eco-picture: $(ECO_BUILD)/final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --patch $(ECO_BUILD)/patch.tsv \
+	    --png $(ECO_BUILD)/eco.png --width 600
+
+# Slack through the changed end points at both corners, from the parasitics of the
+# ECO configuration's last sign-off run
+ECO_PARASITICS ?= build/signoff/$(DESIGN)_$(ECO)/parasitics
+
+eco-paths: $(ECO_BUILD)/final.def
+	for corner in slow fast; do \
+	    spef=$$(ls $(ECO_PARASITICS)/$${corner}_*.spef) || exit 1; \
+	    CORNER=$$corner DATABASE=$(ECO_BUILD)/route.odb SPEF=$$spef REPORT=$(ECO_BUILD)/paths_$$corner.tsv \
+	        $(ROUTER) scripts/eco_paths.tcl > $(ECO_BUILD)/paths_$$corner.log 2>&1 \
+	        || { tail -20 $(ECO_BUILD)/paths_$$corner.log; exit 1; }; \
+	done
+	@cat $(ECO_BUILD)/paths_slow.tsv; tail -n +2 $(ECO_BUILD)/paths_fast.tsv
+
 # Hand-off views of the ECO'd layout, read back as for release 1.1
 eco-views: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) views
@@ -495,6 +516,8 @@ eco-scan-shift eco-four-state eco-gating eco-power-final: $(ECO_BUILD)/final.gds
 eco-equiv: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory $(ECO_CHECKS) EQUIV_NETLIST=$(ECO_BUILD)/final.v equiv
 
-# The lock, design and bench checks of the ECO configuration, on the patched copy
+# The lock, design and bench checks of the ECO configuration on the patched copy, and the
+# copy's model tests
 ci-eco: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco -j $(SIGNOFF_CORES)
+	cd $(ECO_TREE) && python3 -m pytest -q tests/test_model.py
