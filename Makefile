@@ -395,13 +395,17 @@ ECO_SOURCES  := design.json rtl tb tests model
 ECO_REGIONS  := axi,regs,finger_0,mrc_0,mrc_2
 ECO_LIBERTY  := $(CELL_LIB) $(SRAM_LIB)
 
-.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths signoff-base ci-eco
+.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths eco-check-lef signoff-base ci-eco
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
 eco-patch: $(ECO_BUILD)/patch.tsv
 eco:       $(ECO_BUILD)/final.def
 eco-final: $(ECO_BUILD)/final.gds
+
+# The copy's build rules stand apart from those of release 1.1, which a sub-make runs with
+# BUILD set to the ECO's folder.
+ifneq ($(BUILD),$(ECO_BUILD))
 
 $(ECO_BUILD)/tree.hash: FORCE
 	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_SOURCES) -type f | sort))
@@ -463,6 +467,8 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/finish.hash
 	    > $(ECO_BUILD)/finish.log 2>&1 || { tail -20 $(ECO_BUILD)/finish.log; exit 1; }
 	@tail -2 $(ECO_BUILD)/finish.log
 
+endif
+
 # The spares that the ECO took and the wires that it drew, for the README
 eco-picture: $(ECO_BUILD)/final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --patch $(ECO_BUILD)/patch.tsv \
@@ -488,6 +494,10 @@ eco-views: $(ECO_BUILD)/final.gds
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) check-views
 
+# The ECO'd LEF must have the pins of release 1.1: shapes, layers, direction and use
+eco-check-lef: $(VIEWS)/$(DESIGN).lef eco-views
+	python3 scripts/lef_pins.py $(VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
+
 # ----------------------------------------------------------------------------
 # Sign-off of release 1.2
 # ----------------------------------------------------------------------------
@@ -497,9 +507,10 @@ eco-check-views: eco-views
 # testbench and model
 ECO_CHECKS       := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json MODEL_DIR=$(ECO_TREE)/model \
                     CHECK_NETLIST=$(ECO_BUILD)/final.v
-ECO_SIGNOFF_STEPS := eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-check-views
+ECO_SIGNOFF_STEPS := eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-check-views \
+                     eco-check-lef
 
-.PHONY: eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final
+.PHONY: eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-drc-full
 
 signoff:
 	$(MAKE) eco-final
@@ -515,6 +526,11 @@ eco-scan-shift eco-four-state eco-gating eco-power-final: $(ECO_BUILD)/final.gds
 # The ECO'd routed netlist against the patched RTL, with scan_en held at 0
 eco-equiv: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory $(ECO_CHECKS) EQUIV_NETLIST=$(ECO_BUILD)/final.v equiv
+
+# The kit deck's extra rules on the ECO'd GDS alone
+eco-drc-full: $(ECO_BUILD)/final.gds
+	signoff run signoff/$(DESIGN)_$(ECO)_full_drc.toml --only drc --out build/signoff/$(DESIGN)_$(ECO)_full_drc \
+	    -j $(SIGNOFF_CORES)
 
 # The lock, design and bench checks of the ECO configuration on the patched copy, and the
 # copy's model tests
