@@ -67,9 +67,9 @@ Failed on the way
 * A one-gate fix was first taken on the care set of one pattern set alone: bit 8 was
   replaced by net5053, which the final check found wrong at acknowledge_rdata[8]. Every
   fix is now tried on a second pattern set before it is taken.
-* Connecting the first spare stopped the layout step (ODB-0369, a dont_touch instance).
-  A taken spare now loses its dont_touch, and a tie net loses the mark only while a
-  pin leaves it.
+* Connecting the first spare stopped the layout step, because the spares are
+  dont_touch (tools/README.rst, section 8). A taken spare now loses its dont_touch,
+  and a tie net loses the mark only while a pin leaves it.
 * The first patch mapped the response flag's whole new cone at once, so the
   acknowledge from the core passed six spare gates across four clusters, and the
   crossing had 0.91 ns of slack at the stage's own estimate. The logic of the inputs
