@@ -1115,7 +1115,9 @@ At 50 MHz one chain load takes about 27 us.
 ==================
 
 Sign-off runs at the one level td_rake, with the configuration signoff/td_rake.toml,
-which includes the locked limits signoff/td_rake.limits.toml. The block has no
+which includes the locked limits signoff/td_rake.limits.toml. The ECO'd layout of
+release 1.2 is signed off against the same limits with signoff/td_rake_eco1.toml
+(section 19.5). The block has no
 partition, no hierarchical timing and no split of the IR-drop budget inside it. The
 limits hold the items below.
 
