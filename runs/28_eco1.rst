@@ -130,6 +130,30 @@ given in section 19.4 of the specification. Their worst setup slack falls from 1
 the sign-off report (0.596 ns) and that of the project's script (0.482 ns) differ
 because the script times a single corner with a plain derate.
 
+Tests of revision 2
+===================
+
+The revised bench passed its twelve runs on the patched RTL in 29.3 s of simulation
+(26.5 s before). On the revision 1 RTL every run fails on the ID, and with only the ID
+revised four runs fail on the unmapped responses:
+
+::
+
+   idle: idle command 7: read of 01c: expected response 10 got 00
+   collide: collide command 716: read of 01c: expected response 10 got 00
+   resets: unmapped read in traffic: read of 224: expected response 10 got 00
+   axi: reset value: read of 01f: expected response 10 got 00
+
+At the release bars, with the design's own bench alone, the mutation check on the
+patched RTL caught 27 of 30 drawn mutants and 15 of 20 in control logic (90% and 75%,
+bars 85% and 70%). The survivors are those of release 1.1 (run 26). The draw put no
+mutant into the new decode or the ID constant, so 18 mutants of that logic were made by
+hand in a scratch copy (each comparison bound, the finger and estimate ends, the
+word-offset limit, stuck terms, an error on writes or reads alone, nonzero unmapped
+data, ID bit flips). The axi run alone caught 17. The last one marks 0xFFC unmapped,
+which it already is, so it changes nothing. At the working bars, with the gate bench,
+the recording run caught 93% and 85%.
+
 Own checks
 ==========
 
