@@ -494,8 +494,9 @@ eco-views: $(ECO_BUILD)/final.gds
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) check-views
 
-# The ECO'd LEF must have the pins of release 1.1: shapes, layers, direction and use
-eco-check-lef: $(VIEWS)/$(DESIGN).lef eco-views
+# The ECO'd LEF must have the pins of release 1.1: shapes, layers, direction and use. The
+# views of release 1.1 need its GDS, which the ECO itself does not.
+eco-check-lef: $(BUILD)/final.gds $(VIEWS)/$(DESIGN).lef eco-views
 	python3 scripts/lef_pins.py $(VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
 
 # ----------------------------------------------------------------------------
