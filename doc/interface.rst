@@ -181,6 +181,10 @@ An access to an unmapped address passes to the core and back like any other, so 
 takes as long as a mapped one. It reaches no register, and the registers around it in
 the map read as before.
 
+A write has reached its register before BVALID rises. When it takes effect in the
+demodulator is given in section 8. A read returns the register as written, even
+before the write has taken effect.
+
 6.1 Revisions
 -------------
 
@@ -196,21 +200,16 @@ Revision    ID          Releases    Access to an unmapped address, WSTRB = 4'hF
 
 The ID values are those of six fingers. A write with a partial WSTRB is answered with
 SLVERR in both revisions. Every other behavior at the ports and registers is the same
-in both revisions. The
-SLVERR of revision 2 lets a software fault that addresses no register reach the master
-as an error response, where revision 1 gave a silent zero.
-
-A write has reached its register before BVALID rises. When it takes effect in the
-demodulator is given in section 8. A read returns the register as written, even
-before the write has taken effect.
+in both revisions. The SLVERR of revision 2 lets a software fault that addresses no
+register reach the master as an error response, where revision 1 gave a silent zero.
 
 ===================
 7. Register map
 ===================
 
 Registers are 32 bits wide, and bits that are not listed read 0. The access codes
-are RW (read and write), RO (read only, writes ignored) and RC (read only, any write
-clears the register). The registers are listed below, one row per field, with c the
+are RW (read and write), RO (read only, writes ignored) and RC (read only, an accepted
+write clears the register). The registers are listed below, one row per field, with c the
 channel (0 to 3) and f the finger (0 to FINGERS - 1).
 
 ===========  =============  =======  =========  ======  =======  ======================================
