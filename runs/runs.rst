@@ -42,6 +42,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 26     691a0fa     6         release run       +1.199      0         +0.077    0           0      53,543 placed
 27     7fdf4a3     6         1.0 rebuilt       +0.569      0         +0.066    0           0      55,226 placed
 28     76fb53b     6         ECO, sign-off     +0.596      0         +0.077    0           0      53,543 placed
+29     4ffc997     6         release run       +0.596      0         +0.077    0           0      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -97,3 +98,6 @@ Records:
 * 28_eco1.rst: ECO 1, revision 2 of the register port in metal on the release 1.1 layout:
   the rebuilt start layout, the three changed cones on 21 spares, what failed on the
   way, and the sign-off and own checks of the ECO'd layout against release 1.1.
+* 29_release.rst: the release run of release 1.2, make signoff from a clean checkout:
+  the release 1.1 layout rebuilt, ECO 1 applied, the ECO configuration signed off at the
+  release bars, and the own checks on the ECO'd layout.
