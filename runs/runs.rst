@@ -43,6 +43,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 27     7fdf4a3     6         1.0 rebuilt       +0.569      0         +0.066    0           0      55,226 placed
 28     76fb53b     6         ECO, sign-off     +0.596      0         +0.077    0           0      53,543 placed
 29     4ffc997     6         release run       +0.596      0         +0.077    0           0      53,543 placed
+30     4ffc997     6         1.1 signed off    +1.199      0         +0.077    0           0      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -101,3 +102,5 @@ Records:
 * 29_release.rst: the release run of release 1.2, make signoff from a clean checkout:
   the release 1.1 layout rebuilt, ECO 1 applied, the ECO configuration signed off at the
   release bars, and the own checks on the ECO'd layout.
+* 30_release_11_at_12.rst: release 1.1 signed off from the release 1.2 commit with make
+  signoff-base.
