@@ -1284,9 +1284,10 @@ of the sources. The copy is synthesized with the script of the release.
 
 The ECO stage compares the patched synthesis with the netlist of the release 1.1 layout
 at every register input, macro input and output port. Both are simulated on the same
-32,768 random patterns of register outputs and input ports, with scan_en and test_mode
-at 0. Some pattern segments are sparse or dense in ones, so that a decode of one
-address in a thousand is reached. The end points that differ form the change. Before
+32,768 random patterns of register outputs and input ports, with scan_en at 0 as in the
+equivalence check and test_mode free. Some pattern segments are sparse or dense in
+ones, so that a decode of one address in a thousand is reached. The end points that
+differ form the change, apart from the scan outputs, which the RTL ties low. Before
 that, the same comparison between the layout and the synthesis of the frozen RTL must
 find no difference.
 
