@@ -306,7 +306,9 @@ revisions can tell them apart by ID[15:8].
 
 Ports, pins, pin order, outline, supply pins, clock tree and every cell position are
 those of release 1.1, so the LEF of release 1.2 has the pins of release 1.1 and the
-floorplan of the modem does not change. The hand-off views are rebuilt from the ECO'd
+floorplan of the modem does not change. Only the antenna areas of s_axi_wready and
+s_axi_rdata[7] differ in the LEF, because the ECO drew the wires on their nets again
+(make eco-check-lef). The hand-off views are rebuilt from the ECO'd
 layout and read back as in section 2.3. Timing at the ports and power move only by the
 few wires that the ECO drew again. The run record of the ECO (run 28) lists the
 figures against release 1.1.
