@@ -173,6 +173,8 @@ check-views                          VIEWS PASS, worst difference 4.9 ps of 20 p
 LEF pins against release 1.1         PASS, 192 pins equal in shape, layer, direction
                                      and use; the antenna areas of s_axi_wready and
                                      s_axi_rdata[7] changed with their redrawn wires
+eco-equiv (run after run 29, on      EQUIVALENT, exit 0: the ECO'd routed netlist
+this build)                          against the patched RTL, scan_en held at 0
 ===================================  ==============================================
 
 Not checked here: the deck's extra rules on the ECO'd GDS ran separately (run 29), and
