@@ -8,10 +8,12 @@ Run 28: ECO 1 on the release 1.1 layout
 
 ECO 1 makes revision 2 of the register port (td_rake Interface Specification, section
 6.1) in the metal layers of the release 1.1 layout (td_rake Rake Demodulator
-Specification, section 19). The run built the start layout from the frozen files,
-applied the ECO stage at commit 76fb53b, ran the sign-off of the ECO configuration in
-two parts, and then the project's own checks on the ECO'd layout. The settings of the
-stage are those of the release 1.2 commit, and run 29 repeats it from a clean checkout.
+Specification, section 19). The run built the start layout from the frozen files
+and applied the ECO stage as committed in e467004 (a later change of the stage's report
+left the patch file the same). It then ran the sign-off of the ECO configuration in a
+recording run at commit 76fb53b, without the decks, and the project's own checks on the
+ECO'd layout. Run 29 rebuilt the ECO'd layout from a clean checkout of the release 1.2
+commit and got the same routed DEF, byte for byte.
 
 Start layout
 ============
@@ -80,9 +82,10 @@ Failed on the way
 * With test_mode held at 0 in the patterns, the cut took the core-reset synchronizer's
   flop ahead of its test-mode bypass (review finding E6). The equivalence check, with
   test_mode free, would have failed. Only scan_en is held now.
-* A sign-off trial on the ECO'd layout before the test patch failed power and ir,
-  because the revision 1 bench stops on ID 0x7D4A0206. An earlier trial was stopped
-  when the layout was rebuilt under it.
+* A sign-off trial on the ECO'd layout before the test patch (logic, timing, layout and
+  decks) failed power and ir, because the revision 1 bench stops on ID 0x7D4A0206. It
+  passed the logic, timing and LVS checks and was stopped while its DRC ran the extra
+  rules. An earlier trial was stopped when the layout was rebuilt under it.
 * ``signoff run --release`` refuses ``--record``, so the figures of the new
   configuration name were recorded in a run of their own at the working bars, without
   the decks (``--record --only`` the other checks), and runs/signoff.csv was committed
