@@ -178,14 +178,28 @@ s_axi outputs       7.1 ns out        5.207              0.150
 6. Resets
 =============
 
-core_rst_n and axi_rst_n are active low with asynchronous assertion, and each is
-released inside the block through a two-flop synchronizer. They may come from any reset
-source of the modem and need no timing relation to the clocks, but each must stay low
-for at least two axi_clk periods, 28.6 ns (td_rake Interface Specification, section 9).
-Either can be asserted alone, and the outcome of each case is given in the same
-section. A transfer that the AXI port accepts while the core is in reset is answered
-with SLVERR, and the readies change only on axi_clk edges. In functional use test_mode
-and scan_en must be held at 0.
+core_rst_n and axi_rst_n are active low, and each is released inside the block through a
+two-flop synchronizer. Either can be asserted alone, and the outcome of each case is given
+in the td_rake Interface Specification, section 9. In functional use test_mode and scan_en
+must be held at 0. The modem must provide the resets as listed below, for release 1.3
+(revision 3). Releases 1.0 to 1.2 need only the asynchronous row of axi_rst_n for both.
+
+==========  ===================================================================================
+Reset       Requirement on the modem
+==========  ===================================================================================
+core_rst_n  Driven by a register of the reset controller clocked from the source of core_clk and
+            axi_clk. Both edges reach the pin 0 to 4.0 ns after a rising edge of axi_clk, at the
+            block boundary. Low for at least four axi_clk periods (57.1 ns). It may fall at any
+            time, also without clocks, only while axi_rst_n is low or falls with it (power-on).
+axi_rst_n   Any reset source, asynchronous assertion. Low for at least two axi_clk periods
+            (28.6 ns).
+==========  ===================================================================================
+
+core_rst_n cuts the AXI readies directly, so a ready falls within the cycle in which
+core_rst_n falls and no transfer completes at an edge at which it is low. The timing above
+keeps master and slave in agreement on that edge, and the block's SDC times core_rst_n as
+an axi_clk input with these delays. The Liberty views carry the arcs from core_rst_n to the
+three ready outputs and its setup and hold checks against axi_clk.
 
 =============
 7. Scan
@@ -332,3 +346,51 @@ The AXI cluster keeps an inverter, a buffer, an and2, an or2, an xor2 and a mux2
 the register cluster two inverters, a buffer, an or2 and a mux2, each with its flop. A
 further fix of the register port finds its a21oi in the clusters finger_0_1 and
 mrc_2_0, and its o21ai in finger_0_1, mrc_0_0 and mrc_2_0.
+
+=====================
+12. Revision 3
+=====================
+
+Release 1.3 carries revision 3 of the block, made as a second ECO in the metal layers on
+the layout of release 1.2 (td_rake Rake Demodulator Specification, section 20).
+
+12.1 What the modem provides
+----------------------------
+
+core_rst_n must come from a register of the reset controller with the timing of section
+6: both edges 0 to 4.0 ns after a rising edge of axi_clk, and at least four axi_clk periods
+low. Only while axi_rst_n is low, or falls at the same time, may core_rst_n fall
+asynchronously, as at power-on. A modem that cannot meet this timing must keep release
+1.2, whose readies do not depend on the timing of core_rst_n.
+
+12.2 What software sees
+-----------------------
+
+The ID register reads 0x7D4A0306. While the core is in reset, no AXI transfer is
+accepted: the master's request waits on ready and is accepted after the release, as in
+the earlier revisions. A transfer in flight when core_rst_n falls is answered with SLVERR
+as before. Every register and every answer outside a core reset is that of revision 2.
+
+12.3 What integration sees
+--------------------------
+
+Ports, pins, pin order, outline, supply pins, clock tree and every cell position are those
+of release 1.1. The timing views gain arcs from core_rst_n to s_axi_awready, s_axi_wready
+and s_axi_arready, and setup and hold checks of core_rst_n against axi_clk. The figures of
+the ECO are in its run record (run 31).
+
+12.4 Spares left
+----------------
+
+ECO 2 takes an and2 and a mux2 of the AXI cluster and puts the xor2 of the register
+cluster that ECO 1 took back on its tie nets. After it, 22 spare gates are in use and 410
+of the 432 spare cells are free. The west-edge clusters keep the gates below, and the
+Rake Demodulator Specification, section 20.4, gives the spare distribution that the next
+base-layer revision should carry.
+
+=============  ===========================================
+Cluster        Free gates after ECO 2
+=============  ===========================================
+axi_0          inv, buf, or2, xor2
+regs_0         inv (two), buf, or2, mux2, xor2
+=============  ===========================================

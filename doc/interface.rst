@@ -35,7 +35,8 @@ Name              Dir   Width  Clock     Timing budget
 core_clk          in    1                140 MHz, 7.142 ns
 axi_clk           in    1                70 MHz, core_clk divided by two, rising edges
                                          coincident with every other core_clk edge
-core_rst_n        in    1                active low, asynchronous assertion
+core_rst_n        in    1      axi_clk   active low, input delay 4.0 ns, at power-on also
+                                         asynchronous (section 9)
 axi_rst_n         in    1                active low, asynchronous assertion
 rx_valid          in    1      core_clk  input delay 3.2 ns
 rx_chip_phase     in    3      core_clk  input delay 3.2 ns
@@ -174,8 +175,9 @@ write clears a counter, clears a guard or restarts a channel (sections 8 and 11)
    OKAY (section 8.2). Any other write is applied, with OKAY.
 
 A read of an unmapped address returns 0 with SLVERR, and a read of a mapped address
-returns the register with OKAY. A transfer accepted while the core is in reset, or in
-flight when core_rst_n falls, is answered with SLVERR whatever its address (section 9).
+returns the register with OKAY. No transfer is accepted at a rising edge of axi_clk at
+which core_rst_n is low, and one in flight when core_rst_n falls is answered with SLVERR
+whatever its address (section 9).
 
 An access to an unmapped address passes to the core and back like any other, so it
 takes as long as a mapped one. It reaches no register, and the registers around it in
@@ -188,20 +190,27 @@ before the write has taken effect.
 6.1 Revisions
 -------------
 
-The revision field of the ID register tells the two behaviors apart. The table below
+The revision field of the ID register tells the behaviors apart. The table below
 lists each revision with the releases of the block that carry it.
 
-==========  ==========  ==========  ===========================================================
-Revision    ID          Releases    Access to an unmapped address, WSTRB = 4'hF
-==========  ==========  ==========  ===========================================================
-1           0x7D4A0106  1.0, 1.1    read returns 0 with OKAY, write ignored with OKAY
-2           0x7D4A0206  1.2         read returns 0 with SLVERR, write ignored with SLVERR
-==========  ==========  ==========  ===========================================================
+==========  ==========  ==========  ==============================  ===============================
+Revision    ID          Releases    Access to an unmapped address,  Readies after core_rst_n falls
+                                    WSTRB = 4'hF
+==========  ==========  ==========  ==============================  ===============================
+1           0x7D4A0106  1.0, 1.1    read returns 0 with OKAY,       can still rise at the next two
+                                    write ignored with OKAY         or three edges of axi_clk
+2           0x7D4A0206  1.2         read returns 0 with SLVERR,     as revision 1
+                                    write ignored with SLVERR
+3           0x7D4A0306  1.3         as revision 2                   0 from within the cycle in
+                                                                    which core_rst_n falls
+==========  ==========  ==========  ==============================  ===============================
 
 The ID values are those of six fingers. A write with a partial WSTRB is answered with
-SLVERR in both revisions. Every other behavior at the ports and registers is the same
-in both revisions. The SLVERR of revision 2 lets a software fault that addresses no
+SLVERR in every revision. Every other behavior at the ports and registers is the same
+in all revisions. The SLVERR of revision 2 lets a software fault that addresses no
 register reach the master as an error response, where revision 1 gave a silent zero.
+Revision 3 accepts no transfer while the core is in reset, and needs the timing of
+core_rst_n given in section 9. Revisions 1 and 2 need only its minimum width.
 
 ===================
 7. Register map
@@ -385,40 +394,67 @@ of the channel, and the MRC goes on closing the symbols already stored.
 9. Resets
 ============
 
-core_rst_n and axi_rst_n assert asynchronously and are released through two-flop
-synchronizers. Either can be asserted alone. Each must be held low for at least two
-axi_clk periods (28.6 ns). The AXI side sees both resets only through synchronizers
-that sample them on rising edges of axi_clk, and a shorter pulse can fall between two
-edges. The core would then be reset, or lose its part of the handshake, while the AXI
-side carries on, and a request in flight would never be answered. A pulse of one
-period plus the setup and hold window of the first stage is always sampled, and the
-second period leaves one more edge for a first stage that does not settle.
+Either reset can be asserted alone. Both are released through two-flop synchronizers.
+axi_rst_n asserts asynchronously and must be held low for at least two axi_clk periods
+(28.6 ns). A shorter pulse can fall between two edges of the synchronizers that sample
+it, and the core would then lose its part of the handshake while the AXI side carries
+on. A pulse of one period plus the setup and hold window of the first stage is always
+sampled, and the second period leaves one more edge for a first stage that does not
+settle.
+
+core_rst_n must come from a register of the modem's reset controller that runs on the
+clock source of core_clk and axi_clk. Both of its edges reach the pin between 0 ns and
+4.0 ns after a rising edge of axi_clk, counted like every other budget from the clock
+edge at the block boundary, and it must be held low for at least four axi_clk periods
+(57.1 ns). It cuts the three AXI readies directly, as described below, so its timing
+is part of the handshake and STA times both of its edges as an axi_clk input. The
+only exception is a core_rst_n that falls while axi_rst_n is low, or together with
+it, such as at power-on. It may then fall at any time, with or without running clocks,
+because the AXI port and its master are in reset.
+
+Each of s_axi_awready, s_axi_wready and s_axi_arready is its registered ready ANDed with
+core_rst_n, and the slave takes a transfer only on the ready that the port shows. When
+core_rst_n falls, the readies fall in the same axi_clk cycle, at most the 4.0 ns input
+delay plus the block's own delay after the edge. STA holds that path, with the 7.1 ns
+output budget of the readies, inside one period, so the master samples a fallen ready
+low at the next edge, as the slave does. At the edge from which core_rst_n falls, both
+sides still see the ready high, because the fall comes after that edge and STA holds
+the delay to the ready pins and to the slave's own flops above their hold times, with
+the 0 ns minimum input and output delays. Master and slave therefore agree at every edge on whether a transfer
+took place, and no transfer completes at a rising edge at which core_rst_n is low. This
+is the only case in which a ready falls between edges. The registered readies are 0
+from the third edge after the fall, so the release of core_rst_n, at least four periods
+later, never reaches a ready port.
 
 A synchronizer passes a change of its reset input at the second rising edge of its
 clock after the change, which is always the case in simulation, or at the third when
 the change comes so close to the first edge that the first stage settles only at the
 second. The releases of both resets, the assertion of core_rst_n on the AXI side and
 the assertion of axi_rst_n on the core side and at the AXI request pass such a
-synchronizer. The outcomes are listed below.
+synchronizer. A change of core_rst_n within its timing always settles at the first
+edge, so the later outcomes below arise for it only at power-on. The outcomes are
+listed below.
 
 +--------------------------+------------------------------------------------------------------+
 | Event                    | Outcome                                                          |
 +==========================+==================================================================+
 | core_rst_n asserted      | Every core register, counter, generator, accumulator, estimate,  |
 |                          | MRC state and FIFO returns to reset. sym_valid is 0 and rx_valid |
-|                          | is ignored. s_axi_awready, s_axi_wready and s_axi_arready change |
-|                          | only on rising edges of axi_clk, so a master never sees a ready  |
-|                          | fall between edges. A ready can still rise at the first two      |
-|                          | rising edges of axi_clk after core_rst_n falls, or the first     |
-|                          | three when the first synchronizer stage settles late, and at no  |
-|                          | later edge.                                                      |
+|                          | is ignored. s_axi_awready, s_axi_wready and s_axi_arready fall   |
+|                          | within the axi_clk cycle in which core_rst_n falls, or stay 0,   |
+|                          | and stay 0 until the AXI side has seen the release. No transfer  |
+|                          | completes at a rising edge of axi_clk at which core_rst_n is     |
+|                          | low. A master that holds a valid high keeps it, and the transfer |
+|                          | is accepted after the release (row below).                       |
 +--------------------------+------------------------------------------------------------------+
-| Transfer accepted while  | A transfer accepted while core_rst_n is low, and one in flight   |
-| core_rst_n is low, or in | that the core has not completed when it falls, completes with    |
-| flight when it falls     | SLVERR (RDATA 0 for a read) once the AXI side sees the reset.    |
-|                          | Its register effect, if any, is lost with the core reset. The    |
-|                          | AXI-side outstanding flags and response registers are reset only |
-|                          | by axi_rst_n.                                                    |
+| Transfer in flight when  | A transfer accepted at the edge from which core_rst_n falls, or  |
+| core_rst_n falls         | earlier, that the core has not completed completes with SLVERR   |
+|                          | (RDATA 0 for a read) once the AXI side has seen the reset at the |
+|                          | second edge after the fall. Its register effect, if any, is lost |
+|                          | with the core reset. A response already waiting for BREADY or    |
+|                          | RREADY is kept, and a write with a partial WSTRB keeps its       |
+|                          | SLVERR. The AXI-side outstanding flags and response registers    |
+|                          | are reset only by axi_rst_n.                                     |
 +--------------------------+------------------------------------------------------------------+
 | core_rst_n released      | The readies stay 0 until the AXI side has seen the release. A    |
 |                          | transfer offered during the reset, or in the first axi_clk cycle |
@@ -446,6 +482,16 @@ synchronizer. The outcomes are listed below.
 |                          | release, or at the fifth when the first synchronizer stage       |
 |                          | settles late. The master waits on ready.                         |
 +--------------------------+------------------------------------------------------------------+
+| core_rst_n and axi_rst_n | The AXI port is in reset, so its valid and ready outputs are 0.  |
+| asserted together, or    | core_rst_n may fall at any time here, also before the clocks     |
+| core_rst_n while         | run, and the core is reset as in the first row. If axi_rst_n is  |
+| axi_rst_n is low         | released first, the readies stay 0 until the AXI side has also   |
+|                          | seen the release of core_rst_n. If core_rst_n is released first, |
+|                          | the row of the axi_rst_n release applies.                        |
++--------------------------+------------------------------------------------------------------+
+| axi_rst_n asserted while | Both rows of the assertions apply, each to its own side. The     |
+| core_rst_n is low        | readies are already 0.                                           |
++--------------------------+------------------------------------------------------------------+
 
 test_mode = 1 bypasses both synchronizers, so each reset input acts on its flops at
 once, on assertion and on release. It is a test setting and not a functional one.
@@ -455,8 +501,8 @@ The outcomes that differ from those above are listed below.
 | Event in test mode       | Outcome                                                          |
 +==========================+==================================================================+
 | core_rst_n asserted      | No ready rises at a rising edge of axi_clk at which core_rst_n   |
-|                          | is low. A transfer whose ready rose at the edge before is taken  |
-|                          | and answered with SLVERR.                                        |
+|                          | is low, and a ready that rose at the edge before falls with      |
+|                          | core_rst_n, so no transfer completes at such an edge.            |
 +--------------------------+------------------------------------------------------------------+
 | core_rst_n released      | A transfer offered during the reset is accepted at the second    |
 |                          | rising edge of axi_clk after the release at the latest.          |

@@ -1427,3 +1427,142 @@ The netlist and logic items are not kept, because the patch connects spares into
 logic. Goals hold cells added, removed, moved and resized at zero, and record the
 number of rerouted nets. The equivalence check proves the ECO'd netlist equal to the
 patched RTL's synthesis, and the rtl check compares it with the patched RTL.
+
+=========================
+20. ECO 2: revision 3
+=========================
+
+Revision 3 (td_rake Interface Specification, sections 6.1 and 9) is made as a second ECO
+on the routed layout of release 1.2, again in the metal layers alone. The base layers
+are taken as being in fabrication and the metal masks of release 1.2 as released, so the
+rules of section 19 hold unchanged: no cell is added, removed, moved or resized, and the
+ports, pins, outline and clock tree stay as they are.
+
+20.1 Change in the RTL
+----------------------
+
+In release 1.2 the AXI readies follow the core reset only through the synchronizer on
+axi_clk, so a ready can still rise at the first two or three edges after core_rst_n
+falls and a transfer is accepted while the core is in reset. In revision 3 each ready is
+its registered ready ANDed with the raw core_rst_n, and every use of a ready in the slave
+(the handshake, the idle term, the payload select and the enables of the payload and
+response clock gates, the response load and the three ready ports) takes the cut ready.
+A ready therefore falls in the cycle in which core_rst_n falls, and the slave never takes
+a handshake that the master did not see. The registered readies and the synchronizer stay
+as they are, so the release behaves as before. The ID register's revision constant
+changes from 0x02 to 0x03, which gives read-data bit 8 back its release 1.1 function.
+
+Since core_rst_n now reaches the AXI handshake within a cycle, its timing becomes part of
+the interface. The modem drives it from a register of its reset controller on the clock
+source of both clocks, and both edges reach the pin 0 to 4.0 ns after a rising edge of
+axi_clk. The functional constraints time it as an axi_clk input with those delays and no
+exception, where release 1.2 bounded it as an asynchronous input. The shift constraints
+keep the asynchronous bound of 10 ns, which also covers the new paths (5 ns to the ready
+pins after their 5 ns output budget), because in test the tester changes core_rst_n only
+between bursts. The minimum low time rises from two to four axi_clk periods, so that the
+registered readies, which the synchronized reset clears from the third edge after the
+fall, are 0 before core_rst_n rises and its release never reaches a ready pin.
+
+20.2 Method
+-----------
+
+The ECO stage of section 19.2 runs again, with the release 1.2 layout as its start and the
+synthesis of the RTL with both patches as its target. Its comparison covers every input
+of a register, clock gate and macro, the reset pins among them, and every output port, so
+a changed ready port or clock-gate enable is found like a changed D input. The steps that
+differ from ECO 1 are listed below.
+
+* A one-point fix may cover several changed end points, and the stage takes the fix that
+  covers the most. It is judged on the layout with the fixes found so far, so that two
+  fixes that each set right part of an end point, such as the two readies that meet in
+  the idle term, are found one after the other. The final check on fresh patterns then
+  holds the whole patch to the target at every end point.
+* A fix leaves the scan data input of the next flop in the chain on its old net, so the
+  chains keep their order and content.
+* Input ports are used through their input buffers, never on the port net.
+* A register whose name synthesis changed is paired with the layout's register that
+  drives the same output net (request_write in this patch).
+* The logic is mapped onto the spare kinds by the project's synthesis tool, restricted to
+  those cells, instead of the open tool of ECO 1.
+* A spare of ECO 1 whose output the patch leaves unloaded is put back on the tie nets
+  that its inputs had in release 1.1, and marked dont_touch again.
+
+The layout step is that of ECO 1. It now lifts dont_touch only from spares, and gives it
+back to a released spare. Rerun on the ECO 1 patch, it gives the ECO'd DEF of release 1.2
+byte for byte.
+
+20.3 Cones and spares
+---------------------
+
+Eighty-seven end points change: 84 register inputs of the AXI slave, the enables of its
+payload and response clock gates, the three ready ports, and read-data bit 8 of the
+register block. The table below gives the three fixes that the stage finds.
+
+====================================  =================================================
+Net replaced                          Fix and end points set right
+====================================  =================================================
+registered write ready                AND with the buffered core_rst_n, one spare, at
+                                      every load but the chain's scan input; 81 end
+                                      points with the write ready ports
+buffered registered read ready        AND with the buffered core_rst_n, one spare; the
+                                      s_axi_arready port and five register inputs
+ECO 1's XOR on read-data bit 8        its first input again, no gate; the XOR is put
+                                      back on its tie nets
+====================================  =================================================
+
+Both gates are taken from the AXI cluster axi_0, whose and2 and mux2 (used as an AND with
+A0 tied low) lie within 10 um of the ready flops. No spare of another region is needed.
+The table below gives the spares of the two west-edge clusters before and after.
+
+============  ==================================================  ==================================
+Cluster       Taken by ECO 1                                      After ECO 2, free
+============  ==================================================  ==================================
+axi_0         a21oi, inv, nand2 (two), nor2 (two), o21ai          inv, buf, or2, xor2
+              ECO 2 adds and2 and mux2
+regs_0        a21oi, and2, nand2 (two), nor2 (two), o21ai, xor2   inv (two), buf, or2, mux2, xor2
+              ECO 2 frees the xor2
+============  ==================================================  ==================================
+
+After ECO 2, 22 spare gates are in use and 410 of the 432 spare cells are free. The axi
+cluster has no two-input gate of its own kind left but or2 and xor2, and neither west
+cluster has an a21oi, o21ai, nand2 or nor2. A further fix of the slave would reach into
+finger 0 or MRC 0 again, 270 um and more away, as ECO 1 had to.
+
+20.4 Spares for the next base-layer revision
+--------------------------------------------
+
+The two ECOs show that the AXI slave and the register block, which hold the block's only
+software-visible logic and most of its late changes, have too few spares. The area rule
+of section 14.4 gives each of their small regions one cluster, and ECO 1 then reached 270
+to 490 um into the finger and MRC regions, where its bit-8 gate cost 0.87 ns. Nothing is
+moved now. The next revision of the base layers should change the spare distribution as
+follows.
+
+* Give every region that holds port or register logic (axi, regs) at least three
+  clusters, one of them beside the west-edge port buffers, whatever its area.
+* Double the and2, nand2, nor2, a21oi and o21ai cells in those clusters, which are the
+  kinds that both ECOs used first.
+* Keep one spare flop in each of those clusters on the axi_clk tree, held in reset, so a
+  fix that needs a register does not need a base-layer change.
+
+20.5 Timing of the changed and new paths
+----------------------------------------
+
+The new paths start at core_rst_n, whose input delay is 4.0 ns at most, and end at the
+ready pins, with their output budget of 7.1 ns, or at the AXI slave's registers and clock
+gates. The ready path must therefore fit in 14.284 - 4.0 - 7.1 - 0.2 = 2.98 ns, the
+uncertainty included: the input buffer, one spare gate and the output buffer. The register
+paths have the rest of the axi_clk period. Hold at the edge from which core_rst_n falls is
+checked with its 0 ns minimum delay. The paths through the registered readies gain one
+gate. Read-data bit 8 loses the XOR of ECO 1. The figures at both corners are in the run
+record of ECO 2 (run 31).
+
+20.6 Frozen items
+-----------------
+
+The configuration of ECO 2, signoff/td_rake_eco2.toml, includes the locked limits
+unchanged and compares the ECO'd layout with the release 1.2 layout in a [frozen] table
+with the items and reasons of section 19.5. The start is the ECO'd DEF of release 1.2,
+which make rebuilds from the frozen RTL, scripts and the patches and stage of ECO 1. The
+equivalence check proves the ECO'd netlist equal to the synthesis of the RTL with both
+patches, and the rtl check compares it with that RTL.
