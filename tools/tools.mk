@@ -21,3 +21,6 @@ EQUIVALENCE = eqcheck --config
 # Netlist simulation and equivalence, with their own command lines
 include tools/netlist_sim.mk
 include tools/equivalence.mk
+
+# ECO patch logic mapped onto the spare kinds: tools/eco_map.tcl SOURCE TOP OUTPUT CELLS..
+ECO_MAP     = gatesyn tools/eco_map.tcl
