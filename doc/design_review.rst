@@ -361,8 +361,8 @@ were worked through without a fault. The findings are listed below.
    * - E4
      - With ARVALID high and core_rst_n falling 1 ns before an axi_clk edge, ARREADY can still rise at that edge or the next (section 9), so a transfer is accepted while the core is in reset, against the requirement that no port accepts a transfer while the logic behind it is in reset.
      - moderate
-     - Open, outside ECO 1. The AXI side sees the core reset through a synchronizer so that its readies never fall between edges (V3); the transfer is answered with SLVERR and reaches no register. Section 9 states the window since release 1.0. A fix needs a new reset path in the slave, which is not a metal change of the register map.
-     - bench, resets run
+     - Open in releases 1.0 to 1.2, closed in revision 3 (release 1.3, ECO 2): each ready is cut by the raw core_rst_n, whose timing against axi_clk the modem now provides, so no handshake completes at an edge at which it is low (section 9). Review of ECO 2 in section 5.
+     - reset sweep (phase grid), bench resets run, run 31
    * - E5
      - The test-mode table had no row for the assertion of core_rst_n, so the functional row, which lets a ready rise up to three edges later, seemed to apply.
      - minor
@@ -399,8 +399,78 @@ were worked through without a fault. The findings are listed below.
      - Fixed in sections 6, 6.1 and integration notes 11.1.
      - none
 
+=====================================
+5. Review of ECO 2
+=====================================
+
+ECO 2, revision 3 made in metal on the release 1.2 layout, was reviewed before its tests
+and its sign-off by working concrete cases through the requirements and these sections
+alone: the td_rake Interface Specification, sections 2, 6, 6.1 and 9, the td_rake Rake
+Demodulator Specification, sections 14.4, 19 and 20, and the td_rake Integration Notes,
+sections 5 to 8, 11 and 12. A fall of core_rst_n at 0 to 4.0 ns after an edge with a
+write or a read offered, the split of a write between AW and W, a pulse of the minimum
+width, a transfer in flight with full and partial WSTRB, both resets together and in
+either order, test mode and shift, the access after each release, the master's view
+under the AXI4-Lite rules, the ready budget of 2.98 ns and the spare counts held. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - R1
+     - With the window counted from the clock edge at the block boundary, core_rst_n may fall at 0 ns, about 0.9 ns before axi_clk reaches the slave's flops. The cut ready then reaches the handshake flops inside their hold window, the slave takes nothing where the master counted a transfer, and the master waits for a response forever.
+     - high
+     - Fixed in the specification: every budget, the 0 to 4.0 ns of core_rst_n among them, counts from the clock's mean arrival at the block's registers, as the constraints and the integration notes already had it (R3). STA checks hold from that point at both corners.
+     - run 31, slack (hold)
+   * - R2
+     - The core-side synchronizer runs on core_clk, whose tree arrives about 1 ns after the axi_clk registers. Timed as a clocked input, the release of core_rst_n fails removal there, and "settles at the first edge" does not hold for it. The first-strobe row counted edges that the synchronizer can take one earlier.
+     - high
+     - Fixed: the reset pins of that synchronizer keep an asynchronous bound (7.5 ns from the edge, 3.5 ns after the input delay) with no removal check, with a written reason. Section 9 now says which side takes core_rst_n as timed and which as asynchronous, and the first-strobe row allows the second or third edge either way. The first trial of the stage showed the removal miss, -0.95 ns.
+     - run 31, slack and exceptions
+   * - R3
+     - The interface specification counted budgets from the clock edge at the block boundary, the integration notes from the mean arrival at the registers, about 0.9 ns apart.
+     - moderate
+     - Fixed in section 2: one reference, the mean arrival at the registers, and in shift 5.0 ns on every port.
+     - none
+   * - R4
+     - The exceptions for an asynchronous core_rst_n rest on the AXI master being reset, which no section required, and "together" had no tolerance. A master outside reset can see a ready that axi_rst_n clears between edges.
+     - moderate
+     - Fixed in section 9 and integration notes 6: axi_rst_n must reset the master too, and together means that axi_rst_n arrives no later than core_rst_n.
+     - bench, resets run
+   * - R5
+     - The core registers, the symbol port among them, clear asynchronously on core_rst_n, so sym_valid and sym_data can change inside the deinterleaver's capture window, and no section said so.
+     - moderate
+     - Stated in section 9 and integration notes 6: the deinterleaver must be reset by the same core_rst_n or ignore that cycle. A change of the output registers' reset is a base-layer change and is not made.
+     - none
+   * - R6
+     - The count of 87 changed end points did not add up from the parts given (84 + 2 + 3 + 1).
+     - minor
+     - Fixed in section 20.3: 81 register inputs of the slave, two clock-gate enables, three ports and bit 8, with the end points that each fix sets right (80, 6, 1).
+     - run 31
+   * - R7
+     - Section 20.4 said that ECO 1 reached 270 to 490 um into the finger and MRC regions with its bit-8 gate; the XOR came from the register cluster, and the far spares were finger_0_0 and mrc_0_0 at 365 and 582 um.
+     - minor
+     - Fixed in section 20.4 from the tables of section 19.3.
+     - none
+   * - R8
+     - The 5 ns shift budget of the ready pins that section 20.1 cites was in no port table.
+     - minor
+     - Fixed in section 2 of the interface specification.
+     - none
+   * - R9
+     - A reset-controller register "on the clock source" of core_clk also launches between axi_clk edges, outside the window.
+     - minor
+     - Fixed: clocked by axi_clk, or by core_clk on the edges that coincide with rising edges of axi_clk.
+     - none
+
 ========
-5. Runs
+6. Runs
 ========
 
 The runs named in the table are the testbench runs and flow runs listed below.

@@ -187,12 +187,14 @@ must be held at 0. The modem must provide the resets as listed below, for releas
 ==========  ===================================================================================
 Reset       Requirement on the modem
 ==========  ===================================================================================
-core_rst_n  Driven by a register of the reset controller clocked from the source of core_clk and
-            axi_clk. Both edges reach the pin 0 to 4.0 ns after a rising edge of axi_clk, at the
-            block boundary. Low for at least four axi_clk periods (57.1 ns). It may fall at any
-            time, also without clocks, only while axi_rst_n is low or falls with it (power-on).
+core_rst_n  Driven by a register of the reset controller clocked by axi_clk, or by core_clk on
+            the edges that coincide with rising edges of axi_clk, on a tree balanced to the
+            block's (section 5). Both edges arrive 0 to 4.0 ns after a rising edge of axi_clk,
+            counted from its mean arrival at the block's registers. Low for at least four
+            axi_clk periods (57.1 ns). It may fall at any time, also without clocks, only while
+            axi_rst_n is low or arrives with it or earlier (power-on).
 axi_rst_n   Any reset source, asynchronous assertion. Low for at least two axi_clk periods
-            (28.6 ns).
+            (28.6 ns). It must reset the AXI4-Lite master as well.
 ==========  ===================================================================================
 
 core_rst_n cuts the AXI readies directly, so a ready falls within the cycle in which
@@ -200,6 +202,11 @@ core_rst_n falls and no transfer completes at an edge at which it is low. The ti
 keeps master and slave in agreement on that edge, and the block's SDC times core_rst_n as
 an axi_clk input with these delays. The Liberty views carry the arcs from core_rst_n to the
 three ready outputs and its setup and hold checks against axi_clk.
+
+The block's core registers, the symbol port among them, clear asynchronously on
+core_rst_n, so sym_valid and sym_data can change within the core_clk cycle in which
+core_rst_n falls. The deinterleaver must be reset by the same core_rst_n, or ignore the
+symbol port in that cycle.
 
 =============
 7. Scan

@@ -25,9 +25,12 @@ Specification, sections 4 to 9, and is bit-exact.
 ============
 
 The ports are listed below in the order of the top module. Budgets are those of the
-func mode and are taken from the clock edge at the block boundary. Inputs are
-assumed to be driven by sg13g2_buf_4, and outputs to carry 10 fF, or 20 fF on the AXI
-outputs. The minimum input and output delay is 0 ns on all ports.
+func mode. They count from the clock edge as it reaches the block's registers, which is
+the mean arrival of each clock's tree (td_rake Integration Notes, section 5), so the
+modem's registers that drive or take a port must be clocked by a tree balanced to that
+arrival. Inputs are assumed to be driven by sg13g2_buf_4, and outputs to carry 10 fF, or
+20 fF on the AXI outputs. The minimum input and output delay is 0 ns on all ports. In
+shift mode every port budget is 5.0 ns at the 50 MHz test clock.
 
 ================  ====  =====  ========  ==================================================
 Name              Dir   Width  Clock     Timing budget
@@ -402,15 +405,17 @@ on. A pulse of one period plus the setup and hold window of the first stage is a
 sampled, and the second period leaves one more edge for a first stage that does not
 settle.
 
-core_rst_n must come from a register of the modem's reset controller that runs on the
-clock source of core_clk and axi_clk. Both of its edges reach the pin between 0 ns and
-4.0 ns after a rising edge of axi_clk, counted like every other budget from the clock
-edge at the block boundary, and it must be held low for at least four axi_clk periods
-(57.1 ns). It cuts the three AXI readies directly, as described below, so its timing
+core_rst_n must come from a register of the modem's reset controller clocked by axi_clk,
+or by core_clk on the edges that coincide with rising edges of axi_clk. Both of its edges
+arrive between 0 ns and 4.0 ns after a rising edge of axi_clk, counted like every other
+budget (section 2), and it must be held low for at least four axi_clk periods (57.1 ns). It cuts the three AXI readies directly, as described below, so its timing
 is part of the handshake and STA times both of its edges as an axi_clk input. The
 only exception is a core_rst_n that falls while axi_rst_n is low, or together with
 it, such as at power-on. It may then fall at any time, with or without running clocks,
-because the AXI port and its master are in reset.
+because the AXI port and its master are in reset. Together means that axi_rst_n arrives
+no later than core_rst_n. axi_rst_n must reset the AXI4-Lite master as well as the
+block, since it is the reset of both ends of the port, and a master that stayed out of
+reset could see a ready that the slave's reset clears between edges.
 
 Each of s_axi_awready, s_axi_wready and s_axi_arready is its registered ready ANDed with
 core_rst_n, and the slave takes a transfer only on the ready that the port shows. When
@@ -431,16 +436,20 @@ clock after the change, which is always the case in simulation, or at the third 
 the change comes so close to the first edge that the first stage settles only at the
 second. The releases of both resets, the assertion of core_rst_n on the AXI side and
 the assertion of axi_rst_n on the core side and at the AXI request pass such a
-synchronizer. A change of core_rst_n within its timing always settles at the first
-edge, so the later outcomes below arise for it only at power-on. The outcomes are
-listed below.
+synchronizer. On the AXI side a change of core_rst_n within its timing is timed like
+any axi_clk input and is taken at the first edge. The core-side synchronizer runs on
+core_clk, whose tree reaches it about 1 ns after the axi_clk registers, and takes
+core_rst_n as an asynchronous input. The outcomes are listed below.
 
 +--------------------------+------------------------------------------------------------------+
 | Event                    | Outcome                                                          |
 +==========================+==================================================================+
 | core_rst_n asserted      | Every core register, counter, generator, accumulator, estimate,  |
 |                          | MRC state and FIFO returns to reset. sym_valid is 0 and rx_valid |
-|                          | is ignored. s_axi_awready, s_axi_wready and s_axi_arready fall   |
+|                          | is ignored. sym_valid and sym_data clear asynchronously within   |
+|                          | the core_clk cycle in which core_rst_n falls, so the             |
+|                          | deinterleaver must be reset by the same core_rst_n or ignore     |
+|                          | that cycle. s_axi_awready, s_axi_wready and s_axi_arready fall   |
 |                          | within the axi_clk cycle in which core_rst_n falls, or stay 0,   |
 |                          | and stay 0 until the AXI side has seen the release. No transfer  |
 |                          | completes at a rising edge of axi_clk at which core_rst_n is     |
@@ -462,12 +471,13 @@ listed below.
 |                          | axi_clk after the release, or at the fifth when the first        |
 |                          | synchronizer stage settles late, and is then served normally.    |
 +--------------------------+------------------------------------------------------------------+
-| First strobe after       | A strobe sampled at the third rising edge of core_clk after      |
-| core_rst_n is released   | core_rst_n rises is accepted and carries chip 0, unless the      |
-|                          | first synchronizer stage settles late, in which case the strobe  |
-|                          | is ignored and one at the fourth edge carries chip 0. A strobe   |
-|                          | at the fourth edge or later is always accepted, and one at the   |
-|                          | second edge or earlier is always ignored.                        |
+| First strobe after       | A strobe sampled at the first rising edge of core_clk after      |
+| core_rst_n is released   | core_rst_n rises, or earlier, is always ignored. One at the      |
+|                          | second or third edge is accepted and carries chip 0, or is       |
+|                          | ignored and the next strobe carries chip 0, as the core-side     |
+|                          | synchronizer takes the release at the edge of its arrival or at  |
+|                          | a later one. A strobe at the fourth edge or later is always      |
+|                          | accepted.                                                        |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n asserted       | The core keeps demodulating with its current registers. The AXI  |
 |                          | valid and ready outputs are 0 while it is asserted. The core     |

@@ -1453,10 +1453,15 @@ as they are, so the release behaves as before. The ID register's revision consta
 changes from 0x02 to 0x03, which gives read-data bit 8 back its release 1.1 function.
 
 Since core_rst_n now reaches the AXI handshake within a cycle, its timing becomes part of
-the interface. The modem drives it from a register of its reset controller on the clock
-source of both clocks, and both edges reach the pin 0 to 4.0 ns after a rising edge of
-axi_clk. The functional constraints time it as an axi_clk input with those delays and no
-exception, where release 1.2 bounded it as an asynchronous input. The shift constraints
+the interface. The modem drives it from a register of its reset controller clocked by
+axi_clk, and both edges arrive 0 to 4.0 ns after a rising edge of axi_clk, counted from
+the clock's arrival at the block's registers like every port budget. The functional
+constraints time it as an axi_clk input with those delays, where release 1.2 bounded it
+as an asynchronous input. One exception stays: the reset pins of the core-side
+synchronizer, whose core_clk tree arrives about 1 ns after the axi_clk registers, take
+it as an asynchronous input, with the bound of release 1.2 after the input delay (7.5 ns
+from the edge) and no removal check there. Timed as a clocked input, that removal missed
+by 0.95 ns on the first trial of the stage. The shift constraints
 keep the asynchronous bound of 10 ns, which also covers the new paths (5 ns to the ready
 pins after their 5 ns output budget), because in test the tester changes core_rst_n only
 between bursts. The minimum low time rises from two to four axi_clk periods, so that the
@@ -1494,20 +1499,21 @@ byte for byte.
 20.3 Cones and spares
 ---------------------
 
-Eighty-seven end points change: 84 register inputs of the AXI slave, the enables of its
+Eighty-seven end points change: 81 register inputs of the AXI slave, the enables of its
 payload and response clock gates, the three ready ports, and read-data bit 8 of the
-register block. The table below gives the three fixes that the stage finds.
+register block. The table below gives the three fixes that the stage finds, each with
+the changed end points that it sets right.
 
 ====================================  =================================================
 Net replaced                          Fix and end points set right
 ====================================  =================================================
 registered write ready                AND with the buffered core_rst_n, one spare, at
-                                      every load but the chain's scan input; 81 end
-                                      points with the write ready ports
-buffered registered read ready        AND with the buffered core_rst_n, one spare; the
-                                      s_axi_arready port and five register inputs
+                                      every load but the chain's scan input; 80 end
+                                      points, s_axi_awready and s_axi_wready among them
+buffered registered read ready        AND with the buffered core_rst_n, one spare; 6
+                                      end points, s_axi_arready among them
 ECO 1's XOR on read-data bit 8        its first input again, no gate; the XOR is put
-                                      back on its tie nets
+                                      back on its tie nets; 1 end point
 ====================================  =================================================
 
 Both gates are taken from the AXI cluster axi_0, whose and2 and mux2 (used as an AND with
@@ -1533,9 +1539,10 @@ finger 0 or MRC 0 again, 270 um and more away, as ECO 1 had to.
 
 The two ECOs show that the AXI slave and the register block, which hold the block's only
 software-visible logic and most of its late changes, have too few spares. The area rule
-of section 14.4 gives each of their small regions one cluster, and ECO 1 then reached 270
-to 490 um into the finger and MRC regions, where its bit-8 gate cost 0.87 ns. Nothing is
-moved now. The next revision of the base layers should change the spare distribution as
+of section 14.4 gives each of their small regions one cluster. ECO 1 ran out of a21oi,
+o21ai, nand2 and nor2 there and took six gates from finger_0_0 and mrc_0_0, 365 and 582
+um from the nearest changed end point (section 19.3), and its bit-8 XOR, though taken
+from the register cluster, cost 0.87 ns. Nothing is moved now. The next revision of the base layers should change the spare distribution as
 follows.
 
 * Give every region that holds port or register logic (axi, regs) at least three
@@ -1548,12 +1555,14 @@ follows.
 20.5 Timing of the changed and new paths
 ----------------------------------------
 
-The new paths start at core_rst_n, whose input delay is 4.0 ns at most, and end at the
-ready pins, with their output budget of 7.1 ns, or at the AXI slave's registers and clock
-gates. The ready path must therefore fit in 14.284 - 4.0 - 7.1 - 0.2 = 2.98 ns, the
+The new paths start at core_rst_n, whose input delay is 4.0 ns at most from the mean
+arrival of axi_clk at the registers, and end at the ready pins, with their output budget
+of 7.1 ns, or at the AXI slave's registers and clock gates. The ready path must therefore fit in 14.284 - 4.0 - 7.1 - 0.2 = 2.98 ns, the
 uncertainty included: the input buffer, one spare gate and the output buffer. The register
 paths have the rest of the axi_clk period. Hold at the edge from which core_rst_n falls is
-checked with its 0 ns minimum delay. The paths through the registered readies gain one
+checked with its 0 ns minimum delay, which counts from the same mean arrival, so the
+input buffer and the spare gate stand between the pin and the slave's flops, whose clock
+arrives within 0.09 ns of that mean. The paths through the registered readies gain one
 gate. Read-data bit 8 loses the XOR of ECO 1. The figures at both corners are in the run
 record of ECO 2 (run 31).
 
