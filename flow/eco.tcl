@@ -7,6 +7,9 @@ source flow/settings.tcl
 set start_db  $::env(START_DB)
 set patch     $::env(ECO_PATCH)
 
+# A later ECO may bring its own constraints, which the reports below read
+if {[info exists ::env(ECO_SDC)]} { set func_sdc $::env(ECO_SDC) }
+
 # The same thread count as the routing stage, so that the run repeats exactly
 set_thread_count 8
 
@@ -39,8 +42,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 global_route -start_incremental
 
-# Each line is 'net NAME' or 'connect INSTANCE PIN NET'. A connected pin leaves its old
-# net, which then counts as touched too, like the spare's tie net or a rewired D input.
+# Each line is 'net NAME', 'connect INSTANCE PIN NET' or 'tie INSTANCE PIN NET'. A connected
+# pin leaves its old net, which then counts as touched too, like the spare's tie net or a
+# rewired D input. A tied pin puts a spare that an earlier patch took back on its tie net.
 set touched [dict create]
 set channel [open $patch]
 while {[gets $channel line] >= 0} {
@@ -53,7 +57,7 @@ while {[gets $channel line] >= 0} {
             odb::dbNet_create $block $name
             dict set touched $name 1
         }
-        connect {
+        connect - tie {
             lassign [lrange $fields 1 3] instance pin name
             set inst [$block findInst $instance]
             if {$inst eq "NULL"} { error "eco: no instance $instance" }
@@ -61,9 +65,16 @@ while {[gets $channel line] >= 0} {
             if {$iterm eq "NULL"} { error "eco: no pin $instance/$pin" }
             set net [$block findNet $name]
             if {$net eq "NULL"} { error "eco: no net $name" }
-            # A spare that the patch takes becomes ordinary logic, so it loses its dont_touch.
-            # Its tie net keeps the mark, which is lifted only while the pin leaves it.
-            $inst setDoNotTouch 0
+            # A spare that the patch takes becomes ordinary logic, so it loses its dont_touch,
+            # and one that goes back to its tie net gets it again. Other cells keep theirs. A
+            # tie net keeps the mark, which is lifted only while the pin leaves it.
+            if {[string match "spare_*" $instance]} { $inst setDoNotTouch 0 }
+            if {[lindex $fields 0] eq "tie"} {
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net ne "NULL" && ![$other_net isSpecial]} { dict set touched [$other_net getName] 1 }
+                }
+            }
             set old [$iterm getNet]
             if {$old ne "NULL"} {
                 dict set touched [$old getName] 1
@@ -72,8 +83,12 @@ while {[gets $channel line] >= 0} {
                 $iterm disconnect
                 $old setDoNotTouch $held
             }
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
             $iterm connect $net
+            $net setDoNotTouch $held
             dict set touched $name 1
+            if {[lindex $fields 0] eq "tie"} { $inst setDoNotTouch 1 }
         }
         default { error "eco: unreadable line '$line'" }
     }

@@ -400,6 +400,7 @@ def simulate(netlist, values):
 # ----------------------------------------------------------------------------
 
 CLOCK_PINS = {"CLK", "A_CLK", "GCLK"}
+SCAN_PINS = {"SCD"}
 
 
 def end_points(netlist):
@@ -654,6 +655,25 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--seed", default="eco")
+    parser.add_argument("--cover", action="store_true",
+                        help="prefer the one-point fix that covers most changed end points, and skip "
+                             "an end point that an earlier fix has set right")
+    parser.add_argument("--map-command",
+                        help="command that maps the patch logic onto spare kinds; it is given the patch "
+                             "Verilog, its top module, the output netlist and the usable cells")
+    parser.add_argument("--keep-scan-pins", action="store_true",
+                        help="a one-point fix leaves the scan data pins on the bit that it replaces, so "
+                             "the chains keep their order")
+    parser.add_argument("--buffered-inputs", action="store_true",
+                        help="input port nets are not taken into a fix; their buffered copies are")
+    parser.add_argument("--pair-by-output", action="store_true",
+                        help="a register of the patched synthesis whose name the start layout lacks takes "
+                             "the name of the start register that drives the same output net")
+    parser.add_argument("--verify",
+                        help="a patch file to check against the patched synthesis, with no search")
+    parser.add_argument("--release-from",
+                        help="netlist with the spares' tie nets, onto which a spare whose output the "
+                             "patch leaves unloaded goes back")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.work, exist_ok=True)
@@ -667,6 +687,8 @@ def main():
     start = Netlist(arguments.start, cells)
     old = Netlist(arguments.old_synth, cells)
     new = Netlist(arguments.new_synth, cells)
+    if arguments.pair_by_output:
+        paired = pair_by_output(start, new)
     values = Values(arguments.seed, held)
     start_value = simulate(start, values)
     old_value = simulate(old, values)
@@ -694,6 +716,11 @@ def main():
         raise SystemExit(f"eco_patch: the start layout is not the frozen synthesis "
                          f"({len(mismatched)} end points differ, {len(missing)} missing)")
     report.append("start layout against the frozen synthesis: every shared end point agrees")
+    if arguments.pair_by_output:
+        report.append(f"registers of the patched synthesis renamed after the start register on the same "
+                      f"output net: {len(paired)}")
+        for old_name, new_name in paired:
+            report.append(f"  {old_name} -> {new_name}")
 
     added = [key for key in new_points if key not in start_points]
     if added:
@@ -710,6 +737,10 @@ def main():
     if not changed:
         write_report(arguments.report, report)
         raise SystemExit("eco_patch: no end point changed")
+
+    if arguments.verify:
+        verify_patch(arguments, start, new, new_points, is_inserted, held, report)
+        return
 
     locations = read_locations(arguments.start_def)
     spare_prefix = "spare_"
@@ -731,8 +762,8 @@ def main():
     def usable(bit):
         source = start.driver.get(bit)
         if source is None:
-            return bit in start.inputs
-        if source[0] == "=" or source[0].startswith(spare_prefix):
+            return bit in start.inputs and not arguments.buffered_inputs
+        if source[0] == "=" or source[0].startswith(spare_prefix) or source[0].startswith("eco_fix_"):
             return False
         return fanout(bit) < arguments.max_fanout
 
@@ -754,19 +785,27 @@ def main():
     # One bit of the old cone replaced by an existing bit, or by one gate of it
     # ------------------------------------------------------------------------
 
+    def observed_of(point, low, high):
+        return (low[point] ^ high[point]) & MASK
+
+    fixed_bits = set()
+
     def one_point_fix(key):
         end_bit = start_points[key]
         sink = locations.get(key[1]) if key[0] == "cell" else None
         candidates = transitive_fanin(start, end_bit, 8)
         best = None
         for x, level in sorted(candidates.items(), key=lambda item: (item[1], item[0])):
-            if x in ("1'b0", "1'b1") or not start.loads.get(x):
+            if x in ("1'b0", "1'b1") or not start.loads.get(x) or x in fixed_bits or x.startswith("eco_fix_"):
                 continue
             if any(name == "=" for name, _, _ in start.loads[x]):
                 continue
             gates, points = layout.fanout_gates(x, 3000)
             if gates is None:
                 continue
+            if arguments.keep_scan_pins:
+                points = [point for point in points
+                          if not (point[0] == "cell" and point[2] in SCAN_PINS and start_points[point] == x)]
             point_bits = {point: start_points[point] for point in points}
             low = layout.forced(x, 0, gates, points, point_bits)
             high = layout.forced(x, MASK, gates, points, point_bits)
@@ -778,7 +817,9 @@ def main():
                     continue
                 observed = low[point] ^ high[point]
                 target = targets[point]
-                if (~observed & (low[point] ^ target)) & MASK:
+                # Under --cover a pattern in which x does not reach the point may stay wrong,
+                # for a later fix to set right
+                if not arguments.cover and (~observed & (low[point] ^ target)) & MASK:
                     possible = False
                     break
                 want = ~(high[point] ^ target) & observed & MASK
@@ -789,6 +830,9 @@ def main():
                 care |= observed
                 required |= want
             if not possible or not care:
+                continue
+            if arguments.cover and key in points and not (observed_of(key, low, high) &
+                                                          (start_value[start_points[key]] ^ targets[key])):
                 continue
             x_value = start_value[x]
             origin = place_of_bit(x) or sink
@@ -827,29 +871,57 @@ def main():
                     z_check = start_check[z] if not polarity else ~start_check[z] & MASK
                     x_check = function(start_check[x], z_check)
                     after = layout.forced(x, x_check, gates, points, point_bits, start_check)
-                    if any(after[point] != targets_check[point] for point in points
-                           if not is_inserted(point)):
+                    if arguments.cover:
+                        # No pattern that was right may turn wrong
+                        if any(~(start_check[point_bits[point]] ^ targets_check[point]) &
+                               (after[point] ^ targets_check[point]) & MASK
+                               for point in points if not is_inserted(point)):
+                            continue
+                    elif any(after[point] != targets_check[point] for point in points
+                             if not is_inserted(point)):
                         continue
-                    result = (gates_count, level, x, form, z, polarity, text)
-                    if best is None or result[:2] < best[:2]:
+                    covered = sum(1 for point in points if point in changed_set)
+                    rank = (gates_count, -covered, level) if arguments.cover else (gates_count, level)
+                    result = (rank, gates_count, level, x, form, z, polarity, text, points)
+                    if best is None or result[0] < best[0]:
                         best = result
                     break
-            if best is not None and best[0] == 0:
+            if best is not None and best[1] == 0 and not arguments.cover:
                 break
-        return best
+        return best[1:] if best is not None else None
 
     usable_bits = [bit for bit in start_value if usable(bit) and start_value[bit] not in (0, MASK)]
+    changed_set = set(changed)
     remaining = []
-    for key in changed:
+    original = start
+    pending = list(changed)
+    while pending:
+        key = pending.pop(0)
         fix = one_point_fix(key)
         if fix is None:
             remaining.append(key)
             continue
-        gates_count, level, x, form, z, polarity, text = fix
-        report.append(f"  {describe(key)}: {x} replaced by {text.format(x=x, z=polarity + z)} "
-                      f"({gates_count} gates)")
-        fixes.append({"kind": "replace", "bit": x, "inputs": [x, z],
+        gates_count, level, x, form, z, polarity, text, points = fix
+        fixes.append({"kind": "replace", "bit": x, "inputs": [x, z], "form": form, "polarity": polarity,
                       "expression": text.format(x="{0}", z=polarity + "{1}"), "key": key})
+        if not arguments.cover:
+            report.append(f"  {describe(key)}: {x} replaced by {text.format(x=x, z=polarity + z)} "
+                          f"({gates_count} gates)")
+            continue
+        # The layout with the fixes so far, on which the next end point is judged
+        fixed_bits.add(x)
+        start = with_fixes(original, fixes, arguments.keep_scan_pins)
+        start_value = simulate(start, values)
+        start_check = simulate(start, check_values)
+        start_points = end_points(start)
+        layout = Layout(start, start_value, start_points)
+        usable_bits = [bit for bit in start_value if usable(bit) and start_value[bit] not in (0, MASK)]
+        still = [point for point in pending if start_value[start_points[point]] != targets[point]]
+        report.append(f"  {describe(key)}: {x} replaced by {text.format(x=x, z=polarity + z)} "
+                      f"({gates_count} gates); {len(pending) - len(still)} more changed end points "
+                      f"set right with it")
+        pending = still
+    start = original
 
     # ------------------------------------------------------------------------
     # The rest: the patched synthesis' cone, cut where the start layout has its bits
@@ -866,6 +938,10 @@ def main():
         return min(bits, key=lambda bit: (distance(place_of_bit(bit), near), fanout(bit), bit))
 
     for key in remaining:
+        if key[0] == "port":
+            write_report(arguments.report, report)
+            raise SystemExit(f"eco_patch: output port {key[1]} needs a new cone, and this script drives "
+                             f"a changed port only through a one-point fix")
         sink = locations.get(key[1]) if key[0] == "cell" else None
         names = {}
         inputs = []
@@ -1018,10 +1094,14 @@ def main():
             handle.write("endmodule\n")
 
     best = None
-    for script in ("abc -g AND,NAND,OR,NOR,XOR,MUX,AOI3,OAI3",
+    scripts = () if arguments.map_command else ("abc -g AND,NAND,OR,NOR,XOR,MUX,AOI3,OAI3",
                    "abc -g AND,NAND,OR,NOR,MUX,AOI3,OAI3",
                    "abc -g NAND,NOR,AOI3,OAI3",
-                   "abc -g AND,NAND,OR,NOR,XOR,MUX"):
+                   "abc -g AND,NAND,OR,NOR,XOR,MUX")
+    if arguments.map_command:
+        module = map_with_command(arguments.map_command, source, arguments.work, cells)
+        best = (len(module["cells"]), "mapping command", module)
+    for script in scripts:
         result = os.path.join(arguments.work, "patch_mapped.json")
         commands = (f"read_verilog {source}; hierarchy -top eco_patch; proc; flatten; techmap; opt; "
                     f"{script}; opt_clean -purge; write_json {result}")
@@ -1114,6 +1194,8 @@ def main():
         bit = port_bit[f"out{number}"]
         if fix["kind"] == "replace":
             for name, pin, position in start.loads[fix["bit"]]:
+                if arguments.keep_scan_pins and pin in SCAN_PINS:
+                    continue
                 sinks[bit].append((name, pin))
         else:
             sinks[bit].append((fix["key"][1], fix["key"][2]))
@@ -1305,6 +1387,26 @@ def main():
     # ------------------------------------------------------------------------
 
     patched = apply_patch(start, connections, new_nets)
+
+    # A spare of an earlier patch whose output this patch leaves unloaded goes back onto
+    # the tie nets that its inputs had in the release layout
+    ties = []
+    if arguments.release_from:
+        base = Netlist(arguments.release_from, cells)
+        for name, (cell, pins) in sorted(start.instances.items()):
+            library = cells[cell]
+            if not name.startswith(spare_prefix) or "_tie_" in name or library["sequential"]:
+                continue
+            outputs_here = [bit for pin in library["outputs"] for bit in pins.get(pin, [])]
+            if not any(start.loads.get(bit) for bit in outputs_here):
+                continue
+            if any(patched.loads.get(bit) for bit in outputs_here):
+                continue
+            base_pins = base.instances[name][1]
+            for pin in library["inputs"]:
+                if pins.get(pin) != base_pins.get(pin):
+                    ties.append((name, pin, base_pins[pin][0]))
+        patched = apply_patch(patched, ties, [])
     final_values = Values(arguments.seed + "-final", held)
     patched_value = simulate(patched, final_values)
     new_final = simulate(new, final_values)
@@ -1323,6 +1425,11 @@ def main():
     report.append(f"pins rewired onto the patch: {len(rewired)}")
     for instance, pin, net in rewired:
         report.append(f"  {instance}/{pin} -> {net}")
+    if arguments.release_from:
+        released = sorted({instance for instance, _, _ in ties})
+        report.append(f"spares of an earlier patch released, their inputs back on their tie nets: {len(released)}")
+        for instance, pin, net in ties:
+            report.append(f"  {instance}/{pin} -> {net}")
     report.append(f"check on {WIDTH} new patterns: {len(new_points) - len(differ)} of {len(new_points)} "
                   f"end points of the patched synthesis agree with the patched layout netlist")
     for key in differ[:20]:
@@ -1337,6 +1444,152 @@ def main():
             handle.write(f"net\t{net}\n")
         for instance, pin, net in connections:
             handle.write(f"connect\t{instance}\t{pin}\t{net}\n")
+        for instance, pin, net in ties:
+            handle.write(f"tie\t{instance}\t{pin}\t{net}\n")
+
+
+# Kit cells of the spare kinds as the generic gates of the spare forms, pin by pin
+KIT_GATES = {
+    "inv": ("$_NOT_", {"A": "A"}, "Y"),
+    "buf": ("$_BUF_", {"A": "A"}, "X"),
+    "nand2": ("$_NAND_", {"A": "A", "B": "B"}, "Y"),
+    "nor2": ("$_NOR_", {"A": "A", "B": "B"}, "Y"),
+    "and2": ("$_AND_", {"A": "A", "B": "B"}, "X"),
+    "or2": ("$_OR_", {"A": "A", "B": "B"}, "X"),
+    "xor2": ("$_XOR_", {"A": "A", "B": "B"}, "X"),
+    "mux2": ("$_MUX_", {"A0": "A", "A1": "B", "S": "S"}, "X"),
+    "a21oi": ("$_AOI3_", {"A1": "A", "A2": "B", "B1": "C"}, "Y"),
+    "o21ai": ("$_OAI3_", {"A1": "A", "A2": "B", "B1": "C"}, "Y"),
+}
+SPARE_CELLS = ["sg13g2_inv_2", "sg13g2_buf_2", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_and2_1",
+               "sg13g2_or2_1", "sg13g2_xor2_1", "sg13g2_mux2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1"]
+
+
+def map_with_command(command, source, work, cells):
+    """The patch mapped by an outside command onto the spare cells, as generic gates."""
+    output = os.path.join(work, "patch_mapped.v")
+    run = subprocess.run(command.split() + [source, "eco_patch", output] + SPARE_CELLS,
+                         capture_output=True, text=True, env=dict(os.environ, TMPDIR="/tmp"))
+    with open(os.path.join(work, "patch_mapped.log"), "w") as handle:
+        handle.write(run.stdout + run.stderr)
+    if run.returncode != 0 or not os.path.exists(output):
+        raise SystemExit(f"eco_patch: the mapping command failed ({run.returncode}), see patch_mapped.log")
+    mapped = Netlist(output, cells)
+    alias = {}
+    for target, source_bit in mapped.assigns:
+        alias[target] = source_bit
+    # A buffer only passes a net on, such as a patch output that is one of its inputs
+    for name, (cell, pins) in list(mapped.instances.items()):
+        if re.match(r"sg13g2_buf_\d+$", cell):
+            alias[pins["X"][0]] = pins["A"][0]
+            del mapped.instances[name]
+
+    def resolve(bit):
+        while bit in alias:
+            bit = alias[bit]
+        if bit in ("1'b0", "1'b1"):
+            raise SystemExit("eco_patch: the mapped patch has a constant net")
+        return bit
+
+    module = {"ports": {}, "cells": {}}
+    for bit in mapped.inputs + mapped.outputs:
+        module["ports"][bit] = {"bits": [resolve(bit)]}
+    for name, (cell, pins) in mapped.instances.items():
+        match = re.match(r"sg13g2_([a-z0-9]+?)_\d+$", cell)
+        if not match or match.group(1) not in KIT_GATES:
+            raise SystemExit(f"eco_patch: the mapped patch holds {cell}, which no spare is")
+        kind, letters, output_pin = KIT_GATES[match.group(1)]
+        connections = {"Y": [resolve(pins[output_pin][0])]}
+        directions = {"Y": "output"}
+        for pin, letter in letters.items():
+            connections[letter] = [resolve(pins[pin][0])]
+            directions[letter] = "input"
+        module["cells"][name] = {"type": kind, "connections": connections, "port_directions": directions}
+    return module
+
+
+FIX_CELLS = {"and": "sg13g2_and2_1", "or": "sg13g2_or2_1", "xor": "sg13g2_xor2_1"}
+
+
+def with_fixes(netlist, fixes, keep_scan_pins):
+    """A copy of the netlist with each one-point fix as kit gates, for simulation alone."""
+    patched = copy.copy(netlist)
+    patched.instances = {name: (cell, {pin: list(bits) for pin, bits in pins.items()})
+                         for name, (cell, pins) in netlist.instances.items()}
+    patched._index()
+    for number, fix in enumerate(fixes):
+        if fix["kind"] != "replace":
+            continue
+        x, z = fix["inputs"]
+        loads = [(name, pin, position) for name, pin, position in patched.loads.get(x, [])
+                 if not (keep_scan_pins and pin in SCAN_PINS)]
+        if fix["polarity"]:
+            patched.instances[f"eco_fix_{number}_inv"] = ("sg13g2_inv_1", {"A": [z], "Y": [f"eco_fix_{number}_z"]})
+            z = f"eco_fix_{number}_z"
+        if fix["form"] == "net":
+            output = z
+        else:
+            output = f"eco_fix_{number}"
+            patched.instances[f"eco_fix_{number}"] = (FIX_CELLS[fix["form"]],
+                                                      {"A": [x], "B": [z], "X": [output]})
+        for name, pin, position in loads:
+            patched.instances[name][1][pin][position] = output
+        patched._index()
+    return patched
+
+
+def pair_by_output(start, new):
+    """Renames registers of the new netlist after the start register on the same output net."""
+    owner = {}
+    for name, (cell, pins) in start.instances.items():
+        library = start.cells[cell]
+        if library["sequential"]:
+            for pin in library["outputs"]:
+                for bit in pins.get(pin, []):
+                    owner[bit] = name
+    renamed = []
+    for name in list(new.instances):
+        cell, pins = new.instances[name]
+        library = new.cells[cell]
+        if not library["sequential"] or name in start.instances:
+            continue
+        partners = {owner.get(bit) for pin in library["outputs"] for bit in pins.get(pin, [])} - {None}
+        if len(partners) == 1:
+            partner = partners.pop()
+            if partner not in new.instances:
+                new.instances[partner] = new.instances.pop(name)
+                renamed.append((name, partner))
+    new._index()
+    return renamed
+
+
+def verify_patch(arguments, start, new, new_points, is_inserted, held, report):
+    """The start netlist with a patch file's connections, against the patched synthesis."""
+    nets = []
+    connections = []
+    with open(arguments.verify) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "net":
+                nets.append(fields[1])
+            elif fields[0] in ("connect", "tie"):
+                connections.append(tuple(fields[1:4]))
+    patched = apply_patch(start, connections, nets)
+    final_values = Values(arguments.seed + "-final", held)
+    patched_value = simulate(patched, final_values)
+    new_final = simulate(new, final_values)
+    patched_points = end_points(patched)
+    differ = [key for key, bit in new_points.items()
+              if key in patched_points and not is_inserted(key)
+              and new_final[bit] != patched_value[patched_points[key]]]
+    report.append(f"patch {arguments.verify}: {len(nets)} nets, {len(connections)} connections")
+    report.append(f"check on {WIDTH} new patterns: {len(new_points) - len(differ)} of {len(new_points)} "
+                  f"end points of the patched synthesis agree with the patched layout netlist")
+    for key in differ[:20]:
+        report.append(f"  differs: {describe(key)}")
+    write_report(arguments.report, report)
+    if differ:
+        raise SystemExit(f"eco_patch: the patched layout netlist differs at {len(differ)} end points")
 
 
 def gates_outputs(netlist, gates):

@@ -18,6 +18,7 @@ read_lef $sram_lef
 read_db $database
 read_spef $spef
 set ::clock_tree_built 1
+if {[info exists ::env(SDC)]} { set func_sdc $::env(SDC) }
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
@@ -25,12 +26,28 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Worst setup and hold through each end point, and the core-to-AXI response crossing
+# Worst setup and hold through each end point, and the core-to-AXI response crossing. A
+# later ECO names its own in a file of lines 'NAME END [START]'.
 set points {
     {response_flag   {u_axi.error$_DFF_PP0_/D}                  {}}
     {read_data_8     {u_regs.acknowledge_rdata[8]$_DFFE_PP0P_/D} {}}
     {read_data_9     {u_regs.acknowledge_rdata[9]$_DFFE_PP0P_/D} {}}
     {acknowledge     {u_axi.error$_DFF_PP0_/D}                  {u_regs.acknowledge$_DFF_PP0_/CLK}}
+}
+if {[info exists ::env(POINTS)]} {
+    set points {}
+    set channel [open $::env(POINTS)]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        lassign $line name pin from
+        lappend points [list $name $pin $from]
+    }
+    close $channel
+}
+
+proc pins_or_ports {name} {
+    if {[string first / $name] >= 0} { return [get_pins $name] }
+    return [get_ports $name]
 }
 
 set channel [open $report w]
@@ -39,9 +56,13 @@ foreach point $points {
     lassign $point name pin from
     set slacks {}
     foreach kind {max min} {
-        set options [list -to [get_pins $pin] -path_delay $kind]
-        if {$from ne ""} { lappend options -from [get_pins $from] }
+        set options [list -to [pins_or_ports $pin] -path_delay $kind]
+        if {$from ne ""} { lappend options -from [pins_or_ports $from] }
         set path [lindex [find_timing_paths {*}$options] 0]
+        if {$path eq "" && [info exists ::env(POINTS)]} {
+            lappend slacks none
+            continue
+        }
         if {$path eq ""} { error "eco_paths: no path to $pin" }
         lappend slacks [format %.3f [get_property $path slack]]
     }
