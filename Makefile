@@ -308,11 +308,12 @@ gating: $(CHECK_NETLIST)
 # The core reset fall swept across every axi_clk edge of a write and a read.
 # The bench fails on a transfer answered never or twice, and on a ready that
 # the master sees but the slave did not give.
-SWEEP := $(BUILD)/reset_sweep
+SWEEP       := $(BUILD)/reset_sweep
+SWEEP_BENCH ?= tb/tb_reset_sweep.sv
 
 reset-sweep:
 	mkdir -p $(SWEEP)
-	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_reset_sweep.sv) > $(SWEEP)/files.f
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) $(SWEEP_BENCH)) > $(SWEEP)/files.f
 	$(call RTL_SIMULATE,tb_reset_sweep,$(SWEEP)/files.f) > $(SWEEP)/sweep.log 2>&1; status=$$?; tail -4 $(SWEEP)/sweep.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(SWEEP)/sweep.log)" = "SWEEP PASS" ]
 
@@ -380,22 +381,45 @@ ci-tests:
 	python3 -m pytest -q tests
 
 # ----------------------------------------------------------------------------
-# ECO 1: revision 2 of the register port, in metal alone on the release 1.1 layout
+# ECOs in metal alone: 1 (revision 2) on release 1.1, 2 (revision 3) on release 1.2
 # ----------------------------------------------------------------------------
 
 # The frozen RTL and scripts rebuild the release 1.1 layout in $(BUILD). The patches in
 # eco/ make a revised copy of the sources, whose synthesis gives the logic that the ECO
-# stage builds from spare cells on that layout.
-ECO          := eco1
+# stage builds from spare cells on the start layout. ECO 2 starts from the layout of ECO 1,
+# which a sub-make with ECO=eco1 brings up to date, and its copy carries the patches of both.
+ECO          ?= eco2
 ECO_BUILD    := build/$(DESIGN)_$(ECO)
 ECO_TREE     := $(ECO_BUILD)/tree
 ECO_CONFIG   := signoff/$(DESIGN)_$(ECO).toml
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
-ECO_SOURCES  := design.json rtl tb tests model
 ECO_REGIONS  := axi,regs,finger_0,mrc_0,mrc_2
 ECO_LIBERTY  := $(CELL_LIB) $(SRAM_LIB)
+ECO1_PATCHES := eco/01_rtl.patch eco/02_model.patch eco/03_tests.patch
 
-.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths eco-check-lef signoff-base ci-eco
+ifeq ($(ECO),eco1)
+ECO_START     := $(BUILD)
+ECO_PATCHES   := $(ECO1_PATCHES)
+ECO_SOURCES   := design.json rtl tb tests model
+ECO_SDC       := $(FUNC_SDC)
+ECO_SHIFT_SDC := $(SHIFT_SDC)
+ECO_OPTIONS   :=
+ECO_OWN_STEPS :=
+else ifeq ($(ECO),eco2)
+ECO_START     := build/$(DESIGN)_eco1
+ECO_PATCHES   := $(ECO1_PATCHES) eco/04_rtl.patch eco/05_constraints.patch eco/06_model.patch eco/07_tests.patch
+ECO_SOURCES   := design.json rtl tb tests model constraints
+ECO_SDC       := $(ECO_TREE)/constraints/$(DESIGN)_func.sdc
+ECO_SHIFT_SDC := $(ECO_TREE)/constraints/$(DESIGN)_shift.sdc
+# Readies that meet in one term need two fixes found in turn, the chains keep their scan
+# inputs, and the spare of ECO 1 that bit 8 no longer needs goes back on its tie nets.
+ECO_OPTIONS   := --cover --keep-scan-pins --buffered-inputs --pair-by-output \
+                 --map-command "$(ECO_MAP)" --release-from $(BUILD)/final.v
+ECO_OWN_STEPS := eco-reset-sweep-netlist
+else
+$(error ECO must be eco1 or eco2)
+endif
+
+.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths eco-check-lef signoff-base ci-eco eco-reset-sweep eco-reset-sweep-netlist
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -424,34 +448,40 @@ $(ECO_BUILD)/design.json: $(ECO_BUILD)/tree.hash scripts/eco_design.py
 ECO_RTL = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_BUILD)/design.json)
 
 $(ECO_BUILD)/synth.hash: $(ECO_BUILD)/design.json FORCE
-	$(call stamp,$(ECO_RTL) tools/synth.tcl $(FUNC_SDC),FINGERS=$(FINGERS))
+	$(call stamp,$(ECO_RTL) tools/synth.tcl $(ECO_SDC),FINGERS=$(FINGERS))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
-	$(SYNTHESIZE) $(ECO_TREE)/design.json $(FINGERS) $(FUNC_SDC) $(ECO_BUILD) > $(ECO_BUILD)/synth.log 2>&1 \
+	$(SYNTHESIZE) $(ECO_TREE)/design.json $(FINGERS) $(ECO_SDC) $(ECO_BUILD) > $(ECO_BUILD)/synth.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/synth.log; exit 1; }
 	@grep -h "cells\|area\|slack" $(ECO_BUILD)/synth_results.rpt
 
 # The logic patch: changed cones, cut where the layout has the same logic, mapped onto
 # spares found by kind and distance
-$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(BUILD)/final.def FORCE
-	$(call stamp,$(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(BUILD)/final.def scripts/eco_patch.py,$(ECO_REGIONS))
+# The start layout of ECO 2 is the result of ECO 1
+ifneq ($(ECO_START),$(BUILD))
+$(ECO_START)/final.def: FORCE
+	$(MAKE) --no-print-directory ECO=eco1 eco
+endif
+
+$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(ECO_START)/final.def FORCE
+	$(call stamp,$(ECO_BUILD)/synth.v $(ECO_START)/synth.v $(ECO_START)/final.v $(ECO_START)/final.def scripts/eco_patch.py,$(ECO_REGIONS)$(ECO_OPTIONS))
 
 $(ECO_BUILD)/patch.tsv: $(ECO_BUILD)/patch.hash
-	python3 scripts/eco_patch.py --start $(BUILD)/final.v --start-def $(BUILD)/final.def \
-	    --old-synth $(BUILD)/synth.v --new-synth $(ECO_BUILD)/synth.v \
+	python3 scripts/eco_patch.py --start $(ECO_START)/final.v --start-def $(ECO_START)/final.def \
+	    --old-synth $(ECO_START)/synth.v --new-synth $(ECO_BUILD)/synth.v \
 	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --hold scan_en=0 \
-	    --inserted scan_out --regions $(ECO_REGIONS) --patch $@ --report $(ECO_BUILD)/patch.rpt \
+	    --inserted scan_out --regions $(ECO_REGIONS) $(ECO_OPTIONS) --patch $@ --report $(ECO_BUILD)/patch.rpt \
 	    --work $(ECO_BUILD)/patch > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	@grep -h "changed end points\|patch logic\|spares used\|check on" $(ECO_BUILD)/patch.rpt
 
-$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/patch.tsv $(BUILD)/final.def FORCE
-	$(call stamp,$(ECO_BUILD)/patch.tsv $(BUILD)/route.odb flow/settings.tcl flow/eco.tcl $(FUNC_SDC))
+$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/patch.tsv $(ECO_START)/final.def FORCE
+	$(call stamp,$(ECO_BUILD)/patch.tsv $(ECO_START)/route.odb flow/settings.tcl flow/eco.tcl $(ECO_SDC))
 
-# The routed database of release 1.1 with the patch, wires drawn again on the touched nets
+# The routed database of the start layout with the patch, wires drawn again on the touched nets
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.hash
-	BUILD_DIR=$(ECO_BUILD) START_DB=$(BUILD)/route.odb ECO_PATCH=$(ECO_BUILD)/patch.tsv \
+	BUILD_DIR=$(ECO_BUILD) START_DB=$(ECO_START)/route.odb ECO_PATCH=$(ECO_BUILD)/patch.tsv ECO_SDC=$(ECO_SDC) \
 	    $(ROUTER) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	cp $(BUILD)/scan_chains.rpt $(ECO_BUILD)/scan_chains.rpt
+	cp $(ECO_START)/scan_chains.rpt $(ECO_BUILD)/scan_chains.rpt
 	@cat $(ECO_BUILD)/route.rpt
 	for corner in slow fast; do \
 	    BUILD_DIR=$(ECO_BUILD) CORNER=$$corner STAGE=route $(ROUTER) scripts/clock_report.tcl \
@@ -487,12 +517,14 @@ eco-paths: $(ECO_BUILD)/final.def
 	done
 	@cat $(ECO_BUILD)/paths_slow.tsv; tail -n +2 $(ECO_BUILD)/paths_fast.tsv
 
-# Hand-off views of the ECO'd layout, read back as for release 1.1
+# Hand-off views of the ECO'd layout, with the copy's constraints, read back as for release 1.1
+ECO_VIEWS := BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC)
+
 eco-views: $(ECO_BUILD)/final.gds
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) views
+	$(MAKE) --no-print-directory $(ECO_VIEWS) views
 
 eco-check-views: eco-views
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) check-views
+	$(MAKE) --no-print-directory $(ECO_VIEWS) check-views
 
 # The ECO'd LEF must have the pins of release 1.1: shapes, layers, direction and use. The
 # views of release 1.1 need its GDS, which the ECO itself does not.
@@ -500,20 +532,26 @@ eco-check-lef: $(BUILD)/final.gds $(VIEWS)/$(DESIGN).lef eco-views
 	python3 scripts/lef_pins.py $(VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
 
 # ----------------------------------------------------------------------------
-# Sign-off of release 1.2
+# Sign-off of releases 1.3 and 1.2
 # ----------------------------------------------------------------------------
 
-# The release 1.1 layout rebuilt from the frozen files, the ECO on it, the whole run of the
+# The release 1.1 layout rebuilt from the frozen files, the ECOs on it, the whole run of the
 # ECO configuration, and the project's own checks on the ECO'd layout with the revised
-# testbench and model
+# testbench and model. make signoff is release 1.3, make signoff-eco1 release 1.2.
 ECO_CHECKS       := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json MODEL_DIR=$(ECO_TREE)/model \
-                    CHECK_NETLIST=$(ECO_BUILD)/final.v
+                    CHECK_NETLIST=$(ECO_BUILD)/final.v FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC)
 ECO_SIGNOFF_STEPS := eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-check-views \
-                     eco-check-lef
+                     eco-check-lef $(ECO_OWN_STEPS)
 
-.PHONY: eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-drc-full
+.PHONY: signoff signoff-eco1 eco-release eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-drc-full
 
 signoff:
+	$(MAKE) ECO=eco2 eco-release
+
+signoff-eco1:
+	$(MAKE) ECO=eco1 eco-release
+
+eco-release:
 	$(MAKE) eco-final
 	$(MAKE) eco-views
 	$(MAKE) -k $(ECO_SIGNOFF_STEPS)
@@ -533,8 +571,23 @@ eco-drc-full: $(ECO_BUILD)/final.gds
 	signoff run signoff/$(DESIGN)_$(ECO)_full_drc.toml --only drc --out build/signoff/$(DESIGN)_$(ECO)_full_drc \
 	    -j $(SIGNOFF_CORES)
 
-# The lock, design and bench checks of the ECO configuration on the patched copy, and the
-# copy's model tests
+# The lock, design and bench checks of the ECO configuration on the patched copy, the
+# copy's reset sweep and its model tests
 ci-eco: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory eco-reset-sweep
 	cd $(ECO_TREE) && python3 -m pytest -q tests/test_model.py
+
+# The patched copy's reset sweep on its RTL
+eco-reset-sweep: $(ECO_BUILD)/design.json
+	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json \
+	    SWEEP_BENCH=$(ECO_TREE)/tb/tb_reset_sweep.sv reset-sweep
+
+# The same sweep on the ECO'd routed netlist from X, with scan_en and test_mode held at 0
+ECO_SWEEP := $(ECO_BUILD)/reset_sweep_netlist
+
+eco-reset-sweep-netlist: $(ECO_BUILD)/final.def
+	mkdir -p $(ECO_SWEEP)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(ECO_BUILD)/final.v $(ECO_TREE)/tb/tb_reset_sweep.sv) > $(ECO_SWEEP)/files.f
+	$(call NETLIST_SIMULATE,tb_reset_sweep,$(ECO_SWEEP)/files.f) > $(ECO_SWEEP)/sweep.log 2>&1; status=$$?; \
+	    tail -4 $(ECO_SWEEP)/sweep.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_SWEEP)/sweep.log)" = "SWEEP PASS" ]
