@@ -228,7 +228,7 @@ channel (0 to 3) and f the finger (0 to FINGERS - 1).
 Address      Register       Bits     Field      Access  Reset    Description
 ===========  =============  =======  =========  ======  =======  ======================================
 0x000        ID             [31:16]             RO      0x7D4A   constant 0x7D4A
-0x000        ID             [15:8]   REVISION   RO      0x02     revision 2 (section 6.1)
+0x000        ID             [15:8]   REVISION   RO      0x03     revision 3 (section 6.1)
 0x000        ID             [7:0]    FINGERS    RO      FINGERS  number of fingers
 0x004        CTRL           [0]      TD_MODE    RW      0        0 OTD, 1 STS
 0x008        FILTER_ALPHA   [7:0]    ALPHA      RW      0x40     filter gain alpha/256, unsigned
@@ -273,7 +273,7 @@ Byte addresses         Words  Registers
 0x600 to 0x62C         12     EST0 and EST1 of fingers 0 to 5
 =====================  =====  =========================================================
 
-The block has six fingers, so the ID register reads 0x7D4A0206. F_EARLY, F_LATE,
+The block has six fingers, so the ID register reads 0x7D4A0306. F_EARLY, F_LATE,
 EST0 and EST1 hold 12-bit values, each sign-extended to 16 bits. F_EARLY and F_LATE
 take the values of each pilot dump of the finger, F_EARLY from the 16th core_clk cycle
 after the rx_valid cycle of the dump strobe and F_LATE from the 17th. EST0 and EST1
@@ -399,7 +399,7 @@ of the channel, and the MRC goes on closing the symbols already stored.
 
 Either reset can be asserted alone. Both are released through two-flop synchronizers.
 axi_rst_n asserts asynchronously and must be held low for at least two axi_clk periods
-(28.6 ns). A shorter pulse can fall between two edges of the synchronizers that sample
+(28.6 ns) in functional mode. A shorter pulse can fall between two edges of the synchronizers that sample
 it, and the core would then lose its part of the handshake while the AXI side carries
 on. A pulse of one period plus the setup and hold window of the first stage is always
 sampled, and the second period leaves one more edge for a first stage that does not
@@ -459,8 +459,12 @@ core_rst_n as an asynchronous input. The outcomes are listed below.
 | Transfer in flight when  | A transfer accepted at the edge from which core_rst_n falls, or  |
 | core_rst_n falls         | earlier, that the core has not completed completes with SLVERR   |
 |                          | (RDATA 0 for a read) once the AXI side has seen the reset at the |
-|                          | second edge after the fall. Its register effect, if any, is lost |
-|                          | with the core reset. A response already waiting for BREADY or    |
+|                          | second edge after the fall. A read accepted at the edge from     |
+|                          | which core_rst_n falls, and a write accepted at that edge or the |
+|                          | edge before, have never completed in the core (section 8.1). An  |
+|                          | earlier transfer may have, and is then answered as usual. The    |
+|                          | register effect of an uncompleted transfer is lost with the core |
+|                          | reset. A response already waiting for BREADY or                  |
 |                          | RREADY is kept, and a write with a partial WSTRB keeps its       |
 |                          | SLVERR. The AXI-side outstanding flags and response registers    |
 |                          | are reset only by axi_rst_n.                                     |
@@ -469,7 +473,9 @@ core_rst_n as an asynchronous input. The outcomes are listed below.
 |                          | transfer offered during the reset, or in the first axi_clk cycle |
 |                          | after the release, is accepted at the fourth rising edge of      |
 |                          | axi_clk after the release, or at the fifth when the first        |
-|                          | synchronizer stage settles late, and is then served normally.    |
+|                          | synchronizer stage settles late, and is then served normally,    |
+|                          | if no response of an earlier transfer still waits for BREADY or  |
+|                          | RREADY. Otherwise it is accepted once that response is taken.    |
 +--------------------------+------------------------------------------------------------------+
 | First strobe after       | A strobe sampled at the first rising edge of core_clk after      |
 | core_rst_n is released   | core_rst_n rises, or earlier, is always ignored. One at the      |
@@ -515,7 +521,8 @@ The outcomes that differ from those above are listed below.
 |                          | core_rst_n, so no transfer completes at such an edge.            |
 +--------------------------+------------------------------------------------------------------+
 | core_rst_n released      | A transfer offered during the reset is accepted at the second    |
-|                          | rising edge of axi_clk after the release at the latest.          |
+|                          | rising edge of axi_clk after the release at the latest, and one  |
+|                          | offered in the first cycle after the release at the third.       |
 +--------------------------+------------------------------------------------------------------+
 | First strobe after       | A strobe sampled at the first rising edge of core_clk after      |
 | core_rst_n is released   | core_rst_n rises is accepted and carries chip 0.                 |
