@@ -163,7 +163,8 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/views.hash
 
 # Each view read back as the modem reads it, and the models against the flat block
 check-views: $(VIEW_FILES)
-	python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --router "$(ROUTER)" \
+	CONSTRAINTS_FUNC=$(FUNC_SDC) CONSTRAINTS_SHIFT=$(SHIFT_SDC) \
+	    python3 scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --router "$(ROUTER)" \
 	    --sram-lef $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef > $(VIEWS)/check_views.rpt; \
 	    status=$$?; cat $(VIEWS)/check_views.rpt; exit $$status
 

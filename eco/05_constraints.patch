@@ -4,7 +4,7 @@ readies within the cycle. Applied by make eco-tree after 04_rtl.patch.
 diff --git a/constraints/td_rake_func.sdc b/constraints/td_rake_func.sdc
 --- a/constraints/td_rake_func.sdc
 +++ b/constraints/td_rake_func.sdc
-@@ -77,14 +77,33 @@
+@@ -77,14 +77,35 @@
  set_output_delay {*}$axi_reference -min 0.0 [get_ports -filter "direction == output" s_axi_*]
  
  # ----------------------------------------------------------------------------
@@ -21,12 +21,14 @@ diff --git a/constraints/td_rake_func.sdc b/constraints/td_rake_func.sdc
 +
 +# The core-side synchronizer clears on core_rst_n and releases it on core_clk, whose tree
 +# reaches it about 1 ns after the axi_clk registers, so its reset pins take core_rst_n as
-+# an asynchronous input. The bound counts from the axi_clk edge: the 4.0 ns input delay and
-+# then 3.5 ns from the pin, as in release 1.2.
-+set core_sync_resets [get_pins {u_core_reset_sync.stages*/RESET_B}]
-+set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_sync_resets
-+# Removal is checked at the synchronizer outputs, not at the raw reset input.
-+set_false_path -hold -from [get_ports core_rst_n] -to $core_sync_resets
++# an asynchronous input. A timing model of the block has no such pins and needs no exception.
++set core_sync_resets [get_pins -quiet {u_core_reset_sync.stages*/RESET_B}]
++if {[llength $core_sync_resets] > 0} {
++    # The bound counts from the axi_clk edge: the 4.0 ns input delay, then 3.5 ns from the pin.
++    set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_sync_resets
++    # Removal is checked at the synchronizer outputs, not at the raw reset input.
++    set_false_path -hold -from [get_ports core_rst_n] -to $core_sync_resets
++}
 +
 +# ----------------------------------------------------------------------------
 +# Asynchronous reset

@@ -53,6 +53,7 @@ RECORDS = {
     "instances": re.compile(r"^view instances (\d+)$"),
     "slack": re.compile(r"^view slack (\S+) (setup|hold) %s$" % NUMBER),
     "timing": re.compile(r"^view timing (\S+) (rise|fall) (setup|hold|late|early) (\S+) %s$" % NUMBER),
+    "through": re.compile(r"^view through (\S+) (\S+) (rise|fall) (late|early) %s$" % NUMBER),
 }
 
 
@@ -292,6 +293,26 @@ class Check:
         return worst_all
 
 
+    def compare_through(self, corner, flat, model):
+        """Delays from an input straight to an output, model against flat."""
+        flat = {tuple(record[:4]): float(record[4]) for record in flat}
+        model = {tuple(record[:4]): float(record[4]) for record in model}
+        for key in sorted(set(flat) ^ set(model)):
+            side = "model" if key in flat else "flat block"
+            self.fault("%s: the %s has no %s %s delay from %s to %s" % (corner, side, key[3], key[2], key[0], key[1]))
+        worst = 0.0
+        for key in sorted(set(flat) & set(model)):
+            difference = model[key] - flat[key]
+            worst = max(worst, abs(difference))
+            if abs(difference) > TOLERANCE_NS:
+                self.fault("%s: %s %s delay from %s to %s: model %.4f ns, flat %.4f ns"
+                           % (corner, key[3], key[2], key[0], key[1], model[key], flat[key]))
+            print("%-6s %-10s %-7s %-8s %-8s %5d %9.4f %9.4f %8.1f  %s %s"
+                  % (corner, key[0], "through", key[3], key[2], 1, model[key], flat[key],
+                     1e3 * difference, key[1], key[2]))
+        return worst
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reads the hand-off views back and compares the timing models with the flat block.")
     parser.add_argument("--views", required=True, help="folder of the views")
@@ -358,11 +379,13 @@ def main():
           % ("corner", "ports", "dir", "figure", "clock", "count", "model_ns", "flat_ns", "diff_ps", "worst port"))
     worst = 0.0
     for corner in CORNERS:
-        flat = check.session("flat_%s" % corner, ["read netlist", "read model constraints", "port timing"],
-                             PART="flat", CORNER=corner, SDC=model_sdc)
-        model = check.session("model_%s" % corner, ["read model", "read model constraints", "port timing"],
-                              PART="model", CORNER=corner, SDC=model_sdc, WRAPPER=wrapper)
+        flat = check.session("flat_%s" % corner, ["read netlist", "read model constraints", "through timing",
+                                                  "port timing"], PART="flat", CORNER=corner, SDC=model_sdc)
+        model = check.session("model_%s" % corner, ["read model", "read model constraints", "through timing",
+                                                    "port timing"], PART="model", CORNER=corner, SDC=model_sdc,
+                              WRAPPER=wrapper)
         worst = max(worst, check.compare(corner, flat["timing"], model["timing"], ports))
+        worst = max(worst, check.compare_through(corner, flat["through"], model["through"]))
         timed = {record[0] for record in flat["timing"]}
         check.messages("flat_%s" % corner, flat)
         untimed = [port for port, direction in ports.items() if port_group(port, direction) is not None and port not in timed]

@@ -85,7 +85,13 @@ if {$part in {netlist source}} {
         read_sdc $views/${design}_$mode.sdc
     } else {
         set ::clock_tree_built 1
-        read_sdc constraints/${design}_$mode.sdc
+        # A patched copy brings its own constraints (CONSTRAINTS_FUNC, CONSTRAINTS_SHIFT)
+        set own "CONSTRAINTS_[string toupper $mode]"
+        if {[info exists ::env($own)]} {
+            read_sdc $::env($own)
+        } else {
+            read_sdc constraints/${design}_$mode.sdc
+        }
         set_propagated_clock [all_clocks]
     }
     puts "=== slack"
@@ -147,6 +153,32 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 if {$part eq "flat"} {
     read_spef $views/$design.spef
+}
+
+# A path from an input straight to an output (core_rst_n's cut of the AXI readies) counts
+# from an input delay whose reference pin the model lacks, so it is compared as a delay
+# through the block, and left out of the output arrivals below.
+puts "=== through timing"
+set through_pairs [dict create]
+foreach input [get_ports -filter "direction == input" *] {
+    if {[get_full_name $input] in {core_clk axi_clk}} continue
+    foreach edge {rise fall} {
+        foreach delay {max min} {
+            foreach path_end [find_timing_paths -${edge}_from $input -to [all_outputs] -path_delay $delay \
+                                  -group_path_count 1000 -endpoint_path_count 1] {
+                set points [get_property $path_end points]
+                set start  [get_property [lindex $points 0] arrival]
+                set end    [get_property [lindex $points end] arrival]
+                set output [get_full_name [get_property [lindex $points end] pin]]
+                set kind   [expr {$delay eq "max" ? "late" : "early"}]
+                puts "view through [get_full_name $input] $output $edge $kind [format %.4f [expr {$end - $start}]]"
+                dict set through_pairs [get_full_name $input] $output 1
+            }
+        }
+    }
+}
+dict for {input outputs} $through_pairs {
+    set_false_path -from [get_ports $input] -to [get_ports [dict keys $outputs]]
 }
 
 puts "=== port timing"
