@@ -1562,9 +1562,41 @@ uncertainty included: the input buffer, one spare gate and the output buffer. Th
 paths have the rest of the axi_clk period. Hold at the edge from which core_rst_n falls is
 checked with its 0 ns minimum delay, which counts from the same mean arrival, so the
 input buffer and the spare gate stand between the pin and the slave's flops, whose clock
-arrives within 0.09 ns of that mean. The paths through the registered readies gain one
-gate. Read-data bit 8 loses the XOR of ECO 1. The figures at both corners are in the run
-record of ECO 2 (run 31).
+arrives within 0.1 ns of that mean. The paths through the registered readies gain one
+gate. Read-data bit 8 loses the XOR of ECO 1.
+
+The table below gives the worst slack of each changed or new path in func, at both
+corners, with the parasitics that sign-off extracted and 5% on-chip variation
+(scripts/eco_paths.tcl with scripts/eco2_paths.txt). Release 1.2 is run 29, timed with
+the constraints of revision 3, and the ECO is run 31. A dash marks a path that release
+1.2 does not have.
+
+=============================  ======  =============  =============  =============  =============
+Path                           Corner  Setup 1.2 (ns) Setup ECO (ns) Hold 1.2 (ns)  Hold ECO (ns)
+=============================  ======  =============  =============  =============  =============
+core_rst_n to s_axi_awready    slow    -              1.247          -              1.150
+core_rst_n to s_axi_wready     slow    -              0.976          -              1.368
+core_rst_n to s_axi_arready    slow    -              2.028          -              0.496
+core_rst_n to s_axi_wready     fast    -              2.220          -              0.466
+core_rst_n to s_axi_arready    fast    -              2.624          -              0.134
+core_rst_n to busy, D          slow    -              7.148          -              0.953
+core_rst_n to busy, D          fast    -              8.955          -              0.317
+core_rst_n to payload gate     fast    -              8.929          -              0.466
+write ready to s_axi_awready   slow    5.361          4.887          1.080          1.505
+read ready to s_axi_arready    fast    6.598          6.501          0.197          0.269
+write ready to busy, D         slow    11.342         10.872         2.167          2.588
+core-side synchronizer reset   slow    1.938          1.904          -              -
+AXI-side synchronizer input    fast    9.821          9.817          0.066          0.068
+acknowledge_rdata[8], D        slow    0.482          1.355          0.835          0.835
+acknowledge_rdata[8], D        fast    4.648          4.850          0.295          0.295
+=============================  ======  =============  =============  =============  =============
+
+The cut of the readies leaves 0.98 ns of its 2.98 ns budget at the slow corner, through
+the input buffer of core_rst_n, the mux2 or and2 spare and the output buffer of the
+ready. Read-data bit 8 returns to its release 1.1 slack (1.347 ns in run 26), and the
+block's worst func setup slack at the slow corner is again +1.199 ns, on an SRAM read
+path, against +0.596 ns in release 1.2. The core-side synchronizer keeps the bound of
+release 1.2, measured here from the axi_clk edge.
 
 20.6 Frozen items
 -----------------
