@@ -29,3 +29,18 @@ td_rake-eco1,setup_slack_ns,0.595501
 td_rake-eco1,synth_cells,42622
 td_rake-eco1,timed_endpoints,79039
 td_rake-eco1,wire_length_um,4.31705e+06
+td_rake-eco2,bench_latency_cycles,26
+td_rake-eco2,bench_pair_cycles,4
+td_rake-eco2,cell_area_um2,1.12932e+06
+td_rake-eco2,core_area_um2,2.07827e+06
+td_rake-eco2,die_area_um2,2.14568e+06
+td_rake-eco2,excepted_endpoints,22278
+td_rake-eco2,exceptions,11
+td_rake-eco2,hold_slack_ns,0.076817
+td_rake-eco2,max_delays_ns,26
+td_rake-eco2,period_ns,7.142
+td_rake-eco2,power_mw,5.93821
+td_rake-eco2,setup_slack_ns,1.13966
+td_rake-eco2,synth_cells,42507
+td_rake-eco2,timed_endpoints,79037
+td_rake-eco2,wire_length_um,4.31704e+06
