@@ -1591,12 +1591,14 @@ acknowledge_rdata[8], D        slow    0.482          1.355          0.835      
 acknowledge_rdata[8], D        fast    4.648          4.850          0.295          0.295
 =============================  ======  =============  =============  =============  =============
 
-The cut of the readies leaves 0.98 ns of its 2.98 ns budget at the slow corner, through
-the input buffer of core_rst_n, the mux2 or and2 spare and the output buffer of the
-ready. Read-data bit 8 returns to its release 1.1 slack (1.347 ns in run 26), and the
-block's worst func setup slack at the slow corner is again +1.199 ns, on an SRAM read
-path, against +0.596 ns in release 1.2. The core-side synchronizer keeps the bound of
-release 1.2, measured here from the axi_clk edge.
+The cut of the readies leaves 0.98 ns of its 2.98 ns budget at the slow corner by the
+project's script, through the input buffer of core_rst_n, the mux2 or and2 spare and
+the output buffer of the ready. Sign-off, which times each corner with its own derates,
+gives that path +1.140 ns, and it is now the block's worst func setup path at the slow
+corner, against +0.596 ns for bit 8 in release 1.2. Read-data bit 8 returns to its
+release 1.1 slack (1.347 ns in run 26), next to the SRAM read path of release 1.1
+(+1.199 ns). The core-side synchronizer keeps the bound of release 1.2, measured here
+from the axi_clk edge.
 
 20.6 Frozen items
 -----------------
