@@ -90,6 +90,14 @@ The check was seen to fail on a model with one setup table raised by 0.1 ns (by 
 at that port), on an abstract without the sym_valid pin, on the project's own SDC in
 place of a written one, and with one view missing.
 
+From revision 3 on, core_rst_n reaches s_axi_awready, s_axi_wready and s_axi_arready
+through a combinational arc. Its input delay counts from a reference pin inside the
+block that the model lacks, so the check compares these paths as delays from pin to pin
+(the largest difference on the views of run 31 is 5.3 ps) and leaves them out of the
+clock-to-output figures. It was seen to fail on a model with one such arc 0.1 ns late.
+The setup and hold checks of core_rst_n against axi_clk are in both models but are not
+compared with the flat block.
+
 =================
 3. Pin placement
 =================
@@ -382,9 +390,14 @@ as before. Every register and every answer outside a core reset is that of revis
 --------------------------
 
 Ports, pins, pin order, outline, supply pins, clock tree and every cell position are those
-of release 1.1. The timing views gain arcs from core_rst_n to s_axi_awready, s_axi_wready
-and s_axi_arready, and setup and hold checks of core_rst_n against axi_clk. The figures of
-the ECO are in its run record (run 31).
+of release 1.1, so the LEF of release 1.3 has the pins of release 1.1, with the antenna
+areas of s_axi_wready and s_axi_rdata[7] as in release 1.2 (make eco-check-lef). The
+timing views gain arcs from core_rst_n to s_axi_awready, s_axi_wready and s_axi_arready,
+and setup and hold checks of core_rst_n against axi_clk (section 2.3). The views' SDC
+times core_rst_n as an axi_clk input with 0 to 4.0 ns. At the slow corner the cut of a
+ready by core_rst_n is now the block's worst functional setup path, +1.140 ns, with the
+4.0 ns input delay and the 7.1 ns output budget. The figures of the ECO are in its run
+record (run 31).
 
 12.4 Spares left
 ----------------

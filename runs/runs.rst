@@ -44,6 +44,8 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 28     76fb53b     6         ECO, sign-off     +0.596      0         +0.077    0           0      53,543 placed
 29     4ffc997     6         release run       +0.596      0         +0.077    0           0      53,543 placed
 30     4ffc997     6         1.1 signed off    +1.199      0         +0.077    0           0      53,543 placed
+31     76b3c3e     6         ECO 2, sign-off   +1.140      0         +0.077    0           0      53,543 placed
+32     76b3c3e     6         release run       @WNS@      0         @HOLD@    0           @DRC@      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -104,3 +106,8 @@ Records:
   release bars, and the own checks on the ECO'd layout.
 * 30_release_11_at_12.rst: release 1.1 signed off from the release 1.2 commit with make
   signoff-base.
+* 31_eco2.rst: ECO 2, revision 3 (core_rst_n cuts the AXI readies) in metal on the
+  release 1.2 layout: the revised stage, the patch, sign-off in parts, tests and own checks.
+* 32_release.rst: the release run of release 1.3, make signoff from a clean checkout:
+  the release 1.1 layout rebuilt, ECO 1 and ECO 2 applied, the ECO 2 configuration signed
+  off at the release bars, and the own checks on the ECO 2 layout.
