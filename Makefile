@@ -405,6 +405,7 @@ ECO_SDC       := $(FUNC_SDC)
 ECO_SHIFT_SDC := $(SHIFT_SDC)
 ECO_OPTIONS   :=
 ECO_OWN_STEPS :=
+ECO_POINTS    :=
 else ifeq ($(ECO),eco2)
 ECO_START     := build/$(DESIGN)_eco1
 ECO_PATCHES   := $(ECO1_PATCHES) eco/04_rtl.patch eco/05_constraints.patch eco/06_model.patch eco/07_tests.patch
@@ -416,6 +417,7 @@ ECO_SHIFT_SDC := $(ECO_TREE)/constraints/$(DESIGN)_shift.sdc
 ECO_OPTIONS   := --cover --keep-scan-pins --buffered-inputs --pair-by-output \
                  --map-command "$(ECO_MAP)" --release-from $(BUILD)/final.v
 ECO_OWN_STEPS := eco-reset-sweep-netlist
+ECO_POINTS    := POINTS=scripts/eco2_paths.txt SDC=$(ECO_SDC)
 else
 $(error ECO must be eco1 or eco2)
 endif
@@ -512,7 +514,7 @@ ECO_PARASITICS ?= build/signoff/$(DESIGN)_$(ECO)/parasitics
 eco-paths: $(ECO_BUILD)/final.def
 	for corner in slow fast; do \
 	    spef=$$(ls $(ECO_PARASITICS)/$${corner}_*.spef) || exit 1; \
-	    CORNER=$$corner DATABASE=$(ECO_BUILD)/route.odb SPEF=$$spef REPORT=$(ECO_BUILD)/paths_$$corner.tsv \
+	    CORNER=$$corner DATABASE=$(ECO_BUILD)/route.odb SPEF=$$spef REPORT=$(ECO_BUILD)/paths_$$corner.tsv $(ECO_POINTS) \
 	        $(ROUTER) scripts/eco_paths.tcl > $(ECO_BUILD)/paths_$$corner.log 2>&1 \
 	        || { tail -20 $(ECO_BUILD)/paths_$$corner.log; exit 1; }; \
 	done

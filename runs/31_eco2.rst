@@ -152,8 +152,25 @@ next at the slow corner comes the SRAM read path of release 1.1 (+1.199 ns), sin
 with one derate for the whole path (section 20.5). The worst shift setup slack is now the cut of
 s_axi_wready by core_rst_n, which the shift constraints bound by 10 ns from the pin
 with the ready's 5 ns output budget. The hold figure of func at the slow corner is now
-the AXI-side synchronizer's first stage, timed from core_rst_n. The changed and new
-paths are tabulated in section 20.5 of the specification.
+the AXI-side synchronizer's first stage, timed from core_rst_n.
+
+The changed and new paths, with the sign-off parasitics, one corner a session and a
+plain 5% derate (``make ECO=eco2 eco-paths``, points in ``scripts/eco2_paths.txt``),
+are listed below; section 20.5 of the specification gives the full table. Release 1.2
+is timed with the constraints of revision 3, and a dash marks a path that it lacks.
+
+=============================  ======  ==============  ==============  ==============  ==============
+Path                           Corner  Setup run 29    Setup run 31    Hold run 29     Hold run 31
+=============================  ======  ==============  ==============  ==============  ==============
+core_rst_n to s_axi_wready     slow    -               0.976           -               1.368
+core_rst_n to s_axi_arready    fast    -               2.624           -               0.134
+core_rst_n to busy, D          fast    -               8.955           -               0.317
+write ready to s_axi_awready   slow    5.361           4.887           1.080           1.505
+read ready to s_axi_arready    fast    6.598           6.501           0.197           0.269
+acknowledge_rdata[8], D        slow    0.482           1.355           0.835           0.835
+AXI-side synchronizer input    fast    9.821           9.817           0.066           0.068
+=============================  ======  ==============  ==============  ==============  ==============
+
 
 Tests of revision 3
 ===================
