@@ -1384,18 +1384,18 @@ The table below gives the worst slack through each changed end point, and of the
 crossing, at both corners, with the parasitics that sign-off extracted and 5% on-chip
 variation (scripts/eco_paths.tcl). Release 1.1 is run 26 and the ECO is run 28.
 
-=========================  ======  =============  =============  =============  =============
-Path                       Corner  Setup 1.1 (ns) Setup ECO (ns) Hold 1.1 (ns)  Hold ECO (ns)
-=========================  ======  =============  =============  =============  =============
-Response flag (any start)  slow    3.776          3.392          0.373          0.593
-Response flag (any start)  fast    5.566          5.424          0.103          0.177
-Acknowledge to response    slow    3.776          3.392          2.080          2.289
-Acknowledge to response    fast    5.566          5.424          0.717          0.797
-acknowledge_rdata[8]       slow    1.347          0.482          0.835          0.835
-acknowledge_rdata[8]       fast    4.847          4.648          0.295          0.295
-acknowledge_rdata[9]       slow    2.540          2.068          0.688          0.688
-acknowledge_rdata[9]       fast    5.290          5.132          0.247          0.247
-=========================  ======  =============  =============  =============  =============
+=========================  ======  ==============  ==============  =============  =============
+Path                       Corner  Setup 1.1 (ns)  Setup ECO (ns)  Hold 1.1 (ns)  Hold ECO (ns)
+=========================  ======  ==============  ==============  =============  =============
+Response flag (any start)  slow    3.776           3.392           0.373          0.593
+Response flag (any start)  fast    5.566           5.424           0.103          0.177
+Acknowledge to response    slow    3.776           3.392           2.080          2.289
+Acknowledge to response    fast    5.566           5.424           0.717          0.797
+acknowledge_rdata[8]       slow    1.347           0.482           0.835          0.835
+acknowledge_rdata[8]       fast    4.847           4.648           0.295          0.295
+acknowledge_rdata[9]       slow    2.540           2.068           0.688          0.688
+acknowledge_rdata[9]       fast    5.290           5.132           0.247          0.247
+=========================  ======  ==============  ==============  =============  =============
 
 The XOR on read-data bit 8 costs 0.87 ns at the slow corner, its own delay and the
 slower edge that its small output gives the gate after it, and that path now sets the
@@ -1571,25 +1571,25 @@ corners, with the parasitics that sign-off extracted and 5% on-chip variation
 the constraints of revision 3, and the ECO is run 31. A dash marks a path that release
 1.2 does not have.
 
-=============================  ======  =============  =============  =============  =============
-Path                           Corner  Setup 1.2 (ns) Setup ECO (ns) Hold 1.2 (ns)  Hold ECO (ns)
-=============================  ======  =============  =============  =============  =============
-core_rst_n to s_axi_awready    slow    -              1.247          -              1.150
-core_rst_n to s_axi_wready     slow    -              0.976          -              1.368
-core_rst_n to s_axi_arready    slow    -              2.028          -              0.496
-core_rst_n to s_axi_wready     fast    -              2.220          -              0.466
-core_rst_n to s_axi_arready    fast    -              2.624          -              0.134
-core_rst_n to busy, D          slow    -              7.148          -              0.953
-core_rst_n to busy, D          fast    -              8.955          -              0.317
-core_rst_n to payload gate     fast    -              8.929          -              0.466
-write ready to s_axi_awready   slow    5.361          4.887          1.080          1.505
-read ready to s_axi_arready    fast    6.598          6.501          0.197          0.269
-write ready to busy, D         slow    11.342         10.872         2.167          2.588
-core-side synchronizer reset   slow    1.938          1.904          -              -
-AXI-side synchronizer input    fast    9.821          9.817          0.066          0.068
-acknowledge_rdata[8], D        slow    0.482          1.355          0.835          0.835
-acknowledge_rdata[8], D        fast    4.648          4.850          0.295          0.295
-=============================  ======  =============  =============  =============  =============
+============================  ======  ==============  ==============  =============  =============
+Path                          Corner  Setup 1.2 (ns)  Setup ECO (ns)  Hold 1.2 (ns)  Hold ECO (ns)
+============================  ======  ==============  ==============  =============  =============
+core_rst_n to s_axi_awready   slow    -               1.247           -              1.150
+core_rst_n to s_axi_wready    slow    -               0.976           -              1.368
+core_rst_n to s_axi_arready   slow    -               2.028           -              0.496
+core_rst_n to s_axi_wready    fast    -               2.220           -              0.466
+core_rst_n to s_axi_arready   fast    -               2.624           -              0.134
+core_rst_n to busy, D         slow    -               7.148           -              0.953
+core_rst_n to busy, D         fast    -               8.955           -              0.317
+core_rst_n to payload gate    fast    -               8.929           -              0.466
+write ready to s_axi_awready  slow    5.361           4.887           1.080          1.505
+read ready to s_axi_arready   fast    6.598           6.501           0.197          0.269
+write ready to busy, D        slow    11.342          10.872          2.167          2.588
+core-side synchronizer reset  slow    1.938           1.904           -              -
+AXI-side synchronizer input   fast    9.821           9.817           0.066          0.068
+acknowledge_rdata[8], D       slow    0.482           1.355           0.835          0.835
+acknowledge_rdata[8], D       fast    4.648           4.850           0.295          0.295
+============================  ======  ==============  ==============  =============  =============
 
 The cut of the readies leaves 0.98 ns of its 2.98 ns budget at the slow corner by the
 project's script, through the input buffer of core_rst_n, the mux2 or and2 spare and

@@ -192,10 +192,15 @@ resets run and the sweep fail on the reset behaviour:
 The sweep of revision 3 also fails on the routed netlist of release 1.2, with 558
 handshakes at an edge with core_rst_n low. At the release bars the mutation check
 caught 26 of 30 drawn mutants and 16 of 20 in control logic (86.7% and 80%, bars 85%
-and 70%). The survivors are 9, 13 and 30 and, in control logic, 92 and 100, all in the
-output queue's clock gates and the MRCs' latency scan, none in the changed logic.
-Survivor 30, a stuck term of the latency-limit scan beside survivor 100, is new to the
-draw and has no test; the others are those of release 1.1 (run 15 and run 21). Thirteen
+and 70%, run 32). The survivors are 9, 13, 17 and 30 and, in control logic, 92, 97, 98
+and 100, none in the changed logic. With the gate bench (the working bars of the third
+trial) 17, 97 and 98 are caught as well, as in release 1.1.
+The others are those of release 1.1 (runs 15, 19 and 21). Survivor 30 is new to the
+draw and changes nothing that a port shows: it sets the MRC's limit_found flag also for
+a scanned finger that lies before the pointer, but that finger sets limit_blocked in the
+same cycle, a blocked scan wants no close, and the next scan clears both flags and takes
+its first finger whatever limit_found was. The limit it leaves differs only while no
+close can use it. No test was written for it. Thirteen
 mutants of the new logic were made by hand, one for each changed line. Eight are caught
 (the cut dropped from either ready, from either handshake, from each ready port, and
 the ID constant). Five survive every run, the sweep and the gate bench: the cut dropped

@@ -45,7 +45,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 29     4ffc997     6         release run       +0.596      0         +0.077    0           0      53,543 placed
 30     4ffc997     6         1.1 signed off    +1.199      0         +0.077    0           0      53,543 placed
 31     76b3c3e     6         ECO 2, sign-off   +1.140      0         +0.077    0           0      53,543 placed
-32     76b3c3e     6         release run       @WNS@      0         @HOLD@    0           @DRC@      53,543 placed
+32     76b3c3e     6         release run       +1.140      0         +0.077    0           0      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
