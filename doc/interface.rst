@@ -399,23 +399,25 @@ of the channel, and the MRC goes on closing the symbols already stored.
 
 Either reset can be asserted alone. Both are released through two-flop synchronizers.
 axi_rst_n asserts asynchronously and must be held low for at least two axi_clk periods
-(28.6 ns) in functional mode. A shorter pulse can fall between two edges of the synchronizers that sample
-it, and the core would then lose its part of the handshake while the AXI side carries
-on. A pulse of one period plus the setup and hold window of the first stage is always
-sampled, and the second period leaves one more edge for a first stage that does not
-settle.
+(28.6 ns) in functional mode. A shorter pulse can fall between two edges of the
+synchronizers that sample it, and the core would then lose its part of the handshake
+while the AXI side carries on. A pulse of one period plus the setup and hold window of
+the first stage is always sampled, and the second period leaves one more edge for a
+first stage that does not settle.
 
 core_rst_n must come from a register of the modem's reset controller clocked by axi_clk,
-or by core_clk on the edges that coincide with rising edges of axi_clk. Both of its edges
-arrive between 0 ns and 4.0 ns after a rising edge of axi_clk, counted like every other
-budget (section 2), and it must be held low for at least four axi_clk periods (57.1 ns). It cuts the three AXI readies directly, as described below, so its timing
-is part of the handshake and STA times both of its edges as an axi_clk input. The
-only exception is a core_rst_n that falls while axi_rst_n is low, or together with
-it, such as at power-on. It may then fall at any time, with or without running clocks,
-because the AXI port and its master are in reset. Together means that axi_rst_n arrives
-no later than core_rst_n. axi_rst_n must reset the AXI4-Lite master as well as the
-block, since it is the reset of both ends of the port, and a master that stayed out of
-reset could see a ready that the slave's reset clears between edges.
+or by core_clk on the edges that coincide with rising edges of axi_clk. Both of its
+edges arrive between 0 ns and 4.0 ns after a rising edge of axi_clk, counted like every
+other budget (section 2), and it must be held low for at least four axi_clk periods
+(57.1 ns). It cuts the three AXI readies directly, as described below, so its timing is
+part of the handshake and STA times both of its edges as an axi_clk input, except at the
+core-side synchronizer (below). The only exception is a core_rst_n that falls while
+axi_rst_n is low, or together with it, such as at power-on. It may then fall at any
+time, with or without running clocks, because the AXI port and its master are in reset.
+Together means that axi_rst_n arrives no later than core_rst_n. axi_rst_n must reset the
+AXI4-Lite master as well as the block, since it is the reset of both ends of the port,
+and a master that stayed out of reset could see a ready that the slave's reset clears
+between edges.
 
 Each of s_axi_awready, s_axi_wready and s_axi_arready is its registered ready ANDed with
 core_rst_n, and the slave takes a transfer only on the ready that the port shows. When
@@ -423,13 +425,13 @@ core_rst_n falls, the readies fall in the same axi_clk cycle, at most the 4.0 ns
 delay plus the block's own delay after the edge. STA holds that path, with the 7.1 ns
 output budget of the readies, inside one period, so the master samples a fallen ready
 low at the next edge, as the slave does. At the edge from which core_rst_n falls, both
-sides still see the ready high, because the fall comes after that edge and STA holds
-the delay to the ready pins and to the slave's own flops above their hold times, with
-the 0 ns minimum input and output delays. Master and slave therefore agree at every edge on whether a transfer
-took place, and no transfer completes at a rising edge at which core_rst_n is low. This
-is the only case in which a ready falls between edges. The registered readies are 0
-from the third edge after the fall, so the release of core_rst_n, at least four periods
-later, never reaches a ready port.
+sides still see the ready high, because the fall comes after that edge and STA holds the
+delay to the ready pins and to the slave's own flops above their hold times, with the 0
+ns minimum input and output delays. Master and slave therefore agree at every edge on
+whether a transfer took place, and no transfer completes at a rising edge at which
+core_rst_n is low. This is the only case in which a ready falls between edges. The
+registered readies are 0 from the third edge after the fall, so the release of
+core_rst_n, at least four periods later, never reaches a ready port.
 
 A synchronizer passes a change of its reset input at the second rising edge of its
 clock after the change, which is always the case in simulation, or at the third when
