@@ -46,6 +46,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 30     4ffc997     6         1.1 signed off    +1.199      0         +0.077    0           0      53,543 placed
 31     76b3c3e     6         ECO 2, sign-off   +1.140      0         +0.077    0           0      53,543 placed
 32     76b3c3e     6         release run       +1.140      0         +0.077    0           0      53,543 placed
+33     76b3c3e     6         1.2 signed off    +0.596      0         +0.077    0           0      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -111,3 +112,5 @@ Records:
 * 32_release.rst: the release run of release 1.3, make signoff from a clean checkout:
   the release 1.1 layout rebuilt, ECO 1 and ECO 2 applied, the ECO 2 configuration signed
   off at the release bars, and the own checks on the ECO 2 layout.
+* 33_release_12_at_13.rst: release 1.2 signed off from the release 1.3 commit with make
+  signoff-eco1.
