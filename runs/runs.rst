@@ -47,6 +47,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 31     76b3c3e     6         ECO 2, sign-off   +1.140      0         +0.077    0           0      53,543 placed
 32     76b3c3e     6         release run       +1.140      0         +0.077    0           0      53,543 placed
 33     76b3c3e     6         1.2 signed off    +0.596      0         +0.077    0           0      53,543 placed
+34     76b3c3e     6         1.1 signed off    +1.199      0         +0.077    0           0      53,543 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -114,3 +115,5 @@ Records:
   off at the release bars, and the own checks on the ECO 2 layout.
 * 33_release_12_at_13.rst: release 1.2 signed off from the release 1.3 commit with make
   signoff-eco1.
+* 34_release_11_at_13.rst: release 1.1 signed off from the release 1.3 commit with make
+  signoff-base.
