@@ -124,8 +124,9 @@ macros, parasitics, electrical, crossings (second trial), corners, slack, equiv,
 exceptions, clocks, constrained, sdc (second trial), frozen (11 items), routing, rtl,
 lvs, lock, design, bench, coverage, power, gatesim (24 items, the ECO'd netlist among
 them), mutants and ir. The deck's extra rules ran on the ECO'd GDS in a run of their own
-(``make ECO=eco2 eco-drc-full``). The figures below come from run 32, which gave the same
-layout byte for byte.
+(``signoff/td_rake_eco2_full_drc.toml`` with ``--only drc``, as ``make ECO=eco2
+eco-drc-full`` runs it, two threads, 183 minutes beside the other runs): no marker. The
+figures below come from run 32, which gave the same layout byte for byte.
 
 ==================================  ====================  ====================
 Figure                              Run 29 (1.2)          Run 31 (ECO 2)
@@ -142,7 +143,7 @@ Idle / partial share                14.63% / 34.36%       14.64% / 34.36%
 Mutants at the release bars         90% / 75%             86.7% / 80%
 Line / branch coverage              99.7% / 98.7%         99.7% / 98.7%
 Bench simulation time               28.2 s (loaded)       30.2 s (loaded)
-DRC, LVS                            0 markers, passed     see run 32
+DRC, LVS                            0 markers, passed     0 markers, passed
 ==================================  ====================  ====================
 
 The worst func setup path at both corners is now the cut of s_axi_wready by
