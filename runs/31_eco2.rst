@@ -69,7 +69,9 @@ drawn again, out to the core-side synchronizer.
    :alt: ECO 2 at the west edge: two taken spares in red, rewired cells in black, redrawn wires by layer
 
 The comparison covers the output ports and clock-gate enables as well as the register
-inputs. Given the patch without its read-ready fix (``eco_patch.py --verify``), the
+inputs. The check of ``--verify`` and the stage's own final check share one function
+(a later commit, after which both ECO stages wrote their patch files and reports byte
+for byte again, and the failure below came out the same). Given the patch without its read-ready fix (``eco_patch.py --verify``), the
 final check failed at seven end points, the port among them:
 
 ::

@@ -1407,13 +1407,8 @@ def main():
                 if pins.get(pin) != base_pins.get(pin):
                     ties.append((name, pin, base_pins[pin][0]))
         patched = apply_patch(patched, ties, [])
-    final_values = Values(arguments.seed + "-final", held)
-    patched_value = simulate(patched, final_values)
-    new_final = simulate(new, final_values)
-    patched_points = end_points(patched)
-    differ = [key for key, bit in new_points.items()
-              if key in patched_points and not is_inserted(key)
-              and new_final[bit] != patched_value[patched_points[key]]]
+    differ = final_differences(patched, new, new_points, is_inserted,
+                               Values(arguments.seed + "-final", held))
     report.append(f"spares used: {len(used)}")
     by_cluster = defaultdict(lambda: defaultdict(int))
     for spare, kind, function, spare_distance in used:
@@ -1563,6 +1558,16 @@ def pair_by_output(start, new):
     return renamed
 
 
+def final_differences(patched, new, new_points, is_inserted, values):
+    """End points of the patched synthesis at which the patched layout netlist differs."""
+    patched_value = simulate(patched, values)
+    new_value = simulate(new, values)
+    patched_points = end_points(patched)
+    return [key for key, bit in new_points.items()
+            if key in patched_points and not is_inserted(key)
+            and new_value[bit] != patched_value[patched_points[key]]]
+
+
 def verify_patch(arguments, start, new, new_points, is_inserted, held, report):
     """The start netlist with a patch file's connections, against the patched synthesis."""
     nets = []
@@ -1575,13 +1580,8 @@ def verify_patch(arguments, start, new, new_points, is_inserted, held, report):
             elif fields[0] in ("connect", "tie"):
                 connections.append(tuple(fields[1:4]))
     patched = apply_patch(start, connections, nets)
-    final_values = Values(arguments.seed + "-final", held)
-    patched_value = simulate(patched, final_values)
-    new_final = simulate(new, final_values)
-    patched_points = end_points(patched)
-    differ = [key for key, bit in new_points.items()
-              if key in patched_points and not is_inserted(key)
-              and new_final[bit] != patched_value[patched_points[key]]]
+    differ = final_differences(patched, new, new_points, is_inserted,
+                               Values(arguments.seed + "-final", held))
     report.append(f"patch {arguments.verify}: {len(nets)} nets, {len(connections)} connections")
     report.append(f"check on {WIDTH} new patterns: {len(new_points) - len(differ)} of {len(new_points)} "
                   f"end points of the patched synthesis agree with the patched layout netlist")
