@@ -16,3 +16,8 @@ EQUIV_JOB = sed -e 's|@CELL_LIBERTY@|$(2)|' -e 's|@SRAM_LIBERTY@|$(3)|' -e 's|@B
 # The proof, run in the folder that holds the job, with its inputs one folder below
 #   $(call EQUIV_PROVE,JOB_FILE)
 EQUIV_PROVE = $(EQUIVALENCE) $(1)
+
+# Job file from tools/eqcheck_netlists.yaml, for one netlist against another
+#   $(call EQUIV_NETLISTS_JOB,OUT_FILE,CELL_LIBERTY,SRAM_LIBERTY,BUDGET_S)
+EQUIV_NETLISTS_JOB = sed -e 's|@CELL_LIBERTY@|$(2)|' -e 's|@SRAM_LIBERTY@|$(3)|' -e 's|@BUDGET@|$(4)|' \
+    tools/eqcheck_netlists.yaml > $(1)
