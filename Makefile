@@ -190,7 +190,7 @@ power-sources: $(BUILD)/floorplan.odb
 # Netlist checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place equiv scan-shift four-state power power-final gating ci ci-signoff ci-tests signoff signoff-run drc-full
+.PHONY: check-place equiv equiv-synth scan-shift four-state power power-final gating ci ci-signoff ci-tests signoff signoff-run drc-full
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM        := RM_IHPSG13_1P_256x48_c2_bm_bist
@@ -239,6 +239,25 @@ equiv: $(EQUIV_NETLIST)
 	cp -r $(BUILD)/synth_stages $(EQUIV)/in/stages
 	$(call EQUIV_JOB,$(EQUIV)/job.yaml,$(CELL_LIB),$(SRAM_LIB),$(EQUIV_BUDGET))
 	cd "$$(realpath $(EQUIV))" && { $(call EQUIV_PROVE,job.yaml) > proof.log 2>&1; status=$$?; \
+	    tail -1 proof.log; echo "equivalence exit $$status"; exit $$status; }
+
+# The synthesis of today's RTL against an earlier synthesis of the same top, before scan,
+# for an RTL change that must keep the function (the fold of revision 3, run 35).
+# EQUIV_BEFORE names the earlier netlist; the RTL reference gives the SRAM's boxes.
+SYNTH_EQUIV := $(BUILD)/synth_equiv
+
+equiv-synth: $(BUILD)/synth.v
+	@[ -s "$(EQUIV_BEFORE)" ] || { echo "equiv-synth: give EQUIV_BEFORE=NETLIST"; exit 1; }
+	rm -rf $(SYNTH_EQUIV)
+	mkdir -p $(SYNTH_EQUIV)/in
+	cp $(EQUIV_BEFORE) $(SYNTH_EQUIV)/in/reference.v
+	cp $< $(SYNTH_EQUIV)/in/netlist.v
+	$(call EQUIV_REFERENCE,$(SYNTH_EQUIV)/in/boxes.v,FINGERS=$(FINGERS),$(CELL_LIB) $(SRAM_LIB),,$(SOURCES)) \
+	    > $(SYNTH_EQUIV)/boxes.log 2>&1 || { tail -20 $(SYNTH_EQUIV)/boxes.log; exit 1; }
+	rm $(SYNTH_EQUIV)/in/boxes.v
+	$(call EQUIV_NETLISTS_JOB,$(SYNTH_EQUIV)/job.yaml,$(CELL_LIB),$(SRAM_LIB),$(EQUIV_BUDGET))
+	sha256sum $(SYNTH_EQUIV)/in/reference.v $(SYNTH_EQUIV)/in/netlist.v
+	cd "$$(realpath $(SYNTH_EQUIV))" && { $(call EQUIV_PROVE,job.yaml) > proof.log 2>&1; status=$$?; \
 	    tail -1 proof.log; echo "equivalence exit $$status"; exit $$status; }
 
 # Shift through every chain with test_mode and scan_en at 1
@@ -346,7 +365,7 @@ mrc-unit:
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-eco ci-tests reset-sweep check-place equiv early check-floorplan gating scan-shift four-state
+CI_STEPS := ci-signoff ci-tests reset-sweep check-place equiv early check-floorplan gating scan-shift four-state
 
 ci:
 	$(MAKE) -k $(CI_STEPS)
@@ -355,14 +374,14 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Release 1.1 alone: the whole run on its layout, then the project's own checks of what
-# the command does not measure
-SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views
+# The whole run on the routed layout, then the project's own checks of what the command
+# does not measure, on the routed netlist
+SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views check-lef reset-sweep-netlist
 
-signoff-base:
+signoff:
 	$(MAKE) final
 	$(MAKE) views
-	$(MAKE) -k $(SIGNOFF_STEPS)
+	$(MAKE) -k CHECK_NETLIST=$(BUILD)/final.v $(SIGNOFF_STEPS)
 
 # The release bars by default: the gate bench does not count and no item may stand open.
 # SIGNOFF_BARS= runs the checks at the working bars, with the DRC deck's extra rules.
@@ -381,48 +400,46 @@ ci-signoff:
 ci-tests:
 	python3 -m pytest -q tests
 
+# The LEF abstract must keep the pins of release 1.1, which the modem's floorplan holds:
+# names, shapes, layers, direction, use and order (flow/pins_release_1_1.lef)
+PIN_REFERENCE := flow/pins_release_1_1.lef
+
+check-lef: $(VIEWS)/$(DESIGN).lef
+	python3 scripts/lef_pins.py $(PIN_REFERENCE) $<
+
+# The reset sweep on the routed netlist from X, with scan_en and test_mode held at 0
+SWEEP_NETLIST := $(BUILD)/reset_sweep_netlist
+
+reset-sweep-netlist: $(BUILD)/final.v
+	mkdir -p $(SWEEP_NETLIST)
+	printf '%s\n' $(CELL_MODELS) $(abspath $< $(SWEEP_BENCH)) > $(SWEEP_NETLIST)/files.f
+	$(call NETLIST_SIMULATE,tb_reset_sweep,$(SWEEP_NETLIST)/files.f) > $(SWEEP_NETLIST)/sweep.log 2>&1; status=$$?; \
+	    tail -4 $(SWEEP_NETLIST)/sweep.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(SWEEP_NETLIST)/sweep.log)" = "SWEEP PASS" ]
+
 # ----------------------------------------------------------------------------
-# ECOs in metal alone: 1 (revision 2) on release 1.1, 2 (revision 3) on release 1.2
+# Metal-only ECO on the routed layout
 # ----------------------------------------------------------------------------
 
-# The frozen RTL and scripts rebuild the release 1.1 layout in $(BUILD). The patches in
-# eco/ make a revised copy of the sources, whose synthesis gives the logic that the ECO
-# stage builds from spare cells on the start layout. ECO 2 starts from the layout of ECO 1,
-# which a sub-make with ECO=eco1 brings up to date, and its copy carries the patches of both.
-ECO          ?= eco2
-ECO_BUILD    := build/$(DESIGN)_$(ECO)
-ECO_TREE     := $(ECO_BUILD)/tree
-ECO_CONFIG   := signoff/$(DESIGN)_$(ECO).toml
-ECO_REGIONS  := axi,regs,finger_0,mrc_0,mrc_2
-ECO_LIBERTY  := $(CELL_LIB) $(SRAM_LIB)
-ECO1_PATCHES := eco/01_rtl.patch eco/02_model.patch eco/03_tests.patch
-
-ifeq ($(ECO),eco1)
-ECO_START     := $(BUILD)
-ECO_PATCHES   := $(ECO1_PATCHES)
-ECO_SOURCES   := design.json rtl tb tests model
-ECO_SDC       := $(FUNC_SDC)
-ECO_SHIFT_SDC := $(SHIFT_SDC)
-ECO_OPTIONS   :=
-ECO_OWN_STEPS :=
-ECO_POINTS    :=
-else ifeq ($(ECO),eco2)
-ECO_START     := build/$(DESIGN)_eco1
-ECO_PATCHES   := $(ECO1_PATCHES) eco/04_rtl.patch eco/05_constraints.patch eco/06_model.patch eco/07_tests.patch
+# The patches in eco/ make a revised copy of the sources, whose synthesis gives the logic
+# that the ECO stage builds from spare cells on the routed layout in $(BUILD). With no
+# patch, the copy equals the sources, no end point changes and the layout stays as it is.
+ECO_BUILD     := build/$(DESIGN)_eco
+ECO_TREE      := $(ECO_BUILD)/tree
+ECO_CONFIG    := signoff/$(DESIGN)_eco.toml
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES   := design.json rtl tb tests model constraints
 ECO_SDC       := $(ECO_TREE)/constraints/$(DESIGN)_func.sdc
 ECO_SHIFT_SDC := $(ECO_TREE)/constraints/$(DESIGN)_shift.sdc
-# Readies that meet in one term need two fixes found in turn, the chains keep their scan
-# inputs, and the spare of ECO 1 that bit 8 no longer needs goes back on its tie nets.
-ECO_OPTIONS   := --cover --keep-scan-pins --buffered-inputs --pair-by-output \
-                 --map-command "$(ECO_MAP)" --release-from $(BUILD)/final.v
-ECO_OWN_STEPS := eco-reset-sweep-netlist
-ECO_POINTS    := POINTS=scripts/eco2_paths.txt SDC=$(ECO_SDC)
-else
-$(error ECO must be eco1 or eco2)
-endif
+ECO_LIBERTY   := $(CELL_LIB) $(SRAM_LIB)
+# Every unit region holds spare clusters. Fixes that meet in one term are found in turn,
+# the chains keep their scan inputs, and the project's synthesis maps the patch logic.
+ECO_REGIONS   := axi,regs,code,outq,combiner,filter,$(subst $(eval) ,,$(foreach n,0 1 2 3 4 5,finger_$(n),))mrc_0,mrc_1,mrc_2,mrc_3
+ECO_OPTIONS   := --cover --keep-scan-pins --buffered-inputs --pair-by-output --map-command "$(ECO_MAP)"
+ECO_POINTS    ?= POINTS=scripts/ready_cut_paths.txt SDC=$(ECO_SDC)
 
-.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths eco-check-lef signoff-base ci-eco eco-reset-sweep eco-reset-sweep-netlist
+.PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths \
+        eco-check-lef eco-release eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final \
+        check-lef reset-sweep-netlist paths
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -430,7 +447,7 @@ eco-patch: $(ECO_BUILD)/patch.tsv
 eco:       $(ECO_BUILD)/final.def
 eco-final: $(ECO_BUILD)/final.gds
 
-# The copy's build rules stand apart from those of release 1.1, which a sub-make runs with
+# The copy's build rules stand apart from those of the layout, which a sub-make runs with
 # BUILD set to the ECO's folder.
 ifneq ($(BUILD),$(ECO_BUILD))
 
@@ -460,31 +477,25 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
 
 # The logic patch: changed cones, cut where the layout has the same logic, mapped onto
 # spares found by kind and distance
-# The start layout of ECO 2 is the result of ECO 1
-ifneq ($(ECO_START),$(BUILD))
-$(ECO_START)/final.def: FORCE
-	$(MAKE) --no-print-directory ECO=eco1 eco
-endif
-
-$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(ECO_START)/final.def FORCE
-	$(call stamp,$(ECO_BUILD)/synth.v $(ECO_START)/synth.v $(ECO_START)/final.v $(ECO_START)/final.def scripts/eco_patch.py,$(ECO_REGIONS)$(ECO_OPTIONS))
+$(ECO_BUILD)/patch.hash: $(ECO_BUILD)/synth.v $(BUILD)/final.def FORCE
+	$(call stamp,$(ECO_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/final.v $(BUILD)/final.def scripts/eco_patch.py,$(ECO_REGIONS)$(ECO_OPTIONS))
 
 $(ECO_BUILD)/patch.tsv: $(ECO_BUILD)/patch.hash
-	python3 scripts/eco_patch.py --start $(ECO_START)/final.v --start-def $(ECO_START)/final.def \
-	    --old-synth $(ECO_START)/synth.v --new-synth $(ECO_BUILD)/synth.v \
+	python3 scripts/eco_patch.py --start $(BUILD)/final.v --start-def $(BUILD)/final.def \
+	    --old-synth $(BUILD)/synth.v --new-synth $(ECO_BUILD)/synth.v \
 	    $(foreach lib,$(ECO_LIBERTY),--liberty $(lib)) --hold scan_en=0 \
 	    --inserted scan_out --regions $(ECO_REGIONS) $(ECO_OPTIONS) --patch $@ --report $(ECO_BUILD)/patch.rpt \
 	    --work $(ECO_BUILD)/patch > $(ECO_BUILD)/patch.log 2>&1 || { tail -20 $(ECO_BUILD)/patch.log; exit 1; }
 	@grep -h "changed end points\|patch logic\|spares used\|check on" $(ECO_BUILD)/patch.rpt
 
-$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/patch.tsv $(ECO_START)/final.def FORCE
-	$(call stamp,$(ECO_BUILD)/patch.tsv $(ECO_START)/route.odb flow/settings.tcl flow/eco.tcl $(ECO_SDC))
+$(ECO_BUILD)/eco.hash: $(ECO_BUILD)/patch.tsv $(BUILD)/final.def FORCE
+	$(call stamp,$(ECO_BUILD)/patch.tsv $(BUILD)/route.odb flow/settings.tcl flow/eco.tcl $(ECO_SDC))
 
-# The routed database of the start layout with the patch, wires drawn again on the touched nets
+# The routed database with the patch, wires drawn again on the touched nets
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.hash
-	BUILD_DIR=$(ECO_BUILD) START_DB=$(ECO_START)/route.odb ECO_PATCH=$(ECO_BUILD)/patch.tsv ECO_SDC=$(ECO_SDC) \
+	BUILD_DIR=$(ECO_BUILD) START_DB=$(BUILD)/route.odb ECO_PATCH=$(ECO_BUILD)/patch.tsv ECO_SDC=$(ECO_SDC) \
 	    $(ROUTER) flow/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -20 $(ECO_BUILD)/eco.log; exit 1; }
-	cp $(ECO_START)/scan_chains.rpt $(ECO_BUILD)/scan_chains.rpt
+	cp $(BUILD)/scan_chains.rpt $(ECO_BUILD)/scan_chains.rpt
 	@cat $(ECO_BUILD)/route.rpt
 	for corner in slow fast; do \
 	    BUILD_DIR=$(ECO_BUILD) CORNER=$$corner STAGE=route $(ROUTER) scripts/clock_report.tcl \
@@ -502,14 +513,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/finish.hash
 
 endif
 
-# The spares that the ECO took and the wires that it drew, for the README
+# The spares that the ECO took and the wires that it drew
 eco-picture: $(ECO_BUILD)/final.def scripts/eco_picture.py
 	python3 scripts/eco_picture.py --def $(ECO_BUILD)/final.def --patch $(ECO_BUILD)/patch.tsv \
 	    --png $(ECO_BUILD)/eco.png --width 600
 
-# Slack through the changed end points at both corners, from the parasitics of the
-# ECO configuration's last sign-off run
-ECO_PARASITICS ?= build/signoff/$(DESIGN)_$(ECO)/parasitics
+# Slack through named end points at both corners (by default the core_rst_n cut of the
+# readies), from the parasitics of the ECO configuration's last sign-off run
+ECO_PARASITICS ?= build/signoff/$(DESIGN)_eco/parasitics
 
 eco-paths: $(ECO_BUILD)/final.def
 	for corner in slow fast; do \
@@ -520,7 +531,19 @@ eco-paths: $(ECO_BUILD)/final.def
 	done
 	@cat $(ECO_BUILD)/paths_slow.tsv; tail -n +2 $(ECO_BUILD)/paths_fast.tsv
 
-# Hand-off views of the ECO'd layout, with the copy's constraints, read back as for release 1.1
+# The same on the layout itself, from the parasitics of its last sign-off run
+PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+
+paths: $(BUILD)/final.def
+	for corner in slow fast; do \
+	    spef=$$(ls $(PARASITICS)/$${corner}_*.spef) || exit 1; \
+	    CORNER=$$corner DATABASE=$(BUILD)/route.odb SPEF=$$spef REPORT=$(BUILD)/paths_$$corner.tsv \
+	        POINTS=scripts/ready_cut_paths.txt $(ROUTER) scripts/eco_paths.tcl > $(BUILD)/paths_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/paths_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/paths_slow.tsv; tail -n +2 $(BUILD)/paths_fast.tsv
+
+# Hand-off views of the ECO'd layout, with the copy's constraints, read back as for the layout
 ECO_VIEWS := BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC)
 
 eco-views: $(ECO_BUILD)/final.gds
@@ -529,30 +552,16 @@ eco-views: $(ECO_BUILD)/final.gds
 eco-check-views: eco-views
 	$(MAKE) --no-print-directory $(ECO_VIEWS) check-views
 
-# The ECO'd LEF must have the pins of release 1.1: shapes, layers, direction and use. The
-# views of release 1.1 need its GDS, which the ECO itself does not.
-eco-check-lef: $(BUILD)/final.gds $(VIEWS)/$(DESIGN).lef eco-views
-	python3 scripts/lef_pins.py $(VIEWS)/$(DESIGN).lef $(ECO_BUILD)/views/$(DESIGN).lef
+eco-check-lef: eco-views
+	python3 scripts/lef_pins.py $(PIN_REFERENCE) $(ECO_BUILD)/views/$(DESIGN).lef
 
-# ----------------------------------------------------------------------------
-# Sign-off of releases 1.3 and 1.2
-# ----------------------------------------------------------------------------
-
-# The release 1.1 layout rebuilt from the frozen files, the ECOs on it, the whole run of the
-# ECO configuration, and the project's own checks on the ECO'd layout with the revised
-# testbench and model. make signoff is release 1.3, make signoff-eco1 release 1.2.
-ECO_CHECKS       := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json MODEL_DIR=$(ECO_TREE)/model \
-                    CHECK_NETLIST=$(ECO_BUILD)/final.v FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC)
+# The layout, the ECO on it, the whole run of the ECO configuration, and the project's own
+# checks on the ECO'd layout with the copy's testbench and model
+ECO_CHECKS        := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json MODEL_DIR=$(ECO_TREE)/model \
+                     CHECK_NETLIST=$(ECO_BUILD)/final.v FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+                     SWEEP_BENCH=$(ECO_TREE)/tb/tb_reset_sweep.sv
 ECO_SIGNOFF_STEPS := eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-check-views \
-                     eco-check-lef $(ECO_OWN_STEPS)
-
-.PHONY: signoff signoff-eco1 eco-release eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final eco-drc-full
-
-signoff:
-	$(MAKE) ECO=eco2 eco-release
-
-signoff-eco1:
-	$(MAKE) ECO=eco1 eco-release
+                     eco-check-lef eco-reset-sweep-netlist
 
 eco-release:
 	$(MAKE) eco-final
@@ -560,37 +569,11 @@ eco-release:
 	$(MAKE) -k $(ECO_SIGNOFF_STEPS)
 
 eco-signoff-run: $(ECO_BUILD)/final.gds
-	signoff run $(ECO_CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(DESIGN)_$(ECO) -j $(SIGNOFF_CORES)
+	signoff run $(ECO_CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(DESIGN)_eco -j $(SIGNOFF_CORES)
 
-eco-scan-shift eco-four-state eco-gating eco-power-final: $(ECO_BUILD)/final.gds
+eco-scan-shift eco-four-state eco-gating eco-power-final eco-reset-sweep-netlist: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory $(ECO_CHECKS) $(@:eco-%=%)
 
-# The ECO'd routed netlist against the patched RTL, with scan_en held at 0
+# The ECO'd routed netlist against the copy's RTL, with scan_en held at 0
 eco-equiv: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory $(ECO_CHECKS) EQUIV_NETLIST=$(ECO_BUILD)/final.v equiv
-
-# The kit deck's extra rules on the ECO'd GDS alone
-eco-drc-full: $(ECO_BUILD)/final.gds
-	signoff run signoff/$(DESIGN)_$(ECO)_full_drc.toml --only drc --out build/signoff/$(DESIGN)_$(ECO)_full_drc \
-	    -j $(SIGNOFF_CORES)
-
-# The lock, design and bench checks of the ECO configuration on the patched copy, the
-# copy's reset sweep and its model tests
-ci-eco: $(ECO_BUILD)/design.json
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco -j $(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory eco-reset-sweep
-	cd $(ECO_TREE) && python3 -m pytest -q tests/test_model.py
-
-# The patched copy's reset sweep on its RTL
-eco-reset-sweep: $(ECO_BUILD)/design.json
-	$(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_BUILD)/design.json \
-	    SWEEP_BENCH=$(ECO_TREE)/tb/tb_reset_sweep.sv reset-sweep
-
-# The same sweep on the ECO'd routed netlist from X, with scan_en and test_mode held at 0
-ECO_SWEEP := $(ECO_BUILD)/reset_sweep_netlist
-
-eco-reset-sweep-netlist: $(ECO_BUILD)/final.def
-	mkdir -p $(ECO_SWEEP)
-	printf '%s\n' $(CELL_MODELS) $(abspath $(ECO_BUILD)/final.v $(ECO_TREE)/tb/tb_reset_sweep.sv) > $(ECO_SWEEP)/files.f
-	$(call NETLIST_SIMULATE,tb_reset_sweep,$(ECO_SWEEP)/files.f) > $(ECO_SWEEP)/sweep.log 2>&1; status=$$?; \
-	    tail -4 $(ECO_SWEEP)/sweep.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(ECO_SWEEP)/sweep.log)" = "SWEEP PASS" ]

@@ -83,7 +83,8 @@ set_output_delay {*}$axi_reference -min 0.0 [get_ports -filter "direction == out
 # ----------------------------------------------------------------------------
 
 # The tester drives the resets with no clock relation, and through the bypass they reach the reset
-# pin of every flop. Half a shift period leaves room for the reset buffer tree.
+# pin of every flop. Half a shift period leaves room for the reset buffer tree. The same bound
+# covers core_rst_n's cut of the AXI readies, 5 ns to the ready pins after their output budget.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
 # Removal at the flops is the tester's concern, since the resets only change between shift bursts.
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]

@@ -118,7 +118,8 @@ class Builder:
     def read(self, address):
         self._axi_guard(address not in CONFIG_ADDRESSES)
         value = self.model.read(address)
-        self.words.append((OP_READ << 56) | (address << 32) | value)
+        response = self.model.response(address)
+        self.words.append((OP_READ << 56) | (response << 48) | (address << 32) | value)
         self.axi += AXI_CYCLES
         return value
 

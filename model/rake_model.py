@@ -18,9 +18,12 @@ LONG_RESET = 1
 LONG_TAPS = (6, 8, 10, 14, 15, 16, 19, 20, 22, 23, 24, 25, 31, 34, 35, 36,
              38, 39, 40, 41)
 
-ID_VALUE = 0x7D4A0100
+ID_VALUE = 0x7D4A0300
 ALPHA_RESET = 0x40
 CH_CFG_BITS = 0x77FF
+
+OKAY = 0
+SLVERR = 2
 
 OTD = 0
 STS = 1
@@ -274,10 +277,23 @@ class RakeModel:
                 return finger, register
         return None, None
 
+    def mapped(self, address):
+        address &= 0xFFC
+        if address <= 0x018 or 0x020 <= address <= 0x02C or 0x040 <= address <= 0x04C:
+            return True
+        if self._finger_register(address)[0] is not None:
+            return True
+        return 0x600 <= address < 0x600 + 8 * self.finger_count
+
+    def response(self, address):
+        return OKAY if self.mapped(address) else SLVERR
+
     def write(self, address, data):
         self._settle()
         address &= 0xFFC
         data &= 0xFFFFFFFF
+        if not self.mapped(address):
+            return SLVERR
         finger, register = self._finger_register(address)
 
         if address == 0x004:
@@ -313,7 +329,7 @@ class RakeModel:
                 # offset at the next strobe, an enabled one holds it pending
                 if self.fingers[finger].enabled:
                     self.fingers[finger].pending = True
-        return 0
+        return OKAY
 
     def read(self, address):
         self._settle()

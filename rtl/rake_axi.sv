@@ -2,7 +2,9 @@
 // rake_axi.sv  AXI4-Lite slave and request side of the crossing
 // ============================================================================
 
-module rake_axi (
+module rake_axi #(
+  parameter int FINGERS = 8
+) (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
   input  logic        axi_reset_n,
@@ -43,8 +45,8 @@ module rake_axi (
   logic core_alive;
   logic axi_clear_n;
 
-  // Core reset as seen on axi_clk. Its assertion also passes both stages, so
-  // the readies never fall between edges while the master may be sampling them.
+  // Core reset as seen on axi_clk. Its assertion also passes both stages, and
+  // the readies are cut at once by the raw input further down.
   rake_reset_sync #(
     .ASYNC_ASSERT (1'b0)
   ) u_core_reset_sync (
@@ -70,6 +72,8 @@ module rake_axi (
 
   logic write_ready;
   logic read_ready;
+  logic write_ready_port;
+  logic read_ready_port;
   logic busy;
   logic bvalid;
   logic rvalid;
@@ -81,10 +85,17 @@ module rake_axi (
   logic request_start;
   logic response_due;
 
+  // The raw core_rst_n also cuts the readies, so that no handshake completes at an edge
+  // at which the core is in reset. The modem asserts it within a set delay after an
+  // axi_clk edge, so a ready falls early in its cycle and both sides sample it low.
+  assign write_ready_port = write_ready & core_rst_n;
+  assign read_ready_port  = read_ready & core_rst_n;
+
   assign write_offer   = s_axi_awvalid & s_axi_wvalid;
-  assign idle          = ~busy & ~request & ~acknowledge & ~bvalid & ~rvalid & ~write_ready & ~read_ready;
-  assign write_taken   = write_ready & write_offer;
-  assign read_taken    = read_ready & s_axi_arvalid;
+  assign idle          = ~busy & ~request & ~acknowledge & ~bvalid & ~rvalid
+                       & ~write_ready_port & ~read_ready_port;
+  assign write_taken   = write_ready_port & write_offer;
+  assign read_taken    = read_ready_port & s_axi_arvalid;
   assign strobe_full   = &s_axi_wstrb;
   assign request_start = (write_taken & strobe_full) | read_taken;
   assign response_due  = busy & ~request;
@@ -126,7 +137,7 @@ module rake_axi (
   logic payload_enable;
   logic payload_clk;
 
-  assign payload_enable = write_ready | read_ready;
+  assign payload_enable = write_ready_port | read_ready_port;
 
   rake_clock_gate u_gate_payload (
     .clk         (axi_clk),
@@ -138,7 +149,7 @@ module rake_axi (
   // No reset here: an AXI reset must not move the payload while the core may
   // still be capturing it.
   always_ff @(posedge payload_clk) begin
-    if (write_ready) begin
+    if (write_ready_port) begin
       request_write   <= 1'b1;
       request_address <= s_axi_awaddr;
       request_wdata   <= s_axi_wdata;
@@ -149,6 +160,35 @@ module rake_axi (
   end
 
   // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:2] WORD_PHASE_ERR     = 10'h006;
+  localparam logic [11:2] WORD_CH_CFG        = 10'h008;
+  localparam logic [11:2] WORD_MRC_STATUS    = 10'h010;
+  localparam logic [11:2] WORD_FINGER        = 10'h040;
+  localparam logic [11:2] WORD_FINGER_END    = 10'(10'h040 + 8 * FINGERS);
+  localparam logic [11:2] WORD_ESTIMATE      = 10'h180;
+  localparam logic [11:2] WORD_ESTIMATE_END  = 10'(10'h180 + 2 * FINGERS);
+
+  logic mapped_global;
+  logic mapped_channel;
+  logic mapped_status;
+  logic mapped_finger;
+  logic mapped_estimate;
+  logic address_mapped;
+
+  // Decoded from the held request address, which stays unchanged while the
+  // request is up, so the last load of the response takes it.
+  assign mapped_global   = (request_address <= WORD_PHASE_ERR);
+  assign mapped_channel  = (request_address[11:4] == WORD_CH_CFG[11:4]);
+  assign mapped_status   = (request_address[11:4] == WORD_MRC_STATUS[11:4]);
+  assign mapped_finger   = (request_address >= WORD_FINGER) & (request_address < WORD_FINGER_END)
+                         & (request_address[4:2] <= 3'd4);
+  assign mapped_estimate = (request_address >= WORD_ESTIMATE) & (request_address < WORD_ESTIMATE_END);
+  assign address_mapped  = mapped_global | mapped_channel | mapped_status | mapped_finger | mapped_estimate;
+
+  // ==========================================================================
   // Response data
   // ==========================================================================
 
@@ -157,7 +197,7 @@ module rake_axi (
   logic error;
   logic [31:0] rdata;
 
-  assign response_enable = write_ready | read_ready | request;
+  assign response_enable = write_ready_port | read_ready_port | request;
 
   rake_clock_gate u_gate_response (
     .clk         (axi_clk),
@@ -169,16 +209,18 @@ module rake_axi (
   // Loaded at the accept and in every cycle of the request, so the last load
   // is the one on which the request drops: the acknowledged data, or SLVERR
   // with zero data. A transfer accepted on the edge at which the core reset is
-  // seen raises no request and keeps the SLVERR of its accept.
+  // seen raises no request and keeps the SLVERR of its accept. An unmapped
+  // address answers SLVERR with zero data, because no register drives the
+  // register bus for it.
   always_ff @(posedge response_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       error <= 1'b0;
       rdata <= '0;
-    end else if (write_ready) begin
+    end else if (write_ready_port) begin
       error <= ~strobe_full | ~core_alive;
       rdata <= '0;
     end else begin
-      error <= ~acknowledge;
+      error <= ~acknowledge | ~address_mapped;
       rdata <= acknowledge ? acknowledge_rdata : 32'd0;
     end
   end
@@ -187,9 +229,9 @@ module rake_axi (
   // Port outputs
   // ==========================================================================
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready  = write_ready;
-  assign s_axi_arready = read_ready;
+  assign s_axi_awready = write_ready_port;
+  assign s_axi_wready  = write_ready_port;
+  assign s_axi_arready = read_ready_port;
   assign s_axi_bvalid  = bvalid;
   assign s_axi_bresp   = {error, 1'b0};
   assign s_axi_rvalid  = rvalid;

@@ -54,7 +54,7 @@ module rake_regs #(
   localparam logic [11:2] ADDRESS_CH_CFG_3   = 10'h00B;
 
   localparam logic [15:0] ID_CODE            = 16'h7D4A;
-  localparam logic [7:0]  ID_REVISION        = 8'h01;
+  localparam logic [7:0]  ID_REVISION        = 8'h03;
   localparam logic [7:0]  ID_FINGERS         = 8'(FINGERS);
 
   localparam int          BANKS              = 8;

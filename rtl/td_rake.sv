@@ -114,7 +114,9 @@ module td_rake #(
   logic [59:0]         ch_cfg_next;
   logic                config_clk;
 
-  rake_axi u_axi (
+  rake_axi #(
+    .FINGERS (FINGERS)
+  ) u_axi (
     .axi_clk           (axi_clk),
     .axi_rst_n         (axi_rst_n),
     .axi_reset_n       (axi_reset_n),

@@ -653,12 +653,11 @@ def main():
     parser.add_argument("--patch", required=True, help="connections for the layout script")
     parser.add_argument("--report", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--cover", action="store_true",
                         help="prefer the one-point fix that covers most changed end points, and skip "
                              "an end point that an earlier fix has set right")
-    parser.add_argument("--map-command",
+    parser.add_argument("--map-command", required=True,
                         help="command that maps the patch logic onto spare kinds; it is given the patch "
                              "Verilog, its top module, the output netlist and the usable cells")
     parser.add_argument("--keep-scan-pins", action="store_true",
@@ -1093,26 +1092,8 @@ def main():
             handle.write("\n".join(body) + "\n")
             handle.write("endmodule\n")
 
-    best = None
-    scripts = () if arguments.map_command else ("abc -g AND,NAND,OR,NOR,XOR,MUX,AOI3,OAI3",
-                   "abc -g AND,NAND,OR,NOR,MUX,AOI3,OAI3",
-                   "abc -g NAND,NOR,AOI3,OAI3",
-                   "abc -g AND,NAND,OR,NOR,XOR,MUX")
-    if arguments.map_command:
-        module = map_with_command(arguments.map_command, source, arguments.work, cells)
-        best = (len(module["cells"]), "mapping command", module)
-    for script in scripts:
-        result = os.path.join(arguments.work, "patch_mapped.json")
-        commands = (f"read_verilog {source}; hierarchy -top eco_patch; proc; flatten; techmap; opt; "
-                    f"{script}; opt_clean -purge; write_json {result}")
-        run = subprocess.run([arguments.yosys, "-q", "-p", commands], capture_output=True, text=True,
-                             env=dict(os.environ, TMPDIR="/tmp"))
-        if run.returncode != 0:
-            raise SystemExit(f"eco_patch: logic synthesis of the patch failed\n{run.stderr}")
-        with open(result) as handle:
-            module = json.load(handle)["modules"]["eco_patch"]
-        if best is None or len(module["cells"]) < best[0]:
-            best = (len(module["cells"]), script, module)
+    module = map_with_command(arguments.map_command, source, arguments.work, cells)
+    best = (len(module["cells"]), "mapping command", module)
     count, script, module = best
     report.append(f"cut: {len(cut)} bits of the start layout feed the patch")
     for bit, name in sorted(cut.items(), key=lambda item: int(item[1][3:])):

@@ -34,6 +34,15 @@ sdc  = ["constraints/td_rake_func.sdc"]
 name = "shift"
 sdc  = ["constraints/td_rake_shift.sdc"]
 
+# core_rst_n is an axi_clk input with the budget of the td_rake Interface Specification,
+# sections 2 and 9, because it cuts the AXI readies within the cycle.
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 10
+
 # ----------------------------------------------------------------------------
 # Macros and inserted test logic
 # ----------------------------------------------------------------------------
@@ -95,11 +104,24 @@ plusargs = ["+test=idle", "+test=axi"]
 # Reset crossings
 # ----------------------------------------------------------------------------
 
+# In func, core_rst_n is an axi_clk input with an input delay and no exception, since it
+# cuts the AXI readies within the cycle (the modem drives it from its reset controller on
+# the common clock source), so it is no crossing there. It still passes the synchronizers.
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "axi_rst_n"]
+from   = ["axi_rst_n"]
 modes  = ["func"]
-reason = "both resets assert asynchronously and are released through the two-flop synchronizers of rake_reset_sync"
+reason = "axi_rst_n asserts asynchronously and is released through the two-flop synchronizers of rake_reset_sync"
+
+# The core-side synchronizer takes core_rst_n as an asynchronous input: its core_clk tree
+# arrives about 1 ns after the axi_clk registers, so the constraints bound that path and
+# leave its removal to the synchronizer.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset_sync.stages"]
+modes  = ["func"]
+reason = "core_rst_n is released into core_clk through the two-flop synchronizer of rake_reset_sync, with its assertion asynchronous there"
 
 # test_mode bypasses the synchronizers, so in shift the raw resets reach the reset pin of
 # every flop.

@@ -12,8 +12,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
-from rake_model import (OTD, STS, CodeGenerator, LONG_TAPS, RakeModel,  # noqa: E402
-                        TimingHazard, code_sequence, narrow, rnd, sat, walsh)
+from rake_model import (OKAY, OTD, SLVERR, STS, CodeGenerator, LONG_TAPS,  # noqa: E402
+                        RakeModel, TimingHazard, code_sequence, narrow, rnd, sat, walsh)
 from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
 
 # Generator polynomials of the cdma2000 physical layer, as exponents
@@ -346,6 +346,50 @@ def test_pair_discarded_by_a_restart_is_never_summed():
     later = [t for t in model.transfers if t.channel == 2 and t.close_strobe >= restart]
     assert later
     assert all(t.dump_strobe >= restart for t in later)
+
+
+# ============================================================================
+# Register map
+# ============================================================================
+
+def mapped_words(fingers):
+    words = set(range(0x000, 0x01C, 4)) | set(range(0x020, 0x030, 4)) | set(range(0x040, 0x050, 4))
+    for finger in range(fingers):
+        words |= set(range(0x100 + 0x20 * finger, 0x114 + 0x20 * finger, 4))
+    return words | set(range(0x600, 0x600 + 8 * fingers, 4))
+
+
+@pytest.mark.parametrize("fingers", [6, 8, 10])
+def test_mapped_words_follow_the_finger_count(fingers):
+    model = RakeModel(fingers)
+    mapped = {address for address in range(0, 0x1000, 4) if model.mapped(address)}
+    assert mapped == mapped_words(fingers)
+    assert all(model.response(address) == (OKAY if address in mapped else SLVERR)
+               for address in range(0, 0x1000, 4))
+
+
+def test_six_fingers_map_57_words_and_identify_revision_3():
+    model = RakeModel(6)
+    assert len(mapped_words(6)) == 57
+    assert model.read(0x000) == 0x7D4A0306
+
+
+def test_unmapped_access_changes_nothing():
+    model = RakeModel(6)
+    for address in sorted(mapped_words(6)):
+        model.write(address, 0x5A5A5A5A)
+    model.strobe((0, 0, 0, 0), 0, None)
+    before = {address: model.read(address) for address in mapped_words(6)}
+    for address in range(0, 0x1000, 4):
+        if address not in before:
+            assert model.write(address, 0xFFFFFFFF) == SLVERR
+            assert model.write(address, 0x00000000) == SLVERR
+            assert model.read(address) == 0
+    model.strobe((0, 0, 0, 0), 1, 114)
+    model.strobe((0, 0, 0, 0), 2, 114)
+    after = {address: model.read(address) for address in mapped_words(6)}
+    assert {address: value for address, value in after.items() if address != 0x014} \
+        == {address: value for address, value in before.items() if address != 0x014}
 
 
 # ============================================================================

@@ -1,43 +1,42 @@
 # ============================================================================
-# td_rake_eco2.toml  Sign-off configuration of ECO 2 (revision 3)
+# td_rake_eco.toml  Sign-off configuration of a metal-only ECO on the routed layout
 # ============================================================================
 
 include = "signoff/td_rake.limits.toml"
-name    = "td_rake-eco2"
+name    = "td_rake-eco"
 
-# The patched copy of the project: RTL, constraints, model, testbench and test inputs of
-# revision 3, with the patches of both ECOs.
-# make eco-tree writes this design file, with every path pointing into the copy.
-design  = "build/td_rake_eco2/design.json"
+# The patched copy of the project: RTL, constraints, model, testbench and test inputs with
+# the patches in eco/. make eco-tree writes this design file, with every path pointing into
+# the copy.
+design  = "build/td_rake_eco/design.json"
 
 # axi_clk is core_clk divided by two from the same source, with coincident rising edges,
 # and the register crossing between them is timed by STA.
 related_clocks = [["core_clk", "axi_clk"]]
 
-# The resynthesized patched RTL, and the release 1.2 layout with the patch made on it
+# The resynthesized patched RTL, and the routed layout with the patch made on it
 [files]
-synth = "build/td_rake_eco2/synth.v"
-def   = "build/td_rake_eco2/final.def"
-gds   = "build/td_rake_eco2/final.gds"
+synth = "build/td_rake_eco/synth.v"
+def   = "build/td_rake_eco/final.def"
+gds   = "build/td_rake_eco/final.gds"
 
 # ----------------------------------------------------------------------------
 # Metal-only change
 # ----------------------------------------------------------------------------
 
-# The start is the routed layout of release 1.2, rebuilt by make from the frozen RTL and
-# scripts and the patches and stage of ECO 1. Only wires and vias below TopMetal1 may
-# differ: every cell, fill cell included, stays where it was with its size, the ports,
-# pins, their order and the outline are those of release 1.2 (and so of release 1.1), and
-# the clock tree keeps its cells, places and sinks. The top layers
-# hold the grid's straps and the supply pins, and TopMetal2 is the modem's, so they stay
-# as they were. The netlist and the logic are left out, because the patch connects spare
-# cells into the logic. The scan chains are held by the scan shift check, which shifts
-# the ECO'd netlist through the chain order of release 1.1.
+# The start is the routed layout in build/td_rake, which make rebuilds from the sources.
+# Only wires and vias below TopMetal1 may differ: every cell, fill cell included, stays
+# where it was with its size, the ports, pins, their order and the outline stay, and the
+# clock tree keeps its cells, places and sinks. The top layers hold the grid's straps and
+# the supply pins, and TopMetal2 is the modem's, so they stay as they were. The netlist
+# and the logic are left out, because the patch connects spare cells into the logic. The
+# scan chains are held by the scan shift check, which shifts the ECO'd netlist through
+# the chain order of the start layout.
 [frozen]
-start  = "build/td_rake_eco1/final.def"
+start  = "build/td_rake/final.def"
 keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a change in the metal layers alone: the base layers are in fabrication and the metal masks of release 1.2 are released, so no cell may be added, removed, moved or resized, and the supply straps and the modem's layer stay as they are"
+reason = "a change in the metal layers alone: the base layers are in fabrication, so no cell may be added, removed, moved or resized, and the supply straps and the modem's layer stay as they are"
 
 [[goal]]
 figure = "cells_added"
@@ -73,14 +72,14 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 
 [[mode]]
 name = "func"
-sdc  = ["build/td_rake_eco2/tree/constraints/td_rake_func.sdc"]
+sdc  = ["build/td_rake_eco/tree/constraints/td_rake_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["build/td_rake_eco2/tree/constraints/td_rake_shift.sdc"]
+sdc  = ["build/td_rake_eco/tree/constraints/td_rake_shift.sdc"]
 
-# In revision 3 core_rst_n is an axi_clk input with the budget of the td_rake Interface
-# Specification, sections 2 and 9, because it cuts the AXI readies within the cycle.
+# core_rst_n is an axi_clk input with the budget of the td_rake Interface Specification,
+# sections 2 and 9, because it cuts the AXI readies within the cycle.
 [[timing.port]]
 name     = "core_rst_n"
 modes    = ["func"]
@@ -139,13 +138,13 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so the low response b
 # checks only.
 [[extra_bench]]
 top      = "tb_td_rake"
-files    = ["build/td_rake_eco2/tree/tb/tb_td_rake_pkg.sv", "build/td_rake_eco2/tree/tb/tb_symbol_scoreboard.sv",
-            "build/td_rake_eco2/tree/tb/tb_port_checks.sv", "build/td_rake_eco2/tree/tb/tb_gate_pkg.sv",
-            "build/td_rake_eco2/tree/tb/tb_unit_gate_probe.sv", "build/td_rake_eco2/tree/tb/tb_gate_checks.sv",
-            "build/td_rake_eco2/tree/tb/tb_td_rake.sv"]
+files    = ["build/td_rake_eco/tree/tb/tb_td_rake_pkg.sv", "build/td_rake_eco/tree/tb/tb_symbol_scoreboard.sv",
+            "build/td_rake_eco/tree/tb/tb_port_checks.sv", "build/td_rake_eco/tree/tb/tb_gate_pkg.sv",
+            "build/td_rake_eco/tree/tb/tb_unit_gate_probe.sv", "build/td_rake_eco/tree/tb/tb_gate_checks.sv",
+            "build/td_rake_eco/tree/tb/tb_td_rake.sv"]
 defines  = ["UNIT_GATE_CHECKS"]
-plusargs = ["+test=idle +cases=build/td_rake_eco2/tree/tests/cases",
-            "+test=axi +cases=build/td_rake_eco2/tree/tests/cases"]
+plusargs = ["+test=idle +cases=build/td_rake_eco/tree/tests/cases",
+            "+test=axi +cases=build/td_rake_eco/tree/tests/cases"]
 
 # ----------------------------------------------------------------------------
 # Reset crossings
