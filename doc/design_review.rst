@@ -469,8 +469,87 @@ findings are listed below.
      - Fixed: clocked by axi_clk, or by core_clk on the edges that coincide with rising edges of axi_clk.
      - none
 
+=====================================
+6. Review of release 2.0
+=====================================
+
+Release 2.0, the base-layer revision with revision 3 folded into the RTL, was reviewed
+before its layout by working concrete cases through the requirements and these sections
+alone: the td_rake Rake Demodulator Specification, sections 13.2, 14.3, 14.4, 19, 20 and
+21, the td_rake Interface Specification, sections 2, 6.1 and 9, and the td_rake
+Integration Notes, sections 6 to 8. ECO 1 and ECO 2 made again on the new spare
+distribution, a fix that needs a register, the spare flops in scan, gating and the
+four-state run, the symbol port at core_rst_n's fall at each phase with sym_ready high
+and low, both resets in either order, core_rst_n in shift and the utilization were
+worked through. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - S1
+     - The register block runs on core_clk behind its unit gate, but the regs clusters' spare flops were all on axi_clk, and joining a tied spare flop to a core_clk leaf later adds a sink that a metal-only fix may not add. A register fix in the register block would still need the base layers.
+     - high
+     - Fixed in section 21.2: each regs cluster has a second spare flop on the output of the register block's unit clock gate, a gated sink that does not toggle in idle, besides its flop on axi_clk. The floorplan and scan check follows each flop's clock to its planned source.
+     - floorplan check, gating
+   * - S2
+     - "A port cluster within 90 um and a second within 130 um" holds only in a straight line. In wire length a point at the east corners of the regs region has them at 123 and 178 um.
+     - moderate
+     - Fixed in section 21.2: both measures are given.
+     - none
+   * - S3
+     - ECO 1's 19-gate fix of the response flag needs two port clusters, and near the ends of the regions only one lies within 100 um.
+     - moderate
+     - Stated in section 21.3: the table gives the reach at this layout's end points, and make spare-reach fails a placement on which a fix of ECO 1 or ECO 2 finds too few spares within 100 um. The clusters keep the kinds of section 20.4.
+     - spare-reach (CI)
+   * - S4
+     - Section 21.3 claimed the sizing table but had none.
+     - moderate
+     - Fixed: the table comes from the 2.0 layout by make spare-reach.
+     - spare-reach
+   * - S5
+     - The asynchronous clear of the symbol port lands inside the deinterleaver's capture window for any fall of core_rst_n later than about 2.2 ns, as a registered clear would at every fall, so the reason given for keeping it was wrong, and nothing times the clear.
+     - moderate
+     - Fixed in section 21.4: the reasoning now compares both alternatives as they are, and says that the clean 0 at the second edge rests on an estimate that no check holds. The requirement on the modem stays.
+     - none (listed)
+   * - S6
+     - The 10 ns shift bound from core_rst_n to the reset pins now counts from the edge after the new 5.0 ns input delay, which halves the tree's time.
+     - moderate
+     - Fixed: the bound is 15 ns from the edge, 10 ns from the pin (section 21.5, shift constraints).
+     - slack (shift)
+   * - S7
+     - Three port clusters of about 285 um2 bring the axi region's fill to about 0.80 before repair.
+     - moderate
+     - Checked on the layout: the floorplan check holds every cluster inside its region and the unit inside its region (1% outside at most).
+     - floorplan check
+   * - S8
+     - A register that a fix takes from the spare flops is not in a scan chain, and the floorplan check would fail on a taken spare flop.
+     - minor
+     - Stated in section 21.2 and integration notes 8. The floorplan check runs on the placed base layout only, never on an ECO'd one.
+     - none
+   * - S9
+     - The idle-power estimate of 1 uW for six clock pins on axi_clk was low: 4 to 10 uW by the library.
+     - minor
+     - Fixed in section 21.2, and measured by the power check.
+     - power
+   * - S10
+     - The margin for cutting sym_valid with core_rst_n used 0.2 ns of uncertainty where the crossing has 0.35 ns: -0.11 ns, not 0.04 ns.
+     - minor
+     - Fixed in section 21.4.
+     - none
+   * - S11
+     - Section 21 counted 192 pins where the port table has 190 signals, section 13.2 still gave 12 ungated axi_clk flops, and sections 14.3 and 18.1 count 10,768 flops in the RTL where the chains hold 11,075.
+     - minor
+     - Fixed: 190 signal pins and two supply pins; 13.2 gives 18. The flop counts are not reconciled in this release.
+     - none
+
 ========
-6. Runs
+7. Runs
 ========
 
 The runs named in the table are the testbench runs and flow runs listed below.

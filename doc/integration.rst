@@ -189,8 +189,9 @@ s_axi outputs       7.1 ns out        5.207              0.150
 core_rst_n and axi_rst_n are active low, and each is released inside the block through a
 two-flop synchronizer. Either can be asserted alone, and the outcome of each case is given
 in the td_rake Interface Specification, section 9. In functional use test_mode and scan_en
-must be held at 0. The modem must provide the resets as listed below, for release 1.3
-(revision 3). Releases 1.0 to 1.2 need only the asynchronous row of axi_rst_n for both.
+must be held at 0. The modem must provide the resets as listed below, for releases 1.3
+and 2.0 (revision 3). Releases 1.0 to 1.2 need only the asynchronous row of axi_rst_n for
+both.
 
 ==========  ===================================================================================
 Reset       Requirement on the modem
@@ -214,7 +215,9 @@ three ready outputs and its setup and hold checks against axi_clk.
 The block's core registers, the symbol port among them, clear asynchronously on
 core_rst_n, so sym_valid and sym_data can change within the core_clk cycle in which
 core_rst_n falls. The deinterleaver must be reset by the same core_rst_n, or ignore the
-symbol port in that cycle.
+symbol port in that cycle. Release 2.0 keeps this requirement, because a symbol port that
+changed only at core_clk edges would offer a symbol at an edge at which the core is
+already in reset (td_rake Rake Demodulator Specification, section 21.4).
 
 =============
 7. Scan
@@ -249,37 +252,46 @@ shifts a pattern through every chain of the routed netlist.
 =================
 
 The layout carries spare cells, so that a later logic fix can be made in the metal
-layers alone. They stand in 24 clusters of 18 cells, one cluster for each 60,000 um2 of
-unit region and at least one in every unit region but the clock root region (two in
-each finger and in the code unit and the combiner), spread along the region's long
-side. The clusters lie in the
-unit regions of the td_rake Rake Demodulator Specification, section 14.3, and each holds
+layers alone. Each unit region but the clock root region holds clusters of them. The
+AXI slave and register regions at the west edge hold three port clusters each, and the
+other regions one cluster for each 60,000 um2 of region (two in each finger and in the
+code unit and the combiner), spread along the region's long side, 28 clusters and 564
+cells in all (td_rake Rake Demodulator Specification, section 21.2). The clusters hold
 the cells below.
 
-=====================  =====  ==========================================================
-Cell                   Count  Note
-=====================  =====  ==========================================================
-sg13g2_inv_2           2
-sg13g2_buf_2           1
-sg13g2_nand2_1         2
-sg13g2_nor2_1          2
-sg13g2_and2_1          1
-sg13g2_or2_1           1
-sg13g2_xor2_1          1
-sg13g2_mux2_1          1
-sg13g2_a21oi_1         1
-sg13g2_o21ai_1         1
-sg13g2_sdfrbpq_1       1      clock, reset and all other inputs tied low, so held in reset
-sg13g2_tielo           4      the inputs of the cluster, at most eight pins each
-=====================  =====  ==========================================================
+=====================  =============  =============  ========================================
+Cell                   Port cluster   Other cluster  Note
+=====================  =============  =============  ========================================
+sg13g2_inv_2           2              2
+sg13g2_buf_2           1              1
+sg13g2_nand2_1         4              2
+sg13g2_nor2_1          4              2
+sg13g2_and2_1          2              1
+sg13g2_or2_1           1              1
+sg13g2_xor2_1          1              1
+sg13g2_mux2_1          1              1
+sg13g2_a21oi_1         2              1
+sg13g2_o21ai_1         2              1
+sg13g2_sdfrbpq_1       1 (axi),       1              held in reset; in a port cluster on
+                       2 (regs)                      axi_clk, and in regs also on the
+                                                     register block's gated core_clk;
+                                                     clock tied low elsewhere
+sg13g2_tielo           6 (axi),       4              the inputs of the cluster, at most
+                       7 (regs)                      eight pins each
+=====================  =============  =============  ========================================
 
-Every input of a spare is tied low and every output is open. The cells are named
-spare_REGION_INDEX_KIND_COPY (spare_finger_3_1_nand2_1_0, for example), with tie cells
-spare_REGION_INDEX_tie_N. The 24 spare flops are not on a clock tree and not in a scan
-chain, and the clock-gating figures leave them out. A fix uses the spares of the
-region in which the changed logic lies, and those of neighbouring regions where they do
-not suffice: it disconnects the inputs that it needs from their tie net and routes the
-new connections on the existing layers.
+Every spare input but the clock of a port cluster's flop is tied low and every output is
+open. The cells are named spare_REGION_INDEX_KIND_COPY (spare_finger_3_1_nand2_1_0, for
+example), with tie cells spare_REGION_INDEX_tie_N. No spare flop is in a scan chain. Six
+port-cluster flops are sinks of the axi_clk tree and count as ungated axi_clk flops in
+the clock-gating figure, and the three second flops of the regs clusters are sinks of
+the register block's gated core_clk and count as gated flops. The other spare flops have
+no clock and, like every spare gate, stay out of it. A fix uses the spares of the region in which the changed logic
+lies, and those of neighbouring regions where they do not suffice: it disconnects the
+inputs that it needs from their tie net and routes the new connections on the existing
+layers. A fix that needs a register takes a port-cluster flop on the clock of the logic
+that it joins and connects its reset pin to that logic's reset. Such a register is not
+in a scan chain unless the fix stitches it.
 
 =================
 9. Power figures

@@ -204,7 +204,7 @@ Revision    ID          Releases    Access to an unmapped address,  Readies afte
                                     write ignored with OKAY         or three edges of axi_clk
 2           0x7D4A0206  1.2         read returns 0 with SLVERR,     as revision 1
                                     write ignored with SLVERR
-3           0x7D4A0306  1.3         as revision 2                   0 from within the cycle in
+3           0x7D4A0306  1.3, 2.0    as revision 2                   0 from within the cycle in
                                                                     which core_rst_n falls
 ==========  ==========  ==========  ==============================  ===============================
 
@@ -213,7 +213,9 @@ SLVERR in every revision. Every other behavior at the ports and registers is the
 in all revisions. The SLVERR of revision 2 lets a software fault that addresses no
 register reach the master as an error response, where revision 1 gave a silent zero.
 Revision 3 accepts no transfer while the core is in reset, and needs the timing of
-core_rst_n given in section 9. Revisions 1 and 2 need only its minimum width.
+core_rst_n given in section 9. Revisions 1 and 2 need only its minimum width. Releases
+1.3 and 2.0 behave alike at every port and register and read the same ID, because 2.0
+lays out the RTL of revision 3 again. The release number tells the layouts apart.
 
 ===================
 7. Register map

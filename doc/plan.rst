@@ -802,12 +802,14 @@ named for each load.
 Target                                              Limit
 ==================================================  ===================================
 Flops behind clock gates                            at least 85%
-Ungated flops                                       at most 40 (core_clk), 12 (axi_clk)
+Ungated flops                                       at most 40 (core_clk), 18 (axi_clk)
 Idle power                                          at most 15% of full load
 Partial-load power                                  at most 40% of full load
 ==================================================  ===================================
 
-The loads are defined in the next table.
+The axi_clk budget holds the 12 flops of the AXI slave that have no gate and, from
+release 2.0 on, the six spare flops on its tree (section 21.2). The loads are defined in
+the next table.
 
 =========  =================================================================  =========
 Load       Definition                                                         Bench run
@@ -1609,3 +1611,179 @@ with the items and reasons of section 19.5. The start is the ECO'd DEF of releas
 which make rebuilds from the frozen RTL, scripts and the patches and stage of ECO 1. The
 equivalence check proves the ECO'd netlist equal to the synthesis of the RTL with both
 patches, and the rtl check compares it with that RTL.
+
+=================================
+21. Release 2.0: base layers
+=================================
+
+Release 2.0 lays the block out again from RTL, with revision 3 in the sources and a new
+spare distribution. The modem's floorplan does not change, so the outline (2071.68 x
+1035.72 um), the power grid, the SRAM places and orientations, the 190 signal pins and
+two supply pins with their order and the unit regions of release 1.1 stay as they are.
+The region boxes no longer follow the units' synthesized area (section 14.3) but are
+those of release 1.1, kept in the flow's settings like the outline. Software sees revision 3 on
+both layouts (ID 0x7D4A0306, td_rake Interface Specification, section 6.1), and the
+release number tells the layouts apart.
+
+21.1 Folded sources
+-------------------
+
+The RTL, model, testbench, test inputs and constraints of revision 3 were patches on the
+release 1.1 sources (sections 19 and 20). They are now the project's own files, in the
+form that the release 1.3 sign-off ran on. The RTL changes are those of sections 19.1 and
+20.1: the register-map decode and its SLVERR in the AXI slave, each ready cut by
+core_rst_n, and the ID revision 0x03. The fold changes no function. The synthesis of the
+folded RTL was proved equal by the equivalence check to the synthesis of the patched copy
+of release 1.3 (make eco-synth at commit 76b3c3e), with the command below (run 35).
+
+.. code-block:: text
+
+   make equiv-synth EQUIV_BEFORE=<build of 76b3c3e>/td_rake_eco2/synth.v
+
+The proof passes (EQUIVALENT), and both netlists are the same file byte for byte. Against
+the synthesis of revision 2 the same command fails at 87 points, the end points that ECO
+2 changed. Any later RTL change of this release is made for a stated report, review
+finding or failing test, and section 21.6 lists them.
+
+21.2 Spare cells
+----------------
+
+The two ECOs used the west-edge clusters first and ran out of a21oi, o21ai, nand2 and
+nor2 there (section 20.4). The regions that hold the block's port and register logic,
+axi and regs, therefore get three port clusters each, whatever their area. A port
+cluster carries twice the and2, nand2, nor2, a21oi and o21ai cells of the others, and
+spare flops on the clocks of its region's registers. Every other unit region keeps its
+clusters of section 14.4, one for each 60,000 um2. The counts are given below.
+
+=====================  ==============  ==============
+Cell                   Port cluster    Other cluster
+=====================  ==============  ==============
+sg13g2_inv_2           2               2
+sg13g2_buf_2           1               1
+sg13g2_nand2_1         4               2
+sg13g2_nor2_1          4               2
+sg13g2_and2_1          2               1
+sg13g2_or2_1           1               1
+sg13g2_xor2_1          1               1
+sg13g2_mux2_1          1               1
+sg13g2_a21oi_1         2               1
+sg13g2_o21ai_1         2               1
+sg13g2_sdfrbpq_1       1 (axi),        1, clock tied
+                       2 (regs)
+sg13g2_tielo           6 (axi),        4
+                       7 (regs)
+Cells                  27 (axi),       18
+                       29 (regs)
+=====================  ==============  ==============
+
+The axi region is a strip 21 um wide along the west edge, from y = 283.5 to 752.2 um, and
+the regs region lies beside it, 89 um wide. Each region's three clusters stand on the
+middle of its width at one sixth, one half and five sixths of its height (y = 361.6, 517.9
+and 674.1 um), so each axi cluster lies beside the west-edge port buffers of the AXI pins
+(y = 300 to 665 um). Every point of either region has a port cluster within 90 um and a
+second one within 127 um in a straight line. In wire length, which a fix pays, the
+figures are 123 um and 178 um at the east corners of the regs region. The block then
+holds 6 port clusters and 22 other clusters, 564 spare cells in all.
+
+Every port cluster has a flop on axi_clk, for the AXI slave. The register block runs on
+core_clk behind its unit clock gate (section 13.1), so each regs cluster has a second
+flop on that gate's output. The clock pins are joined to these nets before the clock
+tree is built, so the tree builder takes the flops as sinks with the registers they
+serve, and a fix that needs a register needs no change of the tree. A flop on the
+ungated core_clk root was not chosen, because its branch to the west edge would toggle
+in idle. Reset, data, scan data and scan enable pins are on the cluster's tie-low cells,
+so each spare flop is held in reset and its output is 0. A flop held in reset can
+neither shift nor capture, so no spare flop is stitched into a scan chain, and a
+register that a fix takes stays out of the chains unless the fix also stitches it. The
+floorplan and scan check fails on a spare flop on a chain, on a port-cluster flop whose
+clock does not come from its planned source or whose reset, data or scan pins are not
+tied low, on a cluster outside its region and on a region with fewer clusters than
+planned. The spare flops of the other clusters keep a tied clock, as in section 14.4.
+
+The six flops on axi_clk are counted in the gating figure as ungated axi_clk flops,
+because they load its tree in every cycle. The budget of ungated axi_clk flops of section
+13.2 rises from 12 to 18 for them. The three flops behind the register block's gate
+count as gated core_clk flops. The other spare flops and every spare gate stay out of
+the figure, since they have no clock. The six clock pins on axi_clk add some 4 to 10 uW
+to idle power by the library's figures, and the power check measures it on the layout.
+
+21.3 Spare reach
+----------------
+
+The spares are sized from the cones of ECO 1 and ECO 2, taken as fixes to be made again
+on the 2.0 layout. For each changed end point the table below gives the gates that its
+fix took, by function (sections 19.3 and 20.3), against the free spares of that kind
+within 100 um of the end point in a straight line on the 2.0 layout. An AND can take an
+and2 or a mux2. ECO 2's 86 end points that a ready fix sets right share one row, with
+the fewest spares that any of them has in reach. make spare-reach prints the table from
+the placed DEF with scripts/spare_reach.py and scripts/spare_needs.txt, and fails when a
+fix finds too few, so CI holds every later placement to it.
+
+The table is filled in from the 2.0 layout.
+
+One port cluster holds two a21oi, two o21ai, four nand2 and four nor2, so ECO 1's
+19-gate fix of the response flag needs two clusters. Every point of the two regions has a
+second port cluster within 127 um, but not within 100 um everywhere: near the ends of
+the regions only one lies within 100 um. The table shows the reach at the end points of
+this layout, not a bound for any point.
+
+21.4 Symbol port at core reset
+------------------------------
+
+sym_valid, sym_channel and sym_data come from registers that the core reset clears
+asynchronously, through the core-side synchronizer and the reset tree. core_rst_n may
+fall up to 4.0 ns after a rising edge of axi_clk, and so of core_clk, and the clear
+reaches the pins some 2 ns later, after the 4.24 ns that the 2.9 ns output delay of the
+symbol port leaves in the period. The
+deinterleaver can therefore see sym_valid fall inside its capture window. The review of
+release 1.3 listed this (finding R5).
+
+For a fall of core_rst_n up to about 2.2 ns after the edge the clear meets the next
+core_clk edge cleanly. For a later fall, which is 44% of the window, the deinterleaver
+can sample sym_valid and sym_data at 1, at 0 or while they change. The port is a clean 0
+at the second core_clk edge after the fall. No check times the clear, because STA does
+not pass through the reset-to-output arcs of the flops, so that edge rests on the
+estimate of some 2 ns above.
+
+Two base-layer changes were weighed and not taken. Cutting sym_valid with the raw
+core_rst_n, as the readies are cut, leaves the 4.0 ns input delay and the 2.9 ns output
+delay in one 7.14 ns period with 0.35 ns of uncertainty between the clocks, so -0.11 ns
+for the block's own path, which no layout meets. A clear through a core_clk register
+would make the port change only at clock edges and be timed, but the port would show
+the old sym_valid at the first core_clk edge at which core_rst_n is low, in every case
+and not only for a late fall. The deinterleaver would then have to ignore that cycle just
+as now, and the RTL and the locked testbench's view of the reset would change. Neither
+removes the requirement on the modem, so it stays: the deinterleaver is reset by the
+same core_rst_n, or ignores the core_clk cycle in which it falls (td_rake Integration
+Notes, section 6). The locked testbench checks the port against that requirement and
+passes.
+
+21.5 core_rst_n in scan shift
+-----------------------------
+
+In shift and capture the tester holds core_rst_n high through every burst and changes it
+only between bursts, so scan shift needs two things of it. Through the synchronizer bypass
+it reaches the reset pin of every flop, and an assertion or release between bursts must
+arrive within half a test clock period, 10 ns from the pin, so that the next burst starts
+from settled flops. Counted from the edge, after the 5.0 ns input delay, that bound is
+15 ns. Its cut of the AXI readies and its paths into the AXI slave's registers are timed
+like every other tester input, with the 5.0 ns input delay and the 5.0 ns output delay of
+the AXI port against the 20 ns test clock, which leaves 9.8 ns to the ready pins and
+about 14.8 ns to the slave's registers. The shift constraints give core_rst_n that input
+delay and keep the bound and the missing removal check only for the paths to reset pins. axi_rst_n keeps its 10 ns bound on all paths, because it changes only between
+bursts and reaches the AXI request register through the bypass too.
+
+21.6 Changes from release 1.3
+-----------------------------
+
+The RTL is the folded RTL of section 21.1, unchanged. The flow changes are the spare
+distribution of section 21.2, the budget of ungated axi_clk flops, the region boxes of
+release 1.1 kept as settings, the shift constraints of section 21.5, and the ECO stage, which now starts from the routed layout of this
+release, searches every unit region for spares and maps its logic with the project's
+synthesis tool alone.
+
+21.7 Spares for the modem's next metal fix
+------------------------------------------
+
+Every one of the 564 spare cells of release 2.0 is free. The next metal fix starts from
+the routed layout of release 2.0 (make eco with a patch in eco/, signoff/td_rake_eco.toml).
