@@ -25,7 +25,7 @@ SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
 VIEWS             := $(BUILD)/views
 VIEW_FILES        := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: synth floorplan place cts route final picture views check-views early check-floorplan check-power-sources power-sources FORCE
+.PHONY: synth floorplan place cts route final picture views check-views early check-floorplan spare-reach check-power-sources power-sources FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -177,6 +177,11 @@ early: $(BUILD)/placed.def
 
 check-floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $< --report $(BUILD)/floorplan.rpt --settings flow/settings.tcl
+
+# Spares of the kinds that the fixes of ECO 1 and ECO 2 took, within 100 um of each end
+# point that those ECOs changed
+spare-reach: $(BUILD)/placed.def
+	python3 scripts/spare_reach.py --def $< --needs scripts/spare_needs.txt
 
 # The grid step writes the feed points of the outline, and the sign-off configuration must
 # hold the same list. power-sources copies the new list in after a change of the outline.
@@ -365,7 +370,7 @@ mrc-unit:
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests reset-sweep check-place equiv early check-floorplan gating scan-shift four-state
+CI_STEPS := ci-signoff ci-tests reset-sweep check-place equiv early check-floorplan spare-reach gating scan-shift four-state
 
 ci:
 	$(MAKE) -k $(CI_STEPS)

@@ -78,13 +78,26 @@ set_input_delay  {*}$axi_reference -min 0.0 [get_ports -filter "direction == inp
 set_output_delay {*}$axi_reference -max 5.0 [get_ports -filter "direction == output" s_axi_*]
 set_output_delay {*}$axi_reference -min 0.0 [get_ports -filter "direction == output" s_axi_*]
 
+# core_rst_n cuts the AXI readies and feeds the slave's registers, which are timed like any
+# tester input of the port.
+set_input_delay  {*}$axi_reference -max 5.0 [get_ports core_rst_n]
+set_input_delay  {*}$axi_reference -min 0.0 [get_ports core_rst_n]
+
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets at the flops
 # ----------------------------------------------------------------------------
 
-# The tester drives the resets with no clock relation, and through the bypass they reach the reset
-# pin of every flop. Half a shift period leaves room for the reset buffer tree. The same bound
-# covers core_rst_n's cut of the AXI readies, 5 ns to the ready pins after their output budget.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {core_rst_n axi_rst_n}]
-# Removal at the flops is the tester's concern, since the resets only change between shift bursts.
-set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
+# The tester changes the resets only between shift bursts, and through the bypass they reach
+# the reset pin of every flop. Half a shift period leaves room for the reset buffer tree. For
+# core_rst_n the bound counts from the edge: its 5.0 ns input delay, then 10 ns from the pin.
+set reset_pins [get_pins -quiet */RESET_B]
+if {[llength $reset_pins] > 0} {
+    set_max_delay 15.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $reset_pins
+    # Removal at the flops is the tester's concern, for the same reason.
+    set_false_path -hold -from [get_ports core_rst_n] -to $reset_pins
+}
+
+# axi_rst_n also reaches the AXI request register through the bypass, and has the same bound
+# everywhere.
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_false_path -hold -from [get_ports axi_rst_n]

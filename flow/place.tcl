@@ -330,6 +330,11 @@ set row_base [$core yMin]
 set report [open $build/place_regions.rpt w]
 puts $report [format "%-12s %9s %9s %9s %9s %10s %10s %6s" region left bottom right top area_um2 cells_um2 fill]
 foreach {name units box} $regions {
+    # From the outline's freeze on, each region keeps its box, whatever the unit's area
+    if {[info exists frozen_regions]} {
+        if {![dict exists $frozen_regions $name]} { error "region $name has no frozen box" }
+        set box [dict get $frozen_regions $name]
+    }
     set insts {}
     foreach unit $units { if {[dict exists $members $unit]} { lappend insts {*}[dict get $members $unit] } }
     if {![llength $insts]} {

@@ -105,6 +105,28 @@ set region_limit    0.80
 set region_gap      10.0
 set root_fill       0.4
 
+# Region boxes of release 1.1 (run 26), kept for every later layout of the frozen
+# outline: left, bottom, right, top in um
+set frozen_regions {
+    mrc_0       {10.08 143.64 606.72 272.16}
+    mrc_1       {1464.96 143.64 2061.60 272.16}
+    mrc_2       {10.08 763.56 606.72 892.08}
+    mrc_3       {1464.96 763.56 2061.60 892.08}
+    code        {616.80 11.34 1240.32 185.22}
+    outq        {1240.32 11.34 1454.88 185.22}
+    combiner    {989.28 196.56 1202.88 752.22}
+    finger_0    {155.52 283.50 423.36 752.22}
+    finger_1    {433.44 283.50 701.28 752.22}
+    finger_2    {711.36 283.50 979.20 752.22}
+    finger_3    {1212.96 283.50 1480.80 752.22}
+    finger_4    {1490.40 283.50 1758.24 752.22}
+    finger_5    {1768.32 283.50 2036.16 752.22}
+    filter      {972.96 763.56 1218.72 1024.38}
+    axi         {10.08 283.50 31.20 752.22}
+    regs        {31.20 283.50 120.00 752.22}
+    clock_root  {901.44 196.56 979.20 272.16}
+}
+
 # Spare cells: kinds and count in each cluster, one cluster for each this much region
 # area, and the regions that get none
 set spare_kinds {
@@ -122,6 +144,30 @@ set spare_kinds {
 }
 set spare_region_area  60000.0
 set spare_skip_regions {clock_root}
+
+# Port clusters in the regions of the AXI slave and the register block: three each, with
+# twice the kinds that both metal fixes of release 1.x used first, and flops on the
+# clocks of the region's registers, so that a fix can take a register. A flop's clock is
+# a clock port, or the output pin of the clock gate that serves the register block.
+set spare_port_regions  {axi regs}
+set spare_port_clusters 3
+set spare_port_flops {
+    axi   {axi_clk}
+    regs  {axi_clk u_regs.u_gate_unit.u_cell/GCLK}
+}
+set spare_port_kinds {
+    sg13g2_inv_2      2
+    sg13g2_buf_2      1
+    sg13g2_nand2_1    4
+    sg13g2_nor2_1     4
+    sg13g2_and2_1     2
+    sg13g2_or2_1      1
+    sg13g2_xor2_1     1
+    sg13g2_mux2_1     1
+    sg13g2_a21oi_1    2
+    sg13g2_o21ai_1    2
+}
+set spare_flop       sg13g2_sdfrbpq_1
 
 # Reset and scan enable trees: pins per buffer, and the buffer of each level from the pins
 set tree_fanout     8

@@ -59,6 +59,20 @@ def read_settings(path):
     return settings
 
 
+def read_list(path, name):
+    """Words of a braced list setting, which may run over several lines."""
+    match = re.search(r"^\s*set\s+%s\s+\{(.*?)\}" % name, open(path).read(), re.S | re.M)
+    return match.group(1).split() if match else None
+
+
+def read_dict(path, name):
+    """Braced dictionary setting of lists: {key {word ..} ..}."""
+    match = re.search(r"^\s*set\s+%s\s+\{(.*?)^\}" % name, open(path).read(), re.S | re.M)
+    if not match:
+        return None
+    return {key: words.split() for key, words in re.findall(r"(\S+)\s+\{([^}]*)\}", match.group(1))}
+
+
 def read_report(path):
     values = {}
     for line in open(path):
@@ -158,6 +172,108 @@ def check_outline(check, design, report, settings):
     target = float(settings["utilization"])
     check.expect(abs(report["utilization"] - target) <= UTILIZATION_TOLERANCE,
                  "floorplan utilization %.4f within %.2f of %.2f" % (report["utilization"], UTILIZATION_TOLERANCE, target))
+
+
+def check_utilization(check, design, report, settings):
+    """Starting utilization with the spare cells, which are added after the floorplan."""
+    dbu = design["dbu"]
+    sizes = cell_sizes()
+    spare_area = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in design["components"].items()
+                     if name.startswith("spare_") and master in sizes)
+    core = report["core_width_um"] * report["core_height_um"]
+    utilization = (report["cell_area_um2"] + report["sram_area_um2"] + spare_area) / core
+    target = float(settings["utilization"])
+    check.expect(spare_area > 0 and abs(utilization - target) <= UTILIZATION_TOLERANCE,
+                 "utilization with %.0f um2 of spare cells %.4f within %.2f of %.2f"
+                 % (spare_area, utilization, UTILIZATION_TOLERANCE, target))
+
+
+def check_spares(check, design, settings, settings_path):
+    """Clusters in every unit region, port clusters with their kinds, and spare flops held
+    in reset, off the chains, on axi_clk in a port cluster and with a tied clock elsewhere."""
+    dbu = design["dbu"]
+    port_regions = read_list(settings_path, "spare_port_regions") or []
+    skip = read_list(settings_path, "spare_skip_regions") or []
+    regions = [name for name in design["regions"] if name not in skip]
+    pattern = re.compile(r"spare_(%s)_(\d+)_" % "|".join(sorted(map(re.escape, design["regions"]), key=len, reverse=True)))
+    clusters = {}
+    strays = []
+    for name, (master, placed) in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = pattern.match(name)
+        if match:
+            clusters.setdefault((match.group(1), int(match.group(2))), []).append((name, master, placed))
+        else:
+            strays.append(name)
+    check.expect(bool(clusters), "%d spare clusters, %d cells" % (len(clusters), sum(map(len, clusters.values()))))
+    for region in sorted(regions):
+        count = len([key for key in clusters if key[0] == region])
+        wanted = int(settings["spare_port_clusters"]) if region in port_regions else 1
+        check.expect(count >= wanted, "region %s holds %d spare clusters, at least %d" % (region, count, wanted))
+    check.expect(not strays and not any(key[0] not in regions for key in clusters),
+                 "every spare cluster stands in a unit region%s" % (" (%s)" % strays[0] if strays else ""))
+
+    port_kinds = read_list(settings_path, "spare_port_kinds") or []
+    other_kinds = read_list(settings_path, "spare_kinds") or []
+    port_flops = read_dict(settings_path, "spare_port_flops") or {}
+    for (region, index), cells in sorted(clusters.items()):
+        kinds = other_kinds
+        if region in port_regions:
+            kinds = port_kinds + [settings["spare_flop"], str(len(port_flops.get(region, [])))]
+        box = design["regions"][region][0] if design["regions"].get(region) else None
+        outside = [name for name, _, placed in cells if placed is None or box is None
+                   or not (box[0] <= int(placed[0]) <= box[2] and box[1] <= int(placed[1]) <= box[3])]
+        check.expect(not outside, "cluster %s_%d stands inside its region" % (region, index))
+        wanted = {master: int(number) for master, number in zip(kinds[0::2], kinds[1::2])}
+        found = {}
+        for _, master, _ in cells:
+            found[master] = found.get(master, 0) + 1
+        check.expect(all(found.get(master, 0) == number for master, number in wanted.items()),
+                     "cluster %s_%d holds the kinds of its region" % (region, index))
+
+    # Pins of the spare flops: the net of each, and where a clock net leads
+    pins = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            pins[(inst, pin)] = net
+    drivers = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if pin in ("X", "Y", "L_LO", "L_HI", "GCLK") or (inst == "PIN" and pin == net):
+                drivers[net] = inst
+    west = min(box[0] for region in port_regions for box in design["regions"].get(region, [(0, 0, 0, 0)]))
+    beside_port = 0
+    for (region, index), cells in sorted(clusters.items()):
+        for name, master, placed in cells:
+            if not re.match(r"sg13g2_s?df", master):
+                continue
+            copy = int(name.rsplit("_", 1)[1])
+            tied = [pin for pin in ("RESET_B", "D", "SCD", "SCE")
+                    if design["components"].get(drivers.get(pins.get((name, pin)), ""), ("",))[0] == "sg13g2_tielo"]
+            check.expect(len(tied) == 4, "spare flop %s has reset, data and scan pins tied low" % name)
+            net, seen = pins.get((name, "CLK")), set()
+            while net in drivers and drivers[net] != "PIN" and net not in seen:
+                seen.add(net)
+                source = drivers[net]
+                master_of = design["components"].get(source, ("",))[0]
+                if not re.match(r"sg13g2_(buf|inv|dlygate)", master_of):
+                    break
+                net = pins.get((source, "A"))
+            if region in port_regions:
+                sources = port_flops.get(region, [])
+                source = sources[copy] if copy < len(sources) else None
+                if source and "/" in source:
+                    on_clock = drivers.get(net) == source.rsplit("/", 1)[0]
+                else:
+                    on_clock = net == source
+                check.expect(on_clock, "port spare flop %s is clocked from %s" % (name, source))
+                if placed and int(placed[0]) - west <= 50 * dbu:
+                    beside_port += 1
+            else:
+                source = design["components"].get(drivers.get(pins.get((name, "CLK")), ""), ("",))[0]
+                check.expect(source == "sg13g2_tielo", "spare flop %s has a tied clock" % name)
+    check.expect(beside_port >= 1, "%d port clusters within 50 um of the west edge's port buffers" % beside_port)
 
 
 def check_macros(check, design, settings):
@@ -322,6 +438,7 @@ def check_chains(check, design, settings):
             design["driven"].setdefault((inst, pin), net)
     chains = int(settings["scan_chains"])
     lengths = []
+    on_chain = []
     for chain in range(chains):
         net = "scan_in[%d]" % chain
         flops, ended = 0, False
@@ -334,6 +451,7 @@ def check_chains(check, design, settings):
                 break
             inst, pin = successors[0]
             flops += pin == "SCD"
+            on_chain.append(inst)
             net = design["driven"].get((inst, "Q"))
         check.expect(ended, "chain %d runs from scan_in[%d] to scan_out[%d] through %d flops" % (chain, chain, chain, flops))
         lengths.append(flops)
@@ -342,6 +460,8 @@ def check_chains(check, design, settings):
             lone = len(loads) == 1 and loads[0][1] == "D" and is_flop(design, loads[0][0])
             check.expect(not lone, "chain %d does not end on a flop that feeds one D pin alone" % chain)
     check.expect(bool(lengths) and max(lengths) - min(lengths) <= 1, "chain lengths %s equal within one flop" % lengths)
+    spares = [inst for inst in on_chain if inst.startswith("spare_")]
+    check.expect(not spares, "no spare flop on a chain%s" % (" (%s)" % ", ".join(spares[:3]) if spares else ""))
 
 
 def main():
@@ -354,7 +474,10 @@ def main():
     settings = read_settings(arguments.settings)
     design = read_def(arguments.def_file)
     check = Check()
-    check_outline(check, design, read_report(arguments.report), settings)
+    report = read_report(arguments.report)
+    check_outline(check, design, report, settings)
+    check_utilization(check, design, report, settings)
+    check_spares(check, design, settings, arguments.settings)
     check_macros(check, design, settings)
     check_pins(check, design)
     check_regions(check, design)

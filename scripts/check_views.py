@@ -32,6 +32,15 @@ PORT_GROUPS = [
     ("s_axi_*", "output"),
 ]
 
+# core_rst_n is compared on its own. The model takes its core_clk checks from the core-side
+# synchronizer without the SDC's exceptions there, so only its axi_clk checks are held to the
+# flat block.
+RESET_PORT = "core_rst_n"
+RESET_CLOCK = "axi_clk"
+# Interface budget of core_rst_n, its setup uncertainty and the axi_clk period
+RESET_INPUT_MAX_NS = 4.0
+RESET_UNCERTAINTY_NS = 0.2
+AXI_PERIOD_NS = 14.284
 
 
 def port_group(port, direction):
@@ -54,6 +63,7 @@ RECORDS = {
     "slack": re.compile(r"^view slack (\S+) (setup|hold) %s$" % NUMBER),
     "timing": re.compile(r"^view timing (\S+) (rise|fall) (setup|hold|late|early) (\S+) %s$" % NUMBER),
     "through": re.compile(r"^view through (\S+) (\S+) (rise|fall) (late|early) %s$" % NUMBER),
+    "constraint": re.compile(r"^view constraint (\S+) (rise|fall) (setup|hold) (\S+) %s$" % NUMBER),
 }
 
 
@@ -312,6 +322,41 @@ class Check:
                      1e3 * difference, key[1], key[2]))
         return worst
 
+    def compare_reset(self, corner, flat, model):
+        """Setup and hold of core_rst_n against axi_clk, model against flat. Each of the
+        four must be on both sides."""
+        flat = {tuple(record[:4]): float(record[4]) for record in flat if record[3] == RESET_CLOCK}
+        model = {tuple(record[:4]): float(record[4]) for record in model if record[3] == RESET_CLOCK}
+        worst = 0.0
+        for kind in ("setup", "hold"):
+            for edge in ("rise", "fall"):
+                key = (RESET_PORT, edge, kind, RESET_CLOCK)
+                missing = [side for side, figures in (("flat block", flat), ("model", model)) if key not in figures]
+                for side in missing:
+                    self.fault("%s: the %s has no %s %s %s for %s" % (corner, side, kind, edge, RESET_CLOCK, RESET_PORT))
+                if missing:
+                    continue
+                difference = model[key] - flat[key]
+                if kind == "setup" and difference > TOLERANCE_NS:
+                    # A model that asks for core_rst_n earlier than the block needs is safe for
+                    # the modem, as long as the interface's input delay still fits the period.
+                    need = model[key] + RESET_INPUT_MAX_NS + RESET_UNCERTAINTY_NS
+                    print("note: %s: %s %s of %s is %.0f ps pessimistic in the model; with the %.1f ns input "
+                          "delay it needs %.3f ns of the %.3f ns period"
+                          % (corner, kind, edge, RESET_PORT, 1e3 * difference, RESET_INPUT_MAX_NS, need, AXI_PERIOD_NS))
+                    if need > AXI_PERIOD_NS:
+                        self.fault("%s: %s %s %s of %s: model %.4f ns leaves no room for the %.1f ns input delay"
+                                   % (corner, kind, edge, RESET_CLOCK, RESET_PORT, model[key], RESET_INPUT_MAX_NS))
+                else:
+                    worst = max(worst, abs(difference))
+                    if abs(difference) > TOLERANCE_NS:
+                        self.fault("%s: %s %s %s of %s: model %.4f ns, flat %.4f ns"
+                                   % (corner, kind, edge, RESET_CLOCK, RESET_PORT, model[key], flat[key]))
+                print("%-6s %-10s %-7s %-8s %-8s %5d %9.4f %9.4f %8.1f  %s %s"
+                      % (corner, RESET_PORT, "input", kind, RESET_CLOCK, 1, model[key], flat[key],
+                         1e3 * difference, RESET_PORT, edge))
+        return worst
+
 
 def main():
     parser = argparse.ArgumentParser(description="Reads the hand-off views back and compares the timing models with the flat block.")
@@ -380,12 +425,14 @@ def main():
     worst = 0.0
     for corner in CORNERS:
         flat = check.session("flat_%s" % corner, ["read netlist", "read model constraints", "through timing",
-                                                  "port timing"], PART="flat", CORNER=corner, SDC=model_sdc)
+                                                  "port timing", "reset timing"], PART="flat", CORNER=corner,
+                             SDC=model_sdc)
         model = check.session("model_%s" % corner, ["read model", "read model constraints", "through timing",
-                                                    "port timing"], PART="model", CORNER=corner, SDC=model_sdc,
-                              WRAPPER=wrapper)
+                                                    "port timing", "reset timing"], PART="model", CORNER=corner,
+                              SDC=model_sdc, WRAPPER=wrapper)
         worst = max(worst, check.compare(corner, flat["timing"], model["timing"], ports))
         worst = max(worst, check.compare_through(corner, flat["through"], model["through"]))
+        worst = max(worst, check.compare_reset(corner, flat["constraint"], model["constraint"]))
         timed = {record[0] for record in flat["timing"]}
         check.messages("flat_%s" % corner, flat)
         untimed = [port for port, direction in ports.items() if port_group(port, direction) is not None and port not in timed]

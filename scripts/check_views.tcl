@@ -110,7 +110,7 @@ if {$part in {netlist source}} {
 # path of each capture clock. Output figures: arrival at the port after the launching
 # edge, which lies at time 0. Both sides measure the same way, so the model pin and its
 # wrapper port count as one point.
-proc port_timing {port edge delay} {
+proc port_timing {port edge delay {record timing}} {
     set direction [get_property [get_ports $port] direction]
     set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
     set worst {}
@@ -119,7 +119,10 @@ proc port_timing {port edge delay} {
         set points [get_property $path_end points]
         set start  [get_property [lindex $points 0] arrival]
         set end    [get_property [lindex $points end] arrival]
-        set clock  [get_full_name [get_property $path_end endpoint_clock]]
+        set clock  [get_property $path_end endpoint_clock]
+        # A bound without a clock (set_max_delay) gives no figure against an edge
+        if {$clock eq ""} continue
+        set clock  [get_full_name $clock]
         if {$direction eq "input" && [$path_end is_output_delay]} {
             set kind    [expr {$delay eq "max" ? "late" : "early"}]
             set clock   [get_full_name [get_property $path_end endpoint]]
@@ -143,7 +146,7 @@ proc port_timing {port edge delay} {
         }
     }
     dict for {key value} $worst {
-        puts "view timing $port $edge $key [format %.4f $value]"
+        puts "view $record $port $edge $key [format %.4f $value]"
     }
 }
 
@@ -189,6 +192,15 @@ foreach port [concat $inputs $outputs] {
         foreach delay {max min} {
             port_timing [get_full_name $port] $edge $delay
         }
+    }
+}
+
+# core_rst_n is an axi_clk input as well, but it also reaches the core-side synchronizer
+# under exceptions that the model leaves out, so its checks go to records of their own.
+puts "=== reset timing"
+foreach edge {rise fall} {
+    foreach delay {max min} {
+        port_timing core_rst_n $edge $delay constraint
     }
 }
 puts "=== end"

@@ -199,6 +199,43 @@ def test_view_models_fail_on_a_changed_or_missing_arc():
     assert any("no late rise clock for sym_valid" in fault for fault in check.faults)
 
 
+RESET_FLAT = [("core_rst_n", edge, kind, "axi_clk", value)
+              for edge, kind, value in (("rise", "setup", "2.2230"), ("fall", "setup", "2.2795"),
+                                        ("rise", "hold", "0.4519"), ("fall", "hold", "0.4786"))]
+
+
+def test_view_reset_checks_within_the_tolerance_pass():
+    check = check_views.Check("views", "top", "true")
+    model = [record[:4] + ("%.4f" % (float(record[4]) - 0.015),) for record in RESET_FLAT]
+    model.append(("core_rst_n", "rise", "setup", "core_clk", "-1.2237"))
+    assert abs(check.compare_reset("slow", RESET_FLAT, model) - 0.015) < 1e-9
+    assert check.faults == []
+
+
+def test_view_reset_checks_fail_on_a_changed_or_missing_arc():
+    check = check_views.Check("views", "top", "true")
+    model = [RESET_FLAT[0][:4] + ("2.1230",), RESET_FLAT[1], RESET_FLAT[2][:4] + ("0.4819",)]
+    check.compare_reset("slow", RESET_FLAT, model)
+    assert len(check.faults) == 3, check.faults
+    assert "setup rise axi_clk of core_rst_n: model 2.1230 ns, flat 2.2230 ns" in check.faults[0]
+    assert "hold rise axi_clk of core_rst_n: model 0.4819 ns, flat 0.4519 ns" in check.faults[1]
+    assert "the model has no hold fall axi_clk for core_rst_n" in check.faults[2]
+
+
+def test_view_reset_setup_may_be_pessimistic_within_the_period():
+    check = check_views.Check("views", "top", "true")
+    model = [RESET_FLAT[0][:4] + ("3.3325",)] + RESET_FLAT[1:]
+    check.compare_reset("slow", RESET_FLAT, model)
+    assert check.faults == []
+    model = [RESET_FLAT[0][:4] + ("10.2000",)] + RESET_FLAT[1:]
+    check.compare_reset("slow", RESET_FLAT, model)
+    assert len(check.faults) == 1 and "leaves no room for the 4.0 ns input delay" in check.faults[0]
+
+    check.faults = []
+    check.compare_reset("slow", [], RESET_FLAT)
+    assert len(check.faults) == 4 and all("the flat block has no" in fault for fault in check.faults)
+
+
 def test_view_sessions_fail_on_unparsed_lines_and_warnings(tmp_path):
     log = tmp_path / "session.log"
     log.write_text("=== read model\n[WARNING X-1] pin sym_valid of top has no timing\n"
