@@ -95,8 +95,19 @@ through a combinational arc. Its input delay counts from a reference pin inside 
 block that the model lacks, so the check compares these paths as delays from pin to pin
 (the largest difference on the views of run 31 is 5.3 ps) and leaves them out of the
 clock-to-output figures. It was seen to fail on a model with one such arc 0.1 ns late.
-The setup and hold checks of core_rst_n against axi_clk are in both models but are not
-compared with the flat block.
+From release 2.0 on the check also compares the setup and hold checks of core_rst_n
+against axi_clk with the flat block. Hold must agree within 20 ps. The models' setup
+times of core_rst_n are pessimistic: the model writer counts the enable checks of the
+AXI slave's two clock gates with more time than the flat block needs, 197 to 1110 ps on
+the views of release 1.3. A pessimistic setup asks the modem for core_rst_n earlier than
+the block needs, which is safe, so the check accepts it as long as the model's setup
+time, the 4.0 ns input delay and the setup uncertainty still fit the axi_clk period, and
+reports the excess. A model that is optimistic by more than 20 ps, or that lacks one of
+the four checks, fails. The check was seen to fail on a model with one setup table 91 ps
+below the flat block (1.2 ns below the written one) and on a model without the hold
+checks. The checks of core_rst_n against core_clk, which come from the core-side synchronizer, are not
+compared, because the model carries them without the exception that the constraints set
+there.
 
 =================
 3. Pin placement
