@@ -365,12 +365,54 @@ mrc-unit:
 	done; \
 	exit $$failed
 
+.PHONY: counter-strobe power-on power-on-netlist
+
+# Every WSTRB other than 4'hF at PHASE_ERR and each MRC_STATUS, after the counters
+# have counted. The write must be answered SLVERR and leave the counter as it was.
+STROBE       := $(BUILD)/counter_strobe
+STROBE_BENCH := tb/tb_td_rake_pkg.sv tb/tb_counter_strobe.sv
+
+counter-strobe:
+	mkdir -p $(STROBE)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) $(STROBE_BENCH)) > $(STROBE)/files.f
+	$(call RTL_SIMULATE,tb_counter_strobe,$(STROBE)/files.f) > $(STROBE)/strobe.log 2>&1; status=$$?; \
+	    tail -3 $(STROBE)/strobe.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(STROBE)/strobe.log)" = "COUNTER STROBE PASS" ]
+
+# Power-on from X with both clocks stopped while the resets fall, then the releases
+# in each order. POWER_ON_NETLIST names the netlist of the netlist run.
+POWER_ON         := $(BUILD)/power_on
+POWER_ON_BENCH   := tb/tb_td_rake_pkg.sv tb/tb_power_on.sv
+POWER_ON_ORDERS  := axi_first core_first together
+POWER_ON_NETLIST ?= $(BUILD)/final.v
+
+define power_on_runs
+	failed=0; \
+	for order in $(POWER_ON_ORDERS); do \
+	    $(1) +order=$$order > $(2)/$$order.log 2>&1; status=$$?; \
+	    tail -1 $(2)/$$order.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(2)/$$order.log)" = "POWER-ON PASS" ] || { tail -5 $(2)/$$order.log; failed=1; }; \
+	done; \
+	exit $$failed
+endef
+
+power-on:
+	mkdir -p $(POWER_ON)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) $(POWER_ON_BENCH)) > $(POWER_ON)/files.f
+	$(call power_on_runs,$(call RTL_SIMULATE,tb_power_on,$(POWER_ON)/files.f),$(POWER_ON))
+
+power-on-netlist: $(POWER_ON_NETLIST)
+	mkdir -p $(POWER_ON)_netlist
+	printf '%s\n' $(CELL_MODELS) $(abspath $< $(POWER_ON_BENCH)) > $(POWER_ON)_netlist/files.f
+	$(call power_on_runs,$(call NETLIST_SIMULATE,tb_power_on,$(POWER_ON)_netlist/files.f),$(POWER_ON)_netlist)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests reset-sweep check-place equiv early check-floorplan spare-reach gating scan-shift four-state
+CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on check-place equiv early check-floorplan spare-reach \
+            gating scan-shift four-state
 
 ci:
 	$(MAKE) -k $(CI_STEPS)
@@ -381,7 +423,8 @@ ci:
 
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
-SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views check-lef reset-sweep-netlist
+SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views check-lef reset-sweep-netlist \
+                 power-on-netlist
 
 signoff:
 	$(MAKE) final

@@ -43,8 +43,8 @@
       "+test=reassign",
       "+test=backpressure",
       "+test=saturation",
-      "+test=collide",
-      "+test=offset_landing",
+      "+test=collide +cases=tests/cases/continued",
+      "+test=offset_landing +cases=tests/cases/continued",
       "+test=resets",
       "+test=axi"
     ]

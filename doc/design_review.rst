@@ -347,7 +347,7 @@ were worked through without a fault. The findings are listed below.
      - The write rules had no order. A write with WSTRB = 4'h1 to PHASE_ERR was both ignored with SLVERR and a write that clears the counter, and a WSTRB = 4'h3 write to ID was both read-only (OKAY) and partial (SLVERR). "Any write clears them" in section 11 could be read as a write to any address.
      - moderate
      - Fixed in the interface specification, sections 6 and 11: three rules in order (partial strobe, unmapped, then read-only, counter and F_OFFSET), and only an accepted write clears a counter or a guard or restarts a channel. The RTL already behaved so.
-     - bench, axi run (partial strobes to writable, read-only and unmapped words; none to a counter)
+     - bench, axi run (partial strobes to writable, read-only and unmapped words); make counter-strobe (every partial strobe to each counter, run 39)
    * - E2
      - The revision table gave OKAY for a revision 1 write to an unmapped address, which contradicts the strobe rule for a partial WSTRB there.
      - moderate

@@ -829,6 +829,116 @@ def run_offset_landing(fingers):
     return builder, None
 
 
+# ============================================================================
+# Continued runs
+# ============================================================================
+
+def collide_samples(builder, chips, seed):
+    """Samples of the collide run's link for the next chips."""
+    extra = [77, 130, 200, 251][:builder.model.finger_count - 6]
+
+    def mask_at(chip):
+        return 0x1D2C3B4A596 if chip < 330 else 0x2A1B3C4D5E6
+    start = builder.ordinal
+    channels = [DataChannel(32, 1, 12)] + FOUR_CHANNELS[1:]
+    samples = link_samples(start + chips, mask_at, channels, lambda chip: STS,
+                           random_paths([4, 40] + extra, 91), seed=seed)
+    builder.samples = builder.samples[:start] + samples[start:]
+
+
+def replace_meets_reads(builder):
+    """Channel 3 alone, where a replacing pair starts reads that a new pair meets.
+
+    Fingers 2 to 5 share code delay 20, so they dump each symbol of channel 3
+    on one strobe, four cycles apart in finger order. Finger 3 first runs at
+    code delay 2, dumping the next symbols ahead of the others, and then comes
+    back at delay 20. Its pair of P replaces the stored one, and the sum of P
+    is taken again from the SRAM. The pair of finger 4 is added directly before
+    the first read returns, and that of finger 5 meets the reads, so it must be
+    stored and read back as the pair of finger 5.
+    """
+    collide_samples(builder, 80, seed=110)
+    for channel in range(3):
+        builder.write(ch_cfg(channel), 0)
+    builder.chips(8)
+
+    enable(builder, [3], 0)
+    builder.chip()
+    builder.write(f_offset(3), 4)
+    enable(builder, [3])
+    builder.chips(24)
+
+    enable(builder, [3], 0)
+    builder.chip()
+    builder.write(f_offset(3), 40)
+    enable(builder, [3])
+    builder.chips(40)
+    builder.read(mrc_status(3))
+
+
+def restart_after_reads(builder, gap=68):
+    """Restart channel 1 while its MRC reads the stored pairs of the next symbol.
+
+    Fingers 0, 1, 2 and 4 start every channel at the symbol S, finger 3 at code
+    delay 93 holds the close limit at S, and finger 5 at delay 100, the only
+    one to deliver the symbols before S, is stopped on the strobe at which it
+    would dump S - 8. The empty slot S - 8 closes there once the last pair of
+    channel 1 has passed, and the MRC then reads the four stored pairs of S.
+    The restart comes on the next strobe, so that the reads start before the
+    restart is taken and end after the limit scan of the restart strobe, and
+    the restart is put in force only then. On the RTL that holds for a gap of
+    68 or 69 cycles, and the model accepts 67 or more. Fingers 0, 1, 2 and 4
+    start again at once, and the scan that follows the restart must still
+    hold the close pointer behind finger 4.
+    """
+    delays = [4, 28, 52, 93, 60, 100]
+    mask = 0x1B7C2E5A3D9
+    start = builder.ordinal
+    first = (start + 16 + 127) // 128 * 128 + 8
+    offsets = [2 * delay for delay in delays]
+    samples = link_samples(first + 170, lambda chip: mask, FOUR_CHANNELS, lambda chip: STS,
+                           random_paths(offsets, 111), seed=112)
+    builder.samples = builder.samples[:start] + samples[start:]
+    for channel, data in enumerate(FOUR_CHANNELS):
+        builder.write(ch_cfg(channel), config_word(8, data.index, 0))
+    for finger, offset in enumerate(offsets):
+        builder.write(f_offset(finger), offset)
+    enable(builder, [5])
+
+    # Each finger is switched on for the strobe at which it reaches S
+    gaps = nominal_gaps()
+    for finger in sorted(range(5), key=lambda finger: delays[finger]):
+        while builder.ordinal < first + delays[finger]:
+            builder.chip(next(gaps))
+        enable(builder, [finger])
+    while builder.ordinal < first + delays[5] - 1:
+        builder.chip(next(gaps))
+
+    enable(builder, [5], 0)
+    builder.chip(gap)
+    builder.write(ch_cfg(1), config_word(8, FOUR_CHANNELS[1].index, 0))
+    builder.chips(40, gaps)
+    builder.read(mrc_status(1))
+
+
+# A continued run is one of the runs above with more stimulus after its end. It
+# is written under the name of that run, in a folder of its own, so that the
+# testbench runs it as that run with +cases=FOLDER. The files of the run itself
+# stay a prefix of those of the continued run.
+CONTINUED = {
+    "continued/collide": ("collide", [replace_meets_reads]),
+    "continued/offset_landing": ("offset_landing", [restart_after_reads]),
+}
+
+
+def run_continued(name, fingers):
+    run, parts = CONTINUED[name]
+    builder, marked = RUNS[run](fingers)
+    for part in parts:
+        part(builder)
+    return builder, marked
+
+
 RUNS = {
     "partial": run_partial,
     "latency": run_latency,
@@ -898,7 +1008,10 @@ def write_hex(path, title, words):
 
 
 def generate(name, fingers, directory):
-    builder, marked = RUNS[name](fingers)
+    if name in CONTINUED:
+        builder, marked = run_continued(name, fingers)
+    else:
+        builder, marked = RUNS[name](fingers)
     builder.finish()
     expected = expect_words(builder, marked)
     folder = os.path.join(directory, name)
@@ -929,7 +1042,7 @@ def main():
     parser.add_argument("--fingers", type=int, default=6)
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
     parser.add_argument("--quiet", action="store_true")
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*", default=list(RUNS) + list(CONTINUED))
     arguments = parser.parse_args()
 
     for name in arguments.runs:

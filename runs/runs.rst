@@ -48,6 +48,11 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 32     76b3c3e     6         release run       +1.140      0         +0.077    0           0      53,543 placed
 33     76b3c3e     6         1.2 signed off    +0.596      0         +0.077    0           0      53,543 placed
 34     76b3c3e     6         1.1 signed off    +1.199      0         +0.077    0           0      53,543 placed
+35     0a483d6     6         synthesis, fold   n/a         n/a       n/a       n/a         n/a    42,511 synth
+36     76b3c3e     6         1.3 rebuilt       +1.140      0         +0.077    0           0      53,543 placed
+37     8a6b06c     6         2.0, sign-off     +0.702      0         +0.101    0           n/a    54,182 placed
+38     2a1e6ad     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    54,182 placed
+39     b01ff06+    6         RTL bench, tests  n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -117,3 +122,12 @@ Records:
   signoff-eco1.
 * 34_release_11_at_13.rst: release 1.1 signed off from the release 1.3 commit with make
   signoff-base.
+* 35_fold.rst: revision 3 folded into the sources; the synthesis proved equal to that of
+  release 1.3's patched copy.
+* 36_release_13_rebuilt.rst: release 1.3 rebuilt from its commit, the same DEFs, failing
+  on lock alone.
+* 37_release_20_layout.rst: the release 2.0 layout from RTL, its sign-off figures
+  recorded, and the comparison with release 1.3.
+* 38_eco_no_change.rst: the ECO stage on the 2.0 layout with no patch, the DEF unchanged.
+* 39_tests.rst: the continued runs that catch survivors 13 and 100, the reasons for the
+  other six, and the new counter-strobe and power-on benches.

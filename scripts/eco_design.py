@@ -5,6 +5,7 @@
 
 import argparse
 import json
+import re
 
 
 def main():
@@ -25,7 +26,10 @@ def main():
     bench["files"] = [inside(path) for path in bench["files"]]
     bench["inc"] = [inside(path) for path in bench["inc"]]
     bench["data"] = [inside(path) for path in bench["data"]]
-    bench["plusargs"] = [f"{entry} +cases={inside('tests/cases')}" for entry in bench["plusargs"]]
+    # A run that names its own case folder keeps it, inside the copy
+    bench["plusargs"] = [re.sub(r"\+cases=(\S+)", lambda match: f"+cases={inside(match.group(1))}", entry)
+                         if "+cases=" in entry else f"{entry} +cases={inside('tests/cases')}"
+                         for entry in bench["plusargs"]]
     design["model"] = inside(design["model"])
 
     with open(arguments.output, "w") as handle:

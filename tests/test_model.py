@@ -396,12 +396,24 @@ def test_unmapped_access_changes_nothing():
 # Generated vectors
 # ============================================================================
 
+def case_folders(root):
+    """Every folder below root that holds a run, continued runs included."""
+    folders = []
+    for path, _, files in os.walk(root):
+        if "stim.hex" in files:
+            folders.append(os.path.relpath(path, root))
+    return sorted(folders)
+
+
+CASES = os.path.join(ROOT, "tests", "cases")
+
+
 def test_cases_up_to_date(tmp_path):
     subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--quiet",
                     "--out", str(tmp_path)], check=True)
     committed = os.path.join(ROOT, "tests", "cases")
-    runs = sorted(os.listdir(tmp_path))
-    assert runs == sorted(os.listdir(committed))
+    runs = case_folders(tmp_path)
+    assert runs == case_folders(committed)
     for run in runs:
         for name in ("stim.hex", "expect.hex"):
             fresh = os.path.join(tmp_path, run, name)
@@ -414,7 +426,7 @@ def read_words(path):
         return [int(line, 16) for line in handle if not line.startswith("//")]
 
 
-@pytest.mark.parametrize("run", sorted(os.listdir(os.path.join(ROOT, "tests", "cases"))))
+@pytest.mark.parametrize("run", case_folders(CASES))
 def test_expected_pairs_alternate(run):
     words = read_words(os.path.join(ROOT, "tests", "cases", run, "expect.hex"))
     for channel in range(4):
@@ -428,7 +440,7 @@ def test_latency_marks_every_channel():
     assert {word >> 16 & 3 for word in marked} == {0, 1, 2, 3}
 
 
-@pytest.mark.parametrize("run", sorted(os.listdir(os.path.join(ROOT, "tests", "cases"))))
+@pytest.mark.parametrize("run", case_folders(CASES))
 def test_latency_marks_first_transfers(run):
     words = read_words(os.path.join(ROOT, "tests", "cases", run, "expect.hex"))
     assert all(word >> 20 & 1 for word in words if word >> 21 & 1)
@@ -444,3 +456,40 @@ def test_latency_marks_skip_replaced_pairs():
     for transfer, word in zip(model.transfers, words):
         if (transfer.channel, transfer.symbol) in model.rewritten:
             assert not word >> 21 & 1
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CONTINUED))
+def test_continued_run_extends_its_run(name):
+    # The stimulus and expected transfers of the run itself are a prefix, so
+    # that the continued run still tests all that the run tests
+    run = gen_cases.CONTINUED[name][0]
+    for file_name in ("stim.hex", "expect.hex"):
+        own = read_words(os.path.join(CASES, run, file_name))
+        continued = read_words(os.path.join(CASES, name, file_name))
+        if file_name == "stim.hex":
+            assert own[-1] == 0 and continued[-1] == 0
+            own = own[:-1]
+        assert len(continued) > len(own)
+        assert continued[:len(own)] == own
+
+
+def test_continued_collide_setup():
+    # Finger 3 replaces a pair of channel 3, with fingers 2 to 5 back on one code delay
+    builder, _ = gen_cases.run_continued("continued/collide", 6)
+    builder.finish()
+    model = builder.model
+    assert any(channel == 3 for channel, _ in model.rewritten)
+    delays = [gen_cases.code_delay(model.fingers[finger].offset) for finger in range(6)]
+    assert delays[2:] == [20, 20, 20, 20]
+    assert model.combiners[3].drops == 0
+
+
+def test_continued_offset_landing_gap():
+    # The restart gap lies one cycle above the shortest that the model accepts
+    with pytest.raises(TimingHazard):
+        builder, _ = gen_cases.run_offset_landing(6)
+        gen_cases.restart_after_reads(builder, gap=66)
+        builder.finish()
+    builder, _ = gen_cases.run_continued("continued/offset_landing", 6)
+    builder.finish()
+    assert [combiner.drops for combiner in builder.model.combiners] == [0, 4, 0, 0]
