@@ -1719,7 +1719,23 @@ the fewest spares that any of them has in reach. make spare-reach prints the tab
 the placed DEF with scripts/spare_reach.py and scripts/spare_needs.txt, and fails when a
 fix finds too few, so CI holds every later placement to it.
 
-The table is filled in from the 2.0 layout.
+The table below gives the reach on the placed layout of release 2.0 (run 37, make
+spare-reach).
+
+============  ==========  ==============================  ==============================  ====
+Fix           End points  Gates needed                    Fewest spares within 100 um     Fits
+============  ==========  ==============================  ==============================  ====
+ECO 1, flag   1           inv 1, nand2 5, nor2 5, AND 1,  inv 4, nand2 8, nor2 8, AND 6,  yes
+                          a21oi 4, o21ai 3                a21oi 4, o21ai 4
+ECO 1, bit 8  1           xor2 1                          xor2 2                          yes
+ECO 1, bit 9  1           AND 1                           AND 8                           yes
+ECO 2, ready  86          AND 1 at each                   AND 5                           yes
+ECO 2, bit 8  1           none (a rewire)                 -                               yes
+============  ==========  ==============================  ==============================  ====
+
+On the release 1.1 layout the same script fails twice: the flag fix finds two a21oi and
+two o21ai within 100 um, and the slave's read-data registers at the north of the axi
+region find no AND.
 
 One port cluster holds two a21oi, two o21ai, four nand2 and four nor2, so ECO 1's
 19-gate fix of the response flag needs two clusters. Every point of the two regions has a

@@ -52,7 +52,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 36     76b3c3e     6         1.3 rebuilt       +1.140      0         +0.077    0           0      53,543 placed
 37     8a6b06c     6         2.0, sign-off     +0.702      0         +0.101    0           n/a    54,182 placed
 38     2a1e6ad     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    54,182 placed
-39     b01ff06+    6         RTL bench, tests  n/a         n/a       n/a       n/a         n/a    n/a
+39     e99c56d     6         RTL bench, tests  n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
