@@ -487,7 +487,7 @@ ECO_POINTS    ?= POINTS=scripts/ready_cut_paths.txt SDC=$(ECO_SDC)
 
 .PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths \
         eco-check-lef eco-release eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final \
-        check-lef reset-sweep-netlist paths
+        check-lef reset-sweep-netlist paths port-margins
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -590,6 +590,15 @@ paths: $(BUILD)/final.def
 	        || { tail -20 $(BUILD)/paths_$$corner.log; exit 1; }; \
 	done
 	@cat $(BUILD)/paths_slow.tsv; tail -n +2 $(BUILD)/paths_fast.tsv
+
+# Worst slack of each port group with the router's extraction, for the integration notes
+port-margins: $(BUILD)/final.def
+	for corner in slow fast; do \
+	    CORNER=$$corner DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef REPORT=$(BUILD)/ports_$$corner.tsv \
+	        POINTS=scripts/port_margin_paths.txt $(ROUTER) scripts/eco_paths.tcl > $(BUILD)/ports_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/ports_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/ports_slow.tsv; tail -n +2 $(BUILD)/ports_fast.tsv
 
 # Hand-off views of the ECO'd layout, with the copy's constraints, read back as for the layout
 ECO_VIEWS := BUILD=$(ECO_BUILD) FUNC_SDC=$(ECO_SDC) SHIFT_SDC=$(ECO_SHIFT_SDC)

@@ -15,17 +15,18 @@ modem carries one instance. It is a flat hard block on IHP SG13G2 with four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, running at 140 MHz on core_clk with an AXI4-Lite
 port on axi_clk at 70 MHz. The outline is 2071.68 x 1035.72 um (2,145,680 um2), a 2:1
 rectangle with its long edge south, where the RX front end and the deinterleaver abut.
-The released layout has six fingers and 53,543 placed standard cells, 432 spare cells
-among them (run 26), the planned size derived in the td_rake Rake Demodulator
-Specification, section 18.1. Every unit is placed in a region of its own (section 14.3
+The layout of release 2.0 has six fingers and 54,182 placed standard cells, 564 spare
+cells among them (run 37), against the planned size derived in the td_rake Rake
+Demodulator Specification, section 18.1. Every unit is placed in a region of its own (section 14.3
 there).
 
 The ports, their budgets and the behavior at them are specified in the td_rake
 Interface Specification. These notes cover what the modem team needs to place, supply,
-clock and test the block. Every figure names the run that gave it. Run 26 is the release
-run of release 1.1, ``make signoff`` from a clean checkout at commit 691a0fa, which
-built the layout and the views handed over, and run 24 is the first whole sign-off of
-the same layout. The runs are described in ``runs/``.
+clock and test the block. Every figure names the run that gave it. Run 37 built the
+layout of release 2.0 and signed it off in parts with its figures recorded, and the
+release run, ``make signoff`` from a clean checkout, built the same layout and the views
+handed over (README). Figures of release 1.1 name run 26. The runs are described in
+``runs/``.
 
 =================
 2. Hand-off views
@@ -84,8 +85,8 @@ s_axi_rresp[0] and scan_out are constant in functional mode and carry no timing.
 The check compares each model with the flat block at the same corner, the routed
 netlist with its SPEF under the same constraints, for the setup and hold time of every
 rx, s_axi and sym_ready input and the clock-to-output delay of every sym and s_axi
-output. A figure may differ by 20 ps at most, and on the views of run 26 the largest
-difference is 1.8 ps.
+output. A figure may differ by 20 ps at most, and on the views of release 2.0 (run 37)
+the largest difference is 3.7 ps (1.8 ps on those of release 1.1, run 26).
 The check was seen to fail on a model with one setup table raised by 0.1 ns (by 100 ps
 at that port), on an abstract without the sym_valid pin, on the project's own SDC in
 place of a written one, and with one view missing.
@@ -153,7 +154,8 @@ each crossing. The static IR-drop sign-off of the block feeds its grid at these
 crossings, so a coarser TopMetal2 pitch or a missing connection invalidates it.
 
 The limit of the block is 3% static drop per rail at full-load activity, counted from
-those crossings. The block drops 0.55% (6.64 mV) at its worst point (run 26). The drop
+those crossings. The block drops 0.52% (6.21 mV) at its worst point (run 37; 0.55% in
+release 1.1, run 26). The drop
 in the modem's TopMetal2 grid adds to it and belongs to the budget of the top level.
 
 =============
@@ -172,25 +174,29 @@ crossing paths alone, as an inter-clock uncertainty of 0.35 ns for setup and 0.2
 for hold (the uncertainty of each clock plus 0.15 ns), so a layout that passes sign-off
 also meets the allowed skew. Run 26 passed setup and hold with that reservation.
 
-Inside the block the core_clk tree reaches the registers 1.79 to 2.10 ns after the pin
-at the slow corner and the axi_clk tree 0.85 to 0.99 ns (run 26, router's extraction).
+Inside the block the core_clk tree reaches the registers 2.00 to 2.30 ns after the pin
+at the slow corner and the axi_clk tree 0.88 to 0.99 ns (run 37, router's extraction;
+1.79 to 2.10 ns and 0.85 to 0.99 ns in release 1.1).
 The port budgets count from the mean arrival at the registers, so the modem's clock
 latency to the pins moves the budgets as it moves the neighbors' clocks. In shift mode
 both clock pins carry the same 50 MHz test clock, within the same 0.15 ns.
 
 The margins left at the ports, with the budgets of the Interface Specification
 applied as input and output delays, are listed below. They are the worst slacks of the
-paths from or to each group on the routed netlist with the router's extraction and the
-functional constraints, one corner in each session (run 26).
+paths from or to each group on the routed netlist with the router's extraction, 5%
+on-chip variation and the functional constraints, one corner in each session (run 37,
+make port-margins). The s_axi outputs include the cut of the readies by core_rst_n, and
+the core_rst_n row the bound into the core-side synchronizer.
 
 ==================  ================  =================  =================
 Ports               Budget            Setup, slow (ns)   Hold, fast (ns)
 ==================  ================  =================  =================
-rx inputs           3.2 ns in         1.642              0.108
-sym_ready           2.9 ns in         1.123              0.132
-sym outputs         2.9 ns out        2.912              0.080
-s_axi inputs        7.1 ns in         5.235              0.100
-s_axi outputs       7.1 ns out        5.207              0.150
+rx inputs           3.2 ns in         1.629              0.099
+sym_ready           2.9 ns in         1.177              0.137
+sym outputs         2.9 ns out        2.865              0.088
+s_axi inputs        7.1 ns in         4.755              0.098
+s_axi outputs       7.1 ns out        2.067              0.114
+core_rst_n          4.0 ns in         0.749              0.123
 ==================  ================  =================  =================
 
 =============
@@ -310,17 +316,17 @@ in a scan chain unless the fix stitches it.
 
 Standard-cell power is taken on the routed netlist with extracted parasitics and the
 activity of the testbench run of each load, from 60 us on, at the typical corner
-(1.20 V, 25 C). The figures of run 26 (``make power-final``) are listed below. The SRAMs
-add 0.026 mW at full load and are not included.
+(1.20 V, 25 C). The figures of run 37 (``make power-final``) are listed below. The SRAMs
+add about 0.02 mW at full load and are not included.
 
 =========  ==========================================================  =============  =============
 Load       Definition                                                  Power          Share of full
 =========  ==========================================================  =============  =============
-Full       every finger enabled at distinct offsets, four channels at   4.575 mW       100%
+Full       every finger enabled at distinct offsets, four channels at   4.721 mW       100%
            8-chip codes, STS, sym_ready always high (workload run)
-Partial    two fingers, fundamental channel alone at 8-chip codes       1.572 mW       34.4%
+Partial    two fingers, fundamental channel alone at 8-chip codes       1.619 mW       34.3%
            (partial run)
-Idle       no finger enabled, all four channels enabled, strobes and    0.669 mW       14.6%
+Idle       no finger enabled, all four channels enabled, strobes and    0.683 mW       14.5%
            both clocks running (idle run)
 =========  ==========================================================  =============  =============
 

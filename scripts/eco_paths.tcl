@@ -56,8 +56,10 @@ foreach point $points {
     lassign $point name pin from
     set slacks {}
     foreach kind {max min} {
-        set options [list -to [pins_or_ports $pin] -path_delay $kind]
-        if {$from ne ""} { lappend options -from [pins_or_ports $from] }
+        # An end of - leaves the paths free at that end, for a group of ports
+        set options [list -path_delay $kind]
+        if {$pin ne "-"} { lappend options -to [pins_or_ports $pin] }
+        if {$from ne "" && $from ne "-"} { lappend options -from [pins_or_ports $from] }
         set path [lindex [find_timing_paths {*}$options] 0]
         if {$path eq "" && [info exists ::env(POINTS)]} {
             lappend slacks none
