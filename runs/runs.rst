@@ -53,6 +53,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 37     8a6b06c     6         2.0, sign-off     +0.702      0         +0.101    0           n/a    54,182 placed
 38     2a1e6ad     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    54,182 placed
 39     e99c56d     6         RTL bench, tests  n/a         n/a       n/a       n/a         n/a    n/a
+40     e99c56d     6         release run       +0.702      0         +0.101    0           0      54,182 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -131,3 +132,5 @@ Records:
 * 38_eco_no_change.rst: the ECO stage on the 2.0 layout with no patch, the DEF unchanged.
 * 39_tests.rst: the continued runs that catch survivors 13 and 100, the reasons for the
   other six, and the new counter-strobe and power-on benches.
+* 40_release.rst: the release run of release 2.0, make signoff from a clean checkout, the
+  whole sign-off at the release bars and the own checks.
