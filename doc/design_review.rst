@@ -496,7 +496,7 @@ worked through. The findings are listed below.
      - The register block runs on core_clk behind its unit gate, but the regs clusters' spare flops were all on axi_clk, and joining a tied spare flop to a core_clk leaf later adds a sink that a metal-only fix may not add. A register fix in the register block would still need the base layers.
      - high
      - Fixed in section 21.2: each regs cluster has a second spare flop on the output of the register block's unit clock gate, a gated sink that does not toggle in idle, besides its flop on axi_clk. The floorplan and scan check follows each flop's clock to its planned source.
-     - floorplan check, gating
+     - floorplan check, gating (runs 37, 40)
    * - S2
      - "A port cluster within 90 um and a second within 130 um" holds only in a straight line. In wire length a point at the east corners of the regs region has them at 123 and 178 um.
      - moderate
@@ -506,12 +506,12 @@ worked through. The findings are listed below.
      - ECO 1's 19-gate fix of the response flag needs two port clusters, and near the ends of the regions only one lies within 100 um.
      - moderate
      - Stated in section 21.3: the table gives the reach at this layout's end points, and make spare-reach fails a placement on which a fix of ECO 1 or ECO 2 finds too few spares within 100 um. The clusters keep the kinds of section 20.4.
-     - spare-reach (CI)
+     - spare-reach (CI, run 37)
    * - S4
      - Section 21.3 claimed the sizing table but had none.
      - moderate
      - Fixed: the table comes from the 2.0 layout by make spare-reach.
-     - spare-reach
+     - spare-reach (run 37)
    * - S5
      - The asynchronous clear of the symbol port lands inside the deinterleaver's capture window for any fall of core_rst_n later than about 2.2 ns, as a registered clear would at every fall, so the reason given for keeping it was wrong, and nothing times the clear.
      - moderate
@@ -521,12 +521,12 @@ worked through. The findings are listed below.
      - The 10 ns shift bound from core_rst_n to the reset pins now counts from the edge after the new 5.0 ns input delay, which halves the tree's time.
      - moderate
      - Fixed: the bound is 15 ns from the edge, 10 ns from the pin (section 21.5, shift constraints).
-     - slack (shift)
+     - slack (shift, run 40)
    * - S7
      - Three port clusters of about 285 um2 bring the axi region's fill to about 0.80 before repair.
      - moderate
      - Checked on the layout: the floorplan check holds every cluster inside its region and the unit inside its region (1% outside at most).
-     - floorplan check
+     - floorplan check (run 37)
    * - S8
      - A register that a fix takes from the spare flops is not in a scan chain, and the floorplan check would fail on a taken spare flop.
      - minor
@@ -536,7 +536,7 @@ worked through. The findings are listed below.
      - The idle-power estimate of 1 uW for six clock pins on axi_clk was low: 4 to 10 uW by the library.
      - minor
      - Fixed in section 21.2, and measured by the power check.
-     - power
+     - power (run 40)
    * - S10
      - The margin for cutting sym_valid with core_rst_n used 0.2 ns of uncertainty where the crossing has 0.35 ns: -0.11 ns, not 0.04 ns.
      - minor
