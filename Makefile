@@ -424,7 +424,7 @@ ci:
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
 SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views check-lef reset-sweep-netlist \
-                 power-on-netlist
+                 power-on-netlist reset-clear
 
 signoff:
 	$(MAKE) final
@@ -487,7 +487,7 @@ ECO_POINTS    ?= POINTS=scripts/ready_cut_paths.txt SDC=$(ECO_SDC)
 
 .PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths \
         eco-check-lef eco-release eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final \
-        check-lef reset-sweep-netlist paths port-margins
+        check-lef reset-sweep-netlist paths port-margins reset-clear
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -590,6 +590,21 @@ paths: $(BUILD)/final.def
 	        || { tail -20 $(BUILD)/paths_$$corner.log; exit 1; }; \
 	done
 	@cat $(BUILD)/paths_slow.tsv; tail -n +2 $(BUILD)/paths_fast.tsv
+
+# The symbol port's clear by core_rst_n, through the flops' reset-to-output arcs, at the
+# second core_clk edge after the one from which core_rst_n falls, with the port's output
+# budget (specification, section 21.4). CLEAR_EDGE=1 asks for the first edge.
+CLEAR_EDGE ?= 2
+
+reset-clear: $(BUILD)/final.def
+	for corner in slow fast; do \
+	    CORNER=$$corner EDGE=$(CLEAR_EDGE) DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef \
+	        REPORT=$(BUILD)/reset_clear_$$corner.tsv $(ROUTER) scripts/reset_clear.tcl > $(BUILD)/reset_clear_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/reset_clear_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/reset_clear_slow.tsv; tail -n +2 $(BUILD)/reset_clear_fast.tsv
+	@awk -F'\t' 'FNR > 1 && $$5 + 0 < 0 { bad = 1 } END { print (bad ? "RESET CLEAR FAIL" : "RESET CLEAR PASS"); exit bad }' \
+	    $(BUILD)/reset_clear_slow.tsv $(BUILD)/reset_clear_fast.tsv
 
 # Worst slack of each port group with the router's extraction, for the integration notes
 port-margins: $(BUILD)/final.def

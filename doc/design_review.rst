@@ -515,8 +515,8 @@ worked through. The findings are listed below.
    * - S5
      - The asynchronous clear of the symbol port lands inside the deinterleaver's capture window for any fall of core_rst_n later than about 2.2 ns, as a registered clear would at every fall, so the reason given for keeping it was wrong, and nothing times the clear.
      - moderate
-     - Fixed in section 21.4: the reasoning now compares both alternatives as they are, and says that the clean 0 at the second edge rests on an estimate that no check holds. The requirement on the modem stays.
-     - none (listed)
+     - Fixed in section 21.4: the reasoning compares both alternatives as they are. The clear was then timed on the layout: it takes 5.3 ns, so it lands in the window at every fall time, not only after 2.2 ns. make reset-clear holds the clean 0 at the second edge. The requirement on the modem stays.
+     - reset-clear (run 41)
    * - S6
      - The 10 ns shift bound from core_rst_n to the reset pins now counts from the edge after the new 5.0 ns input delay, which halves the tree's time.
      - moderate

@@ -230,11 +230,12 @@ an axi_clk input with these delays. The Liberty views carry the arcs from core_r
 three ready outputs and its setup and hold checks against axi_clk.
 
 The block's core registers, the symbol port among them, clear asynchronously on
-core_rst_n, so sym_valid and sym_data can change within the core_clk cycle in which
-core_rst_n falls. The deinterleaver must be reset by the same core_rst_n, or ignore the
-symbol port in that cycle. Release 2.0 keeps this requirement, because a symbol port that
-changed only at core_clk edges would offer a symbol at an edge at which the core is
-already in reset (td_rake Rake Demodulator Specification, section 21.4).
+core_rst_n, 5.3 ns after the pin at the slow corner on the layout of release 2.0 (run
+41), so sym_valid, sym_channel and sym_data can change at the first core_clk edge after
+core_rst_n falls, and are 0 within their output budget from the second edge on (make
+reset-clear). The deinterleaver must be reset by the same core_rst_n, or ignore the
+symbol port at that first edge. Release 2.0 keeps this requirement, because no base-layer
+change removes it (td_rake Rake Demodulator Specification, section 21.4).
 
 =============
 7. Scan

@@ -450,10 +450,12 @@ core_rst_n as an asynchronous input. The outcomes are listed below.
 +==========================+==================================================================+
 | core_rst_n asserted      | Every core register, counter, generator, accumulator, estimate,  |
 |                          | MRC state and FIFO returns to reset. sym_valid is 0 and rx_valid |
-|                          | is ignored. sym_valid and sym_data clear asynchronously within   |
-|                          | the core_clk cycle in which core_rst_n falls, so the             |
-|                          | deinterleaver must be reset by the same core_rst_n or ignore     |
-|                          | that cycle. s_axi_awready, s_axi_wready and s_axi_arready fall   |
+|                          | is ignored. sym_valid, sym_channel and sym_data clear            |
+|                          | asynchronously and can change at the first rising edge of        |
+|                          | core_clk after the fall. They are 0, within their output budget, |
+|                          | from the second edge on, so the deinterleaver must be reset by   |
+|                          | the same core_rst_n or ignore the first edge. s_axi_awready,     |
+|                          | s_axi_wready and s_axi_arready fall                              |
 |                          | within the axi_clk cycle in which core_rst_n falls, or stay 0,   |
 |                          | and stay 0 until the AXI side has seen the release. No transfer  |
 |                          | completes at a rising edge of axi_clk at which core_rst_n is     |

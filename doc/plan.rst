@@ -1748,27 +1748,29 @@ this layout, not a bound for any point.
 
 sym_valid, sym_channel and sym_data come from registers that the core reset clears
 asynchronously, through the core-side synchronizer and the reset tree. core_rst_n may
-fall up to 4.0 ns after a rising edge of axi_clk, and so of core_clk, and the clear
-reaches the pins some 2 ns later, after the 4.24 ns that the 2.9 ns output delay of the
-symbol port leaves in the period. The
-deinterleaver can therefore see sym_valid fall inside its capture window. The review of
-release 1.3 listed this (finding R5).
+fall up to 4.0 ns after a rising edge of axi_clk, and so of core_clk. On the 2.0 layout
+the clear takes 5.3 ns from the core_rst_n pin to the symbol pins at the slow corner
+(run 41), so it always reaches the pins later than the 4.24 ns that the 2.9 ns output
+delay of the symbol port leaves in the period. The deinterleaver can therefore sample
+sym_valid, sym_channel and sym_data at 1, at 0 or while they change at the first core_clk
+edge after the fall, whatever the time of the fall. The review of release 1.3 listed
+this (finding R5).
 
-For a fall of core_rst_n up to about 2.2 ns after the edge the clear meets the next
-core_clk edge cleanly. For a later fall, which is 44% of the window, the deinterleaver
-can sample sym_valid and sym_data at 1, at 0 or while they change. The port is a clean 0
-at the second core_clk edge after the fall. No check times the clear, because STA does
-not pass through the reset-to-output arcs of the flops, so that edge rests on the
-estimate of some 2 ns above.
+The port is a clean 0 at the second core_clk edge after the fall. make reset-clear times
+the clear through the reset-to-output arcs of the flops, which timing leaves out by
+default, against that edge with the output delay of the port, at both corners, and
+fails on a negative slack. On the 2.0 layout it passes with +2.667 ns at the slow corner
+and +5.238 ns at the fast one, and against the first edge it fails with -4.475 ns
+(run 41).
 
 Two base-layer changes were weighed and not taken. Cutting sym_valid with the raw
 core_rst_n, as the readies are cut, leaves the 4.0 ns input delay and the 2.9 ns output
 delay in one 7.14 ns period with 0.35 ns of uncertainty between the clocks, so -0.11 ns
 for the block's own path, which no layout meets. A clear through a core_clk register
 would make the port change only at clock edges and be timed, but the port would show
-the old sym_valid at the first core_clk edge at which core_rst_n is low, in every case
-and not only for a late fall. The deinterleaver would then have to ignore that cycle just
-as now, and the RTL and the locked testbench's view of the reset would change. Neither
+the old sym_valid at the first core_clk edge at which core_rst_n is low. The deinterleaver
+would then have to ignore that cycle just as now, and the RTL and the locked testbench's
+view of the reset would change. Neither
 removes the requirement on the modem, so it stays: the deinterleaver is reset by the
 same core_rst_n, or ignores the core_clk cycle in which it falls (td_rake Integration
 Notes, section 6). The locked testbench checks the port against that requirement and

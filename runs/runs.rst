@@ -54,6 +54,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 38     2a1e6ad     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    54,182 placed
 39     e99c56d     6         RTL bench, tests  n/a         n/a       n/a       n/a         n/a    n/a
 40     e99c56d     6         release run       +0.702      0         +0.101    0           0      54,182 placed
+41     e99c56d+    6         reset clear       +2.667      n/a       n/a       n/a         n/a    54,182 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -134,3 +135,5 @@ Records:
   other six, and the new counter-strobe and power-on benches.
 * 40_release.rst: the release run of release 2.0, make signoff from a clean checkout, the
   whole sign-off at the release bars and the own checks.
+* 41_reset_clear.rst: the symbol port's clear by core_rst_n timed through the flops'
+  reset-to-output arcs on the release layout (make reset-clear).
