@@ -339,8 +339,9 @@ The specification limits idle power to 15% of full load and partial load to 40%.
 
 The block carries no metal or active fill, and its density rules were not checked.
 The chip level must fill the block's area on every layer and check the density rules on
-the merged chip, together with the DRC deck's extra rules. Run 25 ran the extra rules on
-the block's own GDS of release 1.1 and found no marker. The TopMetal2 straps and their vias onto the
+the merged chip, together with the DRC deck's extra rules. The extra rules found no
+marker on the block's own GDS of release 2.0 (run 37), as on that of release 1.1 (run
+25). The TopMetal2 straps and their vias onto the
 block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
 
 =====================
