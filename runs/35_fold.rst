@@ -42,3 +42,9 @@ as EQUIV_BEFORE fails, as it must, and names the 87 end points that ECO 2 change
 
 The synthesis reports 42,511 cells, 11,079 registers and 1,129,772 um2 with the SRAMs,
 as for the ECO 2 copy. The lock check passed on the folded tree (3 of 3 items).
+
+The first CI run of the fold commit 0a483d6 was not valid: a run started before a
+rewrite of the commit kept running in a folder that was deleted and cloned again under
+it, so two runs wrote into one build folder and the sign-off step stopped with files
+that it had not written (SIGNOFF ERROR). Both were stopped, and .ci/run on a fresh clone
+of 0a483d6 then passed in 837 s at eight threads.
