@@ -5,11 +5,28 @@
 DESIGN         := td_rake
 FINGERS        ?= 6
 DESIGN_JSON    ?= design.json
-SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-BUILD          ?= build/$(DESIGN)
-EARLY_OUT      ?= build/signoff/$(DESIGN).early
 SIGNOFF_CORES  ?= 4
 FUNC_SDC       := constraints/$(DESIGN)_func.sdc
+
+# Speed grade: 140 builds td_rake, 160 builds td_rake_160 (specification, section 22).
+# Each grade has its own build folder and sign-off configuration, and core_clk's period
+# is read from that configuration, where the functional constraints get it too.
+GRADE          ?= 140
+GRADES         := 140 160
+NAME_140       := $(DESIGN)
+NAME_160       := $(DESIGN)_160
+NAME           := $(NAME_$(GRADE))
+ifeq ($(NAME),)
+$(error GRADE is 140 or 160)
+endif
+SIGNOFF_CONFIG ?= signoff/$(NAME).toml
+BUILD          ?= build/$(NAME)
+EARLY_OUT      ?= build/signoff/$(NAME).early
+CORE_PERIOD_NS := $(shell python3 scripts/grade.py period signoff/$(NAME).toml)
+ifeq ($(CORE_PERIOD_NS),)
+$(error no core_clk period in signoff/$(NAME).toml)
+endif
+export CORE_PERIOD_NS
 
 include tools/tools.mk
 
@@ -51,19 +68,19 @@ define stamp
 endef
 
 $(BUILD)/synth.hash: FORCE
-	$(call stamp,$(DESIGN_JSON) $(SOURCES) tools/synth.tcl $(FUNC_SDC),FINGERS=$(FINGERS))
+	$(call stamp,$(DESIGN_JSON) $(SOURCES) tools/synth.tcl $(FUNC_SDC),FINGERS=$(FINGERS) CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(BUILD)/floorplan.hash: $(BUILD)/synth.v FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC))
+	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(FUNC_SDC),CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(BUILD)/place.hash: $(BUILD)/floorplan.odb FORCE
-	$(call stamp,$< $(PLACE_SCRIPTS) $(FUNC_SDC))
+	$(call stamp,$< $(PLACE_SCRIPTS) $(FUNC_SDC),CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(BUILD)/cts.hash: $(BUILD)/placed.def FORCE
-	$(call stamp,$< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$< $(CTS_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC),CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(BUILD)/route.hash: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< $(ROUTE_SCRIPTS) $(FUNC_SDC))
+	$(call stamp,$< $(ROUTE_SCRIPTS) $(FUNC_SDC),CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 $(BUILD)/finish.hash: $(BUILD)/final.def FORCE
 	$(call stamp,$< flow/finish.py $(DESIGN_JSON))
@@ -74,7 +91,7 @@ ROUTED := $(addprefix $(BUILD)/,route.odb final.v final.spef final.gds)
 
 $(BUILD)/views.hash: FORCE
 	@for file in $(ROUTED); do [ -s $$file ] || { echo "views: $$file missing, run make final"; exit 1; }; done
-	$(call stamp,$(ROUTED) flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC))
+	$(call stamp,$(ROUTED) flow/settings.tcl flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC),CORE_PERIOD_NS=$(CORE_PERIOD_NS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -172,7 +189,13 @@ check-views: $(VIEW_FILES)
 # Checks
 # ----------------------------------------------------------------------------
 
-early: $(BUILD)/placed.def
+# The design file of the sign-off configuration: design.json, or for a grade other than
+# 140 MHz a copy with that grade's clock periods, which the testbench then runs at
+$(BUILD)/design.json: FORCE
+	@mkdir -p $(@D)
+	python3 scripts/grade.py design $(DESIGN_JSON) $(SIGNOFF_CONFIG) $@
+
+early: $(BUILD)/placed.def $(BUILD)/design.json
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_OUT) -j $(SIGNOFF_CORES)
 
 check-floorplan: $(BUILD)/placed.def
@@ -185,11 +208,13 @@ spare-reach: $(BUILD)/placed.def
 
 # The grid step writes the feed points of the outline, and the sign-off configuration must
 # hold the same list. power-sources copies the new list in after a change of the outline.
+POWER_CONFIG := signoff/$(DESIGN)_block.toml
+
 check-power-sources: $(BUILD)/floorplan.odb
-	python3 scripts/power_sources.py --generated $(BUILD)/power_sources.toml --config $(SIGNOFF_CONFIG)
+	python3 scripts/power_sources.py --generated $(BUILD)/power_sources.toml --config $(POWER_CONFIG)
 
 power-sources: $(BUILD)/floorplan.odb
-	python3 scripts/power_sources.py --generated $(BUILD)/power_sources.toml --config $(SIGNOFF_CONFIG) --update
+	python3 scripts/power_sources.py --generated $(BUILD)/power_sources.toml --config $(POWER_CONFIG) --update
 
 # ----------------------------------------------------------------------------
 # Netlist checks
@@ -294,7 +319,7 @@ power: $(BUILD)/placed.v $(foreach load,$(POWER_LOADS),$(CASES)/$(load)/stim.hex
 	mkdir -p $(POWER)
 	printf '%s\n' $(CELL_MODELS) $(abspath $<) $(BENCH_FILES) > $(POWER)/files.f
 	for load in $(POWER_LOADS); do \
-	    $(call NETLIST_DUMP,tb_td_rake,$(POWER)/files.f,+test=$$load +cases=$(CASES),$(POWER)/$$load.vcd) \
+	    $(call NETLIST_DUMP,tb_td_rake,$(POWER)/files.f,+test=$$load +cases=$(CASES) +period_ns=$(CORE_PERIOD_NS),$(POWER)/$$load.vcd) \
 	        > $(POWER)/$$load.log 2>&1 || { tail -5 $(POWER)/$$load.log; exit 1; }; \
 	    LOAD=$$load ACTIVITY=$(POWER)/$$load.vcd FROM_PS=$(POWER_FROM_PS) REPORT=$(POWER)/$$load.rpt \
 	        $(ROUTER) scripts/power.tcl > $(POWER)/$${load}_report.log 2>&1 || { tail -20 $(POWER)/$${load}_report.log; exit 1; }; \
@@ -311,7 +336,7 @@ power-final: $(BUILD)/final.v $(foreach load,$(POWER_LOADS),$(CASES)/$(load)/sti
 	mkdir -p $(POWER_FINAL)
 	printf '%s\n' $(CELL_MODELS) $(abspath $<) $(BENCH_FILES) > $(POWER_FINAL)/files.f
 	for load in $(POWER_LOADS); do \
-	    $(call NETLIST_DUMP,tb_td_rake,$(POWER_FINAL)/files.f,+test=$$load +cases=$(CASES),$(POWER_FINAL)/$$load.vcd) \
+	    $(call NETLIST_DUMP,tb_td_rake,$(POWER_FINAL)/files.f,+test=$$load +cases=$(CASES) +period_ns=$(CORE_PERIOD_NS),$(POWER_FINAL)/$$load.vcd) \
 	        > $(POWER_FINAL)/$$load.log 2>&1 || { tail -5 $(POWER_FINAL)/$$load.log; exit 1; }; \
 	    LOAD=$$load ACTIVITY=$(POWER_FINAL)/$$load.vcd FROM_PS=$(POWER_FROM_PS) REPORT=$(POWER_FINAL)/$$load.rpt \
 	        DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef \
@@ -406,12 +431,26 @@ power-on-netlist: $(POWER_ON_NETLIST)
 	printf '%s\n' $(CELL_MODELS) $(abspath $< $(POWER_ON_BENCH)) > $(POWER_ON)_netlist/files.f
 	$(call power_on_runs,$(call NETLIST_SIMULATE,tb_power_on,$(POWER_ON)_netlist/files.f),$(POWER_ON)_netlist)
 
+.PHONY: mrc-timing
+
+# First transfer of every symbol against the latency stage table, cycle by cycle,
+# with three fingers that never dump on one strobe and sym_ready always high
+MRC_TIMING       := $(BUILD)/mrc_timing
+MRC_TIMING_BENCH := tb/tb_td_rake_pkg.sv tb/tb_mrc_timing.sv
+
+mrc-timing:
+	mkdir -p $(MRC_TIMING)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) $(MRC_TIMING_BENCH)) > $(MRC_TIMING)/files.f
+	$(call RTL_SIMULATE,tb_mrc_timing,$(MRC_TIMING)/files.f) > $(MRC_TIMING)/timing.log 2>&1; status=$$?; \
+	    tail -6 $(MRC_TIMING)/timing.log; \
+	    [ $$status -eq 0 ] && [ "$$(tail -1 $(MRC_TIMING)/timing.log)" = "MRC TIMING PASS" ]
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on check-place equiv early check-floorplan spare-reach \
+CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing check-place equiv early check-floorplan spare-reach \
             gating scan-shift four-state
 
 ci:
@@ -435,12 +474,12 @@ signoff:
 # SIGNOFF_BARS= runs the checks at the working bars, with the DRC deck's extra rules.
 SIGNOFF_BARS ?= --release
 
-signoff-run: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(DESIGN) -j $(SIGNOFF_CORES)
+signoff-run: $(BUILD)/final.gds $(BUILD)/design.json
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out build/signoff/$(NAME) -j $(SIGNOFF_CORES)
 
 # The kit deck's extra rules, which the whole run leaves out, on the routed GDS alone
-drc-full: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN)_full_drc.toml --only drc --out build/signoff/$(DESIGN)_full_drc -j $(SIGNOFF_CORES)
+drc-full: $(BUILD)/final.gds $(BUILD)/design.json
+	signoff run signoff/$(NAME)_full_drc.toml --only drc --out build/signoff/$(NAME)_full_drc -j $(SIGNOFF_CORES)
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(SIGNOFF_CORES)
@@ -487,7 +526,7 @@ ECO_POINTS    ?= POINTS=scripts/ready_cut_paths.txt SDC=$(ECO_SDC)
 
 .PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths \
         eco-check-lef eco-release eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final \
-        check-lef reset-sweep-netlist paths port-margins reset-clear
+        check-lef reset-sweep-netlist paths port-margins reset-clear path-classes
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
@@ -580,7 +619,7 @@ eco-paths: $(ECO_BUILD)/final.def
 	@cat $(ECO_BUILD)/paths_slow.tsv; tail -n +2 $(ECO_BUILD)/paths_fast.tsv
 
 # The same on the layout itself, from the parasitics of its last sign-off run
-PARASITICS ?= build/signoff/$(DESIGN)/parasitics
+PARASITICS ?= build/signoff/$(NAME)/parasitics
 
 paths: $(BUILD)/final.def
 	for corner in slow fast; do \
@@ -605,6 +644,17 @@ reset-clear: $(BUILD)/final.def
 	@cat $(BUILD)/reset_clear_slow.tsv; tail -n +2 $(BUILD)/reset_clear_fast.tsv
 	@awk -F'\t' 'FNR > 1 && $$5 + 0 < 0 { bad = 1 } END { print (bad ? "RESET CLEAR FAIL" : "RESET CLEAR PASS"); exit bad }' \
 	    $(BUILD)/reset_clear_slow.tsv $(BUILD)/reset_clear_fast.tsv
+
+# Worst setup and hold of each path class (scripts/path_classes.txt) at both corners, from
+# the parasitics of the last sign-off run, for the comparison of layouts and grades
+path-classes: $(BUILD)/final.def
+	for corner in slow fast; do \
+	    spef=$$(ls $(PARASITICS)/$${corner}_*.spef) || exit 1; \
+	    CORNER=$$corner DATABASE=$(BUILD)/route.odb SPEF=$$spef REPORT=$(BUILD)/classes_$$corner.tsv \
+	        POINTS=scripts/path_classes.txt $(ROUTER) scripts/eco_paths.tcl > $(BUILD)/classes_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/classes_$$corner.log; exit 1; }; \
+	done
+	@cat $(BUILD)/classes_slow.tsv; tail -n +2 $(BUILD)/classes_fast.tsv
 
 # Worst slack of each port group with the router's extraction, for the integration notes
 port-margins: $(BUILD)/final.def

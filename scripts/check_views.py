@@ -40,7 +40,7 @@ RESET_CLOCK = "axi_clk"
 # Interface budget of core_rst_n, its setup uncertainty and the axi_clk period
 RESET_INPUT_MAX_NS = 4.0
 RESET_UNCERTAINTY_NS = 0.2
-AXI_PERIOD_NS = 14.284
+AXI_PERIOD_NS = 2.0 * float(os.environ["CORE_PERIOD_NS"])
 
 
 def port_group(port, direction):

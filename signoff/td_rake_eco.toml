@@ -73,6 +73,7 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"
 [[mode]]
 name = "func"
 sdc  = ["build/td_rake_eco/tree/constraints/td_rake_func.sdc"]
+vars = { CORE_PERIOD_NS = "7.142" }
 
 [[mode]]
 name = "shift"

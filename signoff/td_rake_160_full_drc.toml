@@ -1,0 +1,11 @@
+# ============================================================================
+# td_rake_160_full_drc.toml  DRC of td_rake_160 with the kit deck's extra rules
+# ============================================================================
+
+# A release run of this block leaves the extra rules out, as for every design of over
+# 10,000 cells. This configuration sets them, for a DRC run of its own (make drc-full).
+include = "signoff/td_rake_160.toml"
+name    = "td_rake_160"
+
+[decks]
+extra_rules = true
