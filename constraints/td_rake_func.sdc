@@ -6,8 +6,13 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name core_clk -period 7.142 -waveform {0.0 3.571} [get_ports core_clk]
-create_clock -name axi_clk -period 14.284 -waveform {0.0 7.142} [get_ports axi_clk]
+# The speed grade sets core_clk's period (CORE_PERIOD_NS: 7.142 at 140 MHz, 6.25 at
+# 160 MHz), and axi_clk is divided by two from the same source.
+set core_period $::env(CORE_PERIOD_NS)
+set axi_period  [expr {2.0 * $core_period}]
+
+create_clock -name core_clk -period $core_period -waveform [list 0.0 [expr {$core_period / 2.0}]] [get_ports core_clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0.0 $core_period] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 0.20 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
