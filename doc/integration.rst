@@ -242,9 +242,9 @@ change removes it (td_rake Rake Demodulator Specification, section 21.4).
 =============
 
 The block has eight scan chains of 1,384 or 1,385 flops, 11,075 scan flops in all.
-Chain i runs from scan_in[i] to scan_out[i]. Chains 2 to 5 pass from the axi_clk flops
-to the core_clk flops through one lockup latch each. The four flops of the two core
-reset synchronizers are left out of the chains. The SRAMs are not scanned, and their
+Chain i runs from scan_in[i] to scan_out[i]. Chains 1 to 6 pass between the axi_clk and
+the core_clk flops through one lockup latch each, six in all. The four flops of the core
+and AXI reset synchronizers at the top level are left out of the chains. The SRAMs are not scanned, and their
 BIST inputs are tied inactive inside the block. The last flop of each chain reaches
 scan_out through an AND with test_mode, so scan_out is 0 in functional use. The test
 pins are used as listed below.

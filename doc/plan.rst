@@ -1093,9 +1093,9 @@ section 4.
 ==============
 
 The design has eight scan chains of equal length within one flop, stitched by location
-after global placement. At six fingers the RTL holds 10,768 flops. Four of them belong
-to the reset synchronizers with asynchronous assertion and are not scanned, so a chain
-holds about 1,346 flops. Chain i runs from scan_in[i] to scan_out[i]. The scan rules
+after global placement. At six fingers the netlist holds 11,079 flops (section 18.2).
+Four of them belong to the reset synchronizers with asynchronous assertion and are not
+scanned, so a chain holds 1,384 or 1,385 flops. Chain i runs from scan_in[i] to scan_out[i]. The scan rules
 are listed below.
 
 * test_mode = 1 bypasses the reset synchronizers, and the reset inputs then reach the
@@ -1255,6 +1255,98 @@ but the tree builder then delayed every other branch and the ungated root grew f
 to 44 buffers, against the idle power target. The rest of the count follows from
 storage. Flops and the logic around them are three quarters of the cells, and each
 finger adds about 4,000.
+
+18.2 Flops by unit
+------------------
+
+The release 2.0 netlist (run 40) holds 11,116 sequential cells. They are 11,075 scan
+flops on the eight chains, the four flops of the two reset synchronizers at the top
+level, 31 spare flops and six lockup latches. The 330 clock gates are integrated cells
+(sg13g2_slgcp_1) with their latch inside, and the netlist has no other latch.
+scripts/flop_counts.py prints these counts from the netlist and the chain report, and
+fails when they do not add up.
+
+The table below follows each unit from the count of section 3.1 to the netlist. The RTL
+column counts the register bits of the release 2.0 RTL, and synthesis removes the bits
+that no logic reads.
+
+==========================  ======  =======  =======  ======  =========  =====
+Unit                        Plan    RTL 2.0  Removed  Flops   On chains  Spare
+==========================  ======  =======  =======  ======  =========  =====
+u_code                      986     986      0        986     986        2
+u_finger[0] to [5], each    1,005   1,046    1        1,045   1,045      2
+u_filter                    510     510      8        502     502        1
+u_combiner                  531     531      9        522     522        2
+u_mrc[0] to [3], each       494     520      0        520     520        1
+u_outq                      322     322      0        322     322        1
+u_axi                       86      86       0        86      86         3
+u_regs                      323     323      16       307     307        6
+Reset synchronizers         4       4        0        4       0          0
+Total                       10,768  11,118   39       11,079  11,075     31
+==========================  ======  =======  =======  ======  =========  =====
+
+The count of section 3.1 is that of the RTL at six fingers before the changes below.
+Revisions 2 and 3 of the register port add no register (sections 19.1 and 20.1). Every later bit comes from a change of the function,
+listed below for one finger and one MRC.
+
+===========  ==================================================  ====  =====
+Unit         Registers                                           Bits  Total
+===========  ==================================================  ====  =====
+Each finger  channel lengths and Walsh rows, registered at the   40    240
+             strobe (config_length, config_row)
+Each finger  written offset that arrives in t1 or t2             1     6
+             (offset_late)
+Each MRC     decoded channel configuration, loaded at the        17    68
+             strobe (length_log, length_code, mask_code,
+             soft_shift)
+Each MRC     copy of the written length and shift on the         6     24
+             register block's strobe clock (config_length,
+             config_shift)
+Each MRC     stale close limit (limit_stale)                     1     4
+Each MRC     flush of old-configuration pairs after a restart    1     4
+             (flushing)
+Each MRC     second pair of a finger for the symbol being        1     4
+             summed (replace_waiting)
+Total                                                                  350
+===========  ==================================================  ====  =====
+
+Synthesis keeps every other bit under its own name and duplicates none. The bits that
+it removes are listed below.
+
+==================  ===========================================================  ====
+Unit                Removed bits                                                 Bits
+==================  ===========================================================  ====
+u_combiner          operand_symbol, middle_symbol and pair_symbol bits 2 to 0,   9
+                    because the MRCs read pair_symbol bits 14 to 3
+u_filter            product bits 7 to 0, below the shift of the update           8
+u_finger[0] to [5]  token[12], the last stage of the strobe token, which         6
+                    nothing reads
+u_regs              ch_cfg bits 11 to 14 of each channel, because bit 11 is      16
+                    always 0 and no unit reads the shift once the MRCs keep
+                    their own copy
+Total                                                                            39
+==================  ===========================================================  ====
+
+Scan insertion leaves four of the 11,079 flops out of the chains, those of
+u_core_reset_sync and u_axi_reset_sync, which assert asynchronously. The two
+synchronizers inside the AXI slave assert on axi_clk and are scanned with the slave.
+The layout adds the spare flops (sg13g2_sdfrbpq_1) of section 21.2, which are held in
+reset and stay off the chains, and one lockup latch (sg13g2_dllrq_1) on each chain that
+passes between axi_clk and core_clk flops. The chains are listed below.
+
+======  ======  ==============
+Chain   Flops   Lockup latches
+======  ======  ==============
+0       1,385   0
+1       1,385   1
+2       1,385   1
+3       1,384   1
+4       1,384   1
+5       1,384   1
+6       1,384   1
+7       1,384   0
+Total   11,075  6
+======  ======  ==============
 
 =========================
 19. ECO 1: revision 2
