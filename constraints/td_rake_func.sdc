@@ -96,8 +96,10 @@ set_input_delay {*}$axi_reference -min 0.0 [get_ports core_rst_n]
 # an asynchronous input. A timing model of the block has no such pins and needs no exception.
 set core_sync_resets [get_pins -quiet {u_core_reset_sync.stages*/RESET_B}]
 if {[llength $core_sync_resets] > 0} {
-    # The bound counts from the axi_clk edge: the 4.0 ns input delay, then 3.5 ns from the pin.
-    set_max_delay 7.5 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_sync_resets
+    # One core_clk period from the axi_clk edge, the 4.0 ns input delay included, so that
+    # the synchronizer is clear by the first core_clk edge after the fall and the reset
+    # tree has the next period to clear the symbol port (make reset-clear).
+    set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to $core_sync_resets
     # Removal is checked at the synchronizer outputs, not at the raw reset input.
     set_false_path -hold -from [get_ports core_rst_n] -to $core_sync_resets
 }
@@ -108,7 +110,7 @@ if {[llength $core_sync_resets] > 0} {
 
 # axi_rst_n asserts asynchronously and is released through a two-flop synchronizer, so its
 # paths carry no clock relation. The bound keeps the assertion within half a core_clk period.
-set_max_delay 3.5 -ignore_clock_latency -from [get_ports axi_rst_n]
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -from [get_ports axi_rst_n]
 # Removal is checked at the synchronizer outputs, not at the raw reset input.
 set_false_path -hold -from [get_ports axi_rst_n]
 
