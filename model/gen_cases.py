@@ -73,8 +73,13 @@ def config_word(length, index, shift, enable=1):
     return enable | ((length.bit_length() - 4) << 1) | (index << 4) | (shift << 12)
 
 
+# Cycles between chip strobes at the nominal chip rate of 1.2288 Mcps: 113.7 on average at
+# 140 MHz. A faster grade gives its own with --chip-gaps.
+CHIP_GAPS = (114, 114, 113)
+
+
 def nominal_gaps():
-    return itertools.cycle((114, 114, 113))
+    return itertools.cycle(CHIP_GAPS)
 
 
 # ============================================================================
@@ -1042,8 +1047,14 @@ def main():
     parser.add_argument("--fingers", type=int, default=6)
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--chip-gaps", help="cycles between chip strobes, a comma list repeated")
     parser.add_argument("runs", nargs="*", default=list(RUNS) + list(CONTINUED))
     arguments = parser.parse_args()
+    if arguments.chip_gaps:
+        global CHIP_GAPS
+        CHIP_GAPS = tuple(int(gap) for gap in arguments.chip_gaps.split(","))
+        if min(CHIP_GAPS) < 64:
+            parser.error("a chip strobe needs at least 64 cycles")
 
     for name in arguments.runs:
         summary = generate(name, arguments.fingers, arguments.out)

@@ -22,9 +22,11 @@ if {[info exists ::env(SDC)]} { set func_sdc $::env(SDC) }
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# On-chip variation of 5%, as the specification's limits time it
+# On-chip variation of 5%, as the specification's limits time it, with the common part of
+# launch and capture clock paths counted once, as sign-off does
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
+set_operating_conditions -analysis_type on_chip_variation
 
 # Worst setup and hold through each end point, and the core-to-AXI response crossing. A
 # later ECO names its own in a file of lines 'NAME END [START]'.
@@ -45,7 +47,9 @@ if {[info exists ::env(POINTS)]} {
     close $channel
 }
 
+# A name is a pin (with a slash), a clock (clock:NAME) or a port
 proc pins_or_ports {name} {
+    if {[string match clock:* $name]} { return [get_clocks [string range $name 6 end]] }
     if {[string first / $name] >= 0} { return [get_pins $name] }
     return [get_ports $name]
 }
