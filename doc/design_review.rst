@@ -545,11 +545,90 @@ worked through. The findings are listed below.
    * - S11
      - Section 21 counted 192 pins where the port table has 190 signals, section 13.2 still gave 12 ungated axi_clk flops, and sections 14.3 and 18.1 count 10,768 flops in the RTL where the chains hold 11,075.
      - minor
-     - Fixed: 190 signal pins and two supply pins; 13.2 gives 18. The flop counts are not reconciled in this release.
+     - Fixed: 190 signal pins and two supply pins; 13.2 gives 18. The flop counts were not reconciled in release 2.0, and are in release 2.1 (F3, section 7).
+     - none
+
+=====================================
+7. Review of release 2.1
+=====================================
+
+Release 2.1 adds the 160 MHz grade td_rake_160 beside the 140 MHz block, from one RTL. Its
+section of the td_rake Rake Demodulator Specification (section 22) was reviewed before the
+layouts of the release by working concrete cases through the requirements and that
+section, with sections 2, 11, 12, 13.3 and 21.4 of the specification, the functional
+constraints and the grade's limits. The symbol outputs against the insertion delay, the
+core_rst_n cut of the readies, the crossings, the SRAM read, the clock-gate enables across
+the fingers, the bound into the core-side synchronizer, power and IR drop at 160 MHz, the
+cell count and the symbol port at core reset were worked through. The findings G1 to G7
+are listed below, after F1 to F4, the findings on release 2.0 that this release fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - F1
+     - The worst func setup path of release 2.0 runs from core_rst_n into the core-side synchronizer in the root region, 1.2 mm from its pin, through ten slew buffers (1.58 ns), under a bound that was not derived.
+     - moderate
+     - Fixed: the bound is one core_clk period from the axi_clk edge in both grades (section 22.4), which the 2.0 path misses at 160 MHz by 0.58 ns; the flow repairs the wire to it. The synchronizer stays in the root region, because by its pin the same wire would lie on the release path to the north-east flops, and the reason is given with figures.
+     - slack, path-classes (runs 42, 45)
+   * - F2
+     - core_clk insertion rose 0.17 ns and full-load power 3.2% against release 1.3 with no cause traced.
+     - moderate
+     - Traced (run 44): 0.13 ns from the first buffer, which the tree step left 1.03 mm from the pin, and larger leaf buffers for the power. The first buffer by its pin took 0.12 ns off the insertion but brought the 1 mm of wire from the pin into the block's idle power, 15.2% of full load at 140 MHz, so the tree step keeps it where the root rebuild puts it (run 45). The port registers stay on their units' branches, within 0.1 ns of the mean.
+     - clock-trace (runs 44, 45)
+   * - F3
+     - The plan's 10,768 flops and the chains' 11,075 scan flops were not reconciled (S11).
+     - minor
+     - Fixed in section 18.2 from the netlist, by unit, with scripts/flop_counts.py.
+     - none
+   * - F4
+     - Survivors 92 and 98 change the timing of MRC 0's transfers and had no test.
+     - minor
+     - 92 is caught by make mrc-timing, which checks the latency of section 11 cycle by cycle. 98 changes no port cycle with sym_ready high and only the cycle of a close that waited for room, which the specification leaves free; the gate bench catches it by the gating rule of section 13.1 (run 46).
+     - mrc-timing (run 46)
+   * - G1
+     - The budget row of the bound into the synchronizer left out the mean axi_clk arrival (2.05 ns for 1.05 ns), so the table passed the unrepaired 2.0 wire.
+     - moderate
+     - Fixed in section 22.3.
+     - slack (run 45)
+   * - G2
+     - Idle and partial load do not keep their shares at 160 MHz, since the work of a chip does not scale with the clock while the ungated root does: with half of full load tied to the chip rate, idle reaches 15.6%.
+     - moderate
+     - Fixed in section 22.6: the power runs give chip strobes at the nominal chip rate of the grade's clock (130.2 cycles at 160 MHz). Measured, idle is 15.7% of full load at 160 MHz, which misses the target and stands open (signoff/pending).
+     - power-final (run 45)
+   * - G3
+     - The stated difference of at most 0.19 ns between the kit's Liberty and sign-off's does not hold, since the combiner reads -0.193 ns with the kit's and sign-off passes at +0.051 ns.
+     - minor
+     - Fixed in section 22.2: the difference is 0.19 ns on MRC 0's unit enable and at least 0.24 ns on the combiner's path.
+     - none
+   * - G4
+     - The crossing budget assumed both trees arrive together, where core_clk comes about 1.1 ns after axi_clk.
+     - minor
+     - Fixed in section 22.3: both directions are budgeted with the offset, and the offset's hold need is stated.
+     - slack (run 45)
+   * - G5
+     - The bank-gate enables were said to be registered beside their gates, which section 13.3 says only of the unit gates.
+     - minor
+     - Fixed in section 22.3, and the enable paths into the units' enable registers are classes of their own in the path-class table.
+     - path-classes (run 45)
+   * - G6
+     - The argument for keeping the synchronizer in the root region ignored the recovery slack of +0.749 ns, against which the wire's delay is to be compared.
+     - minor
+     - Fixed in section 22.4 with the repaired wire's delay from run 45.
+     - path-classes (run 45)
+   * - G7
+     - Section 12 budgeted the crossing at 140 MHz with 0.2 ns of uncertainty, where the constraints set 0.35 ns.
+     - minor
+     - Fixed: 7.142 - 0.35 = 6.79 ns.
      - none
 
 ========
-7. Runs
+8. Runs
 ========
 
 The runs named in the table are the testbench runs and flow runs listed below.

@@ -13,20 +13,23 @@ td_rake Integration Notes
 td_rake is the cdma2000 1x transmit-diversity rake demodulator of the modem, and the
 modem carries one instance. It is a flat hard block on IHP SG13G2 with four
 RM_IHPSG13_1P_256x48_c2_bm_bist SRAMs, running at 140 MHz on core_clk with an AXI4-Lite
-port on axi_clk at 70 MHz. The outline is 2071.68 x 1035.72 um (2,145,680 um2), a 2:1
-rectangle with its long edge south, where the RX front end and the deinterleaver abut.
-The layout of release 2.0 has six fingers and 54,182 placed standard cells, 564 spare
-cells among them (run 37), against the planned size derived in the td_rake Rake
-Demodulator Specification, section 18.1. Every unit is placed in a region of its own (section 14.3
-there).
+port on axi_clk at 70 MHz. The speed grade td_rake_160 is the same block at 160 MHz and
+80 MHz, from the same RTL, with the same outline, pins, grid and registers (td_rake Rake
+Demodulator Specification, section 22). The outline is 2071.68 x 1035.72 um (2,145,680
+um2), a 2:1 rectangle with its long edge south, where the RX front end and the
+deinterleaver abut. The layouts of release 2.1 have six fingers and 53,490 placed
+standard cells at 140 MHz and 54,271 at 160 MHz, 564 spare cells among them (run 45),
+against the planned size derived in the specification, section 18.1. Every unit is
+placed in a region of its own (section 14.3 there). A modem takes the views of the grade
+at which it clocks the block.
 
 The ports, their budgets and the behavior at them are specified in the td_rake
 Interface Specification. These notes cover what the modem team needs to place, supply,
-clock and test the block. Every figure names the run that gave it. Run 37 built the
-layout of release 2.0 and signed it off in parts with its figures recorded, and the
-release run, ``make signoff`` from a clean checkout, built the same layout and the views
-handed over (README). Figures of release 1.1 name run 26. The runs are described in
-``runs/``.
+clock and test the block. Every figure names the run that gave it. Run 45 built the
+layouts of release 2.1 in both grades and signed them off in parts with their figures
+recorded, and the release run, ``make signoff`` from a clean checkout, built the same
+layouts and the views handed over (README). Figures of release 2.0 name run 37 or 40 and
+those of release 1.1 run 26. The runs are described in ``runs/``.
 
 =================
 2. Hand-off views
@@ -35,7 +38,10 @@ handed over (README). Figures of release 1.1 name run 26. The runs are described
 ``make views`` writes the views from the routed database alone (the router's database,
 its netlist, its extracted parasitics and the merged GDS), and ``make check-views``
 reads every view back as the modem team will read it and fails on any fault. None of
-the views is committed. The files are listed below.
+the views is committed. The files are listed below. Each grade writes its own set under
+build/td_rake/views and build/td_rake_160/views (``make GRADE=160 views``), with the
+same file names, the same cell td_rake and the same Liberty library names, so that a
+modem reads either grade's set unchanged. The two sets must not be mixed.
 
 =======================  =====================  ===============================================
 View                     File                   Use
@@ -85,8 +91,9 @@ s_axi_rresp[0] and scan_out are constant in functional mode and carry no timing.
 The check compares each model with the flat block at the same corner, the routed
 netlist with its SPEF under the same constraints, for the setup and hold time of every
 rx, s_axi and sym_ready input and the clock-to-output delay of every sym and s_axi
-output. A figure may differ by 20 ps at most, and on the views of release 2.0 (run 37)
-the largest difference is 3.7 ps (1.8 ps on those of release 1.1, run 26).
+output. A figure may differ by 20 ps at most, and on the views of release 2.1 the
+largest difference is 4.5 ps at 140 MHz and 3.2 ps at 160 MHz (run 45; 3.7 ps on those
+of release 2.0, run 37).
 The check was seen to fail on a model with one setup table raised by 0.1 ns (by 100 ps
 at that port), on an abstract without the sym_valid pin, on the project's own SDC in
 place of a written one, and with one view missing.
@@ -154,8 +161,8 @@ each crossing. The static IR-drop sign-off of the block feeds its grid at these
 crossings, so a coarser TopMetal2 pitch or a missing connection invalidates it.
 
 The limit of the block is 3% static drop per rail at full-load activity, counted from
-those crossings. The block drops 0.52% (6.21 mV) at its worst point (run 37; 0.55% in
-release 1.1, run 26). The drop
+those crossings. At sign-off's workload the block drops 0.39% (4.67 mV) at its worst
+point at 140 MHz and 0.49% (5.92 mV) at 160 MHz (run 45; 0.52% in release 2.0, run 37). The drop
 in the modem's TopMetal2 grid adds to it and belongs to the budget of the top level.
 
 =============
@@ -174,30 +181,35 @@ crossing paths alone, as an inter-clock uncertainty of 0.35 ns for setup and 0.2
 for hold (the uncertainty of each clock plus 0.15 ns), so a layout that passes sign-off
 also meets the allowed skew. Run 26 passed setup and hold with that reservation.
 
-Inside the block the core_clk tree reaches the registers 2.00 to 2.30 ns after the pin
-at the slow corner and the axi_clk tree 0.88 to 0.99 ns (run 37, router's extraction;
-1.79 to 2.10 ns and 0.85 to 0.99 ns in release 1.1).
+Inside the block the core_clk tree reaches the registers 2.07 to 2.36 ns after the pin
+at the slow corner and the axi_clk tree 0.87 to 0.97 ns at 140 MHz, and 1.98 to 2.28 ns
+and 0.95 to 1.11 ns at 160 MHz (run 45, router's extraction; 2.00 to 2.30 ns and 0.88 to
+0.99 ns in release 2.0). The core_clk pin carries the wire to the first buffer of the
+tree at the root region, about 1 mm, which the modem's clock driver charges. A buffer by
+the pin would take that wire into the block's idle power, which is held to 15% of full
+load (td_rake Rake Demodulator Specification, section 22.5).
 The port budgets count from the mean arrival at the registers, so the modem's clock
 latency to the pins moves the budgets as it moves the neighbors' clocks. In shift mode
 both clock pins carry the same 50 MHz test clock, within the same 0.15 ns.
 
 The margins left at the ports, with the budgets of the Interface Specification
-applied as input and output delays, are listed below. They are the worst slacks of the
-paths from or to each group on the routed netlist with the router's extraction, 5%
-on-chip variation and the functional constraints, one corner in each session (run 37,
-make port-margins). The s_axi outputs include the cut of the readies by core_rst_n, and
-the core_rst_n row the bound into the core-side synchronizer.
+applied as input and output delays, are listed below for both grades. They are the worst
+slacks of the paths from or to each group on the routed netlist with the router's
+extraction, 5% on-chip variation and the functional constraints, one corner in each
+session (run 45, make port-margins). The s_axi outputs include the cut of the readies by
+core_rst_n, and the core_rst_n row the bound into the core-side synchronizer.
 
-==================  ================  =================  =================
-Ports               Budget            Setup, slow (ns)   Hold, fast (ns)
-==================  ================  =================  =================
-rx inputs           3.2 ns in         1.629              0.099
-sym_ready           2.9 ns in         1.177              0.137
-sym outputs         2.9 ns out        2.865              0.088
-s_axi inputs        7.1 ns in         4.755              0.098
-s_axi outputs       7.1 ns out        2.067              0.114
-core_rst_n          4.0 ns in         0.749              0.123
-==================  ================  =================  =================
+==================  ============  ======================  ======================
+Ports               Budget        140 MHz, setup slow     160 MHz, setup slow
+                                  and hold fast (ns)      and hold fast (ns)
+==================  ============  ======================  ======================
+rx inputs           3.2 ns in     1.627, 0.095            0.648, 0.093
+sym_ready           2.9 ns in     0.948, 0.110            0.663, 0.113
+sym outputs         2.9 ns out    2.873, 0.099            1.981, 0.092
+s_axi inputs        7.1 ns in     4.946, 0.099            3.378, 0.111
+s_axi outputs       7.1 ns out    2.020, 0.113            0.426, 0.113
+core_rst_n          4.0 ns in     1.438, 0.131            0.502, 0.113
+==================  ============  ======================  ======================
 
 =============
 6. Resets
@@ -206,9 +218,9 @@ core_rst_n          4.0 ns in         0.749              0.123
 core_rst_n and axi_rst_n are active low, and each is released inside the block through a
 two-flop synchronizer. Either can be asserted alone, and the outcome of each case is given
 in the td_rake Interface Specification, section 9. In functional use test_mode and scan_en
-must be held at 0. The modem must provide the resets as listed below, for releases 1.3
-and 2.0 (revision 3). Releases 1.0 to 1.2 need only the asynchronous row of axi_rst_n for
-both.
+must be held at 0. The modem must provide the resets as listed below, for releases 1.3,
+2.0 and 2.1 (revision 3), in both grades. Releases 1.0 to 1.2 need only the asynchronous
+row of axi_rst_n for both.
 
 ==========  ===================================================================================
 Reset       Requirement on the modem
@@ -217,10 +229,12 @@ core_rst_n  Driven by a register of the reset controller clocked by axi_clk, or 
             the edges that coincide with rising edges of axi_clk, on a tree balanced to the
             block's (section 5). Both edges arrive 0 to 4.0 ns after a rising edge of axi_clk,
             counted from its mean arrival at the block's registers. Low for at least four
-            axi_clk periods (57.1 ns). It may fall at any time, also without clocks, only while
-            axi_rst_n is low or arrives with it or earlier (power-on).
+            axi_clk periods (57.1 ns at 70 MHz, 50.0 ns at 80 MHz). It may fall at any time,
+            also without clocks, only while axi_rst_n is low or arrives with it or earlier
+            (power-on).
 axi_rst_n   Any reset source, asynchronous assertion. Low for at least two axi_clk periods
-            (28.6 ns). It must reset the AXI4-Lite master as well.
+            (28.6 ns at 70 MHz, 25.0 ns at 80 MHz). It must reset the AXI4-Lite master as
+            well.
 ==========  ===================================================================================
 
 core_rst_n cuts the AXI readies directly, so a ready falls within the cycle in which
@@ -230,12 +244,15 @@ an axi_clk input with these delays. The Liberty views carry the arcs from core_r
 three ready outputs and its setup and hold checks against axi_clk.
 
 The block's core registers, the symbol port among them, clear asynchronously on
-core_rst_n, 5.3 ns after the pin at the slow corner on the layout of release 2.0 (run
-41), so sym_valid, sym_channel and sym_data can change at the first core_clk edge after
+core_rst_n, about 4.7 ns after the pin at the slow corner at 140 MHz and 4.1 ns at 160
+MHz on the layouts of release 2.1 (run 45; 5.3 ns in release 2.0, run 41). That is later
+than the 4.24 ns and 3.35 ns that the 2.9 ns output delay leaves in the period, so
+sym_valid, sym_channel and sym_data can change at the first core_clk edge after
 core_rst_n falls, and are 0 within their output budget from the second edge on (make
-reset-clear). The deinterleaver must be reset by the same core_rst_n, or ignore the
-symbol port at that first edge. Release 2.0 keeps this requirement, because no base-layer
-change removes it (td_rake Rake Demodulator Specification, section 21.4).
+reset-clear: +3.416 ns at 140 MHz and +2.096 ns at 160 MHz at the slow corner). The
+deinterleaver must be reset by the same core_rst_n, or ignore the symbol port at that
+first edge. Both grades keep this requirement, because no base-layer change removes it
+(td_rake Rake Demodulator Specification, section 21.4).
 
 =============
 7. Scan
@@ -317,21 +334,27 @@ in a scan chain unless the fix stitches it.
 
 Standard-cell power is taken on the routed netlist with extracted parasitics and the
 activity of the testbench run of each load, from 60 us on, at the typical corner
-(1.20 V, 25 C). The figures of run 37 (``make power-final``) are listed below. The SRAMs
-add about 0.02 mW at full load and are not included.
+(1.20 V, 25 C), with the chip strobes at the nominal chip rate of 1.2288 Mcps, 113.7
+cycles apart at 140 MHz and 130.2 at 160 MHz. The figures of run 45 (``make
+power-final``) are listed below. The SRAMs add about 0.03 mW at full load and are not
+included.
 
-=========  ==========================================================  =============  =============
-Load       Definition                                                  Power          Share of full
-=========  ==========================================================  =============  =============
-Full       every finger enabled at distinct offsets, four channels at   4.721 mW       100%
+=========  ==========================================================  ================  ================
+Load       Definition                                                  140 MHz           160 MHz
+=========  ==========================================================  ================  ================
+Full       every finger enabled at distinct offsets, four channels at  4.561 mW          4.658 mW
            8-chip codes, STS, sym_ready always high (workload run)
-Partial    two fingers, fundamental channel alone at 8-chip codes       1.619 mW       34.3%
+Partial    two fingers, fundamental channel alone at 8-chip codes      1.574 mW, 34.50%  1.628 mW, 34.96%
            (partial run)
-Idle       no finger enabled, all four channels enabled, strobes and    0.683 mW       14.5%
+Idle       no finger enabled, all four channels enabled, strobes and   0.666 mW, 14.61%  0.733 mW, 15.73%
            both clocks running (idle run)
-=========  ==========================================================  =============  =============
+=========  ==========================================================  ================  ================
 
-The specification limits idle power to 15% of full load and partial load to 40%.
+The specification limits idle power to 15% of full load and partial load to 40%. At 160
+MHz idle misses that limit: the work of a chip is the same at both clocks, while the
+ungated clock root and the root flops toggle 14% more often (specification, section
+22.6). With the chip strobes 113.7 cycles apart at 160 MHz, a chip rate of 1.40 Mcps, the
+shares are 14.64% and 34.09% of 5.255 mW.
 
 ================================
 10. Work left to the chip level

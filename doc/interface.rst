@@ -11,10 +11,21 @@ td_rake Interface Specification
 =============
 
 td_rake takes one chip strobe with two half-chip complex samples from the RX front end
-every 113 or 114 cycles, and returns soft-symbol pairs to the deinterleaver through a
-valid/ready port. It is configured and observed through an AXI4-Lite slave. The sample
-and symbol ports run on core_clk (140 MHz) and the AXI4-Lite port on axi_clk (70 MHz),
-which is core_clk divided by two with coincident rising edges.
+at the chip rate of 1.2288 Mcps, and returns soft-symbol pairs to the deinterleaver
+through a valid/ready port. It is configured and observed through an AXI4-Lite slave. The
+sample and symbol ports run on core_clk and the AXI4-Lite port on axi_clk, which is
+core_clk divided by two with coincident rising edges.
+
+The block comes in two speed grades with the same function, ports, registers and ID, as
+the next table shows. Every figure of this document that is given in cycles holds in both
+grades, and every port budget in nanoseconds is the same in both.
+
+==============  ============  ============  ============================
+Grade           core_clk      axi_clk       Cycles between chip strobes
+==============  ============  ============  ============================
+td_rake         140 MHz       70 MHz        113 or 114
+td_rake_160     160 MHz       80 MHz        130 or 131
+==============  ============  ============  ============================
 
 This document specifies what is seen at the ports and registers. The arithmetic that
 gives the soft-symbol values is specified in the td_rake Rake Demodulator
@@ -35,8 +46,8 @@ shift mode every port budget is 5.0 ns at the 50 MHz test clock.
 ================  ====  =====  ========  ==================================================
 Name              Dir   Width  Clock     Timing budget
 ================  ====  =====  ========  ==================================================
-core_clk          in    1                140 MHz, 7.142 ns
-axi_clk           in    1                70 MHz, core_clk divided by two, rising edges
+core_clk          in    1                140 MHz, 7.142 ns (td_rake_160: 160 MHz, 6.25 ns)
+axi_clk           in    1                core_clk divided by two, rising edges
                                          coincident with every other core_clk edge
 core_rst_n        in    1      axi_clk   active low, input delay 4.0 ns, at power-on also
                                          asynchronous (section 9)
@@ -108,7 +119,8 @@ Pins       Port              Width  Neighbor                Direction at the nei
 =================
 
 A chip strobe is one core_clk cycle with rx_valid = 1. Strobes must be at least 64
-cycles apart, and are nominally 113 or 114 cycles apart. The samples and
+cycles apart, and are nominally 113 or 114 cycles apart at 140 MHz and 130 or 131 at
+160 MHz (section 1). The samples and
 rx_chip_phase are taken only in the strobe cycle, and the front end may change them
 in the next cycle. Each sample is a signed 8-bit complex value. rx_sample0 is the
 sample at the start of the chip and rx_sample1 the one half a chip later.
@@ -204,8 +216,8 @@ Revision    ID          Releases    Access to an unmapped address,  Readies afte
                                     write ignored with OKAY         or three edges of axi_clk
 2           0x7D4A0206  1.2         read returns 0 with SLVERR,     as revision 1
                                     write ignored with SLVERR
-3           0x7D4A0306  1.3, 2.0    as revision 2                   0 from within the cycle in
-                                                                    which core_rst_n falls
+3           0x7D4A0306  1.3, 2.0,   as revision 2                   0 from within the cycle in
+                        2.1                                         which core_rst_n falls
 ==========  ==========  ==========  ==============================  ===============================
 
 The ID values are those of six fingers. A write with a partial WSTRB is answered with
@@ -214,8 +226,9 @@ in all revisions. The SLVERR of revision 2 lets a software fault that addresses 
 register reach the master as an error response, where revision 1 gave a silent zero.
 Revision 3 accepts no transfer while the core is in reset, and needs the timing of
 core_rst_n given in section 9. Revisions 1 and 2 need only its minimum width. Releases
-1.3 and 2.0 behave alike at every port and register and read the same ID, because 2.0
-lays out the RTL of revision 3 again. The release number tells the layouts apart.
+1.3, 2.0 and 2.1 behave alike at every port and register and read the same ID, because
+2.0 and 2.1 lay out the RTL of revision 3 again, 2.1 in both speed grades. The release
+number tells the layouts apart, and the grade is the clock that the modem gives.
 
 ===================
 7. Register map
@@ -401,7 +414,7 @@ of the channel, and the MRC goes on closing the symbols already stored.
 
 Either reset can be asserted alone. Both are released through two-flop synchronizers.
 axi_rst_n asserts asynchronously and must be held low for at least two axi_clk periods
-(28.6 ns) in functional mode. A shorter pulse can fall between two edges of the
+(28.6 ns at 70 MHz, 25.0 ns at 80 MHz) in functional mode. A shorter pulse can fall between two edges of the
 synchronizers that sample it, and the core would then lose its part of the handshake
 while the AXI side carries on. A pulse of one period plus the setup and hold window of
 the first stage is always sampled, and the second period leaves one more edge for a
@@ -411,7 +424,7 @@ core_rst_n must come from a register of the modem's reset controller clocked by 
 or by core_clk on the edges that coincide with rising edges of axi_clk. Both of its
 edges arrive between 0 ns and 4.0 ns after a rising edge of axi_clk, counted like every
 other budget (section 2), and it must be held low for at least four axi_clk periods
-(57.1 ns). It cuts the three AXI readies directly, as described below, so its timing is
+(57.1 ns at 70 MHz, 50.0 ns at 80 MHz). It cuts the three AXI readies directly, as described below, so its timing is
 part of the handshake and STA times both of its edges as an axi_clk input, except at the
 core-side synchronizer (below). The only exception is a core_rst_n that falls while
 axi_rst_n is low, or together with it, such as at power-on. It may then fall at any

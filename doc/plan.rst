@@ -69,7 +69,8 @@ period, symbol start) are taken from n.
 
 Both clocks come from one source. The crossing between them is therefore synchronous
 and is timed by static timing analysis, with no synchronizer. The clocks and resets
-are listed below.
+are listed below for the 140 MHz block. The 160 MHz grade td_rake_160 runs core_clk at
+6.25 ns and axi_clk at 12.5 ns with everything else the same (section 22).
 
 ==========  =========  ===========  =====================================================
 Port        Frequency  Period       Use
@@ -737,7 +738,7 @@ rx_valid to the sample gate enable      7.142 - 3.2 - 0.2                       
 Port registers to the sym_* outputs     7.142 - 2.9 - 0.2                           4.04 ns
 sym_ready to FIFO and port registers    7.142 - 2.9 - 0.2                           4.04 ns
 AXI pins to and from port registers     14.284 - 7.1 - 0.2                          6.98 ns
-Crossing between axi_clk and core_clk   7.142 - 0.2                                 6.94 ns
+Crossing between axi_clk and core_clk   7.142 - 0.35                                6.79 ns
 Scan ports in shift                     20 - 5.0 - 0.2                              14.8 ns
 ======================================  ==========================================  =========
 
@@ -1897,3 +1898,229 @@ synthesis tool alone.
 
 Every one of the 564 spare cells of release 2.0 is free. The next metal fix starts from
 the routed layout of release 2.0 (make eco with a patch in eco/, signoff/td_rake_eco.toml).
+
+=================================
+22. Speed grade td_rake_160
+=================================
+
+The modem's faster product runs the block at 160 MHz. The speed grade td_rake_160 is the
+same block with core_clk at 6.25 ns and axi_clk at 12.5 ns, still divided by two from the
+same source, and scan shift at 50 MHz on eight chains as before. Both grades come from
+one RTL and one flow, and release 2.1 signs off both. Function, ports, registers, the ID
+(0x7D4A0306), the latency in cycles, the outline, the power grid, the SRAM places, the
+pins and their order, the spare plan of section 21.2 and the unit regions are those of
+release 2.0 in both grades. The port budgets keep their nanoseconds, because the
+neighbors drive and sample the ports as before.
+
+22.1 Grades
+-----------
+
+The make variable GRADE selects a grade, as the next table shows. A grade's period is
+written once, in the func mode of its sign-off configuration (CORE_PERIOD_NS), from which
+the Makefile and the functional constraints take it. No flow setting differs between
+the grades.
+
+=====================  ==========================  ==========================
+Item                   GRADE=140                   GRADE=160
+=====================  ==========================  ==========================
+Name                   td_rake                     td_rake_160
+core_clk               140 MHz, 7.142 ns           160 MHz, 6.25 ns
+axi_clk                70 MHz, 14.284 ns           80 MHz, 12.5 ns
+Scan shift             50 MHz, 20 ns               50 MHz, 20 ns
+Build folder           build/td_rake               build/td_rake_160
+Sign-off               signoff/td_rake.toml        signoff/td_rake_160.toml
+Limits                 td_rake.limits.toml         td_rake_160.limits.toml
+=====================  ==========================  ==========================
+
+22.2 Release 2.0 at 160 MHz
+---------------------------
+
+The routed layout of release 2.0 was timed at 6.25 ns and 12.5 ns before any change
+(run 42). Sign-off's timing checks pass on it: setup at the slow corner +0.051 ns in
+func (MRC 0's unit gate enable), hold +0.101 ns at the fast corner, 0.188 ns of skew at
+the port registers. The next table gives the worst path of each class, timed by make
+path-classes with the sign-off parasitics and the kit's cell Liberty (revision 0.1.4),
+which the flow and the project's own checks read. Sign-off reads the flow platform's copy
+(revision 0.1.3), which is faster by 0.19 ns on MRC 0's unit enable and by at least 0.24
+ns on the combiner's worst path (run 42), so the table is the stricter of the two.
+
+====================================  ===============  ===============
+Class                                 Setup, slow      Hold, fast
+====================================  ===============  ===============
+rx_* inputs                           +0.679 ns        +0.089 ns
+sym_ready input                       +0.262 ns        +0.133 ns
+sym_* outputs                         +1.936 ns        +0.077 ns
+s_axi_* inputs                        +2.874 ns        +0.094 ns
+s_axi_* outputs and ready cut         +0.255 ns        +0.108 ns
+core_rst_n into the synchronizer      -0.577 ns        none
+core_clk to axi_clk                   +0.840 ns        +0.534 ns
+SRAM read                             +0.278 ns        +1.677 ns
+MRC                                   -0.141 ns        +0.135 ns
+Combiner                              -0.193 ns        +0.151 ns
+Filter                                -0.040 ns        +0.160 ns
+Fingers                               +0.082 ns        +0.114 ns
+Code generators                       -0.015 ns        +0.089 ns
+Release of the core reset             +0.749 ns        +0.736 ns
+====================================  ===============  ===============
+
+The core_rst_n row is timed against the bound of section 22.4. The flow at 6.25 ns
+repaired the classes that miss with the kit's Liberty, with the same RTL. On the 160 MHz
+layout of release 2.1 every class passes in the same timing: the closest are the SRAM read
+and the MRC at +0.272 ns, the unit gate enables at +0.396 ns, the combiner at +0.379 ns,
+the ready cut at +0.417 ns and the bound into the synchronizer at +0.460 ns, with hold
++0.087 ns or more at the fast corner (run 45). Sign-off gives +0.292 ns on the SRAM read
+of MRC 2.
+
+22.3 Budgets
+------------
+
+Each budget below is the period less the port delays and uncertainty, the same rule as
+in section 12, for both grades. The SRAM read takes the macro's access time of 5.26 ns
+at the slow corner with the 5% derate.
+
+======================================  ==============================  =========  =========
+Path                                    Derivation at 160 MHz           160 MHz    140 MHz
+======================================  ==============================  =========  =========
+Register to register                    6.25 - 0.2                      6.05 ns    6.94 ns
+SRAM read to its capture register       6.25 - 0.2 - 5.26 * 1.05        0.53 ns    1.42 ns
+rx_valid to the sample gate enable      6.25 - 3.2 - 0.2                2.85 ns    3.74 ns
+Port registers to the sym_* outputs     6.25 - 2.9 - 0.2                3.15 ns    4.04 ns
+sym_ready to FIFO and port registers    6.25 - 2.9 - 0.2                3.15 ns    4.04 ns
+AXI pins to and from port registers     12.5 - 7.1 - 0.2                5.20 ns    6.98 ns
+core_rst_n cut of the readies           12.5 - 4.0 - 7.1 - 0.2          1.20 ns    2.98 ns
+core_clk to axi_clk crossing            6.25 - 0.35 - 1.1               4.80 ns    5.69 ns
+axi_clk to core_clk crossing            6.25 - 0.35 + 1.1               7.00 ns    7.89 ns
+core_rst_n into the synchronizer        6.25 - 4.0 - 1.0 - 0.2          1.05 ns    1.94 ns
+Scan ports in shift                     20 - 5.0 - 0.2                  14.8 ns    14.8 ns
+======================================  ==============================  =========  =========
+
+Port budgets count from the mean clock arrival at the block's registers, because the
+modem balances its tree to the block's (td_rake Integration Notes, section 5). The
+insertion delay of core_clk (2.19 ns at the slow corner in release 2.0) is therefore not
+spent from the 3.15 ns of the symbol outputs. What is spent is the offset of the port
+registers from the mean, which sign-off holds within 0.3 ns, and the 5% derate on their
+clock branch below the point that they share with the mean. On release 2.0 the output
+registers are 0.067 ns early and the sym_* outputs keep +1.936 ns at 160 MHz. The
+binding port paths are the sym_ready input and the core_rst_n cut of the readies, with
+0.945 ns of path against 1.20 ns in release 2.0.
+
+The crossings keep the 0.35 ns of uncertainty, which holds the 0.15 ns allowed between
+the two clock pins, and have one core_clk period in either direction because the rising
+edges coincide. core_clk reaches its registers about 1.1 ns after axi_clk reaches the
+slave's (2.0 ns against 0.95 ns in release 2.1), so a path from core_clk to axi_clk has
+that much less and a path the other way that much more, and needs as much of minimum
+delay for hold. The synchronizer row counts the mean axi_clk arrival of about 1.0 ns,
+from which the 4.0 ns input delay of core_rst_n runs, and the synchronizer's recovery
+time of 0.2 ns.
+
+The enables of the unit clock gates are registered beside their gates in the root region
+(section 13.3), so each has a full period from its register, and the paths that bind are
+those into the enable registers, such as MRC 0's unit enable above. The bank gates'
+enables (the set_enable registers of each finger, the bank enables of each MRC) are
+registered in their own unit, whose region holds both the register and its gates, so
+none of them crosses to another finger. Run 45 gives the worst path into each kind.
+
+22.4 Reset bounds
+-----------------
+
+core_rst_n clears the core-side synchronizer asynchronously. Its bound runs from the
+axi_clk edge, the 4.0 ns input delay included, to the synchronizer's reset pins, and is
+one core_clk period in both grades: the synchronizer is then clear by the first core_clk
+edge after the fall, and the reset tree has the next period to clear the symbol port by
+the second edge, which make reset-clear checks (section 21.4). After the 4.0 ns, the mean
+axi_clk arrival (about 1.0 ns) and the recovery time (0.2 ns), about 1.05 ns remain from
+the pin at 160 MHz and 1.94 ns at 140 MHz. Release 2.0 had 7.5 ns for both grades, and
+its path from the pin took 1.58 ns through ten slew buffers, so it misses the new bound
+at 160 MHz (-0.577 ns above). The flow's repair now builds that wire of 1.2 mm from
+three buffers of 8 and 16 drive, 0.48 ns from the pin in both grades, which leaves
++1.438 ns at 140 MHz and +0.502 ns at 160 MHz (run 45, router's extraction).
+
+The synchronizer stays in the root region, 1.2 mm from its pin. Its two flops are root
+flops, clocked in every cycle from the padded line of section 13.3, so that the release
+that they launch into the reset tree of every core flop arrives as from any other
+register. By the pin they would need either a clock branch of their own from that line,
+about 1 mm of ungated wire and 0.04 mW more idle power at 160 MHz, where idle already
+misses its target (section 22.6), or a clock tapped from the trunk at the pin, 1.9 ns
+before the core flops, which takes the removal margin of the release (+1.989 ns at the
+slow corner on the 160 MHz layout) to about 0.1 ns. The release's recovery, +1.354 ns at
+160 MHz, would stand the repaired wire's 0.48 ns either way.
+
+axi_rst_n has no clock relation and keeps its assertion within half a core_clk period,
+3.571 ns at 140 MHz and 3.125 ns at 160 MHz.
+
+22.5 Clock tree
+---------------
+
+In release 2.0 core_clk's insertion delay rose 0.17 ns and the full-load power 3.2%
+against release 1.3. The trees of both layouts were traced by level and region at the
+slow corner (make clock-trace, run 44). 0.13 ns came from the first buffer of core_clk,
+which the tree step placed at the root region 1.03 mm from the pin, so that the port's
+own net carried 1.4 mm of wire, and 0.04 ns from a deeper gated branch (u_code's sample
+gate, to which every branch is padded). Most of the extra clock power came from larger
+leaf buffers (704 buf_8 against 194) with the same number of leaves and less leaf wire.
+
+Placed by its pin, the first buffer took 0.12 ns off the insertion delay of both grades,
+but the 1 mm of wire from the pin to the root region, which toggles in every cycle, then
+counts in the block's own power: idle rose to 15.19% of full load at 140 MHz and 16.34%
+at 160 MHz (run 45). The tree step therefore leaves the first buffer where the root
+rebuild puts it, and the port's net carries that wire to it (td_rake Integration Notes,
+section 5). Smaller buffers on the rebuilt root saved no power, because the builder then
+used more of them.
+
+The port registers stay on the gated branches of their units. The output registers of
+u_outq were 0.067 ns early on release 2.0, the sym_ready and rx_* capture registers 0.062
+ns early and 0.071 ns late, and sign-off holds them within 0.3 ns of the mean. A branch of
+their own beside the south pins would shorten the output paths by about 0.4 ns, where
++1.9 ns remain at 160 MHz, and is not built. The next table gives the trees of both
+grades at the slow corner (run 45).
+
+=============================================  ============  ============  ============
+Figure, slow corner                            2.0, run 40   2.1, 140 MHz  2.1, 160 MHz
+=============================================  ============  ============  ============
+core_clk mean arrival at registers (ns)        2.190         2.289         2.196
+core_clk skew (ns)                             0.324         0.307         0.345
+Skew at the port registers (ns)                0.188         0.158         0.171
+Output registers against the mean (ns)         -0.067        -0.047        +0.003
+axi_clk mean arrival at registers (ns)         0.968         0.966         1.007
+core_clk tree cells                            2,947         2,916         2,924
+buf_8 leaves of 1,663                          704           99            179
+Clock power at the workload (mW)               1.748         1.616         1.862
+Tree cells at full toggle rate (mW)            14.25         12.40         14.38
+=============================================  ============  ============  ============
+
+The arrivals, skews and clock power at the workload are sign-off's; the cell counts and
+the power at full toggle rate come from make clock-trace, which gives every clock net
+its clock's rate, behind the gates too, and compares layouts only. The leaf buffers of
+release 2.1 are again mostly buf_4 and buf_2, as in release 1.3, and the tree draws 13%
+less than in release 2.0 at 140 MHz. The insertion delay varies by about 0.1 ns between
+layouts with the place of the first buffer, which no budget binds, since the port
+budgets count from the mean arrival.
+
+22.6 Power, IR drop and size
+----------------------------
+
+The work of the block follows the chip rate of 1.2288 Mcps, which does not change with
+the grade, while the ungated clock root, the root flops, the unit gates' clock pins and
+the axi_clk tree toggle with the clock. The power runs therefore give the chip strobes
+at the nominal chip rate of each grade's clock, 113.7 cycles apart at 140 MHz and 130.2
+at 160 MHz (make power-final). Idle then rises more than full load at 160 MHz, and its
+share misses the 15% target. The figures are listed below (run 45, typical corner).
+
+===================  ===================  ===================  ===================
+Load                 2.0, 140 MHz         2.1, 140 MHz         2.1, 160 MHz
+===================  ===================  ===================  ===================
+Full                 4.721 mW             4.561 mW             4.658 mW
+Partial              34.30% of full       34.50% of full       34.96% of full
+Idle                 14.46% of full       14.61% of full       15.73% of full
+===================  ===================  ===================  ===================
+
+With the strobes 113.7 cycles apart at 160 MHz too, as the locked testbench gives them,
+the work runs at 1.40 Mcps and the shares stay those of 140 MHz (idle 14.64% of 5.255 mW,
+partial 34.09%), which is how sign-off's power and IR-drop checks take the 160 MHz
+workload. The miss stands open (signoff/pending). Its cause is the clock-rate power of the
+ungated root, and the attempts against it are given in section 22.5.
+
+The static IR drop at the workload of sign-off is 0.39% at 140 MHz and 0.49% at 160 MHz
+against the 3% limit (release 2.0: 0.52%). The 160 MHz layout has 54,271 placed standard
+cells against the limit of 60,000 and the 140 MHz layout 53,490, with 564 spare cells in
+each (run 45).
