@@ -55,11 +55,19 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 39     e99c56d     6         RTL bench, tests  n/a         n/a       n/a       n/a         n/a    n/a
 40     e99c56d     6         release run       +0.702      0         +0.101    0           0      54,182 placed
 41     e99c56d+    6         reset clear       +2.667      n/a       n/a       n/a         n/a    54,182 placed
+42     0218817+    6         2.0 at 160 MHz    +0.051      0         +0.101    n/a         n/a    54,182 placed
+43     7707047     6         140 MHz, routing  +0.734      0         +0.088    0           0      54,182 placed
+44     0218817+    6         clock trees       n/a         n/a       n/a       n/a         n/a    n/a
+45     4231669     6         140, sign-off     +0.905      0         +0.089    0           0      53,490 placed
+45     4231669     6         160, sign-off     +0.292      0         +0.096    0           0      54,271 placed
+46     4231669     6         tests             n/a         n/a       n/a       n/a         n/a    n/a
+47     4231669     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    53,490 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
 extraction, except for runs 07, 08, 10, 17, 19, 20, 24, 26 and 27, whose figures are
-the sign-off command's.
+the sign-off command's, and except for runs 42 and 45 to 48, whose figures are also the
+sign-off command's. Rows of the 160 MHz grade say 160 in the stage.
 Overflow is the global router's overflow left after its passes, and DRC the detailed
 router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
 
@@ -137,3 +145,15 @@ Records:
   whole sign-off at the release bars and the own checks.
 * 41_reset_clear.rst: the symbol port's clear by core_rst_n timed through the flops'
   reset-to-output arcs on the release layout (make reset-clear).
+* 42_release_20_at_160.rst: the release 2.0 layout timed at 160 MHz before any change, and
+  its worst path of each class.
+* 43_grade_period.rst: the 140 MHz grade built with the period taken from the grade,
+  the 2.0 DEF byte for byte.
+* 44_clock_trace.rst: the core_clk trees of releases 1.3 and 2.0 traced by level and
+  region, the cause of the longer insertion and the larger leaves.
+* 45_release_21_layouts.rst: the layouts of both grades of release 2.1, four variants of
+  the tree step, sign-off with figures recorded, path classes, the comparison with
+  release 2.0 and the own checks.
+* 46_tests.rst: the MRC timing bench that catches survivor 92, the reasons for 98, the
+  grade bench for the locked bench's reset widths, and chip-rate power stimulus.
+* 47_eco_no_change.rst: the ECO stage on the 2.1 layout with no patch, the DEF unchanged.
