@@ -607,7 +607,7 @@ are listed below, after F1 to F4, the findings on release 2.0 that this release 
      - Fixed in section 22.2: the difference is 0.19 ns on MRC 0's unit enable and at least 0.24 ns on the combiner's path.
      - none
    * - G4
-     - The crossing budget assumed both trees arrive together, where core_clk comes about 1.1 ns after axi_clk.
+     - The crossing budget assumed both trees arrive together, where core_clk comes about 1.2 ns after axi_clk.
      - minor
      - Fixed in section 22.3: both directions are budgeted with the offset, and the offset's hold need is stated.
      - slack (run 45)

@@ -1988,8 +1988,8 @@ Port registers to the sym_* outputs     6.25 - 2.9 - 0.2                3.15 ns 
 sym_ready to FIFO and port registers    6.25 - 2.9 - 0.2                3.15 ns    4.04 ns
 AXI pins to and from port registers     12.5 - 7.1 - 0.2                5.20 ns    6.98 ns
 core_rst_n cut of the readies           12.5 - 4.0 - 7.1 - 0.2          1.20 ns    2.98 ns
-core_clk to axi_clk crossing            6.25 - 0.35 - 1.1               4.80 ns    5.69 ns
-axi_clk to core_clk crossing            6.25 - 0.35 + 1.1               7.00 ns    7.89 ns
+core_clk to axi_clk crossing            6.25 - 0.35 - 1.2               4.70 ns    5.59 ns
+axi_clk to core_clk crossing            6.25 - 0.35 + 1.2               7.10 ns    7.99 ns
 core_rst_n into the synchronizer        6.25 - 4.0 - 1.0 - 0.2          1.05 ns    1.94 ns
 Scan ports in shift                     20 - 5.0 - 0.2                  14.8 ns    14.8 ns
 ======================================  ==============================  =========  =========
@@ -2006,10 +2006,10 @@ binding port paths are the sym_ready input and the core_rst_n cut of the readies
 
 The crossings keep the 0.35 ns of uncertainty, which holds the 0.15 ns allowed between
 the two clock pins, and have one core_clk period in either direction because the rising
-edges coincide. core_clk reaches its registers about 1.1 ns after axi_clk reaches the
-slave's (2.0 ns against 0.95 ns in release 2.1), so a path from core_clk to axi_clk has
-that much less and a path the other way that much more, and needs as much of minimum
-delay for hold. The synchronizer row counts the mean axi_clk arrival of about 1.0 ns,
+edges coincide. core_clk reaches its registers about 1.2 ns after axi_clk reaches the
+slave's (2.29 against 0.97 ns at 140 MHz and 2.20 against 1.01 ns at 160 MHz in release
+2.1, at sign-off's slow corner), so a path from core_clk to axi_clk has that much less
+and a path the other way that much more, and needs as much of minimum delay for hold. The synchronizer row counts the mean axi_clk arrival of about 1.0 ns,
 from which the 4.0 ns input delay of core_rst_n runs, and the synchronizer's recovery
 time of 0.2 ns.
 

@@ -62,6 +62,8 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 45     4231669     6         160, sign-off     +0.292      0         +0.096    0           0      54,271 placed
 46     4231669     6         tests             n/a         n/a       n/a       n/a         n/a    n/a
 47     4231669     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    53,490 placed
+48     c7f3ff7     6         140, release run  +0.905      0         +0.089    0           0      53,490 placed
+48     c7f3ff7     6         160, release run  +0.292      0         +0.096    0           0      54,271 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -157,3 +159,6 @@ Records:
 * 46_tests.rst: the MRC timing bench that catches survivor 92, the reasons for 98, the
   grade bench for the locked bench's reset widths, and chip-rate power stimulus.
 * 47_eco_no_change.rst: the ECO stage on the 2.1 layout with no patch, the DEF unchanged.
+* 48_release.rst: the release run of release 2.1, make signoff from a clean checkout:
+  both grades built, signed off at the release bars and checked; td_rake passes, and
+  td_rake_160 fails on its open items.
