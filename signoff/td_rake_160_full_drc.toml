@@ -7,5 +7,10 @@
 include = "signoff/td_rake_160.toml"
 name    = "td_rake_160"
 
+# The extra rules run on one core for about two and a half hours on an idle machine and
+# hit the three hours that sign-off allows when other runs share it, so every time-out is
+# doubled.
+patience = 2
+
 [decks]
 extra_rules = true
