@@ -364,7 +364,9 @@ The block carries no metal or active fill, and its density rules were not checke
 The chip level must fill the block's area on every layer and check the density rules on
 the merged chip, together with the DRC deck's extra rules. The extra rules found no
 marker on the block's own GDS of release 2.0 (run 37), as on that of release 1.1 (run
-25). The TopMetal2 straps and their vias onto the
+25). On the GDS of release 2.1 they did not finish within the time-out of the sign-off
+run (run 49), so they are not checked there, while the deck's other rules find nothing
+on both grades' GDS (run 48). The TopMetal2 straps and their vias onto the
 block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
 
 =====================

@@ -64,6 +64,7 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 47     4231669     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    53,490 placed
 48     c7f3ff7     6         140, release run  +0.905      0         +0.089    0           0      53,490 placed
 48     c7f3ff7     6         160, release run  +0.292      0         +0.096    0           0      54,271 placed
+49     4231669     6         DRC, extra rules  n/a         n/a       n/a       n/a         n/a    n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -162,3 +163,5 @@ Records:
 * 48_release.rst: the release run of release 2.1, make signoff from a clean checkout:
   both grades built, signed off at the release bars and checked; td_rake passes, and
   td_rake_160 fails on its open items.
+* 49_full_drc.rst: the DRC deck's extra rules on both GDS of release 2.1, which did not
+  finish within the time-out, and their second run.
