@@ -2083,7 +2083,7 @@ Skew at the port registers (ns)                0.188         0.158         0.171
 Output registers against the mean (ns)         -0.067        -0.047        +0.003
 axi_clk mean arrival at registers (ns)         0.968         0.966         1.007
 core_clk tree cells                            2,947         2,916         2,924
-buf_8 leaves of 1,663                          704           99            179
+buf_8 among about 1,660 leaves                 704           99            179
 Clock power at the workload (mW)               1.748         1.616         1.862
 Tree cells at full toggle rate (mW)            14.25         12.40         14.38
 =============================================  ============  ============  ============
