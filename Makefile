@@ -490,7 +490,7 @@ ci:
 	$(MAKE) -k $(CI_STEPS) ci-grade-160
 
 # The 160 MHz grade through global placement, with its constraint, equivalence, early
-# sign-off and floorplan checks
+# sign-off and floorplan checks, and the grade bench on the RTL
 ci-grade-160:
 	$(MAKE) -k GRADE=160 bench-grade check-place equiv early check-floorplan
 

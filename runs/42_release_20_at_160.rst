@@ -9,9 +9,11 @@ Run 42: the release 2.0 layout at 160 MHz
 Before any change for the 160 MHz grade, the routed layout of release 2.0 (the DEF of
 run 40) was timed at 6.25 ns and 12.5 ns by sign-off's timing checks with the grade's
 configuration (signoff run signoff/td_rake_160.toml --only timing). Setup, hold, clock,
-constrained and sdc checks passed. The exceptions check failed on a reason comment that
-it could not find while the constraints file was being edited during the run, and is
-not counted here; the layouts of release 2.1 pass it (run 44).
+constrained and sdc checks passed. The exceptions check failed: it found no reason
+comment for the set_max_delay at line 111 of the functional constraints. That file was
+edited while the run read it (the reset bounds of section 22.4), so the line that the
+check read may not be the one that timing read; the cause was not shown. With the
+finished constraints the check passes on both layouts of release 2.1 (runs 45 and 48).
 
 ::
 

@@ -30,8 +30,8 @@ Figure                          a = d        b            c            release 2
                                 +0.040       +0.091                    +0.088
 140 MHz: mean insertion (ns)    2.224        2.036        not built    2.131
 140 MHz: idle share             14.61%       15.19%       not built    14.46%
-160 MHz: setup, hold (ns)       +0.284,      +0.295,      +0.190,      n/a
-                                +0.093       +0.086       n/a
+160 MHz: setup, hold (ns)       +0.284,      +0.295,      +0.294,      n/a
+                                +0.093       +0.086       +0.092
 160 MHz: mean insertion (ns)    2.126        2.008        2.140        n/a
 160 MHz: idle share             15.73%       16.34%       16.37%       n/a
 ==============================  ===========  ===========  ===========  ===========
