@@ -436,7 +436,7 @@ power-on-netlist: $(POWER_ON_NETLIST)
 	printf '%s\n' $(CELL_MODELS) $(abspath $< $(POWER_ON_BENCH)) > $(POWER_ON)_netlist/files.f
 	$(call power_on_runs,$(call NETLIST_SIMULATE,tb_power_on,$(POWER_ON)_netlist/files.f),$(POWER_ON)_netlist)
 
-.PHONY: mrc-timing bench-grade bench-grade-netlist
+.PHONY: mrc-timing reset-width
 
 # First transfer of every symbol against the latency stage table, cycle by cycle,
 # with three fingers that never dump on one strobe and sym_ready always high
@@ -450,40 +450,38 @@ mrc-timing:
 	    tail -6 $(MRC_TIMING)/timing.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(MRC_TIMING)/timing.log)" = "MRC TIMING PASS" ]
 
-# The locked testbench checks its own reset stimulus against the widths at 70 MHz, four and
-# two axi_clk periods (57.1 and 28.6 ns), so at 80 MHz its resets run, which holds the
-# resets for four and two periods of the grade, fails on that check of the bench itself
-# (signoff/pending). This copy of the port checks takes the widths of the grade's axi_clk
-# and runs the resets run at the grade's period, on the RTL and on the routed netlist.
-GRADE_BENCH  := $(BUILD)/bench_grade
-RESET_WIDTHS := $(shell python3 -c "import math; p = 2 * $(CORE_PERIOD_NS); print('%.1f %.1f' % (math.floor(40 * p) / 10, math.floor(20 * p) / 10))")
-GRADE_FILES   = $(subst $(abspath tb/tb_port_checks.sv),$(abspath $(GRADE_BENCH)/tb_port_checks.sv),$(abspath $(BENCH_FILES)))
-GRADE_RUN    := +test=resets +cases=tests/cases +period_ns=$(CORE_PERIOD_NS)
+# The port checks' own check of the reset stimulus, on quiet outputs at the grade's period:
+# both resets held for four and two axi_clk periods must pass, and core_rst_n held for
+# three periods or axi_rst_n for one must each give exactly that failure.
+RESET_WIDTH       := $(BUILD)/reset_width
+RESET_WIDTH_BENCH := tb/tb_td_rake_pkg.sv tb/tb_port_checks.sv tb/tb_reset_width.sv
 
-$(GRADE_BENCH)/tb_port_checks.sv: tb/tb_port_checks.sv FORCE
-	mkdir -p $(@D)
-	set -- $(RESET_WIDTHS); \
-	sed -e "s/^\(  localparam real CORE_RESET_WIDTH = \)57\.1;/\1$$1;/" \
-	    -e "s/^\(  localparam real AXI_RESET_WIDTH  = \)28\.6;/\1$$2;/" $< > $@; \
-	grep -q "CORE_RESET_WIDTH = $$1;" $@ && grep -q "AXI_RESET_WIDTH  = $$2;" $@ \
-	    || { echo "bench-grade: the reset widths of $< were not found"; exit 1; }
+define reset_width_run
+	$(call RTL_SIMULATE,tb_reset_width,$(RESET_WIDTH)/files.f) +period_ns=$(CORE_PERIOD_NS) $(1) > $(RESET_WIDTH)/$(2).log 2>&1; \
+	    echo "$$? $$(grep -c 'BENCH FAIL bench held' $(RESET_WIDTH)/$(2).log) $$(tail -1 $(RESET_WIDTH)/$(2).log)" > $(RESET_WIDTH)/$(2).status
+endef
 
-bench-grade: $(GRADE_BENCH)/tb_port_checks.sv
-	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES)) $(GRADE_FILES) > $(GRADE_BENCH)/rtl.f
-	$(call RTL_SIMULATE,tb_td_rake,$(GRADE_BENCH)/rtl.f) $(GRADE_RUN) > $(GRADE_BENCH)/rtl.log 2>&1; status=$$?; \
-	    tail -2 $(GRADE_BENCH)/rtl.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(GRADE_BENCH)/rtl.log)" = "BENCH PASS" ]
-
-bench-grade-netlist: $(GRADE_BENCH)/tb_port_checks.sv $(BUILD)/final.v
-	printf '%s\n' $(CELL_MODELS) $(abspath $(BUILD)/final.v) $(GRADE_FILES) > $(GRADE_BENCH)/netlist.f
-	$(call NETLIST_SIMULATE,tb_td_rake,$(GRADE_BENCH)/netlist.f,$(GRADE_RUN)) > $(GRADE_BENCH)/netlist.log 2>&1; status=$$?; \
-	    tail -2 $(GRADE_BENCH)/netlist.log; [ $$status -eq 0 ] && [ "$$(tail -1 $(GRADE_BENCH)/netlist.log)" = "BENCH PASS" ]
+reset-width:
+	mkdir -p $(RESET_WIDTH)
+	printf '%s\n' $(abspath $(RESET_WIDTH_BENCH)) > $(RESET_WIDTH)/files.f
+	$(call reset_width_run,,widths)
+	$(call reset_width_run,+core_periods=3,core_short)
+	$(call reset_width_run,+axi_periods=1,axi_short)
+	@grep -h "reset widths\|BENCH FAIL bench held" $(RESET_WIDTH)/*.log
+	@read code count last < $(RESET_WIDTH)/widths.status; [ $$code -eq 0 ] && [ $$count -eq 0 ] && [ "$$last" = "BENCH PASS" ] \
+	    || { echo "RESET WIDTH FAIL: four and two periods were not accepted"; exit 1; }
+	@for run in core_short axi_short; do \
+	    read code count last < $(RESET_WIDTH)/$$run.status; [ $$code -ne 0 ] && [ $$count -eq 1 ] \
+	        || { echo "RESET WIDTH FAIL: $$run did not give exactly one width failure"; exit 1; }; \
+	done
+	@echo "RESET WIDTH PASS"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing check-place equiv early check-floorplan spare-reach \
+CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing reset-width check-place equiv early check-floorplan spare-reach \
             gating scan-shift four-state
 
 ci:
@@ -492,7 +490,7 @@ ci:
 # The 160 MHz grade through global placement, with its constraint, equivalence, early
 # sign-off and floorplan checks, and the grade bench on the RTL
 ci-grade-160:
-	$(MAKE) -k GRADE=160 bench-grade check-place equiv early check-floorplan
+	$(MAKE) -k GRADE=160 reset-width check-place equiv early check-floorplan
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -501,7 +499,7 @@ ci-grade-160:
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
 SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views check-lef reset-sweep-netlist \
-                 power-on-netlist reset-clear path-classes clock-trace bench-grade bench-grade-netlist
+                 power-on-netlist reset-clear path-classes clock-trace reset-width
 
 # Both grades side by side, each in its own folder and log (build/signoff_GRADE.log)
 signoff:
