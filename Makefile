@@ -220,7 +220,7 @@ power-sources: $(BUILD)/floorplan.odb
 # Netlist checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-place equiv equiv-synth scan-shift four-state power power-final gating ci ci-signoff ci-tests signoff signoff-run drc-full \
+.PHONY: check-place equiv equiv-synth scan-shift four-state power power-final power-groups gating ci ci-signoff ci-tests signoff signoff-run drc-full \
         ci-grade-160 signoff-grade
 
 KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -350,6 +350,26 @@ power-final: $(BUILD)/final.v $(foreach load,$(POWER_LOADS),$(CASES)/$(load)/sti
 	done
 	python3 scripts/power_report.py --idle $(POWER_FINAL)/idle.rpt --partial $(POWER_FINAL)/partial.rpt --full $(POWER_FINAL)/workload.rpt \
 	    > $(POWER_FINAL)/power.rpt; status=$$?; cat $(POWER_FINAL)/power.rpt; exit $$status
+
+# Idle power of the routed netlist by clock-tree group, with its sum against the power
+# report of the same run
+POWER_GROUPS := $(BUILD)/power_groups
+
+power-groups: $(BUILD)/final.v $(CASES)/idle/stim.hex
+	mkdir -p $(POWER_GROUPS)
+	printf '%s\n' $(CELL_MODELS) $(abspath $<) $(BENCH_FILES) > $(POWER_GROUPS)/files.f
+	$(call NETLIST_DUMP,tb_td_rake,$(POWER_GROUPS)/files.f,+test=idle +cases=$(CASES) +period_ns=$(CORE_PERIOD_NS),$(POWER_GROUPS)/idle.vcd) \
+	    > $(POWER_GROUPS)/idle.log 2>&1 || { tail -5 $(POWER_GROUPS)/idle.log; exit 1; }
+	LOAD=idle ACTIVITY=$(POWER_GROUPS)/idle.vcd FROM_PS=$(POWER_FROM_PS) REPORT=$(POWER_GROUPS)/idle.rpt \
+	    DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef \
+	    $(ROUTER) scripts/power.tcl > $(POWER_GROUPS)/idle_report.log 2>&1 || { tail -20 $(POWER_GROUPS)/idle_report.log; exit 1; }
+	ACTIVITY=$(POWER_GROUPS)/idle.vcd FROM_PS=$(POWER_FROM_PS) OUTPUT=$(POWER_GROUPS)/idle \
+	    DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef \
+	    $(ROUTER) scripts/power_groups.tcl > $(POWER_GROUPS)/groups.log 2>&1 || { tail -20 $(POWER_GROUPS)/groups.log; exit 1; }
+	rm -f $(POWER_GROUPS)/idle.vcd
+	python3 scripts/power_groups.py --power $(POWER_GROUPS)/idle.json --groups $(POWER_GROUPS)/idle.groups \
+	    --report $(POWER_GROUPS)/idle.rpt --label $(NAME) > $(POWER_GROUPS)/groups.rpt; status=$$?; \
+	    grep -v '^FIGURE' $(POWER_GROUPS)/groups.rpt; exit $$status
 
 gating: $(CHECK_NETLIST)
 	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
@@ -498,7 +518,7 @@ ci-grade-160:
 
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
-SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final check-views check-lef reset-sweep-netlist \
+SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final power-groups check-views check-lef reset-sweep-netlist \
                  power-on-netlist reset-clear path-classes clock-trace reset-width
 
 # Both grades side by side, each in its own folder and log (build/signoff_GRADE.log)
