@@ -8,7 +8,8 @@
 # layouts with the same root sinks. Here the root is built again without regard to the
 # delay behind the gates, each gated branch gets the delay it lacks right after its gate,
 # where it toggles only with its unit, and the root flops share one short line of delay
-# cells.
+# cells. The root itself is one buffer beside the clock pin, whose wire reaches one level
+# of leaf buffers in the root region.
 
 # ----------------------------------------------------------------------------
 # Netlist walks
@@ -244,30 +245,15 @@ proc root_prune {block inst} {
     }
 }
 
-# The root flops share one small tree and one line of delay cells, tapped from the root
-# net that fed most of them
-proc root_flop_tree {block sinks target name} {
-    set count [dict create]
-    foreach iterm $sinks { dict incr count [[$iterm getNet] getName] }
-    set tap [$block findNet [lindex [lsort -integer -decreasing -stride 2 -index 1 $count] 0]]
-
-    # The tree's first buffer takes the tap before the old leaves are pruned
+# The root flops share one small tree behind one top buffer, which later takes the line of
+# delay cells that brings them to the target latency
+proc root_flop_tree {block sinks tap name} {
     set top [odb::dbInst_create $block [[ord::get_db] findMaster $::root_pad_driver] "${name}_top"]
     set top_net [odb::dbNet_create $block "${name}_top_clk"]
     $top_net setSigType CLOCK
     [$top getFirstInput] connect $tap
     [$top findITerm X] connect $top_net
-
-    set drivers {}
-    foreach iterm $sinks {
-        set driver [root_driver [$iterm getNet]]
-        $iterm disconnect
-        if {$driver ne ""} { lappend drivers [[$driver getInst] getName] }
-    }
-    foreach driver_name [lsort -unique $drivers] {
-        set inst [$block findInst $driver_name]
-        if {$inst ne "NULL"} { root_prune $block $inst }
-    }
+    foreach iterm $sinks { $iterm disconnect }
 
     # Leaf buffers in compact groups of the cluster size, as for the reset tree
     set groups 0
@@ -292,8 +278,65 @@ proc root_flop_tree {block sinks target name} {
     set box [[[lindex $sinks 0] getInst] getBBox]
     $top setLocation [$box xMin] [$box yMin]
     $top setPlacementStatus PLACED
+    return $top
+}
 
-    return [expr {$groups + 1 + [root_pad $block [list [$top getFirstInput]] $target $name 0]}]
+# ----------------------------------------------------------------------------
+# Pin buffer and root leaves
+# ----------------------------------------------------------------------------
+
+# The clock pin drives one buffer beside it, just inside the core, so the pin's load is
+# that buffer's input and the trunk to the root region is the block's own wire
+proc root_pin_buffer {block port} {
+    set bterm [$block findBTerm $port]
+    set net   [$bterm getNet]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $::root_pin_buffer] "${port}_pin_buffer"]
+    set out   [odb::dbNet_create $block "${port}_pin_buffered"]
+    $out setSigType CLOCK
+    foreach iterm [root_loads $net] {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$inst getFirstInput] connect $net
+    [$inst findITerm X] connect $out
+
+    set pin    [[lindex [$bterm getBPins] 0] getBBox]
+    set core   [$block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The root's loads in the root region take leaf buffers in compact groups of the cluster
+# size, each placed at its group's centre, all driven by the pin buffer
+proc root_leaf_level {block net name} {
+    set loads [root_loads $net]
+    set leaves 0
+    foreach group [tree_groups $loads $::cluster_size $::tree_leaf_span] {
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::root_buffer] "${name}_$leaves"]
+        set leaf_net [odb::dbNet_create $block "${name}_${leaves}_clk"]
+        $leaf_net setSigType CLOCK
+        set x 0
+        set y 0
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $leaf_net
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        }
+        [$leaf getFirstInput] connect $net
+        [$leaf findITerm X] connect $leaf_net
+        $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $leaf setPlacementStatus PLACED
+        incr leaves
+    }
+    return $leaves
 }
 
 # ----------------------------------------------------------------------------
@@ -315,48 +358,34 @@ proc root_rebuild {block port} {
 
     foreach inst $buffers { root_remove_buffer $block $inst }
 
-    # The root alone, balanced at the gates' clock pins and the root flops. The builder
-    # would otherwise build the gated trees anew as well, so they are held as they stand.
-    set held {}
-    foreach inst [$block getInsts] {
-        if {![root_is_buffer $inst]} continue
-        set output [root_output $inst]
-        if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
-            lappend held $inst
-        }
+    # Pin buffer, root flops behind their top buffer, then one level of leaves
+    set pin_buffer [root_pin_buffer $block $port]
+    set root_net   [root_output $pin_buffer]
+    set top ""
+    if {[llength $sinks]} {
+        set top [root_flop_tree $block $sinks $root_net "clk_pad_${port}_root"]
     }
-    foreach inst $held {
-        $inst setDoNotTouch 1
-        [root_output $inst] setDoNotTouch 1
-    }
-    clock_tree_synthesis -clk_nets [list [$net getName]] -no_insertion_delay \
-        -root_buf [lindex $::root_buffer_list end] -buf_list $::root_buffer_list \
-        -sink_clustering_size $::cluster_size
-    foreach inst $held {
-        $inst setDoNotTouch 0
-        [root_output $inst] setDoNotTouch 0
-    }
+    set leaves [root_leaf_level $block $root_net "${port}_root_leaf"]
     root_update
 
-    lassign [root_walk $net] buffers gates sinks
     set target 0.0
     foreach gate $gates {
         set clock_pin [$gate findITerm CLK]
         set target [expr {max($target, [root_arrival $clock_pin] + [dict get $depth [$gate getName]])}]
     }
-    puts [format "%s root rebuilt: %d buffers, %d held tree buffers, target latency %.3f ns" \
-              $port [llength $buffers] [llength $held] $target]
+    puts [format "%s root rebuilt: pin buffer at (%.1f, %.1f) um, %d leaves, target latency %.3f ns" $port \
+              [expr {[lindex [$pin_buffer getLocation] 0] / double([$block getDbUnitsPerMicron])}] \
+              [expr {[lindex [$pin_buffer getLocation] 1] / double([$block getDbUnitsPerMicron])}] $leaves $target]
 
-    # Each gated branch takes its missing delay behind its gate
+    # Each gated branch takes its missing delay behind its gate, the root flops ahead of
+    # their top buffer
     set padded 0
     foreach gate $gates {
         set loads [root_loads [root_output $gate]]
         incr padded [root_pad $block $loads $target "clk_pad_[regsub -all {[^A-Za-z0-9]+} [$gate getName] _]"]
     }
-
-    # The root flops on a line of their own
-    if {[llength $sinks]} {
-        incr padded [root_flop_tree $block $sinks $target "clk_pad_${port}_root"]
+    if {$top ne ""} {
+        incr padded [root_pad $block [list [$top getFirstInput]] $target "clk_pad_${port}_root" 0]
     }
     puts "$port: $padded delay cells and buffers below the gates and at the root flops"
 }

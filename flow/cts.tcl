@@ -100,8 +100,10 @@ detailed_placement
 set root_delay_cells {0.6 sg13g2_dlygate4sd3_1 0.33 sg13g2_dlygate4sd2_1 0.24 sg13g2_dlygate4sd1_1 0.1 sg13g2_buf_1}
 set root_pad_driver  sg13g2_buf_4
 set root_leaf_buffer sg13g2_buf_2
-# The rebuilt root drives gate and flop pins in the small root region, so small cells serve
-set root_buffer_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The pin buffer drives about 1 mm of trunk to the root region, and each leaf there up to
+# eight gate pins and the root flops' top buffer
+set root_pin_buffer sg13g2_buf_8
+set root_buffer     sg13g2_buf_2
 source flow/clock_root.tcl
 foreach clock_port {core_clk axi_clk} {
     root_rebuild $block $clock_port
