@@ -225,10 +225,10 @@ its destination. The window, chip number and code registers sit in u_code, and e
 finger ends them in its input bank and term register. The code unit keeps the history
 and its one read port, so only the three code bits of each finger leave it. The pair
 bus from the combiner ends in an input register of each MRC, and the chip number ends
-in the idle-limit register of each MRC. The written length and shift of each channel
-cross the die from the register block into a copy in its MRC, loaded at the end of t1
-with the register block's own ch_cfg and on the same gated clock, because the MRC's
-unit clock first runs in t2. No path in the core_clk domain is a multicycle path.
+in the idle-limit register and the step flag of each MRC (section 13.1). The written
+length and shift of each channel cross the die from the register block into a copy in
+its MRC, loaded at the end of t1 with the register block's own ch_cfg and on the same
+gated clock, because the MRC's unit clock first runs in t2. No path in the core_clk domain is a multicycle path.
 
 3.4 Unit interfaces
 -------------------
@@ -270,6 +270,11 @@ ch_cfg_next, strobe clock               u_regs, MRCs              written CH_CFG
                                                                   that loads ch_cfg, for the MRC copies
 ch_restart[3:0]                         u_regs, fingers, MRCs     high in t2 of the strobe that applies
                                                                   a CH_CFG write with enable = 1
+ch_restart_next[3:0]                    u_regs, MRCs              the ch_restart of the next strobe,
+                                                                  known before its t1 ends
+enabled                                 each finger, top level    F_ENABLE as written
+assigned                                top level, each MRC       CH_CFG[c].enable written as 1 and
+                                                                  F_ENABLE set in some finger
 ======================================  ========================  ======================================
 
 =====================
@@ -786,6 +791,26 @@ last 16 cycles, the combiner, the filter, the MRCs and the output queue have the
 gates closed from the 16th cycle after each strobe until the next strobe. The gate of
 the register banks opens only for register accesses. An access opens a gate for a few
 cycles inside its AXI transfer, and these rules allow 16 cycles after the transfer ends.
+
+An MRC also keeps its unit gate closed through a strobe that cannot change its
+registers. It decides in t1, from its own registers and the written values, and sleeps
+through the strobe when all of the following hold in t1:
+
+#. The unit gate is closed, and no close, scan, read, push, drop count, flush or restart
+   is in progress or wanted.
+#. No pair of the channel is pending or in flight, and no finger runs the channel.
+#. No finger can start on the channel at this strobe. CH_CFG[c].enable is written as
+   0 or F_ENABLE is clear in every finger, and no register write is in t1.
+#. No restart is due, and the written length and shift equal those in use.
+#. The idle limit stays where it is. It moves only at the strobe of chip 8L - 1
+   (mod 8L), which a flag on the register block's strobe clock marks from t2 of the
+   strobe before. The flag is set after reset, so the first strobe is always taken.
+
+A unit that takes t2 of a strobe also takes t3 and t4. A register access in a strobe
+that is slept through opens the gate only for the cycles of the access. The strobe
+counter and the stale flag of the limit then read as after the strobe, which changes no
+decision, because no finger can start and no close is due. In the idle load at L = 8 an
+MRC therefore opens at one strobe in eight, for seven cycles, to move its close pointer.
 
 The sample input register is the one exception to the registered enable. Samples come
 with no warning, so rx_valid enables its gate directly. rx_valid itself is registered

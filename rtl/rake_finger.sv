@@ -25,6 +25,7 @@ module rake_finger #(
   output logic [3:0]    run,
   output logic [59:0]   pos,
   output logic [3:0]    pending,
+  output logic          enabled,
 
   output logic          job_wake,
   output logic          job_valid,
@@ -207,6 +208,8 @@ module rake_finger #(
   );
 
   logic enable;
+
+  assign enabled = enable;
 
   // The channel lengths and Walsh rows come from the register block at the west edge,
   // so they are registered here with the strobe rather than decoded across the die.

@@ -20,6 +20,9 @@ module rake_mrc #(
   input  logic [14:0]            ch_cfg_next,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   ch_restart,
+  // Left open, ch_restart_next and assigned read 1, and the unit then
+  // never sleeps through a strobe.
+  input  logic                   ch_restart_next = 1'b1,
 
   input  logic [FINGERS-1:0]     run,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -27,6 +30,7 @@ module rake_mrc #(
   input  logic [15*FINGERS-1:0]  pos,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [FINGERS-1:0]     pending,
+  input  logic                   assigned = 1'b1,
 
   input  logic                   pair_valid,
   input  logic [1:0]             pair_channel,
@@ -150,6 +154,19 @@ module rake_mrc #(
 
   assign length_next = (config_length > 3'd5) ? 3'd5 : config_length;
   assign mask_next   = 5'((6'd1 << length_next) - 6'd1);
+
+  // The idle limit moves at the strobe of chip 8L - 1 (mod 8L). Its flag is
+  // set in t2 of the strobe before, on the strobe clock, so that it holds
+  // for a unit that sleeps. It resets to 1 for the first load after reset.
+  logic step_next;
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_next <= 1'b1;
+    end else if (chip_strobe) begin
+      step_next <= ((chip_number[7:0] + 8'd2) & {mask_next, 3'b111}) == 8'd0;
+    end
+  end
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -832,11 +849,42 @@ module rake_mrc #(
               | status_read
               | ~fresh;
 
-  // Opened from t2 to t4 of each strobe for a restart and the new
-  // positions, and kept open while a pair is on its way or a close can
-  // finish.
-  assign unit_wake = chip_strobe_early
-                   | chip_strobe
+  // A strobe changes nothing in a unit that is closed and quiet in t1, with
+  // no finger that can start and no restart, length, shift or idle limit
+  // to take, so the unit sleeps through it. A register access in that
+  // strobe still opens the gate for its own cycles.
+  logic config_moves;
+  logic strobe_quiet;
+
+  assign config_moves = (((ch_cfg_next[3:1] > 3'd5) ? 3'd5 : ch_cfg_next[3:1]) != length_log)
+                      | (ch_cfg_next[14:12] != soft_shift);
+
+  assign strobe_quiet = ~unit_enable
+                      & ~busy
+                      & ~close_wanted
+                      & ~close_allowed
+                      & ~limit_stale
+                      & (strobe_count == 2'd0)
+                      & ~limit_valid
+                      & ~limit_blocked
+                      & ~limit_found
+                      & ~limit_enable
+                      & ~sum_enable
+                      & ~inflight_seen
+                      & ~inflight
+                      & ~(|run)
+                      & ~(|pending)
+                      & ~assigned
+                      & ~rb_write
+                      & ~ch_restart_next
+                      & ~config_moves
+                      & ~step_next;
+
+  // Otherwise opened from t2 to t4 of each strobe for a restart and the
+  // new positions, and kept open while a pair is on its way or a close can
+  // finish. A unit that takes t2 also takes t3 and t4.
+  assign unit_wake = (chip_strobe_early & ~strobe_quiet)
+                   | (chip_strobe & unit_enable)
                    | (strobe_count == 2'd2)
                    | (scan_start & (|run))
                    | inflight

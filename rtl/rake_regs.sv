@@ -35,6 +35,7 @@ module rake_regs #(
   output logic [41:0]         lc_mask,
   output logic [59:0]         ch_cfg,
   output logic [3:0]          ch_restart,
+  output logic [3:0]          ch_restart_next,
   output logic [59:0]         ch_cfg_next,
   output logic                strobe_clk
 );
@@ -252,6 +253,9 @@ module rake_regs #(
 
   logic strobe_enable;
 
+  // A restart still to be taken, seen by the MRCs in t1
+  assign ch_restart_next = restart_request ^ restart_applied;
+
   // Open in t1 to load the values in use and in t2 to end the restart pulse.
   // The configuration copies in the MRCs load on the same clock.
   assign strobe_enable = chip_strobe_early | chip_strobe;
@@ -278,7 +282,7 @@ module rake_regs #(
       for (int channel = 0; channel < 4; channel++) begin
         ch_cfg[15*channel +: 15] <= ch_cfg_rdata[channel][14:0];
       end
-      ch_restart      <= restart_request ^ restart_applied;
+      ch_restart      <= ch_restart_next;
       restart_applied <= restart_request;
     end else begin
       ch_restart      <= '0;

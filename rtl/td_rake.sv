@@ -111,6 +111,7 @@ module td_rake #(
   logic [41:0]         lc_mask;
   logic [59:0]         ch_cfg;
   logic [3:0]          ch_restart;
+  logic [3:0]          ch_restart_next;
   logic [59:0]         ch_cfg_next;
   logic                config_clk;
 
@@ -180,6 +181,7 @@ module td_rake #(
     .lc_mask           (lc_mask),
     .ch_cfg            (ch_cfg),
     .ch_restart        (ch_restart),
+    .ch_restart_next   (ch_restart_next),
     .ch_cfg_next       (ch_cfg_next),
     .strobe_clk        (config_clk)
   );
@@ -228,6 +230,7 @@ module td_rake #(
   logic [4*FINGERS-1:0]   finger_run;
   logic [60*FINGERS-1:0]  finger_pos;
   logic [4*FINGERS-1:0]   finger_pending;
+  logic [FINGERS-1:0]     finger_enabled;
   logic [FINGERS-1:0]     job_wake;
   logic [FINGERS-1:0]     job_valid;
   logic [FINGERS-1:0]     job_pilot;
@@ -255,6 +258,7 @@ module td_rake #(
       .run               (finger_run[4*f +: 4]),
       .pos               (finger_pos[60*f +: 60]),
       .pending           (finger_pending[4*f +: 4]),
+      .enabled           (finger_enabled[f]),
       .job_wake          (job_wake[f]),
       .job_valid         (job_valid[f]),
       .job_pilot         (job_pilot[f]),
@@ -360,12 +364,16 @@ module td_rake #(
     logic [FINGERS-1:0]    channel_run;
     logic [15*FINGERS-1:0] channel_pos;
     logic [FINGERS-1:0]    channel_pending;
+    logic                  channel_assigned;
 
     for (genvar f = 0; f < FINGERS; f++) begin : g_finger
       assign channel_run[f]            = finger_run[4*f + c];
       assign channel_pos[15*f +: 15]   = finger_pos[60*f + 15*c +: 15];
       assign channel_pending[f]        = finger_pending[4*f + c];
     end
+
+    // A finger may run the channel from the next strobe
+    assign channel_assigned = ch_cfg_next[15*c] & (|finger_enabled);
 
     rake_mrc #(
       .FINGERS (FINGERS),
@@ -380,9 +388,11 @@ module td_rake #(
       .config_clk        (config_clk),
       .ch_cfg_next       (ch_cfg_next[15*c +: 15]),
       .ch_restart        (ch_restart[c]),
+      .ch_restart_next   (ch_restart_next[c]),
       .run               (channel_run),
       .pos               (channel_pos),
       .pending           (channel_pending),
+      .assigned          (channel_assigned),
       .pair_valid        (pair_valid),
       .pair_channel      (pair_channel),
       .pair_finger       (pair_finger),
