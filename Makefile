@@ -496,6 +496,43 @@ reset-width:
 	done
 	@echo "RESET WIDTH PASS"
 
+# The output ports and PAIR_DROP counters of every testbench run, cycle by cycle, on the
+# RTL of this checkout and on that of TRACE_BEFORE (a revision), at the grade's strobe
+# spacing and period. For an RTL change that must leave the ports as they were. Any
+# difference in a trace, or a run that does not pass, fails the target.
+TRACE        := $(BUILD)/port_trace
+TRACE_BEFORE ?= HEAD
+TRACE_RUNS    = $(MRC_UNIT_RUNS) continued/collide continued/offset_landing
+TRACE_BENCH   = $(if $(filter 140,$(GRADE)),$(abspath $(BENCH_FILES)),$(GRADE_FILES))
+
+.PHONY: port-trace
+
+port-trace: $(foreach run,$(TRACE_RUNS),$(CASES)/$(run)/stim.hex) $(if $(filter 140,$(GRADE)),,$(GRADE_BENCH)/tb_port_checks.sv)
+	rm -rf $(TRACE)
+	mkdir -p $(TRACE)/before
+	git archive $(TRACE_BEFORE) design.json rtl | tar -x -C $(TRACE)/before
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_port_trace.sv) $(TRACE_BENCH) > $(TRACE)/after.f
+	python3 -c 'import json, sys; print("\n".join(sys.argv[1] + "/" + f for f in json.load(open(sys.argv[1] + "/design.json"))["files"]))' \
+	    $(abspath $(TRACE)/before) > $(TRACE)/before.f
+	printf '%s\n' $(CELL_MODELS) $(abspath tb/tb_port_trace.sv) $(TRACE_BENCH) >> $(TRACE)/before.f
+	failed=0; \
+	for run in $(TRACE_RUNS) resets axi; do \
+	    test=$$(basename $$run); folder=$(CASES)/$$(dirname $$run); name=$$(echo $$run | tr / _); \
+	    case $$run in resets|axi) folder=tests/cases;; esac; \
+	    for side in before after; do \
+	        $(call RTL_SIMULATE,tb_td_rake,$(TRACE)/$$side.f) +test=$$test +cases=$$folder +period_ns=$(CORE_PERIOD_NS) \
+	            +trace=$(TRACE)/$$name.$$side.trace > $(TRACE)/$$name.$$side.log 2>&1; \
+	        [ "$$(tail -1 $(TRACE)/$$name.$$side.log)" = "BENCH PASS" ] || { echo "$$name $$side: no BENCH PASS"; failed=1; }; \
+	    done; \
+	    if cmp -s $(TRACE)/$$name.before.trace $(TRACE)/$$name.after.trace; then \
+	        echo "$$name: same, $$(tail -1 $(TRACE)/$$name.after.trace | cut -d' ' -f2) cycles"; \
+	    else \
+	        echo "$$name: different from line $$(cmp $(TRACE)/$$name.before.trace $(TRACE)/$$name.after.trace | sed 's/.* line //')"; \
+	        failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
