@@ -864,16 +864,21 @@ ahead of their gates, on the ungated root, and the number of buffers it put ther
 changed between layouts with the same root sinks, 17 in run 09 and 32 in the placement
 of run 18.
 
-The flow therefore builds the root again after the tree. The root is rebuilt without
-regard to the delay behind the gates, with buffers of at most eight times the minimum
-drive, and each gated branch gets the delay it lacks as a line of delay cells right
-after its gate, where it toggles only while its unit works. The 28 root flops share
-one such line, because their clock arrival must stay near the mean of the leaves. In
-shift mode every scan flop is a port register, and sign-off holds port registers
-within 0.6 ns of the mean arrival. The registers behind each gate keep the mean
-arrival that the builder gave them. On the release 1.1 layout the rebuilt core_clk root
-holds 9 buffers, the branches and the root flops take 38 delay cells and buffers, and
-idle power is 14.6% of full load (run 24).
+The flow therefore builds the root again after the tree, without regard to the delay
+behind the gates. From release 2.2 on each clock pin drives exactly one buffer (buf_8),
+placed beside the pin at the place that the database gives for it, so the pin's load
+is that buffer's input and the trunk to the root region is the block's own wire and
+power. The trunk reaches one level of buf_2 leaves in the root region, each serving a
+compact group of at most eight gate clock pins or the root flops' top buffer. Each
+gated branch gets the delay it lacks as a line of delay cells right after its gate,
+where it toggles only while its unit works. The 28 root flops share one such line,
+because their clock arrival must stay near the mean of the leaves. In shift mode every
+scan flop is a port register, and sign-off holds port registers within 0.6 ns of the
+mean arrival. The registers behind each gate keep the mean arrival that the builder
+gave them. On the release 1.1 layout the rebuilt core_clk root held 9 buffers and idle
+power was 14.6% of full load (run 24). The root of release 2.2 holds the pin buffer and
+three leaves for core_clk and the pin buffer and two leaves for axi_clk in both grades
+(run 51).
 
 ==================
 14. Floorplan
@@ -2084,13 +2089,15 @@ own net carried 1.4 mm of wire, and 0.04 ns from a deeper gated branch (u_code's
 gate, to which every branch is padded). Most of the extra clock power came from larger
 leaf buffers (704 buf_8 against 194) with the same number of leaves and less leaf wire.
 
-Placed by its pin, the first buffer took 0.12 ns off the insertion delay of both grades,
-but the 1 mm of wire from the pin to the root region, which toggles in every cycle, then
-counts in the block's own power: idle rose to 15.19% of full load at 140 MHz and 16.34%
-at 160 MHz (run 45). The tree step therefore leaves the first buffer where the root
-rebuild puts it, and the port's net carries that wire to it (td_rake Integration Notes,
-section 5). Smaller buffers on the rebuilt root saved no power, because the builder then
-used more of them.
+In release 2.1 the port's net carried that wire, so the modem's clock driver charged
+it, and the block's idle figure left it out. Placed by its pin with the root of release
+2.1 behind it, the first buffer took 0.12 ns off the insertion delay of both grades and
+raised idle to 15.19% of full load at 140 MHz and 16.34% at 160 MHz (run 45). From
+release 2.2 on each clock pin drives one buffer beside it as a step of the tree (section
+13.3), and every power figure counts the tree from that buffer on. The root behind it
+is one level of buf_2 leaves in place of the builder's three levels of buf_8, which
+saves more than the trunk wire costs (run 51). The pin capacitance is given for each
+grade in the td_rake Integration Notes, section 5.
 
 The port registers stay on the gated branches of their units. The output registers of
 u_outq were 0.067 ns early on release 2.0, the sym_ready and rx_* capture registers 0.062
