@@ -496,18 +496,40 @@ reset-width:
 	done
 	@echo "RESET WIDTH PASS"
 
+# The MRC's unit gate at each strobe (specification, section 13.1): every run of the bench
+# with a checker bound into the block, which fails when an MRC sleeps through a strobe at
+# which a finger can start, or takes more than one idle strobe in four
+MRC_SLEEP      := $(BUILD)/mrc_sleep
+MRC_SLEEP_RUNS := idle partial workload reassign
+
+.PHONY: mrc-sleep
+
+mrc-sleep: $(foreach run,$(MRC_SLEEP_RUNS),$(CASES)/$(run)/stim.hex)
+	mkdir -p $(MRC_SLEEP)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_mrc_sleep.sv $(BENCH_FILES)) > $(MRC_SLEEP)/files.f
+	failed=0; \
+	for run in $(MRC_SLEEP_RUNS); do \
+	    $(call RTL_SIMULATE,tb_td_rake,$(MRC_SLEEP)/files.f) +test=$$run +cases=$(CASES) +period_ns=$(CORE_PERIOD_NS) \
+	        > $(MRC_SLEEP)/$$run.log 2>&1; \
+	    grep "mrc sleep:" $(MRC_SLEEP)/$$run.log | sed "s/^/$$run: /"; \
+	    if grep -q "BENCH FAIL" $(MRC_SLEEP)/$$run.log || ! grep -q "^BENCH PASS" $(MRC_SLEEP)/$$run.log; then \
+	        grep -m3 "BENCH FAIL" $(MRC_SLEEP)/$$run.log; failed=1; \
+	    fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "MRC SLEEP PASS" || { echo "MRC SLEEP FAIL"; exit 1; }
+
 # The output ports and PAIR_DROP counters of every testbench run, cycle by cycle, on the
-# RTL of this checkout and on that of TRACE_BEFORE (a revision), at the grade's strobe
-# spacing and period. For an RTL change that must leave the ports as they were. Any
-# difference in a trace, or a run that does not pass, fails the target.
+# RTL of this checkout and on that of TRACE_BEFORE (release 2.1 unless given), at the
+# grade's strobe spacing and period. For an RTL change that must leave the ports as they
+# were. Any difference in a trace, or a run that does not pass, fails the target.
 TRACE        := $(BUILD)/port_trace
-TRACE_BEFORE ?= HEAD
+TRACE_BEFORE ?= c7f3ff7
 TRACE_RUNS    = $(MRC_UNIT_RUNS) continued/collide continued/offset_landing
-TRACE_BENCH   = $(if $(filter 140,$(GRADE)),$(abspath $(BENCH_FILES)),$(GRADE_FILES))
+TRACE_BENCH   = $(abspath $(BENCH_FILES))
 
 .PHONY: port-trace
 
-port-trace: $(foreach run,$(TRACE_RUNS),$(CASES)/$(run)/stim.hex) $(if $(filter 140,$(GRADE)),,$(GRADE_BENCH)/tb_port_checks.sv)
+port-trace: $(foreach run,$(TRACE_RUNS),$(CASES)/$(run)/stim.hex)
 	rm -rf $(TRACE)
 	mkdir -p $(TRACE)/before
 	git archive $(TRACE_BEFORE) design.json rtl | tar -x -C $(TRACE)/before
@@ -538,7 +560,7 @@ port-trace: $(foreach run,$(TRACE_RUNS),$(CASES)/$(run)/stim.hex) $(if $(filter 
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing reset-width check-place equiv early check-floorplan spare-reach \
+CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing mrc-sleep reset-width check-place equiv early check-floorplan spare-reach \
             gating scan-shift four-state
 
 ci:
