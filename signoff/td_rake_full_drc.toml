@@ -7,10 +7,10 @@
 include = "signoff/td_rake.toml"
 name    = "td_rake"
 
-# The extra rules run on one core for about two and a half hours on an idle machine and
-# hit the three hours that sign-off allows when other runs share it, so every time-out is
-# doubled.
-patience = 2
+# The extra rules run on one core for about two and a half hours on an idle machine.
+# Without a setting of its own a run took three hours as its time-out and did not end,
+# so the time-out is set to six hours, which the run meets beside other work.
+patience = 6
 
 [decks]
 extra_rules = true
