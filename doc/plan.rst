@@ -220,15 +220,16 @@ t4 to t15  The twelve accumulation steps of each finger (section 6.6). A set tha
 t15        The code unit starts to read the code of every finger for the next strobe.
 =========  ================================================================================
 
-Each long bus from the south port stretch has a register at its source and one at
-its destination. The window, chip number and code registers sit in u_code, and each
-finger ends them in its input bank and term register. The code unit keeps the history
-and its one read port, so only the three code bits of each finger leave it. The pair
-bus from the combiner ends in an input register of each MRC, and the chip number ends
-in the idle-limit register and the step flag of each MRC (section 13.1). The written
-length and shift of each channel cross the die from the register block into a copy in
-its MRC, loaded at the end of t1 with the register block's own ch_cfg and on the same
-gated clock, because the MRC's unit clock first runs in t2. No path in the core_clk domain is a multicycle path.
+Each long bus from the south port stretch has a register at its source and one at its
+destination. The window, chip number and code registers sit in u_code, and each finger
+ends them in its input bank and term register. The code unit keeps the history and its
+one read port, so only the three code bits of each finger leave it. The pair bus from
+the combiner ends in an input register of each MRC, and the chip number ends in the
+idle-limit register and the step flag of each MRC (section 13.1). The written length and
+shift of each channel cross the die from the register block into a copy in its MRC,
+loaded at the end of t1 with the register block's own ch_cfg and on the same gated
+clock, because the MRC's unit clock first runs in t2. No path in the core_clk domain is
+a multicycle path.
 
 3.4 Unit interfaces
 -------------------
@@ -802,8 +803,8 @@ through the strobe when all of the following hold in t1:
 #. No finger can start on the channel at this strobe. CH_CFG[c].enable is written as
    0 or F_ENABLE is clear in every finger, and no register write is in t1.
 #. No restart is due, and the written length and shift equal those in use.
-#. The idle limit stays where it is. It moves only at the strobe of chip 8L - 1
-   (mod 8L), which a flag on the register block's strobe clock marks from t2 of the
+#. The idle limit stays where it is. It moves only at the strobe of chip L - 1
+   (mod L), which a flag on the register block's strobe clock marks from t2 of the
    strobe before. The flag is set after reset, so the first strobe is always taken.
 
 A unit that takes t2 of a strobe also takes t3 and t4. A register access in a strobe
@@ -2039,9 +2040,9 @@ the two clock pins, and have one core_clk period in either direction because the
 edges coincide. core_clk reaches its registers about 1.2 ns after axi_clk reaches the
 slave's (2.29 against 0.97 ns at 140 MHz and 2.20 against 1.01 ns at 160 MHz in release
 2.1, at sign-off's slow corner), so a path from core_clk to axi_clk has that much less
-and a path the other way that much more, and needs as much of minimum delay for hold. The synchronizer row counts the mean axi_clk arrival of about 1.0 ns,
-from which the 4.0 ns input delay of core_rst_n runs, and the synchronizer's recovery
-time of 0.2 ns.
+and a path the other way that much more, and needs as much of minimum delay for hold.
+The synchronizer row counts the mean axi_clk arrival of about 1.0 ns, from which the 4.0
+ns input delay of core_rst_n runs, and the synchronizer's recovery time of 0.2 ns.
 
 The enables of the unit clock gates are registered beside their gates in the root region
 (section 13.3), so each has a full period from its register, and the paths that bind are
