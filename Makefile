@@ -577,8 +577,8 @@ ci-grade-160:
 
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
-SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final power-groups check-views check-lef reset-sweep-netlist \
-                 power-on-netlist reset-clear path-classes clock-trace reset-width
+SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final power-groups check-views check-lef pin-buffers \
+                 reset-sweep-netlist power-on-netlist reset-clear path-classes clock-trace reset-width
 
 # Both grades side by side, each in its own folder and log (build/signoff_GRADE.log)
 signoff:
@@ -618,6 +618,10 @@ PIN_REFERENCE := flow/pins_release_1_1.lef
 check-lef: $(VIEWS)/$(DESIGN).lef
 	python3 scripts/lef_pins.py $(PIN_REFERENCE) $<
 
+# One buf_8 on each clock pin's net, within 25 um of the pin (specification, section 13.3)
+pin-buffers: $(BUILD)/final.def
+	python3 scripts/pin_buffers.py --def $<
+
 # The reset sweep on the routed netlist from X, with scan_en and test_mode held at 0
 SWEEP_NETLIST := $(BUILD)/reset_sweep_netlist
 
@@ -650,7 +654,7 @@ ECO_POINTS    ?= POINTS=scripts/ready_cut_paths.txt SDC=$(ECO_SDC)
 
 .PHONY: eco-tree eco-synth eco-patch eco eco-final eco-views eco-check-views eco-equiv eco-picture eco-paths \
         eco-check-lef eco-release eco-signoff-run eco-scan-shift eco-four-state eco-gating eco-power-final \
-        check-lef reset-sweep-netlist paths port-margins reset-clear path-classes clock-trace
+        check-lef pin-buffers reset-sweep-netlist paths port-margins reset-clear path-classes clock-trace
 
 eco-tree:  $(ECO_BUILD)/design.json
 eco-synth: $(ECO_BUILD)/synth.v
