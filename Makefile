@@ -249,6 +249,9 @@ CHIP_GAPS_160 := 130,130,130,130,131
 $(CASES)/%/stim.hex: FORCE
 	python3 $(MODEL_DIR)/gen_cases.py --fingers $(FINGERS) --out $(CASES) --quiet --chip-gaps $(CHIP_GAPS_$(GRADE)) $*
 
+$(CASES)/sleep/%/stim.hex: FORCE
+	python3 $(MODEL_DIR)/gen_sleep_cases.py --fingers $(FINGERS) --out $(CASES) --chip-gaps $(CHIP_GAPS_$(GRADE)) sleep/$* > /dev/null
+
 # Constraints in both modes, placement, macros and supplies of the placed database
 check-place: $(BUILD)/placed.def
 	for mode in func shift; do \
@@ -496,11 +499,13 @@ reset-width:
 	done
 	@echo "RESET WIDTH PASS"
 
-# The MRC's unit gate at each strobe (specification, section 13.1): every run of the bench
-# with a checker bound into the block, which fails when an MRC sleeps through a strobe at
-# which a finger can start, or takes more than one idle strobe in four
+# The MRC's unit gate at each strobe (specification, section 13.1): runs of the bench with
+# checkers bound into the block. They fail when an MRC sleeps through a strobe at which a
+# finger can start, whose restart, length, shift or idle limit it would take, or with work
+# in progress, and when an MRC takes more than one idle strobe in four. sleep/reassign puts
+# the MRCs to sleep across restarts and length and shift changes.
 MRC_SLEEP      := $(BUILD)/mrc_sleep
-MRC_SLEEP_RUNS := idle partial workload reassign
+MRC_SLEEP_RUNS := idle partial workload reassign sleep/reassign
 
 .PHONY: mrc-sleep
 
@@ -509,11 +514,12 @@ mrc-sleep: $(foreach run,$(MRC_SLEEP_RUNS),$(CASES)/$(run)/stim.hex)
 	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_mrc_sleep.sv $(BENCH_FILES)) > $(MRC_SLEEP)/files.f
 	failed=0; \
 	for run in $(MRC_SLEEP_RUNS); do \
-	    $(call RTL_SIMULATE,tb_td_rake,$(MRC_SLEEP)/files.f) +test=$$run +cases=$(CASES) +period_ns=$(CORE_PERIOD_NS) \
-	        > $(MRC_SLEEP)/$$run.log 2>&1; \
-	    grep "mrc sleep:" $(MRC_SLEEP)/$$run.log | sed "s/^/$$run: /"; \
-	    if grep -q "BENCH FAIL" $(MRC_SLEEP)/$$run.log || ! grep -q "^BENCH PASS" $(MRC_SLEEP)/$$run.log; then \
-	        grep -m3 "BENCH FAIL" $(MRC_SLEEP)/$$run.log; failed=1; \
+	    test=$$(basename $$run); folder=$(CASES)/$$(dirname $$run); log=$(MRC_SLEEP)/$$(echo $$run | tr / _).log; \
+	    $(call RTL_SIMULATE,tb_td_rake,$(MRC_SLEEP)/files.f) +test=$$test +cases=$$folder +period_ns=$(CORE_PERIOD_NS) \
+	        > $$log 2>&1; \
+	    grep "mrc sleep:" $$log | sed "s|^|$$run: |"; \
+	    if grep -q "BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
+	        grep -m3 "BENCH FAIL" $$log; failed=1; \
 	    fi; \
 	done; \
 	[ $$failed -eq 0 ] && echo "MRC SLEEP PASS" || { echo "MRC SLEEP FAIL"; exit 1; }
@@ -524,7 +530,7 @@ mrc-sleep: $(foreach run,$(MRC_SLEEP_RUNS),$(CASES)/$(run)/stim.hex)
 # were. Any difference in a trace, or a run that does not pass, fails the target.
 TRACE        := $(BUILD)/port_trace
 TRACE_BEFORE ?= c7f3ff7
-TRACE_RUNS    = $(MRC_UNIT_RUNS) continued/collide continued/offset_landing
+TRACE_RUNS    = $(MRC_UNIT_RUNS) continued/collide continued/offset_landing sleep/reassign
 TRACE_BENCH   = $(abspath $(BENCH_FILES))
 
 .PHONY: port-trace
