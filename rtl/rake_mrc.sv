@@ -155,7 +155,7 @@ module rake_mrc #(
   assign length_next = (config_length > 3'd5) ? 3'd5 : config_length;
   assign mask_next   = 5'((6'd1 << length_next) - 6'd1);
 
-  // The idle limit moves at the strobe of chip 8L - 1 (mod 8L). Its flag is
+  // The idle limit moves at the strobe of chip L - 1 (mod L). Its flag is
   // set in t2 of the strobe before, on the strobe clock, so that it holds
   // for a unit that sleeps. It resets to 1 for the first load after reset.
   logic step_next;
