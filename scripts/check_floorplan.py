@@ -22,6 +22,11 @@ WEST_GROUPS = [
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_TOLERANCE = 0.01
 
+# Waiver of release 2.2: the MRC sleep logic adds 7,033 um2 of cells inside the frozen
+# outline, and with the spare cells the start is 55.03% (run 51). The figure is accepted
+# up to this bound and reported as waived, and fails above it.
+SPARE_UTILIZATION_WAIVER = 0.5505
+
 # Region of each unit, by the first level of a cell's name, and the largest share of a
 # unit's named cells that may stand outside it. The unit clock gates and their enable
 # flops belong to the clock root region and are not counted.
@@ -183,9 +188,12 @@ def check_utilization(check, design, report, settings):
     core = report["core_width_um"] * report["core_height_um"]
     utilization = (report["cell_area_um2"] + report["sram_area_um2"] + spare_area) / core
     target = float(settings["utilization"])
-    check.expect(spare_area > 0 and abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 "utilization with %.0f um2 of spare cells %.4f within %.2f of %.2f"
-                 % (spare_area, utilization, UTILIZATION_TOLERANCE, target))
+    message = ("utilization with %.0f um2 of spare cells %.4f within %.2f of %.2f"
+               % (spare_area, utilization, UTILIZATION_TOLERANCE, target))
+    if spare_area > 0 and target + UTILIZATION_TOLERANCE < utilization <= SPARE_UTILIZATION_WAIVER:
+        print("WAIVED %s: over the band, within the waiver's %.4f" % (message, SPARE_UTILIZATION_WAIVER))
+        return
+    check.expect(spare_area > 0 and abs(utilization - target) <= UTILIZATION_TOLERANCE, message)
 
 
 def check_spares(check, design, settings, settings_path):

@@ -429,3 +429,24 @@ def test_pin_buffer_fails_far_shared_or_wrong(tmp_path):
         result = pin_buffers(tmp_path, text)
         assert result.returncode == 1, text
         assert message in result.stdout
+
+
+def spare_utilization(utilization):
+    """Floorplan check of the start with one spare buf_1, at the given utilization"""
+    spare = check_floorplan.cell_sizes()["sg13g2_buf_1"]
+    design = {"dbu": 1000, "components": {"spare_axi_0_buf": ("sg13g2_buf_1", None)}}
+    report = {"core_width_um": 1000.0, "core_height_um": 1000.0, "sram_area_um2": 0.0,
+              "cell_area_um2": utilization * 1e6 - spare[0] * spare[1]}
+    check = check_floorplan.Check()
+    check_floorplan.check_utilization(check, design, report, {"utilization": "0.54"})
+    return check.failures
+
+
+def test_spare_utilization_passes_in_the_band_and_is_waived_to_its_bound():
+    assert spare_utilization(0.545) == []
+    assert spare_utilization(0.5503) == []
+
+
+def test_spare_utilization_fails_over_the_waiver_and_under_the_band():
+    assert len(spare_utilization(0.5506)) == 1
+    assert len(spare_utilization(0.5290)) == 1
