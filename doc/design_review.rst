@@ -627,8 +627,96 @@ are listed below, after F1 to F4, the findings on release 2.0 that this release 
      - Fixed: 7.142 - 0.35 = 6.79 ns.
      - none
 
+=====================================
+8. Review of release 2.2
+=====================================
+
+Release 2.2 closes the 160 MHz grade and lays out both grades again with two changes:
+each clock pin drives one buffer beside it, and an MRC sleeps through strobes that cannot
+change it. The review of release 2.1 gave findings H1 to H4. The MRC change (specification
+sections 3.3, 3.4 and 13.1), the clock root (sections 13.3 and 22.5) and the new benches
+then went to one reviewer who had no part in them, who gave J1 to J9. That review ran
+while the release layouts were built from the same RTL. Its only change to the RTL was a
+comment (J3), synthesis then wrote the same netlist byte for byte, and the layouts stand
+(run 51).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - H1
+     - The core_clk pin drove about 1.4 mm of trunk to the first tree buffer in the root region, so the modem's clock driver charged that wire and the block's idle figure left it out. With the first buffer by the pin, idle was 15.19% of full load at 140 MHz and 16.34% at 160 MHz (run 45).
+     - serious
+     - Fixed: core_clk and axi_clk each drive one buf_8 placed beside the pin (15.9 and 14.7 um at 140 MHz, 15.5 and 14.6 um at 160 MHz), and one level of buf_2 leaves serves the root region (section 13.3). Every power figure counts the tree from that buffer. The pin capacitance of each grade is given in the td_rake Integration Notes, section 5 (11.3 fF for core_clk at the slow corner).
+     - pin-buffers, power-final (run 51)
+   * - H2
+     - The locked port checks held the reset stimulus to four and two axi_clk periods at 70 MHz, so the resets run failed the bench's own check at 80 MHz.
+     - moderate
+     - Fixed in tb/tb_port_checks.sv: both widths follow the measured axi_clk period. Three periods of core_rst_n and one of axi_rst_n each fail once at both grades. The grade copy of the bench is gone, and the resets run passes in sign-off at 160 MHz.
+     - reset-width, bench (runs 52, 56)
+   * - H3
+     - Idle power had only been given as one figure, and the 160 MHz miss was attacked twice at the clock root's first buffer.
+     - moderate
+     - Run 50 gives idle by group for releases 1.1 and 2.1. The four MRC branches were the largest group that RTL could remove (102.6 uW at 160 MHz): an MRC now keeps its gate closed through strobes that cannot change it (section 13.1). Idle is 12.55% of full load at 140 MHz and 13.42% at 160 MHz, and the four MRC branches draw 23.7 and 26.0 uW.
+     - power-groups, mrc-sleep (runs 50, 51, 53)
+   * - H4
+     - The DRC deck's extra rules were not checked on any GDS of release 2.1, since both runs hit the three-hour time-out.
+     - moderate
+     - The time-out is six hours (patience = 6). Both GDS of release 2.2 ran at the start of a session, two threads each, beside the sign-off runs of the same layouts.
+     - drc-full (run 54)
+   * - J1
+     - tb_mrc_sleep checked only the finger-start condition of the sleep rule, from the same nets as the RTL. Five one-line changes of the rule passed it and the port traces.
+     - moderate
+     - Fixed: at every slept strobe the bench now requires each MRC's state to equal what a taken strobe would give, from the register block's values and the chip number. All five changes fail it.
+     - mrc-sleep (run 53)
+   * - J2
+     - No bench run made an MRC sleep across a restart, a length or shift change or an idle-limit step with a visible effect.
+     - moderate
+     - Fixed: the run sleep/reassign (model/gen_sleep_cases.py) does all of these with fingers off and on, in make mrc-sleep and make port-trace at both grades. The idle pointer's wrap after 16,384 chips is still not reached by any run.
+     - mrc-sleep, port-trace (run 53)
+   * - J3
+     - Section 13.1 and the RTL comment gave the idle limit's step at chip 8L - 1 (mod 8L), where L counts chips and the logic steps at chip L - 1 (mod L).
+     - minor
+     - Fixed in section 13.1 and the comment. The netlist did not change.
+     - none
+   * - J4
+     - Run 51 was cited but not recorded, the idle figures of the MRC change were on the placed netlist, and signoff/pending still held the 160 MHz idle row.
+     - moderate
+     - Fixed: run 51 gives both layouts with idle, partial and full power on the routed netlist, and the pending row is gone.
+     - power-final (run 51)
+   * - J5
+     - The integration notes still said that the core_clk pin carries 1 mm of trunk, and gave no pin capacitance.
+     - moderate
+     - Fixed in the td_rake Integration Notes, section 5, from the views of each grade.
+     - check-views (run 51)
+   * - J6
+     - The new MRC inputs default to 1 so that the locked MRC unit bench compiles, so that bench never sees the unit sleep, and a lost connection at the top would silently stop sleep.
+     - minor
+     - Stated in section 17 of the specification. The sleep rule is checked at the top only, where make mrc-sleep would also show a unit that never sleeps (it counts taken idle strobes).
+     - mrc-sleep (run 53)
+   * - J7
+     - The MRC gate enables take new inputs from u_regs and every finger, on the class that binds at 160 MHz.
+     - minor
+     - Measured: the class mrc_gate_enables has +0.640 ns at 140 MHz and +0.127 ns at 160 MHz at the slow corner on the kit's Liberty, against +0.804 and +0.396 ns in release 2.1. Its worst path at 160 MHz runs in 26 levels from MRC 1's close pointer through the close and sleep terms to its unit enable, within the unit. Sign-off's worst func setup path at 160 MHz has +0.280 ns.
+     - path-classes, slack (run 51)
+   * - J8
+     - Nothing checked that the pin buffer stays beside its pin after legalization.
+     - minor
+     - Fixed: make pin-buffers fails when a clock pin's net reaches more than one cell pin, a cell other than buf_8, or one over 25 um away. It failed on the routed DEF with the buffer moved to the root region (973.5 um).
+     - pin-buffers (run 53)
+   * - J9
+     - tb_mrc_sleep.sv opened with a summary of its checks, two paragraphs of the specification were not wrapped, the bench hard-codes six fingers, and make port-trace is not in CI.
+     - minor
+     - The summary and the wrapping are fixed. The six fingers and the place of port-trace outside CI and make signoff are listed in the README.
+     - none
+
 ========
-8. Runs
+9. Runs
 ========
 
 The runs named in the table are the testbench runs and flow runs listed below.
