@@ -573,7 +573,7 @@ ci:
 	$(MAKE) -k $(CI_STEPS) ci-grade-160
 
 # The 160 MHz grade through global placement, with its constraint, equivalence, early
-# sign-off and floorplan checks, and the grade bench on the RTL
+# sign-off and floorplan checks, and the bench's reset widths at its period
 ci-grade-160:
 	$(MAKE) -k GRADE=160 reset-width check-place equiv early check-floorplan
 

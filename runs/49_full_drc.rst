@@ -25,6 +25,12 @@ after the three hours that sign-off allows a tool, and the check ended with an e
 The two items that passed compare the GDS with the database (0 shapes missing, 0 cells
 differing). On release 2.0 the same rules took 157 minutes on an idle machine and found
 no marker (run 37). A run that cannot finish is no pass, so the extra rules are not
-checked on the GDS of release 2.1. Both configurations now double every time-out
-(patience = 2), and both runs were started again at 10:58 at commit ba933ba on a machine
-with nothing else to do; this record gives their result once they end.
+checked on the GDS of release 2.1. Both configurations were set to patience = 2, and both
+runs were started again at 10:58 at commit ba933ba on a machine with nothing else to do.
+That machine was shut down before they ended, and no result of them was kept, so the
+extra rules stay unchecked on the GDS of release 2.1.
+
+The message of the first runs shows that sign-off had used a patience of 3 of its own
+accord, so a setting of 2 would have shortened the time-out to two hours. The
+configurations now set patience = 6, a six-hour time-out, and run 54 gives the extra
+rules on the GDS of release 2.2.

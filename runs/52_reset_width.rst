@@ -57,6 +57,6 @@ exactly one width failure. With the port checks of release 2.1 in its place it f
    BENCH FAIL bench held axi_rst_n low for 25.000 ns only at 466.625 ns
    RESET WIDTH FAIL: four and two periods were not accepted
 
-The sign-off runs of td_rake_160 then judge the resets run as the other runs (run 55),
+The sign-off runs of td_rake_160 then judge the resets run as the other runs (runs 51 and 56),
 and the rows of its bench, coverage, mutation and gate-level checks left
 signoff/pending.
