@@ -65,14 +65,21 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 48     c7f3ff7     6         140, release run  +0.905      0         +0.089    0           0      53,490 placed
 48     c7f3ff7     6         160, release run  +0.292      0         +0.096    0           0      54,271 placed
 49     4231669     6         DRC, extra rules  n/a         n/a       n/a       n/a         n/a    n/a
+50     7662c69     6         idle by group     n/a         n/a       n/a       n/a         n/a    n/a
+51     c9a3cc7     6         140, sign-off     +0.620      0         +0.096    0           0      54,756 placed
+51     c9a3cc7     6         160, sign-off     +0.280      0         +0.057    0           0      55,306 placed
+52     54353df     6         tests             n/a         n/a       n/a       n/a         n/a    n/a
+53     8cedcaf     6         tests             n/a         n/a       n/a       n/a         n/a    n/a
+55     a5c4cc6     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    54,756 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
-extraction, except for runs 07, 08, 10, 17, 19, 20, 24, 26 and 27, whose figures are
-the sign-off command's, and except for runs 42 and 45 to 48, whose figures are also the
-sign-off command's. Rows of the 160 MHz grade say 160 in the stage.
-Overflow is the global router's overflow left after its passes, and DRC the detailed
-router's violation count, which sign-off's own decks repeat in runs 07, 08 and 10.
+extraction, except for runs 07, 08, 10, 17, 19, 20, 24, 26 and 27, whose figures are the
+sign-off command's, and except for runs 42, 45 to 48 and 51, whose figures are also the
+sign-off command's. The hold figure of run 51 is the worse of func and shift. Rows of
+the 160 MHz grade say 160 in the stage. Overflow is the global router's overflow left
+after its passes, and DRC the detailed router's violation count, which sign-off's own
+decks repeat in runs 07, 08 and 10.
 
 Records:
 
@@ -165,3 +172,13 @@ Records:
   td_rake_160 fails on its open items.
 * 49_full_drc.rst: the DRC deck's extra rules on both GDS of release 2.1, which did not
   finish within the time-out, and their second run.
+* 50_idle_groups.rst: idle power of releases 1.1 and 2.1 by clock-tree group, before any
+  change of release 2.2.
+* 51_release_22_layouts.rst: the layouts of both grades of release 2.2, the variants of the
+  clock root and the MRC sleep rule, sign-off, path classes, the comparison with release
+  2.1 and the own checks.
+* 52_reset_width.rst: the port checks' reset widths from the axi_clk period, and the
+  failing three-period run of each grade.
+* 53_sleep_tests.rst: the stronger benches of the MRC sleep rule, the changes of the rule
+  that they catch, and the pin-buffer check on a moved buffer.
+* 55_eco_no_change.rst: the ECO stage on the 2.2 layout with no patch, the DEF unchanged.
