@@ -667,7 +667,7 @@ comment (J3), synthesis then wrote the same netlist byte for byte, and the layou
    * - H4
      - The DRC deck's extra rules were not checked on any GDS of release 2.1, since both runs hit the three-hour time-out.
      - moderate
-     - The time-out is six hours (patience = 6). Both GDS of release 2.2 ran at the start of a session, two threads each, beside the sign-off runs of the same layouts.
+     - The time-out is six hours (patience = 6). Both GDS of release 2.2 ran at the start of a session, two threads each, beside the sign-off runs of the same layouts, and passed with no marker in 181 and 183 minutes.
      - drc-full (run 54)
    * - J1
      - tb_mrc_sleep checked only the finger-start condition of the sleep rule, from the same nets as the RTL. Five one-line changes of the rule passed it and the port traces.
@@ -702,7 +702,7 @@ comment (J3), synthesis then wrote the same netlist byte for byte, and the layou
    * - J7
      - The MRC gate enables take new inputs from u_regs and every finger, on the class that binds at 160 MHz.
      - minor
-     - Measured: the class mrc_gate_enables has +0.640 ns at 140 MHz and +0.127 ns at 160 MHz at the slow corner on the kit's Liberty, against +0.804 and +0.396 ns in release 2.1. Its worst path at 160 MHz runs in 26 levels from MRC 1's close pointer through the close and sleep terms to its unit enable, within the unit. Sign-off's worst func setup path at 160 MHz has +0.280 ns.
+     - Measured: the class mrc_gate_enables has +0.640 ns at 140 MHz and +0.127 ns at 160 MHz at the slow corner on the kit's Liberty, against +0.804 and +0.396 ns in release 2.1. Its worst path at 160 MHz runs in 26 levels from MRC 1's close pointer through the close and sleep terms to its unit enable, within the unit. Sign-off's worst func setup path at 160 MHz is the bound of core_rst_n into the synchronizer, at +0.280 ns, and the MRC enables are not among its worst.
      - path-classes, slack (run 51)
    * - J8
      - Nothing checked that the pin buffer stays beside its pin after legalization.

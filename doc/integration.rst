@@ -379,8 +379,9 @@ chip level must fill the block's area on every layer and check the density rules
 merged chip, together with the DRC deck's extra rules. The extra rules found no marker
 on the block's own GDS of release 2.0 (run 37), as on that of release 1.1 (run 25). On
 the GDS of release 2.1 they did not finish within the time-out of the sign-off run (run
-49). Run 54 runs them on both GDS of release 2.2. The TopMetal2 straps and their vias
-onto the block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
+49). On both GDS of release 2.2 they found no marker (run 54), and the deck's other
+rules find nothing there either (run 56). The TopMetal2 straps and their vias onto the
+block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
 
 =====================
 11. Revision 2

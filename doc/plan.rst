@@ -2026,7 +2026,7 @@ with hold +0.087 ns or more at the fast corner (run 45). Sign-off gives +0.292 n
 SRAM read of MRC 2. On the 160 MHz layout of release 2.2 every class passes as well, the
 combiner at +0.071 ns, the MRC at +0.074 ns, the unit gate enables at +0.127 ns and the
 bound into the synchronizer at +0.266 ns, with hold +0.091 ns or more at the fast
-corner, and sign-off gives +0.280 ns (run 51).
+corner, and sign-off gives +0.280 ns on that bound (run 51).
 
 22.3 Budgets
 ------------

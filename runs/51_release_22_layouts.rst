@@ -34,18 +34,18 @@ d34dae5), and is the release. Routing figures are the router's, power that of ma
 power-final at each grade's nominal chip rate. The builds of e and f were made in an
 earlier session and are not kept, so only the figures below remain of them.
 
-===============================  ===========  ===========  ===========  ===========
-Figure                           2.1 (run 45) e            f            g
-===============================  ===========  ===========  ===========  ===========
-140 MHz: router setup, hold (ns) +0.812,      not kept     +0.716,      +0.568,
-                                 +0.040                    +0.068       +0.087
-140 MHz: idle share              14.61%       14.41%       14.11%       12.55%
-140 MHz: full load (mW)          4.561        not kept     4.539        4.506
-160 MHz: router setup, hold (ns) +0.284,      not kept     +0.277,      +0.109,
-                                 +0.093                    +0.085       +0.095
-160 MHz: idle share              15.73%       15.45%       15.28%       13.42%
-160 MHz: full load (mW)          4.658        not kept     4.642        4.669
-===============================  ===========  ===========  ===========  ===========
+=================================  ============  ===========  ===========  ===========
+Figure                             2.1 (run 45)  e            f            g
+=================================  ============  ===========  ===========  ===========
+140 MHz: router setup, hold (ns)   +0.812,       not kept     +0.716,      +0.568,
+                                   +0.040                     +0.068       +0.087
+140 MHz: idle share                14.61%        14.41%       14.11%       12.55%
+140 MHz: full load (mW)            4.561         not kept     4.539        4.506
+160 MHz: router setup, hold (ns)   +0.284,       not kept     +0.277,      +0.109,
+                                   +0.093                     +0.085       +0.095
+160 MHz: idle share                15.73%        15.45%       15.28%       13.42%
+160 MHz: full load (mW)            4.658         not kept     4.642        4.669
+=================================  ============  ===========  ===========  ===========
 
 The buf_8 by the pin brings the trunk's wire into the block, and the smaller root that
 f builds behind it more than pays for it: the trunk group of run 50 falls from 112.0 to
@@ -153,7 +153,10 @@ The MRC gate enables lose 0.27 ns at 160 MHz. The worst path runs in 26 levels f
 unit. At 160 MHz the register classes of the core units lose 0.2 to 0.3 ns against
 release 2.1 with the kit's Liberty, and the combiner and the MRC, at +0.071 and +0.074
 ns, are the closest. Sign-off, with the platform's copy, gives +0.280 ns against +0.292
-ns in release 2.1. Hold keeps +0.088 ns or more at the fast corner in both grades.
+ns in release 2.1, on the bound of core_rst_n into the core-side synchronizer, and
++0.301 ns on the combiner's partial sums. At 140 MHz its worst func paths are the same
+two, at +0.620 and +0.770 ns. Hold keeps +0.088 ns or more at the fast corner in both
+grades.
 
 Before and after
 ================

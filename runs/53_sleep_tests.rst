@@ -2,9 +2,9 @@
 .. 53_sleep_tests.rst  Tests of the MRC sleep rule and of the clock pin buffers
 .. ============================================================================
 
-##################################################
+###################################################
 Run 53: tests of the MRC sleep rule and pin buffers
-##################################################
+###################################################
 
 The MRC sleep rule of release 2.2 (specification, section 13.1) lets each MRC keep its
 unit gate closed through a strobe that cannot change it. A wrong rule would lose a

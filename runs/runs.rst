@@ -70,16 +70,19 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 51     c9a3cc7     6         160, sign-off     +0.280      0         +0.057    0           0      55,306 placed
 52     54353df     6         tests             n/a         n/a       n/a       n/a         n/a    n/a
 53     8cedcaf     6         tests             n/a         n/a       n/a       n/a         n/a    n/a
+54     c9a3cc7     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 55     a5c4cc6     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    54,756 placed
+56     b420850     6         140, release run  +0.620      0         +0.096    0           0      54,756 placed
+56     b420850     6         160, release run  +0.280      0         +0.057    0           0      55,306 placed
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
 extraction, except for runs 07, 08, 10, 17, 19, 20, 24, 26 and 27, whose figures are the
-sign-off command's, and except for runs 42, 45 to 48 and 51, whose figures are also the
-sign-off command's. The hold figure of run 51 is the worse of func and shift. Rows of
-the 160 MHz grade say 160 in the stage. Overflow is the global router's overflow left
-after its passes, and DRC the detailed router's violation count, which sign-off's own
-decks repeat in runs 07, 08 and 10.
+sign-off command's, and except for runs 42, 45 to 48, 51 and 56, whose figures are also
+the sign-off command's. The hold figure of runs 51 and 56 is the worse of func and
+shift. Rows of the 160 MHz grade say 160 in the stage. Overflow is the global router's
+overflow left after its passes, and DRC the detailed router's violation count, which
+sign-off's own decks repeat in runs 07, 08 and 10.
 
 Records:
 
@@ -181,4 +184,8 @@ Records:
   failing three-period run of each grade.
 * 53_sleep_tests.rst: the stronger benches of the MRC sleep rule, the changes of the rule
   that they catch, and the pin-buffer check on a moved buffer.
+* 54_full_drc.rst: the DRC deck's extra rules on both GDS of release 2.2, which passed
+  with no marker.
 * 55_eco_no_change.rst: the ECO stage on the 2.2 layout with no patch, the DEF unchanged.
+* 56_release.rst: the release run of release 2.2, make signoff from a clean checkout:
+  both grades built, signed off at the release bars and checked; both pass.

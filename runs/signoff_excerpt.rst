@@ -6,93 +6,97 @@
 Latest sign-off run excerpt
 ###########################
 
-The lines below are the check verdicts of run 48, the release run of release 2.1
-(``make signoff`` on a clean checkout of commit c7f3ff7, with the sign-off of
+The lines below are the check verdicts of run 56, the release run of release 2.2
+(``make signoff`` on a clean checkout of commit b420850, with the sign-off of
 ``signoff/td_rake.toml`` and ``signoff/td_rake_160.toml`` at their release bars), as the
-sign-off command printed them. Notes are left out, and failure lines are cut at 150
-characters.
+sign-off command printed them. Notes are left out, and lines are cut at 150 characters.
 
 td_rake, 140 MHz:
 
 .. code-block:: text
 
-   N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 1 s
    PASS  design       14 of 14 items passed, 3 s
-   PASS  size         2 of 2 items passed, 15 s
-   PASS  structure    7 of 7 items passed, 59 s
-   PASS  antenna      1 of 1 items passed, 164 s
-   PASS  placement    3 of 3 items passed, 175 s
-   PASS  grid         7 of 7 items passed, 239 s
-   PASS  equiv        6 of 6 items passed, 274 s
-   PASS  macros       7 of 7 items passed, 827 s
-   PASS  crossings    7 of 7 items passed, 902 s
-   PASS  electrical   19 of 19 items passed, 1073 s
-   PASS  parasitics   3 of 3 items passed, 1078 s
-   PASS  corners      12 of 12 items passed, 1082 s
-   PASS  slack        39 of 39 items passed, 1083 s
-   PASS  exceptions   3 of 3 items passed, 1575 s
-   PASS  clocks       16 of 16 items passed, 1578 s
-   PASS  constrained  19 of 19 items passed, 1578 s
-   PASS  sdc          21 of 21 items passed, 1578 s
-   PASS  lvs          10 of 10 items passed, 1902 s
-   PASS  bench        16 of 16 items passed, 2095 s
-   PASS  routing      6 of 6 items passed, 2239 s
-   PASS  coverage     3 of 3 items passed, 2345 s
-   PASS  power        4 of 4 items passed, 2403 s
-   PASS  drc          3 of 3 items passed, 2654 s
-   PASS  rtl          7 of 7 items passed, 2734 s
-   PASS  gatesim      24 of 24 items passed, 2965 s
-   PASS  ir           2 of 2 items passed, 3050 s
-   PASS  mutants      2 of 2 items passed, 3476 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  placement    3 of 3 items passed, 89 s
+   PASS  structure    7 of 7 items passed, 94 s
+   PASS  antenna      1 of 1 items passed, 335 s
+   PASS  equiv        6 of 6 items passed, 348 s
+   PASS  grid         7 of 7 items passed, 461 s
+   PASS  electrical   19 of 19 items passed, 660 s
+   PASS  parasitics   3 of 3 items passed, 660 s
+   PASS  corners      12 of 12 items passed, 670 s
+   PASS  slack        39 of 39 items passed, 677 s
+   PASS  macros       7 of 7 items passed, 821 s
+   PASS  bench        16 of 16 items passed, 957 s
+   PASS  crossings    7 of 7 items passed, 1095 s
+   PASS  lvs          10 of 10 items passed, 1680 s
+   PASS  coverage     3 of 3 items passed, 2039 s
+   PASS  power        4 of 4 items passed, 2076 s
+   PASS  drc          3 of 3 items passed, 2199 s
+   PASS  routing      6 of 6 items passed, 2213 s
+   PASS  exceptions   3 of 3 items passed, 2498 s
+   PASS  clocks       16 of 16 items passed, 2499 s
+   PASS  constrained  19 of 19 items passed, 2499 s
+   PASS  sdc          21 of 21 items passed, 2499 s
+   PASS  ir           2 of 2 items passed, 2634 s
+   PASS  rtl          7 of 7 items passed, 2667 s
+   PASS  gatesim      24 of 24 items passed, 2803 s
+   PASS  mutants      2 of 2 items passed, 3609 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
+   figures: bench_pair_cycles=4 bench_latency_cycles=26 synth_cells=43385 die_area_um2=2.1457e+06 core_area_um2=2.0783e+06 cell_area_um2=1.1345e+06 wire_
    SIGNOFF PASS td_rake: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-td_rake_160, 160 MHz, whose failures are the items of signoff/pending:
+td_rake_160, 160 MHz:
 
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         3 of 3 items passed, 1 s
-   PASS  design       14 of 14 items passed, 6 s
-   PASS  size         2 of 2 items passed, 22 s
-   PASS  structure    7 of 7 items passed, 92 s
-   PASS  antenna      1 of 1 items passed, 251 s
-   PASS  equiv        6 of 6 items passed, 331 s
-   PASS  placement    3 of 3 items passed, 365 s
-   PASS  grid         7 of 7 items passed, 396 s
-   FAIL  bench        15 of 16 items passed, 848 s
-           fail run/test=resets: BENCH FAIL bench held core_rst_n low for 50.000 ns only at 502740.626 ns, after: partial: 513 commands, 500 chips, 122 e
-   PASS  macros       7 of 7 items passed, 963 s
-   PASS  crossings    7 of 7 items passed, 984 s
-   PASS  electrical   19 of 19 items passed, 1472 s
-   PASS  parasitics   3 of 3 items passed, 1474 s
-   PASS  corners      12 of 12 items passed, 1476 s
-   PASS  slack        39 of 39 items passed, 1477 s
-   PASS  drc          3 of 3 items passed, 2062 s
-           error run: run test=resets of tb_td_rake does not pass: BENCH FAIL bench held core_rst_n low for 50.000 ns only at 502740.626 ns, after: parti
-   PASS  power        4 of 4 items passed, 2325 s
-   PASS  exceptions   3 of 3 items passed, 2472 s
-   PASS  clocks       16 of 16 items passed, 2473 s
-   PASS  constrained  19 of 19 items passed, 2473 s
-   PASS  sdc          21 of 21 items passed, 2474 s
-   PASS  routing      6 of 6 items passed, 2482 s
-           error run: with no mutant on, run test=resets of tb_td_rake does not pass on the RTL as Yosys reads it: BENCH FAIL bench held core_rst_n low f
-   PASS  lvs          10 of 10 items passed, 2778 s
-   PASS  rtl          7 of 7 items passed, 2906 s
-   PASS  ir           2 of 2 items passed, 2941 s
-   FAIL  gatesim      22 of 24 items passed, 3065 s
-           fail synth/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL bench held core_rst_n low for 50.000 ns only at 502740.626 ns, after:
-           fail final/test=resets: fails from seed1, seed2, seed3, ones: BENCH FAIL bench held core_rst_n low for 50.000 ns only at 502740.626 ns, after:
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  size         2 of 2 items passed, 23 s
+   PASS  structure    7 of 7 items passed, 96 s
+   PASS  placement    3 of 3 items passed, 113 s
+   PASS  antenna      1 of 1 items passed, 322 s
+   PASS  equiv        6 of 6 items passed, 365 s
+   PASS  grid         7 of 7 items passed, 403 s
+   PASS  macros       7 of 7 items passed, 868 s
+   PASS  crossings    7 of 7 items passed, 933 s
+   PASS  electrical   19 of 19 items passed, 1343 s
+   PASS  parasitics   3 of 3 items passed, 1347 s
+   PASS  corners      12 of 12 items passed, 1349 s
+   PASS  slack        39 of 39 items passed, 1350 s
+   PASS  drc          3 of 3 items passed, 1661 s
+   PASS  bench        16 of 16 items passed, 1726 s
+   PASS  coverage     3 of 3 items passed, 1730 s
+   PASS  lvs          10 of 10 items passed, 1919 s
+   PASS  exceptions   3 of 3 items passed, 2068 s
+   PASS  clocks       16 of 16 items passed, 2070 s
+   PASS  constrained  19 of 19 items passed, 2070 s
+   PASS  sdc          21 of 21 items passed, 2070 s
+   PASS  power        4 of 4 items passed, 2130 s
+   PASS  routing      6 of 6 items passed, 2442 s
+   PASS  ir           2 of 2 items passed, 2647 s
+   PASS  gatesim      24 of 24 items passed, 2897 s
+   PASS  rtl          7 of 7 items passed, 3461 s
+   PASS  mutants      2 of 2 items passed, 3719 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        3 of 3 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       17 of 17 items passed, 0 s
-   SIGNOFF FAIL td_rake_160 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, rebuilt, levels, faults
-   FAIL: idle power is 15.7% of full load, target 15%
-   FAIL
+   figures: bench_pair_cycles=4 bench_latency_cycles=26 synth_cells=43357 die_area_um2=2.1457e+06 core_area_um2=2.0783e+06 cell_area_um2=1.1433e+06 wire_
+   SIGNOFF PASS td_rake_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The extra rules of the DRC deck, which the release run leaves out, passed on both GDS in
+run 54 (make drc-full):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 10846 s     (td_rake)
+   PASS  drc          3 of 3 items passed, 11001 s     (td_rake_160)
