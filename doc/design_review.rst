@@ -677,7 +677,7 @@ comment (J3), synthesis then wrote the same netlist byte for byte, and the layou
    * - J2
      - No bench run made an MRC sleep across a restart, a length or shift change or an idle-limit step with a visible effect.
      - moderate
-     - Fixed: the run sleep/reassign (model/gen_sleep_cases.py) does all of these with fingers off and on, in make mrc-sleep and make port-trace at both grades. The idle pointer's wrap after 16,384 chips is still not reached by any run.
+     - Fixed: the run sleep/reassign (model/gen_sleep_cases.py) does all of these with fingers off and on, in make mrc-sleep and make port-trace at both grades. No run reaches half the range of the close pointer, 16,384 chips; the longest holds about 2,200.
      - mrc-sleep, port-trace (run 53)
    * - J3
      - Section 13.1 and the RTL comment gave the idle limit's step at chip 8L - 1 (mod 8L), where L counts chips and the logic steps at chip L - 1 (mod L).
@@ -702,7 +702,7 @@ comment (J3), synthesis then wrote the same netlist byte for byte, and the layou
    * - J7
      - The MRC gate enables take new inputs from u_regs and every finger, on the class that binds at 160 MHz.
      - minor
-     - Measured: the class mrc_gate_enables has +0.640 ns at 140 MHz and +0.127 ns at 160 MHz at the slow corner on the kit's Liberty, against +0.804 and +0.396 ns in release 2.1. Its worst path at 160 MHz runs in 26 levels from MRC 1's close pointer through the close and sleep terms to its unit enable, within the unit. Sign-off's worst func setup path at 160 MHz is the bound of core_rst_n into the synchronizer, at +0.280 ns, and the MRC enables are not among its worst.
+     - Measured: the class mrc_gate_enables has +0.640 ns at 140 MHz and +0.127 ns at 160 MHz at the slow corner on the kit's Liberty, against +0.804 and +0.396 ns in release 2.1. Its worst path at 160 MHz runs in 26 levels from MRC 1's close pointer to its unit enable, within the unit; which of those levels the sleep terms add was not traced. Sign-off's worst func setup path at 160 MHz is the bound of core_rst_n into the synchronizer, at +0.280 ns, and the MRC enables are not among its worst.
      - path-classes, slack (run 51)
    * - J8
      - Nothing checked that the pin buffer stays beside its pin after legalization.

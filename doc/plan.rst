@@ -2152,10 +2152,10 @@ the power at full toggle rate come from make clock-trace, which gives every cloc
 its clock's rate, behind the gates too, and compares layouts only. Release 2.0 is run
 40, release 2.1 run 45 and release 2.2 run 51, at 140 and 160 MHz. The leaf buffers of
 release 2.1 are again mostly buf_4 and buf_2, as in release 1.3, and the tree draws 13%
-less than in release 2.0 at 140 MHz. The pin buffer of release 2.2 takes 0.25 ns off the
-mean arrival at 140 MHz and 0.17 ns at 160 MHz. The insertion delay varies by about 0.1
-ns between layouts with the place of the first buffer, which no budget binds, since the
-port budgets count from the mean arrival.
+less than in release 2.0 at 140 MHz. The root of release 2.2, from the pin buffer on,
+takes 0.25 ns off the mean arrival at 140 MHz and 0.17 ns at 160 MHz. The insertion
+delay varies by about 0.1 ns between layouts with the place of the first buffer, which
+no budget binds, since the port budgets count from the mean arrival.
 
 22.6 Power, IR drop and size
 ----------------------------

@@ -47,14 +47,14 @@ Figure                             2.1 (run 45)  e            f            g
 160 MHz: full load (mW)            4.658         not kept     4.642        4.669
 =================================  ============  ===========  ===========  ===========
 
-The buf_8 by the pin brings the trunk's wire into the block, and the smaller root that
-f builds behind it more than pays for it: the trunk group of run 50 falls from 112.0 to
+The buf_8 by the pin brings the trunk's wire into the block, and the smaller root that f
+builds behind it more than pays for it: the trunk group of run 50 falls from 112.0 to
 98.2 uW at 160 MHz. f still misses 15% at 160 MHz, by 0.28 points. In g the four MRC
 branches draw 26.0 uW in idle at 160 MHz in place of 102.5, and both grades meet the
 target with 1.6 points or more to spare. Sign-off's timing of f passed at both grades
 (+0.765 and +0.287 ns of setup, +0.056 and +0.081 ns of hold). g takes 0.15 ns of setup
-at 140 MHz and 0.17 ns at 160 MHz at the router, because the sleep terms lengthen the
-logic into each MRC's unit enable (finding J7), and 600 to 880 cells.
+at 140 MHz and 0.17 ns at 160 MHz at the router, and 600 to 880 cells; the paths behind
+that loss were not compared.
 
 Sign-off
 ========
@@ -149,8 +149,8 @@ axi_reset_release     +10.196, +11.512  +9.912, +11.390   +0.442, +1.234    +0.5
 ====================  ================  ================  ================  ================
 
 The MRC gate enables lose 0.27 ns at 160 MHz. The worst path runs in 26 levels from MRC
-1's close pointer through the close and sleep terms to its unit enable, all inside the
-unit. At 160 MHz the register classes of the core units lose 0.2 to 0.3 ns against
+1's close pointer to its unit enable, all inside the unit; which of those levels the
+sleep terms add was not traced. At 160 MHz the register classes of the core units lose 0.2 to 0.3 ns against
 release 2.1 with the kit's Liberty, and the combiner and the MRC, at +0.071 and +0.074
 ns, are the closest. Sign-off, with the platform's copy, gives +0.280 ns against +0.292
 ns in release 2.1, on the bound of core_rst_n into the core-side synchronizer, and
@@ -245,8 +245,9 @@ Spare cells and their tie cells    564         564         564         564
 Total                              53,490      54,756      54,271      55,306
 =================================  ==========  ==========  ==========  ==========
 
-Synthesis gives 878 more cells at 140 MHz and 577 more at 160 MHz, spread over every
-kind of gate rather than in the MRCs' new terms, which map to about 40 gates each. The
+Synthesis gives 878 more cells at 140 MHz and 577 more at 160 MHz. Its cell table grows
+a little in nearly every kind of gate, and its report by unit puts the growth in the
+flat logic that no unit keeps, so where it comes from was not traced further. The
 synthesized area grows by 7,033 um2, and with the spare cells the start utilization of
 the floorplan check is 55.03% at 140 MHz and 55.02% at 160 MHz, 0.03 points over its
 band of 54% +- 1 point. The outline stays as frozen, the check reports the figure as

@@ -57,11 +57,13 @@ logic (commit 63b779b): survivor 10 (the finger-enable term of channel_assigned 
 this bench, so both stay survivors there (run 56).
 
 The catch of the ~rb_write change rests on a choice that the Interface Specification
-leaves open: an F_ENABLE write that lands in t1 takes effect at the same strobe only when
-the finger's unit clock runs, so sleep/reassign writes the same offset just before, and
-the model is told the same-strobe outcome. If the RTL changes that choice, the run's
-expected output changes with it. The idle pointer's wrap after 16,384 chips is reached by
-no run, since every run stays under 2,000 chips.
+leaves open: an F_ENABLE write that lands in t1 takes effect at the same strobe only
+when the finger's unit clock runs, so sleep/reassign writes the same offset just before,
+and the model is told the same-strobe outcome. If the RTL changes that choice, the run's
+expected output changes with it. The close pointer and the idle limit count 8-chip steps
+in 12 bits and are compared over half their range (2,048 steps, 16,384 chips). No run
+reaches that: sleep/reassign holds 1,803 chips, and the longest run of the bench,
+resets, about 2,200.
 
 On the release RTL (commit a5c4cc6) make mrc-sleep passes at both grades, with the
 counts below at 140 MHz (at 160 MHz the idle window holds 237 strobes and reassign takes
