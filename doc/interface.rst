@@ -350,14 +350,20 @@ F_OFFSET accepts 0 to 510. A write of 511 is ignored, with OKAY, and the registe
 its value. An accepted write is put in use as follows.
 
 * While the finger is disabled, the new offset is in use from the next strobe.
-* While the finger is enabled, the change is pending (F_STATUS.PENDING = 1). It is put
-  in use at the strobe after the one at which the finger processed a chip with
-  n mod 128 = 127, the end of its pilot period under the old offset.
+* While the finger is enabled, the change is pending (F_STATUS.PENDING = 1) until the
+  strobe at which the finger processes a chip with n mod 128 = 127, the end of its
+  pilot period under the old offset. From the fourth cycle after the rx_valid cycle of
+  that strobe F_STATUS shows the new offset with PENDING = 0, and the finger uses it
+  from the next strobe on. A write that reaches the register by the rx_valid cycle of
+  that strobe is the one taken. A write that reaches it three or more cycles later is
+  pending until the end of the next pilot period.
 * A finger that F_ENABLE switches on at a strobe counts as enabled from that strobe.
   A write that reaches the register in the rx_valid cycle of that strobe or earlier is
   in use at it. A write that reaches it in any later cycle, including the two cycles
-  that section 8.1 leaves open, is pending from that strobe on. The strobe processes
-  the chip and the code of one offset, never the chip of one with the code of the other.
+  that section 8.1 leaves open, is pending from that strobe on. If the chip of that
+  strobe has n mod 128 = 127, the pending offset waits for the next chip with n mod 128
+  = 127. The strobe processes the chip and the code of one offset, never the chip of
+  one with the code of the other.
 * If the new offset changes the code delay (section 6.1 of the td_rake Rake Demodulator
   Specification), all run flags of the finger are cleared at that point, and each set
   restarts at its next period start under the new offset. If the code delay is
@@ -369,8 +375,8 @@ its value. An accepted write is put in use as follows.
   channel at the first symbol that it has not delivered. While it waits, the set
   holds the close pointer of its channel at that symbol as a running set does, so
   that symbol and the ones after it are summed with the pair of the finger and not
-  closed without it. F_ENABLE from 0 to 1 and any CH_CFG write clear the guards. The
-  pilot set is not guarded.
+  closed without it. A change of F_ENABLE from 0 to 1 applied at a strobe, and any
+  CH_CFG write, clear the guards. The pilot set is not guarded.
 * A newer write replaces a pending one.
 * If the finger is disabled while a change is pending, the pending offset is put in
   use at the first strobe at which the finger is disabled.
@@ -589,10 +595,11 @@ Writes that meet a running finger or channel are covered in section 8.
 +------------------------------------+--------------------------------------------------------+
 | Two writes to F_ENABLE[f] between  | The last value is applied at the strobe, and a value   |
 | strobes                            | in between has no effect on the run flags. A finger    |
-|                                    | that is enabled before and after keeps running. Both   |
-|                                    | estimates of the finger are cleared at the strobe if   |
-|                                    | any of the writes wrote 1 while F_ENABLE held 0, even  |
-|                                    | when the last write returns it to 0.                   |
+|                                    | that is enabled before and after keeps running, and    |
+|                                    | keeps its guards. Both estimates of the finger are     |
+|                                    | cleared at the strobe if any of the writes wrote 1     |
+|                                    | while F_ENABLE held 0, even when the last write        |
+|                                    | returns it to 0.                                       |
 +------------------------------------+--------------------------------------------------------+
 | Several fingers dump on one strobe | Jobs are served by finger index, channels 0 to 3 and   |
 |                                    | then the pilot. The values do not depend on the order. |
@@ -625,6 +632,10 @@ Demodulator Specification, section 9.1.
   later, lose the symbols that the earlier fingers have already closed. Software that
   wants every symbol from the start enables the finger with the largest code delay
   one period before the others.
+
+  How many cycles each close takes is not specified. A pair judged while P passes
+  several symbols can therefore be dropped or stored, and a symbol completed shortly
+  before a restart takes effect can come out or be discarded.
 * dist(S, P) >= SLOTS * L, and the pair would overwrite a slot that is not yet read.
   This happens under long back-pressure, which holds P, and when the code delays of
   the running fingers spread beyond the deskew window.
@@ -643,8 +654,9 @@ The latency of a symbol is counted from the dump cycle of the strobe that carrie
 last chip of its latest participating finger. The dump cycle is the rx_valid cycle of
 that strobe plus 4. The latency is the cycle in which sym_valid is first high for the
 first transfer of the symbol minus the dump cycle. It is at most 28 cycles on each
-channel when no other finger dumps on the same strobe and sym_ready is high at that
-strobe and the one before. The limit applies to a symbol that is closed after that
+channel when no other finger dumps on the same strobe, no job of an earlier strobe
+waits in the combiner at the dump, and sym_ready is high at that strobe and the one
+before. The limit applies to a symbol that is closed after that
 dump, before the next strobe, as the next close of its channel. It does not apply when
 earlier symbols of the channel are closed first, as after the latest finger is
 stopped, or when a pair of the symbol replaced an earlier pair of the same finger
