@@ -524,6 +524,37 @@ mrc-sleep: $(foreach run,$(MRC_SLEEP_RUNS),$(CASES)/$(run)/stim.hex)
 	done; \
 	[ $$failed -eq 0 ] && echo "MRC SLEEP PASS" || { echo "MRC SLEEP FAIL"; exit 1; }
 
+# Channel stops and SHIFT writes at the MRC. The stop cases run through the testbench, whose
+# scoreboard compares every symbol with the model. The shift bench runs two copies of the
+# block whose CH_CFG[3] writes differ in SHIFT alone, and compares their transfers.
+MRC_CONFIG       := $(BUILD)/mrc_config
+MRC_CONFIG_RUNS  := stop_length/reassign stop_zero/reassign
+MRC_CONFIG_BENCH := tb/tb_td_rake_pkg.sv tb/tb_mrc_shift.sv
+
+.PHONY: mrc-config
+
+mrc-config:
+	mkdir -p $(MRC_CONFIG)
+	python3 $(MODEL_DIR)/gen_config_cases.py --fingers $(FINGERS) --out $(CASES) --chip-gaps $(CHIP_GAPS_$(GRADE)) \
+	    $(MRC_CONFIG_RUNS) > $(MRC_CONFIG)/cases.log 2>&1 || { tail -5 $(MRC_CONFIG)/cases.log; echo "MRC CONFIG FAIL"; exit 1; }
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) $(BENCH_FILES)) > $(MRC_CONFIG)/bench.f
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) $(MRC_CONFIG_BENCH)) > $(MRC_CONFIG)/shift.f
+	failed=0; \
+	for run in $(MRC_CONFIG_RUNS); do \
+	    test=$$(basename $$run); folder=$(CASES)/$$(dirname $$run); log=$(MRC_CONFIG)/$$(echo $$run | tr / _).log; \
+	    $(call RTL_SIMULATE,tb_td_rake,$(MRC_CONFIG)/bench.f) +test=$$test +cases=$$folder +period_ns=$(CORE_PERIOD_NS) \
+	        > $$log 2>&1; status=$$?; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	        echo "$$run: $$(grep -m1 'expected transfers' $$log | cut -d: -f2)"; \
+	    else \
+	        grep -m3 "BENCH FAIL" $$log; echo "$$run: no BENCH PASS"; failed=1; \
+	    fi; \
+	done; \
+	$(call RTL_SIMULATE,tb_mrc_shift,$(MRC_CONFIG)/shift.f) +period_ns=$(CORE_PERIOD_NS) > $(MRC_CONFIG)/shift.log 2>&1; \
+	    status=$$?; grep "BENCH FAIL\|^mrc shift" $(MRC_CONFIG)/shift.log; \
+	[ $$status -eq 0 ] && [ "$$(tail -1 $(MRC_CONFIG)/shift.log)" = "MRC SHIFT PASS" ] || failed=1; \
+	[ $$failed -eq 0 ] && echo "MRC CONFIG PASS" || { echo "MRC CONFIG FAIL"; exit 1; }
+
 # The output ports and PAIR_DROP counters of every testbench run, cycle by cycle, on the
 # RTL of this checkout and on that of TRACE_BEFORE (release 2.1 unless given), at the
 # grade's strobe spacing and period. For an RTL change that must leave the ports as they

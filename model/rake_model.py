@@ -236,6 +236,7 @@ class RakeModel:
         self.alpha_active = ALPHA_RESET
         self.mask_active = 0
         self.ch_active = [0] * 4
+        self.mrc_config = [0] * 4
 
         # Code unit
         self.code = CodeGenerator()
@@ -485,17 +486,20 @@ class RakeModel:
         self.alpha_active = self.alpha
         self.mask_active = (self.mask_high << 32) | self.mask_low
 
-        # Channel configuration, restart and stop. A stopped channel keeps
-        # closing with the length now in force.
+        # Channel configuration, restart and stop. The MRC takes length and
+        # shift only from a value with ENABLE set, so a stopped channel closes
+        # its stored symbols with those in force before the stop.
         for channel in range(4):
             if not self.ch_written[channel]:
                 continue
             self.ch_active[channel] = self.ch_cfg[channel]
+            if self.ch_cfg[channel] & 1:
+                self.mrc_config[channel] = self.ch_cfg[channel]
             for finger in self.fingers:
                 finger.channels[channel].run = False
                 finger.channels[channel].guard = False
             if self.ch_restart[channel]:
-                length = channel_shape(self.ch_active[channel])[0]
+                length = self._length(channel)
                 combiner = self.combiners[channel]
                 combiner.slots = {}
                 combiner.pointer = ((self.chip - 255) % CHIP_MODULO) // length * length
@@ -690,7 +694,7 @@ class RakeModel:
     # ------------------------------------------------------------------------
 
     def _length(self, channel):
-        return channel_shape(self.ch_active[channel])[0]
+        return channel_shape(self.mrc_config[channel])[0]
 
     def _decision(self, channel, symbol, pointer):
         if 1 <= dist(pointer, symbol) < HALF_RANGE:
@@ -774,7 +778,7 @@ class RakeModel:
     def _close_channel(self, channel):
         combiner = self.combiners[channel]
         length = self._length(channel)
-        shift = (self.ch_active[channel] >> 12) & 7
+        shift = (self.mrc_config[channel] >> 12) & 7
         if self.ready:
             combiner.fifo = 0
         cycles = 0

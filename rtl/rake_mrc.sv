@@ -16,7 +16,7 @@ module rake_mrc #(
   input  logic [14:0]            chip_number,
   input  logic                   config_clk,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Enable and Walsh index belong to the fingers
+  // The Walsh index belongs to the fingers
   input  logic [14:0]            ch_cfg_next,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   ch_restart,
@@ -131,6 +131,11 @@ module rake_mrc #(
   // unit clock edge of a strobe, so the old length and shift hold through t2
   // and a restart applies in t3 at the earliest. Lengths coded 6 and 7 act as
   // 256.
+  //
+  // Only a value with ENABLE set is copied. A stop must leave the length and
+  // shift alone, because the symbols already stored are still closed at
+  // their slots and with their scale.
+  logic        config_load;
   logic [2:0]  config_length;
   logic [2:0]  config_shift;
   logic [2:0]  length_next;
@@ -142,11 +147,13 @@ module rake_mrc #(
   logic [11:0] length_mask;
   logic [2:0]  soft_shift;
 
+  assign config_load = ch_cfg_next[0];
+
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       config_length <= '0;
       config_shift  <= '0;
-    end else if (chip_strobe_early) begin
+    end else if (chip_strobe_early & config_load) begin
       config_length <= ch_cfg_next[3:1];
       config_shift  <= ch_cfg_next[14:12];
     end
@@ -742,6 +749,7 @@ module rake_mrc #(
   // finish can come, so that its entry gates are set in time.
   logic [SUM_WIDTH-1:0] push_re;
   logic [SUM_WIDTH-1:0] push_im;
+  logic [2:0]           close_shift;
   logic                 word_enable;
   logic                 word_clk;
 
@@ -759,6 +767,17 @@ module rake_mrc #(
     end
   end
 
+  // The shift is taken once, at the finish. A close that finishes in t1
+  // pushes v after the end of t2, where soft_shift takes a new SHIFT, and u
+  // and v must still share one scale.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_shift <= '0;
+    end else if (finish & sum_taken) begin
+      close_shift <= soft_shift;
+    end
+  end
+
   rake_clock_gate u_word_gate (
     .clk         (unit_clk),
     .enable      (word_enable),
@@ -770,7 +789,7 @@ module rake_mrc #(
     if (!rst_n) begin
       push_word <= '0;
     end else begin
-      push_word <= {soft_symbol(push_im, soft_shift), soft_symbol(push_re, soft_shift)};
+      push_word <= {soft_symbol(push_im, close_shift), soft_symbol(push_re, close_shift)};
     end
   end
 
@@ -856,8 +875,9 @@ module rake_mrc #(
   logic config_moves;
   logic strobe_quiet;
 
-  assign config_moves = (((ch_cfg_next[3:1] > 3'd5) ? 3'd5 : ch_cfg_next[3:1]) != length_log)
-                      | (ch_cfg_next[14:12] != soft_shift);
+  assign config_moves = config_load
+                      & ((((ch_cfg_next[3:1] > 3'd5) ? 3'd5 : ch_cfg_next[3:1]) != length_log)
+                         | (ch_cfg_next[14:12] != soft_shift));
 
   assign strobe_quiet = ~unit_enable
                       & ~busy

@@ -129,6 +129,8 @@ module tb_mrc_sleep_state #(
   // Rest state of the summer
   localparam logic [1:0] SUMMING = 2'd1;
 
+  logic [14:0] config_enabled;
+  logic [14:0] config_taken;
   logic [2:0]  length_active;
   logic [4:0]  mask_active;
   logic [11:0] limit_taken;
@@ -138,8 +140,10 @@ module tb_mrc_sleep_state #(
   int          slept;
   int          faults;
 
-  // What a taken strobe loads, from the register block's values in use
-  assign length_active  = (config_active[3:1] > 3'd5) ? 3'd5 : config_active[3:1];
+  // What a taken strobe loads, from the register block's values in use. The
+  // MRC takes length and shift only from a value with ENABLE set.
+  assign config_taken   = (config_active[0] === 1'b1) ? config_active : config_enabled;
+  assign length_active  = (config_taken[3:1] > 3'd5) ? 3'd5 : config_taken[3:1];
   assign mask_active    = 5'((6'd1 << length_active) - 6'd1);
   assign limit_taken    = 12'((chip_number - 15'd255) >> 3) & ~{7'd0, mask_active};
   assign close_distance = limit_taken - pointer;
@@ -156,9 +160,10 @@ module tb_mrc_sleep_state #(
                     !flushing && !restart_waiting && !replace_waiting && !clear_all};
 
   initial begin
-    asleep = 1'b0;
-    slept  = 0;
-    faults = 0;
+    asleep         = 1'b0;
+    slept          = 0;
+    faults         = 0;
+    config_enabled = '0;
   end
 
   task automatic fault(input string what);
@@ -170,7 +175,8 @@ module tb_mrc_sleep_state #(
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
-      asleep = 1'b0;
+      asleep         = 1'b0;
+      config_enabled = '0;
     end else begin
       if (chip_strobe_early === 1'b1)
         asleep = 1'b0;
@@ -187,13 +193,16 @@ module tb_mrc_sleep_state #(
           fault("restart due");
         if (length_log !== length_active || length_code !== 6'd1 << length_active || mask_code !== mask_active)
           fault($sformatf("length %0d held, %0d in use", length_log, length_active));
-        if (soft_shift !== config_active[14:12])
-          fault($sformatf("shift %0d held, %0d in use", soft_shift, config_active[14:12]));
+        if (soft_shift !== config_taken[14:12])
+          fault($sformatf("shift %0d held, %0d in use", soft_shift, config_taken[14:12]));
         if (idle_limit !== limit_taken)
           fault($sformatf("idle limit %03h held, %03h due", idle_limit, limit_taken));
         if (close_distance < 12'd2048 && (close_distance >> length_active) != 12'd0)
           fault($sformatf("close due at P %03h under idle limit %03h", pointer, limit_taken));
       end
+
+      if (chip_strobe === 1'b1)
+        config_enabled = config_taken;
 
       // No finger may start the channel until the next strobe
       if (asleep && (run !== '0 || pending !== '0)) begin

@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import gen_cases  # noqa: E402
+import gen_config_cases  # noqa: E402
 from rake_model import (OKAY, OTD, SLVERR, STS, CodeGenerator, LONG_TAPS,  # noqa: E402
                         RakeModel, TimingHazard, code_sequence, narrow, rnd, sat, walsh)
 from rake_signal import DataChannel, ForwardLink, Path  # noqa: E402
@@ -346,6 +347,22 @@ def test_pair_discarded_by_a_restart_is_never_summed():
     later = [t for t in model.transfers if t.channel == 2 and t.close_strobe >= restart]
     assert later
     assert all(t.dump_strobe >= restart for t in later)
+
+
+def stopped_closes(stop_value):
+    builder, _ = gen_config_cases.run_stop(6, stop_value)
+    return [(t.symbol, t.first, t.data, t.close_strobe) for t in builder.model.transfers
+            if t.channel == gen_config_cases.CHANNEL
+            and t.close_strobe < gen_config_cases.RESTART_CHIP]
+
+
+@pytest.mark.parametrize("stop_value", [0x00002110, 0x00000000])
+def test_stop_closes_stored_symbols_as_stored(stop_value):
+    """A stop that writes another LENGTH and SHIFT closes like one that keeps them."""
+    kept = stopped_closes(gen_config_cases.RUNNING & ~1)
+    closed = [symbol for symbol, first, _, _ in kept if first]
+    assert closed[-5:] == gen_config_cases.STOPPED_SYMBOLS
+    assert stopped_closes(stop_value) == kept
 
 
 # ============================================================================
