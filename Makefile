@@ -473,6 +473,27 @@ mrc-timing:
 	    tail -6 $(MRC_TIMING)/timing.log; \
 	    [ $$status -eq 0 ] && [ "$$(tail -1 $(MRC_TIMING)/timing.log)" = "MRC TIMING PASS" ]
 
+# Six fingers at one offset, whose pilot dump gives 30 jobs, with the gap to the next strobe
+# swept so that the last pilot job starts before, across and after the new FILTER_ALPHA and
+# an estimate clear. Each estimate is checked against the update from the one before with
+# one ALPHA, or against 0 where the clear drops the job.
+FILTER_TIMING       := $(BUILD)/filter_timing
+FILTER_TIMING_BENCH := tb/tb_td_rake_pkg.sv tb/tb_filter_timing.sv
+
+.PHONY: filter-timing
+
+filter-timing:
+	mkdir -p $(FILTER_TIMING)
+	rm -f $(FILTER_TIMING)/timing.log
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) $(FILTER_TIMING_BENCH)) > $(FILTER_TIMING)/files.f
+	@$(call RTL_SIMULATE,tb_filter_timing,$(FILTER_TIMING)/files.f) > $(FILTER_TIMING)/timing.log 2>&1; status=$$?; \
+	    grep -E '^(PLAIN|ALPHA|CLEAR) ' $(FILTER_TIMING)/timing.log; \
+	    if [ $$status -eq 0 ] && [ "$$(tail -1 $(FILTER_TIMING)/timing.log)" = "FILTER TIMING PASS" ]; then \
+	        echo "FILTER TIMING PASS"; \
+	    else \
+	        grep -i -m5 "error" $(FILTER_TIMING)/timing.log; echo "FILTER TIMING FAIL"; exit 1; \
+	    fi
+
 # The port checks' own check of the reset stimulus, on quiet outputs at the grade's period:
 # both resets held for four and two axi_clk periods must pass, and core_rst_n held for
 # three periods or axi_rst_n for one must each give exactly that failure.

@@ -100,8 +100,11 @@ module rake_filter #(
   logic [11:0]        issue_pilot;
   logic               issue_cancel;
   logic               job_cancel;
+  logic [FINGERS-1:0] clear_now;
   logic [35:0]        later_parts;
   logic [7:0]         alpha;
+  logic               alpha_enable;
+  logic [7:0]         job_alpha;
 
   logic               update_valid;
   logic [FW-1:0]      update_finger;
@@ -113,7 +116,7 @@ module rake_filter #(
   assign issue_part   = pilot_valid ? 2'd0 : step;
   assign issue_finger = pilot_valid ? pilot_finger : update_finger;
   assign issue_pilot  = pilot_pair[12*issue_part +: 12];
-  assign issue_cancel = estimate_clear[issue_finger] | (job_cancel & ~pilot_valid);
+  assign issue_cancel = estimate_clear[issue_finger] | clear_now[issue_finger] | (job_cancel & ~pilot_valid);
 
   always_comb begin
     case (step)
@@ -125,7 +128,10 @@ module rake_filter #(
   end
 
   // A finger cleared while its update is in flight drops the rest of it.
-  // Only the difference feeds the multiplier, so only it holds between jobs.
+  // A job that first issues in the cycle after estimate_clear has read the
+  // store before the clear lands at the end of that cycle, so clear_now
+  // drops it too. Only the difference feeds the multiplier, so only it
+  // holds between jobs.
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       step            <= '0;
@@ -175,6 +181,17 @@ module rake_filter #(
     end
   end
 
+  // One ALPHA for the four products of a job. The copy taken at the first
+  // issue is the value that alpha holds from the next edge, where the first
+  // product is formed, so a job that first issues in t3 takes the new value.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_alpha <= '0;
+    end else if (pilot_valid) begin
+      job_alpha <= alpha_enable ? filter_alpha : alpha;
+    end
+  end
+
   // Product stage
   logic [11:0]        product_estimate;
   logic signed [20:0] product;
@@ -185,7 +202,7 @@ module rake_filter #(
       product          <= '0;
     end else begin
       product_estimate <= update_estimate;
-      product          <= signed'({1'b0, alpha}) * difference + 21'sd128;
+      product          <= signed'({1'b0, job_alpha}) * difference + 21'sd128;
     end
   end
 
@@ -212,7 +229,6 @@ module rake_filter #(
 
   // Every component has its own gate, so a write needs no load enable. A
   // clear takes the next cycle after the fingers' pulse in t4.
-  logic [FINGERS-1:0]   clear_now;
   logic [4*FINGERS-1:0] slice_enable;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -320,7 +336,6 @@ module rake_filter #(
   logic       write_seen;
   logic       write_last;
   logic [1:0] window;
-  logic       alpha_enable;
   logic       alpha_clk;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
