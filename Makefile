@@ -377,6 +377,34 @@ power-groups: $(BUILD)/final.v $(CASES)/idle/stim.hex
 gating: $(CHECK_NETLIST)
 	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
 
+# No register or clock gate without the AXI reset's own clear may sample a net that
+# axi_rst_n clears between edges, in functional mode. ASYNC_NETLIST names another netlist.
+ASYNC_NETLIST ?= $(CHECK_NETLIST)
+
+.PHONY: async-samplers axi-reset-race
+
+async-samplers: $(ASYNC_NETLIST)
+	python3 scripts/async_samplers.py $< --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --reset axi_rst_n \
+	    --hold test_mode=0 --hold scan_en=0 > $(BUILD)/async_samplers.rpt; status=$$?; \
+	    cat $(BUILD)/async_samplers.rpt; exit $$status
+
+# A write offered at the edge just after axi_rst_n falls, with the request path (skew 1) or the
+# payload gate path (skew 2) held at its old value past that edge, as a late clear would hold it.
+# Each skew must give at most one register write, of the new payload, and none of the old one.
+AXI_RACE := $(BUILD)/axi_reset_race
+
+axi-reset-race:
+	mkdir -p $(AXI_RACE)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_axi_reset_race.sv) > $(AXI_RACE)/files.f
+	failed=0; \
+	for skew in 0 1 2; do \
+	    log=$(AXI_RACE)/skew_$$skew.log; \
+	    $(call RTL_SIMULATE,tb_axi_reset_race,$(AXI_RACE)/files.f) +skew=$$skew > $$log 2>&1; status=$$?; \
+	    grep "^skew" $$log || echo "skew $$skew: no result"; \
+	    if [ $$status -ne 0 ] || grep -q "ERROR" $$log || ! grep -qx "RACE PASS" $$log; then failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "AXI RESET RACE PASS" || { echo "AXI RESET RACE FAIL"; exit 1; }
+
 # ----------------------------------------------------------------------------
 # RTL checks
 # ----------------------------------------------------------------------------

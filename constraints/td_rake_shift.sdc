@@ -97,7 +97,8 @@ if {[llength $reset_pins] > 0} {
     set_false_path -hold -from [get_ports core_rst_n] -to $reset_pins
 }
 
-# axi_rst_n also reaches the AXI request register through the bypass, and has the same bound
-# everywhere.
+# axi_rst_n also reaches the AXI request register through the bypass, and the AXI valid and
+# ready outputs through the gates that cut them. It has the same bound everywhere, and at those
+# outputs their 5.0 ns output delay counts against it.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -56,7 +56,9 @@ module rake_axi #(
     .rst_n_out (core_alive)
   );
 
-  // The request level crosses to core_clk, so it is cleared only on an axi_clk edge.
+  // The request and the handshake flops that it and the payload gate sample are
+  // cleared only on an axi_clk edge, so that an assertion between edges cannot
+  // reach the request and the payload gate at different edges.
   rake_reset_sync #(
     .ASYNC_ASSERT (1'b0)
   ) u_axi_reset_full (
@@ -101,8 +103,8 @@ module rake_axi #(
   assign response_due  = busy & ~request;
 
   // Readies, one cycle each, write first
-  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
-    if (!axi_reset_n) begin
+  always_ff @(posedge axi_clk) begin
+    if (!axi_clear_n) begin
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
     end else begin
@@ -112,8 +114,8 @@ module rake_axi #(
   end
 
   // Outstanding flag and responses
-  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
-    if (!axi_reset_n) begin
+  always_ff @(posedge axi_clk) begin
+    if (!axi_clear_n) begin
       busy   <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
@@ -211,7 +213,8 @@ module rake_axi #(
   // with zero data. A transfer accepted on the edge at which the core reset is
   // seen raises no request and keeps the SLVERR of its accept. An unmapped
   // address answers SLVERR with zero data, because no register drives the
-  // register bus for it.
+  // register bus for it. These flops drive only ports, so they may clear
+  // between edges.
   always_ff @(posedge response_clk or negedge axi_reset_n) begin
     if (!axi_reset_n) begin
       error <= 1'b0;
@@ -229,12 +232,16 @@ module rake_axi #(
   // Port outputs
   // ==========================================================================
 
-  assign s_axi_awready = write_ready_port;
-  assign s_axi_wready  = write_ready_port;
-  assign s_axi_arready = read_ready_port;
-  assign s_axi_bvalid  = bvalid;
+  // The handshake flops clear at the third or fourth axi_clk edge after
+  // axi_rst_n falls, so the valids and readies are cut by axi_reset_n, which
+  // falls at once, also with the clocks stopped, and rises only after those
+  // flops have cleared. Nothing inside reads these copies.
+  assign s_axi_awready = write_ready_port & axi_reset_n;
+  assign s_axi_wready  = write_ready_port & axi_reset_n;
+  assign s_axi_arready = read_ready_port & axi_reset_n;
+  assign s_axi_bvalid  = bvalid & axi_reset_n;
   assign s_axi_bresp   = {error, 1'b0};
-  assign s_axi_rvalid  = rvalid;
+  assign s_axi_rvalid  = rvalid & axi_reset_n;
   assign s_axi_rresp   = {error, 1'b0};
   assign s_axi_rdata   = rdata;
 

@@ -95,7 +95,7 @@ plusargs = ["+test=idle", "+test=axi"]
 scheme = "reset"
 from   = ["axi_rst_n"]
 modes  = ["func"]
-reason = "axi_rst_n asserts asynchronously and is released through the two-flop synchronizers of rake_reset_sync"
+reason = "axi_rst_n is released through the two-flop synchronizers of rake_reset_sync. Its assertion is asynchronous only through u_axi_reset_sync, which clears the AXI response data and cuts the valid and ready outputs. The AXI handshake flops and the request (through u_axi.u_axi_reset_full) and the core side (through u_regs.u_axi_reset_sync) see the assertion at a clock edge, so the request and its payload, which have no reset, sample no net that changes between edges."
 
 # The core-side synchronizer takes core_rst_n as an asynchronous input: its core_clk tree
 # arrives about 1 ns after the axi_clk registers, so the constraints bound that path and

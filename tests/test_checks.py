@@ -450,3 +450,57 @@ def test_spare_utilization_passes_in_the_band_and_is_waived_to_its_bound():
 def test_spare_utilization_fails_over_the_waiver_and_under_the_band():
     assert len(spare_utilization(0.5506)) == 1
     assert len(spare_utilization(0.5290)) == 1
+
+
+# ============================================================================
+# Asynchronous samplers
+# ============================================================================
+
+CELLS = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
+                     "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+
+
+SAMPLERS = """module top (clock, reset_n, test_mode, offer, level);
+ input clock;
+ input reset_n;
+ input test_mode;
+ input offer;
+ output level;
+
+ sg13g2_tiehi tie (.L_HI(high));
+ sg13g2_dfrbpq_1 stage (.CLK(clock), .D(high), .RESET_B(reset_n), .Q(reset_sync));
+ sg13g2_mux2_1 bypass (.A0(reset_sync), .A1(reset_n), .S(test_mode), .X(clear_n));
+ sg13g2_dfrbpq_1 ready (.CLK(clock), .D(offer), .RESET_B(clear_n), .Q(ready_q));
+ sg13g2_and2_1 start (.A(ready_q), .B(offer), .X(start_d));
+ sg13g2_dfrbpq_1 request (.CLK(clock), .D(start_d), .RESET_B(high), .Q(level));
+endmodule
+"""
+
+
+def samplers(tmp_path, text, *extra):
+    path = tmp_path / "netlist.v"
+    path.write_text(text)
+    return run("async_samplers.py", str(path), "--liberty", CELLS, "--top", "top", "--reset", "reset_n",
+               "--hold", "test_mode=0", *extra)
+
+
+def test_async_samplers_fail_on_a_register_without_the_clear(tmp_path):
+    result = samplers(tmp_path, SAMPLERS)
+    assert result.returncode == 1
+    assert "sampler   request/D" in result.stdout
+    assert "from ready" in result.stdout
+
+
+def test_async_samplers_pass_when_the_ready_clears_on_an_edge(tmp_path):
+    result = samplers(tmp_path, SAMPLERS.replace(".RESET_B(clear_n)", ".RESET_B(high)"))
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.rstrip().endswith("ASYNC SAMPLERS PASS")
+
+
+def test_async_samplers_fail_on_an_unknown_cell_or_a_cut_netlist(tmp_path):
+    unknown = samplers(tmp_path, SAMPLERS.replace("sg13g2_and2_1", "sg13g2_and2_9"))
+    assert unknown.returncode == 1 and "not in the libraries" in unknown.stdout
+    cut = samplers(tmp_path, SAMPLERS[:SAMPLERS.index("endmodule")])
+    assert cut.returncode == 1 and "FAIL" in cut.stdout
+    missing = run("async_samplers.py", str(tmp_path / "none.v"), "--liberty", CELLS)
+    assert missing.returncode == 1 and "FAIL" in missing.stdout
