@@ -859,6 +859,28 @@ reset-clear: $(BUILD)/final.def
 	@awk -F'\t' 'FNR > 1 && $$5 + 0 < 0 { bad = 1 } END { print (bad ? "RESET CLEAR FAIL" : "RESET CLEAR PASS"); exit bad }' \
 	    $(BUILD)/reset_clear_slow.tsv $(BUILD)/reset_clear_fast.tsv
 
+# The clear of acknowledge and acknowledge_rdata by core_rst_n at the AXI registers that
+# sample them, through the core-side synchronizer and the flops' reset-to-output arcs:
+# setup at the first axi_clk edge after the fall, hold at the edge from which it falls
+# (td_rake Interface Specification, section 9). It times the routed database as it stands,
+# like the views, and each corner gives one row for each check.
+CLEAR_AXI_REPORTS := $(BUILD)/reset_clear_axi_slow.tsv $(BUILD)/reset_clear_axi_fast.tsv
+
+.PHONY: reset-clear-axi
+
+reset-clear-axi:
+	@for file in $(BUILD)/route.odb $(BUILD)/final.spef; do [ -s $$file ] || { echo "reset-clear-axi: $$file missing, run make final"; exit 1; }; done
+	rm -f $(CLEAR_AXI_REPORTS)
+	for corner in slow fast; do \
+	    CORNER=$$corner DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef REPORT=$(BUILD)/reset_clear_axi_$$corner.tsv \
+	        $(ROUTER) scripts/reset_clear_axi.tcl > $(BUILD)/reset_clear_axi_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/reset_clear_axi_$$corner.log; echo "RESET CLEAR AXI FAIL"; exit 1; }; \
+	done
+	@cat $(BUILD)/reset_clear_axi_slow.tsv; tail -n +2 $(BUILD)/reset_clear_axi_fast.tsv
+	@awk -F'\t' 'FNR > 1 { rows++; if ($$6 !~ /^-?[0-9]+\.[0-9]+$$/ || $$6 + 0 < 0) bad = 1 } \
+	    END { bad = bad || rows != 4; print (bad ? "RESET CLEAR AXI FAIL" : "RESET CLEAR AXI PASS"); exit bad }' \
+	    $(CLEAR_AXI_REPORTS)
+
 # Worst setup and hold of each path class (scripts/path_classes.txt) at both corners, from
 # the parasitics of the last sign-off run, for the comparison of layouts and grades
 path-classes: $(BUILD)/final.def
