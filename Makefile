@@ -646,8 +646,8 @@ port-trace: $(foreach run,$(TRACE_RUNS),$(CASES)/$(run)/stim.hex)
 # ----------------------------------------------------------------------------
 
 # Every step runs, even after one has failed, and make then fails
-CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing mrc-sleep reset-width check-place equiv early check-floorplan spare-reach \
-            gating scan-shift four-state
+CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing mrc-sleep mrc-config filter-timing axi-reset-race \
+            reset-width check-place equiv early check-floorplan spare-reach gating async-samplers scan-shift four-state
 
 ci:
 	$(MAKE) -k $(CI_STEPS) ci-grade-160
@@ -664,7 +664,8 @@ ci-grade-160:
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
 SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final power-groups check-views check-lef pin-buffers \
-                 reset-sweep-netlist power-on-netlist reset-clear path-classes clock-trace reset-width
+                 async-samplers reset-sweep-netlist power-on-netlist reset-clear reset-clear-axi path-classes clock-trace \
+                 reset-width
 
 # Both grades side by side, each in its own folder and log (build/signoff_GRADE.log)
 signoff:
