@@ -245,6 +245,24 @@ proc root_prune {block inst} {
     }
 }
 
+# A leaf whose group spans more than root_wide_span of half perimeter takes the stronger
+# buffer. The axi_clk root flops lie along the port edges, where a buf_2 leaf over eight
+# of them reached 154 ps of clock slew at the typical corner, against the limit of 150.
+proc root_leaf_master {group narrow} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach iterm $group {
+        lassign [tree_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set name [expr {$span > $::root_wide_span ? $::root_wide_buffer : $narrow}]
+    return [[ord::get_db] findMaster $name]
+}
+
 # The root flops share one small tree behind one top buffer, which later takes the line of
 # delay cells that brings them to the target latency
 proc root_flop_tree {block sinks tap name} {
@@ -258,7 +276,7 @@ proc root_flop_tree {block sinks tap name} {
     # Leaf buffers in compact groups of the cluster size, as for the reset tree
     set groups 0
     foreach group [tree_groups $sinks $::cluster_size $::tree_leaf_span] {
-        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::root_leaf_buffer] "${name}_leaf_$groups"]
+        set leaf [odb::dbInst_create $block [root_leaf_master $group $::root_leaf_buffer] "${name}_leaf_$groups"]
         set leaf_net [odb::dbNet_create $block "${name}_leaf_${groups}_clk"]
         $leaf_net setSigType CLOCK
         [$leaf getFirstInput] connect $top_net
@@ -318,7 +336,7 @@ proc root_leaf_level {block net name} {
     set loads [root_loads $net]
     set leaves 0
     foreach group [tree_groups $loads $::cluster_size $::tree_leaf_span] {
-        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::root_buffer] "${name}_$leaves"]
+        set leaf [odb::dbInst_create $block [root_leaf_master $group $::root_buffer] "${name}_$leaves"]
         set leaf_net [odb::dbNet_create $block "${name}_${leaves}_clk"]
         $leaf_net setSigType CLOCK
         set x 0

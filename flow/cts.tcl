@@ -104,6 +104,8 @@ set root_leaf_buffer sg13g2_buf_2
 # eight gate pins and the root flops' top buffer
 set root_pin_buffer sg13g2_buf_8
 set root_buffer     sg13g2_buf_2
+set root_wide_span   150.0
+set root_wide_buffer sg13g2_buf_4
 source flow/clock_root.tcl
 foreach clock_port {core_clk axi_clk} {
     root_rebuild $block $clock_port
