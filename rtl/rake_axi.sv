@@ -102,9 +102,19 @@ module rake_axi #(
   assign request_start = (write_taken & strobe_full) | read_taken;
   assign response_due  = busy & ~request;
 
+  // In test mode, where both synchronizers are bypassed, these flops also take the AXI
+  // reset at once, as every other flop does there. In functional mode that clear is held
+  // off, and they clear only on an edge.
+  logic test_clear_n;
+
+  assign test_clear_n = axi_reset_n | ~test_mode;
+
   // Readies, one cycle each, write first
-  always_ff @(posedge axi_clk) begin
-    if (!axi_clear_n) begin
+  always_ff @(posedge axi_clk or negedge test_clear_n) begin
+    if (!test_clear_n) begin
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+    end else if (!axi_clear_n) begin
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
     end else begin
@@ -114,8 +124,12 @@ module rake_axi #(
   end
 
   // Outstanding flag and responses
-  always_ff @(posedge axi_clk) begin
-    if (!axi_clear_n) begin
+  always_ff @(posedge axi_clk or negedge test_clear_n) begin
+    if (!test_clear_n) begin
+      busy   <= 1'b0;
+      bvalid <= 1'b0;
+      rvalid <= 1'b0;
+    end else if (!axi_clear_n) begin
       busy   <= 1'b0;
       bvalid <= 1'b0;
       rvalid <= 1'b0;
