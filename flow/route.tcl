@@ -99,6 +99,40 @@ check_antennas -report_file $build/route_antenna.rpt
 global_connect
 
 # ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the DEF with an older release of the extractor, which can split a net
+# that this one and LVS find whole. The nets listed for the layout in flow/reroute.txt lose
+# their wires and are routed again, before the results are written.
+set layout  [file tail $build]
+set reroute {}
+set listing [open flow/reroute.txt]
+foreach line [split [read $listing] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 2} { error "reroute.txt: cannot read '$line'" }
+    lassign $line name net
+    if {$name eq $layout} { lappend reroute $net }
+}
+close $listing
+
+if {[llength $reroute]} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach name $reroute {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "reroute.txt: no net $name in $layout" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $build/route_drc_again.rpt -verbose 1
+    check_antennas -report_file $build/route_antenna.rpt
+    global_connect
+    puts "routed again: $reroute"
+}
+
+# ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
 
