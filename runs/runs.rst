@@ -74,13 +74,19 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 55     a5c4cc6     6         ECO, no patch     n/a         n/a       n/a       n/a         n/a    54,756 placed
 56     b420850     6         140, release run  +0.620      0         +0.096    0           0      54,756 placed
 56     b420850     6         160, release run  +0.280      0         +0.057    0           0      55,306 placed
+57     0e95d02     6         tests             n/a         n/a       n/a       n/a         n/a    n/a
+58     9ebc763     6         140, sign-off     +0.931      0         +0.079    0           0      54,457 placed
+58     9ebc763     6         160, sign-off     +0.284      0         +0.073    0           0      55,089 placed
+59     675780f     6         140, release run  +0.931      0         +0.079    0           0      54,457 placed
+59     675780f     6         160, release run  +0.284      0         +0.073    0           0      55,089 placed
+59     ebb7d0b     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
 extraction, except for runs 07, 08, 10, 17, 19, 20, 24, 26 and 27, whose figures are the
-sign-off command's, and except for runs 42, 45 to 48, 51 and 56, whose figures are also
-the sign-off command's. The hold figure of runs 51 and 56 is the worse of func and
-shift. Rows of the 160 MHz grade say 160 in the stage. Overflow is the global router's
+sign-off command's, and except for runs 42, 45 to 48, 51, 56, 58 and 59, whose figures
+are also the sign-off command's. The hold figure of runs 51, 56, 58 and 59 is the worse
+of func and shift. Rows of the 160 MHz grade say 160 in the stage. Overflow is the global router's
 overflow left after its passes, and DRC the detailed router's violation count, which
 sign-off's own decks repeat in runs 07, 08 and 10.
 
@@ -189,3 +195,10 @@ Records:
 * 55_eco_no_change.rst: the ECO stage on the 2.2 layout with no patch, the DEF unchanged.
 * 56_release.rst: the release run of release 2.2, make signoff from a clean checkout:
   both grades built, signed off at the release bars and checked; both pass.
+* 57_fault_tests.rst: the tests of the six faults of release 2.2, each failing on its RTL
+  and passing on that of release 2.3.
+* 58_release_23_layouts.rst: the layouts of both grades of release 2.3, the clock root's
+  wide leaves, the test-mode clear of the AXI handshake flops, sign-off with figures
+  recorded, and the own checks.
+* 59_release.rst: the release run of release 2.3, make signoff from a clean checkout,
+  and the DRC deck's extra rules on both GDS.
