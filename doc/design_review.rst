@@ -131,15 +131,24 @@ findings are listed below with the run that covers each.
 |     | interconnect hung.                     |          | interrupted by the core reset ends in  |               |
 |     |                                        |          | SLVERR.                                |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
-| C4  | An asynchronous assertion of axi_rst_n | serious  | The AXI-side handshake flops are       | resets,       |
-|     | in mid-access could deliver a partial  |          | cleared from a fully synchronized copy | sign-off      |
-|     | or phantom write to a register of the  |          | of axi_rst_n. The core side stops      | timing        |
-|     | running core.                          |          | taking requests first, through its own |               |
+| C4  | An asynchronous assertion of axi_rst_n | serious  | In functional mode the AXI-side        | resets,       |
+|     | in mid-access could deliver a partial  |          | handshake flops and the request are    | sign-off      |
+|     | or phantom write to a register of the  |          | cleared from a fully synchronized copy | timing, K5    |
+|     | running core.                          |          | of axi_rst_n, so nothing that the      |               |
+|     |                                        |          | request and its payload sample changes |               |
+|     |                                        |          | between edges (release 2.3; until then |               |
+|     |                                        |          | the readies, busy and valids were      |               |
+|     |                                        |          | cleared asynchronously, finding K5).   |               |
+|     |                                        |          | Only the response data and the cut of  |               |
+|     |                                        |          | the valid and ready outputs take the   |               |
+|     |                                        |          | reset at once. The core side stops     |               |
+|     |                                        |          | taking requests first, through its own |               |
 |     |                                        |          | synchronizer, and clears its           |               |
 |     |                                        |          | acknowledge synchronously. Zero-delay  |               |
-|     |                                        |          | simulation cannot show the metastable  |               |
-|     |                                        |          | part, which the crossing check of      |               |
-|     |                                        |          | sign-off holds structurally.           |               |
+|     |                                        |          | simulation cannot show the race, which |               |
+|     |                                        |          | make async-samplers holds structurally |               |
+|     |                                        |          | and make axi-reset-race shows with a   |               |
+|     |                                        |          | skewed clear.                          |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
 | C5  | Removing the latest finger released    | serious  | A closed slot waits in the SRAM until  | reassign,     |
 |     | many waiting slots at once, and the    |          | its FIFO has room, so no symbol is     | backpressure  |
@@ -715,11 +724,68 @@ comment (J3), synthesis then wrote the same netlist byte for byte, and the layou
      - The summary and the wrapping are fixed. The six fingers and the place of port-trace outside CI and make signoff are listed in the README.
      - none
 
-========
-9. Runs
-========
+=====================================
+9. Faults of release 2.2
+=====================================
 
-The runs named in the table are the testbench runs and flow runs listed below.
+Six faults of release 2.2 against the td_rake Interface Specification and the
+specification came to light after its release, K1 to K6 below. Four show at the ports in
+simulation, one is a race between two clears of the AXI reset, and one is a clear that
+timing did not check. Release 2.3 mends them in one change of RTL, checks and flow, and
+lays both grades out again. Each has a test that fails on release 2.2 and passes on
+release 2.3 (run 57). K7 was found by the sign-off of release 2.3 (runs 58 and 59).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - K1
+     - A CH_CFG write with ENABLE = 0 reloaded the MRC's length and shift at the strobe. A stop that wrote a new LENGTH then addressed the slots stored at the old one, so a stored symbol came out twice and later ones came late or never, and a stop by writing 0 closed the stored symbols with SHIFT 0.
+     - serious
+     - Fixed: the MRC copies the length and shift only from a written value with ENABLE set, so the stored symbols close with those under which they were stored, and the next restart applies the written values (Interface Specification, section 8.3, and section 9.3). The model does the same.
+     - mrc-config (run 57)
+   * - K2
+     - A close that finished in t1 of a strobe that took a new SHIFT rounded u with the old shift and v with the new one.
+     - serious
+     - Fixed: the shift is taken once, when the close finishes.
+     - mrc-config (run 57)
+   * - K3
+     - A pilot update whose first component issued in t5, the cycle after estimate_clear, read the store before the clear landed and wrote over the cleared estimates.
+     - moderate
+     - Fixed: the registered clear of the finger also drops such an update (section 7).
+     - filter-timing (run 57)
+   * - K4
+     - A pilot job whose four product cycles spanned the reload of alpha at the end of t3 updated its components with two ALPHA values.
+     - moderate
+     - Fixed: a job takes ALPHA once, at its first component. Interface Specification, section 8.1, names the cycle from which a job's slot takes the new value.
+     - filter-timing (run 57)
+   * - K5
+     - The AXI readies were cleared asynchronously, while the request flop and the payload registers that sample them have no reset. A fall of axi_rst_n just before an accept edge could raise the request with the previous payload and write it again, and contradicted row C4.
+     - serious
+     - Fixed: in functional mode the handshake flops clear on an axi_clk edge from the synchronized reset, and only the response data and the cut of the valid and ready outputs take it at once. Test mode keeps the clear at once (section 2, Interface Specification, section 9). The axi_rst_n crossing entry of the sign-off configuration gives the scheme.
+     - async-samplers, axi-reset-race (run 57), resets
+   * - K6
+     - The clear of acknowledge and acknowledge_rdata by core_rst_n, through the core-side synchronizer, was not timed to the AXI registers that sample them, so the outcome of a transfer in flight at a core reset rested on an unchecked margin.
+     - moderate
+     - Fixed: make reset-clear-axi times it with setup at the first axi_clk edge after the fall and hold at the edge it falls from, in make signoff for both grades (td_rake Integration Notes, section 6).
+     - reset-clear-axi (runs 57, 58)
+   * - K7
+     - At the release bars the mutation draw of release 2.3 catches 25 of 30 mutants, one short of 26, in both grades. Survivor 25 (flag_finger of MRC 2 not reset) reaches no output, because flag_finger enters the flags only while flag_set is high, but sign-off's analysis of it runs out of its CPU limit on this RTL.
+     - serious
+     - Open: release 2.3 is not signed off. Neither the project's equivalence check (inconclusive) nor a port trace (blind to such mutants) stands in for the missing proof.
+     - mutants (runs 58, 59)
+
+=========
+10. Runs
+=========
+
+The runs named in the table are the testbench runs and flow runs listed below. Numbered
+runs from run 05 on are recorded in ``runs/`` and listed in ``runs/runs.rst``.
 
 +-------------------+------------------------------------------------------------------------------+
 | Run               | Content                                                                      |

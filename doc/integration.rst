@@ -17,19 +17,19 @@ port on axi_clk at 70 MHz. The speed grade td_rake_160 is the same block at 160 
 80 MHz, from the same RTL, with the same outline, pins, grid and registers (td_rake Rake
 Demodulator Specification, section 22). The outline is 2071.68 x 1035.72 um (2,145,680
 um2), a 2:1 rectangle with its long edge south, where the RX front end and the
-deinterleaver abut. The layouts of release 2.2 have six fingers and 54,756 placed
-standard cells at 140 MHz and 55,306 at 160 MHz, 564 spare cells among them (run 51),
+deinterleaver abut. The layouts of release 2.3 have six fingers and 54,457 placed
+standard cells at 140 MHz and 55,089 at 160 MHz, 564 spare cells among them (run 58),
 against the planned size derived in the specification, section 18.1. Every unit is
 placed in a region of its own (section 14.3 there). A modem takes the views of the grade
 at which it clocks the block.
 
 The ports, their budgets and the behavior at them are specified in the td_rake Interface
 Specification. These notes cover what the modem team needs to place, supply, clock and
-test the block. Every figure names the run that gave it. Run 51 built the layouts of
-release 2.2 in both grades and signed them off with their figures recorded, and the
-release run, ``make signoff`` from a clean checkout, built the same layouts and the
-views handed over (README). Figures of release 2.1 name run 45, those of release 2.0 run
-37 or 40 and those of release 1.1 run 26. The runs are described in ``runs/``.
+test the block. Every figure names the run that gave it. Run 58 built the layouts of
+release 2.3 in both grades and signed them off with their figures recorded, and the
+release run 59, ``make signoff`` from a clean checkout, built the same layouts and the
+views handed over (README). Figures of release 2.2 name run 51 or 56, those of release
+2.1 run 45, those of release 2.0 run 37 or 40 and those of release 1.1 run 26. The runs are described in ``runs/``.
 
 =================
 2. Hand-off views
@@ -91,9 +91,9 @@ s_axi_rresp[0] and scan_out are constant in functional mode and carry no timing.
 The check compares each model with the flat block at the same corner, the routed netlist
 with its SPEF under the same constraints, for the setup and hold time of every rx, s_axi
 and sym_ready input and the clock-to-output delay of every sym and s_axi output. A
-figure may differ by 20 ps at most, and on the views of release 2.2 the largest
-difference is 3.7 ps at 140 MHz and 1.7 ps at 160 MHz (run 51; 4.5 and 3.2 ps on those
-of release 2.1, run 45).
+figure may differ by 20 ps at most, and on the views of release 2.3 the largest
+difference is 2.7 ps at 140 MHz and 2.4 ps at 160 MHz (run 59; 3.7 and 1.7 ps on those
+of release 2.2, run 51).
 The check was seen to fail on a model with one setup table raised by 0.1 ns (by 100 ps
 at that port), on an abstract without the sym_valid pin, on the project's own SDC in
 place of a written one, and with one view missing.
@@ -161,9 +161,10 @@ each crossing. The static IR-drop sign-off of the block feeds its grid at these
 crossings, so a coarser TopMetal2 pitch or a missing connection invalidates it.
 
 The limit of the block is 3% static drop per rail at full-load activity, counted from
-those crossings. At sign-off's workload the block drops 0.60% (7.16 mV) at its worst
-point at 140 MHz and 0.53% (6.40 mV) at 160 MHz (run 51; 0.39% and 0.49% in release 2.1,
-run 45). The drop in the modem's TopMetal2 grid adds to it and belongs to the budget of
+those crossings. At sign-off's workload the block drops 0.78% (9.33 mV) at its worst
+point at 140 MHz and 0.94% (11.24 mV) at 160 MHz (run 59; 0.60% and 0.53% in release 2.2,
+run 51). Both worst points lie at the west edge within 10 um of the clock pin buffers
+(y = 514 to 518 um), as in release 2.2; why they rose was not traced. The drop in the modem's TopMetal2 grid adds to it and belongs to the budget of
 the top level.
 
 =============
@@ -187,18 +188,19 @@ grades, and the trees of the block run from that buffer (td_rake Rake Demodulato
 Specification, section 13.3). The modem's clock driver therefore sees a small load at
 each pin, and the wire and buffers inside the outline are the block's own power. The
 pin capacitances are read from the Liberty views of each grade and are listed below
-(run 51). They are the buffer's input and the few microns of wire to it.
+(run 59). They are the buffer's input and the wire to it, which is up to 24.7 um long at
+160 MHz.
 
 ==========  ================  ================  ================  ================
 Pin         140 MHz, slow     140 MHz, fast     160 MHz, slow     160 MHz, fast
 ==========  ================  ================  ================  ================
-core_clk    11.3 fF           12.7 fF           11.4 fF           12.8 fF
-axi_clk     10.9 fF           12.3 fF           11.5 fF           12.9 fF
+core_clk    11.6 fF           13.0 fF           12.1 fF           13.5 fF
+axi_clk     10.3 fF           11.7 fF           12.1 fF           13.5 fF
 ==========  ================  ================  ================  ================
 
-Inside the block the core_clk tree reaches the registers 1.83 to 2.14 ns after the pin
-at the slow corner and the axi_clk tree 0.74 to 0.94 ns at 140 MHz, and 1.81 to 2.11 ns
-and 0.85 to 0.98 ns at 160 MHz (run 51, router's extraction). Release 2.1, whose first
+Inside the block the core_clk tree reaches the registers 1.90 to 2.20 ns after the pin
+at the slow corner and the axi_clk tree 0.72 to 0.91 ns at 140 MHz, and 1.87 to 2.17 ns
+and 0.86 to 1.02 ns at 160 MHz (run 59, router's extraction). Release 2.1, whose first
 core_clk buffer stood in the root region 1 mm from the pin, gave 2.07 to 2.36 ns and
 0.87 to 0.97 ns at 140 MHz.
 
@@ -210,19 +212,19 @@ The margins left at the ports, with the budgets of the Interface Specification
 applied as input and output delays, are listed below for both grades. They are the worst
 slacks of the paths from or to each group on the routed netlist with the router's
 extraction, 5% on-chip variation and the functional constraints, one corner in each
-session (run 51, make port-margins). The s_axi outputs include the cut of the readies by
+session (run 59, make port-margins). The s_axi outputs include the cut of the readies by
 core_rst_n, and the core_rst_n row the bound into the core-side synchronizer.
 
 ==================  ============  ======================  ======================
 Ports               Budget        140 MHz, setup slow     160 MHz, setup slow
                                   and hold fast (ns)      and hold fast (ns)
 ==================  ============  ======================  ======================
-rx inputs           3.2 ns in     1.679, 0.099            0.798, 0.097
-sym_ready           2.9 ns in     0.857, 0.146            0.442, 0.136
-sym outputs         2.9 ns out    2.660, 0.147            1.809, 0.142
-s_axi inputs        7.1 ns in     4.837, 0.110            2.970, 0.107
-s_axi outputs       7.1 ns out    2.067, 0.113            0.360, 0.099
-core_rst_n          4.0 ns in     0.620, 0.126            0.256, 0.144
+rx inputs           3.2 ns in     1.469, 0.164            0.683, 0.078
+sym_ready           2.9 ns in     1.140, 0.124            0.311, 0.172
+sym outputs         2.9 ns out    2.423, 0.167            1.879, 0.111
+s_axi inputs        7.1 ns in     4.349, 0.112            3.345, 0.071
+s_axi outputs       7.1 ns out    1.931, 0.156            0.378, 0.104
+core_rst_n          4.0 ns in     0.928, 0.195            0.578, 0.104
 ==================  ============  ======================  ======================
 
 =============
@@ -233,7 +235,7 @@ core_rst_n and axi_rst_n are active low, and each is released inside the block t
 two-flop synchronizer. Either can be asserted alone, and the outcome of each case is
 given in the td_rake Interface Specification, section 9. In functional use test_mode and
 scan_en must be held at 0. The modem must provide the resets as listed below, for
-releases 1.3, 2.0, 2.1 and 2.2 (revision 3), in both grades. Releases 1.0 to 1.2 need
+releases 1.3 and 2.0 to 2.3 (revision 3), in both grades. Releases 1.0 to 1.2 need
 only the asynchronous row of axi_rst_n for both.
 
 ==========  ===================================================================================
@@ -247,8 +249,9 @@ core_rst_n  Driven by a register of the reset controller clocked by axi_clk, or 
             also without clocks, only while axi_rst_n is low or arrives with it or earlier
             (power-on).
 axi_rst_n   Any reset source, asynchronous assertion. Low for at least two axi_clk periods
-            (28.6 ns at 70 MHz, 25.0 ns at 80 MHz). It must reset the AXI4-Lite master as
-            well.
+            (28.6 ns at 70 MHz, 25.0 ns at 80 MHz) with axi_clk running, because from release
+            2.3 on the AXI handshake registers clear only at its edges. It must reset the
+            AXI4-Lite master as well.
 ==========  ===================================================================================
 
 core_rst_n cuts the AXI readies directly, so a ready falls within the cycle in which
@@ -258,15 +261,31 @@ an axi_clk input with these delays. The Liberty views carry the arcs from core_r
 three ready outputs and its setup and hold checks against axi_clk.
 
 The block's core registers, the symbol port among them, clear asynchronously on
-core_rst_n, about 5.5 ns after the pin at the slow corner at 140 MHz and 5.6 ns at 160
-MHz on the layouts of release 2.2 (run 51; 4.7 and 4.1 ns in release 2.1, run 45). That
-is later than the 4.24 ns and 3.35 ns that the 2.9 ns output delay leaves in the period,
-so sym_valid, sym_channel and sym_data can change at the first core_clk edge after
-core_rst_n falls, and are 0 within their output budget from the second edge on (make
-reset-clear: +2.393 ns at 140 MHz and +0.495 ns at 160 MHz at the slow corner). The
-deinterleaver must be reset by the same core_rst_n, or ignore the symbol port at that
-first edge. Both grades keep this requirement, because no base-layer change removes it
-(td_rake Rake Demodulator Specification, section 21.4).
+core_rst_n. At the slow corner the cleared symbol port shows 5.6 ns after the pin at 140
+MHz and 4.6 ns at 160 MHz on the layouts of release 2.3 (run 59; 5.5 and 5.6 ns in
+release 2.2, run 51). That is later than the 4.24 ns and 3.35 ns that the 2.9 ns output
+delay leaves in the period, so sym_valid, sym_channel and sym_data can change at the
+first core_clk edge after core_rst_n falls, and are 0 within their output budget from
+the second edge on (make reset-clear: +2.348 ns at 140 MHz and +1.590 ns at 160 MHz at
+the slow corner). The deinterleaver must be reset by the same core_rst_n, or ignore the
+symbol port at that first edge. Both grades keep this requirement, because no base-layer
+change removes it (td_rake Rake Demodulator Specification, section 21.4).
+
+The same clear reaches the register acknowledge and its read data, which the AXI side
+samples at every axi_clk edge. A transfer in flight when core_rst_n falls ends as the
+Interface Specification, section 9, gives only if that clear lands clear of the first
+axi_clk edge after the fall. make reset-clear-axi times it from core_rst_n at its latest
+arrival, 4.0 ns after an axi_clk edge, through the core-side synchronizer and the clear
+of the acknowledge registers to the 36 AXI registers that they reach, in make signoff.
+The acknowledge clears 4.2 ns after the pin at 140 MHz and 4.5 ns at 160 MHz, and the
+checks are listed below (run 59).
+
+==================================  ==========================  ==========================
+Check                               140 MHz                     160 MHz
+==================================  ==========================  ==========================
+Setup at the first edge, slow       +3.192 ns, u_axi.rdata[18]  +2.073 ns, u_axi.write_ready
+Hold at the edge of the fall, fast  +1.671 ns, u_axi.rdata[25]  +1.605 ns, u_axi.rdata[25]
+==================================  ==========================  ==========================
 
 =============
 7. Scan
@@ -350,25 +369,26 @@ Standard-cell power is taken on the routed netlist with extracted parasitics and
 activity of the testbench run of each load, from 60 us on, at the typical corner
 (1.20 V, 25 C), with the chip strobes at the nominal chip rate of 1.2288 Mcps, 113.7
 cycles apart at 140 MHz and 130.2 at 160 MHz. Each clock tree counts from the buffer at
-its pin (section 5). The figures of run 51 (``make power-final``) are listed below. The
+its pin (section 5). The figures of run 59 (``make power-final``) are listed below. The
 SRAMs add about 0.03 mW at full load and are not included.
 
 =========  ==========================================================  ================  ================
 Load       Definition                                                  140 MHz           160 MHz
 =========  ==========================================================  ================  ================
-Full       every finger enabled at distinct offsets, four channels at  4.506 mW          4.669 mW
+Full       every finger enabled at distinct offsets, four channels at  4.566 mW          4.623 mW
            8-chip codes, STS, sym_ready always high (workload run)
-Partial    two fingers, fundamental channel alone at 8-chip codes      1.470 mW, 32.62%  1.559 mW, 33.39%
+Partial    two fingers, fundamental channel alone at 8-chip codes      1.482 mW, 32.46%  1.525 mW, 32.98%
            (partial run)
-Idle       no finger enabled, all four channels enabled, strobes and   0.565 mW, 12.55%  0.627 mW, 13.42%
+Idle       no finger enabled, all four channels enabled, strobes and   0.571 mW, 12.51%  0.624 mW, 13.49%
            both clocks running (idle run)
 =========  ==========================================================  ================  ================
 
 The specification limits idle power to 15% of full load and partial load to 40%, and
 both grades meet both limits. Most of the idle power is the ungated clock root, the root
 flops and the code unit's history, which follow the clock or the chip rate
-(specification, section 22.6, with the idle power by group). In release 2.1 idle was
-14.61% at 140 MHz and 15.73% at 160 MHz (run 45).
+(specification, section 22.6, with the idle power by group). In release 2.2 idle was
+12.55% at 140 MHz and 13.42% at 160 MHz (run 51), and in release 2.1 14.61% and 15.73%
+(run 45).
 
 ================================
 10. Work left to the chip level
@@ -379,8 +399,8 @@ chip level must fill the block's area on every layer and check the density rules
 merged chip, together with the DRC deck's extra rules. The extra rules found no marker
 on the block's own GDS of release 2.0 (run 37), as on that of release 1.1 (run 25). On
 the GDS of release 2.1 they did not finish within the time-out of the sign-off run (run
-49). On both GDS of release 2.2 they found no marker (run 54), and the deck's other
-rules find nothing there either (run 56). The TopMetal2 straps and their vias onto the
+49). On both GDS of release 2.2 they found no marker (run 54), and on both of release
+2.3 neither (run 59), where the deck's other rules find nothing either. The TopMetal2 straps and their vias onto the
 block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
 
 =====================

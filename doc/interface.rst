@@ -217,7 +217,8 @@ Revision    ID          Releases    Access to an unmapped address,  Readies afte
 2           0x7D4A0206  1.2         read returns 0 with SLVERR,     as revision 1
                                     write ignored with SLVERR
 3           0x7D4A0306  1.3, 2.0,   as revision 2                   0 from within the cycle in
-                        2.1                                         which core_rst_n falls
+                        2.1, 2.2,                                   which core_rst_n falls
+                        2.3
 ==========  ==========  ==========  ==============================  ===============================
 
 The ID values are those of six fingers. A write with a partial WSTRB is answered with
@@ -226,9 +227,14 @@ in all revisions. The SLVERR of revision 2 lets a software fault that addresses 
 register reach the master as an error response, where revision 1 gave a silent zero.
 Revision 3 accepts no transfer while the core is in reset, and needs the timing of
 core_rst_n given in section 9. Revisions 1 and 2 need only its minimum width. Releases
-1.3, 2.0 and 2.1 behave alike at every port and register and read the same ID, because
-2.0 and 2.1 lay out the RTL of revision 3 again, 2.1 in both speed grades. The release
-number tells the layouts apart, and the grade is the clock that the modem gives.
+1.3 to 2.2 behave alike at every port and register and read the same ID, because 2.0 to
+2.2 lay out the RTL of revision 3 again, 2.1 and 2.2 in both speed grades, and the MRC
+sleep rule of 2.2 shows at no port. Release 2.3 reads the same ID and mends five cases
+in which earlier releases broke this specification: a stop that writes a new LENGTH or
+SHIFT (section 8.3), a close that finishes as a new SHIFT is taken, a pilot update that
+starts just after an estimate clear or across a new ALPHA (sections 8.1 and 8.2), and
+axi_rst_n falling just before an accept edge (section 9). The release number
+tells the layouts apart, and the grade is the clock that the modem gives.
 
 ===================
 7. Register map
@@ -324,7 +330,10 @@ Register       Effect
 =============  ========================================================================
 CTRL           TD_MODE applies to all jobs that the combiner starts from that strobe
                on, including jobs still queued from an earlier strobe.
-FILTER_ALPHA   ALPHA applies to all pilot jobs started from that strobe on.
+FILTER_ALPHA   ALPHA applies to every pilot job that the combiner starts from the second
+               cycle after the rx_valid cycle of that strobe on, including jobs still
+               queued from an earlier strobe. A job uses one ALPHA for all four
+               components.
 LC_MASK_*      The new mask gives the lc bit of the chip of that strobe.
 CH_CFG[c]      A write with ENABLE = 1 restarts the channel, and one with ENABLE = 0
                stops it (section 8.3).
@@ -412,7 +421,10 @@ the old configuration is handled as follows.
   the restart changed the length, and whatever its symbol.
 
 A CH_CFG[c] write with ENABLE = 0 stops the channel. All fingers clear their run flag
-of the channel, and the MRC goes on closing the symbols already stored.
+of the channel, and the MRC goes on closing the symbols already stored, with the length
+and shift in force before the stop. A write with ENABLE = 0 changes neither in the MRC,
+and the next restart applies the written values. The two components of a soft-symbol
+pair are always formed with one shift, the one in force when the close finishes.
 
 ============
 9. Resets
@@ -420,7 +432,8 @@ of the channel, and the MRC goes on closing the symbols already stored.
 
 Either reset can be asserted alone. Both are released through two-flop synchronizers.
 axi_rst_n asserts asynchronously and must be held low for at least two axi_clk periods
-(28.6 ns at 70 MHz, 25.0 ns at 80 MHz) in functional mode. A shorter pulse can fall between two edges of the
+(28.6 ns at 70 MHz, 25.0 ns at 80 MHz) in functional mode, with axi_clk running, because
+the AXI handshake registers take the reset only at its edges. A shorter pulse can fall between two edges of the
 synchronizers that sample it, and the core would then lose its part of the handshake
 while the AXI side carries on. A pulse of one period plus the setup and hold window of
 the first stage is always sampled, and the second period leaves one more edge for a
@@ -511,12 +524,19 @@ core_rst_n as an asynchronous input. The outcomes are listed below.
 |                          | accepted.                                                        |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n asserted       | The core keeps demodulating with its current registers. The AXI  |
-|                          | valid and ready outputs are 0 while it is asserted. The core     |
-|                          | stops accepting requests two core_clk cycles after axi_rst_n     |
-|                          | falls, or three when the first synchronizer stage settles late.  |
-|                          | A write whose request reached the core before that is applied,   |
-|                          | and its response is lost. No partial or phantom write reaches a  |
-|                          | register.                                                        |
+|                          | valid and ready outputs are 0 from the fall, also with the       |
+|                          | clocks stopped, and RDATA, BRESP and RRESP are 0. The slave's    |
+|                          | handshake registers take the reset at a rising edge of axi_clk,  |
+|                          | through a synchronizer, and are 0 from the third edge after the  |
+|                          | fall, or the fourth when the first synchronizer stage settles    |
+|                          | late, so a write that the master still offers at the first or    |
+|                          | second edge can be taken. The core stops accepting requests two  |
+|                          | core_clk cycles after axi_rst_n falls, or three when the first   |
+|                          | synchronizer stage settles late. A write whose request reached   |
+|                          | the core before that is applied whole, and its response is lost. |
+|                          | Any other write is not applied. No partial, mixed or repeated    |
+|                          | write reaches a register, as long as the master's valids,        |
+|                          | address and data keep their input timing at the fall.            |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n released       | A transfer offered in the first axi_clk cycle after axi_rst_n    |
 |                          | rises is accepted at the fourth rising edge of axi_clk after the |
@@ -590,8 +610,9 @@ Writes that meet a running finger or channel are covered in section 8.
 | strobes                            | writes has ENABLE = 1, the channel is restarted once   |
 |                                    | at that strobe (section 8.3). When the last write has  |
 |                                    | ENABLE = 0, the restart still discards the stored      |
-|                                    | pairs and the channel then stays stopped. If no write  |
-|                                    | has ENABLE = 1, the channel is stopped.                |
+|                                    | pairs, the MRC keeps the length and shift in force     |
+|                                    | before the writes, and the channel then stays stopped. |
+|                                    | If no write has ENABLE = 1, the channel is stopped.    |
 +------------------------------------+--------------------------------------------------------+
 | Two writes to F_ENABLE[f] between  | The last value is applied at the strobe, and a value   |
 | strobes                            | in between has no effect on the run flags. A finger    |

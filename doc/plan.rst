@@ -92,6 +92,9 @@ Each reset is released through its own rake_reset_sync, a two-flop synchronizer 
 asynchronous assertion that test_mode bypasses. The handshake flops of the crossing
 see the AXI reset, and the AXI side sees the core reset, through synchronizers that
 also assert on a clock edge, so that no ready or level request changes between edges.
+In functional mode only the AXI response data and the cut of the valid and ready
+outputs take the AXI reset asynchronously, so the outputs read 0 from its fall. In test
+mode, where the synchronizers are bypassed, the handshake flops take it at once too.
 A transfer accepted while the core is in reset is answered with SLVERR. A reset of
 one domain alone leaves the other running. Its outcome at the ports is specified in
 the td_rake Interface Specification, section 9.
@@ -227,8 +230,8 @@ one read port, so only the three code bits of each finger leave it. The pair bus
 the combiner ends in an input register of each MRC, and the chip number ends in the
 idle-limit register and the step flag of each MRC (section 13.1). The written length and
 shift of each channel cross the die from the register block into a copy in its MRC,
-loaded at the end of t1 with the register block's own ch_cfg and on the same gated
-clock, because the MRC's unit clock first runs in t2. No path in the core_clk domain is
+loaded at the end of t1 with the register block's own ch_cfg, when the written value
+has ENABLE set, and on the same gated clock, because the MRC's unit clock first runs in t2. No path in the core_clk domain is
 a multicycle path.
 
 3.4 Unit interfaces
@@ -525,7 +528,13 @@ read finds the port free in one of its two cycles.
 The estimates are 0 after core reset. Both estimates of finger f are cleared when
 F_ENABLE of that finger is written from 0 to 1, at the next strobe and before any job
 of that strobe. The finger pulses estimate_clear in t4, the store is cleared at the
-end of t5, and an update of that finger still in progress is dropped.
+end of t5, and an update of that finger still in progress is dropped. An update whose
+first component issues in t5 has read the store before the clear and is dropped too.
+
+A pilot job takes alpha once, at its first component, and uses it for all four. The
+filter's copy of FILTER_ALPHA loads at the end of t3, so a job whose first component
+issues in t3 or later, that is, whose combiner slot starts in t2 or later, takes the
+new value.
 
 ================
 8. Combiner
@@ -645,7 +654,10 @@ are normally read long before the close is allowed. Closing P takes these steps:
 
 At most one close is in progress per channel. The finger sums are 12 + FW = 15 bits
 wide and exact. Each component of a soft symbol is sat_8(rnd_sh(sum)) with
-sh = CH_CFG[c].shift. A restart of the channel clears all written bits and sets
+sh = CH_CFG[c].shift, taken once when the close finishes, so that u and v share it.
+The MRC takes the length and shift only from a written value with ENABLE set, so a
+stopped channel closes its stored symbols at their slots and with their scale, and the
+next restart applies the written values. A restart of the channel clears all written bits and sets
 P = floor_L((k - 255) mod 32768), and a sum in progress is dropped once its reads are
 in.
 
@@ -802,7 +814,8 @@ through the strobe when all of the following hold in t1:
 #. No pair of the channel is pending or in flight, and no finger runs the channel.
 #. No finger can start on the channel at this strobe. CH_CFG[c].enable is written as
    0 or F_ENABLE is clear in every finger, and no register write is in t1.
-#. No restart is due, and the written length and shift equal those in use.
+#. No restart is due, and a written value with ENABLE set has the length and shift in
+   use. A value with ENABLE = 0 is never loaded.
 #. The idle limit stays where it is. It moves only at the strobe of chip L - 1
    (mod L), which a flag on the register block's strobe clock marks from t2 of the
    strobe before. The flag is set after reset, so the first strobe is always taken.
@@ -870,7 +883,9 @@ behind the gates. From release 2.2 on each clock pin drives exactly one buffer (
 placed beside the pin at the place that the database gives for it, so the pin's load
 is that buffer's input and the trunk to the root region is the block's own wire and
 power. The trunk reaches one level of buf_2 leaves in the root region, each serving a
-compact group of at most eight gate clock pins or the root flops' top buffer. Each
+compact group of at most eight gate clock pins or the root flops' top buffer. A leaf
+whose group spans more than 150 um of half perimeter takes a buf_4, which from release
+2.3 on serves the widest groups of axi_clk root flops along the port edges. Each
 gated branch gets the delay it lacks as a line of delay cells right after its gate,
 where it toggles only while its unit works. The 28 root flops share one such line,
 because their clock arrival must stay near the mean of the leaves. In shift mode every
@@ -2211,3 +2226,70 @@ against the 3% limit (release 2.1: 0.39% and 0.49%). The worst point at 140 MHz 
 axi_clk pin buffer at the west edge (7.2 mV), which switches in every axi_clk cycle. The 160 MHz layout has 55,306 placed
 standard cells against the limit of 60,000 and the 140 MHz layout 54,756, with 564 spare
 cells in each (run 51).
+
+=====================================
+23. Release 2.3: corrections
+=====================================
+
+Release 2.3 mends six faults of release 2.2 against the td_rake Interface Specification
+and this specification (design review, section 9, K1 to K6), and lays out both grades
+again with the outline, grid, SRAM places, pins, spares and regions of release 2.0. The
+register map, the ID and the ports are unchanged.
+
+23.1 Changes
+------------
+
+The changes are listed below with the sections that now describe them.
+
+=====  =====================================================================  ==============
+Fault  Change                                                                 Section
+=====  =====================================================================  ==============
+K1     The MRC copies length and shift only from a written value with         3.3, 9.3, 13.1
+       ENABLE set.
+K2     close_shift holds the shift of a close for both pushes.                9.3
+K3     The registered clear of a finger also drops a pilot update whose       7
+       first component issues in t5.
+K4     job_alpha holds ALPHA for the four components of a pilot job.          7
+K5     In functional mode the AXI handshake flops clear from the              2
+       synchronized reset. The valid and ready outputs are cut by the
+       asynchronously asserted copy. In test mode the flops still clear at
+       once.
+K6     make reset-clear-axi times the core reset's clear of the register      Integration
+       acknowledge at the AXI registers, in make signoff.                     Notes, 6
+=====  =====================================================================  ==============
+
+The changes add 20 flops, 12 in the four MRCs and 8 in the filter, so synthesis gives
+11,103 flops. Two changes of the flow came with the layouts (run 58). A root leaf of the
+clock trees whose group spans more than 150 um of half perimeter takes a buf_4 in place
+of a buf_2 (section 13.3), because one axi_clk leaf over eight root flops along the port
+edges reached 153.97 ps of clock slew at the typical corner at 160 MHz, against the limit
+of 150 ps. Only axi_clk leaves are that wide, two in each grade. The route stage routes
+again the nets listed for a layout in flow/reroute.txt. Sign-off extracts the DEF with an
+older release of the extractor, which split one spare tie net of the 160 MHz layout that
+the router's extraction and LVS find whole. Routed again, it passes.
+
+23.2 Results
+------------
+
+The figures of both grades are listed below against release 2.2, from sign-off (runs
+51 and 58) and the own checks (runs 56 and 59).
+
+=========================================  ============  ============  ============  ============
+Figure                                     2.2, 140 MHz  2.3, 140 MHz  2.2, 160 MHz  2.3, 160 MHz
+=========================================  ============  ============  ============  ============
+Setup, func, slow corner (ns)              +0.620        +0.931        +0.280        +0.284
+Setup, shift, slow corner (ns)             +3.313        +2.817        +3.821        +2.621
+Hold, func and shift, fast corner (ns)     +0.096        +0.079        +0.057        +0.073
+Clock slew, worst (ps)                     not kept      95.7          not kept      101.9
+Static IR drop                             0.60%         0.78%         0.53%         0.94%
+Synthesized cells                          43,385        43,321        43,357        43,396
+Placed standard cells                      54,756        54,457        55,306        55,089
+=========================================  ============  ============  ============  ============
+
+The worst func setup path at 140 MHz is still the bound of core_rst_n into the core-side
+synchronizer, and at 160 MHz it is an SRAM read into its capture register. The worst
+shift path of both grades now runs from axi_rst_n through the cut of the AXI outputs to
+s_axi_rvalid, inside the 10 ns bound of the shift constraints with its 5.0 ns output
+delay. Why the IR drop rose was not traced. At the release bars the mutation draw
+catches 25 of 30 mutants, one short of the bar, so release 2.3 is not signed off (design
+review, K7).
