@@ -777,7 +777,7 @@ release 2.3 (run 57). K7 was found by the sign-off of release 2.3 (runs 58 and 5
    * - K7
      - At the release bars the mutation draw of release 2.3 catches 25 of 30 mutants, one short of 26, in both grades. Survivor 25 (flag_finger of MRC 2 not reset) reaches no output, because flag_finger enters the flags only while flag_set is high, but sign-off's analysis of it runs out of its CPU limit on this RTL.
      - serious
-     - Open: release 2.3 is not signed off. Neither the project's equivalence check (inconclusive) nor a port trace (blind to such mutants) stands in for the missing proof.
+     - Open, in signoff/pending as a 'tool:' row: release 2.3 is not signed off. Neither the project's equivalence check (inconclusive) nor a port trace (blind to such mutants) stands in for the missing proof.
      - mutants (runs 58, 59)
 
 =========

@@ -46,9 +46,11 @@ make mrc-config runs model/gen_config_cases.py, which writes the stop cases of K
 the model, through the testbench, whose scoreboard compares every transfer, and then
 tb/tb_mrc_shift.sv, which drives two copies of the block whose CH_CFG[3] writes differ
 only in SHIFT and compares their transfers cycle by cycle, with the gap to the next
-strobe swept from 101 to 110 cycles. Removing either mend alone fails only its own test.
-The model test of the stop (tests/test_model.py) fails on the model before the change,
-where symbol 464 closes at strobe 727 instead of 735.
+strobe swept from 101 to 110 cycles. With the load condition of the first mend forced
+to 1, make mrc-config fails the two stop cases and passes the shift bench; with the
+pushes back on soft_shift, it fails the shift bench (1 error) and passes the stop cases.
+The model test of the stop (tests/test_model.py) fails for both stop values on the model
+of commit cab64f8.
 
 make filter-timing sweeps the gap after a pilot dump strobe of 30 jobs from 113 to 124
 cycles, so that finger 5's last pilot job starts from slot t-1 to t10, once under an

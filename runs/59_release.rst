@@ -48,7 +48,11 @@ the names do not give, so it proves nothing either way. A port trace of every be
 (make port-trace) on that RTL equals the release's, as it also does with flag_set left
 unreset, so the trace cannot tell such mutants apart and does not stand in either.
 Release 2.3 is therefore not signed off. The mutants check passes at the working bars,
-where the gate bench counts too (CI).
+where the gate bench counts too (CI). The miss stands in signoff/pending as a row whose
+reason starts with 'tool:'. With such a row (key td_rake:mutants:all) a mutants run of
+the 140 MHz layout at the working bars passed and only noted that nothing failed under
+the row, with exit 0, so the row does not fail CI. CI itself was not run again with the
+row in place.
 
 An earlier release run on commit a9c9037, the same RTL and layouts, gave the same
 verdict with the same survivors.
@@ -91,6 +95,15 @@ The DRC deck's extra rules (make drc-full, two threads each) found no marker on 
 of both grades, in 4,604 s at 140 MHz and 4,226 s at 160 MHz. They ran on the GDS of the
 working checkout, whose DEFs are those above (140 MHz at commit ebb7d0b, 160 MHz at
 9ebc763).
+
+make spare-reach, which CI runs at 140 MHz only, was run by hand on the 160 MHz placed
+layout of the working checkout: the five fixes of ECO 1 and ECO 2 fit, with 437 spare
+gates and flops within 100 um.
+
+The sign-off's patience setting was tried as a way to give the analysis of survivor 25
+more time: with patience = 6 in a scratch copy of the configuration, the proof commands
+of the mutants check kept their limits of 20 and 28 s of CPU, so that run was stopped
+and the setting was not adopted.
 
 The ECO stage with no patch (make eco, 21 s, on the 140 MHz layout above) found 23,802
 end points in the frozen and the patched synthesis and 46,142 in the start layout, no
