@@ -87,7 +87,8 @@ Other runs of this release
 ==========================
 
 CI (``.ci/run`` on a clean clone, empty HOME) passed at commit 675780f in 1,360 s beside
-this run, at three sign-off threads. At commit a9c9037 it had failed one item, the start
+this run, at three sign-off threads, and at commit 7d2ac7d, with the signoff/pending row,
+in 883 s with the machine to itself at eight threads. At commit a9c9037 it had failed one item, the start
 utilization with spares at 160 MHz (55.09%, over the waiver's 55.05%), which commit
 675780f answers.
 
