@@ -378,15 +378,18 @@ gating: $(CHECK_NETLIST)
 	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
 
 # No register or clock gate without the AXI reset's own clear may sample a net that
-# axi_rst_n clears between edges, in functional mode. ASYNC_NETLIST names another netlist.
+# axi_rst_n clears between edges, in functional mode, other than the four registers that
+# take a transfer on the ready that the port shows, which sample its cut at their data
+# inputs (td_rake Interface Specification, section 9). ASYNC_NETLIST names another netlist.
 ASYNC_NETLIST ?= $(CHECK_NETLIST)
+ASYNC_TAKERS  := u_axi.request$$_* u_axi.busy$$_* u_axi.bvalid$$_* u_axi.rvalid$$_*
 
 .PHONY: async-samplers axi-reset-race
 
 async-samplers: $(ASYNC_NETLIST)
 	python3 scripts/async_samplers.py $< --liberty $(CELL_LIB) --liberty $(SRAM_LIB) --reset axi_rst_n \
-	    --hold test_mode=0 --hold scan_en=0 > $(BUILD)/async_samplers.rpt; status=$$?; \
-	    cat $(BUILD)/async_samplers.rpt; exit $$status
+	    --hold test_mode=0 --hold scan_en=0 $(foreach taker,$(ASYNC_TAKERS),--taker '$(taker)') \
+	    > $(BUILD)/async_samplers.rpt; status=$$?; cat $(BUILD)/async_samplers.rpt; exit $$status
 
 # A write offered at the edge just after axi_rst_n falls, with the request path (skew 1) or the
 # payload gate path (skew 2) held at its old value past that edge, as a late clear would hold it.

@@ -3,6 +3,7 @@
   "files": [
     "rtl/rake_clock_gate.sv",
     "rtl/rake_reset_sync.sv",
+    "rtl/rake_delay.sv",
     "rtl/rake_deskew_ram.sv",
     "rtl/rake_code.sv",
     "rtl/rake_finger.sv",

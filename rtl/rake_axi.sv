@@ -56,9 +56,8 @@ module rake_axi #(
     .rst_n_out (core_alive)
   );
 
-  // The request and the handshake flops that it and the payload gate sample are
-  // cleared only on an axi_clk edge, so that an assertion between edges cannot
-  // reach the request and the payload gate at different edges.
+  // The handshake flops are cleared on an axi_clk edge. Until then the cut by
+  // axi_reset_n below keeps them from taking a transfer.
   rake_reset_sync #(
     .ASYNC_ASSERT (1'b0)
   ) u_axi_reset_full (
@@ -74,6 +73,8 @@ module rake_axi #(
 
   logic write_ready;
   logic read_ready;
+  logic write_open;
+  logic read_open;
   logic write_ready_port;
   logic read_ready_port;
   logic busy;
@@ -81,6 +82,8 @@ module rake_axi #(
   logic rvalid;
   logic write_offer;
   logic idle;
+  logic write_next;
+  logic read_next;
   logic write_taken;
   logic read_taken;
   logic strobe_full;
@@ -90,17 +93,37 @@ module rake_axi #(
   // The raw core_rst_n also cuts the readies, so that no handshake completes at an edge
   // at which the core is in reset. The modem asserts it within a set delay after an
   // axi_clk edge, so a ready falls early in its cycle and both sides sample it low.
-  assign write_ready_port = write_ready & core_rst_n;
-  assign read_ready_port  = read_ready & core_rst_n;
+  assign write_open = write_ready & core_rst_n;
+  assign read_open  = read_ready & core_rst_n;
 
-  assign write_offer   = s_axi_awvalid & s_axi_wvalid;
-  assign idle          = ~busy & ~request & ~acknowledge & ~bvalid & ~rvalid
-                       & ~write_ready_port & ~read_ready_port;
-  assign write_taken   = write_ready_port & write_offer;
-  assign read_taken    = read_ready_port & s_axi_arvalid;
-  assign strobe_full   = &s_axi_wstrb;
-  assign request_start = (write_taken & strobe_full) | read_taken;
-  assign response_due  = busy & ~request;
+  // axi_reset_n falls at once with axi_rst_n. The flops that take a transfer (busy,
+  // bvalid, rvalid and the request) sample the readies cut by it, and the ready outputs
+  // show the same cut through a delay line, so that the request has seen the fall at
+  // every edge at which the port no longer shows a ready, and a transfer is taken only
+  // where the port shows its ready. The constraints hold the two ways in that order and
+  // make reset-fall-axi times the fall itself. Between the fall and the clear on an edge
+  // these four flops are the only ones that sample a net that changes between edges; the
+  // request is the only one of them that the core reads.
+  logic ready_cut_n;
+
+  rake_delay #(
+    .STAGES (3)
+  ) u_ready_cut (
+    .in  (axi_reset_n),
+    .out (ready_cut_n)
+  );
+
+  assign write_ready_port = write_open & axi_reset_n;
+  assign read_ready_port  = read_open & axi_reset_n;
+
+  assign write_offer      = s_axi_awvalid & s_axi_wvalid;
+  assign idle             = ~busy & ~request & ~acknowledge & ~bvalid & ~rvalid & ~write_open & ~read_open;
+  assign write_next       = core_alive & idle & write_offer;
+  assign read_next        = core_alive & idle & ~write_offer & s_axi_arvalid;
+  assign write_taken      = write_ready_port & write_offer;
+  assign read_taken       = read_ready_port & s_axi_arvalid;
+  assign request_start    = (write_taken & strobe_full) | read_taken;
+  assign response_due     = busy & ~request;
 
   // In test mode, where both synchronizers are bypassed, these flops also take the AXI
   // reset at once, as every other flop does there. In functional mode that clear is held
@@ -118,8 +141,8 @@ module rake_axi #(
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
     end else begin
-      write_ready <= core_alive & idle & write_offer;
-      read_ready  <= core_alive & idle & ~write_offer & s_axi_arvalid;
+      write_ready <= write_next;
+      read_ready  <= read_next;
     end
   end
 
@@ -153,7 +176,13 @@ module rake_axi #(
   logic payload_enable;
   logic payload_clk;
 
-  assign payload_enable = write_ready_port | read_ready_port;
+  // Loaded at the edge at which a ready rises, from the offer that the master holds
+  // unchanged until its transfer (AMBA AXI4, a source keeps its information stable from
+  // VALID to the handshake). The request takes it at the next edge at the earliest, so
+  // the fall of axi_rst_n reaches the payload only through a master that changes its
+  // outputs before that edge, and the request, a full period later, sees such a fall.
+  // The enable follows from registers and the master's valids, never from the fall.
+  assign payload_enable = write_next | read_next;
 
   rake_clock_gate u_gate_payload (
     .clk         (axi_clk),
@@ -163,12 +192,13 @@ module rake_axi #(
   );
 
   // No reset here: an AXI reset must not move the payload while the core may
-  // still be capturing it.
+  // still be capturing it. While a request is up no ready rises, so the payload holds.
   always_ff @(posedge payload_clk) begin
-    if (write_ready_port) begin
+    if (write_next) begin
       request_write   <= 1'b1;
       request_address <= s_axi_awaddr;
       request_wdata   <= s_axi_wdata;
+      strobe_full     <= &s_axi_wstrb;
     end else begin
       request_write   <= 1'b0;
       request_address <= s_axi_araddr;
@@ -213,7 +243,7 @@ module rake_axi #(
   logic error;
   logic [31:0] rdata;
 
-  assign response_enable = write_ready_port | read_ready_port | request;
+  assign response_enable = write_open | read_open | request;
 
   rake_clock_gate u_gate_response (
     .clk         (axi_clk),
@@ -233,7 +263,7 @@ module rake_axi #(
     if (!axi_reset_n) begin
       error <= 1'b0;
       rdata <= '0;
-    end else if (write_ready_port) begin
+    end else if (write_open) begin
       error <= ~strobe_full | ~core_alive;
       rdata <= '0;
     end else begin
@@ -249,10 +279,10 @@ module rake_axi #(
   // The handshake flops clear at the third or fourth axi_clk edge after
   // axi_rst_n falls, so the valids and readies are cut by axi_reset_n, which
   // falls at once, also with the clocks stopped, and rises only after those
-  // flops have cleared. Nothing inside reads these copies.
-  assign s_axi_awready = write_ready_port & axi_reset_n;
-  assign s_axi_wready  = write_ready_port & axi_reset_n;
-  assign s_axi_arready = read_ready_port & axi_reset_n;
+  // flops have cleared. The readies take the cut through the delay line above.
+  assign s_axi_awready = write_open & ready_cut_n;
+  assign s_axi_wready  = write_open & ready_cut_n;
+  assign s_axi_arready = read_open & ready_cut_n;
   assign s_axi_bvalid  = bvalid & axi_reset_n;
   assign s_axi_bresp   = {error, 1'b0};
   assign s_axi_rvalid  = rvalid & axi_reset_n;

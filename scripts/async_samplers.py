@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import collections
+import fnmatch
 import itertools
 import re
 import sys
@@ -790,13 +791,17 @@ class Design:
 def main():
     parser = argparse.ArgumentParser(
         description="Fails when a register without the reset's own asynchronous clear samples a net "
-                    "that the reset clears asynchronously.")
+                    "that the reset clears asynchronously, other than the listed takers at their data "
+                    "inputs.")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--top", default="td_rake")
     parser.add_argument("--reset", default="axi_rst_n")
     parser.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE",
                         help="input held by case analysis, such as test_mode=0")
+    parser.add_argument("--taker", action="append", default=[], metavar="PATTERN",
+                        help="register that takes a transfer on the ready that the port shows, and so samples "
+                             "the reset's cut on purpose; each pattern must match a sampler")
     arguments = parser.parse_args()
 
     try:
@@ -834,16 +839,27 @@ def main():
 
     registers = set()
     failures = 0
+    matched = set()
     for instance, pin, net, role in sorted(findings, key=lambda item: (item[0].name, item[1])):
         sources = ", ".join(design.sources(net, state, cleared)) or net
         if not design.observable(instance):
             print("unused    %s/%s (%s) from %s: its output reaches nothing that counts with %s"
                   % (instance.name, pin, instance.cell, sources, held_text))
             continue
+        takers = [pattern for pattern in arguments.taker if fnmatch.fnmatchcase(instance.name, pattern)]
+        if takers and role == "data":
+            matched.update(takers)
+            print("taker     %s/%s (%s) from %s" % (instance.name, pin, instance.cell, sources))
+            continue
         registers.add(instance.name)
         failures += 1
         print("sampler   %s/%s (%s, %s, %s) from %s" % (instance.name, pin, instance.cell, design.reset_of(instance),
                                                       role, sources))
+    unmatched = [pattern for pattern in arguments.taker if pattern not in matched]
+    for pattern in unmatched:
+        print("ASYNC SAMPLERS FAIL: --taker %s matches no register that samples the cut" % pattern)
+    if unmatched and not failures:
+        return 1
     if failures:
         print("ASYNC SAMPLERS FAIL: %d pins of %d registers sample a net that %s clears asynchronously"
               % (failures, len(registers), arguments.reset))

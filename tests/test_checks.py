@@ -497,6 +497,17 @@ def test_async_samplers_pass_when_the_ready_clears_on_an_edge(tmp_path):
     assert result.stdout.rstrip().endswith("ASYNC SAMPLERS PASS")
 
 
+def test_async_samplers_pass_a_listed_taker_and_fail_a_stale_one(tmp_path):
+    taken = samplers(tmp_path, SAMPLERS, "--taker", "request")
+    assert taken.returncode == 0, taken.stdout
+    assert "taker     request/D" in taken.stdout
+    stale = samplers(tmp_path, SAMPLERS.replace(".RESET_B(clear_n)", ".RESET_B(high)"), "--taker", "request")
+    assert stale.returncode == 1
+    assert "--taker request matches no register" in stale.stdout
+    other = samplers(tmp_path, SAMPLERS, "--taker", "ready")
+    assert other.returncode == 1 and "sampler   request/D" in other.stdout
+
+
 def test_async_samplers_fail_on_an_unknown_cell_or_a_cut_netlist(tmp_path):
     unknown = samplers(tmp_path, SAMPLERS.replace("sg13g2_and2_1", "sg13g2_and2_9"))
     assert unknown.returncode == 1 and "not in the libraries" in unknown.stdout
