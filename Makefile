@@ -36,7 +36,7 @@ SOURCES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 
 FLOORPLAN_SCRIPTS := flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl flow/pdn.tcl
 PLACE_SCRIPTS     := flow/settings.tcl flow/regions.tcl flow/spares.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/signal_trees.tcl
-CTS_SCRIPTS       := flow/settings.tcl flow/regions.tcl flow/cts.tcl flow/clock_root.tcl flow/shift.tcl flow/signal_trees.tcl scripts/clock_report.tcl
+CTS_SCRIPTS       := flow/settings.tcl flow/regions.tcl flow/cts.tcl flow/reset_bound.tcl flow/clock_root.tcl flow/shift.tcl flow/signal_trees.tcl scripts/clock_report.tcl
 ROUTE_SCRIPTS     := flow/settings.tcl flow/regions.tcl flow/route.tcl flow/reroute.txt scripts/clock_report.tcl
 SHIFT_SDC         := constraints/$(DESIGN)_shift.sdc
 VIEWS             := $(BUILD)/views
@@ -667,8 +667,8 @@ ci-grade-160:
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
 SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final power-groups check-views check-lef pin-buffers \
-                 async-samplers reset-sweep-netlist power-on-netlist reset-clear reset-clear-axi path-classes clock-trace \
-                 reset-width
+                 async-samplers reset-sweep-netlist power-on-netlist reset-clear reset-clear-axi reset-fall-axi path-classes \
+                 clock-trace reset-width
 
 # Both grades side by side, each in its own folder and log (build/signoff_GRADE.log)
 signoff:
@@ -884,6 +884,32 @@ reset-clear-axi:
 	@awk -F'\t' 'FNR > 1 { rows++; if ($$6 !~ /^-?[0-9]+\.[0-9]+$$/ || $$6 + 0 < 0) bad = 1 } \
 	    END { bad = bad || rows != 4; print (bad ? "RESET CLEAR AXI FAIL" : "RESET CLEAR AXI PASS"); exit bad }' \
 	    $(CLEAR_AXI_REPORTS)
+
+# The fall of axi_rst_n at the AXI request and the ready outputs (td_rake Interface
+# Specification, section 9): the request sees a fall at an edge if it came LEAD_LIMIT_NS
+# or more before it, the readies fall no earlier than the request sees the fall and within
+# READY_LIMIT_NS, and a payload that a master's reset changes is never taken. One session
+# a corner on the routed database as it stands.
+LEAD_LIMIT_NS     := 3.0
+READY_LIMIT_NS    := 6.0
+FALL_AXI_REPORTS  := $(BUILD)/reset_fall_axi_slow.tsv $(BUILD)/reset_fall_axi_fast.tsv
+
+.PHONY: reset-fall-axi
+
+reset-fall-axi:
+	@for file in $(BUILD)/route.odb $(BUILD)/final.spef; do [ -s $$file ] || { echo "reset-fall-axi: $$file missing, run make final"; exit 1; }; done
+	rm -f $(FALL_AXI_REPORTS)
+	for corner in slow fast; do \
+	    CORNER=$$corner DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/final.spef REPORT=$(BUILD)/reset_fall_axi_$$corner.tsv \
+	        LEAD_LIMIT_NS=$(LEAD_LIMIT_NS) $(ROUTER) scripts/reset_fall_axi.tcl > $(BUILD)/reset_fall_axi_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/reset_fall_axi_$$corner.log; echo "RESET FALL AXI FAIL"; exit 1; }; \
+	done
+	@cat $(BUILD)/reset_fall_axi_slow.tsv; tail -n +2 $(BUILD)/reset_fall_axi_fast.tsv
+	@awk -F'\t' -v ready=$(READY_LIMIT_NS) 'FNR > 1 { rows++; \
+	    for (i = 2; i <= 7; i++) if ($$i !~ /^-?[0-9]+\.[0-9]+$$/) bad = 1; \
+	    if ($$2 + 0 > $$3 + 0 || $$5 + 0 > ready + 0 || $$6 + 0 < 0 || $$7 + 0 < 0) bad = 1 } \
+	    END { bad = bad || rows != 2; print (bad ? "RESET FALL AXI FAIL" : "RESET FALL AXI PASS"); exit bad }' \
+	    $(FALL_AXI_REPORTS)
 
 # Worst setup and hold of each path class (scripts/path_classes.txt) at both corners, from
 # the parasitics of the last sign-off run, for the comparison of layouts and grades

@@ -114,6 +114,21 @@ set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -from [get_ports
 # Removal is checked at the synchronizer outputs, not at the raw reset input.
 set_false_path -hold -from [get_ports axi_rst_n]
 
+# The fall of axi_rst_n leaves u_axi_reset_sync at once. From its output it reaches the
+# AXI request, which takes a transfer only where the port shows its ready, and through a
+# delay line of three cells (u_axi.u_ready_cut) it cuts the ready outputs (td_rake
+# Interface Specification, section 9). The request must see the fall before the readies
+# show it, so its way from the synchronizer's output is bounded from above and the
+# readies' way from below. Timing follows the clock edge through that output, whose two
+# ways from there are those of the fall; make reset-fall-axi times the fall itself.
+set axi_cut_source  [get_cells -quiet {u_axi_reset_sync.stages[1]*}]
+set axi_cut_request [get_pins -quiet {u_axi.request$_*/D}]
+if {[llength $axi_cut_source] == 1 && [llength $axi_cut_request] == 1} {
+    set_max_delay 2.0 -ignore_clock_latency -from $axi_cut_source -to $axi_cut_request
+    set_min_delay 1.0 -ignore_clock_latency -from $axi_cut_source \
+        -to [get_ports {s_axi_awready s_axi_wready s_axi_arready}]
+}
+
 # ----------------------------------------------------------------------------
 # Scan inputs
 # ----------------------------------------------------------------------------

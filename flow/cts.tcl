@@ -145,6 +145,10 @@ read_sdc $func_sdc
 set setup_margin 0.5
 repair_timing -setup -setup_margin $setup_margin
 
+# The wire into the core-side synchronizer, which setup repair leaves to slew repair
+source flow/reset_bound.tcl
+reset_bound_build $block
+
 # The SRAM inputs need about 1 ns of hold at the slow corner, and extraction moves
 # their short paths more than others. A larger hold uncertainty at their clock pins
 # leaves 0.1 ns in hand there alone, without padding every path of the block. The 0.05 ns

@@ -18,6 +18,12 @@ read_verilog $build/synth.v
 link_design $design
 read_sdc $func_sdc
 
+# The delay line that orders the AXI ready outputs after the request (rtl/rake_delay.sv)
+# keeps its cells: repair would otherwise take them for buffers to size or remove.
+set delay_lines [get_cells -quiet {u_axi.u_ready_cut.*}]
+if {[llength $delay_lines] != 3} { error "expected the 3 cells of u_axi.u_ready_cut, found [llength $delay_lines]" }
+set_dont_touch $delay_lines
+
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------

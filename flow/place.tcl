@@ -30,6 +30,11 @@ set row_step  [[[lindex [$block getRows] 0] getSite] getHeight]
 # u_finger_3 is finger 3, u_mrc[1] is channel 1. Synthesis names flops and instances
 # only, so the logic with made-up names takes its unit from the named cells around it.
 proc unit_of_name {name} {
+    # The AXI reset synchronizer's output cuts the AXI readies and reaches the request,
+    # and the fall's way to the request must stay short, so it stands in the AXI region.
+    if {[regexp {^u_axi_reset_sync[./]} $name]} {
+        return u_axi
+    }
     if {[regexp {^(u_[a-z]+)(?:\\?\[(\d+)\\?\]|_(\d+))?[./]} $name -> unit index other]} {
         return [string trim "$unit $index$other"]
     }

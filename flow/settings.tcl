@@ -106,7 +106,8 @@ set region_gap      10.0
 set root_fill       0.4
 
 # Region boxes of release 1.1 (run 26), kept for every later layout of the frozen
-# outline: left, bottom, right, top in um
+# outline: left, bottom, right, top in um. From release 2.4 the AXI region also holds the
+# AXI reset synchronizer and the ready delay line, and takes 2.4 um of the regs region.
 set frozen_regions {
     mrc_0       {10.08 143.64 606.72 272.16}
     mrc_1       {1464.96 143.64 2061.60 272.16}
@@ -122,8 +123,8 @@ set frozen_regions {
     finger_4    {1490.40 283.50 1758.24 752.22}
     finger_5    {1768.32 283.50 2036.16 752.22}
     filter      {972.96 763.56 1218.72 1024.38}
-    axi         {10.08 283.50 31.20 752.22}
-    regs        {31.20 283.50 120.00 752.22}
+    axi         {10.08 283.50 33.60 752.22}
+    regs        {33.60 283.50 120.00 752.22}
     clock_root  {901.44 196.56 979.20 272.16}
 }
 
