@@ -378,11 +378,11 @@ gating: $(CHECK_NETLIST)
 	python3 scripts/gating_report.py $< > $(BUILD)/gating.rpt; status=$$?; cat $(BUILD)/gating.rpt; exit $$status
 
 # No register or clock gate without the AXI reset's own clear may sample a net that
-# axi_rst_n clears between edges, in functional mode, other than the four registers that
+# axi_rst_n clears between edges, in functional mode, other than the three registers that
 # take a transfer on the ready that the port shows, which sample its cut at their data
 # inputs (td_rake Interface Specification, section 9). ASYNC_NETLIST names another netlist.
 ASYNC_NETLIST ?= $(CHECK_NETLIST)
-ASYNC_TAKERS  := u_axi.request$$_* u_axi.busy$$_* u_axi.bvalid$$_* u_axi.rvalid$$_*
+ASYNC_TAKERS  := u_axi.request$$_* u_axi.busy$$_* u_axi.bvalid$$_*
 
 .PHONY: async-samplers axi-reset-race
 
@@ -407,6 +407,25 @@ axi-reset-race:
 	    if [ $$status -ne 0 ] || grep -q "ERROR" $$log || ! grep -qx "RACE PASS" $$log; then failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ] && echo "AXI RESET RACE PASS" || { echo "AXI RESET RACE FAIL"; exit 1; }
+
+# axi_rst_n falls 3 ns before the edge that would accept a waiting write, with a master
+# reset at the edge (0) and one reset by the same axi_rst_n between edges (1). Each must
+# leave FILTER_ALPHA as it was (tb/tb_axi_reset_fall.sv).
+AXI_FALL := $(BUILD)/axi_reset_fall
+
+.PHONY: axi-reset-fall
+
+axi-reset-fall:
+	mkdir -p $(AXI_FALL)
+	printf '%s\n' $(CELL_MODELS) $(abspath $(SOURCES) tb/tb_axi_reset_fall.sv) > $(AXI_FALL)/files.f
+	failed=0; \
+	for master in 0 1; do \
+	    log=$(AXI_FALL)/master_$$master.log; \
+	    $(call RTL_SIMULATE,tb_axi_reset_fall,$(AXI_FALL)/files.f) +master=$$master > $$log 2>&1; status=$$?; \
+	    grep "^master\|^ERROR" $$log || echo "master $$master: no result"; \
+	    if [ $$status -ne 0 ] || ! grep -qx "FALL PASS" $$log; then failed=1; fi; \
+	done; \
+	[ $$failed -eq 0 ] && echo "AXI RESET FALL PASS" || { echo "AXI RESET FALL FAIL"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # RTL checks
@@ -650,6 +669,7 @@ port-trace: $(foreach run,$(TRACE_RUNS),$(CASES)/$(run)/stim.hex)
 
 # Every step runs, even after one has failed, and make then fails
 CI_STEPS := ci-signoff ci-tests reset-sweep counter-strobe power-on mrc-timing mrc-sleep mrc-config filter-timing axi-reset-race \
+            axi-reset-fall \
             reset-width check-place equiv early check-floorplan spare-reach gating async-samplers scan-shift four-state
 
 ci:

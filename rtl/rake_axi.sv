@@ -97,13 +97,13 @@ module rake_axi #(
   assign read_open  = read_ready & core_rst_n;
 
   // axi_reset_n falls at once with axi_rst_n. The flops that take a transfer (busy,
-  // bvalid, rvalid and the request) sample the readies cut by it, and the ready outputs
+  // bvalid and the request) sample the readies cut by it, and the ready outputs
   // show the same cut through a delay line, so that the request has seen the fall at
   // every edge at which the port no longer shows a ready, and a transfer is taken only
   // where the port shows its ready. The constraints hold the two ways in that order and
   // make reset-fall-axi times the fall itself. Between the fall and the clear on an edge
-  // these four flops are the only ones that sample a net that changes between edges; the
-  // request is the only one of them that the core reads.
+  // these three flops are the only ones that sample a net that changes between edges;
+  // the request is the only one of them that the core reads.
   logic ready_cut_n;
 
   rake_delay #(
