@@ -325,8 +325,23 @@ proc root_pin_buffer {block port} {
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
     set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+
+    # On the row and site nearest the pin, held there, so that legalization moves the
+    # logic that crowds the pins (the AXI reset synchronizer and the ready delay line
+    # stand there too) instead of the buffer
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        if {$best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y)} { set best $row }
+    }
+    if {$best eq ""} { error "root_pin_buffer: no row beside the $port pin" }
+    set box  [$best getBBox]
+    set step [[$best getSite] getWidth]
+    set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $step) * $step}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
     return $inst
 }
 
