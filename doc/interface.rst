@@ -218,7 +218,7 @@ Revision    ID          Releases    Access to an unmapped address,  Readies afte
                                     write ignored with SLVERR
 3           0x7D4A0306  1.3, 2.0,   as revision 2                   0 from within the cycle in
                         2.1, 2.2,                                   which core_rst_n falls
-                        2.3
+                        2.3, 2.4
 ==========  ==========  ==========  ==============================  ===============================
 
 The ID values are those of six fingers. A write with a partial WSTRB is answered with
@@ -233,8 +233,10 @@ sleep rule of 2.2 shows at no port. Release 2.3 reads the same ID and mends five
 in which earlier releases broke this specification: a stop that writes a new LENGTH or
 SHIFT (section 8.3), a close that finishes as a new SHIFT is taken, a pilot update that
 starts just after an estimate clear or across a new ALPHA (sections 8.1 and 8.2), and
-axi_rst_n falling just before an accept edge (section 9). The release number
-tells the layouts apart, and the grade is the clock that the modem gives.
+axi_rst_n falling just before an accept edge (section 9). Release 2.4 reads the same ID
+and mends a write that release 2.3 took and applied after a fall of axi_rst_n although
+the port showed no ready at its edge (section 9). The release number tells the layouts
+apart, and the grade is the clock that the modem gives.
 
 ===================
 7. Register map
@@ -454,7 +456,8 @@ and a master that stayed out of reset could see a ready that the slave's reset c
 between edges.
 
 Each of s_axi_awready, s_axi_wready and s_axi_arready is its registered ready ANDed with
-core_rst_n, and the slave takes a transfer only on the ready that the port shows. When
+core_rst_n and with the AXI reset, and the slave takes a transfer only on the ready that
+the port shows. When
 core_rst_n falls, the readies fall in the same axi_clk cycle, at most the 4.0 ns input
 delay plus the block's own delay after the edge. STA holds that path, with the 7.1 ns
 output budget of the readies, inside one period, so the master samples a fallen ready
@@ -463,9 +466,26 @@ sides still see the ready high, because the fall comes after that edge and STA h
 delay to the ready pins and to the slave's own flops above their hold times, with the 0
 ns minimum input and output delays. Master and slave therefore agree at every edge on
 whether a transfer took place, and no transfer completes at a rising edge at which
-core_rst_n is low. This is the only case in which a ready falls between edges. The
-registered readies are 0 from the third edge after the fall, so the release of
-core_rst_n, at least four periods later, never reaches a ready port.
+core_rst_n is low. The registered readies are 0 from the third edge after the fall, so
+the release of core_rst_n, at least four periods later, never reaches a ready port.
+
+A fall of axi_rst_n is the other case in which a ready falls between edges. The slave
+sees it before the port does: the flops that take a transfer sample the readies cut by
+the reset, and the ready outputs take the same cut through a fixed delay, so a fall that
+has reached a ready output by an edge has also reached the slave by that edge, and the
+slave takes no transfer at an edge at which the port shows no ready. A fall that comes
+3.0 ns or more before a rising edge of axi_clk, counted like every budget (section 2),
+is always seen by the slave at that edge, and the ready outputs are 0 from 6.0 ns after
+the fall at the latest, in both grades. In between, the port can still show a ready that
+the slave no longer takes, and a transfer that the master completes there is dropped
+whole, as an AXI reset drops every transfer in flight. The slave loads the address, the
+data and the strobes of a write at the edge at which its ready rises, a period before it
+can take the write, from the offer that AXI4 has the master hold until the transfer. A
+master reset by the same axi_rst_n may change its outputs at any time after the fall:
+a change that reaches that load came before its edge, and the slave sees such a fall at
+the next edge, so it never takes a payload that mixes values from before and after the
+master's reset, and no bound on the master's outputs is needed. make reset-fall-axi
+times the block's side of this in make signoff (td_rake Integration Notes, section 6).
 
 A synchronizer passes a change of its reset input at the second rising edge of its
 clock after the change, which is always the case in simulation, or at the third when
@@ -524,19 +544,21 @@ core_rst_n as an asynchronous input. The outcomes are listed below.
 |                          | accepted.                                                        |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n asserted       | The core keeps demodulating with its current registers. The AXI  |
-|                          | valid and ready outputs are 0 from the fall, also with the       |
-|                          | clocks stopped, and RDATA, BRESP and RRESP are 0. The slave's    |
-|                          | handshake registers take the reset at a rising edge of axi_clk,  |
-|                          | through a synchronizer, and are 0 from the third edge after the  |
-|                          | fall, or the fourth when the first synchronizer stage settles    |
-|                          | late, so a write that the master still offers at the first or    |
-|                          | second edge can be taken. The core stops accepting requests two  |
-|                          | core_clk cycles after axi_rst_n falls, or three when the first   |
-|                          | synchronizer stage settles late. A write whose request reached   |
-|                          | the core before that is applied whole, and its response is lost. |
-|                          | Any other write is not applied. No partial, mixed or repeated    |
-|                          | write reaches a register, as long as the master's valids,        |
-|                          | address and data keep their input timing at the fall.            |
+|                          | valid outputs are 0 from the fall and the ready outputs within   |
+|                          | 6.0 ns of it, also with the clocks stopped, and RDATA, BRESP and |
+|                          | RRESP are 0. No transfer is taken at an edge at which the port   |
+|                          | shows no ready. A write that the port still shows as accepted at |
+|                          | an edge after the fall is applied whole, with its response lost, |
+|                          | or not at all, and not at all when the fall came 3.0 ns or more  |
+|                          | before that edge. The slave's handshake registers take the reset |
+|                          | at a rising edge of axi_clk, through a synchronizer, and are 0   |
+|                          | from the third edge after the fall, or the fourth when the first |
+|                          | synchronizer stage settles late. The core stops accepting        |
+|                          | requests two core_clk cycles after axi_rst_n falls, or three     |
+|                          | when the first synchronizer stage settles late. A write whose    |
+|                          | request reached the core before that is applied whole, and its   |
+|                          | response is lost. No partial or phantom write reaches a          |
+|                          | register, whenever the master's outputs change after the fall.   |
 +--------------------------+------------------------------------------------------------------+
 | axi_rst_n released       | A transfer offered in the first axi_clk cycle after axi_rst_n    |
 |                          | rises is accepted at the fourth rising edge of axi_clk after the |

@@ -90,10 +90,16 @@ four-phase handshake.
 
 Each reset is released through its own rake_reset_sync, a two-flop synchronizer with
 asynchronous assertion that test_mode bypasses. The handshake flops of the crossing
-see the AXI reset, and the AXI side sees the core reset, through synchronizers that
-also assert on a clock edge, so that no ready or level request changes between edges.
-In functional mode only the AXI response data and the cut of the valid and ready
-outputs take the AXI reset asynchronously, so the outputs read 0 from its fall. In test
+are cleared by the AXI reset, and the AXI side sees the core reset, through
+synchronizers that also assert on a clock edge, so that no registered ready or level
+request is cleared between edges. In functional mode the AXI response data and the cut
+of the valid and ready outputs take the AXI reset asynchronously: the valid outputs read
+0 from its fall and the ready outputs within 6.0 ns. The flops that take a transfer
+(busy, the write response and the request) sample the readies cut by the same reset,
+which reaches them before a delay line passes it to the ready outputs, so no transfer is
+taken at an edge at which the port shows no ready. The request's payload is loaded at
+the edge at which the ready rises, a period before the request can take it, so nothing
+that it holds changes with a fall that the request does not see (section 24). In test
 mode, where the synchronizers are bypassed, the handshake flops take it at once too.
 A transfer accepted while the core is in reset is answered with SLVERR. A reset of
 one domain alone leaves the other running. Its outcome at the ports is specified in
@@ -1039,6 +1045,11 @@ axi         10.08 283.50 to 31.20 752.22        9,899        7,024        0.71
 regs        31.20 283.50 to 120.00 752.22       41,622       29,250       0.70
 clock_root  901.44 196.56 to 979.20 272.16      5,879        2,366        0.40
 ==========  ==================================  ===========  ===========  =====
+
+From release 2.4 the AXI region is 10.08 283.50 to 33.60 752.22 (11,024 um2) and the
+regs region 33.60 283.50 to 120.00 752.22 (40,497 um2), with fills of 0.68 and 0.73 at
+140 MHz (run 60), since the AXI region also holds the AXI reset synchronizer and the
+delay line of the readies (section 24).
 
 The regions take 1,445,886 um2, 82% of the 1,754,008 um2 of core outside the SRAMs and
 their keep-outs, and hold 1,009,808 um2 of cells. The 308,122 um2 outside them (the
@@ -2105,7 +2116,12 @@ the pin at 160 MHz and 1.94 ns at 140 MHz. Release 2.0 had 7.5 ns for both grade
 its path from the pin took 1.58 ns through ten slew buffers, so it misses the new bound
 at 160 MHz (-0.577 ns above). The flow's repair now builds that wire of 1.2 mm from
 three buffers of 8 and 16 drive, 0.48 ns from the pin in both grades, which leaves
-+1.438 ns at 140 MHz and +0.502 ns at 160 MHz (run 45, router's extraction).
++1.438 ns at 140 MHz and +0.502 ns at 160 MHz (run 45, router's extraction). Setup
+repair does not work on recovery ends, and on the layouts of release 2.4 slew repair
+strung eight buffers along the wire, a buf_1 last, for -0.11 ns at 160 MHz, so from
+release 2.4 the tree stage rebuilds it (flow/reset_bound.tcl): the buffers behind its
+last branch are taken out and three buf_16 stages stand at even steps, for +1.17 ns at
+140 MHz and +0.37 ns at 160 MHz (run 60, router's extraction).
 
 The synchronizer stays in the root region, 1.2 mm from its pin. Its two flops are root
 flops, clocked in every cycle from the padded line of section 13.3, so that the release
@@ -2250,9 +2266,10 @@ K2     close_shift holds the shift of a close for both pushes.                9.
 K3     The registered clear of a finger also drops a pilot update whose       7
        first component issues in t5.
 K4     job_alpha holds ALPHA for the four components of a pilot job.          7
-K5     In functional mode the AXI handshake flops clear from the              2
+K5     In functional mode the AXI handshake flops clear from the              2, 24
        synchronized reset. The valid and ready outputs are cut by the
-       asynchronously asserted copy. In test mode the flops still clear at
+       asynchronously asserted copy, which the flops that take a transfer
+       sample from release 2.4 on. In test mode the flops still clear at
        once.
 K6     make reset-clear-axi times the core reset's clear of the register      Integration
        acknowledge at the AXI registers, in make signoff.                     Notes, 6
