@@ -687,8 +687,8 @@ ci-grade-160:
 # The whole run on the routed layout, then the project's own checks of what the command
 # does not measure, on the routed netlist
 SIGNOFF_STEPS := signoff-run scan-shift four-state gating power-final power-groups check-views check-lef pin-buffers \
-                 async-samplers reset-sweep-netlist power-on-netlist reset-clear reset-clear-axi reset-fall-axi path-classes \
-                 clock-trace reset-width
+                 async-samplers reset-sweep-netlist power-on-netlist reset-clear reset-clear-axi reset-fall-axi axi-reset-fall \
+                 path-classes clock-trace reset-width
 
 # Both grades side by side, each in its own folder and log (build/signoff_GRADE.log)
 signoff:

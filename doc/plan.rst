@@ -927,8 +927,9 @@ After the freeze an RTL change needs a reason from a report, a review or a faili
 The MRC sleep rule of release 2.2 (section 13.1), whose reason is the idle report of run
 50, adds 7,033 um2 to the synthesized netlist inside the frozen outline. The start is
 then 54.7%, and 55.03% with the spare cells of section 21.2, 0.03 points over the band
-of one point that the floorplan check allows. The check reports that figure as waived up
-to 55.05% (run 51).
+of one point that the floorplan check allows (run 51). With the mends of releases 2.3 and
+2.4 the start with the spare cells is 55.06% at 140 MHz and 55.11% at 160 MHz (run 60),
+and the check reports such a figure as waived up to 55.15%.
 
 =====================================  =====================
 Quantity                               FINGERS = 6

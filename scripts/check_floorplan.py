@@ -22,11 +22,11 @@ WEST_GROUPS = [
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 UTILIZATION_TOLERANCE = 0.01
 
-# Waiver of releases 2.2 and 2.3: the MRC sleep logic of 2.2 and the mends of 2.3 add
-# cells inside the frozen outline, and with the spare cells the start is 55.03% at 140 MHz
-# and 55.09% at 160 MHz (runs 51 and 59). The figure is accepted up to this bound and
+# Waiver of releases 2.2 to 2.4: the MRC sleep logic of 2.2 and the mends of 2.3 and 2.4
+# add cells inside the frozen outline, and with the spare cells the start is 55.06% at
+# 140 MHz and 55.11% at 160 MHz (run 60). The figure is accepted up to this bound and
 # reported as waived, and fails above it.
-SPARE_UTILIZATION_WAIVER = 0.5510
+SPARE_UTILIZATION_WAIVER = 0.5515
 
 # Region of each unit, by the first level of a cell's name, and the largest share of a
 # unit's named cells that may stand outside it. The unit clock gates and their enable

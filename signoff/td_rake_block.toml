@@ -95,7 +95,7 @@ plusargs = ["+test=idle", "+test=axi"]
 scheme = "reset"
 from   = ["axi_rst_n"]
 modes  = ["func"]
-reason = "axi_rst_n is released through the two-flop synchronizers of rake_reset_sync. Its assertion is asynchronous only through u_axi_reset_sync, which clears the AXI response data and cuts the valid and ready outputs. The AXI handshake flops and the request (through u_axi.u_axi_reset_full) and the core side (through u_regs.u_axi_reset_sync) see the assertion at a clock edge, so the request and its payload, which have no reset, sample no net that changes between edges."
+reason = "axi_rst_n is released through the two-flop synchronizers of rake_reset_sync. Its assertion is asynchronous only through u_axi_reset_sync, which clears the AXI response data, cuts the valid outputs, and cuts the readies that busy, bvalid and the request sample and, through the delay line u_axi.u_ready_cut, the ready outputs. The constraints bound the way to the request from above and to the ready outputs from below, so a fall that the port shows at an edge has reached the request by that edge and no transfer is taken that the port did not show; make reset-fall-axi times the fall. The handshake flops clear at an edge through u_axi.u_axi_reset_full, and the core side sees the assertion at a clock edge through u_regs.u_axi_reset_sync. The payload, without reset, is loaded only at the edge at which a ready rises, from the offer that the master holds, a period before the request can take it."
 
 # The core-side synchronizer takes core_rst_n as an asynchronous input: its core_clk tree
 # arrives about 1 ns after the axi_clk registers, so the constraints bound that path and

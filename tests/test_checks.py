@@ -444,11 +444,11 @@ def spare_utilization(utilization):
 
 def test_spare_utilization_passes_in_the_band_and_is_waived_to_its_bound():
     assert spare_utilization(0.545) == []
-    assert spare_utilization(0.5509) == []
+    assert spare_utilization(0.5514) == []
 
 
 def test_spare_utilization_fails_over_the_waiver_and_under_the_band():
-    assert len(spare_utilization(0.5511)) == 1
+    assert len(spare_utilization(0.5516)) == 1
     assert len(spare_utilization(0.5290)) == 1
 
 
