@@ -131,24 +131,34 @@ findings are listed below with the run that covers each.
 |     | interconnect hung.                     |          | interrupted by the core reset ends in  |               |
 |     |                                        |          | SLVERR.                                |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
-| C4  | An asynchronous assertion of axi_rst_n | serious  | In functional mode the AXI-side        | resets,       |
-|     | in mid-access could deliver a partial  |          | handshake flops and the request are    | sign-off      |
-|     | or phantom write to a register of the  |          | cleared from a fully synchronized copy | timing, K5    |
-|     | running core.                          |          | of axi_rst_n, so nothing that the      |               |
-|     |                                        |          | request and its payload sample changes |               |
-|     |                                        |          | between edges (release 2.3; until then |               |
-|     |                                        |          | the readies, busy and valids were      |               |
-|     |                                        |          | cleared asynchronously, finding K5).   |               |
-|     |                                        |          | Only the response data and the cut of  |               |
-|     |                                        |          | the valid and ready outputs take the   |               |
-|     |                                        |          | reset at once. The core side stops     |               |
-|     |                                        |          | taking requests first, through its own |               |
-|     |                                        |          | synchronizer, and clears its           |               |
-|     |                                        |          | acknowledge synchronously. Zero-delay  |               |
-|     |                                        |          | simulation cannot show the race, which |               |
-|     |                                        |          | make async-samplers holds structurally |               |
-|     |                                        |          | and make axi-reset-race shows with a   |               |
-|     |                                        |          | skewed clear.                          |               |
+| C4  | An asynchronous assertion of axi_rst_n | serious  | From release 2.4 the flops that take a | resets, K5,   |
+|     | in mid-access could deliver a partial  |          | transfer (busy, the write response and | K8            |
+|     | or phantom write to a register of the  |          | the request) sample the readies cut by |               |
+|     | running core.                          |          | the asynchronously asserted copy of    |               |
+|     |                                        |          | axi_rst_n, and the ready outputs take  |               |
+|     |                                        |          | the same cut through a delay line, so  |               |
+|     |                                        |          | the slave takes no transfer at an edge |               |
+|     |                                        |          | at which the port shows no ready; make |               |
+|     |                                        |          | reset-fall-axi times that order in     |               |
+|     |                                        |          | make signoff. The payload is loaded at |               |
+|     |                                        |          | the edge at which the ready rises, a   |               |
+|     |                                        |          | period before the take, so it holds no |               |
+|     |                                        |          | value of a master's reset that the     |               |
+|     |                                        |          | request does not see. The other        |               |
+|     |                                        |          | handshake flops clear at an edge from  |               |
+|     |                                        |          | a synchronized copy, and only the      |               |
+|     |                                        |          | response data and the cut of the valid |               |
+|     |                                        |          | and ready outputs take the reset at    |               |
+|     |                                        |          | once. The core side stops taking       |               |
+|     |                                        |          | requests through its own synchronizer  |               |
+|     |                                        |          | and clears its acknowledge             |               |
+|     |                                        |          | synchronously. Zero-delay simulation   |               |
+|     |                                        |          | cannot show the race: make             |               |
+|     |                                        |          | async-samplers finds the three flops   |               |
+|     |                                        |          | that sample a net cleared between      |               |
+|     |                                        |          | edges, and make axi-reset-fall places  |               |
+|     |                                        |          | the port events inside the period with |               |
+|     |                                        |          | two masters (findings K5 and K8).      |               |
 +-----+----------------------------------------+----------+----------------------------------------+---------------+
 | C5  | Removing the latest finger released    | serious  | A closed slot waits in the SRAM until  | reassign,     |
 |     | many waiting slots at once, and the    |          | its FIFO has room, so no symbol is     | backpressure  |
@@ -767,7 +777,7 @@ release 2.3 (run 57). K7 was found by the sign-off of release 2.3 (runs 58 and 5
    * - K5
      - The AXI readies were cleared asynchronously, while the request flop and the payload registers that sample them have no reset. A fall of axi_rst_n just before an accept edge could raise the request with the previous payload and write it again, and contradicted row C4.
      - serious
-     - Fixed: in functional mode the handshake flops clear on an axi_clk edge from the synchronized reset, and only the response data and the cut of the valid and ready outputs take it at once. Test mode keeps the clear at once (section 2, Interface Specification, section 9). The axi_rst_n crossing entry of the sign-off configuration gives the scheme.
+     - Fixed: in functional mode the handshake flops clear on an axi_clk edge from the synchronized reset, and only the response data and the cut of the valid and ready outputs take it at once. Test mode keeps the clear at once (section 2, Interface Specification, section 9). The flops that take a transfer sample that cut from release 2.4 on (K8). The axi_rst_n crossing entry of the sign-off configuration gives the scheme.
      - async-samplers, axi-reset-race (run 57), resets
    * - K6
      - The clear of acknowledge and acknowledge_rdata by core_rst_n, through the core-side synchronizer, was not timed to the AXI registers that sample them, so the outcome of a transfer in flight at a core reset rested on an unchecked margin.
@@ -780,8 +790,32 @@ release 2.3 (run 57). K7 was found by the sign-off of release 2.3 (runs 58 and 5
      - Open, in signoff/pending as a 'tool:' row: release 2.3 is not signed off. Neither the project's equivalence check (inconclusive) nor a port trace (blind to such mutants) stands in for the missing proof.
      - mutants (runs 58, 59)
 
+=====================================
+10. Faults of release 2.3
+=====================================
+
+One fault of release 2.3 against the td_rake Interface Specification came to light after
+its release, K8 below. Release 2.4 mends it in one change of RTL, constraints, flow and
+checks, and lays out both grades again. Its test fails on release 2.3 and passes on
+release 2.4 (run 61).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 10 34 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or state
+     - Covered by
+   * - K8
+     - After a fall of axi_rst_n the handshake flops ran on for two or three axi_clk edges while the port already showed its readies at 0, so the slave took, and the core applied, a write that no handshake accepted. The request and its payload, which have no reset, were loaded at those edges and sampled the master's outputs while a master reset by the same axi_rst_n changed them, so a value that the master never offered could reach a register. Row C4 did not hold, and the row "axi_rst_n asserted" of the Interface Specification, section 9, had been worded to fit.
+     - serious
+     - Fixed: busy, bvalid and the request sample the readies cut by the asynchronously asserted reset, and the ready outputs take the same cut through a delay line of three cells, which the constraints order after the request's path. The payload is loaded at the edge at which the ready rises, a period before the take. make reset-fall-axi times the fall's lead, the readies' fall and their order in make signoff (Interface Specification, section 9; specification, section 24).
+     - axi-reset-fall (run 61), reset-fall-axi (runs 61, 62), async-samplers
+
 =========
-10. Runs
+11. Runs
 =========
 
 The runs named in the table are the testbench runs and flow runs listed below. Numbered

@@ -17,18 +17,19 @@ port on axi_clk at 70 MHz. The speed grade td_rake_160 is the same block at 160 
 80 MHz, from the same RTL, with the same outline, pins, grid and registers (td_rake Rake
 Demodulator Specification, section 22). The outline is 2071.68 x 1035.72 um (2,145,680
 um2), a 2:1 rectangle with its long edge south, where the RX front end and the
-deinterleaver abut. The layouts of release 2.3 have six fingers and 54,457 placed
-standard cells at 140 MHz and 55,089 at 160 MHz, 564 spare cells among them (run 58),
+deinterleaver abut. The layouts of release 2.4 have six fingers and 54,617 placed
+standard cells at 140 MHz and 56,609 at 160 MHz, 564 spare cells among them (run 61),
 against the planned size derived in the specification, section 18.1. Every unit is
 placed in a region of its own (section 14.3 there). A modem takes the views of the grade
 at which it clocks the block.
 
 The ports, their budgets and the behavior at them are specified in the td_rake Interface
 Specification. These notes cover what the modem team needs to place, supply, clock and
-test the block. Every figure names the run that gave it. Run 58 built the layouts of
-release 2.3 in both grades and signed them off with their figures recorded, and the
-release run 59, ``make signoff`` from a clean checkout, built the same layouts and the
-views handed over (README). Figures of release 2.2 name run 51 or 56, those of release
+test the block. Every figure names the run that gave it. Run 61 built the layouts of
+release 2.4 in both grades and signed them off with their figures recorded, and the
+release run 62, ``make signoff`` from a clean checkout, built the same layouts and the
+views handed over (README). Figures of release 2.3 name run 58 or 59, those of release
+2.2 run 51 or 56, those of release
 2.1 run 45, those of release 2.0 run 37 or 40 and those of release 1.1 run 26. The runs are described in ``runs/``.
 
 =================
@@ -91,9 +92,9 @@ s_axi_rresp[0] and scan_out are constant in functional mode and carry no timing.
 The check compares each model with the flat block at the same corner, the routed netlist
 with its SPEF under the same constraints, for the setup and hold time of every rx, s_axi
 and sym_ready input and the clock-to-output delay of every sym and s_axi output. A
-figure may differ by 20 ps at most, and on the views of release 2.3 the largest
-difference is 2.7 ps at 140 MHz and 2.4 ps at 160 MHz (run 59; 3.7 and 1.7 ps on those
-of release 2.2, run 51).
+figure may differ by 20 ps at most, and on the views of release 2.4 the largest
+difference is 4.2 ps at 140 MHz and 3.0 ps at 160 MHz (run 61; 2.7 and 2.4 ps on those
+of release 2.3, run 59).
 The check was seen to fail on a model with one setup table raised by 0.1 ns (by 100 ps
 at that port), on an abstract without the sym_valid pin, on the project's own SDC in
 place of a written one, and with one view missing.
@@ -161,10 +162,10 @@ each crossing. The static IR-drop sign-off of the block feeds its grid at these
 crossings, so a coarser TopMetal2 pitch or a missing connection invalidates it.
 
 The limit of the block is 3% static drop per rail at full-load activity, counted from
-those crossings. At sign-off's workload the block drops 0.78% (9.33 mV) at its worst
-point at 140 MHz and 0.94% (11.24 mV) at 160 MHz (run 59; 0.60% and 0.53% in release 2.2,
-run 51). Both worst points lie at the west edge within 10 um of the clock pin buffers
-(y = 514 to 518 um), as in release 2.2; why they rose was not traced. The drop in the modem's TopMetal2 grid adds to it and belongs to the budget of
+those crossings. At sign-off's workload the block drops 0.52% (6.21 mV) at its worst
+point at 140 MHz and 0.89% (10.7 mV) at 160 MHz (run 61; 0.78% and 0.94% in release 2.3,
+run 59). Both worst points lie on VDD at the axi_clk pin buffer at the west edge (13.4,
+514.5 um). The drop in the modem's TopMetal2 grid adds to it and belongs to the budget of
 the top level.
 
 =============
@@ -183,24 +184,23 @@ crossing paths alone, as an inter-clock uncertainty of 0.35 ns for setup and 0.2
 for hold (the uncertainty of each clock plus 0.15 ns), so a layout that passes sign-off
 also meets the allowed skew. Run 26 passed setup and hold with that reservation.
 
-Each clock pin drives exactly one buf_8 placed beside it, within 16 um of the pin in both
+Each clock pin drives exactly one buf_8 placed beside it, within 11 um of the pin in both
 grades, and the trees of the block run from that buffer (td_rake Rake Demodulator
 Specification, section 13.3). The modem's clock driver therefore sees a small load at
 each pin, and the wire and buffers inside the outline are the block's own power. The
 pin capacitances are read from the Liberty views of each grade and are listed below
-(run 59). They are the buffer's input and the wire to it, which is up to 24.7 um long at
-160 MHz.
+(run 61). They are the buffer's input and the wire to it, which is up to 10.4 um long.
 
 ==========  ================  ================  ================  ================
 Pin         140 MHz, slow     140 MHz, fast     160 MHz, slow     160 MHz, fast
 ==========  ================  ================  ================  ================
-core_clk    11.6 fF           13.0 fF           12.1 fF           13.5 fF
-axi_clk     10.3 fF           11.7 fF           12.1 fF           13.5 fF
+core_clk    10.4 fF           11.8 fF           10.3 fF           11.7 fF
+axi_clk     10.1 fF           11.5 fF           10.1 fF           11.5 fF
 ==========  ================  ================  ================  ================
 
-Inside the block the core_clk tree reaches the registers 1.90 to 2.20 ns after the pin
-at the slow corner and the axi_clk tree 0.72 to 0.91 ns at 140 MHz, and 1.87 to 2.17 ns
-and 0.86 to 1.02 ns at 160 MHz (run 59, router's extraction). Release 2.1, whose first
+Inside the block the core_clk tree reaches the registers 1.83 to 2.17 ns after the pin
+at the slow corner and the axi_clk tree 0.86 to 1.04 ns at 140 MHz, and 1.78 to 2.10 ns
+and 0.83 to 1.00 ns at 160 MHz (run 61, router's extraction, spare flops included). Release 2.1, whose first
 core_clk buffer stood in the root region 1 mm from the pin, gave 2.07 to 2.36 ns and
 0.87 to 0.97 ns at 140 MHz.
 
@@ -212,19 +212,19 @@ The margins left at the ports, with the budgets of the Interface Specification
 applied as input and output delays, are listed below for both grades. They are the worst
 slacks of the paths from or to each group on the routed netlist with the router's
 extraction, 5% on-chip variation and the functional constraints, one corner in each
-session (run 59, make port-margins). The s_axi outputs include the cut of the readies by
+session (run 61, make port-margins). The s_axi outputs include the cut of the readies by
 core_rst_n, and the core_rst_n row the bound into the core-side synchronizer.
 
 ==================  ============  ======================  ======================
 Ports               Budget        140 MHz, setup slow     160 MHz, setup slow
                                   and hold fast (ns)      and hold fast (ns)
 ==================  ============  ======================  ======================
-rx inputs           3.2 ns in     1.469, 0.164            0.683, 0.078
-sym_ready           2.9 ns in     1.140, 0.124            0.311, 0.172
-sym outputs         2.9 ns out    2.423, 0.167            1.879, 0.111
-s_axi inputs        7.1 ns in     4.349, 0.112            3.345, 0.071
-s_axi outputs       7.1 ns out    1.931, 0.156            0.378, 0.104
-core_rst_n          4.0 ns in     0.928, 0.195            0.578, 0.104
+rx inputs           3.2 ns in     1.610, 0.110            0.777, 0.112
+sym_ready           2.9 ns in     0.898, 0.170            0.733, 0.150
+sym outputs         2.9 ns out    2.696, 0.152            1.804, 0.126
+s_axi inputs        7.1 ns in     4.197, 0.094            3.001, 0.105
+s_axi outputs       7.1 ns out    1.758, 0.532            0.309, 0.255
+core_rst_n          4.0 ns in     1.165, 0.192            0.368, 0.106
 ==================  ============  ======================  ======================
 
 =============
@@ -235,7 +235,7 @@ core_rst_n and axi_rst_n are active low, and each is released inside the block t
 two-flop synchronizer. Either can be asserted alone, and the outcome of each case is
 given in the td_rake Interface Specification, section 9. In functional use test_mode and
 scan_en must be held at 0. The modem must provide the resets as listed below, for
-releases 1.3 and 2.0 to 2.3 (revision 3), in both grades. Releases 1.0 to 1.2 need
+releases 1.3 and 2.0 to 2.4 (revision 3), in both grades. Releases 1.0 to 1.2 need
 only the asynchronous row of axi_rst_n for both.
 
 ==========  ===================================================================================
@@ -248,10 +248,11 @@ core_rst_n  Driven by a register of the reset controller clocked by axi_clk, or 
             axi_clk periods (57.1 ns at 70 MHz, 50.0 ns at 80 MHz). It may fall at any time,
             also without clocks, only while axi_rst_n is low or arrives with it or earlier
             (power-on).
-axi_rst_n   Any reset source, asynchronous assertion. Low for at least two axi_clk periods
-            (28.6 ns at 70 MHz, 25.0 ns at 80 MHz) with axi_clk running, because from release
-            2.3 on the AXI handshake registers clear only at its edges. It must reset the
-            AXI4-Lite master as well.
+axi_rst_n   Any reset source, asynchronous assertion at any time. Low for at least two
+            axi_clk periods (28.6 ns at 70 MHz, 25.0 ns at 80 MHz) with axi_clk running,
+            because from release 2.3 on the AXI handshake registers clear only at its edges.
+            It must reset the AXI4-Lite master as well, whose outputs may change at any time
+            after the fall: the block needs no bound on them.
 ==========  ===================================================================================
 
 core_rst_n cuts the AXI readies directly, so a ready falls within the cycle in which
@@ -260,14 +261,35 @@ keeps master and slave in agreement on that edge, and the block's SDC times core
 an axi_clk input with these delays. The Liberty views carry the arcs from core_rst_n to the
 three ready outputs and its setup and hold checks against axi_clk.
 
+A fall of axi_rst_n reaches the AXI slave's flops that take a transfer before it reaches
+the ready outputs, so the block takes no transfer at an edge at which its port shows no
+ready, and a write is applied whole or not at all (td_rake Interface Specification,
+section 9). A fall 3.0 ns or more before a rising edge of axi_clk, counted from its mean
+arrival at the block's registers, is seen by the slave at that edge, and the ready
+outputs are 0 within 6.0 ns of the fall. A master that completes a handshake on a ready
+that the port still shows after the fall loses that transfer, as it loses every
+transfer in flight with the reset. The slave takes a write's address, data and strobes
+at the edge at which its ready rises, a period before it can take the write, so a
+master reset by the same axi_rst_n may change its outputs at any time after the fall.
+make reset-fall-axi times the block's side with the fall at that reference edge, in
+make signoff for both grades, and its figures are listed below (run 61).
+
+==============================================  ==================  ==================
+Figure                                          140 MHz             160 MHz
+==============================================  ==================  ==================
+Fall before an edge that the slave sees, slow   2.061 ns            1.907 ns
+Fall of the ready outputs after axi_rst_n       1.692 to 4.602 ns   1.419 to 3.962 ns
+Ready fall after the slave has seen it, fast    +0.704 ns           +0.489 ns
+Ready fall after the slave has seen it, slow    +2.014 ns           +1.500 ns
+==============================================  ==================  ==================
+
 The block's core registers, the symbol port among them, clear asynchronously on
-core_rst_n. At the slow corner the cleared symbol port shows 5.6 ns after the pin at 140
-MHz and 4.6 ns at 160 MHz on the layouts of release 2.3 (run 59; 5.5 and 5.6 ns in
-release 2.2, run 51). That is later than the 4.24 ns and 3.35 ns that the 2.9 ns output
-delay leaves in the period, so sym_valid, sym_channel and sym_data can change at the
-first core_clk edge after core_rst_n falls, and are 0 within their output budget from
-the second edge on (make reset-clear: +2.348 ns at 140 MHz and +1.590 ns at 160 MHz at
-the slow corner). The deinterleaver must be reset by the same core_rst_n, or ignore the
+core_rst_n. At the slow corner the cleared symbol port shows 4.7 ns after the pin at 140
+MHz and 4.8 ns at 160 MHz on the layouts of release 2.4 (run 61). That is later than the
+4.24 ns and 3.35 ns that the 2.9 ns output delay leaves in the period, so sym_valid,
+sym_channel and sym_data can change at the first core_clk edge after core_rst_n falls,
+and are 0 within their output budget from the second edge on (make reset-clear: +3.141
+ns at 140 MHz and +1.295 ns at 160 MHz at the slow corner). The deinterleaver must be reset by the same core_rst_n, or ignore the
 symbol port at that first edge. Both grades keep this requirement, because no base-layer
 change removes it (td_rake Rake Demodulator Specification, section 21.4).
 
@@ -276,15 +298,16 @@ samples at every axi_clk edge. A transfer in flight when core_rst_n falls ends a
 Interface Specification, section 9, gives only if that clear lands clear of the first
 axi_clk edge after the fall. make reset-clear-axi times it from core_rst_n at its latest
 arrival, 4.0 ns after an axi_clk edge, through the core-side synchronizer and the clear
-of the acknowledge registers to the 36 AXI registers that they reach, in make signoff.
-The acknowledge clears 4.2 ns after the pin at 140 MHz and 4.5 ns at 160 MHz, and the
-checks are listed below (run 59).
+of the acknowledge registers to the 81 AXI registers that they reach, in make signoff.
+The acknowledge clears 3.7 ns after the pin at 140 MHz and 4.0 ns at 160 MHz, and the
+checks are listed below (run 61).
 
 ==================================  ==========================  ==========================
 Check                               140 MHz                     160 MHz
 ==================================  ==========================  ==========================
-Setup at the first edge, slow       +3.192 ns, u_axi.rdata[18]  +2.073 ns, u_axi.write_ready
-Hold at the edge of the fall, fast  +1.671 ns, u_axi.rdata[25]  +1.605 ns, u_axi.rdata[25]
+Setup at the first edge, slow       +3.587 ns,                  +1.969 ns,
+                                    u_axi.request_wdata[0]      u_axi.request_wdata[1]
+Hold at the edge of the fall, fast  +1.487 ns, u_axi.rdata[15]  +1.609 ns, u_axi.rdata[11]
 ==================================  ==========================  ==========================
 
 =============
@@ -369,25 +392,25 @@ Standard-cell power is taken on the routed netlist with extracted parasitics and
 activity of the testbench run of each load, from 60 us on, at the typical corner
 (1.20 V, 25 C), with the chip strobes at the nominal chip rate of 1.2288 Mcps, 113.7
 cycles apart at 140 MHz and 130.2 at 160 MHz. Each clock tree counts from the buffer at
-its pin (section 5). The figures of run 59 (``make power-final``) are listed below. The
+its pin (section 5). The figures of run 61 (``make power-final``) are listed below. The
 SRAMs add about 0.03 mW at full load and are not included.
 
 =========  ==========================================================  ================  ================
 Load       Definition                                                  140 MHz           160 MHz
 =========  ==========================================================  ================  ================
-Full       every finger enabled at distinct offsets, four channels at  4.566 mW          4.623 mW
+Full       every finger enabled at distinct offsets, four channels at  4.567 mW          4.661 mW
            8-chip codes, STS, sym_ready always high (workload run)
-Partial    two fingers, fundamental channel alone at 8-chip codes      1.482 mW, 32.46%  1.525 mW, 32.98%
+Partial    two fingers, fundamental channel alone at 8-chip codes      1.499 mW, 32.81%  1.550 mW, 33.25%
            (partial run)
-Idle       no finger enabled, all four channels enabled, strobes and   0.571 mW, 12.51%  0.624 mW, 13.49%
+Idle       no finger enabled, all four channels enabled, strobes and   0.573 mW, 12.54%  0.622 mW, 13.35%
            both clocks running (idle run)
 =========  ==========================================================  ================  ================
 
 The specification limits idle power to 15% of full load and partial load to 40%, and
 both grades meet both limits. Most of the idle power is the ungated clock root, the root
 flops and the code unit's history, which follow the clock or the chip rate
-(specification, section 22.6, with the idle power by group). In release 2.2 idle was
-12.55% at 140 MHz and 13.42% at 160 MHz (run 51), and in release 2.1 14.61% and 15.73%
+(specification, section 22.6, with the idle power by group). In release 2.3 idle was
+12.51% at 140 MHz and 13.49% at 160 MHz (run 59), and in release 2.1 14.61% and 15.73%
 (run 45).
 
 ================================

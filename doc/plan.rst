@@ -2118,11 +2118,11 @@ its path from the pin took 1.58 ns through ten slew buffers, so it misses the ne
 at 160 MHz (-0.577 ns above). The flow's repair now builds that wire of 1.2 mm from
 three buffers of 8 and 16 drive, 0.48 ns from the pin in both grades, which leaves
 +1.438 ns at 140 MHz and +0.502 ns at 160 MHz (run 45, router's extraction). Setup
-repair does not work on recovery ends, and on the layouts of release 2.4 slew repair
-strung eight buffers along the wire, a buf_1 last, for -0.11 ns at 160 MHz, so from
-release 2.4 the tree stage rebuilds it (flow/reset_bound.tcl): the buffers behind its
-last branch are taken out and three buf_16 stages stand at even steps, for +1.17 ns at
-140 MHz and +0.37 ns at 160 MHz (run 60, router's extraction).
+repair does not work on recovery ends, and on the first layouts of release 2.4 slew
+repair strung eight buffers along the wire, a buf_1 last, for -0.11 ns at 160 MHz (run
+60), so from release 2.4 the tree stage rebuilds it (flow/reset_bound.tcl): the buffers
+behind its last branch are taken out and three buf_16 stages stand at even steps, for
++1.16 ns at 140 MHz and +0.37 ns at 160 MHz (run 61, router's extraction).
 
 The synchronizer stays in the root region, 1.2 mm from its pin. Its two flops are root
 flops, clocked in every cycle from the padded line of section 13.3, so that the release
@@ -2311,3 +2311,77 @@ s_axi_rvalid, inside the 10 ns bound of the shift constraints with its 5.0 ns ou
 delay. Why the IR drop rose was not traced. At the release bars the mutation draw
 catches 25 of 30 mutants, one short of the bar, so release 2.3 is not signed off (design
 review, K7).
+
+=====================================
+24. Release 2.4: AXI reset fall
+=====================================
+
+Release 2.4 mends fault K8 of release 2.3 (design review, section 10): after a fall of
+axi_rst_n the AXI slave took, and the core applied, a write that the port had not
+accepted, and its payload could mix values from before and after a master's reset. It
+lays out both grades again with the outline, grid, SRAM places, pins, spares and regions
+of release 2.0, the AXI region 2.4 um wider (section 14.3). The register map, the ID and
+the ports are unchanged.
+
+24.1 Changes
+------------
+
+* RTL (rake_axi). The three flops that take a transfer, busy, the write response bvalid
+  and the request, sample the registered readies cut by core_rst_n and by axi_reset_n,
+  the copy of axi_rst_n that falls at once. The ready outputs take the same cut through
+  rake_delay, a line of three sg13g2_dlygate4sd3_1 cells (u_axi.u_ready_cut). The read
+  response rvalid follows busy and samples no cut. The payload (request_write, the
+  address, the data and strobe_full, a new flop for WSTRB = 4'hF) is loaded at the edge
+  at which a ready rises, from the offer that AXI4 has the master hold until its
+  transfer, so the request takes it a period later at the earliest.
+* Constraints. From the output of u_axi_reset_sync the way to the request's D pin has a
+  maximum delay of 2.0 ns and the way to the three ready outputs a minimum delay of 1.0
+  ns, both without clock latency. The delay line meets the minimum without repair.
+* Flow. The floorplan keeps the delay line's cells (dont_touch). The place stage maps
+  u_axi_reset_sync to the AXI region, which takes 2.4 um of the regs region: with the
+  region of release 2.0, legalization failed by 47 sites at 140 MHz and 72 at 160 MHz
+  (run 60). The tree stage rebuilds the wire of core_rst_n into the core-side
+  synchronizer (section 22.4). Each clock pin buffer is snapped to the row and site
+  nearest its pin and set FIRM, since the new cells by the west pins had pushed the
+  core_clk buffer of the 160 MHz layout 25.3 um from its pin (run 60).
+* Checks. make reset-fall-axi (in make signoff) times, one corner a session, how early
+  a fall must come to be seen by the request at an edge (bound 3.0 ns), when the ready
+  outputs fall (bound 6.0 ns), their order, and the payload's margin. make
+  axi-reset-fall (CI and make signoff) places the port events inside the axi_clk period
+  with a master reset at the edge and one reset with axi_rst_n; it fails on release 2.3.
+  make async-samplers names the three flops above as the only takers of the cut. The
+  floorplan check waives a start utilization with spare cells up to 55.15% (section
+  14.1).
+
+24.2 Results
+------------
+
+The figures of both grades are listed below against release 2.3, from sign-off (runs
+58 and 61) and the own checks (runs 59 and 61). The release run 62 built the same
+routed DEFs byte for byte.
+
+=========================================  ============  ============  ============  ============
+Figure                                     2.3, 140 MHz  2.4, 140 MHz  2.3, 160 MHz  2.4, 160 MHz
+=========================================  ============  ============  ============  ============
+Setup, func, slow corner (ns)              +0.931        +0.841        +0.284        +0.311
+Setup, shift, slow corner (ns)             +2.817        +0.685        +2.621        +1.374
+Hold, func and shift, fast corner (ns)     +0.079        +0.069        +0.073        +0.074
+Clock slew, worst (ps)                     95.7          93.8          101.9         100.5
+Static IR drop                             0.78%         0.52%         0.94%         0.89%
+Synthesized cells                          43,321        43,319        43,396        43,493
+Placed standard cells                      54,457        54,617        55,089        56,609
+Fall of axi_rst_n seen, slow (ns)          none          2.061         none          1.907
+Ready outputs after the fall (ns)          none          1.692-4.602   none          1.419-3.962
+Order of request and readies, fast (ns)    none          +0.704        none          +0.489
+=========================================  ============  ============  ============  ============
+
+The worst func setup path at 140 MHz is now the 2.0 ns bound from the AXI reset
+synchronizer to the request, and at 160 MHz still an SRAM read into its capture
+register. The worst shift path of both grades runs from axi_rst_n through the delay line
+to s_axi_awready, inside the 10 ns bound of the shift constraints with its 5.0 ns output
+delay: the line's three cells take the shift margin from +2.817 to +0.685 ns at 140 MHz.
+The 160 MHz layout has 1,520 more placed cells than that of release 2.3. It holds 3,875
+cells of logic that timing repair rebuilt, against 1,102 at 140 MHz; the cause of the
+rise was not traced. The placed standard cells of release 2.4 count the routed DEF's
+components other than fill, decap and the SRAMs; how the figures of release 2.3 were
+counted is not recorded, so the two columns may differ in method.
