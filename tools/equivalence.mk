@@ -21,3 +21,8 @@ EQUIV_PROVE = $(EQUIVALENCE) $(1)
 #   $(call EQUIV_NETLISTS_JOB,OUT_FILE,CELL_LIBERTY,SRAM_LIBERTY,BUDGET_S)
 EQUIV_NETLISTS_JOB = sed -e 's|@CELL_LIBERTY@|$(2)|' -e 's|@SRAM_LIBERTY@|$(3)|' -e 's|@BUDGET@|$(4)|' \
     tools/eqcheck_netlists.yaml > $(1)
+
+# Job file from tools/eqcheck_layout.yaml, for the layout's netlist against the synthesis
+#   $(call EQUIV_LAYOUT_JOB,OUT_FILE,CELL_LIBERTY,SRAM_LIBERTY,BUDGET_S)
+EQUIV_LAYOUT_JOB = sed -e 's|@CELL_LIBERTY@|$(2)|' -e 's|@SRAM_LIBERTY@|$(3)|' -e 's|@BUDGET@|$(4)|' \
+    tools/eqcheck_layout.yaml > $(1)
