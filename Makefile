@@ -260,24 +260,33 @@ check-place: $(BUILD)/placed.def
 	done
 	python3 scripts/check_place_log.py --log func=$(BUILD)/place_checks_func.log --log shift=$(BUILD)/place_checks_shift.log
 
-# The placed, scan-inserted netlist against the RTL, with scan_en held at 0. The
-# scan outputs are taken off both sides, because the RTL ties them to 0. The proof
-# runs in the real folder, with its inputs one folder below.
+# The placed, scan-inserted netlist against the RTL, with scan_en held at 0, in two steps:
+# the synthesis against the RTL (with the synthesis stages as hints), then the placed
+# netlist against the synthesis. Each step proves that every power-up of its candidate
+# acts as one of its golden, so the two give the placed netlist against the RTL. The
+# scan outputs are taken off every side, because the RTL ties them to 0. Each proof runs
+# in its real folder, with its inputs one folder below.
 EQUIV        := $(BUILD)/equiv
 EQUIV_BUDGET ?= 900
 
 EQUIV_NETLIST ?= $(BUILD)/placed.v
 
-equiv: $(EQUIV_NETLIST)
+equiv: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	rm -rf $(EQUIV)
-	mkdir -p $(EQUIV)/in
-	python3 scripts/remove_ports.py $< $(EQUIV)/in/netlist.v --port scan_out
-	$(call EQUIV_REFERENCE,$(EQUIV)/in/reference.v,FINGERS=$(FINGERS),$(CELL_LIB) $(SRAM_LIB),scan_out,$(SOURCES)) \
-	    > $(EQUIV)/reference.log 2>&1 || { tail -20 $(EQUIV)/reference.log; exit 1; }
-	cp -r $(BUILD)/synth_stages $(EQUIV)/in/stages
-	$(call EQUIV_JOB,$(EQUIV)/job.yaml,$(CELL_LIB),$(SRAM_LIB),$(EQUIV_BUDGET))
-	cd "$$(realpath $(EQUIV))" && { $(call EQUIV_PROVE,job.yaml) > proof.log 2>&1; status=$$?; \
-	    tail -1 proof.log; echo "equivalence exit $$status"; exit $$status; }
+	mkdir -p $(EQUIV)/rtl/in $(EQUIV)/layout/in
+	python3 scripts/remove_ports.py $(BUILD)/synth.v $(EQUIV)/rtl/in/netlist.v --port scan_out
+	$(call EQUIV_REFERENCE,$(EQUIV)/rtl/in/reference.v,FINGERS=$(FINGERS),$(CELL_LIB) $(SRAM_LIB),scan_out,$(SOURCES)) \
+	    > $(EQUIV)/rtl/reference.log 2>&1 || { tail -20 $(EQUIV)/rtl/reference.log; exit 1; }
+	cp -r $(BUILD)/synth_stages $(EQUIV)/rtl/in/stages
+	$(call EQUIV_JOB,$(EQUIV)/rtl/job.yaml,$(CELL_LIB),$(SRAM_LIB),$(EQUIV_BUDGET))
+	cd "$$(realpath $(EQUIV)/rtl)" && { $(call EQUIV_PROVE,job.yaml) > proof.log 2>&1; status=$$?; \
+	    tail -1 proof.log; echo "equivalence of the synthesis with the RTL: exit $$status"; exit $$status; }
+	cp $(EQUIV)/rtl/in/netlist.v $(EQUIV)/layout/in/reference.v
+	python3 scripts/remove_ports.py $< $(EQUIV)/layout/in/netlist.v --port scan_out
+	cp $(EQUIV)/rtl/in/reference.v.boxes $(EQUIV)/layout/in/boxes.v.boxes
+	$(call EQUIV_LAYOUT_JOB,$(EQUIV)/layout/job.yaml,$(CELL_LIB),$(SRAM_LIB),$(EQUIV_BUDGET))
+	cd "$$(realpath $(EQUIV)/layout)" && { $(call EQUIV_PROVE,job.yaml) > proof.log 2>&1; status=$$?; \
+	    tail -1 proof.log; echo "equivalence of $< with the synthesis: exit $$status"; exit $$status; }
 
 # The synthesis of today's RTL against an earlier synthesis of the same top, before scan,
 # for an RTL change that must keep the function (the fold of revision 3, run 35).
