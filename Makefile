@@ -430,9 +430,9 @@ axi-reset-fall:
 	failed=0; \
 	for master in 0 1; do \
 	    log=$(AXI_FALL)/master_$$master.log; \
-	    $(call RTL_SIMULATE,tb_axi_reset_fall,$(AXI_FALL)/files.f) +master=$$master > $$log 2>&1; status=$$?; \
+	    $(call RTL_SIMULATE,tb_axi_reset_fall,$(AXI_FALL)/files.f) +master=$$master +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	    grep "^master\|^ERROR" $$log || echo "master $$master: no result"; \
-	    if [ $$status -ne 0 ] || ! grep -qx "FALL PASS" $$log; then failed=1; fi; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "BENCH PASS" ] || grep -q "BENCH FAIL" $$log; then failed=1; fi; \
 	done; \
 	[ $$failed -eq 0 ] && echo "AXI RESET FALL PASS" || { echo "AXI RESET FALL FAIL"; exit 1; }
 

@@ -84,6 +84,16 @@ files    = ["tb/tb_td_rake_pkg.sv", "tb/tb_symbol_scoreboard.sv", "tb/tb_port_ch
 defines  = ["UNIT_GATE_CHECKS"]
 plusargs = ["+test=idle", "+test=axi"]
 
+# The fall of axi_rst_n while the port shows a write's readies, with a master reset at
+# the next edge and one reset with axi_rst_n (make axi-reset-fall): the port must show
+# no ready at that edge, and the write must change no register. It catches a stuck
+# stage of the readies' delay line, which the locked bench never reaches; like the gate
+# bench it does not count at the release bars.
+[[extra_bench]]
+top      = "tb_axi_reset_fall"
+files    = ["tb/tb_axi_reset_fall.sv"]
+plusargs = ["+master=0", "+master=1"]
+
 # ----------------------------------------------------------------------------
 # Reset crossings
 # ----------------------------------------------------------------------------

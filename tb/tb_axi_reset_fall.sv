@@ -12,12 +12,12 @@
 // axi_rst_n stays low for four periods from E0 and rises at an edge. Six periods
 // later FILTER_ALPHA must still read 0x40 (td_rake Interface Specification,
 // section 9: no partial or phantom write, no transfer that the port did not show).
+// +period_ns sets the core_clk period (7.142 ns by default); the last line is
+// BENCH PASS or BENCH FAIL.
 `timescale 1ns/1ps
 
 module tb_axi_reset_fall;
 
-  localparam real CORE_PERIOD = 7.142;
-  localparam real AXI_PERIOD  = 2.0 * CORE_PERIOD;
   localparam real FALL_LEAD   = 3.0;
   localparam real DATA_CLEAR  = 1.0;
   localparam real VALID_TAIL  = 0.4;
@@ -26,8 +26,15 @@ module tb_axi_reset_fall;
   localparam logic [31:0] ALPHA_HELD    = 32'h0000_0040;
   localparam logic [31:0] ALPHA_OFFERED = 32'h0000_00AB;
 
-  int master;
-  int errors;
+  int  master;
+  int  errors;
+  real core_period = 7.142;
+  real axi_period  = 2.0 * 7.142;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    axi_period = 2.0 * core_period;
+  end
 
   // ==========================================================================
   // Clocks and design
@@ -39,12 +46,19 @@ module tb_axi_reset_fall;
     core_clk = 1'b0;
     axi_clk  = 1'b0;
     forever begin
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b1;
       axi_clk  = ~axi_clk;
-      #(CORE_PERIOD / 2.0);
+      #(core_period / 2.0);
       core_clk = 1'b0;
     end
+  end
+
+  // Watchdog: the sequence takes about 60 axi_clk periods
+  initial begin
+    #(400.0 * 7.142 * 2.0);
+    $display("BENCH FAIL watchdog: the sequence did not end");
+    $finish;
   end
 
   logic        core_rst_n;
@@ -194,7 +208,7 @@ module tb_axi_reset_fall;
     end
 
     // The fall, 3 ns before E0
-    #(AXI_PERIOD - 0.1 - FALL_LEAD);
+    #(axi_period - 0.1 - FALL_LEAD);
     axi_rst_n = 1'b0;
     if (master == 1) begin
       #DATA_CLEAR;
@@ -228,9 +242,9 @@ module tb_axi_reset_fall;
       errors++;
     end
     if (errors == 0)
-      $display("FALL PASS");
+      $display("BENCH PASS");
     else
-      $display("FALL FAIL");
+      $display("BENCH FAIL %0d errors", errors);
     $finish;
   end
 
