@@ -17,8 +17,8 @@ port on axi_clk at 70 MHz. The speed grade td_rake_160 is the same block at 160 
 80 MHz, from the same RTL, with the same outline, pins, grid and registers (td_rake Rake
 Demodulator Specification, section 22). The outline is 2071.68 x 1035.72 um (2,145,680
 um2), a 2:1 rectangle with its long edge south, where the RX front end and the
-deinterleaver abut. The layouts of release 2.4 have six fingers and 54,617 placed
-standard cells at 140 MHz and 56,609 at 160 MHz, 564 spare cells among them (run 61),
+deinterleaver abut. The layouts of release 2.4 have six fingers and 54,620 placed
+standard cells at 140 MHz and 56,610 at 160 MHz, 564 spare cells among them (run 61),
 against the planned size derived in the specification, section 18.1. Every unit is
 placed in a region of its own (section 14.3 there). A modem takes the views of the grade
 at which it clocks the block.

@@ -2369,7 +2369,7 @@ Hold, func and shift, fast corner (ns)     +0.079        +0.069        +0.073   
 Clock slew, worst (ps)                     95.7          93.8          101.9         100.5
 Static IR drop                             0.78%         0.52%         0.94%         0.89%
 Synthesized cells                          43,321        43,319        43,396        43,493
-Placed standard cells                      54,457        54,617        55,089        56,609
+Placed standard cells                      54,457        54,620        55,089        56,610
 Fall of axi_rst_n seen, slow (ns)          none          2.061         none          1.907
 Ready outputs after the fall (ns)          none          1.692-4.602   none          1.419-3.962
 Order of request and readies, fast (ns)    none          +0.704        none          +0.489
@@ -2380,8 +2380,6 @@ synchronizer to the request, and at 160 MHz still an SRAM read into its capture
 register. The worst shift path of both grades runs from axi_rst_n through the delay line
 to s_axi_awready, inside the 10 ns bound of the shift constraints with its 5.0 ns output
 delay: the line's three cells take the shift margin from +2.817 to +0.685 ns at 140 MHz.
-The 160 MHz layout has 1,520 more placed cells than that of release 2.3. It holds 3,875
+The 160 MHz layout has 1,521 more placed cells than that of release 2.3. It holds 3,875
 cells of logic that timing repair rebuilt, against 1,102 at 140 MHz; the cause of the
-rise was not traced. The placed standard cells of release 2.4 count the routed DEF's
-components other than fill, decap and the SRAMs; how the figures of release 2.3 were
-counted is not recorded, so the two columns may differ in method.
+rise was not traced.

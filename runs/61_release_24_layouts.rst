@@ -59,8 +59,8 @@ capture register. The worst shift path of both grades runs from axi_rst_n throug
 delay line to s_axi_awready (140 MHz: +0.685 ns). The two new exceptions are the bounds
 of the AXI reset's two ways.
 
-The routed DEF counts 54,617 standard cells at 140 MHz and 56,609 at 160 MHz, fill,
-decap and the SRAMs aside. The 160 MHz layout holds 3,875 cells of logic rebuilt by
+Sign-off counts 54,620 placed standard cells at 140 MHz and 56,610 at 160 MHz (54,457
+and 55,089 in release 2.3). The 160 MHz layout holds 3,875 cells of logic rebuilt by
 timing repair (remap*), the 140 MHz one 1,102.
 
 Own checks
@@ -89,6 +89,13 @@ Payload margin, slow / fast             12.545 / 13.391 ns         10.948 / 11.6
 Reset sweep on the routed netlist       no fault                   no fault
 LEF pins against release 1.1            192, 0 differences         192, 0 differences
 ======================================  =========================  =========================
+
+make spare-reach passed in both grades (every fix of ECO 1 and ECO 2 finds its spares
+within 100 um), and the floorplan check of both grades passed with its waiver. The ECO
+stage, run with no patch in eco/ on the 140 MHz layout (make eco, 23 s), changed no end
+point, used no spare and wrote the routed DEF byte for byte
+(0b4c9b69a6ccf38b25ec4c93f2530d9c845901615b7af857ce1d065f5b65f661); the ECO
+configuration was not run, since nothing changed.
 
 The clear of the acknowledge now reaches 81 AXI registers (36 in release 2.3): the
 payload's enable follows idle, which reads the acknowledge.
