@@ -787,8 +787,8 @@ release 2.3 (run 57). K7 was found by the sign-off of release 2.3 (runs 58 and 5
    * - K7
      - At the release bars the mutation draw of release 2.3 catches 25 of 30 mutants, one short of 26, in both grades. Survivor 25 (flag_finger of MRC 2 not reset) reaches no output, because flag_finger enters the flags only while flag_set is high, but sign-off's analysis of it runs out of its CPU limit on this RTL.
      - serious
-     - Open, in signoff/pending as a 'tool:' row: release 2.3 is not signed off. Neither the project's equivalence check (inconclusive) nor a port trace (blind to such mutants) stands in for the missing proof.
-     - mutants (runs 58, 59)
+     - Open, in signoff/pending as a 'tool:' row: releases 2.3 and 2.4 are not signed off. Neither the project's equivalence check (inconclusive) nor a port trace (blind to such mutants) stands in for the missing proof. In release 2.4 the survivor is numbered 26, and a new survivor, 12 (the readies' delay line stuck), which the locked bench cannot reach and the fall bench catches only at the working bars, leaves the draw at 24 of 30 (run 62).
+     - mutants (runs 58, 59, 62)
 
 =====================================
 10. Faults of release 2.3

@@ -422,8 +422,9 @@ chip level must fill the block's area on every layer and check the density rules
 merged chip, together with the DRC deck's extra rules. The extra rules found no marker
 on the block's own GDS of release 2.0 (run 37), as on that of release 1.1 (run 25). On
 the GDS of release 2.1 they did not finish within the time-out of the sign-off run (run
-49). On both GDS of release 2.2 they found no marker (run 54), and on both of release
-2.3 neither (run 59), where the deck's other rules find nothing either. The TopMetal2 straps and their vias onto the
+49). On both GDS of release 2.2 they found no marker (run 54), on both of release 2.3
+neither (run 59), and on both of release 2.4 neither (run 63), where the deck's other
+rules find nothing either. The TopMetal2 straps and their vias onto the
 block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
 
 =====================

@@ -2347,8 +2347,10 @@ the ports are unchanged.
 * Checks. make reset-fall-axi (in make signoff) times, one corner a session, how early
   a fall must come to be seen by the request at an edge (bound 3.0 ns), when the ready
   outputs fall (bound 6.0 ns), their order, and the payload's margin. make
-  axi-reset-fall (CI and make signoff) places the port events inside the axi_clk period
-  with a master reset at the edge and one reset with axi_rst_n; it fails on release 2.3.
+  axi-reset-fall (CI, make signoff, and an extra bench of the sign-off configuration)
+  places the port events inside the axi_clk period with a master reset at the edge and
+  one reset with axi_rst_n; it fails on release 2.3. make equiv proves the placed
+  netlist through the synthesized one (README).
   make async-samplers names the three flops above as the only takers of the cut. The
   floorplan check waives a start utilization with spare cells up to 55.15% (section
   14.1).
@@ -2380,6 +2382,10 @@ synchronizer to the request, and at 160 MHz still an SRAM read into its capture
 register. The worst shift path of both grades runs from axi_rst_n through the delay line
 to s_axi_awready, inside the 10 ns bound of the shift constraints with its 5.0 ns output
 delay: the line's three cells take the shift margin from +2.817 to +0.685 ns at 140 MHz.
+At the release bars the mutation draw catches 24 of 30 mutants, two short of the bar, so
+release 2.4 is not signed off (design review, K7). The new survivor 12 is the delay
+line's middle input stuck at 1: make axi-reset-fall catches it, and sign-off runs that
+bench as an extra bench, which counts at the working bars alone (run 62).
 The 160 MHz layout has 1,521 more placed cells than that of release 2.3. It holds 3,875
 cells of logic that timing repair rebuilt, against 1,102 at 140 MHz; the cause of the
 rise was not traced.

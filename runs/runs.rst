@@ -80,6 +80,15 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 59     675780f     6         140, release run  +0.931      0         +0.079    0           0      54,457 placed
 59     675780f     6         160, release run  +0.284      0         +0.073    0           0      55,089 placed
 59     ebb7d0b     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
+60     7c5700f     6         140, sign-off     +0.580      0         +0.065    0           0      n/a
+60     7c5700f     6         160, sign-off     +0.308      0         +0.105    0           0      n/a
+61     2790f58     6         140, sign-off     +0.685      0         +0.069    0           0      54,620 placed
+61     2790f58     6         160, sign-off     +0.311      0         +0.074    0           0      56,610 placed
+62     9a44ebd     6         140, release run  +0.685      0         +0.069    0           0      54,620 placed
+62     9a44ebd     6         160, release run  +0.311      0         +0.074    0           0      56,610 placed
+63     1cdfdb9     6         140, release run  +0.685      0         +0.069    0           0      54,620 placed
+63     1cdfdb9     6         160, release run  +0.311      0         +0.074    0           0      56,610 placed
+63     1cdfdb9     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -202,3 +211,13 @@ Records:
   recorded, and the own checks.
 * 59_release.rst: the release run of release 2.3, make signoff from a clean checkout,
   and the DRC deck's extra rules on both GDS.
+* 60_release_24_first_layouts.rst: the first layouts of release 2.4, which did not reach
+  a release: the locked bench edited, a clock pin buffer 25.3 um from its pin, a stale
+  sampler pattern, and the flow changes found on the way.
+* 61_release_24_layouts.rst: the layouts of both grades of release 2.4, sign-off with
+  figures recorded, the own checks, the fault's test failing on release 2.3, and make
+  reset-fall-axi failing on a layout without the delay line and its bounds.
+* 62_release.rst: the first release run of release 2.4, with the new survivor 12, and CI
+  beside it, which failed the one-step equivalence proof.
+* 63_release.rst: the release run of release 2.4, make signoff from a clean checkout,
+  CI on the release commit, and the DRC deck's extra rules on both GDS.
