@@ -27,10 +27,11 @@ The ports, their budgets and the behavior at them are specified in the td_rake I
 Specification. These notes cover what the modem team needs to place, supply, clock and
 test the block. Every figure names the run that gave it. Run 61 built the layouts of
 release 2.4 in both grades and signed them off with their figures recorded, and the
-release run 62, ``make signoff`` from a clean checkout, built the same layouts and the
-views handed over (README). Figures of release 2.3 name run 58 or 59, those of release
-2.2 run 51 or 56, those of release
-2.1 run 45, those of release 2.0 run 37 or 40 and those of release 1.1 run 26. The runs are described in ``runs/``.
+release run 64, ``make signoff`` from a clean checkout, built the same 140 MHz layout,
+the 160 MHz layout without the second route of one spare tie net, with the same figures,
+and the views handed over (README). Figures of release 2.3 name run 58 or 59, those of
+release 2.2 run 51 or 56, those of release 2.1 run 45, those of release 2.0 run 37 or 40
+and those of release 1.1 run 26. The runs are described in ``runs/``.
 
 =================
 2. Hand-off views
@@ -423,7 +424,7 @@ merged chip, together with the DRC deck's extra rules. The extra rules found no 
 on the block's own GDS of release 2.0 (run 37), as on that of release 1.1 (run 25). On
 the GDS of release 2.1 they did not finish within the time-out of the sign-off run (run
 49). On both GDS of release 2.2 they found no marker (run 54), on both of release 2.3
-neither (run 59), and on both of release 2.4 neither (run 63), where the deck's other
+neither (run 59), and on both of release 2.4 neither (runs 63 and 64), where the deck's other
 rules find nothing either. The TopMetal2 straps and their vias onto the
 block's TopMetal1 pins, as assumed in section 4, are the modem's to draw.
 

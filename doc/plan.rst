@@ -2343,7 +2343,10 @@ the ports are unchanged.
   (run 60). The tree stage rebuilds the wire of core_rst_n into the core-side
   synchronizer (section 22.4). Each clock pin buffer is snapped to the row and site
   nearest its pin and set FIRM, since the new cells by the west pins had pushed the
-  core_clk buffer of the 160 MHz layout 25.3 um from its pin (run 60).
+  core_clk buffer of the 160 MHz layout 25.3 um from its pin (run 60). The route stage
+  routes no net again: the spare tie net that the 160 MHz layout of release 2.3 needed
+  routed again passes sign-off's extraction and LVS as first routed (run 64), and its
+  entry in flow/reroute.txt stays as a comment.
 * Checks. make reset-fall-axi (in make signoff) times, one corner a session, how early
   a fall must come to be seen by the request at an edge (bound 3.0 ns), when the ready
   outputs fall (bound 6.0 ns), their order, and the payload's margin. make
@@ -2359,8 +2362,10 @@ the ports are unchanged.
 ------------
 
 The figures of both grades are listed below against release 2.3, from sign-off (runs
-58 and 61) and the own checks (runs 59 and 61). The release run 62 built the same
-routed DEFs byte for byte.
+58 and 61) and the own checks (runs 59 and 61). The release runs 62 and 63 built the
+same routed DEFs byte for byte. The release run 64 built the same 140 MHz DEF and a 160
+MHz DEF without the second route of the spare tie net, and its figures are listed in
+its record.
 
 =========================================  ============  ============  ============  ============
 Figure                                     2.3, 140 MHz  2.4, 140 MHz  2.3, 160 MHz  2.4, 160 MHz

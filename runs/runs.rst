@@ -89,6 +89,9 @@ Run    Commit      FINGERS   Stage             WNS (ns)    TNS (ns)  Hold      O
 63     1cdfdb9     6         140, release run  +0.685      0         +0.069    0           0      54,620 placed
 63     1cdfdb9     6         160, release run  +0.311      0         +0.074    0           0      56,610 placed
 63     1cdfdb9     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
+64     6d34c23     6         140, release run  +0.685      0         +0.069    0           0      54,620 placed
+64     6d34c23     6         160, release run  +0.311      0         +0.074    0           0      56,610 placed
+64     6d34c23     6         DRC, extra rules  n/a         n/a       n/a       n/a         0      n/a
 =====  ==========  ========  ================  ==========  ========  ========  ==========  =====  ===============
 
 Routing slack and hold are the router's own slow- and fast-corner figures after
@@ -219,5 +222,7 @@ Records:
   reset-fall-axi failing on a layout without the delay line and its bounds.
 * 62_release.rst: the first release run of release 2.4, with the new survivor 12, and CI
   beside it, which failed the one-step equivalence proof.
-* 63_release.rst: the release run of release 2.4, make signoff from a clean checkout,
-  CI on the release commit, and the DRC deck's extra rules on both GDS.
+* 63_release.rst: a release run of release 2.4, make signoff from a clean checkout, CI
+  on its commit, and the DRC deck's extra rules on both GDS.
+* 64_release.rst: the release run of release 2.4 with no net routed again in the 160 MHz
+  layout, CI on its commit, and the DRC deck's extra rules on the new 160 MHz GDS.
