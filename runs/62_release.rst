@@ -73,11 +73,13 @@ CI
 ==
 
 CI failed (exit 2) on make equiv in both grades: the proof of the placed netlist against
-the RTL gave no answer (exit 2) within 50 s, 'no relation between the registers was
-found'. The same job proves the placed netlist of release 2.3 (381e8a6) in 37 s. Named
-resets (both low for four cycles) did not help: no answer after 11 minutes. The
+the RTL gave no answer within 50 s, as it found no pairing of the registers (the
+equivalence tool's words are in tools/README.rst). The same job proves the placed
+netlist of release 2.3 (381e8a6) in 37 s. With both resets named and held low for four
+cycles (140 MHz only) there was still no answer after 11 minutes. The
 synthesized netlist proves against the RTL, and the placed netlist against the
 synthesized one, each in under a minute in both grades; commit 968345d makes make
 equiv these two steps. A copy of the placed netlist with one nand2 made a nor2 fails
 the second step (not equivalent, exit 1). Every other step of CI passed, the floorplan
-check of the 160 MHz grade with its waiver.
+check of the 160 MHz grade with its waiver, except mutants, which stood open under the
+pending row (above).

@@ -32,7 +32,10 @@ the tie net: 0.3 um less wire, two more vias, and changes below 1e-7 in relative
 wire capacitance, clock arrivals and power. Every own check passed in both grades; the
 reports of make reset-fall-axi, reset-clear and reset-clear-axi equal those of run 63
 byte for byte, as do the power figures, the pin buffers (10.4 and 10.0 um), the views'
-worst difference (4.2 and 3.0 ps) and the LEF pin check.
+worst difference (4.2 and 3.0 ps) and the LEF pin check. On the 160 MHz layout of this
+run, in the working checkout, make port-margins, the clock pins' capacitances in the
+Liberty views and the router's clock arrivals gave the figures of run 61 that the
+Integration Notes list.
 
 DRC deck's extra rules
 ======================
@@ -48,4 +51,6 @@ CI
 ==
 
 ``.ci/run`` in a fresh clone of 6d34c23 with an empty HOME (SIGNOFF_CORES=4, beside the
-release run) passed in 1,128 s.
+release run) passed in 1,128 s, and in a fresh clone of 1d0bcea, whose commits after
+6d34c23 change documents and run records alone, with the machine to itself
+(SIGNOFF_CORES=8) in 803 s.
